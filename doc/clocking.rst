@@ -1,0 +1,190 @@
+Clocking and resets
+===================
+
+All clocks and resets of the upconverter enter through ``clock_control`` (instance ``u_clock_control``), which sits at the inner corner beside the tx_clk pin. It holds one on-chip clock controller for tx_clk and one for obs_clk, the pclk test mux and three reset synchronizers. Every tx and obs flop and macro is clocked from a controller output. The only flops on the raw fast clocks are the controllers' own pulse logic.
+
+.. list-table:: Core clocks
+   :header-rows: 1
+
+   * - core clock
+     - instance
+     - func
+     - shift
+     - capture
+   * - tx_clk_core
+     - u_tx_occ
+     - tx_clk
+     - scan_clk
+     - one or two tx_clk pulses when scan_occ_sel is 0
+   * - obs_clk_core
+     - u_obs_occ
+     - obs_clk
+     - scan_clk
+     - one or two obs_clk pulses when scan_occ_sel is 1
+   * - pclk_core
+     - u_pclk_mux
+     - pclk
+     - scan_clk
+     - scan_clk
+
+The modes are func (scan_mode 0, scan_en 0), shift (scan_mode 1, scan_en 1) and capture (scan_mode 1, scan_en 0).
+
+On-chip clock controllers
+-------------------------
+
+Each controller (``occ_controller``) passes its fast clock through one clock gate and one clock mux. The gate (``u_gate``) is enabled by ``~scan_mode | pulse_enable`` with its test enable tied low, and the mux (``u_mux``) selects scan_clk when ``scan_mode & scan_en``. In func mode the gate is always open. In scan mode it is closed except for the capture pulses, so the mux always switches between two low inputs.
+
+The pulse logic runs on the raw fast clock and is cleared asynchronously while scan_mode is low. Its flops have an asynchronous clear and therefore stay out of the scan chains. A capture runs as follows:
+
+1. ``scan_occ_trigger`` is synchronized to the fast clock (``u_trigger_sync``) and its rising edge is detected.
+2. If ``scan_occ_sel`` names this domain, the controller arms.
+3. scan_en, synchronized by ``u_scan_en_sync``, must then be low on four consecutive fast edges. The count restarts whenever scan_en is seen high.
+4. ``pulse_enable`` is set for one cycle, or two with ``scan_occ_double``. The gate's latch takes it in the following low phase, so one or two whole fast pulses pass, one period apart.
+
+The synchronizers add their own latency to the count. The first pulse comes at least seven fast periods after the trigger rises and at least six after scan_en falls. The capture constraints can therefore bound scan_en to every flop by four fast periods.
+
+The tester must keep to these rules:
+
+- scan_mode changes only while scan_en is low, and shift starts no earlier than three obs_clk periods (4 ns) after scan_mode rises. The gates then close before any mux switches.
+- scan_en changes only while scan_clk is low.
+- scan_occ_sel and scan_occ_double are set with the scan load and held until the pulses are out. They enter the controllers without a synchronizer.
+- The trigger returns low before the next capture, because only a rising edge arms a controller.
+
+In capture mode scan_clk still clocks the pclk domain through the test mux.
+
+Kit cells
+---------
+
+The wrappers instantiate kit cells, so synthesis keeps the clock path as drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - cells
+     - reason
+   * - clock_gate
+     - ICGx1_ASAP7_75t_R
+     - latch-based gate with a test enable, so enable changes never cut a pulse
+   * - clock_mux
+     - AO22x2_ASAP7_75t_SL, INVx1_ASAP7_75t_R on the select
+     - The kit has no mux cell. Each clock passes one non-inverting stage and keeps its sense. SLVT keeps the controller within its insertion budget.
+   * - sync_cell
+     - two flops a bit with asynchronous clear, from RTL
+     - The first stage is named ``stage1`` and feeds only ``stage2``.
+   * - reset_sync
+     - one sync_cell with its input tied high, and a bypass mux
+     - asynchronous assertion, release on the second edge
+
+Insertion delay
+---------------
+
+The specification allows 350 ps of insertion from each clock pin to the flops in every mode, at SS with the 5% derate. Shift mode binds for tx, because scan_clk enters on the south edge and runs about 98 um to the controller at the corner.
+
+.. list-table:: tx insertion budget, before derate
+   :header-rows: 1
+
+   * - part
+     - budget (ps)
+   * - controller (one gate and one mux)
+     - 50
+   * - scan_clk feed on M7
+     - 40
+   * - tree, SLVT buffers with M6 and M7 trunks
+     - 240
+   * - total
+     - 330, or 346.5 derated
+
+A trial synthesis of clock_control alone, timed at SS without wires and with 3 fF on each core clock, gave 49.3 ps from tx_clk to tx_clk_core on the rising edge and 27.2 ps from scan_clk. The margin is small. An SLVT gate would take the controller to about 38 ps, but clock_gate serves the gated register banks too and stays RVT.
+
+In func mode the case analysis holds the gate's enable at 1, and OpenSTA then passes no rising edge through an ICG. The flow's constraints must leave scan_mode free, or every register behind a controller goes untimed in the flow. Sign-off times each mode on its own.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - core reset
+     - clock
+     - instance
+   * - tx_rst_n
+     - tx_rst_core_n
+     - tx_clk_core
+     - u_tx_reset_sync
+   * - obs_rst_n
+     - obs_rst_core_n
+     - obs_clk_core
+     - u_obs_reset_sync
+   * - presetn
+     - prst_core_n
+     - pclk_core
+     - u_pclk_reset_sync
+
+A core reset falls as soon as its pin falls and rises on the second rising edge of its core clock after the pin rises. With scan_mode high the synchronizer is bypassed and the core reset follows the pin, so the tester controls it.
+
+Every flop of a domain outside clock_control, sync_cell and reset_sync uses a synchronous active-low reset from its core reset (``always_ff @(posedge clk) if (!rst_n) ...``). ASAP7's scan flops have no asynchronous reset, so only the synchronizers and the controllers' pulse logic use one, and they are not scanned.
+
+Because the domain flops reset synchronously, a reset acts only while its clock runs. The synchronizer holds the core reset for at least two edges after the pin rises, which clears every register with a reset. The minimum length is set by the other domains, which see a reset through two-flop synchronizers and are only sure to catch a level that lasts two of their periods. The slowest observer is the pclk side, which ends an access with apb_slverr when the far domain was reset.
+
+.. list-table:: Minimum reset length, with the clocks running
+   :header-rows: 1
+
+   * - pin
+     - minimum low time
+     - reason
+   * - tx_rst_n
+     - 20 ns (20 tx_clk cycles)
+     - two pclk periods, so the pclk side sees it
+   * - obs_rst_n
+     - 20 ns (15 obs_clk cycles)
+     - two pclk periods, so the pclk side sees it
+   * - presetn
+     - 20 ns (2 pclk cycles)
+     - two pclk edges, which is also many tx and obs periods for the handshakes that watch the pclk side
+
+Controller testbench
+--------------------
+
+``tests/occ/occ_tb.sv`` drives clock_control with the kit's functional cell models and no delays. ``make occ-test`` runs it with ``OCC_SEED=1`` by default. It prints one line per capture, a summary ``occ: N passed, M failed``, and exits non-zero on any failure. ``make occ-test-negative`` runs the same bench against four broken copies made under ``build/occ/`` and passes only if each one fails for the expected reason.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - check
+     - how
+   * - pulse count
+     - For each controller, single and double pulse, the trigger rises at each of 16 evenly spaced offsets within one fast period, after a shift with scan_clk at a random phase. The chosen core clock gives exactly the programmed count and the other gives none.
+   * - pulse spacing
+     - Double pulses are one fast period apart.
+   * - pulse width
+     - Every high and low phase of tx_clk_core and obs_clk_core lasts at least 45% of its fast period, in every mode and through the mode changes.
+   * - scan_en wait
+     - An assertion on each capture pulse. It must come at least four fast periods after scan_en fell and five after the trigger rose, since the trigger is seen no earlier than one period after it rises.
+   * - trigger during shift
+     - Four more captures with the trigger raised while scan_en is still high.
+   * - shift
+     - All three core clocks follow scan_clk, edge for edge.
+   * - func
+     - Each core clock follows its own clock, before and after scan mode.
+   * - no trigger
+     - No capture pulse in scan mode without a trigger.
+   * - resets
+     - Assertion reaches the core reset at once, in mid-cycle too. Release comes on the second core clock edge. In scan mode the core resets follow the pins.
+
+.. list-table:: Broken copies in ``make occ-test-negative``
+   :header-rows: 1
+
+   * - copy
+     - caught by
+   * - three pulses where two are asked for
+     - pulse count
+   * - one waiting edge in place of four
+     - scan_en wait assertion
+   * - an AND gate in place of the latch-based gate
+     - pulse width
+   * - pclk test mux selected by scan_en
+     - pclk follow check
+
+The bench passed with 73 of 73 checks at seeds 1 to 20, and each broken copy was caught. It runs without delays, so it cannot show a glitch from skew between a mux select and a clock, nor a synchronizer that resolves late. Those rest on the tester rules above and on the constraints. The netlist has not been simulated with this bench.
