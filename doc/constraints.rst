@@ -1,0 +1,254 @@
+Timing constraints
+==================
+
+Albacore-DUC is timed in three modes, each with its own SDC under
+``constraints/``. Mission mode (``func.sdc``) runs the three functional
+clocks. Scan shift (``shift.sdc``) runs every chain on ``scan_clk`` through
+both clock controllers and the pclk test mux. At-speed capture
+(``capture.sdc``) gives one or two fast pulses to the tx or obs domain through
+its controller while the APB side runs on ``scan_clk``. Times are in ps and
+loads in fF, as the ASAP7 Liberty files give them.
+
+Each file stands alone. The flow copies the SDC that it reads into its
+results folder, where a file sourced beside it would not be found, so the
+parts that the modes share are repeated in each. Synthesis and the layout
+flow read ``func.sdc``. Sign-off reads all three at the slow and the fast
+corner.
+
+Clocks
+------
+
+Every clock is created on its port. The controllers, the test mux and the
+clock gates need no generated clocks, because each passes its input clock
+without division or inversion.
+
+============  ============  ==========  ==================  =================  ==============
+clock         port          period      setup uncertainty   hold uncertainty   modes
+============  ============  ==========  ==================  =================  ==============
+``tx_clk``    ``tx_clk``    1000        30                  8                  func, capture
+``obs_clk``   ``obs_clk``   1333.3      40                  8                  func, capture
+``pclk``      ``pclk``      10000       300                 8                  func
+``scan_clk``  ``scan_clk``  10000       300                 8                  shift, capture
+============  ============  ==========  ==================  =================  ==============
+
+The clocks are created ideal. The flow reads ``func.sdc`` a second time after
+the clock tree, with ``::clock_tree_built`` set to 1. Creating a clock again
+makes it ideal, so the files then propagate every clock themselves.
+
+Modes
+-----
+
+==========  ==============  ==============  ===============================================
+mode        ``scan_mode``   ``scan_en``     also held
+==========  ==============  ==============  ===============================================
+func        0 at the port   0 at the port   ``scan_clk`` at 0
+shift       1 at the port   1 at the port   ``pclk``, ``tx_clk`` and ``obs_clk`` at 0
+capture     1 at the port   free            ``pclk`` at 0, controller mux selects at 0
+==========  ==============  ==============  ===============================================
+
+In shift the fast clocks reach only the pulse generators inside the two
+controllers, and ``scan_en`` holds those idle. We hold both clock ports at 0
+so that only ``scan_clk`` is timed, as the specification's limits ask.
+
+In capture ``scan_en`` must stay a timed input, because it has to settle at
+every flop before the first pulse. Holding it at the port would remove those
+paths. Instead, the controllers' output muxes are held on their pulse path at
+the mux cells' own select pins (``u_clock_control.u_tx_occ.u_mux`` and
+``u_clock_control.u_obs_occ.u_mux``, pins ``u_select_inverter/A`` and
+``u_cell/B2``). That keeps ``scan_clk`` out of the fast domains, and the
+``scan_en`` port still reaches the scan enables of all flops.
+
+Derates and port loads
+----------------------
+
+* Cells and nets carry 5% early and late derates in every mode.
+* The three memory macros have a typical Liberty view only. Their cells carry
+  10% instead, set on the library cells ``fakeram_256x128``,
+  ``fakeregfile_128x64`` and ``fakeregfile_64x64``. Every figure that rests on
+  these views is an estimate.
+* Every input, clock ports included, is driven by ``BUFx2_ASAP7_75t_R``, and
+  every output is loaded with 4 fF.
+
+Port budgets
+------------
+
+A budget is the part of the clock period spent outside the block. Budgets
+count from the mean clock arrival at the registers. The files take that
+reference from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, which names
+the register nearest the mean once the tree is built and the clock edge
+before. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 10 10
+
+   * - ports
+     - clock
+     - modes
+     - input
+     - output
+   * - ``car_tdata``, ``car_tvalid``
+     - ``tx_clk``
+     - func, capture
+     - 450
+     - 
+   * - ``dac_data``
+     - ``tx_clk``
+     - func, capture
+     - 
+     - 350
+   * - ``obs_data_i``, ``obs_data_q``
+     - ``obs_clk``
+     - func, capture
+     - 700
+     - 
+   * - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata``, ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - ``pclk``
+     - func
+     - 4000
+     - 4000
+   * - the same APB ports
+     - ``scan_clk``
+     - capture
+     - 4000
+     - 4000
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk``
+     - shift
+     - 5000
+     - 5000
+
+The tester drives ``scan_in`` and samples ``scan_out`` at the chip's pins on
+``scan_clk``. We leave half of the 10 ns shift period outside the block for
+pads, package and tester skew. The other half covers the wires between the
+south edge and the chain heads and tails, which is far more than a 200 um
+block needs.
+
+The APB side runs on ``scan_clk`` in capture and keeps its functional budget
+there. The specification's limits give APB budgets for mission mode only, so
+the sign-off configuration states the capture budget and the scan budget
+itself.
+
+Exceptions
+----------
+
+There is no false path on a whole path and no clock group. Every crossing and
+every asynchronous input keeps a ``set_max_delay -ignore_clock_latency`` bound
+with ``set_false_path -hold``. Each exception in the files has its reason in a
+comment above it.
+
+Crossings
+~~~~~~~~~
+
+Clock-domain crossings are bounded clock to clock by one period of the
+receiving clock. None of them is an at-speed path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - from
+     - to
+     - bound
+     - scheme
+   * - ``pclk`` (capture: ``scan_clk``)
+     - ``tx_clk``
+     - 1000
+     - request toggle into a synchronizer, with address and data held until the acknowledge
+   * - ``pclk`` (capture: ``scan_clk``)
+     - ``obs_clk``
+     - 1333.3
+     - the same handshake to the obs side
+   * - ``tx_clk``
+     - ``pclk`` (capture: ``scan_clk``)
+     - 10000
+     - acknowledge, starting and far reset levels into synchronizers, with read data and status held
+   * - ``obs_clk``
+     - ``pclk`` (capture: ``scan_clk``)
+     - 10000
+     - the same from the obs side
+   * - ``obs_clk``
+     - ``tx_clk``
+     - 1000
+     - Gray-coded write count of the error buffer into a synchronizer
+   * - ``tx_clk``
+     - ``obs_clk``
+     - 1333.3
+     - sync and enable toggles into synchronizers, with the index and band words held beside them
+
+The bound on the Gray-coded count also keeps the skew between its bits
+under one tx period, which the code needs to deliver at most one changed
+bit per sample. The error buffer words themselves cross inside the register
+file macro, which has no arc between its write and read clocks.
+
+Asynchronous and static inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These inputs have no input delay. Each is bounded from its port, and hold is
+not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 30 34
+
+   * - input
+     - mode
+     - bound
+     - reason
+   * - ``tx_rst_n``, ``obs_rst_n``, ``presetn``
+     - func
+     - one period of its own clock, to that clock's flops
+     - asserts asynchronously and is released through a two-flop synchronizer
+   * - the same resets
+     - shift
+     - 10000 to ``scan_clk`` flops
+     - synchronizers bypassed, changed by the tester between shift cycles
+   * - the same resets
+     - capture
+     - 1000 to every flop
+     - synchronizers bypassed, held by the tester through the capture pulses
+   * - ``scan_occ_trigger``
+     - all
+     - 1000 to ``tx_clk`` flops, 1333.3 to ``obs_clk`` flops
+     - asynchronous to the fast clocks and synchronized in each controller
+   * - ``scan_occ_sel``, ``scan_occ_double``
+     - all
+     - as ``scan_occ_trigger``
+     - set with the scan load and held until the next shift
+   * - ``scan_en``
+     - capture
+     - 4000 to ``tx_clk`` flops, 5333.2 to ``obs_clk`` flops, 10000 to ``scan_clk`` flops
+     - each controller waits four of its cycles with ``scan_en`` low before its first pulse
+   * - ``scan_in``, ``scan_out``
+     - func, capture
+     - 1000
+     - reach only the chain heads' SI pins and the chain tails, and no flop takes SI
+   * - carrier, observation and APB ports, ``dac_data``
+     - shift
+     - 10000
+     - held by the tester, and every port flop takes SI
+
+The ``scan_en`` bound is the one that at-speed test rests on. A controller
+counts four fast cycles with ``scan_en`` low before its pulse window opens,
+and the controller's testbench asserts that wait. The SDC bounds ``scan_en``
+to every fast flop by the same four periods, so the scan enables have
+settled at the first pulse.
+
+Sign-off configuration
+----------------------
+
+``signoff/albacore_duc.toml`` names the three modes with their files, the
+budgets above that the specification's limits leave open, and the project's
+own memory models. Its crossing entries follow the schemes above. The resets
+are listed as reset crossings in mission mode only, with an entry of their own
+for the test modes, where the synchronizers are bypassed. Scan flops, chains
+and lockup latches are listed as inserted by the layout flow, with
+``scan_en`` and ``scan_mode`` held at 0 for the functional comparison.
+
+The static drop is judged at the slow corner in mission mode. The supplies
+are fed at bump sites, an assumption of the integration. Each supply has
+bumps on its own 50 um lattice, the two lattices half a pitch apart and
+anchored 15 um from the die's lower-left corner. Each bump feeds the M9
+straps of its net under a 16 um pad. The coordinates follow the power grid's
+strap positions, which count from the core origin, and must be checked again
+when the outline is frozen.

@@ -1,0 +1,111 @@
+include = "signoff/albacore_duc.limits.toml"
+design = "design.json"
+
+[vars]
+final = "6_final"                          # -D final=3_place_gp judges an earlier stage's DEF
+
+[files]
+synth = "build/flow/results/asap7/albacore_duc/base/1_2_yosys.v"
+def = "build/flow/results/asap7/albacore_duc/base/$final.def"
+gds = "build/flow/results/asap7/albacore_duc/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SCAN AND TEST PORT BUDGETS
+# The tester drives scan_in and samples scan_out on scan_clk with half the shift period
+# outside the block. In capture the APB side runs on scan_clk with its functional budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# MACROS
+# The kit's register file models have the wrong ports and its RAM model ORs writes.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n", "obs_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["tx_rst_n", "obs_rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester drives each reset to its flops directly, holding it through shift cycles and capture pulses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_occ_trigger"]
+reason = "the capture trigger is asynchronous to both fast clocks and passes a two-flop synchronizer in each clock controller"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_occ_sel", "scan_occ_double"]
+reason = "the tester sets the capture domain and pulse count with the scan load and holds them until the next shift"
+
+# SCAN INSERTION
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow; the ports stand in the RTL with scan_out tied low"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins the pclk flops at the head of one obs chain to the obs flops behind them"
+
+# POWER
+# Each supply has bumps on its own 50 um lattice, the two lattices half a pitch apart and
+# anchored 15 um from the die's lower-left corner, with none over the notch. A bump feeds
+# every M9 strap of its net under its 16 um pad.
+[power]
+mode = "func"
+corner = "SS"
+sources.VDD = [
+    ["M9", 11.88, 15], ["M9", 22.68, 15], ["M9", 65.88, 15], ["M9", 109.08, 15], ["M9", 119.88, 15],
+    ["M9", 163.08, 15], ["M9", 11.88, 65], ["M9", 22.68, 65], ["M9", 65.88, 65], ["M9", 109.08, 65],
+    ["M9", 119.88, 65], ["M9", 163.08, 65], ["M9", 11.88, 115], ["M9", 22.68, 115], ["M9", 65.88, 115],
+    ["M9", 11.88, 165], ["M9", 22.68, 165], ["M9", 65.88, 165]
+]
+sources.VSS = [
+    ["M9", 38.88, 40], ["M9", 82.08, 40], ["M9", 92.88, 40], ["M9", 136.08, 40], ["M9", 146.88, 40],
+    ["M9", 38.88, 90], ["M9", 82.08, 90], ["M9", 92.88, 90], ["M9", 136.08, 90], ["M9", 146.88, 90],
+    ["M9", 38.88, 140], ["M9", 82.08, 140], ["M9", 92.88, 140]
+]
