@@ -73,17 +73,30 @@ module nco (
   assign index = (advance && restart) ? 10'd0 : phase[31:22];
 
   // cos(i) is sin(i + 256): its quadrant is one ahead of the sine's.
+  // The pipeline resets to phase zero, so that a product with the phasor is known from reset on.
   always_ff @(posedge clk) begin
-    sine_address <= index[7:0] ^ {8{index[8]}};
-    sine_negative <= index[9];
-    cosine_address <= index[7:0] ^ {8{~index[8]}};
-    cosine_negative <= index[9] ^ index[8];
+    if (!rst_n) begin
+      sine_address <= 8'd0;
+      sine_negative <= 1'b0;
+      cosine_address <= 8'd255;
+      cosine_negative <= 1'b0;
+    end else begin
+      sine_address <= index[7:0] ^ {8{index[8]}};
+      sine_negative <= index[9];
+      cosine_address <= index[7:0] ^ {8{~index[8]}};
+      cosine_negative <= index[9] ^ index[8];
+    end
   end
 
   // TABLE AND SIGN
   always_ff @(posedge clk) begin
-    sine <= sine_negative ? -{1'b0, QUARTER_WAVE[sine_address]} : {1'b0, QUARTER_WAVE[sine_address]};
-    cosine <= cosine_negative ? -{1'b0, QUARTER_WAVE[cosine_address]} : {1'b0, QUARTER_WAVE[cosine_address]};
+    if (!rst_n) begin
+      sine <= 16'd0;
+      cosine <= 16'd32767;
+    end else begin
+      sine <= sine_negative ? -{1'b0, QUARTER_WAVE[sine_address]} : {1'b0, QUARTER_WAVE[sine_address]};
+      cosine <= cosine_negative ? -{1'b0, QUARTER_WAVE[cosine_address]} : {1'b0, QUARTER_WAVE[cosine_address]};
+    end
   end
 
 endmodule

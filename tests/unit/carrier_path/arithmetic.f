@@ -1,0 +1,3 @@
+../../../rtl/nco.sv
+../../../rtl/complex_multiplier.sv
+arithmetic_tb.sv
