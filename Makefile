@@ -9,3 +9,4 @@ all: test
 
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
+include $(sort $(wildcard tests/*/*.mk))

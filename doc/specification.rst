@@ -404,17 +404,17 @@ Latency
 Both paths are measured from the port edge of a beat to the DAC edge of the
 centre of its response.
 
-====================================  ======  =========
-stage                                 cycles  path
-====================================  ======  =========
-decimator delay (14 beats)            56      anti
-frame end to interpolator input       96      anti
-interpolator delay                    62      anti
-composite index to DAC register       16      both
-carrier alignment (buffer and stages) 201     carrier
-half-band delay                       13      carrier
-total                                 230     both
-====================================  ======  =========
+=======================================  ======  =======
+stage                                    cycles  path
+=======================================  ======  =======
+decimator delay (14 beats)               56      anti
+frame end to interpolator input          96      anti
+interpolator delay                       62      anti
+composite index to DAC register          16      both
+carrier alignment (buffer and stages)    201     carrier
+half-band delay                          13      carrier
+total                                    230     both
+=======================================  ======  =======
 
 The carrier alignment of 201 cycles holds the port register, the input checks,
 the delay buffer (whole beats), zero to three register stages and the
@@ -428,23 +428,25 @@ Resets
 =============  ==============================  ===================================================================
 reset          minimum length                  effect of this reset alone
 =============  ==============================  ===================================================================
-``tx_rst_n``   8 ``tx_clk`` cycles             Clears the tx domain: lock, sync, frame, filters, NCOs, both weight
+``tx_rst_n``   32 ``tx_clk`` cycles            Clears the tx domain: lock, sync, frame, filters, NCOs, both weight
                                                banks and the bank select, RLS state. ``P`` is rewritten before the
                                                next update. Carrier beats are ignored. APB accesses to tx registers
                                                end with ``apb_slverr``. The block restarts with a sync.
-``obs_rst_n``  8 ``obs_clk`` cycles            Clears the obs domain. RLS updates stop and the weights are held.
+``obs_rst_n``  24 ``obs_clk`` cycles           Clears the obs domain. RLS updates stop and the weights are held.
                                                On release the obs side asks for realignment and resumes. The tx
                                                output does not change. APB accesses to obs registers end with
                                                ``apb_slverr``.
-``presetn``    8 ``pclk`` cycles               Clears the APB side and its handshake state. Configuration in the
+``presetn``    4 ``pclk`` cycles               Clears the APB side and its handshake state. Configuration in the
                                                tx and obs domains is kept. An access cut off by the reset either
                                                completes in the far domain with its own data or does not happen.
 =============  ==============================  ===================================================================
 
 Each reset asserts asynchronously and releases through a two-stage
-synchronizer in its own domain. The length covers the synchronizer and
-the pipeline stage that each domain's logic uses to see it. In scan mode
-the synchronizers are bypassed.
+synchronizer in its own domain. The tx and obs minimums are 32 ns, three
+``pclk`` periods, so that the APB side's two-stage synchronizer always sees
+the far domain in reset and ends a cut-off access with ``apb_slverr``. The
+``presetn`` minimum covers its own synchronizer and the handshake state. In
+scan mode the synchronizers are bypassed.
 
 Open numerical points
 ---------------------

@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by engineers who had no part
+in it. Each finding below came with a failing case worked through the plan.
+The table keeps the case, its severity, the fix that is now in the
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs (see ``verification.rst``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - One term, loop gain 1, leakage 1, u = 1, P0 = 128, m = 4: the first
+       update gives w = 0.993 and the anti-signal adds to the leakage. With
+       u = j it converges, so the direction depended on the basis phase.
+     - serious
+     - The anti-signal is ``-sum(conj(w) u)`` and the update is
+       ``w += k conj(e)``, so the loop converges for every basis phase.
+     - model test ``dr1_phases``; bench run ``test=review``
+   * - DR2
+     - The obs restart lands on one of several obs edges, so the loop phase
+       moves by ``2 pi fb dT`` (108 degrees at 300 MHz), beyond what RLS
+       tolerates.
+     - serious
+     - A per-band complex loop-correction word multiplies the error. It is
+       measured by the loop probe and rewritten after every sync or
+       realignment (specification, Loop correction).
+     - bench run ``test=review`` (syncs at each of the four tx phases)
+   * - DR3
+     - A sync not tied to the carrier beat moved the basis NCO phase by the
+       beat offset and the anti-signal latency by 1 to 3 cycles.
+     - serious
+     - A sync takes effect on the first locked beat. Frame and index start
+       there, and a new lock needs a new sync.
+     - carrier path unit test; bench open-loop run with a mid-traffic sync
+   * - DR4
+     - NCOs restarted at different pipeline depths, so for about 330 cycles
+       the leakage and the anti-signal used different phases.
+     - moderate
+     - Each NCO restarts when the sync beat reaches it (carrier mixer at
+       ``q = 4 n_s + 13``, basis NCO at ``n_s``, band NCO at
+       ``p = 4 n_s + 214``). An obs-only reset realigns only the obs side.
+     - bench open-loop run with a mid-traffic sync (bit exact); bench run
+       ``test=resets`` (obs_rst_n alone leaves the DAC output unchanged)
+   * - DR5
+     - The first error after a sync was paired with a basis entry written
+       under other NCO phases, or never written.
+     - moderate
+     - No update until ``D + 8`` error entries have arrived since the obs
+       acknowledge, and none with a basis index below 8 in the frame.
+     - RLS unit test (hold rules); bench run ``test=review``
+   * - DR6
+     - With one carrier off, ``u = 0`` and P grows by ``1/lambda`` every
+       update until the accumulator clips.
+     - serious
+     - Per-term scale shifts, and the write-back skips the division when the
+       largest diagonal of P exceeds ``BAND_P_BOUND``.
+     - model test ``dr6_bound``; RLS unit test; bench run ``test=review``
+   * - DR7
+     - Weights and P were undefined after ``tx_rst_n``, and a reset during
+       the P write-back left P unsymmetric.
+     - serious
+     - ``tx_rst_n`` clears both weight banks and the bank select. P is
+       written with ``delta I`` before the first update after a reset, a
+       band enable or a sync.
+     - gate simulation from random starts (sign-off); bench run
+       ``test=resets``
+   * - DR8
+     - A reset cutting a handshake made a phantom write of zero to address
+       zero, or completed a read with zero and no error.
+     - moderate
+     - Only request, acknowledge and state flops are reset. An access cut
+       off by a reset completes with its own data or does not happen, and a
+       far-side reset ends it with ``apb_slverr``.
+     - register unit test; bench run ``test=resets``
+   * - DR9
+     - Four basis macros turned with pins north need 336 um against a
+       195.5 um box.
+     - serious
+     - Upright mirrored pairs per band at the east end of the lower-left
+       quarter, pins facing a shared channel.
+     - floorplan script and its CI check
+   * - DR10
+     - The tx insertion delay in shift mode came to 367.5 ps derated.
+     - serious
+     - Controller 50 ps, scan_clk feed 40 ps on M7, SLVT tree 240 ps:
+       346 ps derated.
+     - insertion and skew script after the first clock tree (not yet run)
+   * - DR11
+     - The 880 ps stage budget missed by 60 to 90 ps at SS with OCV.
+     - moderate
+     - tx stages are planned for 800 ps of cell delay, obs stages for
+       1,120 ps.
+     - placed timing at SS (``runs/``)
+   * - DR12
+     - Three bands do not fit the lower-left quarter.
+     - moderate
+     - The third basis pair goes to the west end of the lower-right quarter.
+       The macro script computes positions from ``NUM_BANDS``.
+     - floorplan script with ``NUM_BANDS = 3`` (run only if three bands are
+       chosen)
+   * - DR13
+     - A fallback die with blockages in the LEF leaves the notch pins
+       unreachable.
+     - serious
+     - The hand-off LEF describes the L with OVERLAP shapes and no routing
+       obstruction over the notch.
+     - hand-off LEF check (not yet built)
+   * - DR14
+     - Chains by domain cannot balance: the pclk side is far shorter.
+     - minor
+     - The pclk flops join the head of one obs chain through a lockup latch.
+     - scan stitch report and CI floorplan check; scan shift simulation
+       (not yet run)
+   * - DR15
+     - ``1/(1 - 2^-m)`` is not one shift and add.
+     - minor
+     - ``1/lambda = 1 + 2^-m`` by definition, and alpha uses
+       ``lambda = 1/(1 + 2^-m)`` from a table.
+     - model test ``dr15_lambda``; RLS unit test (bit exact)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2.1
+     - Loop delay of 64 band samples against an update every 16: five
+       updates in a row used errors measured with zero weights, and the
+       weight reached 2.28 for a target of 1.
+     - serious
+     - The applied value ``yr`` of every eighth index is kept, and the update
+       uses ``ea = ec + yr - yn``, the error that the current weights would
+       leave.
+     - model test ``long_loop_delay``; bench run ``test=review``
+   * - R2.2
+     - The obs side kept its own frame and restarted only index and NCOs,
+       so the basis-to-error delay changed by up to one band sample at each
+       sync.
+     - serious
+     - The obs frame itself restarts exactly four obs cycles after the
+       synchronized toggle, which the tx side sends on a band-sample
+       boundary, also for an obs-only realignment.
+     - register unit test (four-cycle restart); bench run ``test=review``
+   * - R2.3
+     - After an obs-only reset, updates resumed with the old correction word
+       before the decimator had settled.
+     - serious
+     - Updates are held until the correction word has been written since the
+       restart and ``D + 8`` new error entries have arrived.
+     - RLS unit test; bench run ``test=review``
+   * - R2.4
+     - Whether a sync clears the weights was open, so old weights could drive
+       a retuned band.
+     - moderate
+     - A sync that changes a band's word, product or a carrier word clears
+       both banks at the new frame's first sample and discards the update in
+       progress.
+     - band path unit test; bench run ``test=review``
