@@ -1,7 +1,9 @@
-module carrier_path_tb;
+module carrier_path_tb
   import albacore_pkg::*;
+#(
+  parameter int NUM_BANDS = 2
+);
 
-  localparam int NUM_BANDS = 2;
   localparam int IMPULSE = 20000;
 
   logic clk = 1'b0;
@@ -132,6 +134,7 @@ module carrier_path_tb;
   int     frame_position = 0;
   int     frame_index = 0;
   int     beat_count = 0;
+  int     total_beats = 0;
   int     missing_count = 0;
   int     first_clips = 0;
   int     second_clips = 0;
@@ -163,6 +166,7 @@ module carrier_path_tb;
     int n;
     n = beat_count;
     beat_count++;
+    total_beats++;
     for (int c = 0; c < 4; c++) begin
       longint sum;
       x[c].push_back(lane_value(data, c));
@@ -212,6 +216,48 @@ module carrier_path_tb;
       carrier_i[port_edge + 217 + k] = sum_i;
       carrier_q[port_edge + 217 + k] = sum_q;
     end
+  endtask
+
+  // A tx reset loses every beat that has not left carrier_input by its first edge.
+  task automatic model_reset(int reset_edge);
+    int keys [$];
+    foreach (carrier_i[e]) begin
+      if (e >= reset_edge)
+        keys.push_back(e);
+    end
+    foreach (keys[i]) begin
+      carrier_i.delete(keys[i]);
+      carrier_q.delete(keys[i]);
+    end
+    keys.delete();
+    foreach (expected_beat[e]) begin
+      if (e >= reset_edge)
+        keys.push_back(e);
+    end
+    foreach (keys[i])
+      expected_beat.delete(keys[i]);
+    expected_missing.delete();
+    expected_extra.delete();
+    for (int c = 0; c < 4; c++) begin
+      x[c].delete();
+      v[c].delete();
+      z[c].delete();
+    end
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      phase[carrier] = 0;
+      word[carrier] = 0;
+      staged_word[carrier] = 0;
+    end
+    restart_sample = -1;
+    beat_count = 0;
+    model_locked = 0;
+    last_beat_edge = -100;
+    sync_pending = 0;
+    last_sync_edge = -1000;
+    model_synced = 0;
+    frame_position = 0;
+    frame_index = 0;
+    tx_config = '0;
   endtask
 
   // One port sample through the specification's lock, beat and sync rules.
@@ -304,11 +350,13 @@ module carrier_path_tb;
 
   // CHECKS AND MODEL, ONE CYCLE
   // At the negative edge after edge e: check what edge e loaded, drive the inputs that edge
-  // e+1 samples, then run the model on the port sample of edge e.
+  // e+1 samples, then run the model on the port sample of edge e if edge e was out of reset.
   task automatic cycle(bit valid, logic [63:0] data, bit sync, bit enable);
     int e;
     longint expected_i;
     longint expected_q;
+    bit     sampled_out_of_reset;
+    sampled_out_of_reset = rst_n;
     @(negedge clk);
     e = edge_index;
 
@@ -372,14 +420,14 @@ module carrier_path_tb;
       anti_q[e + 3] += longint'(signed'(anti_signal[b][31:16]));
     end
 
-    if (rst_n) begin
+    if (sampled_out_of_reset) begin
       if (previous_sync)
         sync_pending = 1;
       model_port(e, previous_valid, previous_data, enable);
     end
-    previous_valid = rst_n ? valid : 1'b0;
+    previous_valid = valid;
     previous_data = data;
-    previous_sync = rst_n ? sync : 1'b0;
+    previous_sync = sync;
   endtask
 
   // TRAFFIC
@@ -407,6 +455,7 @@ module carrier_path_tb;
   initial begin
     int sync_list [$];
     int first_sync;
+    int locks_before_reset;
     int phase_offset;
 
     staged_word[0] = 0;
@@ -471,6 +520,27 @@ module carrier_path_tb;
     for (int t = 0; t < 3; t++)
       cycle(1'b0, '0, 1'b0, 1'b0);
 
+    // TX RESET IN TRAFFIC
+    // Beats in flight are lost and the path starts again from zero history and phase.
+    traffic(400, (last_beat_edge + 3) % 4, 3, 3, {});
+    random_anti = 0;
+    traffic(4, (last_beat_edge + 3) % 4, 0, 0, {});
+    model_reset(edge_index + 1);
+    rst_n = 1'b0;
+    for (int t = 0; t < 8; t++)
+      cycle(1'b1, random_beat(), 1'b1, 1'b0);
+    rst_n = 1'b1;
+    for (int t = 0; t < 20; t++)
+      cycle(1'b1, random_beat(), 1'b0, 1'b0);
+    cycle(1'b0, '0, 1'b0, 1'b0);
+    random_anti = 1;
+    locks_before_reset = lock_edges.size();
+    traffic(800, 1, 3, 3, {5, 600});
+    if (beat_count < 150 || lock_edges.size() != locks_before_reset + 1) begin
+      errors++;
+      $display("no lock after the tx reset");
+    end
+
     // quiet tail, so every beat leaves
     traffic(300, 0, 100, 0, {});
 
@@ -478,7 +548,7 @@ module carrier_path_tb;
       errors++;
       $display("only %0d syncs took effect", sync_edges.size());
     end
-    if (lock_edges.size() != 2 || sync_edges[first_sync] != lock_edges[1]) begin
+    if (sync_edges[first_sync] != lock_edges[1]) begin
       errors++;
       $display("the sync requested before the second lock did not take the locking beat");
     end
@@ -487,7 +557,7 @@ module carrier_path_tb;
     foreach (sync_edges[i])
       $display("sync beat on edge %0d", sync_edges[i]);
     $display("carrier path: %0d beats (%0d missing, %0d extra dropped), %0d beat checks, %0d DAC checks, %0d saturated sums, %0d errors",
-             beat_count, missing_count, extra_count, beat_checks, dac_checks, saturated, errors);
+             total_beats, missing_count, extra_count, beat_checks, dac_checks, saturated, errors);
     $display("saturated samples: %0d first stage, %0d second stage, %0d mixer", first_clips, second_clips, mixer_clips);
     if (first_clips == 0 || second_clips == 0 || mixer_clips == 0) begin
       errors++;
