@@ -17,16 +17,23 @@ UNIT_CARRIER_TOPS = carrier_path_unit carrier_upconverter
 .PHONY: unit_carrier unit_carrier_synth
 
 # SIMULATION
-# A run passes only if the simulator exits 0 and the testbench printed its closing line with no error.
+# Each run passes only if the simulator exits 0 and the testbench printed its closing line with no
+# error. The path runs with two and with three bands.
+UNIT_CARRIER_RUNS = arithmetic:arithmetic:2 carrier_path:carrier_path:2 carrier_path_3:carrier_path:3
+
 unit_carrier:
 	@mkdir -p $(UNIT_CARRIER_BUILD)
-	@for test in arithmetic carrier_path; do \
-	  log=$(UNIT_CARRIER_BUILD)/$$test.log; \
-	  $(UNIT_CARRIER_SIM) -F $(UNIT_CARRIER_TESTS)/$$test.f --top $${test}_tb --seed $(UNIT_CARRIER_SEED) > $$log 2>&1; \
+	@for run in $(UNIT_CARRIER_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; bands=$${rest#*:}; \
+	  log=$(UNIT_CARRIER_BUILD)/$$name.log; \
+	  parameters=; [ $$test = carrier_path ] && parameters="-G NUM_BANDS=$$bands"; \
+	  $(UNIT_CARRIER_SIM) -F $(UNIT_CARRIER_TESTS)/$$test.f --top $${test}_tb $$parameters \
+	    --seed $(UNIT_CARRIER_SEED) > $$log 2>&1; \
 	  status=$$?; \
+	  echo "$$name:"; \
 	  grep -E '^(carrier latency|saturated samples|arithmetic:|carrier path:)' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -qE '^(arithmetic|carrier path):.* 0 errors$$' $$log; then \
-	    echo "$$test: FAILED (exit $$status), see $$log"; exit 1; \
+	    echo "$$name: FAILED (exit $$status), see $$log"; exit 1; \
 	  fi; \
 	done
 
