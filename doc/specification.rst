@@ -71,7 +71,9 @@ the worst spur at about -60 dBc, which is below the DAC's own floor for a
 
 An NCO restart sets the accumulator to zero on the restart sample and loads
 the new frequency word, which applies from the next sample on. Until the first
-sync every word is zero, so every phasor is ``32767 + j0``.
+sync every word is zero, so every phasor is ``32767 + j101`` (the table's
+value at index 0, since the table is offset by half an entry) and product 0
+is selected.
 
 The carrier NCOs step once per 1 GS/s sample by the carrier word ``w0`` or
 ``w1``. Each band has an integer word ``k``. Its tx NCO steps by ``3k`` per
@@ -122,7 +124,15 @@ On the sync beat:
 * the words that apply from then on are captured. A band whose captured band
   word, product or either carrier word differs from the previous capture has
   both weight banks cleared on its first anti-signal sample of the new frame.
-  Its update in progress, if any, is discarded.
+  Its update in progress, if any, is discarded. The first sync after
+  ``tx_rst_n`` has no previous capture and clears nothing, so weights written
+  before it apply. A cleared bank stays zero until it is written again.
+* both CIC stages of every band restart as after a reset: the decimator's
+  integrators and combs are zero before the sync beat is added, and the
+  interpolator's are zero before the new frame's first input at ``p_0``.
+  Without this the interpolator's inputs would no longer be evenly spaced and
+  its integrators would keep a residue that grows without end. A frame that
+  the sync cuts short gives no decimator output.
 * every band's correlation matrix is set to ``delta * I`` before its next
   update, and the loop-correction word of every band is marked stale.
 * the tx side sends a restart to the observation side (see below).
@@ -222,10 +232,11 @@ At each output beat ``n = n_s + 8j + 7`` the combs run::
     D1 = I4[n];  D2 = C1;  D3 = C2;  D4 = C3
     U[j] = rs(C4, 12, 16)
 
-with each value taken as 28-bit signed. The integrators run on every beat since
-reset and the comb registers ``D1`` to ``D4`` keep their values across a
-sync. The gain is exactly ``8^4 = 2^12`` and the delay 14 beats (56 cycles).
-The first four outputs after a sync, or after reset, are settling values.
+with each value taken as 28-bit signed. The integrators start from zero on the first beat after reset or on the sync
+beat, and the comb registers ``D1`` to ``D4`` start from zero at the same
+time (see Sync). The gain is exactly ``8^4 = 2^12`` and the delay 14 beats
+(56 cycles). The first four outputs after a sync are settling values. Terms
+4 to 7 take terms 0 to 3 of the previous beat across a sync as well.
 
 ``U[j]`` is written to the band's basis history at address ``j mod 256``:
 history A holds terms 0 to 3 and history B terms 4 to 7, each term as 32 bits
@@ -267,7 +278,8 @@ The observation input is sampled on every ``obs_clk`` edge and extended to
 Q1.15 by two zero bits (``xo = {obs_data, 2'b00}``). Each band mixes it down
 with its obs NCO, ``o[t] = rs(xo[t] * conj(phasor(chi[t])), 15, 16)``, and
 decimates by 24 with a fourth-order CIC of 35-bit wrapping registers and
-combs as above. The output is ``e[i] = rs(C4, 11, 24)``. The gain from a
+combs as above. Its integrators and combs start from zero on obs sample 0 of
+each restart. The output is ``e[i] = rs(C4, 11, 24)``. The gain from a
 full-scale input is ``24^4 / 2^11 = 162`` in 16-bit units, which is 0.633 of
 the 24-bit full scale, so a full-scale tone cannot overflow.
 
@@ -329,17 +341,19 @@ the ring, and ``lambda`` from the table below:
 
 1. ``ec = rs(c * e, 12, 24)``, the corrected error in anti-signal units.
 2. ``yn = rs(sum over t of conj(w_t) * u_t, 12, 24)``, the value that the
-   current weights would apply.
+   current weights would apply. The sum is exact, as for ``y``, so ``yn``
+   equals ``yr`` while the weights have not changed.
 3. ``ea = sat_24(ec + yr[j] - yn)``, the error that the current weights would
    leave. Errors measured with older weights are brought up to date this way,
    so the update does not overshoot when the loop delay is longer than the
    update interval.
 4. ``pi_i = rs(acc, 7, 32)`` with ``acc = sum over t of (P_it * u_t) >>> 8``
-   in the 40-bit saturating accumulator (``>>>`` is a floor shift of the
-   exact product).
+   in the 40-bit saturating accumulator, adding in ascending ``t``. Each
+   component of the exact product is floor-shifted by 8 before it is added.
 5. ``alpha = lambda + rs(acc, 7, 32)`` with ``acc = sum over i of
-   (ui_i*pi_i.re + uq_i*pi_i.im) >>> 8``. If ``alpha <= 0`` the update is
-   skipped and counted.
+   (ui_i*pi_i.re + uq_i*pi_i.im) >>> 8``, where the two real products of a
+   term are summed before the shift. If ``alpha <= 0`` the update is skipped
+   and counted.
 6. ``r = min(floor(2^46 / alpha), 2^31 - 1)`` by a serial division.
 7. ``k_i = rs(pi_i * r, 30, 32)`` (real times complex).
 8. ``w_i = sat_24(w_i + rs(k_i * conj(ea), 19, 25))``, written to the idle
@@ -350,7 +364,9 @@ the ring, and ``lambda`` from the table below:
    The diagonal's imaginary part is written as zero. ``P_ji`` is written as
    ``conj(P_ij)``.
 
-``m`` is ``BAND_LAMBDA`` (4 to 12). The forgetting factor is defined by
+``conj`` saturates at the width of its operand (24 bits for ``ea``, 32 for
+``pi`` and P). The division is skipped only when the largest diagonal is
+strictly above the bound. ``m`` is ``BAND_LAMBDA`` (4 to 12). The forgetting factor is defined by
 ``1/lambda = 1 + 2^-m`` exactly, so step 9 divides by lambda with one shift
 and add, and ``lambda = round(2^16 / (1 + 2^-m))`` in Q16.16 for step 5.
 
