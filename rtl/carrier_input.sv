@@ -41,6 +41,8 @@ module carrier_input
   logic        checked_framed;
 
   logic [2:0]  position;                     // beat within the band sample
+  logic        missing_flag;
+  logic        extra_flag;
 
   // PORT REGISTER
   always_ff @(posedge clk) begin
@@ -168,14 +170,18 @@ module carrier_input
   // STATUS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_status <= '0;
+      missing_flag <= 1'b0;
+      extra_flag <= 1'b0;
     end else begin
-      tx_status.locked <= locked;
-      tx_status.synced <= synced;
-      tx_status.missing_beat <= checked_missing;
-      tx_status.extra_beat <= checked_extra;
-      tx_status.frame_start <= checked_sync;
+      missing_flag <= checked_missing;
+      extra_flag <= checked_extra;
     end
   end
+
+  assign tx_status.locked = locked;
+  assign tx_status.synced = synced;
+  assign tx_status.missing_beat = missing_flag;
+  assign tx_status.extra_beat = extra_flag;
+  assign tx_status.frame_start = frame_start;
 
 endmodule

@@ -49,10 +49,9 @@ module nco (
   logic [31:0] phase;
   logic [31:0] word;
   logic [9:0]  index;
+  logic [9:0]  table_index;
   logic [7:0]  sine_address;
   logic [7:0]  cosine_address;
-  logic        sine_negative;
-  logic        cosine_negative;
 
   // ACCUMULATOR
   always_ff @(posedge clk) begin
@@ -69,24 +68,23 @@ module nco (
     end
   end
 
-  // QUADRANT FOLDING
+  // TABLE INDEX
+  // The pipeline resets to phase zero, so that a product with the phasor is known from reset on.
   assign index = (advance && restart) ? 10'd0 : phase[31:22];
 
-  // cos(i) is sin(i + 256): its quadrant is one ahead of the sine's.
-  // The pipeline resets to phase zero, so that a product with the phasor is known from reset on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sine_address <= 8'd0;
-      sine_negative <= 1'b0;
-      cosine_address <= 8'd255;
-      cosine_negative <= 1'b0;
+      table_index <= '0;
     end else begin
-      sine_address <= index[7:0] ^ {8{index[8]}};
-      sine_negative <= index[9];
-      cosine_address <= index[7:0] ^ {8{~index[8]}};
-      cosine_negative <= index[9] ^ index[8];
+      table_index <= index;
     end
   end
+
+  // QUADRANT FOLDING
+  // cos(i) is sin(i + 256): its quadrant is one ahead of the sine's, so its address is the
+  // complement of the sine's.
+  assign sine_address = table_index[7:0] ^ {8{table_index[8]}};
+  assign cosine_address = ~sine_address;
 
   // TABLE AND SIGN
   always_ff @(posedge clk) begin
@@ -94,8 +92,9 @@ module nco (
       sine <= 16'd0;
       cosine <= 16'd32767;
     end else begin
-      sine <= sine_negative ? -{1'b0, QUARTER_WAVE[sine_address]} : {1'b0, QUARTER_WAVE[sine_address]};
-      cosine <= cosine_negative ? -{1'b0, QUARTER_WAVE[cosine_address]} : {1'b0, QUARTER_WAVE[cosine_address]};
+      sine <= table_index[9] ? -{1'b0, QUARTER_WAVE[sine_address]} : {1'b0, QUARTER_WAVE[sine_address]};
+      cosine <= (table_index[9] ^ table_index[8]) ? -{1'b0, QUARTER_WAVE[cosine_address]}
+                                                  : {1'b0, QUARTER_WAVE[cosine_address]};
     end
   end
 

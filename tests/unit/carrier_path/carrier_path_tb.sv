@@ -371,8 +371,10 @@ module carrier_path_tb
       end
       if (beat_valid === 1'b1)
         beat_checks++;
+      // the model has seen port samples up to edge e-1, whose decisions edge e loaded
       if (tx_status.frame_start !== frame_start || tx_status.missing_beat !== expected_missing.exists(e)
-          || tx_status.extra_beat !== expected_extra.exists(e)) begin
+          || tx_status.extra_beat !== expected_extra.exists(e) || tx_status.locked !== model_locked
+          || tx_status.synced !== model_synced) begin
         errors++;
         if (errors < 20)
           $display("edge %0d: status %b", e, tx_status);
