@@ -165,11 +165,12 @@ measured carrier latency                 230 cycles, impulse centre 19,999 for
                                          20,000 at the port
 =======================================  ==========================================
 
-Seeds 1 to 12 passed with two and with three bands. Altered copies of the RTL, each with one fault (NCO
-restart a cycle early, read delay one beat short, sync hold short, a half-band
-coefficient, the second stage's rounding, a frame flag, the saturation limit,
-the frame start count, a missing history or NCO reset, the wrong restart word,
-an extra beat flagged while disabled), each failed the bench.
+Seeds 1 to 12 passed with two and with three bands. Altered copies of the RTL
+with one fault each failed the bench. The faults were an NCO restart a cycle
+early, a read delay one beat short, a short sync hold, a wrong half-band
+coefficient, wrong rounding in the second stage, a wrong frame flag, a wrong
+saturation limit, a wrong frame start count, a missing history or NCO reset,
+the wrong restart word and an extra beat flagged while disabled.
 
 Synthesis at the slow corner with a 1,000 ps clock, 30 ps of uncertainty and a
 5% late derate gave these figures.
@@ -177,13 +178,13 @@ Synthesis at the slow corner with a 1,000 ps clock, 30 ps of uncertainty and a
 =============================================  ========  =========  ===========
 block                                          cells     registers  area (um2)
 =============================================  ========  =========  ===========
-``carrier_upconverter``                        13,202    1,850      1,786.7
-``carrier_input``, ``carrier_delay`` and the   14,441    2,376      2,261.6
+``carrier_upconverter``                        12,877    1,834      1,762.5
+``carrier_input``, ``carrier_delay`` and the   14,080    2,357      2,231.2
 upconverter, with the register file
 =============================================  ========  =========  ===========
 
 Both meet the clock. The latest stage is the mixers' 16 x 8 partial products
-from the NCO output register. The upconverter alone still meets a 700 ps clock
-and misses a 600 ps clock by 16 ps, with the same stage latest, so that stage
-takes about 616 ps with estimated wires. The second half-band stage comes next.
+from the NCO output register. The upconverter alone still meets a 650 ps clock
+and misses a 600 ps clock by 56 ps with the same stage latest, so that stage
+takes about 656 ps with estimated wires, clock to output included.
 Gate-level simulation and layout of the path alone were not run.
