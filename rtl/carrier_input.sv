@@ -23,7 +23,7 @@ module carrier_input
   logic        port_valid;
 
   logic        locked;
-  logic [1:0]  slot;                         // cycles since the last beat slot, held at 3 while unlocked
+  logic [1:0]  slot;                         // cycles since the last beat less one, held at 3
   logic        sync_pending;
   logic [7:0]  sync_hold;
   logic        synced;
@@ -123,7 +123,7 @@ module carrier_input
       checked_missing <= slot_beat && !port_valid;
       checked_extra <= tx_config.enable && locked && (slot != 2'd3) && port_valid;
       checked_sync <= sync_beat;
-      checked_framed <= beat && synced && tx_config.enable;
+      checked_framed <= beat && synced;
     end
   end
 
