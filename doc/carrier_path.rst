@@ -179,7 +179,7 @@ Synthesis at the slow corner with a 1,000 ps clock, 30 ps of uncertainty and a
 block                                          cells     registers  area (um2)
 =============================================  ========  =========  ===========
 ``carrier_upconverter``                        12,877    1,834      1,762.5
-``carrier_input``, ``carrier_delay`` and the   14,080    2,357      2,231.2
+``carrier_input``, ``carrier_delay`` and the   14,070    2,357      2,237.6
 upconverter, with the register file
 =============================================  ========  =========  ===========
 
