@@ -845,6 +845,12 @@ module rls_engine_tb;
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
 
+    // OUTPUTS OUT OF RESET
+    repeat (2) @(posedge clk);
+    check(!$isunknown({band_status, history_request, history_address, error_read_enable, error_read_address,
+                       ring_index, weight_read_term, weight_write, weight_term, weight_data, weight_commit}),
+          "no output is unknown after reset");
+
     // HOLDS BEFORE THE FRAME
     wait_samples(2);
     for (int b = 0; b < B; b++)
