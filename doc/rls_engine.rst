@@ -40,7 +40,8 @@ the update then completes.
 The Gray count of each error buffer passes a ``sync_cell`` and is converted
 to binary. A step of one counts as one new entry, and only after the latest
 ``obs_acknowledged``. Any other change of the count means that the obs side
-was reset, and the entries counted so far are dropped. A sync also drops
+was reset. The entries counted so far are then dropped, and counting starts
+again at the acknowledge of the realignment. A sync also drops
 them and waits for the next acknowledge.
 
 Holds
@@ -215,10 +216,10 @@ The test asks for a fall of at least 30 dB in each convergence run.
 
 Synthesis of the unit alone with two bands (``unit-rls-synth``, slow corner,
 1.0 GHz, ports with a quarter period for the wires to the neighbours) gives
-24,607 cells, 4,769 of them registers, and 4,162 um2 of cells besides the two
-``P`` macros. By the synthesis estimate of the layout the clock is met with
-12 ps to spare, on a multiplier slice. The accumulator loop arrives at
-850 ps against 940 ps required, 90 ps of slack. The four multipliers take a
+24,719 cells, 4,769 of them registers and 17 clock gates, and 4,172 um2 of
+cells besides the two ``P`` macros. By the synthesis estimate of the layout
+the clock is met with 4 ps to spare, on a multiplier slice. The accumulator
+loop arrives at 836 ps against 940 ps required, 104 ps of slack. The four multipliers take a
 quarter of the area and the registers a third. The figures are from
 synthesis only, and the macros' timing rests on their typical view.
 

@@ -89,7 +89,7 @@ module rls_band_control
 
   // ERROR ENTRIES SINCE THE ACKNOWLEDGE
   // Only a step of one is a new entry. Any other change of the count means that the obs
-  // side was reset, so the entries before it no longer count.
+  // side was reset, so the entries before it no longer count and a realignment will follow.
   logic [7:0]  count_synchronized;
   logic [7:0]  count;
   logic [7:0]  count_before;
@@ -126,6 +126,7 @@ module rls_band_control
         awaiting_acknowledge <= 1'b0;
         entries <= '0;
       end else if (count_step > 8'd1) begin
+        awaiting_acknowledge <= 1'b1;
         entries <= '0;
       end else if (new_entry && !awaiting_acknowledge && entries != '1) begin
         entries <= entries + 7'd1;
