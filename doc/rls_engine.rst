@@ -147,7 +147,9 @@ cycle  stage
 
 The accumulator loop is the one path that is not pipelined. The multiplier
 slices are 11 bits wide because a 32 x 16 slice left no margin at the slow
-corner.
+corner. The basis vector and each entry of ``pi`` and ``k`` load once per
+update, so they sit behind ``clock_gate`` wrappers. Their test enable is tied
+low, since the unit has no scan enable port, and scan insertion rewires it.
 
 Schedule
 --------
@@ -232,6 +234,9 @@ Open points
   waiting for its swap, but it cannot see a swap that a host commit left
   pending. The ``P`` write after ``rls_enable`` rises takes longer than any
   such wait.
+* The engine takes ``sample_index`` as held between beats, and takes the
+  basis history and the ring as holding ``U[j]`` and ``yr[j]`` one band
+  sample after the last beat of sample ``j``.
 * The candidate is two band samples behind the running index. An obs side
   that lags by more than that makes the tag check fail until the entry
   arrives, which delays the update but takes no wrong pair.
