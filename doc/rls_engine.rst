@@ -41,8 +41,8 @@ The Gray count of each error buffer passes a ``sync_cell`` and is converted
 to binary. A step of one counts as one new entry, and only after the latest
 ``obs_acknowledged``. Any other change of the count means that the obs side
 was reset. The entries counted so far are then dropped, and counting starts
-again at the acknowledge of the realignment. A sync also drops
-them and waits for the next acknowledge.
+again at the acknowledge of the realignment. A sync also drops them and
+waits for the next acknowledge.
 
 Holds
 -----
@@ -55,7 +55,8 @@ reason  the band is held while
 1       ``rls_enable`` is low, or no sync has started a frame
 2       the loop-correction word is not valid
 3       fewer than ``D + 8`` entries have arrived since the
-        acknowledge, or the acknowledge of a sync is still due
+        acknowledge, or an acknowledge is due after a sync or
+        after the obs side's reset
 4       the candidate ``j`` is below 8 in the current frame
 5       the candidate has been used, or its entry failed the tag
         check and no entry has arrived since
