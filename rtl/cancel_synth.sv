@@ -1,0 +1,363 @@
+// Weighted anti-signal of one band, interpolated to the composite rate and mixed up to the band.
+module cancel_synth
+  import albacore_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         frame_start,
+  input  logic         basis_valid,
+  input  logic [15:0]  basis_index,
+  input  logic [255:0] basis,
+  input  band_config_t band_config,
+  output logic [31:0]  anti_signal,
+  input  logic         apb_weight_write,
+  input  logic [2:0]   apb_weight_term,
+  input  logic [47:0]  apb_weight_data,
+  input  logic         apb_weight_commit,
+  input  logic [2:0]   weight_read_term,
+  output logic [47:0]  weight_read_data,
+  input  logic         rls_weight_write,
+  input  logic [2:0]   rls_weight_term,
+  input  logic [47:0]  rls_weight_data,
+  input  logic         rls_weight_commit,
+  input  logic [2:0]   rls_read_term,
+  output logic [47:0]  rls_read_data,
+  output logic         weight_swapped,
+  input  logic [15:0]  ring_index,
+  output logic [47:0]  ring_data,
+  output logic         ring_hit
+);
+
+  // Cycles are counted from the cycle in which basis_valid is high. The
+  // vector is read from the generator's register in cycles 16 to 23, which
+  // ends before the next vector can start to move in (cycle 28), and the
+  // comb output enters the interpolator in cycle 57.
+  localparam logic [4:0] VECTOR_START = 5'd14;   // counter value in cycle 15
+  localparam int INSERT_DELAY = 27;              // from ya in cycle 30
+  localparam int RESTART_DELAY = 219;            // frame_start to the band NCO restart
+
+  // FRAME STATE
+  logic frame_running;
+  logic clear_armed;                             // the first vector of the new frame is still to come
+
+  // VECTOR SEQUENCE
+  logic [4:0]  sequence_count;
+  logic        sequence_active;
+  logic        vector_start;
+  logic        vector_clear;
+  logic [15:0] vector_index;
+
+  assign vector_start = sequence_active && (sequence_count == VECTOR_START);
+  assign vector_clear = clear_armed && (vector_index == 16'd0) && band_config.words_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_count <= '0;
+      sequence_active <= 1'b0;
+      frame_running <= 1'b0;
+      clear_armed <= 1'b0;
+    end else begin
+      if (basis_valid) begin
+        sequence_count <= '0;
+        sequence_active <= 1'b1;
+      end else if (sequence_active) begin
+        sequence_count <= sequence_count + 5'd1;
+        sequence_active <= !vector_start;
+      end
+
+      if (frame_start) begin
+        frame_running <= 1'b1;
+      end
+
+      if (frame_start) begin
+        clear_armed <= 1'b1;
+      end else if (vector_start && (vector_index == 16'd0)) begin
+        clear_armed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (basis_valid) begin
+      vector_index <= basis_index;
+    end
+  end
+
+  // WEIGHT BANKS
+  logic [2:0]  mac_term;
+  logic        mac_active;
+  logic [47:0] vector_weight;
+
+  weight_banks u_weights (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rls_write     (rls_weight_write),
+    .rls_term      (rls_weight_term),
+    .rls_data      (rls_weight_data),
+    .apb_write     (apb_weight_write),
+    .apb_term      (apb_weight_term),
+    .apb_data      (apb_weight_data),
+    .commit        (rls_weight_commit || apb_weight_commit),
+    .frame_running (frame_running),
+    .vector_start  (vector_start),
+    .clear         (vector_clear),
+    .swapped       (weight_swapped),
+    .vector_term   (mac_term),
+    .vector_weight (vector_weight),
+    .rls_read_term (rls_read_term),
+    .rls_read_data (rls_read_data),
+    .apb_read_term (weight_read_term),
+    .apb_read_data (weight_read_data)
+  );
+
+  // WEIGHTING
+  // y = sum of conj(w) * U is formed as the conjugate of sum of w * conj(U),
+  // so the 17-bit negation is on the basis side.
+  logic [23:0] weight_i;
+  logic [23:0] weight_q;
+  logic [16:0] term_i;
+  logic [16:0] term_q;
+  logic [40:0] product_i;
+  logic [40:0] product_q;
+  logic [3:0]  product_valid;
+  logic [3:0]  product_first;
+  logic [3:0]  product_last;
+  logic [15:0] vector_term_i;
+  logic [15:0] vector_term_q;
+
+  assign vector_term_i = basis[32*mac_term +: 16];
+  assign vector_term_q = basis[32*mac_term + 16 +: 16];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_term <= '0;
+      mac_active <= 1'b0;
+      product_valid <= '0;
+      product_first <= '0;
+      product_last <= '0;
+    end else begin
+      if (vector_start) begin
+        mac_active <= 1'b1;
+        mac_term <= '0;
+      end else if (mac_active) begin
+        mac_term <= mac_term + 3'd1;
+        mac_active <= (mac_term != 3'd7);
+      end
+      product_valid <= {product_valid[2:0], mac_active};
+      product_first <= {product_first[2:0], mac_active && (mac_term == 3'd0)};
+      product_last <= {product_last[2:0], mac_active && (mac_term == 3'd7)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight_i <= vector_weight[23:0];
+    weight_q <= vector_weight[47:24];
+    term_i <= {vector_term_i[15], vector_term_i};
+    term_q <= 17'd0 - {vector_term_q[15], vector_term_q};
+  end
+
+  complex_multiplier #(
+    .A_WIDTH   (24),
+    .B_WIDTH   (17),
+    .SHIFT     (0),
+    .OUT_WIDTH (41)
+  ) u_weighting (
+    .clk (clk),
+    .a_i (weight_i),
+    .a_q (weight_q),
+    .b_i (term_i),
+    .b_q (term_q),
+    .y_i (product_i),
+    .y_q (product_q)
+  );
+
+  // ACCUMULATION
+  // Eight products of up to 2^39 need 44 bits.
+  logic signed [43:0] sum_i;
+  logic signed [43:0] sum_q;
+  logic               sum_done;
+
+  always_ff @(posedge clk) begin
+    if (product_valid[3]) begin
+      sum_i <= (product_first[3] ? 44'sd0 : sum_i) + 44'(signed'(product_i));
+      sum_q <= (product_first[3] ? 44'sd0 : sum_q) - 44'(signed'(product_q));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_done <= 1'b0;
+    end else begin
+      sum_done <= product_valid[3] && product_last[3];
+    end
+  end
+
+  // ROUNDING
+  logic signed [44:0] anti_sum_i;
+  logic signed [44:0] anti_sum_q;
+  logic signed [44:0] applied_sum_i;
+  logic signed [44:0] applied_sum_q;
+  logic               rounded;
+  logic               anti_valid;
+  logic [31:0]        anti_sample;               // ya, {Q, I}
+  logic [47:0]        applied;                   // yr, {Q, I}
+
+  function automatic logic [15:0] saturate16(logic signed [24:0] value);
+    if (value > 25'sd32767)
+      return 16'h7fff;
+    else if (value < -25'sd32768)
+      return 16'h8000;
+    else
+      return value[15:0];
+  endfunction
+
+  function automatic logic [23:0] saturate24(logic signed [32:0] value);
+    if (value > 33'sd8388607)
+      return 24'h7fffff;
+    else if (value < -33'sd8388608)
+      return 24'h800000;
+    else
+      return value[23:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (sum_done) begin
+      anti_sum_i <= 45'sd524288 - 45'(sum_i);
+      anti_sum_q <= 45'sd524288 - 45'(sum_q);
+      applied_sum_i <= 45'(sum_i) + 45'sd2048;
+      applied_sum_q <= 45'(sum_q) + 45'sd2048;
+    end
+    if (rounded) begin
+      anti_sample <= {saturate16(anti_sum_q[44:20]), saturate16(anti_sum_i[44:20])};
+      applied <= {saturate24(applied_sum_q[44:12]), saturate24(applied_sum_i[44:12])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rounded <= 1'b0;
+      anti_valid <= 1'b0;
+    end else begin
+      rounded <= sum_done;
+      anti_valid <= rounded;
+    end
+  end
+
+  // APPLIED VALUE RING
+  // Only indices with j mod 8 = 0 are kept, so entry (j >> 3) mod 16 needs
+  // j[15:7] as its tag.
+  logic [47:0] ring_value [RING_ENTRIES];
+  logic [8:0]  ring_tag [RING_ENTRIES];
+  logic [RING_ENTRIES-1:0] ring_filled;
+  logic [15:0] applied_index;
+  logic [3:0]  read_entry;
+
+  always_ff @(posedge clk) begin
+    if (vector_start) begin
+      applied_index <= vector_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_filled <= '0;
+    end else if (anti_valid && (applied_index[2:0] == 3'd0)) begin
+      ring_filled[applied_index[6:3]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (anti_valid && (applied_index[2:0] == 3'd0)) begin
+      ring_value[applied_index[6:3]] <= applied;
+      ring_tag[applied_index[6:3]] <= applied_index[15:7];
+    end
+  end
+
+  assign read_entry = ring_index[6:3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_hit <= 1'b0;
+      ring_data <= '0;
+    end else begin
+      ring_hit <= ring_filled[read_entry] && (ring_tag[read_entry] == ring_index[15:7]) && (ring_index[2:0] == 3'd0);
+      ring_data <= ring_filled[read_entry] ? ring_value[read_entry] : '0;
+    end
+  end
+
+  // INTERPOLATOR
+  logic [31:0] interpolated;
+
+  cic_interpolator #(
+    .INSERT_DELAY (INSERT_DELAY)
+  ) u_interpolator (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample_valid (anti_valid),
+    .sample       (anti_sample),
+    .interpolated (interpolated)
+  );
+
+  // BAND NCO
+  logic [7:0]  restart_count;
+  logic        restart_pending;
+  logic        restart;
+  logic [31:0] band_word;
+  logic [15:0] cosine;
+  logic [15:0] sine;
+
+  assign restart = restart_pending && (restart_count == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_count <= '0;
+      restart_pending <= 1'b0;
+    end else if (frame_start) begin
+      restart_count <= 8'(RESTART_DELAY - 1);
+      restart_pending <= 1'b1;
+    end else if (restart_pending) begin
+      restart_count <= restart_count - 8'd1;
+      restart_pending <= !restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_word <= band_config.band_freq + (band_config.band_freq << 1);
+  end
+
+  nco u_nco (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .advance  (1'b1),
+    .restart  (restart),
+    .new_word (band_word),
+    .cosine   (cosine),
+    .sine     (sine)
+  );
+
+  // MIXER AND OUTPUT
+  logic [15:0] mixed_i;
+  logic [15:0] mixed_q;
+  logic        band_enable;
+
+  complex_multiplier u_mixer (
+    .clk (clk),
+    .a_i (interpolated[15:0]),
+    .a_q (interpolated[31:16]),
+    .b_i (cosine),
+    .b_q (sine),
+    .y_i (mixed_i),
+    .y_q (mixed_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_enable <= 1'b0;
+      anti_signal <= '0;
+    end else begin
+      band_enable <= band_config.band_enable;
+      anti_signal <= band_enable ? {mixed_q, mixed_i} : '0;
+    end
+  end
+
+endmodule
