@@ -198,7 +198,8 @@ checks ``P`` after each initialization, the hold reasons and that no pair is
 taken while a hold applies or from an entry written before the acknowledge,
 the discard on a sync, ``P`` under the bound without excitation (``P00``
 becomes exactly ``delta (1 + 2^-m)`` after one update, and stops growing once
-above the bound), skipped updates for ``alpha <= 0``, an entry with a wrong
+above the bound), sums of steps 4 and 5 that saturate, ``r`` clipped at
+``alpha <= 2^15``, skipped updates for ``alpha <= 0``, an entry with a wrong
 tag, a realignment of the obs side, the probe sums over 64 pairs and, with a
 leakage model ``e = G (d - yr)``, convergence from zero weights for a basis of
 phase 1, j, -1, -j and random phases and for eight random terms. The run
@@ -207,15 +208,18 @@ phase 1, j, -1, -j and random phases and for eight random terms. The run
 =====================================================  ============  ============  ============
 figure (seed 1)                                        one band      two bands     three bands
 =====================================================  ============  ============  ============
-checks passed, failed                                  3683, 0       8513, 0       13467, 0
+checks passed, failed                                  3918, 0       8792, 0       14198, 0
 longest update, error read to commit                   215 cycles    215 cycles    215 cycles
-longest wait from a new pair to its commit             240 cycles    436 cycles    654 cycles
+longest wait from a new pair to its commit             237 cycles    436 cycles    654 cycles
 limit, 256 x ``NUM_BANDS``                             256           512           768
-least error power fall, term 0 only, 12 updates        57.6 dB       57.6 dB       56.3 dB
-least error power fall, eight terms, 40 updates        52.4 dB       44.9 dB       41.8 dB
+least error power fall, term 0 only, 12 updates        50.1 dB       50.1 dB       50.1 dB
+least error power fall, eight terms, 40 updates        53.3 dB       46.3 dB       50.6 dB
 =====================================================  ============  ============  ============
 
-The test asks for a fall of at least 30 dB in each convergence run.
+A fall compares the mean error power of the first four updates after
+``rls_enable`` rises with that of the last four, and the test asks for at
+least 30 dB in each convergence run. With the conjugate left out of step 8
+the same runs diverge at every phase.
 
 Synthesis of the unit alone with two bands (``unit-rls-synth``, slow corner,
 1.0 GHz, ports with a quarter period for the wires to the neighbours) gives

@@ -148,6 +148,8 @@ module rls_engine_tb;
   int          gain_im [B];
 
   // MODEL OF P
+  int          model_saturations = 0;        // sums of steps 4 and 5 that saturated
+  int          model_clips = 0;              // reciprocals clipped to 2^31 - 1
   int          model_p_re [B][8][8];
   int          model_p_im [B][8][8];
   bit          model_p_valid [B];
@@ -163,7 +165,7 @@ module rls_engine_tb;
   int          available_since [B];          // status first showed a new pair without a hold
   int          service_most [B];
   int          updates_since_enable [B];
-  int          first_power [B];
+  int          powers [B][64];               // error power of each update since rls_enable rose
   int          update_gap_most [B];
   int          reason_seen [B][6];
 
@@ -451,8 +453,12 @@ module rls_engine_tb;
       sum_re = 0;
       sum_im = 0;
       for (int t = 0; t < TERMS; t++) begin
-        sum_re = sat(sum_re + ((wide_t'(model_p_re[b][i][t]) * ur[t] - wide_t'(model_p_im[b][i][t]) * ui[t]) >>> 8), 40);
-        sum_im = sat(sum_im + ((wide_t'(model_p_re[b][i][t]) * ui[t] + wide_t'(model_p_im[b][i][t]) * ur[t]) >>> 8), 40);
+        t_re = sum_re + ((wide_t'(model_p_re[b][i][t]) * ur[t] - wide_t'(model_p_im[b][i][t]) * ui[t]) >>> 8);
+        t_im = sum_im + ((wide_t'(model_p_re[b][i][t]) * ui[t] + wide_t'(model_p_im[b][i][t]) * ur[t]) >>> 8);
+        sum_re = sat(t_re, 40);
+        sum_im = sat(t_im, 40);
+        if (sum_re != t_re || sum_im != t_im)
+          model_saturations++;
       end
       pr[i] = rs(sum_re, 7, 32);
       pim[i] = rs(sum_im, 7, 32);
@@ -460,8 +466,12 @@ module rls_engine_tb;
 
     // step 5
     sum_re = 0;
-    for (int i = 0; i < TERMS; i++)
-      sum_re = sat(sum_re + ((ur[i] * pr[i] + ui[i] * pim[i]) >>> 8), 40);
+    for (int i = 0; i < TERMS; i++) begin
+      t_re = sum_re + ((ur[i] * pr[i] + ui[i] * pim[i]) >>> 8);
+      sum_re = sat(t_re, 40);
+      if (sum_re != t_re)
+        model_saturations++;
+    end
     alpha = wide_t'(lambda_of(m)) + rs(sum_re, 7, 32);
     x.skip = (alpha <= 0);
     if (x.skip)
@@ -469,8 +479,10 @@ module rls_engine_tb;
 
     // steps 6 to 8
     r = (wide_t'(1) <<< 46) / alpha;
-    if (r > 64'sd2147483647)
+    if (r > 64'sd2147483647) begin
       r = 64'sd2147483647;
+      model_clips++;
+    end
     for (int i = 0; i < TERMS; i++) begin
       kr[i] = rs(pr[i] * r, 30, 32);
       ki[i] = rs(pim[i] * r, 30, 32);
@@ -668,9 +680,9 @@ module rls_engine_tb;
           update_gap_most[b] = job_start - last_update_start[b];
         last_update_start[b] = job_start;
       end
+      if (updates_since_enable[b] < 64)
+        powers[b][updates_since_enable[b]] = job_result.power;
       updates_since_enable[b]++;
-      if (updates_since_enable[b] == 1)
-        first_power[b] = job_result.power;
       job_band = -1;
       check_p(b, "after an update");
       @(posedge clk);
@@ -682,6 +694,9 @@ module rls_engine_tb;
     end else begin
       check(job_writes == 0 && job_commits == 0,
             $sformatf("band %0d job without an update wrote %0d weights", b, job_writes));
+      // a skipped or failed pair is no pair for the update interval
+      if (update)
+        restart_gap(b);
       if (!update && pair_ok) begin
         probe_corr_re[b] += field(256'(probe_entry), 0, 24) * wide_t'(field(256'(probe_ring), 0, 24))
                           + field(256'(probe_entry), 24, 24) * wide_t'(field(256'(probe_ring), 24, 24));
@@ -781,7 +796,6 @@ module rls_engine_tb;
   // TESTS
   initial begin
     int previous;
-    int power_end;
     int stalled;
     real c_norm;
 
@@ -950,6 +964,28 @@ module rls_engine_tb;
     for (int b = 0; b < B; b++)
       wait_updates(b, 2);
 
+    // SATURATED SUMS
+    // With P near full scale the sums of steps 4 and 5 pass 40 bits.
+    previous = model_saturations;
+    band_config[0].delta <= 32'h7FFF_0000;
+    set_enable(0, 1'b0);
+    wait_samples(2);
+    set_enable(0, 1'b1);
+    wait_updates(0, 3);
+    check(model_saturations > previous, "the sums of steps 4 and 5 saturated");
+
+    // RECIPROCAL AT ITS LIMIT
+    // A small negative delta brings alpha to 2^15 or below, where r is clipped.
+    previous = model_clips;
+    band_config[0].delta <= -32'(9830);
+    for (int attempt = 0; attempt < 8 && model_clips == previous; attempt++) begin
+      set_enable(0, 1'b0);
+      wait_samples(2);
+      set_enable(0, 1'b1);
+      wait_samples(8 * 3);
+    end
+    check(model_clips > previous, "r was clipped to 2^31 - 1");
+
     // UPDATE SKIPPED FOR ALPHA AT OR BELOW ZERO
     band_config[0].delta <= -32'(1000 << 16);
     set_enable(0, 1'b0);
@@ -1012,14 +1048,25 @@ module rls_engine_tb;
       wait_samples(16 + 9 * B);
       for (int b = 0; b < B; b++)
         set_enable(b, 1'b1);
+      // mean error power of the first four updates against the last four
       for (int b = 0; b < B; b++) begin
-        while (updates_since_enable[b] < ((mode[b] == MODE_TERMS) ? 40 : 12))
+        int count;
+        real early;
+        real late;
+        count = (mode[b] == MODE_TERMS) ? 40 : 12;
+        while (updates_since_enable[b] < count)
           @(posedge clk);
-        power_end = int'(band_status[b].error_power);
-        $display("rls_engine: band %0d %s phase %0d, error power %0d after the first update and %0d after %0d", b, (mode[b] == MODE_TERMS) ? "all terms" : "term 0", phase_kind[b], first_power[b], power_end, updates_since_enable[b]);
-        check(first_power[b] > 0 && real'(power_end) < real'(first_power[b]) / 1000.0,
-              $sformatf("band %0d %s phase %0d: error power %0d falls to %0d", b,
-                        (mode[b] == MODE_TERMS) ? "all terms" : "term 0", phase_kind[b], first_power[b], power_end));
+        early = 0.0;
+        late = 0.0;
+        for (int n = 0; n < 4; n++) begin
+          early += real'(powers[b][n]) / 4.0;
+          late += real'(powers[b][count - 4 + n]) / 4.0;
+        end
+        $display("rls_engine: band %0d %s phase %0d, mean error power %0.0f in the first four updates and %0.1f in updates %0d to %0d",
+                 b, (mode[b] == MODE_TERMS) ? "all terms" : "term 0", phase_kind[b], early, late, count - 3, count);
+        check(early > 0.0 && late < early / 1000.0,
+              $sformatf("band %0d %s phase %0d: mean error power %0.0f falls to %0.1f", b,
+                        (mode[b] == MODE_TERMS) ? "all terms" : "term 0", phase_kind[b], early, late));
       end
     end
 
