@@ -218,8 +218,8 @@ least error power fall, eight terms, 40 updates        53.3 dB       46.3 dB    
 
 A fall compares the mean error power of the first four updates after
 ``rls_enable`` rises with that of the last four, and the test asks for at
-least 30 dB in each convergence run. With the conjugate left out of step 8
-the same runs diverge at every phase.
+least 30 dB in each convergence run. A copy of the engine with the conjugate
+left out of step 8, run by hand, fails every one of these runs.
 
 Synthesis of the unit alone with two bands (``unit-rls-synth``, slow corner,
 1.0 GHz, ports with a quarter period for the wires to the neighbours) gives
