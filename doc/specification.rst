@@ -353,7 +353,7 @@ the ring, and ``lambda`` from the table below:
 5. ``alpha = lambda + rs(acc, 7, 32)`` with ``acc = sum over i of
    (ui_i*pi_i.re + uq_i*pi_i.im) >>> 8``, where the two real products of a
    term are summed before the shift. If ``alpha <= 0`` the update is skipped
-   and counted.
+   and ``BAND_UPDATE_COUNT`` does not advance.
 6. ``r = min(floor(2^46 / alpha), 2^31 - 1)`` by a serial division.
 7. ``k_i = rs(pi_i * r, 30, 32)`` (real times complex).
 8. ``w_i = sat_24(w_i + rs(k_i * conj(ea), 19, 25))``, written to the idle
