@@ -49,14 +49,14 @@ set_output_delay {*}$scan_reference -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_reference -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
-# While the chains shift, every port flop takes SI, the tester holds the functional inputs
-# and it reads no functional output. One scan_clk period bounds each wire, without hold.
+# While the chains shift, the tester holds the functional inputs and reads no functional
+# output, but the port flops run on scan_clk, so these ports keep the scan budget.
 set functional_inputs [get_ports {car_tdata[*] car_tvalid obs_data_i[*] obs_data_q[*] apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
 set functional_outputs [get_ports {dac_data[*] apb_rdata[*] apb_ready apb_slverr}]
-set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
-set_false_path -hold -from $functional_inputs
-set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
-set_false_path -hold -to $functional_outputs
+set_input_delay {*}$scan_reference -max 5000 $functional_inputs
+set_input_delay {*}$scan_reference -min 0 $functional_inputs
+set_output_delay {*}$scan_reference -max 5000 $functional_outputs
+set_output_delay {*}$scan_reference -min 0 $functional_outputs
 
 # RESETS
 # With the synchronizers bypassed, each reset port reaches every flop of its domain

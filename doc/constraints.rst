@@ -117,6 +117,11 @@ before. Every minimum delay is 0.
      - shift
      - 5000
      - 5000
+   * - carrier, observation, DAC and APB ports
+     - ``scan_clk``
+     - shift
+     - 5000
+     - 5000
 
 The tester drives ``scan_in`` and samples ``scan_out`` at the chip's pins on
 ``scan_clk``. We leave half of the 10 ns shift period outside the block for
@@ -124,10 +129,12 @@ pads, package and tester skew. The other half covers the wires between the
 south edge and the chain heads and tails, which is far more than a 200 um
 block needs.
 
-The APB side runs on ``scan_clk`` in capture and keeps its functional budget
-there. The specification's limits give APB budgets for mission mode only, so
-the sign-off configuration states the capture budget and the scan budget
-itself.
+While the chains shift, the tester holds the functional inputs and reads no
+functional output. The port flops still run on ``scan_clk``, so those ports
+keep the scan budget rather than becoming asynchronous inputs. The APB side
+runs on ``scan_clk`` in capture and keeps its functional budget there. The
+specification's limits give budgets for the functional modes only, so the
+sign-off configuration states the test-mode budgets itself.
 
 Exceptions
 ----------
@@ -223,10 +230,6 @@ not checked.
      - func, capture
      - 1000
      - reach only the chain heads' SI pins and the chain tails, and no flop takes SI
-   * - carrier, observation and APB ports, ``dac_data``
-     - shift
-     - 10000
-     - held by the tester, and every port flop takes SI
 
 The ``scan_en`` bound is the one that at-speed test rests on. A controller
 counts four fast cycles with ``scan_en`` low before its pulse window opens,

@@ -22,9 +22,10 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# SCAN AND TEST PORT BUDGETS
-# The tester drives scan_in and samples scan_out on scan_clk with half the shift period
-# outside the block. In capture the APB side runs on scan_clk with its functional budget.
+# TEST MODE PORT BUDGETS
+# The tester drives the inputs and samples the outputs on scan_clk in shift, with half the
+# shift period outside the block. In capture the APB side runs on scan_clk with its
+# functional budget.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -33,6 +34,27 @@ input_ns = [0.0, 5.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "car_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "obs_data_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
@@ -70,6 +92,36 @@ reason = "in scan mode the reset synchronizers are bypassed and the tester drive
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_apb_regs.u_tx_source.request", "u_apb_regs.u_obs_source.request",
+        "u_apb_regs.u_tx_target.acknowledge", "u_apb_regs.u_tx_target.starting",
+        "u_apb_regs.u_obs_target.acknowledge", "u_apb_regs.u_obs_target.starting",
+        "u_clock_control.u_tx_reset_sync.u_release.stage2", "u_clock_control.u_obs_reset_sync.u_release.stage2"]
+reason = "APB handshake levels, and the far domains' released resets that end an access with an error, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_address", "u_apb_regs.held_write", "u_apb_regs.held_write_data",
+        "u_apb_regs.u_tx_target.held_data", "u_apb_regs.u_tx_target.held_error",
+        "u_apb_regs.u_obs_target.held_data", "u_apb_regs.u_obs_target.held_error"]
+reason = "access and response words are held from the request until the acknowledge and are taken only on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_band[*].u_obs_frontend.error_count_gray"]
+reason = "Gray-coded count of the entries written to each error buffer, one bit changing per entry"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_link.restart_toggle", "u_obs_link.realign_toggle", "u_obs_link.acknowledge_toggle"]
+reason = "sync, realignment and acknowledge requests between tx and obs are toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_obs_link.held_index", "u_obs_link.held_band_freq"]
+reason = "the restart index and band words are held beside the restart toggle and taken four obs cycles after it is synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["scan_occ_trigger"]
 reason = "the capture trigger is asynchronous to both fast clocks and passes a two-flop synchronizer in each clock controller"
 
@@ -77,6 +129,19 @@ reason = "the capture trigger is asynchronous to both fast clocks and passes a t
 scheme = "static"
 from = ["scan_occ_sel", "scan_occ_double"]
 reason = "the tester sets the capture domain and pulse count with the scan load and holds them until the next shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_en"]
+to = ["u_clock_control.u_tx_occ.u_scan_en_sync.stage1", "u_clock_control.u_obs_occ.u_scan_en_sync.stage1"]
+modes = ["capture"]
+reason = "each clock controller synchronizes scan_en to count four fast cycles with it low before the first pulse"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_en", "scan_in"]
+modes = ["capture"]
+reason = "scan_en settles at every scan enable within the four fast cycles that the controllers wait, and scan_in reaches only SI pins, which no capture pulse takes"
 
 # SCAN INSERTION
 [[inserted]]
