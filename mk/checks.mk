@@ -1,0 +1,62 @@
+# OWN CHECKS
+OPENROAD      ?= openroad
+STA           ?= sta
+PLATFORM_DIR  ?= /opt/orfs/flow/platforms/asap7
+CHECKS_BUILD   = $(BUILD)/checks
+CHECKS_FLOW    = $(BUILD)/flow/results/asap7/albacore_duc/base
+NETLIST       ?= $(CHECKS_FLOW)/1_2_yosys.v
+DEF           ?= $(CHECKS_FLOW)/3_place_gp.def
+
+# $(call checks_run,TOOL,SCRIPT,INPUT VARIABLE,LOG,NAME) runs one check script and passes on a zero exit and
+# its PASS line only, so a crash or a missing report is a failure.
+checks_run = mkdir -p $(dir $(4)) \
+  && PLATFORM_DIR=$(PLATFORM_DIR) $(3) $(1) -no_init -no_splash -exit $(2) > $(4) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL)|^$(5):|^(tx|obs)_clk:' $(4); \
+  test $$status -eq 0 && grep -q '^PASS $(5)$$' $(4)
+
+.PHONY: xcheck xcheck-negative controller-coverage controller-coverage-negative vt-share vt-share-negative
+
+# FOUR-STATE RESET CHECK
+xcheck: xcheck-sim
+
+xcheck-negative: xcheck-sim-negative
+
+# CONTROLLER COVERAGE
+# The rules read what the flow has left and build nothing, so a missing netlist or layout fails here.
+controller-coverage:
+	test -f $(NETLIST) || { echo "no netlist at $(NETLIST)"; exit 1; }
+	$(call checks_run,$(STA),scripts/check_controller_coverage.tcl,CHECK_NETLIST=$(NETLIST),$(CHECKS_BUILD)/controller_coverage.log,controller coverage)
+
+# The bad input wires the clock pin of the first tx register block flop straight to the tx_clk port.
+controller-coverage-negative:
+	test -f $(NETLIST) || { echo "no netlist at $(NETLIST)"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/negative
+	python3 -c 'import re, sys; \
+	  text, count = re.subn(r"(\\u_config_tx\.\S+\s+\(\s*(?:\.\w+\([^()]*\),\s*)*?\.CLK\()[^()]*\)", r"\1tx_clk)", open(sys.argv[1]).read(), count=1); \
+	  assert count == 1, "no tx register block flop found"; \
+	  open(sys.argv[2], "w").write(text)' $(NETLIST) $(CHECKS_BUILD)/negative/raw_clock.v
+	if $(call checks_run,$(STA),scripts/check_controller_coverage.tcl,CHECK_NETLIST=$(CHECKS_BUILD)/negative/raw_clock.v,$(CHECKS_BUILD)/negative/controller_coverage.log,controller coverage); then \
+	  echo "the controller coverage check passed a flop on the raw clock"; exit 1; fi
+	grep -E '^FAIL tx_clk reaches u_config_tx\.' $(CHECKS_BUILD)/negative/controller_coverage.log
+	grep -E '^controller coverage: .* 1 offenders$$' $(CHECKS_BUILD)/negative/controller_coverage.log
+
+# SLVT SHARE
+vt-share:
+	test -f $(DEF) || { echo "no layout at $(DEF)"; exit 1; }
+	$(call checks_run,$(OPENROAD) -threads 4,scripts/check_vt_share.tcl,CHECK_DEF=$(DEF),$(CHECKS_BUILD)/vt_share.log,vt share)
+
+# The bad input swaps every third LVT or RVT standard cell of the layout to its SLVT twin, which puts the share
+# above a third whatever it was.
+vt-share-negative:
+	test -f $(DEF) || { echo "no layout at $(DEF)"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/negative
+	python3 -c 'import itertools, re, sys; \
+	  text = open(sys.argv[1]).read(); start = text.index("\nCOMPONENTS"); end = text.index("\nEND COMPONENTS"); \
+	  order = itertools.count(); \
+	  swap = lambda match: match.group(1) + ("SL" if next(order) % 3 == 0 else match.group(2)) + " "; \
+	  body = re.sub(r"^(\s*- \S+ (?!TAPCELL|FILLER|DECAP)\w+_ASAP7_75t_)(R|L) ", swap, text[start:end], flags=re.M); \
+	  assert body != text[start:end], "no cell to swap"; \
+	  open(sys.argv[2], "w").write(text[:start] + body + text[end:])' $(DEF) $(CHECKS_BUILD)/negative/slvt.def
+	if $(call checks_run,$(OPENROAD) -threads 4,scripts/check_vt_share.tcl,CHECK_DEF=$(CHECKS_BUILD)/negative/slvt.def,$(CHECKS_BUILD)/negative/vt_share.log,vt share); then \
+	  echo "the SLVT share check passed a layout above the limit"; exit 1; fi
+	grep -E '^FAIL vt share$$' $(CHECKS_BUILD)/negative/vt_share.log
