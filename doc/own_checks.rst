@@ -1,0 +1,182 @@
+Reset, clock coverage and SLVT checks
+=====================================
+
+Three targets of Albacore-DUC are not measured by the sign-off command. No
+control output may be unknown after reset, every flop and macro on
+``tx_clk`` and ``obs_clk`` must be clocked through its clock controller, and
+at most 32% of the standard cells may be SLVT. We check each of them with a
+short script of our own. Each script fails when it cannot run, and each has a
+make rule that feeds it a bad input and passes only when the check fails on
+it.
+
+======================================  ============================================  ==================================
+make rule                               check                                         bad input
+======================================  ============================================  ==================================
+``xcheck``                              four-state simulation of the RTL after reset  ``xcheck-negative``
+``controller-coverage NETLIST=...``     clock walk on a netlist or DEF                ``controller-coverage-negative``
+``vt-share DEF=...``                    cell count on a DEF or netlist                ``vt-share-negative``
+======================================  ============================================  ==================================
+
+``NETLIST`` defaults to the flow's synthesized netlist and ``DEF`` to its
+placed layout, ``1_2_yosys.v`` and ``3_place_gp.def`` under
+``build/flow/results/asap7/albacore_duc/base/``. The rules build neither, so
+a missing file fails the check. Logs go to ``build/checks/`` and
+``build/xcheck/``.
+
+Four-state reset check
+----------------------
+
+The testbench ``tests/xcheck/xcheck_tb.sv`` runs the RTL with the macro
+models under ``models/`` and the kit's cell models for the clock gate and
+mux cells. Every register starts unknown. The bench holds the block in
+mission mode and gives it unknown values wherever the specification lets an
+input be unknown.
+
+=====================================================  =======================================================
+inputs                                                 drive
+=====================================================  =======================================================
+``tx_clk``, ``obs_clk``, ``pclk``                      running at 1000, 1333.3 and 10000 ps, each with its first
+                                                       rising edge at a phase drawn from the seed
+``tx_rst_n``, ``obs_rst_n``, ``presetn``               low from time zero for their minimum lengths (see
+                                                       Resets in the specification), then high
+``scan_mode``, ``scan_en``, ``scan_clk``               low
+``scan_in``, ``scan_occ_sel``, ``scan_occ_double``,    unknown throughout, since the controllers' pulse logic is
+``scan_occ_trigger``                                   held clear in mission mode
+``car_tdata``, ``car_tvalid``                          unknown throughout, since ``CONTROL.enable`` stays low
+``obs_data_i``, ``obs_data_q``                         unknown throughout
+``apb_sel``, ``apb_enable``                            unknown until ``presetn`` rises, then low outside reads
+``apb_addr``, ``apb_write``, ``apb_wdata``             unknown outside reads, ``apb_wdata`` always
+=====================================================  =======================================================
+
+After all three resets have ended, the APB stays idle for 3000 ``tx_clk``
+cycles. Then every tx register that depends on no data input is read in
+each band, with ``OBS_STATUS``, an unmapped address, an unaligned address and
+the first band above ``NUM_BANDS``. That gives 36 reads with two bands and 48
+with three. ``OBS_SAMPLE`` follows the unknown observation input and
+``OBS_INDEX`` has no reset value, so neither is read. The run ends 200
+cycles later.
+
+======================================  ==========================================  ===================================
+output                                  sampled                                     from
+======================================  ==========================================  ===================================
+``dac_data``, ``scan_out``              every falling ``tx_clk`` edge               the fourth ``tx_clk`` rise after
+                                                                                    ``tx_rst_n`` rises
+``apb_ready``, ``apb_slverr``           every falling ``pclk`` edge                 the fourth ``pclk`` rise after
+                                                                                    ``presetn`` rises
+``apb_rdata``                           falling ``pclk`` edges with ``apb_ready``   as above
+                                        high
+======================================  ==========================================  ===================================
+
+The run passes when no sample of these outputs is X or Z, each has been
+sampled at least once, and every read has seen ``apb_ready`` within 64
+``pclk`` cycles. The bench then prints ``xcheck: 6 passed, 0 failed`` and
+exits with 0. Each read's data and error are written to the log.
+
+============================  =====  ==========  ============  =====  ======
+run                           bands  tx samples  pclk samples  reads  result
+============================  =====  ==========  ============  =====  ======
+seed 1                        2      6268        623           36     pass
+seed 2                        2      6362        632           36     pass
+seed 3                        2      6283        624           36     pass
+seed 4                        3      7276        724           48     pass
+bank select without reset     2      6268        623           36     fail
+============================  =====  ==========  ============  =====  ======
+
+For the bad input, ``xcheck-negative`` removes the reset of the weight bank
+select in a copy of ``weight_banks.sv`` under ``build/xcheck/negative/``.
+The select reaches no output until a weight is read, and the check failed
+there as intended. ``apb_rdata`` was first unknown at 4469.4 ns, on the first
+weight read, and 8 of the 36 read samples were unknown.
+
+The check does not cover the following.
+
+* The netlist has not been run. RTL simulation takes the ``else`` branch of
+  an ``if`` on an unknown condition, so it can hide an unknown that the
+  gates would pass on.
+* Every reset is asserted at time zero together with the others. A reset of
+  one domain alone, a reset in mid-traffic and writes are left to the
+  register unit test and the top-level testbench.
+* Scan mode and the at-speed capture are not run.
+
+Clock controller coverage
+-------------------------
+
+``scripts/check_controller_coverage.tcl`` reads a flat netlist in OpenSTA,
+or a netlist or DEF in OpenROAD, with the SS Liberty of the three threshold
+voltages and the macros. For each of ``tx_clk`` and ``obs_clk`` it follows
+the clock forward from the port's net through every cell that has no
+register clock pin, which takes in buffers, inverters, the clock mux cells
+and the clock gates. It stops at register clock pins, which are flop and
+latch clocks and the macros' clock pins, and it does not pass the
+controller's output. That output is the net driven by the controller's mux
+cell (``u_clock_control.u_tx_occ.u_mux.u_cell`` and the same under
+``u_obs_occ``), which is ``clk_out`` of the controller.
+
+A register clock pin reached on this walk is an offender unless its instance
+belongs to the controller itself, whose pulse logic runs on the raw clock. A
+second walk from the controller's output counts the register clock pins
+behind it.
+
+The check passes when there is no offender, both controller outputs are
+found, each has at least one register behind it, and the script ends with
+``PASS controller coverage``. It lists every offender by pin.
+
+====================================  ==========  ===========  ==========  =========  ======
+netlist                               tx behind   obs behind   own flops   offenders  result
+====================================  ==========  ===========  ==========  =========  ======
+synthesized, current RTL              29162       2776         22          0          pass
+one tx flop on the raw ``tx_clk``     29161       2776         22          1          fail
+====================================  ==========  ===========  ==========  =========  ======
+
+The flow had not written its netlist yet, so these runs used a netlist from
+the project's synthesis script and settings, made under ``build/checks/``.
+For the bad input, ``controller-coverage-negative`` connects the clock pin
+of the first flop of ``u_config_tx`` in a copy of the netlist to the
+``tx_clk`` port. The check named ``u_config_tx.read_data[0]$_DFFE_PP_/CLK``
+and failed.
+
+The walk was also run in OpenROAD on a DEF of the same netlist, with the same
+counts. A placed netlist with scan flops from an earlier RTL was walked with
+that RTL's controller cell name, which shows that scan flops are found as
+registers.
+
+The check does not cover the following.
+
+* A register whose clock pin is tied, undriven or on another clock
+  (``pclk``, ``scan_clk``) is never reached, so it is not reported.
+* A clock that reaches a data pin is not followed further.
+* A hierarchical netlist is not read. The controller's cell is not found
+  there, so the check fails.
+* The clock tree after CTS has not been checked yet.
+
+SLVT share
+----------
+
+``scripts/check_vt_share.tcl`` reads a DEF, or a Verilog netlist, with the
+kit's LEF views in OpenROAD and counts the instances by LEF class and master
+name. The standard cells are those of class ``CORE``, with tie and antenna
+cells. Well taps (``CORE WELLTAP``), fill and decap cells (``CORE
+SPACER``) and the macros (``BLOCK``) are left out and counted apart. A cell
+is SLVT when its master name ends in ``_SL``. The check prints the share and
+passes at 32% or less.
+
+======================================  ==============  ==============  =====  ====  ======
+input                                   standard cells  SLVT            taps   fill  result
+======================================  ==============  ==============  =====  ====  ======
+synthesized netlist, current RTL        157307          10391 (6.61%)   0      0     pass
+test DEF of that netlist                157307          10391 (6.61%)   5070   150   pass
+test DEF, every third cell swapped      157307          59363 (37.74%)  5070   150   fail
+======================================  ==============  ==============  =====  ====  ======
+
+The test DEF was made for this check only, with OpenROAD's tap cell
+insertion and 150 fill and decap instances added by hand, so that the cells
+left out could be seen. ``vt-share-negative`` makes its bad input from the
+DEF it is given by swapping every third LVT or RVT standard cell to its SLVT
+twin, which raises the share above a third whatever it was before.
+
+The check does not cover the following.
+
+* It counts cells and does not weigh them by area or leakage.
+* The placed layout is its default input. Repair after the clock tree and
+  routing can add SLVT cells, so the figure must be taken again on the
+  routed DEF.
