@@ -22,10 +22,9 @@ module xcheck_tb
   localparam realtime WATCHDOG = 40_000_000.0;
 
   typedef struct {
-    string   name;
-    longint  samples;
-    longint  unknown;
-    realtime first_unknown;
+    string  name;
+    longint samples;
+    longint unknown;
   } watch_t;
 
   // CLOCKS AND RESETS
@@ -173,18 +172,17 @@ module xcheck_tb
   localparam int WATCH_RDATA = 4;
 
   initial begin
-    watches[WATCH_DAC] = '{"dac_data", 0, 0, 0.0};
-    watches[WATCH_SCAN] = '{"scan_out", 0, 0, 0.0};
-    watches[WATCH_READY] = '{"apb_ready", 0, 0, 0.0};
-    watches[WATCH_SLVERR] = '{"apb_slverr", 0, 0, 0.0};
-    watches[WATCH_RDATA] = '{"apb_rdata", 0, 0, 0.0};
+    watches[WATCH_DAC] = '{"dac_data", 0, 0};
+    watches[WATCH_SCAN] = '{"scan_out", 0, 0};
+    watches[WATCH_READY] = '{"apb_ready", 0, 0};
+    watches[WATCH_SLVERR] = '{"apb_slverr", 0, 0};
+    watches[WATCH_RDATA] = '{"apb_rdata", 0, 0};
   end
 
   function automatic void sample(int index, logic unknown);
     watches[index].samples++;
     if (unknown) begin
       if (watches[index].unknown == 0) begin
-        watches[index].first_unknown = $realtime;
         $display("xcheck: %s first unknown at %0.1f ns", watches[index].name, $realtime / 1000.0);
       end
       watches[index].unknown++;
