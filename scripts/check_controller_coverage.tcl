@@ -52,9 +52,9 @@ set register_refs [dict create]
 proc is_register {cell} {
   set ref [get_property $cell ref_name]
   if {![dict exists $::register_refs $ref]} {
-    set clock_pins [get_pins -of_objects $cell -filter "direction == input"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
     set found 0
-    foreach pin $clock_pins {
+    foreach pin $inputs {
       if {[get_property $pin is_register_clock]} {
         set found 1
         break
