@@ -19,8 +19,9 @@ make rule                               check                                   
 
 ``NETLIST`` defaults to the flow's synthesized netlist and ``DEF`` to its
 placed layout, ``1_2_yosys.v`` and ``3_place_gp.def`` under
-``build/flow/results/asap7/albacore_duc/base/``. The rules build neither, so
-a missing file fails the check. Logs go to ``build/checks/`` and
+``build/flow/results/asap7/albacore_duc/base/``. OpenROAD cannot read the
+flow's own databases, so the layout is taken as DEF. The rules build
+neither input, so a missing file fails the check. Logs go to ``build/checks/`` and
 ``build/xcheck/``.
 
 Four-state reset check
