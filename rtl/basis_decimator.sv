@@ -3,7 +3,9 @@ module basis_decimator (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         term_valid,
+  input  logic         term_first,                // sync beat: integrators restart from zero
   input  logic         term_last,
+  input  logic         term_first_last,           // first output of a frame: combs restart from zero
   input  logic [1:0]   term_index,
   input  logic [31:0]  term,                     // u0 to u3 in turn, {Q, I}
   input  logic [31:0]  term_shift,
@@ -15,6 +17,8 @@ module basis_decimator (
   // Each lane holds the state of four terms in a ring of four registers that
   // turns once per term, so the head of the ring always belongs to the term
   // that is being added. This holds only while terms come in groups of four.
+  // A sync restarts the integrators from zero on the sync beat and the combs
+  // on the frame's first output, which takes the place of a reset.
 
   localparam int WIDTH = 28;
   localparam int LANES = 4;
@@ -45,6 +49,17 @@ module basis_decimator (
       return shifted[15:0];
   endfunction
 
+  // A carry-select add keeps the integrator loops well inside one cycle.
+  function automatic logic [WIDTH-1:0] add_select(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b);
+    logic [WIDTH/2:0]         low;
+    logic [WIDTH-WIDTH/2-1:0] high;
+    logic [WIDTH-WIDTH/2-1:0] high_carry;
+    low = {1'b0, a[WIDTH/2-1:0]} + {1'b0, b[WIDTH/2-1:0]};
+    high = a[WIDTH-1:WIDTH/2] + b[WIDTH-1:WIDTH/2];
+    high_carry = a[WIDTH-1:WIDTH/2] + b[WIDTH-1:WIDTH/2] + 1'b1;
+    return {low[WIDTH/2] ? high_carry : high, low[WIDTH/2-1:0]};
+  endfunction
+
   // PREVIOUS BEAT
   logic [31:0] previous [TERMS_PER_LANE];
 
@@ -62,14 +77,21 @@ module basis_decimator (
   end
 
   // TERM SHIFTS
+  logic [31:0] shifts;                          // registered copy of the configuration
   logic [3:0]  shift_low;
   logic [3:0]  shift_high;
   logic [15:0] lane [LANES];
   logic        lane_valid;
+  logic        lane_first;
   logic        lane_last;
+  logic        lane_first_last;
 
-  assign shift_low = term_shift[4*term_index +: 4];
-  assign shift_high = term_shift[16 + 4*term_index +: 4];
+  always_ff @(posedge clk) begin
+    shifts <= term_shift;
+  end
+
+  assign shift_low = shifts[4*term_index +: 4];
+  assign shift_high = shifts[16 + 4*term_index +: 4];
 
   always_ff @(posedge clk) begin
     lane[0] <= shift_saturate(term[15:0], shift_low);
@@ -81,10 +103,14 @@ module basis_decimator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
+      lane_first <= 1'b0;
       lane_last <= 1'b0;
+      lane_first_last <= 1'b0;
     end else begin
       lane_valid <= term_valid;
+      lane_first <= term_valid && term_first;
       lane_last <= term_valid && term_last;
+      lane_first_last <= term_valid && term_first_last;
     end
   end
 
@@ -92,10 +118,14 @@ module basis_decimator (
   logic [WIDTH-1:0] integrator [ORDER][LANES][TERMS_PER_LANE];
   logic [WIDTH-1:0] addend [ORDER][LANES];
   logic [ORDER-1:0] integrator_enable;
+  logic [ORDER-1:0] integrator_restart;
   logic [ORDER-1:0] integrator_valid;
+  logic [ORDER-1:0] integrator_first;
   logic [ORDER-1:0] integrator_last;
+  logic [ORDER-1:0] integrator_first_last;
 
   assign integrator_enable = {integrator_valid[ORDER-2:0], lane_valid};
+  assign integrator_restart = {integrator_first[ORDER-2:0], lane_first};
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -111,10 +141,14 @@ module basis_decimator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       integrator_valid <= '0;
+      integrator_first <= '0;
       integrator_last <= '0;
+      integrator_first_last <= '0;
     end else begin
       integrator_valid <= integrator_enable;
+      integrator_first <= integrator_restart;
       integrator_last <= {integrator_last[ORDER-2:0], lane_last};
+      integrator_first_last <= {integrator_first_last[ORDER-2:0], lane_first_last};
     end
   end
 
@@ -131,7 +165,8 @@ module basis_decimator (
       for (int level = 0; level < ORDER; level++) begin
         if (integrator_enable[level]) begin
           for (int l = 0; l < LANES; l++) begin
-            integrator[level][l][0] <= integrator[level][l][TERMS_PER_LANE-1] + addend[level][l];
+            integrator[level][l][0] <= add_select(integrator_restart[level] ? '0 : integrator[level][l][TERMS_PER_LANE-1],
+                                                  addend[level][l]);
             for (int k = 1; k < TERMS_PER_LANE; k++) begin
               integrator[level][l][k] <= integrator[level][l][k-1];
             end
@@ -146,9 +181,12 @@ module basis_decimator (
   logic [WIDTH-1:0] comb [ORDER][LANES];
   logic [WIDTH-1:0] minuend [ORDER][LANES];
   logic [ORDER-1:0] comb_enable;
+  logic [ORDER-1:0] comb_restart;
   logic [ORDER-1:0] comb_valid;
+  logic [ORDER-1:0] comb_first;
 
   assign comb_enable = {comb_valid[ORDER-2:0], integrator_valid[ORDER-1] && integrator_last[ORDER-1]};
+  assign comb_restart = {comb_first[ORDER-2:0], integrator_valid[ORDER-1] && integrator_first_last[ORDER-1]};
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -164,6 +202,7 @@ module basis_decimator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       comb_valid <= '0;
+      comb_first <= '0;
       for (int level = 0; level < ORDER; level++) begin
         for (int l = 0; l < LANES; l++) begin
           for (int k = 0; k < TERMS_PER_LANE; k++) begin
@@ -173,6 +212,7 @@ module basis_decimator (
       end
     end else begin
       comb_valid <= comb_enable;
+      comb_first <= comb_restart;
       for (int level = 0; level < ORDER; level++) begin
         if (comb_enable[level]) begin
           for (int l = 0; l < LANES; l++) begin
@@ -191,7 +231,7 @@ module basis_decimator (
   always_ff @(posedge clk) begin
     for (int level = 0; level < ORDER; level++) begin
       for (int l = 0; l < LANES; l++) begin
-        comb[level][l] <= minuend[level][l] - comb_delay[level][l][TERMS_PER_LANE-1];
+        comb[level][l] <= minuend[level][l] - (comb_restart[level] ? '0 : comb_delay[level][l][TERMS_PER_LANE-1]);
       end
     end
   end

@@ -37,42 +37,63 @@ module basis_generator
     end
   end
 
+  // FIRST OUTPUT OF A FRAME
+  logic first_pending;
+  logic first_last;
+
+  assign first_last = sample_last && first_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_pending <= 1'b0;
+    end else if (beat_accepted) begin
+      first_pending <= frame_start || (first_pending && !sample_last);
+    end
+  end
+
   // PRODUCTS AND TERMS
   logic        term_valid;
+  logic        term_first;
   logic        term_last;
+  logic        term_first_last;
   logic [1:0]  term_index;
   logic [31:0] term;
 
   basis_products u_products (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .beat_valid    (beat_accepted),
-    .beat_data     (beat_data),
-    .beat_first    (frame_start),
-    .beat_last     (sample_last),
-    .carrier0_freq (tx_config.carrier0_freq),
-    .carrier1_freq (tx_config.carrier1_freq),
-    .product       (band_config.product),
-    .band_freq     (band_config.band_freq),
-    .term_valid    (term_valid),
-    .term_last     (term_last),
-    .term_index    (term_index),
-    .term          (term)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .beat_valid      (beat_accepted),
+    .beat_data       (beat_data),
+    .beat_first      (frame_start),
+    .beat_last       (sample_last),
+    .beat_first_last (first_last),
+    .carrier0_freq   (tx_config.carrier0_freq),
+    .carrier1_freq   (tx_config.carrier1_freq),
+    .product         (band_config.product),
+    .band_freq       (band_config.band_freq),
+    .term_valid      (term_valid),
+    .term_first      (term_first),
+    .term_last       (term_last),
+    .term_first_last (term_first_last),
+    .term_index      (term_index),
+    .term            (term)
   );
 
   // DECIMATION
   logic decimated_valid;
 
   basis_decimator u_decimator (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .term_valid  (term_valid),
-    .term_last   (term_last),
-    .term_index  (term_index),
-    .term        (term),
-    .term_shift  (band_config.term_shift),
-    .basis_valid (decimated_valid),
-    .basis       (basis)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .term_valid      (term_valid),
+    .term_first      (term_first),
+    .term_last       (term_last),
+    .term_first_last (term_first_last),
+    .term_index      (term_index),
+    .term            (term),
+    .term_shift      (band_config.term_shift),
+    .basis_valid     (decimated_valid),
+    .basis           (basis)
   );
 
   // SAMPLE INDEX

@@ -8,12 +8,15 @@ module basis_products
   input  logic [63:0] beat_data,
   input  logic        beat_first,                 // sync beat
   input  logic        beat_last,                  // last beat of a band sample
+  input  logic        beat_first_last,            // last beat of the frame's first band sample
   input  logic [31:0] carrier0_freq,
   input  logic [31:0] carrier1_freq,
   input  logic [1:0]  product,
   input  logic [31:0] band_freq,
   output logic        term_valid,                 // u0 to u3 of one beat in four cycles
+  output logic        term_first,
   output logic        term_last,
+  output logic        term_first_last,
   output logic [1:0]  term_index,
   output logic [31:0] term                        // {Q, I}
 );
@@ -40,33 +43,49 @@ module basis_products
   // STAGE CONTROL
   logic [LAST_STAGE:3] stage_valid;              // bit k: a beat is at stage k
   logic [LAST_STAGE:3] stage_last;
-  logic [19:3]         stage_first;
+  logic [LAST_STAGE:3] stage_first;
+  logic [LAST_STAGE:3] stage_first_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_last <= '0;
       stage_first <= '0;
+      stage_first_last <= '0;
     end else begin
       stage_valid <= {stage_valid[LAST_STAGE-1:3], beat_valid};
       stage_last <= {stage_last[LAST_STAGE-1:3], beat_valid && beat_last};
-      stage_first <= {stage_first[18:3], beat_valid && beat_first};
+      stage_first <= {stage_first[LAST_STAGE-1:3], beat_valid && beat_first};
+      stage_first_last <= {stage_first_last[LAST_STAGE-1:3], beat_valid && beat_first_last};
     end
   end
 
   // SHIFT WORD
+  // The words come from the configuration registers far away and are only
+  // needed at the restart, so they are registered before any arithmetic.
+  logic [29:0] word0;
+  logic [29:0] word1;
+  logic [29:0] word_band;
+  logic [1:0]  word_product;
   logic [29:0] mixed_freq;
   logic [29:0] band_freq_3;
   logic [31:0] shift_word;
 
   always_ff @(posedge clk) begin
-    case (product)
-      2'd0: mixed_freq <= (carrier0_freq[29:0] << 1) - carrier1_freq[29:0];
-      2'd1: mixed_freq <= (carrier1_freq[29:0] << 1) - carrier0_freq[29:0];
-      2'd2: mixed_freq <= carrier0_freq[29:0] + (carrier0_freq[29:0] << 1) - (carrier1_freq[29:0] << 1);
-      default: mixed_freq <= carrier1_freq[29:0] + (carrier1_freq[29:0] << 1) - (carrier0_freq[29:0] << 1);
+    word0 <= carrier0_freq[29:0];
+    word1 <= carrier1_freq[29:0];
+    word_band <= band_freq[29:0];
+    word_product <= product;
+  end
+
+  always_ff @(posedge clk) begin
+    case (word_product)
+      2'd0: mixed_freq <= (word0 << 1) - word1;
+      2'd1: mixed_freq <= (word1 << 1) - word0;
+      2'd2: mixed_freq <= word0 + (word0 << 1) - (word1 << 1);
+      default: mixed_freq <= word1 + (word1 << 1) - (word0 << 1);
     endcase
-    band_freq_3 <= band_freq[29:0] + (band_freq[29:0] << 1);
+    band_freq_3 <= word_band + (word_band << 1);
     shift_word <= {mixed_freq - band_freq_3, 2'b00};
   end
 
@@ -325,11 +344,15 @@ module basis_products
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
+      term_first <= 1'b0;
       term_last <= 1'b0;
+      term_first_last <= 1'b0;
       term_index <= 2'd0;
     end else begin
       term_valid <= |stage_valid[31:28];
+      term_first <= |(stage_valid[31:28] & stage_first[31:28]);
       term_last <= |(stage_valid[31:28] & stage_last[31:28]);
+      term_first_last <= |(stage_valid[31:28] & stage_first_last[31:28]);
       term_index <= {stage_valid[30] || stage_valid[31], stage_valid[29] || stage_valid[31]};
     end
   end

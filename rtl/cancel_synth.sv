@@ -38,7 +38,8 @@ module cancel_synth
 
   // FRAME STATE
   logic frame_running;
-  logic clear_armed;                             // the first vector of the new frame is still to come
+  logic first_armed;                             // the first vector of the new frame is still to come
+  logic clear_armed;                             // and it clears the weights if the words changed
 
   // VECTOR SEQUENCE
   logic [4:0]  sequence_count;
@@ -46,15 +47,18 @@ module cancel_synth
   logic        vector_start;
   logic        vector_clear;
   logic [15:0] vector_index;
+  logic        vector_first;
 
   assign vector_start = sequence_active && (sequence_count == VECTOR_START);
-  assign vector_clear = clear_armed && (vector_index == 16'd0) && band_config.words_changed;
+  assign vector_first = first_armed && (vector_index == 16'd0);
+  assign vector_clear = clear_armed && vector_first && band_config.words_changed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_count <= '0;
       sequence_active <= 1'b0;
       frame_running <= 1'b0;
+      first_armed <= 1'b0;
       clear_armed <= 1'b0;
     end else begin
       if (basis_valid) begin
@@ -69,9 +73,13 @@ module cancel_synth
         frame_running <= 1'b1;
       end
 
+      // The first sync after reset has no earlier capture to differ from, so
+      // weights loaded before it stand.
       if (frame_start) begin
-        clear_armed <= 1'b1;
-      end else if (vector_start && (vector_index == 16'd0)) begin
+        first_armed <= 1'b1;
+        clear_armed <= frame_running;
+      end else if (vector_start && vector_first) begin
+        first_armed <= 1'b0;
         clear_armed <= 1'b0;
       end
     end
@@ -245,31 +253,51 @@ module cancel_synth
 
   // APPLIED VALUE RING
   // Only indices with j mod 8 = 0 are kept, so entry (j >> 3) mod 16 needs
-  // j[15:7] as its tag.
-  logic [47:0] ring_value [RING_ENTRIES];
-  logic [8:0]  ring_tag [RING_ENTRIES];
+  // j[15:7] as its tag. An entry is written once in 256 cycles and sits
+  // behind its own clock gate.
+  logic [47:0]             ring_value [RING_ENTRIES];
+  logic [8:0]              ring_tag [RING_ENTRIES];
   logic [RING_ENTRIES-1:0] ring_filled;
-  logic [15:0] applied_index;
-  logic [3:0]  read_entry;
+  logic [RING_ENTRIES-1:0] ring_write;
+  logic [15:0]             applied_index;
+  logic                    applied_first;
+  logic [3:0]              read_entry;
 
   always_ff @(posedge clk) begin
     if (vector_start) begin
       applied_index <= vector_index;
+      applied_first <= vector_first;
+    end
+  end
+
+  always_comb begin
+    ring_write = '0;
+    if (anti_valid && (applied_index[2:0] == 3'd0)) begin
+      ring_write[applied_index[6:3]] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_filled <= '0;
-    end else if (anti_valid && (applied_index[2:0] == 3'd0)) begin
-      ring_filled[applied_index[6:3]] <= 1'b1;
+    end else begin
+      ring_filled <= ring_filled | ring_write;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (anti_valid && (applied_index[2:0] == 3'd0)) begin
-      ring_value[applied_index[6:3]] <= applied;
-      ring_tag[applied_index[6:3]] <= applied_index[15:7];
+  for (genvar e = 0; e < RING_ENTRIES; e++) begin : gen_ring
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_write[e]),
+      .test_enable (1'b0),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ring_value[e] <= applied;
+      ring_tag[e] <= applied_index[15:7];
     end
   end
 
@@ -294,6 +322,7 @@ module cancel_synth
     .clk          (clk),
     .rst_n        (rst_n),
     .sample_valid (anti_valid),
+    .sample_first (applied_first),
     .sample       (anti_sample),
     .interpolated (interpolated)
   );
@@ -302,6 +331,7 @@ module cancel_synth
   logic [7:0]  restart_count;
   logic        restart_pending;
   logic        restart;
+  logic [31:0] band_freq;                        // registered next to its use
   logic [31:0] band_word;
   logic [15:0] cosine;
   logic [15:0] sine;
@@ -322,7 +352,8 @@ module cancel_synth
   end
 
   always_ff @(posedge clk) begin
-    band_word <= band_config.band_freq + (band_config.band_freq << 1);
+    band_freq <= band_config.band_freq;
+    band_word <= band_freq + (band_freq << 1);
   end
 
   nco u_nco (

@@ -5,6 +5,7 @@ module cic_interpolator #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sample_valid,              // at most one in 32 cycles
+  input  logic        sample_first,              // first of a frame: combs and integrators restart from zero
   input  logic [31:0] sample,                    // {Q, I}
   output logic [31:0] interpolated               // rs(I4, 15, 16), {Q, I}
 );
@@ -37,11 +38,12 @@ module cic_interpolator #(
   logic [COMB_WIDTH-1:0] subtrahend [2];
   logic [1:0]            step;
   logic                  combing;
+  logic                  restarting;            // the comb runs on a frame's first sample
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       minuend[c] = sample_valid ? COMB_WIDTH'(signed'(sample[16*c +: 16])) : comb[c];
-      subtrahend[c] = comb_delay[c][sample_valid ? 2'd0 : step];
+      subtrahend[c] = (sample_valid ? sample_first : restarting) ? '0 : comb_delay[c][sample_valid ? 2'd0 : step];
     end
   end
 
@@ -49,6 +51,7 @@ module cic_interpolator #(
     if (!rst_n) begin
       step <= 2'd0;
       combing <= 1'b0;
+      restarting <= 1'b0;
       for (int c = 0; c < 2; c++) begin
         comb[c] <= '0;
         for (int k = 0; k < ORDER; k++) begin
@@ -58,6 +61,7 @@ module cic_interpolator #(
     end else if (sample_valid || combing) begin
       step <= sample_valid ? 2'd1 : step + 2'd1;
       combing <= sample_valid || (step != 2'd3);
+      restarting <= sample_valid ? sample_first : restarting;
       for (int c = 0; c < 2; c++) begin
         comb[c] <= minuend[c] - subtrahend[c];
         comb_delay[c][sample_valid ? 2'd0 : step] <= minuend[c];
@@ -66,22 +70,32 @@ module cic_interpolator #(
   end
 
   // INSERTION
-  logic [4:0] insert_count;
-  logic       insert_pending;
-  logic       insert;
+  logic             insert_count_first;
+  logic [4:0]       insert_count;
+  logic             insert_pending;
+  logic             insert;
+  logic [ORDER-1:0] restart;                     // level k restarts from zero in this cycle
+  logic [ORDER-1:1] restart_delay;
 
   assign insert = insert_pending && (insert_count == 5'd0);
+  assign restart = {restart_delay, insert && insert_count_first};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       insert_count <= '0;
       insert_pending <= 1'b0;
-    end else if (sample_valid) begin
-      insert_count <= 5'(INSERT_DELAY - 1);
-      insert_pending <= 1'b1;
-    end else if (insert_pending) begin
-      insert_count <= insert_count - 5'd1;
-      insert_pending <= !insert;
+      insert_count_first <= 1'b0;
+      restart_delay <= '0;
+    end else begin
+      restart_delay <= restart[ORDER-2:0];
+      if (sample_valid) begin
+        insert_count <= 5'(INSERT_DELAY - 1);
+        insert_pending <= 1'b1;
+        insert_count_first <= sample_first;
+      end else if (insert_pending) begin
+        insert_count <= insert_count - 5'd1;
+        insert_pending <= !insert;
+      end
     end
   end
 
@@ -97,9 +111,9 @@ module cic_interpolator #(
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        integrator[c][0] <= integrator[c][0] + (insert ? WIDTH'(signed'(comb[c])) : '0);
+        integrator[c][0] <= (restart[0] ? '0 : integrator[c][0]) + (insert ? WIDTH'(signed'(comb[c])) : '0);
         for (int k = 1; k < ORDER; k++) begin
-          integrator[c][k] <= integrator[c][k] + integrator[c][k-1];
+          integrator[c][k] <= (restart[k] ? '0 : integrator[c][k]) + integrator[c][k-1];
         end
       end
     end

@@ -3,6 +3,7 @@ module obs_decimator (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] sample,                    // {Q, I}, every cycle
+  input  logic        sample_first,              // sample 0 of a restart: integrators restart from zero
   input  logic        sample_last,               // last sample of a frame
   input  logic [15:0] sample_index,              // frame index, with sample_last
   output logic        error_valid,
@@ -28,23 +29,37 @@ module obs_decimator (
 
   // INTEGRATORS
   logic [WIDTH-1:0] integrator [2][ORDER];
+  logic [ORDER-1:0] restart;                     // level k restarts from zero in this cycle
+  logic [ORDER-1:1] restart_delay;
   logic [ORDER:1]   last_delay;
   logic [15:0]      index_hold;
+  logic             comb_pending;                // no output since the restart
+  logic             first_output;
+
+  assign restart = {restart_delay, sample_first};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      restart_delay <= '0;
       last_delay <= '0;
+      comb_pending <= 1'b0;
+      first_output <= 1'b0;
       for (int c = 0; c < 2; c++) begin
         for (int k = 0; k < ORDER; k++) begin
           integrator[c][k] <= '0;
         end
       end
     end else begin
+      restart_delay <= restart[ORDER-2:0];
       last_delay <= {last_delay[ORDER-1:1], sample_last};
+      comb_pending <= sample_first || (comb_pending && !sample_last);
+      if (sample_last) begin
+        first_output <= sample_first || comb_pending;
+      end
       for (int c = 0; c < 2; c++) begin
-        integrator[c][0] <= integrator[c][0] + WIDTH'(signed'(sample[16*c +: 16]));
+        integrator[c][0] <= (restart[0] ? '0 : integrator[c][0]) + WIDTH'(signed'(sample[16*c +: 16]));
         for (int k = 1; k < ORDER; k++) begin
-          integrator[c][k] <= integrator[c][k] + integrator[c][k-1];
+          integrator[c][k] <= (restart[k] ? '0 : integrator[c][k]) + integrator[c][k-1];
         end
       end
     end
@@ -68,10 +83,11 @@ module obs_decimator (
 
   assign comb_start = last_delay[ORDER];
 
+  // The first output after a restart takes the combs from zero.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       minuend[c] = comb_start ? integrator[c][ORDER-1] : comb[c];
-      subtrahend[c] = comb_delay[c][comb_start ? 2'd0 : step];
+      subtrahend[c] = first_output ? '0 : comb_delay[c][comb_start ? 2'd0 : step];
     end
   end
 

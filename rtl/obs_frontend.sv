@@ -65,33 +65,41 @@ module obs_frontend (
   );
 
   // MIX DOWN
-  // The samples wait two cycles for their phasor.
-  logic [31:0] sample_delay [2];                 // {Q, I} in Q1.15
+  // The samples wait three cycles for their conjugated phasor.
+  logic [31:0] sample_delay [3];                 // {Q, I} in Q1.15
   logic [15:0] mixed_i;
   logic [15:0] mixed_q;
+  logic [15:0] conjugate_i;
   logic [15:0] conjugate_q;
-  logic [4:1]  last_delay;
+  logic [5:1]  last_delay;
+  logic [6:1]  first_delay;
 
-  assign conjugate_q = (sine == 16'h8000) ? 16'h7fff : 16'(-signed'(sine));
+  always_ff @(posedge clk) begin
+    conjugate_i <= cosine;
+    conjugate_q <= (sine == 16'h8000) ? 16'h7fff : 16'(-signed'(sine));
+  end
 
   always_ff @(posedge clk) begin
     sample_delay[0] <= {obs_sample[27:14], 2'b00, obs_sample[13:0], 2'b00};
     sample_delay[1] <= sample_delay[0];
+    sample_delay[2] <= sample_delay[1];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_delay <= '0;
+      first_delay <= '0;
     end else begin
-      last_delay <= {last_delay[3:1], tagged_last};
+      last_delay <= {last_delay[4:1], tagged_last};
+      first_delay <= {first_delay[5:1], restart};
     end
   end
 
   complex_multiplier u_mixer (
     .clk (clk),
-    .a_i (sample_delay[1][15:0]),
-    .a_q (sample_delay[1][31:16]),
-    .b_i (cosine),
+    .a_i (sample_delay[2][15:0]),
+    .a_q (sample_delay[2][31:16]),
+    .b_i (conjugate_i),
     .b_q (conjugate_q),
     .y_i (mixed_i),
     .y_q (mixed_q)
@@ -106,7 +114,8 @@ module obs_frontend (
     .clk          (clk),
     .rst_n        (rst_n),
     .sample       ({mixed_q, mixed_i}),
-    .sample_last  (last_delay[4]),
+    .sample_first (first_delay[6]),
+    .sample_last  (last_delay[5]),
     .sample_index (last_index),
     .error_valid  (error_valid),
     .error_index  (error_index),

@@ -19,8 +19,8 @@ FLUSH = 400
 
 # OBSERVATION TIMING, IN OBS CYCLES
 OBS_RESET_CYCLES = 10
-OBS_WRITE = 15                   # last sample in the port register to the edge that writes it
-OBS_COUNT = 16                   # to the edge that moves the Gray count
+OBS_WRITE = 16                   # last sample in the port register to the edge that writes it
+OBS_COUNT = 17                   # to the edge that moves the Gray count
 
 
 # ARITHMETIC
@@ -195,7 +195,12 @@ def simulate_tx(case):
     earlier = [(0, 0)] * 4
     vectors = {}                                 # basis_valid cycle: (j, U, frame end beat)
     last_set = dict(last_beats)
+    sync_beats = {n_s for n_s, _ in syncs}
     for n, (x0, x1) in enumerate(beats):
+        if n in sync_beats:
+            for t in range(TERMS):
+                integrators[t] = [Integrators(28), Integrators(28)]
+                combs[t] = [Combs(28), Combs(28)]
         s = case.sync_at(n)
         product, phase = 0, 0
         if s is not None:
@@ -248,8 +253,8 @@ def simulate_tx(case):
                 armed = 0
             weighted[starts[c]] = list(bank[active])
         if c in frame_starts:
+            armed = running
             running = 1
-            armed = 1
         if c in vectors:
             vector_index = vectors[c][0]
         ring_write = c - RING_WRITE + 1
@@ -260,9 +265,13 @@ def simulate_tx(case):
 
     # anti-signal
     inserts = {}
+    starts = set()
     band_combs = [Combs(32), Combs(32)]
     for v in sorted(vectors):
         j, vector, n = vectors[v]
+        if j == 0:
+            band_combs = [Combs(32), Combs(32)]
+            starts.add(4 * n + 96)
         ya, _ = applied_value(weighted[v], vector)
         inserts[4 * n + 96] = tuple(band_combs[k].step(ya[k]) for k in (0, 1))
     restarts = [(4 * n_s + 214, 3 * words[3] & MASK) for n_s, words in syncs]
@@ -270,6 +279,8 @@ def simulate_tx(case):
     for c in range(cycles):
         expect[c].setdefault('anti', (0, 0))
     for p in range(cycles - BEAT_ZERO - 13):
+        if p in starts:
+            band_integrators = [Integrators(32), Integrators(32)]
         x = inserts.get(p, (0, 0))
         out = tuple(rs(band_integrators[k].step(x[k]), 15, 16) for k in (0, 1))
         phase = 0
@@ -468,6 +479,8 @@ def simulate_obs(seed, count=6000):
             phase, word = 0, 4 * restart[1] & MASK
             aligned, position, index = True, 0, restart[0]
             k = restart[1]
+            integrators = [Integrators(35), Integrators(35)]
+            combs = [Combs(35), Combs(35)]
         elif aligned:
             position += 1
             if position == 24:
