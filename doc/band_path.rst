@@ -45,7 +45,7 @@ The magnitudes are taken from the imaginary part of ``x * swap(x)``, which is
 ``xi^2 + xq^2`` exactly and needs no negation. The third multiplier has a
 constant zero imaginary factor, so synthesis keeps only half of its partial
 products. For products 0 and 1 the slot at stage 12 is computed and not used,
-and the base product takes ``x*x`` and ``conj(q)`` from hold registers.
+and the base product takes ``x * x`` and ``conj(q)`` from hold registers.
 
 The product is read from ``band_config`` in cycle 6 of each beat and travels
 with the beat. The configuration block loads the captured words on the edge
@@ -57,7 +57,7 @@ The basis NCO advances in cycle 19 of every beat and restarts in cycle 19 of
 the sync beat, so the phasor of beat ``n`` reaches the operands of the band
 shift at stage 22.
 
-The terms ``u0`` to ``u3`` of a beat leave the multipliers in cycles 29 to 32,
+The terms ``u0`` to ``u3`` of a beat enter the term stream in cycles 29 to 32,
 one per cycle. A four-entry delay on this stream gives ``u4`` to ``u7``, the
 same terms of the previous beat, with zero before the first beat. Each cycle
 then carries four real channels: I and Q of term ``t`` and of term ``t + 4``.
