@@ -249,7 +249,7 @@ Cancellation synthesizer
 Each band holds two banks of eight complex weights, 24 bits per component in
 Q4.20. One bank is active. For each basis vector ``U[j]``::
 
-    y[j]  = sum over t of conj(w_t) * U_t[j]          exact, 43 bits
+    y[j]  = sum over t of conj(w_t) * U_t[j]          exact, 44 bits
     ya[j] = rs(-y[j], 20, 16)                          anti-signal sample
     yr[j] = rs(y[j], 12, 24)                           applied value, 2^23 = 1.0
 
