@@ -71,7 +71,8 @@ output                                  sampled                                 
 The run passes when no sample of these outputs is X or Z, each has been
 sampled at least once, and every read has seen ``apb_ready`` within 64
 ``pclk`` cycles. The bench then prints ``xcheck: 6 passed, 0 failed`` and
-exits with 0. Each read's data and error are written to the log.
+exits with 0. Each read's data and error are written to the log. The runs
+below are of the committed RTL.
 
 ============================  =====  ==========  ============  =====  ======
 run                           bands  tx samples  pclk samples  reads  result
@@ -122,24 +123,23 @@ The check passes when there is no offender, both controller outputs are
 found, each has at least one register behind it, and the script ends with
 ``PASS controller coverage``. It lists every offender by pin.
 
-====================================  ==========  ===========  ==========  =========  ======
-netlist                               tx behind   obs behind   own flops   offenders  result
-====================================  ==========  ===========  ==========  =========  ======
-synthesized, current RTL              29162       2776         22          0          pass
-one tx flop on the raw ``tx_clk``     29161       2776         22          1          fail
-====================================  ==========  ===========  ==========  =========  ======
+=========================================  =========  ==========  =========  =========  ======
+netlist                                    tx behind  obs behind  own flops  offenders  result
+=========================================  =========  ==========  =========  =========  ======
+flow trial, synthesized                    29352      2798        22         0          pass
+flow trial, placed with scan flops         29352      2798        22         0          pass
+placed, one tx flop on the raw ``tx_clk``  29351      2798        22         1          fail
+own synthesis, as DEF in OpenROAD          29162      2776        22         0          pass
+=========================================  =========  ==========  =========  =========  ======
 
-The flow had not written its netlist yet, so these runs used a netlist from
-the project's synthesis script and settings, made under ``build/checks/``.
-For the bad input, ``controller-coverage-negative`` connects the clock pin
-of the first flop of ``u_config_tx`` in a copy of the netlist to the
-``tx_clk`` port. The check named ``u_config_tx.read_data[0]$_DFFE_PP_/CLK``
-and failed.
-
-The walk was also run in OpenROAD on a DEF of the same netlist, with the same
-counts. A placed netlist with scan flops from an earlier RTL was walked with
-that RTL's controller cell name, which shows that scan flops are found as
-registers.
+The flow had not yet written to its default folder, so these runs read the
+netlists of a trial run of the flow through placement, of the same RTL,
+under ``build/flow/trial/``. The last row is a netlist made earlier under
+``build/checks/`` with the project's synthesis script, read as a DEF to run
+the OpenROAD path. For the bad input, ``controller-coverage-negative``
+connects the clock pin of the first flop of ``u_config_tx`` in a copy of the
+netlist to the ``tx_clk`` port. On the placed netlist the check named
+``u_config_tx.access$_SDFF_PP0_/CLK`` and failed.
 
 The check does not cover the following.
 
@@ -161,19 +161,22 @@ SPACER``) and the macros (``BLOCK``) are left out and counted apart. A cell
 is SLVT when its master name ends in ``_SL``. The check prints the share and
 passes at 32% or less.
 
-======================================  ==============  ==============  =====  ====  ======
-input                                   standard cells  SLVT            taps   fill  result
-======================================  ==============  ==============  =====  ====  ======
-synthesized netlist, current RTL        157307          10391 (6.61%)   0      0     pass
-test DEF of that netlist                157307          10391 (6.61%)   5070   150   pass
-test DEF, every third cell swapped      157307          59363 (37.74%)  5070   150   fail
-======================================  ==============  ==============  =====  ====  ======
+============================================  ==============  ==============  ====  ====  ======
+input                                         standard cells  SLVT            taps  fill  result
+============================================  ==============  ==============  ====  ====  ======
+flow trial, ``3_place_gp.def``                170368          14655 (8.60%)   8597  0     pass
+flow trial, ``3_place.def``                   170387          14668 (8.61%)   8597  0     pass
+``3_place_gp.def``, every third cell swapped  170368          66560 (39.07%)  8597  0     fail
+test DEF with fill                            157307          10391 (6.61%)   5070  150   pass
+test DEF, every third cell swapped            157307          59363 (37.74%)  5070  150   fail
+============================================  ==============  ==============  ====  ====  ======
 
-The test DEF was made for this check only, with OpenROAD's tap cell
-insertion and 150 fill and decap instances added by hand, so that the cells
-left out could be seen. ``vt-share-negative`` makes its bad input from the
-DEF it is given by swapping every third LVT or RVT standard cell to its SLVT
-twin, which raises the share above a third whatever it was before.
+``vt-share-negative`` makes its bad input from the DEF it is given by
+swapping every third LVT or RVT standard cell to its SLVT twin, which raises
+the share above a third whatever it was before. The flow places no fill
+before routing, so a test DEF was made from the earlier netlist under
+``build/checks/``, with OpenROAD's tap cell insertion and 150 fill and decap
+instances added by hand, to see the cells left out.
 
 The check does not cover the following.
 
