@@ -21,8 +21,8 @@ make rule                               check                                   
 placed layout, ``1_2_yosys.v`` and ``3_place_gp.def`` under
 ``build/flow/results/asap7/albacore_duc/base/``. OpenROAD cannot read the
 flow's own databases, so the layout is taken as DEF. The rules build
-neither input, so a missing file fails the check. Logs go to ``build/checks/`` and
-``build/xcheck/``.
+neither input, so a missing file fails the check. Logs go to
+``build/checks/`` and ``build/xcheck/``.
 
 Four-state reset check
 ----------------------
@@ -30,8 +30,8 @@ Four-state reset check
 The testbench ``tests/xcheck/xcheck_tb.sv`` runs the RTL with the macro
 models under ``models/`` and the kit's cell models for the clock gate and
 mux cells. Every register starts unknown. The bench holds the block in
-mission mode and gives it unknown values wherever the specification lets an
-input be unknown.
+mission mode and drives an input unknown wherever the specification has the
+block ignore it.
 
 =====================================================  =======================================================
 inputs                                                 drive
