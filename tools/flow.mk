@@ -63,15 +63,17 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_HOOKS)
 		$(PNR_EXE) -exit -no_init -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
 
 # PLACEMENT
-# The report step ends by writing place_report.done; the stock run target hides its exit code.
-place: $(FLOW_REPORTS)/place_report.done
+# The stock place stage: global placement, with the scan stitch behind it, then repair and
+# detailed placement. Reports are made at global placement and after the stage. The report step
+# ends by writing a .done file, since the stock run target hides its exit code.
+place: $(FLOW_REPORTS)/3_3_place_gp.done $(FLOW_REPORTS)/3_place.done
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/scan_domains.tcl
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/scan_domains.tcl
+	$(ORFS) do-place
 
-$(FLOW_REPORTS)/place_report.done: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_report.tcl
+$(FLOW_REPORTS)/%.done: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
 	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=$*_report PLACE_REPORT_STAGE=$*
 	test -f $@
 
 # EQUIVALENCE
@@ -79,14 +81,14 @@ $(FLOW_REPORTS)/place_report.done: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_r
 # are outside it. The inputs lie one folder below the job, with no link on the way.
 equiv: $(EQUIV_DIR)/equiv.pass
 
-$(EQUIV_DIR)/equiv.pass: $(FLOW_REPORTS)/place_report.done tools/flow.mk
+$(EQUIV_DIR)/equiv.pass: $(FLOW_REPORTS)/3_place.done tools/flow.mk
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp -r $(FLOW_RESULTS)/synth_stages $(EQUIV_DIR)/in/stages
 	$(SYNTH_EXE) ref --top albacore_duc -G NUM_BANDS=$(NUM_BANDS) --threads $(THREADS) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(DESIGN_FILES) \
 		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	perl -0pe 's/,\s*scan_out\);/);/; s/\n\s*scan_out,//; s/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/m' \
-		$(FLOW_RESULTS)/3_place_gp.v > $(EQUIV_DIR)/in/net.v
+		$(FLOW_RESULTS)/3_place.v > $(EQUIV_DIR)/in/net.v
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
