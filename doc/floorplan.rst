@@ -1,0 +1,278 @@
+Floorplan
+=========
+
+Albacore-DUC is laid out flat on an L-shaped die: a square bounding box whose upper-right
+quarter is left to the transmit SerDes. The DAC lanes leave on the two inner edges of that notch,
+the carriers enter on the west edge, observation samples and scan on the south edge, and APB on
+the north edge. The floorplan follows the data flow: carriers run from the west edge down into
+the basis generators and east to the notch corner, where the composite sum and the DAC registers
+sit, and the observation path runs up from the south edge into the error buffers and the RLS
+engine under the corner.
+
+The hooks under ``flow/`` build all of it from the netlist by query. This note derives the
+numbers that they use.
+
+Outline
+-------
+
+The side S of the bounding box follows from the starting utilization of 53% over the core's L.
+The core is inset from the die by a margin m of 1.08 um on every edge, so its area is
+
+.. math::
+
+   A_{core} = (S - 2m)^2 - S^2 / 4
+
+and S is the root of :math:`A_{core} = (A_{cells} + A_{scan} + A_{macros}) / 0.53`, rounded up
+to a multiple of 2.16 um. That step keeps both halves of the L on whole rows (0.27 um), sites
+(0.054 um) and M4 and M5 tracks (0.048 um). A_scan is the growth of every flop that the scan
+swap will replace (DFFHQN to SDFH), counted at synthesis.
+
+With the estimate of the plan, 8,270 um2 of cells and 6,930 um2 of macros, the core's L needs
+28,700 um2 and the box is 196 um on a side. ``flow/floorplan.tcl`` does the same sum on the
+measured netlist before the floorplan is made, and writes it to
+``reports/.../floorplan_outline.txt``. The RTL of the first full synthesis gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - plan estimate
+     - measured
+   * - standard cells (um2)
+     - 8,270
+     - 23,655
+   * - scan growth (um2)
+     - in the cells
+     - 2,307
+   * - macros (um2)
+     - 6,930
+     - 6,929
+   * - box side S (um)
+     - 196
+     - 291.6
+   * - core L area (um2)
+     - 28,700
+     - 62,518
+   * - utilization at the floorplan
+     - 0.53
+     - 0.526
+
+The measured cell area is almost three times the estimate, so the box grows with it. The
+outline is fixed at RTL freeze by writing the computed ``DIE_AREA`` and ``CORE_AREA`` into
+``flow/config.mk``.
+
+The flow accepts a rectilinear die: the die and core are polygons, the rows exist only inside
+the L, and the tap cells, power grid and pins follow it. The notch therefore needs no rows to be
+removed and no routing blockage. The global placer still spreads a few cells into the bounding
+box over the notch, so the block's database has a hard placement blockage there, with no routing
+part. The hand-off LEF describes the L with OVERLAP shapes and has no routing obstruction over
+the notch, so the SerDes can be placed there and the notch-edge pins can be reached from it.
+
+Quarters and macros
+-------------------
+
+With H = S/2, the four quarters of the box are used as below. Macro origins lie on the site grid
+in x and on multiples of 2.16 um in y, which puts every macro pin on an M4 track. All macros are
+upright and fixed, and each has a halo of 1.08 um in which no rows are made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - macros
+   * - lower-left quarter
+     - basis generators in the western part and in the strip above the macros
+     - basis history A and B of each band, as one mirrored pair per band at the east end,
+       against the south edge
+   * - upper-left quarter
+     - carrier capture on the west edge, upconverter lanes running east, APB interface under
+       the north edge, cancellation synthesizers in the south-east part
+     - carrier delay, flush with the west edge just above the half line, pins facing east
+   * - inner corner
+     - composite sum, DAC output registers, tx clock controller
+     - none
+   * - lower-right quarter
+     - observation front ends along the south edge, RLS engine in a 36 um strip under the
+       corner, error buffers and P between them
+     - error buffers in one row, P macros in a row above them, east of the RLS strip
+
+The fakeram_256x128 has all its pins on one long edge, the west edge in R0. Turned so that the
+pins face north, four macros would need 336 um of width. They stand upright instead, and the two
+macros of a band face each other across one pin channel: A is mirrored (MY, pins east) and B
+keeps R0 (pins west). The channel holds that band's read registers and the hold buffers of both
+macros. Its width of 8.64 um leaves 6.48 um of rows between the halos. A band's two macros need
+256 read flops (SDFHx1, 0.36 um2 each, 93 um2) and about five hold buffers on each of 2 x 139
+inputs (BUFx2, 0.073 um2 each, 101 um2), which fill 36% of the 544 um2 of channel rows. Pairs
+stand back to back 1.08 um apart, where the halos leave no rows.
+
+The register files follow the same rule: in each row the first of two faces east and the second
+west, with an 8.64 um channel between them. The error buffers stand in the lower row, 30% of H
+above the south edge, so that the observation front ends have the band along the edge to
+themselves. The P macros stand in the row above, closer to the RLS engine.
+
+With three bands the third basis pair starts the lower-right quarter at its west end, beside the
+RLS strip, and the register file rows are pushed east as far as the core allows.
+``flow/macros.tcl`` takes the band count from the number of basis macro pairs in the netlist,
+checks it against ``NUM_BANDS``, and stops if a row does not fit.
+
+Pins
+----
+
+Pins on vertical edges are on M4, pins on horizontal edges on M5, each 0.24 um long on a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - span
+   * - ``tx_clk``, ``tx_rst_n``
+     - notch horizontal edge (y = H)
+     - the first tracks east of the corner, at H + 0.6 and H + 1.6 um
+   * - ``dac_data[15:0]`` (I)
+     - notch vertical edge (x = H)
+     - H + 2 to H + 17 um, 1 um apart, bit 0 nearest the corner
+   * - ``dac_data[31:16]`` (Q)
+     - notch horizontal edge (y = H)
+     - H + 3 to H + 18 um, 1 um apart, bit 16 nearest the corner
+   * - ``car_tdata``, ``car_tvalid``
+     - west edge, upper half
+     - ending 4 um below the top, 0.864 um apart, above the carrier delay macro
+   * - APB, ``pclk``, ``presetn``
+     - north edge of the upper-left arm
+     - from 4 um, spread over the arm
+   * - ``scan_clk``
+     - south edge
+     - x = H, straight below the inner corner
+   * - other scan pins
+     - south edge
+     - controls and ``scan_in`` west of H, ``scan_out`` east of H, 1 um apart
+   * - observation
+     - south edge, east half
+     - from H + 20 um to 4 um short of the east edge
+
+Power grid
+----------
+
+The grid has the kit's M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh. Every strap
+layer has one VDD and one VSS strap per 10.8 um, with widths of 0.12 um on M5, 0.288 um on M6,
+0.544 um on M7 and 1.6 um on M8 and M9. The mesh's M9 straps are the supply pins. Over each macro
+a grid of its own puts M5 straps every 2.16 um across the macro's M4 rails and joins them to M6.
+Signals keep to M1 to M7.
+
+The pitch follows from the limit of 3% static drop per rail. We take a power density of
+1.6 W/mm2 over the block, which covers the 1.5 mW of each 256x128 macro and the 1.0 mW of each
+register file, and the typical supply of 0.7 V, so the current density is J = 2.29 A/mm2 and the
+limit is 21 mV. The mesh is fed at bump sites on a 50 um pitch for each rail, so each bump
+carries :math:`I_b = J \cdot (50\ \mu m)^2 = 5.7` mA.
+
+Sheet resistances are 0.401 ohm/sq on M7 to M9, 0.380 on M6, 0.463 on M5, 0.832 on M2 and 1.268
+on M1. With straps of width w every p, a layer conducts along its direction like a sheet of
+:math:`R_{eff} = \rho\, p / w`, which is 2.71 ohm/sq for M8 and M9 at 1.6 um every 10.8 um. A
+uniformly loaded sheet fed at points on a square lattice of pitch P drops by about
+
+.. math::
+
+   \Delta V = \frac{I_b R_{eff}}{2\pi} \left( \ln \frac{R_c}{a} - \frac{1}{2} \right),
+   \qquad R_c = P / \sqrt{\pi}
+
+from a feed of radius a to the farthest point. With a single feed point on a strap
+(a = 0.8 um) that is 7.5 mV, and with a 16 um pad (a = 8 um) it is 1.9 mV.
+
+Each strap layer below is fed by the one above every 10.8 um and carries the current of the
+10.8 um band that it serves, so its drop is :math:`I' R' p^2 / 8`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resistance (ohm/um)
+     - current (A/um)
+     - drop (mV)
+   * - M7, 0.544 um
+     - 0.737
+     - 2.47e-5
+     - 0.27
+   * - M6, 0.288 um
+     - 1.32
+     - 2.47e-5
+     - 0.48
+   * - M5, 0.12 um
+     - 3.86
+     - 2.47e-5
+     - 1.39
+   * - M1 and M2 rails, 0.018 um each
+     - 27.9
+     - 6.2e-7
+     - 0.25
+
+The total is 9.9 mV, 1.4% of the supply, with single feed points. That leaves about half of the
+budget for a power figure above the estimate. Doubling the pitch to 21.6 um would bring the
+mesh alone to 15 mV and the M5 straps to 5.6 mV, about 3%, so 10.8 um is kept. The figure is an
+estimate until the workload power of the routed block is known, and the macros' power rests on
+their typical views only.
+
+The grid needs two settings that the stock one does not. Vias between M6 and M7 take a cut pitch
+of 0.078 um and those between M8 and M9 one of 0.114 um, which keeps the default arrays within
+the V6 spacing rule and the GDS check. M8 and M9 have no resistance in the platform, so a later
+step that analyses the drop in the flow must give them one with ``set_layer_rc`` first.
+
+Scan
+----
+
+After the floorplan every plain flop on a core clock is replaced by its scan twin of the same
+drive and threshold (DFFHQN to SDFH, DFFLQN to SDFL), with SE on ``scan_en``. Flops with an
+asynchronous clear have no scan twin and stay plain: the synchronizers, the reset synchronizers
+and the clock controllers' own flops, which run on the raw fast clocks. First stages of
+synchronizers are also left out by name.
+
+After global placement the scan flops are stitched into 16 chains. The clock tree of each flop
+is found by following its clock pin back through buffers and clock gates to the clock mux, and
+each chain stays in one tree. The tx chains take the tx flops. The obs chains take the obs flops,
+and the first of them takes the pclk flops at its head, followed by a DLLx1 lockup latch on the
+last pclk flop's clock. The number of tx chains is chosen for the least spread of lengths. Within
+a domain the flops are ordered along row bands of 10.8 um, west to east and back, and each chain
+is one stretch of that order. ``scan_in[i]`` feeds chain i and a buffer drives ``scan_out[i]``.
+Since SDFH has only QN, each stage inverts. The lengths go to
+``reports/.../scan_chains.txt``.
+
+The chains cannot be balanced within 10% on the present RTL. Its first full synthesis has
+28,921 tx flops, 2,640 obs flops and 80 pclk flops. One obs chain then holds 2,720 flops against
+1,928 in each of 15 tx chains, a spread of 29%, and two obs chains would hold 1,360 each. Within
+10% the obs domain would need at least 1,780 flops for one chain or 3,560 for two.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads the placed DEF and ``flow/config.mk`` in OpenROAD and
+checks the following. It prints one line per item and a closing count, and exits non-zero on any
+failure. ``make floorplan-check`` runs it on the placed design, and
+``make floorplan-check-negative`` runs it on a copy with the first basis macro turned to R0 and a
+configuration with ``MAX_ROUTING_LAYER`` at M9, and passes only if both are reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - outline
+     - the die has exactly the six corners of the L
+   * - notch
+     - no placed instance reaches into the notch
+   * - utilization
+     - cells and macros over the core's L within 0.03 of 0.53
+   * - halos
+     - every macro has a halo of at least 1.0 um and no row inside it
+   * - orientation
+     - basis and register file macros in facing MY and R0 pairs, the basis pairs on the south
+       edge of the lower-left quarter, the carrier delay MY on the west edge above the half
+       line, error buffers and P in the lower-right quarter
+   * - pin sides
+     - every port on its edge and span as in the pin table
+   * - routing layers
+     - ``MAX_ROUTING_LAYER`` is M7, and no signal pin or wire lies above M7
+   * - scan chains
+     - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock tree but for one
+       lockup latch, none ending on a synchronizer's first stage, lengths within 10% of the
+       longest

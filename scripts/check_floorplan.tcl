@@ -1,0 +1,425 @@
+set platform $::env(PLATFORM_DIR)
+set def_file $::env(CHECK_DEF)
+set config_file $::env(CHECK_CONFIG)
+
+set target_utilization 0.53
+set utilization_tolerance 0.03
+set least_halo 1.0
+set chain_count 16
+set chain_spread 0.10
+set top_signal_layer M7
+
+set ::passed 0
+set ::failed 0
+
+proc check {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set side [$die xMax]
+set half [expr {$side / 2}]
+set um [expr {double($dbu)}]
+
+proc area_um2 {box} {
+  global um
+  return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $um / $um}]
+}
+
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $um / $um}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# OUTLINE
+# The die is the square box without its upper-right quarter.
+set rows [$block getRows]
+set core_margin [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+set def_text [read [open $def_file]]
+regexp {DIEAREA([^;]*);} $def_text -> die_points
+set corners [regexp -all -inline {\(\s*-?\d+\s+-?\d+\s*\)} $die_points]
+set corners [lmap corner $corners {string trim $corner "() "}]
+set corners [lmap corner $corners {list {*}$corner}]
+set expected_corners [list [list 0 0] [list $side 0] [list $side $half] [list $half $half] \
+  [list $half $side] [list 0 $side]]
+set outline_ok [expr {[llength $corners] == 6}]
+foreach corner $expected_corners {
+  if {[lsearch -exact $corners $corner] < 0} {
+    set outline_ok 0
+  }
+}
+check outline $outline_ok "die corners $corners"
+
+set in_notch {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && [$box xMax] > $half && [$box yMax] > $half} {
+    lappend in_notch [$inst getName]
+  }
+}
+check "nothing in the notch" [expr {[llength $in_notch] == 0}] \
+  "[llength $in_notch] instances [lrange $in_notch 0 5]"
+
+# UTILIZATION
+# Over the core's L: the die's L less a band of the core margin along its edges.
+set m [expr {$core_margin / $um}]
+set s [expr {$side / $um}]
+set core_l_area [expr {0.75 * $s * $s - 4.0 * $s * $m + 4.0 * $m * $m}]
+set utilization [expr {($cell_area + $macro_area) / $core_l_area}]
+check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+  [format "%.3f of the core L (%.0f um2), target %.2f +- %.2f" $utilization $core_l_area \
+    $target_utilization $utilization_tolerance]
+
+# MACRO KEEP-OUTS
+# Each macro has a halo, and no row comes within it.
+foreach inst $macros {
+  set halo [$inst getHalo]
+  set box [$inst getBBox]
+  if {$halo eq "NULL"} {
+    check "halo [$inst getName]" 0 "no halo"
+    continue
+  }
+  set widths [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+  set narrowest [expr {[tcl::mathfunc::min {*}$widths] / $um}]
+  set keep_out [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  set intruders 0
+  foreach row $rows {
+    set r [$row getBBox]
+    if {[$r xMin] < [lindex $keep_out 2] && [$r xMax] > [lindex $keep_out 0]
+        && [$r yMin] < [lindex $keep_out 3] && [$r yMax] > [lindex $keep_out 1]} {
+      incr intruders
+    }
+  }
+  check "halo [$inst getName]" [expr {$narrowest >= $least_halo && $intruders == 0}] \
+    [format "halo %.2f um, %d rows inside" $narrowest $intruders]
+}
+
+# MACRO ORIENTATION
+# All pins of these macros lie on their west edge in R0. Facing pairs are MY then R0 from west
+# to east, with nothing between them but the pin channel; the carrier delay is MY on the west edge.
+proc of_master {insts name} {
+  set found {}
+  foreach inst $insts {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc facing_pairs {label insts} {
+  for {set i 0} {$i + 1 < [llength $insts]} {incr i 2} {
+    set west [lindex $insts $i]
+    set east [lindex $insts [expr {$i + 1}]]
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set ok [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"
+      && [$west_box xMax] < [$east_box xMin] && [$west_box yMin] == [$east_box yMin]}]
+    check "orientation $label pair [expr {$i / 2}]" $ok \
+      "[$west getName] [$west getOrient], [$east getName] [$east getOrient]"
+  }
+  if {[llength $insts] % 2 == 1} {
+    set last [lindex $insts end]
+    check "orientation $label single" [expr {[$last getOrient] eq "MY"}] "[$last getName] [$last getOrient]"
+  }
+}
+
+set history [of_master $macros fakeram_256x128]
+facing_pairs "basis history" $history
+set lower_left 0
+foreach inst $history {
+  set box [$inst getBBox]
+  if {[$box xMax] <= $half && [$box yMin] < 4 * $dbu} {
+    incr lower_left
+  }
+}
+check "basis history on the south edge of the lower-left quarter" \
+  [expr {$lower_left == min([llength $history], 4)}] "$lower_left of [llength $history]"
+
+set carrier {}
+set errors {}
+foreach inst [of_master $macros fakeregfile_128x64] {
+  if {[string match *carrier_delay* [$inst getName]]} {
+    lappend carrier $inst
+  } else {
+    lappend errors $inst
+  }
+}
+set p_matrices [of_master $macros fakeregfile_64x64]
+facing_pairs "error buffer" $errors
+facing_pairs "P matrix" $p_matrices
+check "carrier delay count" [expr {[llength $carrier] == 1}] "[llength $carrier] found"
+foreach inst $carrier {
+  set box [$inst getBBox]
+  check "orientation carrier delay" \
+    [expr {[$inst getOrient] eq "MY" && [$box xMin] <= 2 * $dbu && [$box yMin] >= $half}] \
+    "[$inst getName] [$inst getOrient] at ([expr {[$box xMin] / $um}], [expr {[$box yMin] / $um}])"
+}
+foreach inst [concat $errors $p_matrices] {
+  set box [$inst getBBox]
+  check "lower-right quarter [$inst getName]" [expr {[$box xMin] >= $half && [$box yMax] <= $half}] \
+    "at ([expr {[$box xMin] / $um}], [expr {[$box yMin] / $um}])"
+}
+
+# PIN SIDES
+# Each port's edge: west, north, south, or the notch edges (vertical at x = half, horizontal at y = half).
+proc pin_place {bterm} {
+  set box [$bterm getBBox]
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$layer getName]]
+}
+
+proc edge_of {place} {
+  global side half
+  lassign $place x y x0 y0 x1 y1
+  if {$x0 == 0} { return west }
+  if {$y0 == 0} { return south }
+  if {$y1 == $side && $x < $half} { return north }
+  if {$x1 == $side && $y < $half} { return east }
+  if {$x1 == $half && $y > $half} { return notch_vertical }
+  if {$y1 == $half && $x > $half} { return notch_horizontal }
+  return inside
+}
+
+proc port_rule {name} {
+  global half
+  set um [[ord::get_db_block] getDbUnitsPerMicron]
+  set near [expr {20 * $um}]
+  if {[regexp {^dac_data\[(\d+)\]$} $name -> bit]} {
+    if {$bit < 16} {
+      return [list notch_vertical "\$y - $half <= $near"]
+    }
+    return [list notch_horizontal "\$x - $half <= $near"]
+  }
+  switch -glob $name {
+    tx_clk - tx_rst_n { return [list notch_horizontal "\$x - $half <= 3 * $um"] }
+    car_* { return [list west "\$y > $half"] }
+    apb_* - pclk - presetn { return [list north "1"] }
+    obs_* { return [list south "\$x > $half"] }
+    scan_clk { return [list south "abs(\$x - $half) <= $um"] }
+    scan_* { return [list south "abs(\$x - $half) <= 25 * $um"] }
+  }
+  return [list unknown "0"]
+}
+
+set misplaced {}
+set above {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  set place [pin_place $bterm]
+  lassign $place x y
+  set layer [lindex $place 6]
+  if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} {
+    lappend above "$name on $layer"
+  }
+  lassign [port_rule $name] edge condition
+  if {[edge_of $place] ne $edge || ![expr $condition]} {
+    lappend misplaced "$name on [edge_of $place] at ([expr {$x / $um}], [expr {$y / $um}]), wants $edge"
+  }
+}
+check "pin sides" [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] ports off their edge [lrange $misplaced 0 5]"
+
+# ROUTING LAYERS
+set config_text [read [open $config_file]]
+set configured [regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config_text -> max_layer]
+check "routing layer setting" [expr {$configured && $max_layer eq $top_signal_layer}] \
+  "MAX_ROUTING_LAYER [expr {$configured ? $max_layer : {not set}}] in $config_file"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} {
+        lappend above "[$net getName] wired on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+check "signals up to $top_signal_layer" [expr {[llength $above] == 0}] \
+  "[llength $above] pins or nets above it [lrange $above 0 5]"
+
+# SCAN CHAINS
+# Each chain runs from scan_in[i] through SI pins to the buffer that drives scan_out[i]. Its
+# flops share one clock tree, but for the pclk flops that head one chain behind a lockup latch.
+# A flop's clock tree is named by the net at its root: the clock pin is followed back through
+# buffers, inverters and clock gates.
+proc clock_tree_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+  if {[info exists ::clock_roots($key)]} {
+    return $::clock_roots($key)
+  }
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  set ::clock_roots($key) $net
+  return $net
+}
+
+# The next chain element reads the net at its SI pin, or at the D pin of a lockup latch, also
+# behind buffers that repair put in.
+proc next_in_chain {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next_nets {}
+    foreach candidate $nets {
+      foreach iterm [$candidate getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [string match SDF* [$master getName]]} {
+          return $iterm
+        }
+        if {$pin eq "D" && [string match DLL* [$master getName]]} {
+          return $iterm
+        }
+        if {$pin eq "A" && [string match BUF* [$master getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next_nets $output
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return ""
+}
+
+proc drives_port {net port_net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next_nets {}
+    foreach candidate $nets {
+      if {$candidate eq $port_net} {
+        return 1
+      }
+      foreach iterm [$candidate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next_nets $output
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return 0
+}
+
+set lengths {}
+set chain_faults {}
+for {set i 0} {$i < $chain_count} {incr i} {
+  set in_term [$block findBTerm "scan_in\[$i\]"]
+  set out_term [$block findBTerm "scan_out\[$i\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    lappend chain_faults "chain $i has no scan ports"
+    continue
+  }
+  set net [$in_term getNet]
+  set length 0
+  set clocks {}
+  set lockups 0
+  set last ""
+  while {1} {
+    set iterm [next_in_chain $net]
+    if {$iterm eq ""} {
+      break
+    }
+    set inst [$iterm getInst]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      incr lockups
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    incr length
+    set clock [clock_tree_root $inst]
+    if {[lsearch -exact $clocks $clock] < 0} {
+      lappend clocks $clock
+    }
+    set last $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$length > 100000} {
+      break
+    }
+  }
+  if {![drives_port $net [$out_term getNet]]} {
+    lappend chain_faults "chain $i does not reach scan_out\[$i\]"
+  }
+  if {[llength $clocks] != $lockups + 1} {
+    lappend chain_faults "chain $i spans [llength $clocks] clock trees with $lockups lockup latches"
+  }
+  if {$last ne "" && [string match *stage1* [$last getName]]} {
+    lappend chain_faults "chain $i ends on synchronizer stage [$last getName]"
+  }
+  lappend lengths $length
+}
+check "scan chain count" [expr {[llength $lengths] == $chain_count && [llength $chain_faults] == 0}] \
+  "[llength $lengths] chains traced [lrange $chain_faults 0 5]"
+if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] > 0} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr {double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]
+  check "scan chain balance" [expr {$spread <= $chain_spread}] \
+    [format "lengths %s, spread %.1f%% of the longest, limit %.0f%%" $lengths [expr {100 * $spread}] \
+      [expr {100 * $chain_spread}]]
+} else {
+  check "scan chain balance" 0 "no chain has a flop"
+}
+
+puts "$::passed passed, $::failed failed"
+if {$::failed > 0} {
+  exit 1
+}
