@@ -1,49 +1,44 @@
 export DESIGN_NAME = albacore_duc
 export PLATFORM    = asap7
-
-FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
-PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
+export DESIGN_DIR  = $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
 
 # LIBRARIES
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
-MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-
-export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
-export ADDITIONAL_LIBS += $(MACRO_LIBS)
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LEFS += $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
 # CONSTRAINTS
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE ?= $(DESIGN_DIR)/../constraints/func.sdc
 
 # SYNTHESIS
 # The netlist comes from the project's own synthesis step; this copy is never rebuilt here.
 export SYNTH_NETLIST_FILES ?= $(RESULTS_DIR)/1_2_yosys.v
 
 # FLOORPLAN
-export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
-export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PRE_FLOORPLAN_TCL  = $(DESIGN_DIR)/floorplan.tcl
+export FOOTPRINT_TCL      = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 
 # MACROS AND TAPS
-export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 
 # POWER GRID
-export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.62
-export GPL_TIMING_DRIVEN     = 1
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
