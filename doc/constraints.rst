@@ -241,12 +241,22 @@ Sign-off configuration
 ----------------------
 
 ``signoff/albacore_duc.toml`` names the three modes with their files, the
-budgets above that the specification's limits leave open, and the project's
-own memory models. Its crossing entries follow the schemes above. The resets
-are listed as reset crossings in mission mode only, with an entry of their own
-for the test modes, where the synchronizers are bypassed. Scan flops, chains
-and lockup latches are listed as inserted by the layout flow, with
-``scan_en`` and ``scan_mode`` held at 0 for the functional comparison.
+test-mode budgets above, and the project's own memory models. Its crossing
+entries follow the schemes above.
+
+* The APB handshake levels, the far domains' released resets, the Gray-coded
+  error counts and the tx-obs toggles are synchroniser crossings.
+* The held access and response words and the held restart index and band
+  words are qualified by those synchronizers.
+* ``scan_occ_trigger`` is a synchroniser crossing, and ``scan_occ_sel`` and
+  ``scan_occ_double`` are static.
+* The resets are reset crossings in mission mode only. In the test modes the
+  synchronizers are bypassed, so the resets have an entry of their own there.
+
+The crossing search holds the scan inputs at 0 once the chains are stitched,
+so ``scan_en`` and ``scan_in`` need no entry. Scan flops, chains and the
+lockup latch are listed as inserted by the layout flow, with ``scan_en`` and
+``scan_mode`` held at 0 for the functional comparison.
 
 The static drop is judged at the slow corner in mission mode. The supplies
 are fed at bump sites, an assumption of the integration. Each supply has
@@ -255,3 +265,20 @@ anchored 15 um from the die's lower-left corner. Each bump feeds the M9
 straps of its net under a 16 um pad. The coordinates follow the power grid's
 strap positions, which count from the core origin, and must be checked again
 when the outline is frozen.
+
+What was run
+------------
+
+* ``signoff run --only lock,design`` on the committed sources passed.
+* ``signoff run --early`` on a placed and stitched DEF of the current RTL
+  (flow run to global placement, 166,761 cells) gave SIGNOFF PARTIAL with
+  ``sdc``, ``constrained``, ``exceptions``, ``lock`` and the tap rule passing
+  in all three modes at all three corners. It took 15 minutes on four threads.
+* ``signoff run --only crossings,structure`` on the same DEF passed
+  ``structure`` and every crossing entry but the mission-mode reset entry.
+  Synthesis maps the reset synchronizer's scan bypass to an OA222 with a
+  consensus term, so ``scan_mode`` at 0 does not cut the raw reset from the
+  core flops. The bypass needs a kit-cell mux as in ``clock_mux``. The row
+  stands in ``signoff/pending`` until then.
+* Slack, clocks, parasitics and the static drop have not been run, because
+  there is no routed layout yet.

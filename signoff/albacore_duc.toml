@@ -130,19 +130,6 @@ scheme = "static"
 from = ["scan_occ_sel", "scan_occ_double"]
 reason = "the tester sets the capture domain and pulse count with the scan load and holds them until the next shift"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-to = ["u_clock_control.u_tx_occ.u_scan_en_sync.stage1", "u_clock_control.u_obs_occ.u_scan_en_sync.stage1"]
-modes = ["capture"]
-reason = "each clock controller synchronizes scan_en to count four fast cycles with it low before the first pulse"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_en", "scan_in"]
-modes = ["capture"]
-reason = "scan_en settles at every scan enable within the four fast cycles that the controllers wait, and scan_in reaches only SI pins, which no capture pulse takes"
-
 # SCAN INSERTION
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
