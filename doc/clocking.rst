@@ -135,14 +135,16 @@ Because the domain flops reset synchronously, a reset acts only while its clock 
      - minimum low time
      - reason
    * - tx_rst_n
-     - 20 ns (20 tx_clk cycles)
-     - two pclk periods, so the pclk side sees it
+     - 32 tx_clk cycles (32 ns)
+     - three pclk periods, so the pclk side always sees it
    * - obs_rst_n
-     - 20 ns (15 obs_clk cycles)
-     - two pclk periods, so the pclk side sees it
+     - 24 obs_clk cycles (32 ns)
+     - three pclk periods, so the pclk side always sees it
    * - presetn
-     - 20 ns (2 pclk cycles)
-     - two pclk edges, which is also many tx and obs periods for the handshakes that watch the pclk side
+     - 4 pclk cycles (40 ns)
+     - its own synchronizer and the handshake state, which is also many tx and obs periods
+
+These are the figures of the specification's Resets section.
 
 Controller testbench
 --------------------
