@@ -40,24 +40,24 @@ measured netlist before the floorplan is made, and writes it to
      - measured
    * - standard cells (um2)
      - 8,270
-     - 23,655
+     - 19,736
    * - scan growth (um2)
      - in the cells
-     - 2,307
+     - 2,177
    * - macros (um2)
      - 6,930
      - 6,929
    * - box side S (um)
      - 196
-     - 291.6
+     - 274.32
    * - core L area (um2)
      - 28,700
-     - 62,518
+     - 55,258
    * - utilization at the floorplan
      - 0.53
-     - 0.526
+     - 0.522
 
-The measured cell area is almost three times the estimate, so the box grows with it. The
+The measured cell area (128,355 cells) is 2.4 times the estimate, so the box grows with it. The
 outline is fixed at RTL freeze by writing the computed ``DIE_AREA`` and ``CORE_AREA`` into
 ``flow/config.mk``.
 
@@ -238,9 +238,12 @@ Since SDFH has only QN, each stage inverts. The lengths go to
 ``reports/.../scan_chains.txt``.
 
 The chains cannot be balanced within 10% on the present RTL. Its first full synthesis has
-28,921 tx flops, 2,640 obs flops and 80 pclk flops. One obs chain then holds 2,720 flops against
-1,928 in each of 15 tx chains, a spread of 29%, and two obs chains would hold 1,360 each. Within
-10% the obs domain would need at least 1,780 flops for one chain or 3,560 for two.
+26,989 tx flops, 2,792 obs flops and 80 pclk flops, 1,866 a chain on average. The obs chains
+hold 2,872 flops, which is more than one chain's share and less than two. With two obs chains of
+1,436 flops against 14 tx chains of 1,928 the spread is 25.5%, and with one obs chain of 2,872
+against 15 of 1,799 it is 37%. The obs domain would need about 1,870 or about 3,730 flops to
+balance, or one chain would have to cross from tx to obs through a second lockup latch. Until
+one of these is decided the balance item of the check fails, and it stays in as a known miss.
 
 Checks
 ------
