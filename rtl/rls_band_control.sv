@@ -160,11 +160,29 @@ module rls_band_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_used)
-      used_k <= job_k;
-    if (pair_failed)
-      failed_k <= job_k;
+  logic        used_clock;
+  logic        failed_clock;
+
+  clock_gate u_used_gate (
+    .clk         (clk),
+    .enable      (pair_used),
+    .test_enable (1'b0),
+    .gated_clk   (used_clock)
+  );
+
+  clock_gate u_failed_gate (
+    .clk         (clk),
+    .enable      (pair_failed),
+    .test_enable (1'b0),
+    .gated_clk   (failed_clock)
+  );
+
+  always_ff @(posedge used_clock) begin
+    used_k <= job_k;
+  end
+
+  always_ff @(posedge failed_clock) begin
+    failed_k <= job_k;
   end
 
   assign pair_new = !(used_valid && candidate_k == used_k) && !(failed_valid && candidate_k == failed_k);
@@ -193,12 +211,21 @@ module rls_band_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic        largest_clock;
+
+  clock_gate u_largest_gate (
+    .clk         (clk),
+    .enable      (!rst_n || init_done || update_done),
+    .test_enable (1'b0),
+    .gated_clk   (largest_clock)
+  );
+
+  always_ff @(posedge largest_clock) begin
     if (!rst_n)
       largest_diagonal <= '0;
     else if (init_done)
       largest_diagonal <= band_config.delta;
-    else if (update_done)
+    else
       largest_diagonal <= update_diagonal;
   end
 
@@ -228,36 +255,57 @@ module rls_band_control
   end
 
   // PROBE
+  // The sums load only on a probe product, a rising probe_enable or a reset, each group
+  // behind its own clock gate.
   logic [6:0]                     probe_count;
   logic                           probe_enable_before;
+  logic                           probe_start;
   logic signed [PROBE_WIDTH-1:0]  corr_re_sum;
   logic signed [PROBE_WIDTH-1:0]  corr_im_sum;
   logic signed [PROBE_WIDTH-1:0]  power_sum;
+  logic                           corr_clock;
+  logic                           power_clock;
+
+  assign probe_start = band_config.probe_enable && !probe_enable_before;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       probe_enable_before <= 1'b0;
-      probe_count <= '0;
+    else
+      probe_enable_before <= band_config.probe_enable;
+  end
+
+  clock_gate u_corr_gate (
+    .clk         (clk),
+    .enable      (!rst_n || probe_start || probe_corr_add),
+    .test_enable (1'b0),
+    .gated_clk   (corr_clock)
+  );
+
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (!rst_n || probe_start || probe_power_add),
+    .test_enable (1'b0),
+    .gated_clk   (power_clock)
+  );
+
+  always_ff @(posedge corr_clock) begin
+    if (!rst_n || probe_start) begin
       corr_re_sum <= '0;
       corr_im_sum <= '0;
-      power_sum <= '0;
     end else begin
-      probe_enable_before <= band_config.probe_enable;
-      if (band_config.probe_enable && !probe_enable_before) begin
-        probe_count <= '0;
-        corr_re_sum <= '0;
-        corr_im_sum <= '0;
-        power_sum <= '0;
-      end else begin
-        if (probe_corr_add) begin
-          corr_re_sum <= corr_re_sum + PROBE_WIDTH'(signed'(probe_corr_re));
-          corr_im_sum <= corr_im_sum + PROBE_WIDTH'(signed'(probe_corr_im));
-        end
-        if (probe_power_add) begin
-          power_sum <= power_sum + PROBE_WIDTH'(signed'(probe_power));
-          probe_count <= probe_count + 7'd1;
-        end
-      end
+      corr_re_sum <= corr_re_sum + PROBE_WIDTH'(signed'(probe_corr_re));
+      corr_im_sum <= corr_im_sum + PROBE_WIDTH'(signed'(probe_corr_im));
+    end
+  end
+
+  always_ff @(posedge power_clock) begin
+    if (!rst_n || probe_start) begin
+      power_sum <= '0;
+      probe_count <= '0;
+    end else begin
+      power_sum <= power_sum + PROBE_WIDTH'(signed'(probe_power));
+      probe_count <= probe_count + 7'd1;
     end
   end
 
@@ -282,19 +330,32 @@ module rls_band_control
   logic [31:0] update_count;
   logic [31:0] error_power;
 
+  logic        count_clock;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holding <= 1'b1;
       reason <= 3'd1;
-      update_count <= '0;
-      error_power <= '0;
     end else begin
       holding <= (hold_reason != 3'd0);
       reason <= hold_reason;
-      if (update_done) begin
-        update_count <= update_count + 32'd1;
-        error_power <= update_power;
-      end
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || update_done),
+    .test_enable (1'b0),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (!rst_n) begin
+      update_count <= '0;
+      error_power <= '0;
+    end else begin
+      update_count <= update_count + 32'd1;
+      error_power <= update_power;
     end
   end
 

@@ -107,8 +107,6 @@ module rls_engine
   logic [63:0]                  p_write_data;
 
   for (genvar b = 0; b < NUM_BANDS; b++) begin : gen_p
-    logic [63:0] macro_data;
-
     rf2_64x64 u_p_matrix (
       .write_clk     (clk),
       .write_enable  (p_write_enable[b]),
@@ -117,66 +115,58 @@ module rls_engine
       .read_clk      (clk),
       .read_enable   (p_read_enable[b]),
       .read_address  (p_read_address),
-      .read_data     (macro_data)
+      .read_data     (p_read_data[b])
     );
-
-    always_ff @(posedge clk) begin
-      p_read_data[b] <= macro_data;
-    end
   end
 
   // MULTIPLY-ACCUMULATE
-  logic        mac_flush;
-  logic        mac_valid;
   logic [31:0] mac_a_re;
   logic [31:0] mac_a_im;
-  logic [31:0] mac_b_re;
-  logic [31:0] mac_b_im;
+  logic [16:0] mac_b_re;
+  logic [16:0] mac_b_im;
   logic [1:0]  mac_form;
-  logic        mac_accumulate;
+  logic [1:0]  mac_pass;
   logic        mac_first;
   logic        mac_scale;
   logic [2:0]  mac_round_shift;
   logic [1:0]  mac_round_width;
-  logic [64:0] mac_product_re;
-  logic [64:0] mac_product_im;
+  logic [48:0] mac_product_re;
+  logic [48:0] mac_product_im;
   logic [32:0] mac_result_re;
   logic [32:0] mac_result_im;
 
   rls_mac u_mac (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .flush         (mac_flush),
-    .operand_valid (mac_valid),
-    .a_re          (mac_a_re),
-    .a_im          (mac_a_im),
-    .b_re          (mac_b_re),
-    .b_im          (mac_b_im),
-    .form          (mac_form),
-    .accumulate    (mac_accumulate),
-    .first         (mac_first),
-    .scale         (mac_scale),
-    .round_shift   (mac_round_shift),
-    .round_width   (mac_round_width),
-    .product_re    (mac_product_re),
-    .product_im    (mac_product_im),
-    .result_re     (mac_result_re),
-    .result_im     (mac_result_im)
+    .clk         (clk),
+    .a_re        (mac_a_re),
+    .a_im        (mac_a_im),
+    .b_re        (mac_b_re),
+    .b_im        (mac_b_im),
+    .form        (mac_form),
+    .pass        (mac_pass),
+    .first       (mac_first),
+    .scale       (mac_scale),
+    .round_shift (mac_round_shift),
+    .round_width (mac_round_width),
+    .product_re  (mac_product_re),
+    .product_im  (mac_product_im),
+    .result_re   (mac_result_re),
+    .result_im   (mac_result_im)
   );
 
   // RECIPROCAL
+  logic        divider_flush;
   logic        divider_start;
   logic [31:0] divider_divisor;
-  logic        divider_done;
+  logic        divider_ready;
   logic [30:0] divider_quotient;
 
   rls_divider u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
-    .flush    (mac_flush),
+    .flush    (divider_flush),
     .start    (divider_start),
     .divisor  (divider_divisor),
-    .done     (divider_done),
+    .ready    (divider_ready),
     .quotient (divider_quotient)
   );
 
@@ -228,14 +218,12 @@ module rls_engine
     .p_write_enable     (p_write_enable),
     .p_write_address    (p_write_address),
     .p_write_data       (p_write_data),
-    .mac_flush          (mac_flush),
-    .mac_valid          (mac_valid),
     .mac_a_re           (mac_a_re),
     .mac_a_im           (mac_a_im),
     .mac_b_re           (mac_b_re),
     .mac_b_im           (mac_b_im),
     .mac_form           (mac_form),
-    .mac_accumulate     (mac_accumulate),
+    .mac_pass           (mac_pass),
     .mac_first          (mac_first),
     .mac_scale          (mac_scale),
     .mac_round_shift    (mac_round_shift),
@@ -244,9 +232,10 @@ module rls_engine
     .mac_product_im     (mac_product_im),
     .mac_result_re      (mac_result_re),
     .mac_result_im      (mac_result_im),
+    .divider_flush      (divider_flush),
     .divider_start      (divider_start),
     .divider_divisor    (divider_divisor),
-    .divider_done       (divider_done),
+    .divider_ready      (divider_ready),
     .divider_quotient   (divider_quotient)
   );
 

@@ -1,90 +1,67 @@
-// Complex multiply-accumulate of the RLS engine, with its rounding stages.
+// Complex multiply-accumulate of the RLS engine, 32 x 17 bits a pass, with its rounding.
 module rls_mac (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        flush,
-  input  logic        operand_valid,
   input  logic [31:0] a_re,
   input  logic [31:0] a_im,
-  input  logic [31:0] b_re,
-  input  logic [31:0] b_im,
+  input  logic [16:0] b_re,              // signed 17-bit part of b for the pass
+  input  logic [16:0] b_im,
   input  logic [1:0]  form,              // 0 a*b, 1 conj(a)*b, 2 a*conj(b)
-  input  logic        accumulate,
-  input  logic        first,             // term loads the accumulator
+  input  logic [1:0]  pass,              // 0 whole, 1 low half of b, 2 high half of b
+  input  logic        first,             // term starts the sum
   input  logic        scale,             // floor shift by 8 and saturation to 40 bits
-  input  logic [2:0]  round_shift,       // 0 to 4 for s = 7, 12, 16, 19, 30
+  input  logic [2:0]  round_shift,       // 0 to 4 for s = 7, 12, 16, 19, 30, the last three two-pass
   input  logic [1:0]  round_width,       // 0 to 3 for W = 24, 25, 32, 33
-  output logic [64:0] product_re,        // exact product, seven cycles after the operands
-  output logic [64:0] product_im,
-  output logic [32:0] result_re,         // rs(., s, W), nine cycles after the operands
+  output logic [48:0] product_re,        // exact two-pass product, four cycles after the operands
+  output logic [48:0] product_im,
+  output logic [32:0] result_re,         // rs(., s, W), five cycles after the operands
   output logic [32:0] result_im
 );
 
-  localparam logic [1:0] FORM_PLAIN = 2'd0;
   localparam logic [1:0] FORM_CONJ_A = 2'd1;
+  localparam logic [1:0] FORM_CONJ_B = 2'd2;
+  localparam logic [1:0] PASS_WHOLE = 2'd0;
+  localparam logic [1:0] PASS_HIGH = 2'd2;
 
   typedef struct packed {
-    logic       accumulate;
-    logic       first;
+    logic       keep;                    // the term adds to the sum
     logic       scale;
-    logic [2:0] round_shift;
-    logic [1:0] round_width;
-  } control_t;
+  } sum_select_t;
 
   typedef struct packed {
-    logic signed [42:0] low;                 // a * b[10:0]
-    logic signed [42:0] middle;              // a * b[21:11]
-    logic signed [41:0] high;                // a * b[31:22], signed
-  } parts_t;
+    logic [2:0] shift;
+    logic [1:0] width;
+  } round_select_t;
 
-  function automatic parts_t split_product(logic [31:0] a, logic [31:0] b);
-    parts_t parts;
-    parts.low = signed'(a) * signed'({1'b0, b[10:0]});
-    parts.middle = signed'(a) * signed'({1'b0, b[21:11]});
-    parts.high = signed'(a) * signed'(b[31:22]);
-    return parts;
-  endfunction
-
-  function automatic logic signed [63:0] join_parts(parts_t parts);
-    return (64'(parts.high) <<< 22) + (64'(parts.middle) <<< 11) + 64'(parts.low);
-  endfunction
-
-  function automatic logic signed [43:0] saturate_40(logic signed [43:0] sum);
-    if (sum > 44'sh07F_FFFF_FFFF)
-      return 44'sh07F_FFFF_FFFF;
-    else if (sum < -44'sh080_0000_0000)
-      return -44'sh080_0000_0000;
+  // A scaled term is below 2^40 and a scaled sum below 2^39 before the add, so the new sum
+  // lies within 42 bits and its bits 41 to 39 alone tell an overflow of 40 bits.
+  function automatic logic signed [48:0] saturate_40(logic signed [48:0] sum);
+    if (!sum[41] && sum[40:39] != 2'b00)
+      return 49'sh0_007F_FFFF_FFFF;
+    else if (sum[41] && sum[40:39] != 2'b11)
+      return -49'sh0_0080_0000_0000;
     else
       return sum;
   endfunction
 
-  function automatic logic signed [64:0] rounding(logic [2:0] select);
+  // The sum is taken to s - 1 bits first, so that one increment and one shift finish it.
+  // A two-pass product stands as {sum, low}, 16 bits further left.
+  function automatic logic signed [49:0] shift_right(logic signed [48:0] sum, logic [15:0] low, logic [2:0] select);
     case (select)
-      3'd0:    return 65'sd1 <<< 6;
-      3'd1:    return 65'sd1 <<< 11;
-      3'd2:    return 65'sd1 <<< 15;
-      3'd3:    return 65'sd1 <<< 18;
-      default: return 65'sd1 <<< 29;
+      3'd0:    return 50'(sum >>> 6);
+      3'd1:    return 50'(sum >>> 11);
+      3'd2:    return {sum, low[15]};
+      3'd3:    return 50'(sum >>> 2);
+      default: return 50'(sum >>> 13);
     endcase
   endfunction
 
-  function automatic logic signed [64:0] shift_right(logic signed [64:0] value, logic [2:0] select);
+  function automatic logic [32:0] clip(logic signed [49:0] value, logic [1:0] select);
+    logic signed [49:0] high;
     case (select)
-      3'd0:    return value >>> 7;
-      3'd1:    return value >>> 12;
-      3'd2:    return value >>> 16;
-      3'd3:    return value >>> 19;
-      default: return value >>> 30;
-    endcase
-  endfunction
-
-  function automatic logic [32:0] clip(logic signed [64:0] value, logic [1:0] select);
-    logic signed [64:0] high;
-    case (select)
-      2'd0:    high = (65'sd1 <<< 23) - 1;
-      2'd1:    high = (65'sd1 <<< 24) - 1;
-      2'd2:    high = (65'sd1 <<< 31) - 1;
-      default: high = (65'sd1 <<< 32) - 1;
+      2'd0:    high = (50'sd1 <<< 23) - 1;
+      2'd1:    high = (50'sd1 <<< 24) - 1;
+      2'd2:    high = (50'sd1 <<< 31) - 1;
+      default: high = (50'sd1 <<< 32) - 1;
     endcase
     if (value > high)
       return 33'(high);
@@ -95,183 +72,111 @@ module rls_mac (
   endfunction
 
   // OPERANDS
-  logic                     operand_live;
-  control_t                 operand_control;
-  logic [1:0]               operand_form;
-  logic [31:0]              operand_a_re;
-  logic [31:0]              operand_a_im;
-  logic [31:0]              operand_b_re;
-  logic [31:0]              operand_b_im;
+  // Each multiplier has its own copy of a and its own b, with the sign of the form
+  // already applied, so that no operand bit drives more than one multiplier. A 17-bit
+  // slice of b keeps its range when negated.
+  sum_select_t              operand_select;
+  logic [1:0]               operand_high;      // one copy for each word
+  round_select_t            operand_round;
+  logic signed [31:0]       re_a_re;
+  logic signed [31:0]       re_a_im;
+  logic signed [31:0]       im_a_re;
+  logic signed [31:0]       im_a_im;
+  logic signed [16:0]       re_b_re;
+  logic signed [16:0]       re_b_im;
+  logic signed [16:0]       im_b_im;
+  logic signed [16:0]       im_b_re;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush)
-      operand_live <= 1'b0;
-    else
-      operand_live <= operand_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    operand_control <= '{accumulate, first, scale, round_shift, round_width};
-    operand_form <= form;
-    operand_a_re <= a_re;
-    operand_a_im <= a_im;
-    operand_b_re <= b_re;
-    operand_b_im <= b_im;
-  end
-
-  // PARTIAL PRODUCTS
-  // Each 32 x 32 product is split into three slices of b, so that one stage holds a
-  // 32 x 11 multiply. A 32 x 16 slice left no margin at the slow corner.
-  logic                     partial_live;
-  control_t                 partial_control;
-  logic [1:0]               partial_form;
-  parts_t                   rr_parts;
-  parts_t                   ii_parts;
-  parts_t                   ri_parts;
-  parts_t                   ir_parts;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush)
-      partial_live <= 1'b0;
-    else
-      partial_live <= operand_live;
-  end
-
-  always_ff @(posedge clk) begin
-    partial_control <= operand_control;
-    partial_form <= operand_form;
-    rr_parts <= split_product(operand_a_re, operand_b_re);
-    ii_parts <= split_product(operand_a_im, operand_b_im);
-    ri_parts <= split_product(operand_a_re, operand_b_im);
-    ir_parts <= split_product(operand_a_im, operand_b_re);
-  end
-
-  // REAL PRODUCTS
-  logic                     real_live;
-  control_t                 real_control;
-  logic [1:0]               real_form;
-  logic signed [63:0]       rr;
-  logic signed [63:0]       ii;
-  logic signed [63:0]       ri;
-  logic signed [63:0]       ir;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush)
-      real_live <= 1'b0;
-    else
-      real_live <= partial_live;
-  end
-
-  always_ff @(posedge clk) begin
-    real_control <= partial_control;
-    real_form <= partial_form;
-    rr <= join_parts(rr_parts);
-    ii <= join_parts(ii_parts);
-    ri <= join_parts(ri_parts);
-    ir <= join_parts(ir_parts);
+    operand_select <= '{pass == PASS_WHOLE && !first, scale};
+    operand_high <= {2{pass == PASS_HIGH}};
+    operand_round <= '{round_shift, round_width};
+    re_a_re <= a_re;
+    re_a_im <= a_im;
+    im_a_re <= a_re;
+    im_a_im <= a_im;
+    re_b_re <= b_re;
+    re_b_im <= (form == FORM_CONJ_A || form == FORM_CONJ_B) ? b_im : -b_im;
+    im_b_im <= (form == FORM_CONJ_B) ? -b_im : b_im;
+    im_b_re <= (form == FORM_CONJ_A) ? -b_re : b_re;
   end
 
   // COMPLEX PRODUCT
-  logic                     complex_live;
-  control_t                 complex_control;
-  logic signed [64:0]       complex_re;
-  logic signed [64:0]       complex_im;
-  logic signed [43:0]       term_re;
-  logic signed [43:0]       term_im;
-  logic signed [64:0]       combined_re;
-  logic signed [64:0]       combined_im;
-
-  always_comb begin
-    if (real_form == FORM_PLAIN) begin
-      combined_re = 65'(rr) - 65'(ii);
-      combined_im = 65'(ri) + 65'(ir);
-    end else if (real_form == FORM_CONJ_A) begin
-      combined_re = 65'(rr) + 65'(ii);
-      combined_im = 65'(ri) - 65'(ir);
-    end else begin
-      combined_re = 65'(rr) + 65'(ii);
-      combined_im = 65'(ir) - 65'(ri);
-    end
-  end
+  // The high pass adds the low pass, which the term register still holds, shifted by 16;
+  // the low 16 bits of the low pass pass through the sum into low. The selects of the sum
+  // are held once for each quarter of each word, so that none drives more than 13 bits of
+  // the accumulator loop.
+  sum_select_t              term_select [8];
+  round_select_t            term_round;
+  logic signed [48:0]       term_re;
+  logic signed [48:0]       term_im;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush)
-      complex_live <= 1'b0;
-    else
-      complex_live <= real_live;
-  end
-
-  always_ff @(posedge clk) begin
-    complex_control <= real_control;
-    complex_re <= combined_re;
-    complex_im <= combined_im;
-    term_re <= real_control.scale ? 44'(combined_re >>> 8) : 44'(combined_re);
-    term_im <= real_control.scale ? 44'(combined_im >>> 8) : 44'(combined_im);
+    for (int n = 0; n < 8; n++)
+      term_select[n] <= operand_select;
+    term_round <= operand_round;
+    term_re <= 49'(re_a_re * re_b_re) + 49'(re_a_im * re_b_im) + (operand_high[0] ? term_re >>> 16 : 49'sd0);
+    term_im <= 49'(im_a_re * im_b_im) + 49'(im_a_im * im_b_re) + (operand_high[1] ? term_im >>> 16 : 49'sd0);
   end
 
   // ACCUMULATOR
-  // The add and saturate below is the one loop that cannot be pipelined. The register holds
-  // 44 bits so that the exact sum of eight weight products fits; scaled sums saturate to 40.
-  control_t                 sum_control;
-  logic signed [43:0]       accumulator_re;
-  logic signed [43:0]       accumulator_im;
-  logic signed [64:0]       bypass_re;
-  logic signed [64:0]       bypass_im;
-  logic signed [43:0]       next_re;
-  logic signed [43:0]       next_im;
+  // The add and saturate below is the one loop that cannot be pipelined. After the high
+  // pass of a two-pass product the exact product is {sum, low}.
+  round_select_t            sum_round [2];
+  logic signed [48:0]       sum_re;
+  logic signed [48:0]       sum_im;
+  logic [15:0]              low_re;
+  logic [15:0]              low_im;
+  logic signed [48:0]       next_re;
+  logic signed [48:0]       next_im;
+
+  function automatic logic signed [48:0] base_of(logic signed [48:0] sum, sum_select_t select [4]);
+    logic signed [48:0] base;
+    for (int bit_index = 0; bit_index < 49; bit_index++)
+      base[bit_index] = select[bit_index / 13].keep && sum[bit_index];
+    return base;
+  endfunction
+
+  function automatic logic signed [48:0] addend_of(logic signed [48:0] term, sum_select_t select [4]);
+    logic signed [48:0] scaled;
+    logic signed [48:0] addend;
+    scaled = term >>> 8;
+    for (int bit_index = 0; bit_index < 49; bit_index++)
+      addend[bit_index] = select[bit_index / 13].scale ? scaled[bit_index] : term[bit_index];
+    return addend;
+  endfunction
 
   always_comb begin
-    next_re = (complex_control.first ? 44'sd0 : accumulator_re) + term_re;
-    next_im = (complex_control.first ? 44'sd0 : accumulator_im) + term_im;
-    if (complex_control.scale) begin
+    next_re = base_of(sum_re, term_select[0:3]) + addend_of(term_re, term_select[0:3]);
+    next_im = base_of(sum_im, term_select[4:7]) + addend_of(term_im, term_select[4:7]);
+    if (term_select[3].scale)
       next_re = saturate_40(next_re);
+    if (term_select[7].scale)
       next_im = saturate_40(next_im);
-    end
   end
 
   always_ff @(posedge clk) begin
-    if (complex_live && complex_control.accumulate) begin
-      accumulator_re <= next_re;
-      accumulator_im <= next_im;
-    end
+    for (int n = 0; n < 2; n++)
+      sum_round[n] <= term_round;
+    sum_re <= next_re;
+    sum_im <= next_im;
+    low_re <= sum_re[15:0];
+    low_im <= sum_im[15:0];
   end
 
-  always_ff @(posedge clk) begin
-    sum_control <= complex_control;
-    bypass_re <= complex_re;
-    bypass_im <= complex_im;
-  end
-
-  assign product_re = bypass_re;
-  assign product_im = bypass_im;
+  assign product_re = {sum_re[32:0], low_re};
+  assign product_im = {sum_im[32:0], low_im};
 
   // ROUNDING
-  control_t                 rounded_control;
-  logic signed [64:0]       rounded_re;
-  logic signed [64:0]       rounded_im;
-  logic signed [64:0]       source_re;
-  logic signed [64:0]       source_im;
+  logic signed [49:0]       shifted_re;
+  logic signed [49:0]       shifted_im;
 
-  always_comb begin
-    if (sum_control.accumulate) begin
-      source_re = 65'(accumulator_re);
-      source_im = 65'(accumulator_im);
-    end else begin
-      source_re = bypass_re;
-      source_im = bypass_im;
-    end
-  end
+  assign shifted_re = shift_right(sum_re, low_re, sum_round[0].shift);
+  assign shifted_im = shift_right(sum_im, low_im, sum_round[1].shift);
 
   always_ff @(posedge clk) begin
-    rounded_control <= sum_control;
-    rounded_re <= source_re + rounding(sum_control.round_shift);
-    rounded_im <= source_im + rounding(sum_control.round_shift);
-  end
-
-  // SHIFT AND SATURATE
-  always_ff @(posedge clk) begin
-    result_re <= clip(shift_right(rounded_re, rounded_control.round_shift), rounded_control.round_width);
-    result_im <= clip(shift_right(rounded_im, rounded_control.round_shift), rounded_control.round_width);
+    result_re <= clip((shifted_re + 50'sd1) >>> 1, sum_round[0].width);
+    result_im <= clip((shifted_im + 50'sd1) >>> 1, sum_round[1].width);
   end
 
 endmodule

@@ -30,6 +30,8 @@ module rls_sequencer
   output logic [48:0]                       probe_power,
 
   // NEIGHBOURS
+  // The basis history, the error entry and the ring word are read once per job and
+  // held by their sources until the engine's next read, so they are used where they are.
   output logic [NUM_BANDS-1:0]              history_request,
   output logic [7:0]                        history_address,
   input  logic [NUM_BANDS-1:0]              history_valid,
@@ -50,36 +52,35 @@ module rls_sequencer
   // P MEMORIES
   output logic [NUM_BANDS-1:0]              p_read_enable,
   output logic [5:0]                        p_read_address,
-  input  logic [NUM_BANDS-1:0][63:0]        p_read_data,      // registered beside each macro
+  input  logic [NUM_BANDS-1:0][63:0]        p_read_data,      // straight from each macro
   output logic [NUM_BANDS-1:0]              p_write_enable,
   output logic [5:0]                        p_write_address,
   output logic [63:0]                       p_write_data,
 
   // MULTIPLY-ACCUMULATE AND DIVIDER
-  output logic                              mac_flush,
-  output logic                              mac_valid,
   output logic [31:0]                       mac_a_re,
   output logic [31:0]                       mac_a_im,
-  output logic [31:0]                       mac_b_re,
-  output logic [31:0]                       mac_b_im,
+  output logic [16:0]                       mac_b_re,
+  output logic [16:0]                       mac_b_im,
   output logic [1:0]                        mac_form,
-  output logic                              mac_accumulate,
+  output logic [1:0]                        mac_pass,
   output logic                              mac_first,
   output logic                              mac_scale,
   output logic [2:0]                        mac_round_shift,
   output logic [1:0]                        mac_round_width,
-  input  logic [64:0]                       mac_product_re,
-  input  logic [64:0]                       mac_product_im,
+  input  logic [48:0]                       mac_product_re,
+  input  logic [48:0]                       mac_product_im,
   input  logic [32:0]                       mac_result_re,
   input  logic [32:0]                       mac_result_im,
+  output logic                              divider_flush,
   output logic                              divider_start,
   output logic [31:0]                       divider_divisor,
-  input  logic                              divider_done,
+  input  logic                              divider_ready,
   input  logic [30:0]                       divider_quotient
 );
 
   localparam int BAND_BITS = (NUM_BANDS > 1) ? $clog2(NUM_BANDS) : 1;
-  localparam int DEPTH = 11;                 // issue to the P write
+  localparam int DEPTH = 5;                  // issue to the result
 
   localparam logic [3:0] STATE_IDLE = 4'd0;
   localparam logic [3:0] STATE_INIT = 4'd1;
@@ -88,7 +89,6 @@ module rls_sequencer
   localparam logic [3:0] STATE_ALPHA = 4'd4;
   localparam logic [3:0] STATE_ERROR = 4'd5;
   localparam logic [3:0] STATE_RECIPROCAL = 4'd6;
-  localparam logic [3:0] STATE_GAIN = 4'd7;
   localparam logic [3:0] STATE_WRITE_BACK = 4'd8;
   localparam logic [3:0] STATE_PROBE = 4'd9;
   localparam logic [3:0] STATE_DRAIN = 4'd10;
@@ -112,12 +112,17 @@ module rls_sequencer
   localparam logic [1:0] FORM_CONJ_A = 2'd1;
   localparam logic [1:0] FORM_CONJ_B = 2'd2;
 
+  localparam logic [1:0] PASS_WHOLE = 2'd0;
+  localparam logic [1:0] PASS_LOW = 2'd1;
+  localparam logic [1:0] PASS_HIGH = 2'd2;
+
   typedef struct packed {
     logic       valid;
     logic [3:0] op;
     logic [2:0] row;
     logic [2:0] column;
-    logic       last;
+    logic       high;                        // second pass of a two-pass product
+    logic       last;                        // last term of a sum
   } tag_t;
 
   // lambda = round(2^16 / (1 + 2^-m)) in Q16.16
@@ -142,6 +147,21 @@ module rls_sequencer
     endcase
   endfunction
 
+  // A product whose b is wider than 16 bits takes a low and a high pass.
+  function automatic logic two_pass(logic [3:0] op);
+    return op == OP_POWER || op == OP_GAIN || op == OP_WEIGHT || op == OP_MATRIX
+           || op == OP_PROBE_CORR || op == OP_PROBE_POWER;
+  endfunction
+
+  // The 17-bit signed part of b for a pass: all of a 16-bit value, or one half of 32 bits.
+  function automatic logic [16:0] slice_of(logic [31:0] value, logic [1:0] pass);
+    case (pass)
+      PASS_LOW:  return {1'b0, value[15:0]};
+      PASS_HIGH: return {value[31], value[31:16]};
+      default:   return {value[15], value[15:0]};
+    endcase
+  endfunction
+
   function automatic logic [23:0] clip_24(logic signed [25:0] value);
     if (value > 26'sd8388607)
       return 24'h7F_FFFF;
@@ -160,10 +180,6 @@ module rls_sequencer
       return value[31:0];
   endfunction
 
-  function automatic logic [31:0] extend_16(logic [15:0] value);
-    return 32'(signed'(value));
-  endfunction
-
   function automatic logic [31:0] extend_24(logic [23:0] value);
     return 32'(signed'(value));
   endfunction
@@ -174,12 +190,6 @@ module rls_sequencer
   logic [1:0]            job_kind;
   logic [BAND_BITS-1:0]  job_band;
   logic [BAND_BITS-1:0]  last_band;
-  logic [15:0]           job_c_re;
-  logic [15:0]           job_c_im;
-  logic [16:0]           job_lambda;
-  logic [3:0]            job_m;
-  logic                  job_bound;
-  logic [31:0]           job_delta;
   logic                  chosen_valid;
   logic [BAND_BITS-1:0]  chosen_band;
   logic                  start_job;
@@ -214,52 +224,85 @@ module rls_sequencer
   // since P is written anew when it rises again.
   assign abort = (state != STATE_IDLE) && (frame_start || (job_kind != JOB_PROBE && !band_config[job_band].rls_enable));
 
-  // FETCH
+  // JOB WORDS
+  logic [15:0]           job_c_re;
+  logic [15:0]           job_c_im;
+  logic [16:0]           job_lambda;
+  logic [3:0]            job_m_re;               // one copy for each shifter of step 9
+  logic [3:0]            job_m_im;
+  logic                  job_bound;
+  logic [31:0]           job_delta;
+  logic                  job_clock;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (start_job),
+    .test_enable (1'b0),
+    .gated_clk   (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    job_k <= candidate_k[chosen_band];
+    job_c_re <= band_config[chosen_band].loop_corr_i;
+    job_c_im <= band_config[chosen_band].loop_corr_q;
+    job_lambda <= lambda_of(band_config[chosen_band].lambda_shift);
+    job_m_re <= band_config[chosen_band].lambda_shift;
+    job_m_im <= band_config[chosen_band].lambda_shift;
+    job_bound <= over_bound[chosen_band];
+    job_delta <= band_config[chosen_band].delta;
+  end
+
+  // PAIR
   logic [3:0]            fetch_count;
-  logic                  ring_ok;
-  logic [23:0]           yr_re;
-  logic [23:0]           yr_im;
-  logic [15:0]           e_tag;
+  logic                  basis_arrived;
+  logic                  basis_ready;
+  logic                  pair_ok;
+  logic [63:0]           e_word;
   logic [23:0]           e_re;
   logic [23:0]           e_im;
-  logic                  basis_valid;
-  logic [15:0]           u_re [8];
-  logic [15:0]           u_im [8];
-  logic                  pair_ok;
+  logic [23:0]           yr_re;
+  logic [23:0]           yr_im;
+  logic [255:0]          u_word;
 
-  assign pair_ok = ring_ok && (e_tag == job_k);
+  assign e_word = error_read_data[job_band];
+  assign e_re = e_word[23:0];
+  assign e_im = e_word[47:24];
+  assign yr_re = ring_data[job_band][23:0];
+  assign yr_im = ring_data[job_band][47:24];
+  assign u_word = history_data[job_band];
+  assign pair_ok = ring_hit[job_band] && (e_word[63:48] == job_k);
+  assign basis_ready = basis_arrived || history_valid[job_band];
 
   // ISSUE
   logic [5:0]            issue_count;
-  logic                  issue_valid;
+  tag_t                  choice;
   tag_t                  issue;
+  logic                  replay;
+  logic                  fresh;
   tag_t                  tags [DEPTH];
-  logic [2:0]            matrix_row;
-  logic [2:0]            matrix_column;
-  logic                  matrix_done;
-  logic                  matrix_hold;            // second write of an off-diagonal entry
-  logic [2:0]            weight_row;
-  logic                  weight_done;
   logic                  power_issued;
+  logic [3:0]            gain_next;              // next k to form, at most one row ahead
+  logic [2:0]            row_next;               // row of step 9 in work
+  logic [2:0]            column_next;
+  logic                  weight_next;            // the row's weight is due
+  logic                  rows_done;
+  logic [3:0]            k_count;                // entries of k formed
   logic                  divider_started;
   logic                  tags_busy;
-  logic                  mirror_valid;
 
   // RESULTS
   logic [7:0]            pi_valid;
   logic [31:0]           pi_re [8];
   logic [31:0]           pi_im [8];
-  logic [7:0]            k_valid;
-  logic [31:0]           k_re [8];
-  logic [31:0]           k_im [8];
-  logic [23:0]           ec_re;
-  logic [23:0]           ec_im;
+  logic [31:0]           k_re [2];
+  logic [31:0]           k_im [2];
+  logic [24:0]           ecy_re;                 // ec + yr of steps 1 and 3
+  logic [24:0]           ecy_im;
   logic                  ea_valid;
   logic [23:0]           ea_re;
   logic [23:0]           ea_im;
   logic                  alpha_valid;
   logic signed [33:0]    alpha;
-  logic                  r_valid;
   logic [31:0]           power;
   logic [31:0]           largest_diagonal;
 
@@ -269,51 +312,57 @@ module rls_sequencer
       tags_busy = tags_busy || tags[n].valid;
   end
 
-  assign drained = !tags_busy && !mirror_valid && !(|p_write_enable);
-  assign skip = (state == STATE_RECIPROCAL) && alpha_valid && (alpha <= 0);
+  assign skip = (state != STATE_IDLE) && alpha_valid && (alpha <= 0);
   assign flush = abort || skip;
+  assign divider_flush = flush;
 
   // ISSUE CHOICE
+  // The high pass of a two-pass product follows its low pass at once, as a copy of the
+  // low pass's tag.
+  assign replay = tags[0].valid && two_pass(tags[0].op) && !tags[0].high;
+
   always_comb begin
-    issue = '0;
+    choice = '0;
     case (state)
       STATE_PRODUCT: begin
-        issue = '{1'b1, OP_PRODUCT, issue_count[5:3], issue_count[2:0], issue_count[2:0] == 3'd7};
+        choice = '{1'b1, OP_PRODUCT, issue_count[5:3], issue_count[2:0], 1'b0, issue_count[2:0] == 3'd7};
       end
       STATE_ALPHA: begin
         if (pi_valid[issue_count[2:0]])
-          issue = '{1'b1, OP_ALPHA, issue_count[2:0], 3'd0, issue_count[2:0] == 3'd7};
+          choice = '{1'b1, OP_ALPHA, issue_count[2:0], 3'd0, 1'b0, issue_count[2:0] == 3'd7};
       end
       STATE_ERROR: begin
         if (issue_count[3:0] == 4'd0)
-          issue = '{1'b1, OP_CORRECTION, 3'd0, 3'd0, 1'b0};
+          choice = '{1'b1, OP_CORRECTION, 3'd0, 3'd0, 1'b0, 1'b1};
         else
-          issue = '{1'b1, OP_CURRENT, 3'(issue_count - 6'd1), 3'd0, issue_count[3:0] == 4'd8};
+          choice = '{1'b1, OP_CURRENT, 3'(issue_count - 6'd1), 3'd0, 1'b0, issue_count[3:0] == 4'd8};
       end
       STATE_RECIPROCAL: begin
-        if (ea_valid && !power_issued && !skip)
-          issue = '{1'b1, OP_POWER, 3'd0, 3'd0, 1'b0};
-      end
-      STATE_GAIN: begin
-        issue = '{1'b1, OP_GAIN, issue_count[2:0], 3'd0, 1'b0};
+        if (ea_valid && !power_issued)
+          choice = '{1'b1, OP_POWER, 3'd0, 3'd0, 1'b0, 1'b0};
       end
       STATE_WRITE_BACK: begin
-        if (!matrix_done && !matrix_hold && k_valid[matrix_row])
-          issue = '{1'b1, OP_MATRIX, matrix_row, matrix_column, 1'b0};
-        else if (!weight_done && k_valid[weight_row])
-          issue = '{1'b1, OP_WEIGHT, weight_row, 3'd0, 1'b0};
+        if (gain_next <= 4'(row_next) + 4'd1 && gain_next != 4'd8)
+          choice = '{1'b1, OP_GAIN, gain_next[2:0], 3'd0, 1'b0, 1'b0};
+        else if (k_count > 4'(row_next) && !rows_done)
+          choice = '{1'b1, weight_next ? OP_WEIGHT : OP_MATRIX, row_next, column_next, 1'b0, 1'b0};
       end
       STATE_PROBE: begin
-        if (issue_count[0] == 1'b0)
-          issue = '{1'b1, OP_PROBE_CORR, 3'd0, 3'd0, 1'b0};
-        else
-          issue = '{1'b1, OP_PROBE_POWER, 3'd0, 3'd0, 1'b0};
+        choice = '{1'b1, issue_count[0] ? OP_PROBE_POWER : OP_PROBE_CORR, 3'd0, 3'd0, 1'b0, 1'b0};
       end
-      default: issue = '0;
+      default: choice = '0;
     endcase
   end
 
-  assign issue_valid = issue.valid && !flush;
+  always_comb begin
+    issue = choice;
+    if (replay) begin
+      issue = tags[0];
+      issue.high = 1'b1;
+    end
+  end
+
+  assign fresh = choice.valid && !replay && !flush;
 
   // STATE
   always_ff @(posedge clk) begin
@@ -325,13 +374,12 @@ module rls_sequencer
       job_band <= '0;
       fetch_count <= '0;
       issue_count <= '0;
-      matrix_row <= '0;
-      matrix_column <= '0;
-      matrix_done <= 1'b0;
-      matrix_hold <= 1'b0;
-      weight_row <= '0;
-      weight_done <= 1'b0;
       power_issued <= 1'b0;
+      gain_next <= '0;
+      row_next <= '0;
+      column_next <= '0;
+      weight_next <= 1'b0;
+      rows_done <= 1'b0;
     end else if (flush) begin
       state <= STATE_IDLE;
       idle_wait <= '0;
@@ -345,13 +393,12 @@ module rls_sequencer
             job_band <= chosen_band;
             fetch_count <= '0;
             issue_count <= '0;
-            matrix_row <= '0;
-            matrix_column <= '0;
-            matrix_done <= 1'b0;
-            matrix_hold <= 1'b0;
-            weight_row <= '0;
-            weight_done <= 1'b0;
             power_issued <= 1'b0;
+            gain_next <= '0;
+            row_next <= '0;
+            column_next <= '0;
+            weight_next <= 1'b0;
+            rows_done <= 1'b0;
             if (init_ready[chosen_band]) begin
               job_kind <= JOB_INIT;
               state <= STATE_INIT;
@@ -371,14 +418,15 @@ module rls_sequencer
             state <= STATE_DRAIN;
         end
 
+        // The pair is checked in the cycle in which the error entry arrives.
         STATE_FETCH: begin
           fetch_count <= fetch_count + 4'd1;
-          if (fetch_count == 4'd3 && !pair_ok) begin
+          if (fetch_count == 4'd2 && !pair_ok) begin
             state <= STATE_IDLE;
             idle_wait <= '0;
-          end else if (fetch_count >= 4'd3 && job_kind == JOB_PROBE) begin
+          end else if (fetch_count >= 4'd2 && job_kind == JOB_PROBE) begin
             state <= STATE_PROBE;
-          end else if (fetch_count >= 4'd3 && basis_valid) begin
+          end else if (fetch_count >= 4'd2 && basis_ready) begin
             state <= STATE_PRODUCT;
           end else if (fetch_count == 4'd9) begin
             state <= STATE_IDLE;
@@ -395,7 +443,7 @@ module rls_sequencer
         end
 
         STATE_ALPHA: begin
-          if (issue.valid) begin
+          if (fresh) begin
             issue_count <= issue_count + 6'd1;
             if (issue_count[2:0] == 3'd7) begin
               issue_count <= '0;
@@ -413,44 +461,40 @@ module rls_sequencer
         end
 
         STATE_RECIPROCAL: begin
-          if (issue.valid)
+          if (fresh)
             power_issued <= 1'b1;
-          if (r_valid && power_issued)
-            state <= STATE_GAIN;
-        end
-
-        STATE_GAIN: begin
-          issue_count <= issue_count + 6'd1;
-          if (issue_count[2:0] == 3'd7) begin
-            issue_count <= '0;
+          if (divider_ready && divider_started && power_issued)
             state <= STATE_WRITE_BACK;
-          end
         end
 
+        // Row i of step 9 takes k_i and pi_i to pi_7, then the weight of term i. k_(i+1)
+        // is formed at the start of row i into the other entry of k.
         STATE_WRITE_BACK: begin
-          matrix_hold <= 1'b0;
-          if (issue.valid && issue.op == OP_MATRIX) begin
-            matrix_hold <= (matrix_row != matrix_column);
-            if (matrix_column == 3'd7) begin
-              matrix_done <= (matrix_row == 3'd7);
-              matrix_row <= matrix_row + 3'd1;
-              matrix_column <= matrix_row + 3'd1;
-            end else begin
-              matrix_column <= matrix_column + 3'd1;
+          if (fresh && choice.op == OP_GAIN)
+            gain_next <= gain_next + 4'd1;
+          if (fresh && choice.op == OP_MATRIX) begin
+            if (column_next == 3'd7)
+              weight_next <= 1'b1;
+            else
+              column_next <= column_next + 3'd1;
+          end
+          if (fresh && choice.op == OP_WEIGHT) begin
+            weight_next <= 1'b0;
+            row_next <= row_next + 3'd1;
+            column_next <= row_next + 3'd1;
+            if (row_next == 3'd7) begin
+              rows_done <= 1'b1;
+              state <= STATE_DRAIN;
             end
           end
-          if (issue.valid && issue.op == OP_WEIGHT) begin
-            weight_row <= weight_row + 3'd1;
-            weight_done <= (weight_row == 3'd7);
-          end
-          if (matrix_done && weight_done)
-            state <= STATE_DRAIN;
         end
 
         STATE_PROBE: begin
-          issue_count <= issue_count + 6'd1;
-          if (issue_count[0] == 1'b1)
-            state <= STATE_DRAIN;
+          if (fresh) begin
+            issue_count <= issue_count + 6'd1;
+            if (issue_count[0])
+              state <= STATE_DRAIN;
+          end
         end
 
         STATE_DRAIN: begin
@@ -465,19 +509,6 @@ module rls_sequencer
           idle_wait <= '0;
         end
       endcase
-    end
-  end
-
-  // JOB WORDS
-  always_ff @(posedge clk) begin
-    if (start_job) begin
-      job_k <= candidate_k[chosen_band];
-      job_c_re <= band_config[chosen_band].loop_corr_i;
-      job_c_im <= band_config[chosen_band].loop_corr_q;
-      job_lambda <= lambda_of(band_config[chosen_band].lambda_shift);
-      job_m <= band_config[chosen_band].lambda_shift;
-      job_bound <= over_bound[chosen_band];
-      job_delta <= band_config[chosen_band].delta;
     end
   end
 
@@ -500,59 +531,32 @@ module rls_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic address_clock;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start_fetch),
+    .test_enable (1'b0),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     if (!rst_n) begin
-      history_address <= '0;
       error_read_address <= '0;
       ring_index <= '0;
-    end else if (start_fetch) begin
-      history_address <= candidate_j[chosen_band][7:0];
+    end else begin
       error_read_address <= candidate_k[chosen_band][6:0];
       ring_index <= candidate_j[chosen_band];
     end
   end
 
-  // PAIR WORDS
-  always_ff @(posedge clk) begin
-    if (state == STATE_FETCH && fetch_count == 4'd1) begin
-      ring_ok <= ring_hit[job_band];
-      yr_re <= ring_data[job_band][23:0];
-      yr_im <= ring_data[job_band][47:24];
-    end
-    if (state == STATE_FETCH && fetch_count == 4'd2) begin
-      e_tag <= error_read_data[job_band][63:48];
-      e_im <= error_read_data[job_band][47:24];
-      e_re <= error_read_data[job_band][23:0];
-    end
-  end
+  assign history_address = ring_index[7:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      basis_valid <= 1'b0;
-    else if (state == STATE_IDLE)
-      basis_valid <= 1'b0;
+    if (!rst_n || state == STATE_IDLE)
+      basis_arrived <= 1'b0;
     else if (state == STATE_FETCH && history_valid[job_band])
-      basis_valid <= 1'b1;
-  end
-
-  // The basis loads once per update, behind its own clock gate.
-  logic basis_load;
-  logic basis_clock;
-
-  assign basis_load = (state == STATE_FETCH) && history_valid[job_band];
-
-  clock_gate u_basis_gate (
-    .clk         (clk),
-    .enable      (basis_load),
-    .test_enable (1'b0),
-    .gated_clk   (basis_clock)
-  );
-
-  for (genvar t = 0; t < TERMS; t++) begin : gen_basis
-    always_ff @(posedge basis_clock) begin
-      u_re[t] <= history_data[job_band][32*t +: 16];
-      u_im[t] <= history_data[job_band][32*t + 16 +: 16];
-    end
+      basis_arrived <= 1'b1;
   end
 
   // BAND EVENTS
@@ -569,7 +573,7 @@ module rls_sequencer
       init_done <= '0;
       update_done <= '0;
       weight_commit <= '0;
-      if (!flush && state == STATE_FETCH && fetch_count == 4'd3) begin
+      if (!flush && state == STATE_FETCH && fetch_count == 4'd2) begin
         pair_used[job_band] <= pair_ok;
         pair_failed[job_band] <= !pair_ok;
       end
@@ -585,20 +589,23 @@ module rls_sequencer
   assign update_diagonal = largest_diagonal;
 
   // TAG PIPELINE
+  // tags[0] chooses the operands, tags[3] sees the exact product and tags[4] the result.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       for (int n = 0; n < DEPTH; n++)
         tags[n] <= '0;
     end else begin
-      tags[0] <= issue_valid ? issue : '0;
+      tags[0] <= issue.valid ? issue : '0;
       for (int n = 1; n < DEPTH; n++)
         tags[n] <= tags[n-1];
     end
   end
 
   // MEMORY READS
-  // A P read for step 4 leaves with the issue; one for step 9 leaves so that the word
-  // meets the rounded product. A weight is asked for one cycle before it is needed.
+  // Step 4 reads P one cycle ahead of its issue, so that the word leaves the macro as the
+  // operands are chosen. Step 9 reads P_ij early enough for the register beside the result
+  // to hold it. Weights are asked for one cycle before they are needed, by step 2 as
+  // operands and by step 8 for its sum.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p_read_enable <= '0;
@@ -606,36 +613,55 @@ module rls_sequencer
       weight_read_term <= '0;
     end else begin
       p_read_enable <= '0;
-      if (issue_valid && issue.op == OP_PRODUCT) begin
+      if (state == STATE_FETCH || state == STATE_PRODUCT) begin
         p_read_enable[job_band] <= 1'b1;
-        p_read_address <= {issue.row, issue.column};
-      end else if (tags[6].valid && tags[6].op == OP_MATRIX) begin
+        p_read_address <= (state == STATE_PRODUCT) ? issue_count + 6'd1 : 6'd0;
+      end else if (tags[1].valid && tags[1].op == OP_MATRIX && tags[1].high) begin
         p_read_enable[job_band] <= 1'b1;
-        p_read_address <= {tags[6].row, tags[6].column};
+        p_read_address <= {tags[1].row, tags[1].column};
       end
-      if (tags[7].valid && tags[7].op == OP_WEIGHT)
-        weight_read_term <= tags[7].row;
-      else if (tags[0].valid && tags[0].op == OP_CURRENT)
-        weight_read_term <= tags[0].row;
+      if (state == STATE_ERROR)
+        weight_read_term <= issue_count[2:0];
+      else if (tags[2].valid && tags[2].op == OP_WEIGHT && tags[2].high)
+        weight_read_term <= tags[2].row;
     end
   end
 
   // OPERANDS
+  tag_t        operand_tag;
   logic [63:0] p_word;
   logic [47:0] w_word;
-  tag_t        operand_tag;
+  logic [1:0]  operand_pass;
+  logic [2:0]  pi_index;
+  logic [2:0]  u_index;
+  logic [31:0] pi_a_re;
+  logic [31:0] pi_a_im;
+  logic [15:0] u_re;
+  logic [15:0] u_im;
+  logic [31:0] k_b_re;
+  logic [31:0] k_b_im;
+  logic [31:0] b_re;
+  logic [31:0] b_im;
 
+  assign operand_tag = tags[0];
   assign p_word = p_read_data[job_band];
   assign w_word = weight_read_data[job_band];
-  assign operand_tag = tags[2];
+  assign operand_pass = !two_pass(operand_tag.op) ? PASS_WHOLE : operand_tag.high ? PASS_HIGH : PASS_LOW;
+  assign pi_index = (operand_tag.op == OP_MATRIX) ? operand_tag.column : operand_tag.row;
+  assign u_index = (operand_tag.op == OP_PRODUCT) ? operand_tag.column : operand_tag.row;
+  assign pi_a_re = pi_re[pi_index];
+  assign pi_a_im = pi_im[pi_index];
+  assign u_re = u_word[32*u_index +: 16];
+  assign u_im = u_word[32*u_index + 16 +: 16];
+  assign k_b_re = k_re[operand_tag.row[0]];
+  assign k_b_im = k_im[operand_tag.row[0]];
 
   always_comb begin
     mac_a_re = '0;
     mac_a_im = '0;
-    mac_b_re = '0;
-    mac_b_im = '0;
+    b_re = '0;
+    b_im = '0;
     mac_form = FORM_CONJ_B;
-    mac_accumulate = 1'b0;
     mac_first = 1'b0;
     mac_scale = 1'b0;
     mac_round_shift = 3'd2;
@@ -644,41 +670,38 @@ module rls_sequencer
       OP_PRODUCT: begin
         mac_a_re = p_word[31:0];
         mac_a_im = p_word[63:32];
-        mac_b_re = extend_16(u_re[operand_tag.column]);
-        mac_b_im = extend_16(u_im[operand_tag.column]);
+        b_re = 32'(u_re);
+        b_im = 32'(u_im);
         mac_form = FORM_PLAIN;
-        mac_accumulate = 1'b1;
         mac_first = (operand_tag.column == 3'd0);
         mac_scale = 1'b1;
         mac_round_shift = 3'd0;
       end
       OP_ALPHA: begin
-        mac_a_re = extend_16(u_re[operand_tag.row]);
-        mac_a_im = extend_16(u_im[operand_tag.row]);
-        mac_b_re = pi_re[operand_tag.row];
-        mac_b_im = pi_im[operand_tag.row];
-        mac_form = FORM_CONJ_A;
-        mac_accumulate = 1'b1;
+        mac_a_re = pi_a_re;
+        mac_a_im = pi_a_im;
+        b_re = 32'(u_re);
+        b_im = 32'(u_im);
         mac_first = (operand_tag.row == 3'd0);
         mac_scale = 1'b1;
         mac_round_shift = 3'd0;
       end
       OP_CORRECTION: begin
-        mac_a_re = extend_16(job_c_re);
-        mac_a_im = extend_16(job_c_im);
-        mac_b_re = extend_24(e_re);
-        mac_b_im = extend_24(e_im);
+        mac_a_re = extend_24(e_re);
+        mac_a_im = extend_24(e_im);
+        b_re = 32'(job_c_re);
+        b_im = 32'(job_c_im);
         mac_form = FORM_PLAIN;
+        mac_first = 1'b1;
         mac_round_shift = 3'd1;
         mac_round_width = 2'd0;
       end
       OP_CURRENT: begin
         mac_a_re = extend_24(w_word[23:0]);
         mac_a_im = extend_24(w_word[47:24]);
-        mac_b_re = extend_16(u_re[operand_tag.row]);
-        mac_b_im = extend_16(u_im[operand_tag.row]);
+        b_re = 32'(u_re);
+        b_im = 32'(u_im);
         mac_form = FORM_CONJ_A;
-        mac_accumulate = 1'b1;
         mac_first = (operand_tag.row == 3'd0);
         mac_round_shift = 3'd1;
         mac_round_width = 2'd0;
@@ -686,154 +709,197 @@ module rls_sequencer
       OP_POWER: begin
         mac_a_re = extend_24(ea_re);
         mac_a_im = extend_24(ea_im);
-        mac_b_re = extend_24(ea_re);
-        mac_b_im = extend_24(ea_im);
+        b_re = extend_24(ea_re);
+        b_im = extend_24(ea_im);
       end
       OP_GAIN: begin
-        mac_a_re = {1'b0, divider_quotient};
-        mac_b_re = pi_re[operand_tag.row];
-        mac_b_im = pi_im[operand_tag.row];
+        mac_a_re = pi_a_re;
+        mac_a_im = pi_a_im;
+        b_re = {1'b0, divider_quotient};
         mac_form = FORM_PLAIN;
         mac_round_shift = 3'd4;
       end
       OP_WEIGHT: begin
-        mac_a_re = k_re[operand_tag.row];
-        mac_a_im = k_im[operand_tag.row];
-        mac_b_re = extend_24(ea_re);
-        mac_b_im = extend_24(ea_im);
+        mac_a_re = extend_24(ea_re);
+        mac_a_im = extend_24(ea_im);
+        b_re = k_b_re;
+        b_im = k_b_im;
+        mac_form = FORM_CONJ_A;
         mac_round_shift = 3'd3;
         mac_round_width = 2'd1;
       end
       OP_MATRIX: begin
-        mac_a_re = k_re[operand_tag.row];
-        mac_a_im = k_im[operand_tag.row];
-        mac_b_re = pi_re[operand_tag.column];
-        mac_b_im = pi_im[operand_tag.column];
+        mac_a_re = pi_a_re;
+        mac_a_im = pi_a_im;
+        b_re = k_b_re;
+        b_im = k_b_im;
+        mac_form = FORM_CONJ_A;
         mac_round_width = 2'd3;
       end
       OP_PROBE_CORR: begin
         mac_a_re = extend_24(e_re);
         mac_a_im = extend_24(e_im);
-        mac_b_re = extend_24(yr_re);
-        mac_b_im = extend_24(yr_im);
+        b_re = extend_24(yr_re);
+        b_im = extend_24(yr_im);
       end
       default: begin
         mac_a_re = extend_24(yr_re);
         mac_a_im = extend_24(yr_im);
-        mac_b_re = extend_24(yr_re);
-        mac_b_im = extend_24(yr_im);
+        b_re = extend_24(yr_re);
+        b_im = extend_24(yr_im);
       end
     endcase
   end
 
-  assign mac_valid = operand_tag.valid;
-  assign mac_flush = flush;
+  assign mac_b_re = slice_of(b_re, operand_pass);
+  assign mac_b_im = slice_of(b_im, operand_pass);
+  assign mac_pass = operand_pass;
 
   // PROBE SUMS
+  tag_t product_tag;
+
+  assign product_tag = tags[3];
+
   always_comb begin
     probe_corr_add = '0;
     probe_power_add = '0;
-    if (tags[7].valid && tags[7].op == OP_PROBE_CORR)
+    if (product_tag.valid && product_tag.high && product_tag.op == OP_PROBE_CORR)
       probe_corr_add[job_band] = 1'b1;
-    if (tags[7].valid && tags[7].op == OP_PROBE_POWER)
+    if (product_tag.valid && product_tag.high && product_tag.op == OP_PROBE_POWER)
       probe_power_add[job_band] = 1'b1;
   end
 
-  assign probe_corr_re = mac_product_re[48:0];
-  assign probe_corr_im = mac_product_im[48:0];
-  assign probe_power = mac_product_re[48:0];
+  assign probe_corr_re = mac_product_re;
+  assign probe_corr_im = mac_product_im;
+  assign probe_power = mac_product_re;
 
-  // WRITE-BACK
+  // RESULTS
   tag_t               result_tag;
   logic signed [32:0] result_re;
   logic signed [32:0] result_im;
+  logic               result_final;
 
-  assign result_tag = tags[9];
+  assign result_tag = tags[4];
   assign result_re = signed'(mac_result_re);
   assign result_im = signed'(mac_result_im);
+  assign result_final = result_tag.valid && (two_pass(result_tag.op) ? result_tag.high : result_tag.last);
 
   always_ff @(posedge clk) begin
     if (!rst_n || state == STATE_IDLE) begin
       pi_valid <= '0;
-      k_valid <= '0;
       ea_valid <= 1'b0;
       alpha_valid <= 1'b0;
-    end else if (result_tag.valid) begin
-      if (result_tag.op == OP_PRODUCT && result_tag.last)
+      k_count <= '0;
+    end else begin
+      if (result_final && result_tag.op == OP_PRODUCT)
         pi_valid[result_tag.row] <= 1'b1;
-      if (result_tag.op == OP_GAIN)
-        k_valid[result_tag.row] <= 1'b1;
-      if (result_tag.op == OP_CURRENT && result_tag.last)
+      if (result_final && result_tag.op == OP_CURRENT)
         ea_valid <= 1'b1;
-      if (result_tag.op == OP_ALPHA && result_tag.last)
+      if (result_final && result_tag.op == OP_ALPHA)
         alpha_valid <= 1'b1;
+      if (result_final && result_tag.op == OP_GAIN)
+        k_count <= k_count + 4'd1;
     end
   end
 
-  // Each entry of pi and k loads once per update, behind its own clock gate.
-  for (genvar i = 0; i < TERMS; i++) begin : gen_vectors
-    logic pi_load;
-    logic k_load;
+  // Each entry of pi loads once per update and each of the two entries of k four times,
+  // behind their own clock gates.
+  for (genvar i = 0; i < TERMS; i++) begin : gen_pi
     logic pi_clock;
-    logic k_clock;
-
-    assign pi_load = result_tag.valid && result_tag.op == OP_PRODUCT && result_tag.last && result_tag.row == 3'(i);
-    assign k_load = result_tag.valid && result_tag.op == OP_GAIN && result_tag.row == 3'(i);
 
     clock_gate u_pi_gate (
       .clk         (clk),
-      .enable      (pi_load),
+      .enable      (result_final && result_tag.op == OP_PRODUCT && result_tag.row == 3'(i)),
       .test_enable (1'b0),
       .gated_clk   (pi_clock)
-    );
-
-    clock_gate u_k_gate (
-      .clk         (clk),
-      .enable      (k_load),
-      .test_enable (1'b0),
-      .gated_clk   (k_clock)
     );
 
     always_ff @(posedge pi_clock) begin
       pi_re[i] <= result_re[31:0];
       pi_im[i] <= result_im[31:0];
     end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : gen_k
+    logic k_clock;
+
+    clock_gate u_k_gate (
+      .clk         (clk),
+      .enable      (result_final && result_tag.op == OP_GAIN && result_tag.row[0] == 1'(s)),
+      .test_enable (1'b0),
+      .gated_clk   (k_clock)
+    );
 
     always_ff @(posedge k_clock) begin
-      k_re[i] <= result_re[31:0];
-      k_im[i] <= result_im[31:0];
+      k_re[s] <= result_re[31:0];
+      k_im[s] <= result_im[31:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_tag.valid && result_tag.op == OP_CORRECTION) begin
-      ec_re <= result_re[23:0];
-      ec_im <= result_im[23:0];
-    end
-    if (result_tag.valid && result_tag.op == OP_CURRENT && result_tag.last) begin
-      ea_re <= clip_24(26'(signed'(ec_re)) + 26'(signed'(yr_re)) - 26'(result_re));
-      ea_im <= clip_24(26'(signed'(ec_im)) + 26'(signed'(yr_im)) - 26'(result_im));
-    end
-    if (result_tag.valid && result_tag.op == OP_ALPHA && result_tag.last)
-      alpha <= 34'(signed'({1'b0, job_lambda})) + 34'(result_re);
-    if (result_tag.valid && result_tag.op == OP_POWER)
-      power <= result_re[31:0];
+  // SCALARS
+  // ec + yr, ea, alpha and the error power each load once per update.
+  logic ec_clock;
+  logic ea_clock;
+  logic alpha_clock;
+  logic power_clock;
+
+  clock_gate u_ec_gate (
+    .clk         (clk),
+    .enable      (result_final && result_tag.op == OP_CORRECTION),
+    .test_enable (1'b0),
+    .gated_clk   (ec_clock)
+  );
+
+  clock_gate u_ea_gate (
+    .clk         (clk),
+    .enable      (result_final && result_tag.op == OP_CURRENT),
+    .test_enable (1'b0),
+    .gated_clk   (ea_clock)
+  );
+
+  clock_gate u_alpha_gate (
+    .clk         (clk),
+    .enable      (result_final && result_tag.op == OP_ALPHA),
+    .test_enable (1'b0),
+    .gated_clk   (alpha_clock)
+  );
+
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (result_final && result_tag.op == OP_POWER),
+    .test_enable (1'b0),
+    .gated_clk   (power_clock)
+  );
+
+  always_ff @(posedge ec_clock) begin
+    ecy_re <= 25'(result_re) + 25'(signed'(yr_re));
+    ecy_im <= 25'(result_im) + 25'(signed'(yr_im));
+  end
+
+  always_ff @(posedge ea_clock) begin
+    ea_re <= clip_24(26'(signed'(ecy_re)) - 26'(result_re));
+    ea_im <= clip_24(26'(signed'(ecy_im)) - 26'(result_im));
+  end
+
+  always_ff @(posedge alpha_clock) begin
+    alpha <= 34'(signed'({1'b0, job_lambda})) + 34'(result_re);
+  end
+
+  always_ff @(posedge power_clock) begin
+    power <= result_re[31:0];
   end
 
   // RECIPROCAL
   always_ff @(posedge clk) begin
-    if (!rst_n || state == STATE_IDLE) begin
+    if (!rst_n || state == STATE_IDLE)
       divider_started <= 1'b0;
-      r_valid <= 1'b0;
-    end else begin
-      if (divider_start)
-        divider_started <= 1'b1;
-      if (divider_done && divider_started)
-        r_valid <= 1'b1;
-    end
+    else if (divider_start)
+      divider_started <= 1'b1;
   end
 
-  assign divider_start = alpha_valid && !divider_started && (alpha > 0) && !flush && (state != STATE_IDLE);
+  // The division starts whatever the sign of alpha. At alpha <= 0 the skip flushes it in
+  // the same cycle, which keeps the skip logic off the divider's loop.
+  assign divider_start = alpha_valid && !divider_started && (state != STATE_IDLE);
   assign divider_divisor = alpha[31:0];
 
   // WEIGHTS
@@ -842,16 +908,25 @@ module rls_sequencer
       weight_write <= '0;
     end else begin
       weight_write <= '0;
-      if (result_tag.valid && result_tag.op == OP_WEIGHT)
+      if (result_final && result_tag.op == OP_WEIGHT)
         weight_write[job_band] <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic weight_clock;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (result_final && result_tag.op == OP_WEIGHT)),
+    .test_enable (1'b0),
+    .gated_clk   (weight_clock)
+  );
+
+  always_ff @(posedge weight_clock) begin
     if (!rst_n) begin
       weight_term <= '0;
       weight_data <= '0;
-    end else if (result_tag.valid && result_tag.op == OP_WEIGHT) begin
+    end else begin
       weight_term <= result_tag.row;
       weight_data[23:0] <= clip_24(26'(signed'(w_word[23:0])) + 26'(result_re));
       weight_data[47:24] <= clip_24(26'(signed'(w_word[47:24])) + 26'(result_im));
@@ -859,79 +934,95 @@ module rls_sequencer
   end
 
   // P WRITE-BACK
-  // Step 9 subtracts in the write-back stage, applies 1/lambda as one shift and add in the
-  // next, writes P_ij, and writes conj(P_ij) to P_ji one cycle later.
+  // Step 9 takes P_ij from the register beside the result, subtracts, applies 1/lambda as
+  // one shift and add, and holds the entry for two writes: P_ij, then conj(P_ij) to P_ji.
+  localparam logic [1:0] WRITE_INIT = 2'd0;
+  localparam logic [1:0] WRITE_ENTRY = 2'd1;
+  localparam logic [1:0] WRITE_MIRROR = 2'd2;
+
+  logic [63:0]        p_held;
   logic signed [33:0] q_re;
   logic signed [33:0] q_im;
   logic signed [34:0] scaled_re;
   logic signed [34:0] scaled_im;
   logic [31:0]        entry_re;
   logic [31:0]        entry_im;
-  logic [5:0]         mirror_address;
-  logic [31:0]        mirror_re;
-  logic [31:0]        mirror_im;
-  tag_t               scale_tag;
-
-  assign scale_tag = tags[10];
+  logic               entry_clock;
+  logic [1:0]         write_kind;
+  logic               write_diagonal;
+  logic               entry_diagonal;
 
   always_ff @(posedge clk) begin
-    if (result_tag.valid && result_tag.op == OP_MATRIX) begin
-      q_re <= 34'(signed'(p_word[31:0])) - 34'(result_re);
-      q_im <= 34'(signed'(p_word[63:32])) - 34'(result_im);
-    end
+    p_held <= p_word;
   end
 
   always_comb begin
+    q_re = 34'(signed'(p_held[31:0])) - 34'(result_re);
+    q_im = 34'(signed'(p_held[63:32])) - 34'(result_im);
     scaled_re = 35'(q_re);
     scaled_im = 35'(q_im);
     if (!job_bound) begin
-      scaled_re = 35'(q_re) + 35'(q_re >>> job_m);
-      scaled_im = 35'(q_im) + 35'(q_im >>> job_m);
+      scaled_re = 35'(q_re) + 35'(q_re >>> job_m_re);
+      scaled_im = 35'(q_im) + 35'(q_im >>> job_m_im);
     end
-    entry_re = clip_32(scaled_re);
-    entry_im = (scale_tag.row == scale_tag.column) ? 32'd0 : clip_32(scaled_im);
+  end
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (result_final && result_tag.op == OP_MATRIX),
+    .test_enable (1'b0),
+    .gated_clk   (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry_re <= clip_32(scaled_re);
+    entry_im <= (result_tag.row == result_tag.column) ? 32'd0 : clip_32(scaled_im);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       p_write_enable <= '0;
-      mirror_valid <= 1'b0;
+      write_kind <= WRITE_INIT;
+      write_diagonal <= 1'b0;
+      entry_diagonal <= 1'b0;
     end else begin
       p_write_enable <= '0;
-      mirror_valid <= 1'b0;
+      entry_diagonal <= 1'b0;
       if (state == STATE_INIT) begin
         p_write_enable[job_band] <= 1'b1;
-      end else if (scale_tag.valid && scale_tag.op == OP_MATRIX) begin
+        p_write_address <= issue_count;
+        write_kind <= WRITE_INIT;
+        write_diagonal <= (issue_count[5:3] == issue_count[2:0]);
+      end else if (result_final && result_tag.op == OP_MATRIX) begin
         p_write_enable[job_band] <= 1'b1;
-        mirror_valid <= (scale_tag.row != scale_tag.column);
-      end else if (mirror_valid) begin
+        p_write_address <= {result_tag.row, result_tag.column};
+        write_kind <= WRITE_ENTRY;
+        write_diagonal <= (result_tag.row == result_tag.column);
+        entry_diagonal <= (result_tag.row == result_tag.column);
+      end else if (p_write_enable[job_band] && write_kind == WRITE_ENTRY && !write_diagonal) begin
         p_write_enable[job_band] <= 1'b1;
+        p_write_address <= {p_write_address[2:0], p_write_address[5:3]};
+        write_kind <= WRITE_MIRROR;
+        write_diagonal <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_INIT) begin
-      p_write_address <= issue_count;
-      p_write_data <= (issue_count[5:3] == issue_count[2:0]) ? {32'd0, job_delta} : 64'd0;
-    end else if (scale_tag.valid && scale_tag.op == OP_MATRIX) begin
-      p_write_address <= {scale_tag.row, scale_tag.column};
-      p_write_data <= {entry_im, entry_re};
-      mirror_address <= {scale_tag.column, scale_tag.row};
-      mirror_re <= entry_re;
-      mirror_im <= entry_im;
-    end else if (mirror_valid) begin
-      p_write_address <= mirror_address;
-      p_write_data <= {clip_32(-35'(signed'(mirror_im))), mirror_re};
-    end
+  always_comb begin
+    case (write_kind)
+      WRITE_INIT:   p_write_data = write_diagonal ? {32'd0, job_delta} : 64'd0;
+      WRITE_ENTRY:  p_write_data = {entry_im, entry_re};
+      default:      p_write_data = {clip_32(-35'(signed'(entry_im))), entry_re};
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE)
       largest_diagonal <= 32'h8000_0000;
-    else if (scale_tag.valid && scale_tag.op == OP_MATRIX && scale_tag.row == scale_tag.column
-             && signed'(entry_re) > signed'(largest_diagonal))
+    else if (entry_diagonal && signed'(entry_re) > signed'(largest_diagonal))
       largest_diagonal <= entry_re;
   end
+
+  assign drained = !tags_busy && !(|p_write_enable);
 
 endmodule
