@@ -1,6 +1,6 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-RLS_BUILD = $(BUILD)/unit_rls
+RLS_BUILD ?= $(BUILD)/unit_rls
 RLS_SEED ?= 1
 RLS_DIR = tests/unit/rls_engine
 RLS_FILES = $(RLS_DIR)/files.f
@@ -29,7 +29,7 @@ unit-rls:
 # summary and fail on P.
 unit-rls-negative:
 	mkdir -p $(RLS_BUILD)/negative
-	sed 's/>>> job_m)/>>> (job_m + 4'"'"'d1))/g' rtl/rls_sequencer.sv > $(RLS_BUILD)/negative/rls_sequencer.sv
+	sed 's/>>> job_m_\(re\|im\))/>>> (job_m_\1 + 4'"'"'d1))/g' rtl/rls_sequencer.sv > $(RLS_BUILD)/negative/rls_sequencer.sv
 	! cmp -s rtl/rls_sequencer.sv $(RLS_BUILD)/negative/rls_sequencer.sv
 	sed 's|^rtl/rls_sequencer.sv$$|$(RLS_BUILD)/negative/rls_sequencer.sv|' $(RLS_FILES) > $(RLS_BUILD)/negative/files.f
 	! $(RLS_SIM) -G NUM_BANDS=2 -f $(RLS_BUILD)/negative/files.f --top rls_engine_tb --seed $(RLS_SEED) \
@@ -47,7 +47,7 @@ unit-rls-synth:
 	SYNTH_RESULTS=$(abspath $(RLS_BUILD)/synth) SYNTH_REPORTS=$(abspath $(RLS_BUILD)/synth) \
 	SYNTH_SDC=$(RLS_DIR)/rls_engine.sdc SYNTH_FILES="$(RLS_RTL)" TMPDIR=/tmp \
 	gatesyn -e 'source tools/synth.tcl' \
-	  'report_checks -from [get_cells u_mac.accumulator_*] -to [get_cells u_mac.accumulator_*] > $(abspath $(RLS_BUILD)/synth)/accumulator_loop.txt' \
+	  'report_checks -from [get_cells u_mac.sum_*] -to [get_cells u_mac.sum_*] > $(abspath $(RLS_BUILD)/synth)/accumulator_loop.txt' \
 	  > $(RLS_BUILD)/synth/synth.log 2>&1 || { tail -n 20 $(RLS_BUILD)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(RLS_BUILD)/synth/synth.log
 	grep -E 'slack' $(RLS_BUILD)/synth/accumulator_loop.txt
