@@ -232,6 +232,10 @@ module rls_sequencer
   logic [3:0]            job_m_im;
   logic                  job_bound;
   logic [31:0]           job_delta;
+  logic [BAND_BITS-1:0]  basis_band;             // copies of the band for the wide selects
+  logic [BAND_BITS-1:0]  matrix_band;
+  logic [BAND_BITS-1:0]  pair_band;
+  logic [BAND_BITS-1:0]  weight_band;
   logic                  job_clock;
 
   clock_gate u_job_gate (
@@ -250,6 +254,10 @@ module rls_sequencer
     job_m_im <= band_config[chosen_band].lambda_shift;
     job_bound <= over_bound[chosen_band];
     job_delta <= band_config[chosen_band].delta;
+    basis_band <= chosen_band;
+    matrix_band <= chosen_band;
+    pair_band <= chosen_band;
+    weight_band <= chosen_band;
   end
 
   // PAIR
@@ -264,13 +272,13 @@ module rls_sequencer
   logic [23:0]           yr_im;
   logic [255:0]          u_word;
 
-  assign e_word = error_read_data[job_band];
+  assign e_word = error_read_data[pair_band];
   assign e_re = e_word[23:0];
   assign e_im = e_word[47:24];
-  assign yr_re = ring_data[job_band][23:0];
-  assign yr_im = ring_data[job_band][47:24];
-  assign u_word = history_data[job_band];
-  assign pair_ok = ring_hit[job_band] && (e_word[63:48] == job_k);
+  assign yr_re = ring_data[pair_band][23:0];
+  assign yr_im = ring_data[pair_band][47:24];
+  assign u_word = history_data[basis_band];
+  assign pair_ok = ring_hit[pair_band] && (e_word[63:48] == job_k);
   assign basis_ready = basis_arrived || history_valid[job_band];
 
   // ISSUE
@@ -644,8 +652,8 @@ module rls_sequencer
   logic [31:0] b_im;
 
   assign operand_tag = tags[0];
-  assign p_word = p_read_data[job_band];
-  assign w_word = weight_read_data[job_band];
+  assign p_word = p_read_data[matrix_band];
+  assign w_word = weight_read_data[weight_band];
   assign operand_pass = !two_pass(operand_tag.op) ? PASS_WHOLE : operand_tag.high ? PASS_HIGH : PASS_LOW;
   assign pi_index = (operand_tag.op == OP_MATRIX) ? operand_tag.column : operand_tag.row;
   assign u_index = (operand_tag.op == OP_PRODUCT) ? operand_tag.column : operand_tag.row;
