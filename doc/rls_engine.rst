@@ -13,8 +13,7 @@ specification bit for bit.
 module                    function
 ========================  ===================================================
 ``rls_engine``            the unit, the frame inputs' registers and the ``P``
-                          macros ``gen_p[B].u_p_matrix`` with the register
-                          beside each
+                          macros ``gen_p[B].u_p_matrix``
 ``rls_band_control``      one per band: pair choice, holds, error count,
                           ``P`` and weight bank state, probe sums and status
 ``rls_sequencer``         band choice, job sequence, operand choice, tags,
@@ -77,39 +76,49 @@ pairs. Its sums are cleared when ``probe_enable`` rises.
 Arithmetic
 ----------
 
-Every product of the update fits one complex multiply of two 32-bit signed
-operands. ``k`` times ``conj(pi)`` (step 9) and ``pi`` times ``r`` (step 7)
-need all 32 bits on both sides, so the operands are 32 x 32 and the narrower
-values are sign-extended.
+The multiply-accumulate unit forms one complex product of a 32-bit ``a`` and
+a 17-bit signed ``b`` a cycle, as two sums of two 32 x 17 real products, one
+for each component. Where ``b`` fits in 16 bits the product takes one pass.
+Where it is wider the product takes a low pass with ``b[15:0]`` and a high
+pass with ``b[31:16]``, issued back to back, and the high pass adds the low
+one shifted right by 16 in the same sum. The low 16 bits of the low pass are
+kept beside the sum, so that the product is exact. Only the products of
+steps 7 to 9, the error power and the probe need two passes.
 
-=====================  ==============  ===============  ==========  ===========  ==========
-job                    operand a       operand b        form        accumulator  rounding
-=====================  ==============  ===============  ==========  ===========  ==========
-step 1, ``ec``         ``c``           ``e``            a b         no           rs 12, 24
-step 2, ``yn``         ``w_t``         ``u_t``          conj(a) b   exact        rs 12, 24
-error power            ``ea``          ``ea``           a conj(b)   no           rs 16, 32
-step 4, ``pi_i``       ``P_it``        ``u_t``          a b         ``>>> 8``    rs 7, 32
-step 5, ``alpha``      ``u_i``         ``pi_i``         conj(a) b   ``>>> 8``    rs 7, 32
-step 7, ``k_i``        ``r`` (real)    ``pi_i``         a b         no           rs 30, 32
-step 8, ``w_i``        ``k_i``         ``ea``           a conj(b)   no           rs 19, 25
-step 9, ``P_ij``       ``k_i``         ``pi_j``         a conj(b)   no           rs 16, 33
-probe ``CORR``         ``e``           ``yr``           a conj(b)   no           exact
-probe ``POWER``        ``yr``          ``yr``           a conj(b)   no           exact
-=====================  ==============  ===============  ==========  ===========  ==========
+==================  ==========  ===============  ==========  ======  ===========  ==========
+job                 operand a   operand b        form        passes  accumulator  rounding
+==================  ==========  ===============  ==========  ======  ===========  ==========
+step 4, ``pi_i``    ``P_it``    ``u_t``          a b         one     ``>>> 8``    rs 7, 32
+step 5, ``alpha``   ``pi_i``    ``u_i``          a conj(b)   one     ``>>> 8``    rs 7, 32
+step 1, ``ec``      ``e``       ``c``            a b         one     no           rs 12, 24
+step 2, ``yn``      ``w_t``     ``u_t``          conj(a) b   one     exact        rs 12, 24
+error power         ``ea``      ``ea``           a conj(b)   two     no           rs 16, 32
+step 7, ``k_i``     ``pi_i``    ``r`` (real)     a b         two     no           rs 30, 32
+step 8, ``w_i``     ``ea``      ``k_i``          conj(a) b   two     no           rs 19, 25
+step 9, ``P_ij``    ``pi_j``    ``k_i``          conj(a) b   two     no           rs 16, 33
+probe ``CORR``      ``e``       ``yr``           a conj(b)   two     no           exact
+probe ``POWER``     ``yr``      ``yr``           a conj(b)   two     no           exact
+==================  ==========  ===============  ==========  ======  ===========  ==========
 
-The conjugate is formed inside the product sum (``re = ar br + ai bi`` and so
-on), so it is exact and no operand saturates. The accumulator is 44 bits
-wide. Steps 4 and 5 add each product ``>>> 8`` and saturate the sum to 40
-bits after every term, as the specification asks. Step 2 needs the exact sum
-of eight products, which takes up to 44 bits and cannot overflow, so that sum
-runs without saturation. The sums run in ascending term order, which matters
-once a sum saturates.
+Step 5 takes the real part of ``pi conj(u)``, which is that of
+``conj(u) pi``. Steps 8 and 9 form ``conj(ea) k`` and ``conj(pi) k``, which
+equal the specification's ``k conj(ea)`` and ``k conj(pi)``. The conjugate is
+formed by the sign of the imaginary part of ``b`` on its way into each of the
+four multipliers. A 17-bit slice keeps its range under that negation, so no
+operand saturates.
 
-``alpha`` is ``lambda + rs(acc, 7, 32)`` in 34 bits, with ``lambda`` from a
-16-entry table of ``round(2^16 / (1 + 2^-m))``. If it is zero or below, the
-update is skipped and the pair stays used. The divider clips ``r`` to
-``2^31 - 1`` at once for ``alpha <= 2^15``, and otherwise forms 31 quotient
-bits of ``2^46 / alpha`` by restoring division, one bit a cycle.
+The accumulator is 49 bits wide. Steps 4 and 5 add each product ``>>> 8`` and
+saturate the sum to 40 bits after every term, as the specification asks.
+Step 2 needs the exact sum of eight products, which takes up to 44 bits and
+cannot overflow, so that sum runs without saturation. The sums run in
+ascending term order, which matters once a sum saturates.
+
+``alpha`` is ``lambda + rs(acc, 7, 32)`` in 34 bits, with ``lambda`` taken at
+the start of the job from a 16-entry table of ``round(2^16 / (1 + 2^-m))``.
+If it is zero or below, the update is skipped and the pair stays used. The
+divider clips ``r`` to ``2^31 - 1`` at once for ``alpha <= 2^15``, and
+otherwise forms 32 quotient bits of ``2^46 / alpha`` by restoring division,
+two bits a cycle, of which the first is always zero.
 
 Step 9 writes ``P_ij`` for ``i <= j`` and then ``conj(P_ij)`` to ``P_ji``
 with ``-(-2^31)`` saturated to ``2^31 - 1``. The diagonal's imaginary part is
@@ -123,64 +132,78 @@ diagonal it writes at each update. ``P`` entry ``(i, j)`` sits at address
 Pipeline
 --------
 
-An operation is issued with a tag that travels beside the data. The memory
-reads leave early enough that their words meet the data: a ``P`` read for
-step 4 leaves with the issue, one for step 9 six cycles later, and a weight
-read one cycle before its word is used.
+An operation is issued with a tag that travels beside the data. A result can
+be used by an operation issued six cycles after the one that formed it.
 
 =====  ===========================================================
 cycle  stage
 =====  ===========================================================
-0      issue, ``P`` read address for step 4
-3      operand registers
-4      partial products, each 32 x 32 product as three 32 x 11 slices
-5      the four real products
-6      complex sum in the chosen form, and the scaled term
-7      accumulator (add and saturate in one cycle), and a copy of the
-       product for the probe
-8      rounding constant added
-9      shift and saturate
-10     result registers: ``pi``, ``k``, ``ec``, ``ea``, ``alpha``,
-       weight write, ``q = P_ij - t``
-11     ``P_ij`` write with ``1/lambda`` applied
-12     ``P_ji`` write
+0      issue, with the ``P`` word of step 4 read a cycle earlier
+1      operand choice into one register of ``a`` per component sum
+       and one of ``b`` per multiplier, with the sign of the form
+2      the two complex product sums, with the low pass added to
+       a high pass
+3      accumulator (add and saturate in one cycle), and the exact
+       two-pass product for the probe
+4      rounding constant, shift and saturate
+5      ``pi``, ``k``, ``ec + yr``, ``ea``, ``alpha``, error power,
+       weight write, and the ``P`` entry with ``1/lambda`` applied
+6      ``P_ij`` write
+7      ``P_ji`` write
 =====  ===========================================================
 
-The accumulator loop is the one path that is not pipelined. The multiplier
-slices are 11 bits wide because a 32 x 16 slice left no margin at the slow
-corner. The basis vector and each entry of ``pi`` and ``k`` load once per
-update, so they sit behind ``clock_gate`` wrappers. Their test enable is tied
-low, since the unit has no scan enable port, and scan insertion rewires it.
+The accumulator loop is the one path that is not pipelined. Each register of
+an operand drives one multiplier only, so that no operand bit fans out to more
+than one Booth encoder or one set of partial products. The selects of the
+accumulator are held once for each quarter of each word for the same reason.
+
+The basis vector, the error entry and the ring word are not copied into the
+engine. Their sources hold them from their arrival until the engine's next
+read, and the engine reads again only at its next job. ``P`` for step 4
+goes from the macro's output straight to the operand register. ``k`` lives in
+two entries. ``k_(i+1)`` is formed at the start of row ``i`` of step 9 into the
+entry that ``k_(i-1)`` held. Registers that load once per update or per pair
+sit behind ``clock_gate`` wrappers. Their test enable is tied low, since the
+unit has no scan enable port, and scan insertion rewires it.
 
 Schedule
 --------
 
 One update takes these cycles, counted from the cycle in which the error
-read leaves. The figures were read from the unit test.
+read leaves, for a basis that arrives six cycles after its request, the
+latest. The figures were read from the unit test.
 
 =======  ==========================================================
 cycles   work
 =======  ==========================================================
-0-6      error, ring and basis reads; the tag check at cycle 3
+0-6      error, ring and basis reads, with the tag check at cycle 2
 7-70     step 4, 64 products
-71-81    step 5, eight products, the last one waiting for ``pi_7``
-82-90    steps 1 and 2, nine products
-91-125   step 3 and ``alpha``; 31 quotient bits of step 6; the error
-         power product in the divider's shadow
-126-133  step 7, eight products
-134-201  steps 8 and 9: 36 ``P`` products and 8 weight products in
-         the 64 write slots of ``P``
-202-213  the last writes land
+71-78    step 5, eight products
+79-87    steps 1 and 2, nine products
+84-100   step 6, 32 quotient bits from ``alpha``
+93-94    step 3 and the error power product, two passes
+101-207  steps 7 to 9 in two passes each, ``k_0`` and ``k_1``
+         first, then each row ``i`` of step 9 with the weight of
+         term ``i`` and with ``k_(i+1)`` formed at its start
+115-211  the 64 writes of ``P``
+131-213  the 8 writes of the weights
 214      weight commit
 =======  ==========================================================
 
 The basis read returns two to six cycles after its request, so an update
-keeps the engine busy for 211 to 215 cycles. Writing ``delta I`` into ``P``
+keeps the engine busy for 210 to 214 cycles. Writing ``delta I`` into ``P``
 is a job of its own of 66 cycles. It runs before a band's first update after
-reset, after its ``rls_enable`` rises and after a sync. A probe pair takes 18
-cycles, and a pair that fails its tag check 4. The engine waits two idle cycles between jobs, so that the band
-state has taken the last job's result before the next choice. Bands are
-chosen round robin among those with a job ready.
+reset, after its ``rls_enable`` rises and after a sync. A probe pair takes 13
+cycles, and a pair that fails its tag check 3. The engine waits two idle
+cycles between jobs, so that the band state has taken the last job's result
+before the next choice. Bands are chosen round robin among those with a job
+ready.
+
+With one band, the longest wait from a new pair to its commit is one update
+and the wait for the swap of the band's previous commit. The swap comes at a
+band-sample boundary, up to 32 cycles after the commit, so the wait stays
+within 214 + 32 + 3 = 249 cycles. With more bands the wait is one job of each
+band, 217 cycles with the idle cycles.
 
 A sync discards the job in progress at once, and so does ``rls_enable``
 going low during an update or a ``P`` write. No commit follows, and the
@@ -202,33 +225,43 @@ above the bound), sums of steps 4 and 5 that saturate, ``r`` clipped at
 ``alpha <= 2^15``, skipped updates for ``alpha <= 0``, an entry with a wrong
 tag, a realignment of the obs side, the probe sums over 64 pairs and, with a
 leakage model ``e = G (d - yr)``, convergence from zero weights for a basis of
-phase 1, j, -1, -j and random phases and for eight random terms. The run
-``unit-rls-negative`` breaks the shift of step 9 and sees the test fail.
+phase 1, j, -1, -j and random phases and for eight random terms. It measures
+the longest update and the longest wait from a new pair to its commit, and
+fails above 256 and 256 x ``NUM_BANDS`` cycles. The run ``unit-rls-negative``
+breaks the shift of step 9 and sees the test fail.
 
 =====================================================  ============  ============  ============
 figure (seed 1)                                        one band      two bands     three bands
 =====================================================  ============  ============  ============
-checks passed, failed                                  3918, 0       8792, 0       14198, 0
-longest update, error read to commit                   215 cycles    215 cycles    215 cycles
-longest wait from a new pair to its commit             237 cycles    436 cycles    654 cycles
+checks passed, failed                                  3819, 0       8836, 0       14033, 0
+longest update, error read to commit                   214 cycles    214 cycles    214 cycles
+longest wait from a new pair to its commit             245 cycles    434 cycles    651 cycles
 limit, 256 x ``NUM_BANDS``                             256           512           768
 least error power fall, term 0 only, 12 updates        50.1 dB       50.1 dB       50.1 dB
-least error power fall, eight terms, 40 updates        53.3 dB       46.3 dB       50.6 dB
+least error power fall, eight terms, 40 updates        49.6 dB       48.4 dB       52.4 dB
 =====================================================  ============  ============  ============
 
 A fall compares the mean error power of the first four updates after
 ``rls_enable`` rises with that of the last four, and the test asks for at
-least 30 dB in each convergence run. A copy of the engine with the conjugate
-left out of step 8, run by hand, fails every one of these runs.
+least 30 dB in each convergence run. The test passed with seeds 2, 3 and 4
+as well, with the same longest update. A copy of the engine with the
+conjugate left out of step 8, run by hand with two bands, fails every
+convergence run.
 
 Synthesis of the unit alone with two bands (``unit-rls-synth``, slow corner,
 1.0 GHz, ports with a quarter period for the wires to the neighbours) gives
-24,719 cells, 4,769 of them registers and 17 clock gates, and 4,172 um2 of
-cells besides the two ``P`` macros. By the synthesis estimate of the layout
-the clock is met with 4 ps to spare, on a multiplier slice. The accumulator
-loop arrives at 836 ps against 940 ps required, 104 ps of slack. The four multipliers take a
-quarter of the area and the registers a third. The figures are from
-synthesis only, and the macros' timing rests on their typical view.
+16,828 cells, 2,677 of them registers and 30 clock gates, and 2,810 um2 of
+cells besides the two ``P`` macros. The engine before this design, with four
+32 x 32 multipliers in 32 x 11 slices, took 24,719 cells and 4,769 registers.
+By the synthesis estimate of the layout the clock is met with 4 ps to spare,
+since synthesis trades any spare time for area. The same unit synthesized
+for a 940 ps clock meets it with 1 ps to spare and 17,427 cells. The timing
+of the netlist without layout repair, which leaves fan-outs and the port
+wires unbuffered, puts paths up to 137 ps late, the worst from the ring
+word's port into ``ec + yr``, and the accumulator loop 2 ps late. The two
+product sums take a fifth of the area and the registers more than a quarter.
+The figures are from synthesis only, and the macros' timing rests on their
+typical view.
 
 Open points
 -----------
@@ -242,6 +275,10 @@ Open points
 * The engine takes ``sample_index`` as held between beats, and takes the
   basis history and the ring as holding ``U[j]`` and ``yr[j]`` one band
   sample after the last beat of sample ``j``.
+* The engine takes ``history_data``, ``error_read_data`` and ``ring_data`` as
+  held by their sources from their arrival until its next request, read or
+  change of ``ring_index``, as the basis generator, the observation front end
+  and the cancellation synthesizer hold them.
 * The candidate is two band samples behind the running index. An obs side
   that lags by more than that makes the tag check fail until the entry
   arrives, which delays the update but takes no wrong pair.
