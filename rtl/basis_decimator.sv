@@ -49,30 +49,34 @@ module basis_decimator (
       return shifted[15:0];
   endfunction
 
-  // A carry-select add keeps the integrator loops well inside one cycle.
-  function automatic logic [WIDTH-1:0] add_select(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b);
-    logic [WIDTH/2:0]         low;
-    logic [WIDTH-WIDTH/2-1:0] high;
-    logic [WIDTH-WIDTH/2-1:0] high_carry;
-    low = {1'b0, a[WIDTH/2-1:0]} + {1'b0, b[WIDTH/2-1:0]};
-    high = a[WIDTH-1:WIDTH/2] + b[WIDTH-1:WIDTH/2];
-    high_carry = a[WIDTH-1:WIDTH/2] + b[WIDTH-1:WIDTH/2] + 1'b1;
-    return {low[WIDTH/2] ? high_carry : high, low[WIDTH/2-1:0]};
-  endfunction
-
   // PREVIOUS BEAT
+  // The registers of the previous beat and of both CIC stages have no reset
+  // and load through clock gates. Until the first beat after reset has passed,
+  // terms 4 to 7 read zero and every integrator restarts, which gives the
+  // values that a reset to zero would.
   logic [31:0] previous [TERMS_PER_LANE];
+  logic        previous_clk;
+  logic        fresh;                           // first beat after reset not yet taken
+
+  clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (1'b0),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous[0] <= ~term;
+    for (int k = 1; k < TERMS_PER_LANE; k++) begin
+      previous[k] <= ~previous[k-1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < TERMS_PER_LANE; k++) begin
-        previous[k] <= '0;
-      end
-    end else if (term_valid) begin
-      previous[0] <= term;
-      for (int k = 1; k < TERMS_PER_LANE; k++) begin
-        previous[k] <= previous[k-1];
-      end
+      fresh <= 1'b1;
+    end else if (term_valid && (term_index == 2'd3)) begin
+      fresh <= 1'b0;
     end
   end
 
@@ -96,8 +100,8 @@ module basis_decimator (
   always_ff @(posedge clk) begin
     lane[0] <= shift_saturate(term[15:0], shift_low);
     lane[1] <= shift_saturate(term[31:16], shift_low);
-    lane[2] <= shift_saturate(previous[TERMS_PER_LANE-1][15:0], shift_high);
-    lane[3] <= shift_saturate(previous[TERMS_PER_LANE-1][31:16], shift_high);
+    lane[2] <= fresh ? '0 : shift_saturate(previous[TERMS_PER_LANE-1][15:0], shift_high);
+    lane[3] <= fresh ? '0 : shift_saturate(previous[TERMS_PER_LANE-1][31:16], shift_high);
   end
 
   always_ff @(posedge clk) begin
@@ -108,14 +112,14 @@ module basis_decimator (
       lane_first_last <= 1'b0;
     end else begin
       lane_valid <= term_valid;
-      lane_first <= term_valid && term_first;
+      lane_first <= term_valid && (term_first || fresh);
       lane_last <= term_valid && term_last;
       lane_first_last <= term_valid && term_first_last;
     end
   end
 
   // INTEGRATORS
-  logic [WIDTH-1:0] integrator [ORDER][LANES][TERMS_PER_LANE];
+  logic [WIDTH-1:0] integrator [ORDER][LANES];  // head of each ring
   logic [WIDTH-1:0] addend [ORDER][LANES];
   logic [ORDER-1:0] integrator_enable;
   logic [ORDER-1:0] integrator_restart;
@@ -133,7 +137,7 @@ module basis_decimator (
     end
     for (int level = 1; level < ORDER; level++) begin
       for (int l = 0; l < LANES; l++) begin
-        addend[level][l] = integrator[level-1][l][0];
+        addend[level][l] = integrator[level-1][l];
       end
     end
   end
@@ -152,32 +156,33 @@ module basis_decimator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int level = 0; level < ORDER; level++) begin
-        for (int l = 0; l < LANES; l++) begin
-          for (int k = 0; k < TERMS_PER_LANE; k++) begin
-            integrator[level][l][k] <= '0;
-          end
+  for (genvar level = 0; level < ORDER; level++) begin : gen_integrator
+    logic [WIDTH-1:0] ring [LANES][TERMS_PER_LANE];
+    logic             level_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (integrator_enable[level]),
+      .test_enable (1'b0),
+      .gated_clk   (level_clk)
+    );
+
+    always_ff @(posedge level_clk) begin
+      for (int l = 0; l < LANES; l++) begin
+        ring[l][0] <= (integrator_restart[level] ? '0 : ~ring[l][TERMS_PER_LANE-1]) + addend[level][l];
+        for (int k = 1; k < TERMS_PER_LANE; k++) begin
+          ring[l][k] <= ~ring[l][k-1];
         end
       end
-    end else begin
-      for (int level = 0; level < ORDER; level++) begin
-        if (integrator_enable[level]) begin
-          for (int l = 0; l < LANES; l++) begin
-            integrator[level][l][0] <= add_select(integrator_restart[level] ? '0 : integrator[level][l][TERMS_PER_LANE-1],
-                                                  addend[level][l]);
-            for (int k = 1; k < TERMS_PER_LANE; k++) begin
-              integrator[level][l][k] <= integrator[level][l][k-1];
-            end
-          end
-        end
-      end
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : gen_head
+      assign integrator[level][l] = ring[l][0];
     end
   end
 
   // COMBS
-  logic [WIDTH-1:0] comb_delay [ORDER][LANES][TERMS_PER_LANE];
+  logic [WIDTH-1:0] delayed [ORDER][LANES];     // tail of each ring
   logic [WIDTH-1:0] comb [ORDER][LANES];
   logic [WIDTH-1:0] minuend [ORDER][LANES];
   logic [ORDER-1:0] comb_enable;
@@ -190,7 +195,7 @@ module basis_decimator (
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      minuend[0][l] = integrator[ORDER-1][l][0];
+      minuend[0][l] = integrator[ORDER-1][l];
     end
     for (int level = 1; level < ORDER; level++) begin
       for (int l = 0; l < LANES; l++) begin
@@ -203,26 +208,34 @@ module basis_decimator (
     if (!rst_n) begin
       comb_valid <= '0;
       comb_first <= '0;
-      for (int level = 0; level < ORDER; level++) begin
-        for (int l = 0; l < LANES; l++) begin
-          for (int k = 0; k < TERMS_PER_LANE; k++) begin
-            comb_delay[level][l][k] <= '0;
-          end
-        end
-      end
     end else begin
       comb_valid <= comb_enable;
       comb_first <= comb_restart;
-      for (int level = 0; level < ORDER; level++) begin
-        if (comb_enable[level]) begin
-          for (int l = 0; l < LANES; l++) begin
-            comb_delay[level][l][0] <= minuend[level][l];
-            for (int k = 1; k < TERMS_PER_LANE; k++) begin
-              comb_delay[level][l][k] <= comb_delay[level][l][k-1];
-            end
-          end
+    end
+  end
+
+  for (genvar level = 0; level < ORDER; level++) begin : gen_comb
+    logic [WIDTH-1:0] ring [LANES][TERMS_PER_LANE];
+    logic             level_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (comb_enable[level]),
+      .test_enable (1'b0),
+      .gated_clk   (level_clk)
+    );
+
+    always_ff @(posedge level_clk) begin
+      for (int l = 0; l < LANES; l++) begin
+        ring[l][0] <= ~minuend[level][l];
+        for (int k = 1; k < TERMS_PER_LANE; k++) begin
+          ring[l][k] <= ~ring[l][k-1];
         end
       end
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : gen_tail
+      assign delayed[level][l] = ring[l][TERMS_PER_LANE-1];
     end
   end
 
@@ -231,20 +244,47 @@ module basis_decimator (
   always_ff @(posedge clk) begin
     for (int level = 0; level < ORDER; level++) begin
       for (int l = 0; l < LANES; l++) begin
-        comb[level][l] <= minuend[level][l] - (comb_restart[level] ? '0 : comb_delay[level][l][TERMS_PER_LANE-1]);
+        comb[level][l] <= minuend[level][l] - (comb_restart[level] ? '0 : delayed[level][l]);
       end
     end
   end
 
   // ROUNDING AND ASSEMBLY
-  logic [127:0] low_terms;                      // terms 0 to 3, term 0 in bits 31:0
-  logic [127:0] high_terms;
-  logic [1:0]   assembled;
+  // Each term is rounded into its own place of the vector. The vector is
+  // kept as its complement, which the inverted outputs of the flip-flops
+  // turn back at no cost.
+  logic [31:0] rounded_low;
+  logic [31:0] rounded_high;
+  logic [31:0] vector [2*TERMS_PER_LANE];
+  logic [1:0]  assembled;
 
-  always_ff @(posedge clk) begin
-    if (comb_valid[ORDER-1]) begin
-      low_terms <= {round_output(comb[ORDER-1][1]), round_output(comb[ORDER-1][0]), low_terms[127:32]};
-      high_terms <= {round_output(comb[ORDER-1][3]), round_output(comb[ORDER-1][2]), high_terms[127:32]};
+  assign rounded_low = {round_output(comb[ORDER-1][1]), round_output(comb[ORDER-1][0])};
+  assign rounded_high = {round_output(comb[ORDER-1][3]), round_output(comb[ORDER-1][2])};
+
+  for (genvar t = 0; t < TERMS_PER_LANE; t++) begin : gen_vector
+    logic [31:0] low_term_n;                    // term t, complemented
+    logic [31:0] high_term_n;                   // term t + 4
+    logic        term_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (comb_valid[ORDER-1] && (assembled == 2'(t))),
+      .test_enable (1'b0),
+      .gated_clk   (term_clk)
+    );
+
+    always_ff @(posedge term_clk) begin
+      low_term_n <= ~rounded_low;
+      high_term_n <= ~rounded_high;
+    end
+
+    assign vector[t] = ~low_term_n;
+    assign vector[TERMS_PER_LANE + t] = ~high_term_n;
+  end
+
+  always_comb begin
+    for (int t = 0; t < 2 * TERMS_PER_LANE; t++) begin
+      basis[32*t +: 32] = vector[t];
     end
   end
 
@@ -259,7 +299,5 @@ module basis_decimator (
       basis_valid <= comb_valid[ORDER-1] && (assembled == 2'd3);
     end
   end
-
-  assign basis = {high_terms, low_terms};
 
 endmodule

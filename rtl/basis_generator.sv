@@ -38,6 +38,8 @@ module basis_generator
   end
 
   // FIRST OUTPUT OF A FRAME
+  // The first output after reset also runs the combs against zero, since
+  // their registers have no reset.
   logic first_pending;
   logic first_last;
 
@@ -45,7 +47,7 @@ module basis_generator
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_pending <= 1'b0;
+      first_pending <= 1'b1;
     end else if (beat_accepted) begin
       first_pending <= frame_start || (first_pending && !sample_last);
     end
@@ -101,7 +103,7 @@ module basis_generator
   // so it waits in two registers.
   logic [20:3]  index_last;
   logic [15:0]  index_early;
-  logic [15:0]  index_late;
+  logic [15:0]  index_late;                    // complemented
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,24 +113,47 @@ module basis_generator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_accepted && sample_last) begin
-      index_early <= sample_index;
-    end
-    if (index_last[20]) begin
-      index_late <= index_early;
-    end
+  logic [2:0] index_clk;
+
+  clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (beat_accepted && sample_last),
+    .test_enable (1'b0),
+    .gated_clk   (index_clk[0])
+  );
+
+  clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (index_last[20]),
+    .test_enable (1'b0),
+    .gated_clk   (index_clk[1])
+  );
+
+  // The index register is also loaded during reset, to clear it.
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (decimated_valid || !rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (index_clk[2])
+  );
+
+  always_ff @(posedge index_clk[0]) begin
+    index_early <= sample_index;
+  end
+
+  always_ff @(posedge index_clk[1]) begin
+    index_late <= ~index_early;
+  end
+
+  always_ff @(posedge index_clk[2]) begin
+    basis_index <= rst_n ? ~index_late : '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       basis_valid <= 1'b0;
-      basis_index <= '0;
     end else begin
       basis_valid <= decimated_valid;
-      if (decimated_valid) begin
-        basis_index <= index_late;
-      end
     end
   end
 
@@ -162,10 +187,17 @@ module basis_generator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (history_request) begin
-      read_address <= history_address;
-    end
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (history_request),
+    .test_enable (1'b0),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    read_address <= history_address;
   end
 
   sram_256x128 u_history_a (
@@ -186,10 +218,17 @@ module basis_generator
     .read_data  (history_b_data)
   );
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      history_data <= {history_b_data, history_a_data};
-    end
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (1'b0),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history_data <= {history_b_data, history_a_data};
   end
 
 endmodule

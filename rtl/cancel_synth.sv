@@ -31,10 +31,10 @@ module cancel_synth
   // Cycles are counted from the cycle in which basis_valid is high. The
   // vector is read from the generator's register in cycles 16 to 23, which
   // ends before the next vector can start to move in (cycle 28), and the
-  // comb output enters the interpolator in cycle 57.
+  // comb output enters the interpolator in cycle 59.
   localparam logic [4:0] VECTOR_START = 5'd14;   // counter value in cycle 15
-  localparam int INSERT_DELAY = 27;              // from ya in cycle 30
-  localparam int RESTART_DELAY = 219;            // frame_start to the band NCO restart
+  localparam int INSERT_DELAY = 29;              // from ya in cycle 30
+  localparam int RESTART_DELAY = 221;            // frame_start to the band NCO restart
 
   // FRAME STATE
   logic frame_running;
@@ -85,10 +85,17 @@ module cancel_synth
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (basis_valid) begin
-      vector_index <= basis_index;
-    end
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (basis_valid),
+    .test_enable (1'b0),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    vector_index <= basis_index;
   end
 
   // WEIGHT BANKS
@@ -119,22 +126,32 @@ module cancel_synth
   );
 
   // WEIGHTING
-  // y = sum of conj(w) * U is formed as the conjugate of sum of w * conj(U),
-  // so the 17-bit negation is on the basis side.
-  logic [23:0] weight_i;
-  logic [23:0] weight_q;
-  logic [16:0] term_i;
-  logic [16:0] term_q;
-  logic [40:0] product_i;
-  logic [40:0] product_q;
-  logic [3:0]  product_valid;
-  logic [3:0]  product_first;
-  logic [3:0]  product_last;
-  logic [15:0] vector_term_i;
-  logic [15:0] vector_term_q;
+  // Each term of y = sum of conj(w) * U takes three real products. With
+  // w = a + jb and U = c + jd, k1 = c (a - b), k2 = a (d - c) and
+  // k3 = b (c + d) give Re = k1 + k3 and Im = k1 + k2. The differences and
+  // sums are formed before the operand registers, and the products are
+  // registered before they are accumulated.
+  logic signed [24:0] operand_difference;        // a - b
+  logic signed [15:0] operand_c;
+  logic signed [23:0] operand_a;
+  logic signed [16:0] operand_d_minus_c;
+  logic signed [23:0] operand_b;
+  logic signed [16:0] operand_c_plus_d;
+  logic signed [40:0] k1;
+  logic signed [40:0] k2;
+  logic signed [40:0] k3;
+  logic [1:0]         product_valid;
+  logic [1:0]         product_first;
+  logic [3:0]         product_last;
+  logic signed [15:0] vector_term_i;
+  logic signed [15:0] vector_term_q;
+  logic signed [23:0] vector_weight_i;
+  logic signed [23:0] vector_weight_q;
 
   assign vector_term_i = basis[32*mac_term +: 16];
   assign vector_term_q = basis[32*mac_term + 16 +: 16];
+  assign vector_weight_i = vector_weight[23:0];
+  assign vector_weight_q = vector_weight[47:24];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,64 +168,62 @@ module cancel_synth
         mac_term <= mac_term + 3'd1;
         mac_active <= (mac_term != 3'd7);
       end
-      product_valid <= {product_valid[2:0], mac_active};
-      product_first <= {product_first[2:0], mac_active && (mac_term == 3'd0)};
+      product_valid <= {product_valid[0], mac_active};
+      product_first <= {product_first[0], mac_active && (mac_term == 3'd0)};
       product_last <= {product_last[2:0], mac_active && (mac_term == 3'd7)};
     end
   end
 
   always_ff @(posedge clk) begin
-    weight_i <= vector_weight[23:0];
-    weight_q <= vector_weight[47:24];
-    term_i <= {vector_term_i[15], vector_term_i};
-    term_q <= 17'd0 - {vector_term_q[15], vector_term_q};
+    operand_difference <= 25'(vector_weight_i) - 25'(vector_weight_q);
+    operand_c <= vector_term_i;
+    operand_a <= vector_weight_i;
+    operand_d_minus_c <= 17'(vector_term_q) - 17'(vector_term_i);
+    operand_b <= vector_weight_q;
+    operand_c_plus_d <= 17'(vector_term_i) + 17'(vector_term_q);
   end
 
-  complex_multiplier #(
-    .A_WIDTH   (24),
-    .B_WIDTH   (17),
-    .SHIFT     (0),
-    .OUT_WIDTH (41)
-  ) u_weighting (
-    .clk (clk),
-    .a_i (weight_i),
-    .a_q (weight_q),
-    .b_i (term_i),
-    .b_q (term_q),
-    .y_i (product_i),
-    .y_q (product_q)
-  );
+  always_ff @(posedge clk) begin
+    k1 <= operand_difference * operand_c;
+    k2 <= operand_a * operand_d_minus_c;
+    k3 <= operand_b * operand_c_plus_d;
+  end
 
   // ACCUMULATION
-  // Eight products of up to 2^39 need 44 bits.
+  // Eight products of up to 2^39 need 44 bits. The sum is complete in cycle
+  // 26 and is rounded in cycle 29. It stays until the next vector's first
+  // product.
   logic signed [43:0] sum_i;
   logic signed [43:0] sum_q;
   logic               sum_done;
+  logic               sum_clk;
 
-  always_ff @(posedge clk) begin
-    if (product_valid[3]) begin
-      sum_i <= (product_first[3] ? 44'sd0 : sum_i) + 44'(signed'(product_i));
-      sum_q <= (product_first[3] ? 44'sd0 : sum_q) - 44'(signed'(product_q));
-    end
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid[1]),
+    .test_enable (1'b0),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= (product_first[1] ? 44'sd0 : sum_i) + 44'(k1) + 44'(k3);
+    sum_q <= (product_first[1] ? 44'sd0 : sum_q) + 44'(k1) + 44'(k2);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_done <= 1'b0;
     end else begin
-      sum_done <= product_valid[3] && product_last[3];
+      sum_done <= product_last[3];
     end
   end
 
   // ROUNDING
-  logic signed [44:0] anti_sum_i;
-  logic signed [44:0] anti_sum_q;
-  logic signed [44:0] applied_sum_i;
-  logic signed [44:0] applied_sum_q;
-  logic               rounded;
-  logic               anti_valid;
-  logic [31:0]        anti_sample;               // ya, {Q, I}
-  logic [47:0]        applied;                   // yr, {Q, I}
+  logic        rounded;
+  logic        anti_valid;
+  logic [31:0] anti_sample;                      // ya, {Q, I}
+  logic [47:0] applied_n;                        // yr, {Q, I}, complemented
+  logic        rounded_clk;
 
   function automatic logic [15:0] saturate16(logic signed [24:0] value);
     if (value > 25'sd32767)
@@ -228,17 +243,26 @@ module cancel_synth
       return value[23:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (sum_done) begin
-      anti_sum_i <= 45'sd524288 - 45'(sum_i);
-      anti_sum_q <= 45'sd524288 - 45'(sum_q);
-      applied_sum_i <= 45'(sum_i) + 45'sd2048;
-      applied_sum_q <= 45'(sum_q) + 45'sd2048;
-    end
-    if (rounded) begin
-      anti_sample <= {saturate16(anti_sum_q[44:20]), saturate16(anti_sum_i[44:20])};
-      applied <= {saturate24(applied_sum_q[44:12]), saturate24(applied_sum_i[44:12])};
-    end
+  function automatic logic [15:0] anti_round(logic signed [43:0] sum);
+    return saturate16(25'((45'sd524288 - 45'(sum)) >>> 20));
+  endfunction
+
+  function automatic logic [23:0] applied_round(logic signed [43:0] sum);
+    return saturate24(33'((45'(sum) + 45'sd2048) >>> 12));
+  endfunction
+
+  clock_gate u_rounded_gate (
+    .clk         (clk),
+    .enable      (rounded),
+    .test_enable (1'b0),
+    .gated_clk   (rounded_clk)
+  );
+
+  // The applied value is kept as its complement, so that the ring entries
+  // load it from the inverted outputs without inverters.
+  always_ff @(posedge rounded_clk) begin
+    anti_sample <= {anti_round(sum_q), anti_round(sum_i)};
+    applied_n <= ~{applied_round(sum_q), applied_round(sum_i)};
   end
 
   always_ff @(posedge clk) begin
@@ -263,11 +287,18 @@ module cancel_synth
   logic                    applied_first;
   logic [3:0]              read_entry;
 
-  always_ff @(posedge clk) begin
-    if (vector_start) begin
-      applied_index <= vector_index;
-      applied_first <= vector_first;
-    end
+  logic applied_clk;
+
+  clock_gate u_applied_gate (
+    .clk         (clk),
+    .enable      (vector_start),
+    .test_enable (1'b0),
+    .gated_clk   (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk) begin
+    applied_index <= vector_index;
+    applied_first <= vector_first;
   end
 
   always_comb begin
@@ -286,7 +317,9 @@ module cancel_synth
   end
 
   for (genvar e = 0; e < RING_ENTRIES; e++) begin : gen_ring
-    logic entry_clk;
+    logic [47:0] value;
+    logic [8:0]  tag;
+    logic        entry_clk;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -296,22 +329,30 @@ module cancel_synth
     );
 
     always_ff @(posedge entry_clk) begin
-      ring_value[e] <= applied;
-      ring_tag[e] <= applied_index[15:7];
+      value <= ~applied_n;
+      tag <= applied_index[15:7];
     end
+
+    assign ring_value[e] = value;
+    assign ring_tag[e] = tag;
   end
 
   assign read_entry = ring_index[6:3];
 
+  // The read data is held as its complement, as the output needs no inverter then.
+  logic [47:0] ring_data_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_hit <= 1'b0;
-      ring_data <= '0;
+      ring_data_n <= '1;
     end else begin
       ring_hit <= ring_filled[read_entry] && (ring_tag[read_entry] == ring_index[15:7]) && (ring_index[2:0] == 3'd0);
-      ring_data <= ring_filled[read_entry] ? ring_value[read_entry] : '0;
+      ring_data_n <= ~(ring_filled[read_entry] ? ring_value[read_entry] : '0);
     end
   end
+
+  assign ring_data = ~ring_data_n;
 
   // INTERPOLATOR
   logic [31:0] interpolated;
@@ -367,28 +408,41 @@ module cancel_synth
   );
 
   // MIXER AND OUTPUT
-  logic [15:0] mixed_i;
-  logic [15:0] mixed_q;
-  logic        band_enable;
+  // The exact product and the rounding constant are summed in one cycle and
+  // shifted and saturated into the output register in the next.
+  logic signed [15:0] interpolated_i;
+  logic signed [15:0] interpolated_q;
+  logic signed [15:0] cosine_value;
+  logic signed [15:0] sine_value;
+  logic signed [33:0] mixed_i;
+  logic signed [33:0] mixed_q;
+  logic               band_enable;
+  logic [31:0]        anti_signal_n;             // complemented, for the inverted outputs
 
-  complex_multiplier u_mixer (
-    .clk (clk),
-    .a_i (interpolated[15:0]),
-    .a_q (interpolated[31:16]),
-    .b_i (cosine),
-    .b_q (sine),
-    .y_i (mixed_i),
-    .y_q (mixed_q)
-  );
+  function automatic logic [15:0] saturate_mixed(logic signed [33:0] sum);
+    return saturate16(25'(sum >>> 15));
+  endfunction
+
+  assign interpolated_i = interpolated[15:0];
+  assign interpolated_q = interpolated[31:16];
+  assign cosine_value = cosine;
+  assign sine_value = sine;
+
+  always_ff @(posedge clk) begin
+    mixed_i <= interpolated_i * cosine_value - interpolated_q * sine_value + 34'sd16384;
+    mixed_q <= interpolated_i * sine_value + interpolated_q * cosine_value + 34'sd16384;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_enable <= 1'b0;
-      anti_signal <= '0;
+      anti_signal_n <= '1;
     end else begin
       band_enable <= band_config.band_enable;
-      anti_signal <= band_enable ? {mixed_q, mixed_i} : '0;
+      anti_signal_n <= ~(band_enable ? {saturate_mixed(mixed_q), saturate_mixed(mixed_i)} : '0);
     end
   end
+
+  assign anti_signal = ~anti_signal_n;
 
 endmodule

@@ -31,19 +31,26 @@ module cic_interpolator #(
   endfunction
 
   // SERIAL COMB
-  // One subtraction per component and cycle, four cycles per sample.
+  // One subtraction per component and cycle, four cycles per sample. The
+  // comb registers have no reset: the first sample after reset runs the
+  // combs against zero, as a frame's first sample does.
   logic [COMB_WIDTH-1:0] comb [2];
-  logic [COMB_WIDTH-1:0] comb_delay [2][ORDER];
+  logic [COMB_WIDTH-1:0] comb_delay [ORDER][2];
   logic [COMB_WIDTH-1:0] minuend [2];
   logic [COMB_WIDTH-1:0] subtrahend [2];
   logic [1:0]            step;
+  logic [1:0]            level;                 // comb level written in this cycle
   logic                  combing;
   logic                  restarting;            // the comb runs on a frame's first sample
+  logic                  fresh;                 // no sample since reset
+  logic                  comb_clk;
+
+  assign level = sample_valid ? 2'd0 : step;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       minuend[c] = sample_valid ? COMB_WIDTH'(signed'(sample[16*c +: 16])) : comb[c];
-      subtrahend[c] = (sample_valid ? sample_first : restarting) ? '0 : comb_delay[c][sample_valid ? 2'd0 : step];
+      subtrahend[c] = (sample_valid ? (sample_first || fresh) : restarting) ? '0 : comb_delay[level][c];
     end
   end
 
@@ -52,20 +59,47 @@ module cic_interpolator #(
       step <= 2'd0;
       combing <= 1'b0;
       restarting <= 1'b0;
-      for (int c = 0; c < 2; c++) begin
-        comb[c] <= '0;
-        for (int k = 0; k < ORDER; k++) begin
-          comb_delay[c][k] <= '0;
-        end
-      end
+      fresh <= 1'b1;
     end else if (sample_valid || combing) begin
       step <= sample_valid ? 2'd1 : step + 2'd1;
       combing <= sample_valid || (step != 2'd3);
-      restarting <= sample_valid ? sample_first : restarting;
+      restarting <= sample_valid ? (sample_first || fresh) : restarting;
+      fresh <= 1'b0;
+    end
+  end
+
+  clock_gate u_comb_gate (
+    .clk         (clk),
+    .enable      (sample_valid || combing),
+    .test_enable (1'b0),
+    .gated_clk   (comb_clk)
+  );
+
+  always_ff @(posedge comb_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      comb[c] <= minuend[c] - subtrahend[c];
+    end
+  end
+
+  for (genvar k = 0; k < ORDER; k++) begin : gen_delay
+    logic [COMB_WIDTH-1:0] delay [2];
+    logic                  delay_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((sample_valid || combing) && (level == 2'(k))),
+      .test_enable (1'b0),
+      .gated_clk   (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
       for (int c = 0; c < 2; c++) begin
-        comb[c] <= minuend[c] - subtrahend[c];
-        comb_delay[c][sample_valid ? 2'd0 : step] <= minuend[c];
+        delay[c] <= minuend[c];
       end
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : gen_component
+      assign comb_delay[k][c] = delay[c];
     end
   end
 

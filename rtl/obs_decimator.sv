@@ -28,25 +28,38 @@ module obs_decimator (
   endfunction
 
   // INTEGRATORS
+  // The flip-flops of the library have only an inverted output, so each
+  // integrator is kept as its complement and its readers take the true value
+  // from that output.
+  logic [WIDTH-1:0] integrator_n [2][ORDER];
   logic [WIDTH-1:0] integrator [2][ORDER];
   logic [ORDER-1:0] restart;                     // level k restarts from zero in this cycle
   logic [ORDER-1:1] restart_delay;
   logic [ORDER:1]   last_delay;
   logic [15:0]      index_hold;
-  logic             comb_pending;                // no output since the restart
+  logic             comb_pending;                // no output since the restart or reset
   logic             first_output;
+  logic             index_clk;
 
   assign restart = {restart_delay, sample_first};
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < ORDER; k++) begin
+        integrator[c][k] = ~integrator_n[c][k];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_delay <= '0;
       last_delay <= '0;
-      comb_pending <= 1'b0;
+      comb_pending <= 1'b1;
       first_output <= 1'b0;
       for (int c = 0; c < 2; c++) begin
         for (int k = 0; k < ORDER; k++) begin
-          integrator[c][k] <= '0;
+          integrator_n[c][k] <= '1;
         end
       end
     end else begin
@@ -57,37 +70,48 @@ module obs_decimator (
         first_output <= sample_first || comb_pending;
       end
       for (int c = 0; c < 2; c++) begin
-        integrator[c][0] <= (restart[0] ? '0 : integrator[c][0]) + WIDTH'(signed'(sample[16*c +: 16]));
+        integrator_n[c][0] <= ~((restart[0] ? '0 : integrator[c][0]) + WIDTH'(signed'(sample[16*c +: 16])));
         for (int k = 1; k < ORDER; k++) begin
-          integrator[c][k] <= (restart[k] ? '0 : integrator[c][k]) + integrator[c][k-1];
+          integrator_n[c][k] <= ~((restart[k] ? '0 : integrator[c][k]) + integrator[c][k-1]);
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_last) begin
-      index_hold <= sample_index;
-    end
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (sample_last),
+    .test_enable (1'b0),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    index_hold <= sample_index;
   end
 
   // SERIAL COMB
+  // The comb registers have no reset. The first output after a restart or
+  // after reset takes the combs from zero.
   logic             comb_start;
+  logic             comb_active;
   logic [WIDTH-1:0] comb [2];
-  logic [WIDTH-1:0] comb_delay [2][ORDER];
+  logic [WIDTH-1:0] comb_delay [ORDER][2];
   logic [WIDTH-1:0] minuend [2];
   logic [WIDTH-1:0] subtrahend [2];
   logic [1:0]       step;
+  logic [1:0]       level;                       // comb level in this cycle
   logic             combing;
   logic             comb_done;
+  logic             comb_clk;
 
   assign comb_start = last_delay[ORDER];
+  assign comb_active = comb_start || combing;
+  assign level = comb_start ? 2'd0 : step;
 
-  // The first output after a restart takes the combs from zero.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       minuend[c] = comb_start ? integrator[c][ORDER-1] : comb[c];
-      subtrahend[c] = first_output ? '0 : comb_delay[c][comb_start ? 2'd0 : step];
+      subtrahend[c] = first_output ? '0 : comb_delay[level][c];
     end
   end
 
@@ -96,38 +120,72 @@ module obs_decimator (
       step <= 2'd0;
       combing <= 1'b0;
       comb_done <= 1'b0;
-      for (int c = 0; c < 2; c++) begin
-        for (int k = 0; k < ORDER; k++) begin
-          comb_delay[c][k] <= '0;
-        end
-      end
     end else begin
       comb_done <= combing && (step == 2'd3);
-      if (comb_start || combing) begin
+      if (comb_active) begin
         step <= comb_start ? 2'd1 : step + 2'd1;
         combing <= comb_start || (step != 2'd3);
-        for (int c = 0; c < 2; c++) begin
-          comb_delay[c][comb_start ? 2'd0 : step] <= minuend[c];
-        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (comb_start || combing) begin
+  clock_gate u_comb_gate (
+    .clk         (clk),
+    .enable      (comb_active),
+    .test_enable (1'b0),
+    .gated_clk   (comb_clk)
+  );
+
+  always_ff @(posedge comb_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      comb[c] <= minuend[c] - subtrahend[c];
+    end
+  end
+
+  for (genvar k = 0; k < ORDER; k++) begin : gen_delay
+    logic [WIDTH-1:0] delay [2];
+    logic             delay_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (comb_active && (level == 2'(k))),
+      .test_enable (1'b0),
+      .gated_clk   (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
       for (int c = 0; c < 2; c++) begin
-        comb[c] <= minuend[c] - subtrahend[c];
+        delay[c] <= minuend[c];
       end
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : gen_component
+      assign comb_delay[k][c] = delay[c];
     end
   end
 
   // OUTPUT
-  always_ff @(posedge clk) begin
-    if (comb_done) begin
-      error <= {round_output(comb[1]), round_output(comb[0])};
-      error_index <= index_hold;
-    end
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (comb_done),
+    .test_enable (1'b0),
+    .gated_clk   (output_clk)
+  );
+
+  // The entry is held as its complement, which the inverted outputs of the
+  // flip-flops turn back for the buffer.
+  logic [47:0] error_n;
+  logic [15:0] error_index_n;
+
+  always_ff @(posedge output_clk) begin
+    error_n <= ~{round_output(comb[1]), round_output(comb[0])};
+    error_index_n <= ~index_hold;
   end
+
+  assign error = ~error_n;
+  assign error_index = ~error_index_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

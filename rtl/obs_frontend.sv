@@ -44,10 +44,17 @@ module obs_frontend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tagged_last) begin
-      last_index <= obs_index;
-    end
+  logic last_clk;
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (tagged_last),
+    .test_enable (1'b0),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_index <= obs_index;
   end
 
   // OBS NCO
@@ -66,13 +73,15 @@ module obs_frontend (
 
   // MIX DOWN
   // The samples wait three cycles for their conjugated phasor.
-  logic [31:0] sample_delay [3];                 // {Q, I} in Q1.15
-  logic [15:0] mixed_i;
-  logic [15:0] mixed_q;
-  logic [15:0] conjugate_i;
-  logic [15:0] conjugate_q;
-  logic [5:1]  last_delay;
-  logic [6:1]  first_delay;
+  logic [27:0]        sample_delay [3];          // {q, i}, the middle one complemented
+  logic signed [15:0] sample_i;                  // Q1.15
+  logic signed [15:0] sample_q;
+  logic [15:0]        mixed_i;
+  logic [15:0]        mixed_q;
+  logic [15:0]        conjugate_i;
+  logic [15:0]        conjugate_q;
+  logic [5:1]         last_delay;
+  logic [6:1]         first_delay;
 
   always_ff @(posedge clk) begin
     conjugate_i <= cosine;
@@ -80,9 +89,9 @@ module obs_frontend (
   end
 
   always_ff @(posedge clk) begin
-    sample_delay[0] <= {obs_sample[27:14], 2'b00, obs_sample[13:0], 2'b00};
-    sample_delay[1] <= sample_delay[0];
-    sample_delay[2] <= sample_delay[1];
+    sample_delay[0] <= obs_sample;
+    sample_delay[1] <= ~sample_delay[0];
+    sample_delay[2] <= ~sample_delay[1];
   end
 
   always_ff @(posedge clk) begin
@@ -95,15 +104,37 @@ module obs_frontend (
     end
   end
 
-  complex_multiplier u_mixer (
-    .clk (clk),
-    .a_i (sample_delay[2][15:0]),
-    .a_q (sample_delay[2][31:16]),
-    .b_i (conjugate_i),
-    .b_q (conjugate_q),
-    .y_i (mixed_i),
-    .y_q (mixed_q)
-  );
+  // The exact product and the rounding constant are summed in one cycle and
+  // shifted and saturated in the next. One more register brings the sample
+  // to the decimator with its frame flags.
+  logic signed [33:0] mixed_sum_i;
+  logic signed [33:0] mixed_sum_q;
+  logic [31:0]        mixed_late_n;              // {Q, I}, complemented
+
+  function automatic logic [15:0] saturate_mixed(logic signed [33:0] sum);
+    logic signed [18:0] shifted;
+    shifted = 19'(sum >>> 15);
+    if (shifted > 19'sd32767)
+      return 16'h7fff;
+    else if (shifted < -19'sd32768)
+      return 16'h8000;
+    else
+      return shifted[15:0];
+  endfunction
+
+  assign sample_i = {sample_delay[2][13:0], 2'b00};
+  assign sample_q = {sample_delay[2][27:14], 2'b00};
+
+  always_ff @(posedge clk) begin
+    mixed_sum_i <= sample_i * signed'(conjugate_i) - sample_q * signed'(conjugate_q) + 34'sd16384;
+    mixed_sum_q <= sample_i * signed'(conjugate_q) + sample_q * signed'(conjugate_i) + 34'sd16384;
+  end
+
+  always_ff @(posedge clk) begin
+    mixed_i <= saturate_mixed(mixed_sum_i);
+    mixed_q <= saturate_mixed(mixed_sum_q);
+    mixed_late_n <= ~{mixed_q, mixed_i};
+  end
 
   // DECIMATION
   logic        error_valid;
@@ -113,7 +144,7 @@ module obs_frontend (
   obs_decimator u_decimator (
     .clk          (clk),
     .rst_n        (rst_n),
-    .sample       ({mixed_q, mixed_i}),
+    .sample       (~mixed_late_n),
     .sample_first (first_delay[6]),
     .sample_last  (last_delay[5]),
     .sample_index (last_index),

@@ -24,12 +24,14 @@ module weight_banks
 );
 
   logic [47:0] bank [2][TERMS];
+  logic [47:0] active_weight [TERMS];
   logic        active;
   logic        swap_pending;
   logic        swap_now;
   logic        write_enable;
   logic [2:0]  write_term;
   logic [47:0] write_data;
+  logic        clear_all;
 
   // The RLS writes only while rls_enable is high and the register interface
   // only while it is low, so a collision drops the register write.
@@ -38,6 +40,7 @@ module weight_banks
   assign write_data = rls_write ? rls_data : apb_data;
 
   assign swap_now = swap_pending && (vector_start || !frame_running);
+  assign clear_all = !rst_n || (vector_start && clear);
 
   // BANK SELECT
   always_ff @(posedge clk) begin
@@ -55,24 +58,49 @@ module weight_banks
   end
 
   // WEIGHTS
-  always_ff @(posedge clk) begin
-    if (!rst_n || (vector_start && clear)) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int t = 0; t < TERMS; t++) begin
-          bank[b][t] <= '0;
-        end
+  // Each entry loads through its own clock gate, from the write data or from
+  // zero when both banks are cleared.
+  for (genvar b = 0; b < 2; b++) begin : gen_bank
+    for (genvar t = 0; t < TERMS; t++) begin : gen_entry
+      logic [47:0] entry;
+      logic        entry_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clear_all || (write_enable && (active != 1'(b)) && (write_term == 3'(t)))),
+        .test_enable (1'b0),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= clear_all ? '0 : write_data;
       end
-    end else if (write_enable) begin
-      bank[!active][write_term] <= write_data;
+
+      assign bank[b][t] = entry;
     end
   end
 
   // READ PORTS
-  assign vector_weight = bank[active][vector_term];
+  // The bank select comes first and is shared by the three ports.
+  always_comb begin
+    for (int t = 0; t < TERMS; t++) begin
+      active_weight[t] = active ? bank[1][t] : bank[0][t];
+    end
+  end
+
+  // The read registers hold the complement, which their inverted outputs
+  // turn back without an inverter.
+  logic [47:0] rls_read_n;
+  logic [47:0] apb_read_n;
+
+  assign vector_weight = active_weight[vector_term];
 
   always_ff @(posedge clk) begin
-    rls_read_data <= bank[active][rls_read_term];
-    apb_read_data <= bank[active][apb_read_term];
+    rls_read_n <= ~active_weight[rls_read_term];
+    apb_read_n <= ~active_weight[apb_read_term];
   end
+
+  assign rls_read_data = ~rls_read_n;
+  assign apb_read_data = ~apb_read_n;
 
 endmodule

@@ -407,12 +407,12 @@ def impulse_case(rng):
     return case
 
 
-def random_case(rng, name, products, extreme, capture_stage=CAPTURE_STAGE):
+def random_case(rng, name, products, extreme, capture_stage=CAPTURE_STAGE, first_sync=13):
     count = 1400
     beats = [((random_sample(rng, extreme), random_sample(rng, extreme)),
               (random_sample(rng, extreme), random_sample(rng, extreme))) for _ in range(count)]
     syncs = []
-    n_s = 13
+    n_s = first_sync
     words = None
     for product in products:
         if words is not None and product == words[2]:
@@ -536,6 +536,7 @@ def main():
         random_case(rng, 'products', [0, 1, 1, 2, 3, 0], 0.05),
         random_case(rng, 'extremes', [2, 3, 1], 0.9),
         random_case(rng, 'late_capture', [1, 3, 0, 2], 0.05, LATE_CAPTURE_STAGE),
+        random_case(rng, 'first_beat_sync', [3, 1], 0.05, first_sync=0),
     ]
     for case in cases:
         vectors = write_tx(case, args.folder)

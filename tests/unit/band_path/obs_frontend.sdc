@@ -1,8 +1,9 @@
 # CLOCKS
+# Each setup uncertainty is 30 ps above the chip's, so that a unit that meets it keeps 30 ps to spare.
 create_clock -name obs_clk -period 1333.3 [get_ports clk]
 create_clock -name tx_clk -period 1000 [get_ports read_clk]
-set_clock_uncertainty -setup 40 [get_clocks obs_clk]
-set_clock_uncertainty -setup 30 [get_clocks tx_clk]
+set_clock_uncertainty -setup 70 [get_clocks obs_clk]
+set_clock_uncertainty -setup 60 [get_clocks tx_clk]
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
