@@ -1,6 +1,5 @@
 ../../../rtl/albacore_pkg.sv
 ../../../rtl/nco.sv
-../../../rtl/complex_multiplier.sv
 ../../../rtl/clock_gate.sv
 ../../../rtl/sram_256x128.sv
 ../../../rtl/rf2_128x64.sv
