@@ -12,7 +12,7 @@ UNIT_BAND_CELLS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SE
 UNIT_BAND_SIM = poppy sim --threads 1 --build-threads $(UNIT_BAND_THREADS) -nospecify --timescale 1ps/1ps $(UNIT_BAND_CELLS)
 UNIT_BAND_CASES = impulse products extremes late_capture first_beat_sync
 
-UNIT_BAND_COMMON = rtl/albacore_pkg.sv rtl/nco.sv rtl/complex_multiplier.sv
+UNIT_BAND_COMMON = rtl/albacore_pkg.sv rtl/nco.sv
 UNIT_BAND_RTL_basis_generator = $(UNIT_BAND_COMMON) rtl/clock_gate.sv rtl/sram_256x128.sv rtl/basis_products.sv \
   rtl/basis_decimator.sv rtl/basis_generator.sv
 UNIT_BAND_RTL_cancel_synth = $(UNIT_BAND_COMMON) rtl/clock_gate.sv rtl/weight_banks.sv rtl/cic_interpolator.sv rtl/cancel_synth.sv
