@@ -26,6 +26,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# MESH RESISTANCE
+# The platform gives M8 and M9 no resistance, which stops the flow's own drop analysis. They get
+# 0.01 kohm/um at their 0.04 um minimum width, 0.4 ohm/sq like M7.
+set_layer_rc -layer M8 -resistance 1.0e-2
+set_layer_rc -layer M9 -resistance 1.0e-2
+
 # MACRO GRIDS
 # The macros' rails run on M4 across their full width: M5 straps over each macro reach them
 # and join the core's M6.
