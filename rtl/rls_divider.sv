@@ -4,7 +4,7 @@ module rls_divider (
   input  logic        rst_n,
   input  logic        flush,
   input  logic        start,
-  input  logic [31:0] divisor,           // alpha, above zero, held until ready
+  input  logic [31:0] divisor,           // alpha, held until ready
   output logic        ready,             // quotient final, until the next start or flush
   output logic [30:0] quotient
 );
@@ -14,11 +14,11 @@ module rls_divider (
     logic [31:0] remainder;
   } step_t;
 
-  function automatic step_t divide_step(logic [31:0] remainder, logic [31:0] divisor);
+  function automatic step_t divide_step(logic [31:0] partial, logic [31:0] denominator);
     logic [33:0] trial;
-    trial = {1'b0, remainder, 1'b0} - {2'b00, divisor};
+    trial = {1'b0, partial, 1'b0} - {2'b00, denominator};
     if (trial[33])
-      return '{1'b0, {remainder[30:0], 1'b0}};
+      return '{1'b0, {partial[30:0], 1'b0}};
     else
       return '{1'b1, trial[31:0]};
   endfunction
@@ -32,7 +32,7 @@ module rls_divider (
 
   // Up to 2^15 the quotient reaches 2^31 and is clipped at once. Above it 32 quotient bits
   // are formed from a partial remainder of 2^46 >> 32 = 2^14, which is below the divisor as
-  // the loop requires; the first bit is always zero.
+  // the loop requires. The first bit is always zero.
   assign current = start ? 32'd16384 : remainder;
   assign first_step = divide_step(current, divisor);
   assign second_step = divide_step(first_step.remainder, divisor);

@@ -102,8 +102,8 @@ module rls_mac (
   end
 
   // COMPLEX PRODUCT
-  // The high pass adds the low pass, which the term register still holds, shifted by 16;
-  // the low 16 bits of the low pass pass through the sum into low. The selects of the sum
+  // The high pass adds the low pass, which the term register still holds, shifted by 16.
+  // The low 16 bits of the low pass go on through the sum into low. The selects of the sum
   // are held once for each quarter of each word, so that none drives more than 13 bits of
   // the accumulator loop.
   sum_select_t              term_select [8];
