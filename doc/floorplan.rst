@@ -58,8 +58,9 @@ measured netlist before the floorplan is made, and writes it to
      - 0.522
 
 The measured cell area (128,355 cells) is 2.4 times the estimate, so the box grows with it. The
-outline is fixed at RTL freeze by writing the computed ``DIE_AREA`` and ``CORE_AREA`` into
-``flow/config.mk``.
+outline is fixed at RTL freeze by writing the computed ``DIE_AREA`` into ``flow/config.mk``.
+The script then takes the side from it, derives the core with the same margin, and only reports
+the utilization.
 
 The flow accepts a rectilinear die: the die and core are polygons, the rows exist only inside
 the L, and the tap cells, power grid and pins follow it. The notch therefore needs no rows to be

@@ -33,11 +33,16 @@ foreach inst [$block getInsts] {
 # L OUTLINE
 # The bounding box is square and loses its upper-right quarter. Its side S follows from the
 # core's L area (S - 2m)^2 - S^2/4 at the starting utilization, rounded up to 2.16 um, which
-# keeps both halves on whole rows, sites and M4/M5 tracks.
+# keeps both halves on whole rows, sites and M4/M5 tracks. Once the outline is frozen, DIE_AREA
+# in the flow's settings gives S instead, and the utilization is only reported.
 set needed [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 set m $core_margin
-set exact_side [expr {(4.0 * $m + sqrt(4.0 * $m * $m + 3.0 * $needed)) / 1.5}]
-set side [expr {ceil($exact_side / $side_step - 1e-9) * $side_step}]
+if {[info exists ::env(DIE_AREA)] && [llength $::env(DIE_AREA)] == 12} {
+  set side [tcl::mathfunc::max {*}$::env(DIE_AREA)]
+} else {
+  set exact_side [expr {(4.0 * $m + sqrt(4.0 * $m * $m + 3.0 * $needed)) / 1.5}]
+  set side [expr {ceil($exact_side / $side_step - 1e-9) * $side_step}]
+}
 set half [expr {$side / 2.0}]
 
 set die_outline [list 0 0  $side 0  $side $half  $half $half  $half $side  0 $side]
