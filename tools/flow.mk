@@ -78,7 +78,10 @@ $(FLOW_REPORTS)/%.done: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
 
 # EQUIVALENCE
 # The reference drops the scan outputs and the proof holds scan_en at 0, so the stitched chains
-# are outside it. The inputs lie one folder below the job, with no link on the way.
+# are outside it. The inputs lie one folder below the job, with no link on the way. Where the
+# reference's findings name x, undriven nets or case pragmas, an x of the RTL may take any value.
+# The three resets are named, since registers without a reset may power up in states that the
+# RTL does not reach; without them the proof ends with no answer.
 equiv: $(EQUIV_DIR)/equiv.pass
 
 $(EQUIV_DIR)/equiv.pass: $(FLOW_REPORTS)/3_place.done tools/flow.mk
@@ -89,6 +92,7 @@ $(EQUIV_DIR)/equiv.pass: $(FLOW_REPORTS)/3_place.done tools/flow.mk
 		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	perl -0pe 's/,\s*scan_out\);/);/; s/\n\s*scan_out,//; s/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/m' \
 		$(FLOW_RESULTS)/3_place.v > $(EQUIV_DIR)/in/net.v
+	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.found && golden_x=dont_care; \
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -97,11 +101,13 @@ $(EQUIV_DIR)/equiv.pass: $(FLOW_REPORTS)/3_place.done tools/flow.mk
 		"verilog_design2_top: albacore_duc" \
 		"liberty_files: [$(EQUIV_LIBS)]" \
 		"mode: replace" \
-		"golden_x: free" \
+		"golden_x: $$golden_x" \
 		"coarse_cells: true" \
 		"clock: [tx_clk, obs_clk, pclk, scan_clk]" \
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
+		"reset: {tx_rst_n: 0, obs_rst_n: 0, presetn: 0}" \
+		"reset_cycles: 4" \
 		"hints: ['in/stages']" \
 		"report_json: equiv.json" \
 		"log_file: equiv.log" \
