@@ -30,7 +30,8 @@ swap will replace (DFFHQN to SDFH), counted at synthesis.
 With the estimate of the plan, 8,270 um2 of cells and 6,930 um2 of macros, the core's L needs
 28,700 um2 and the box is 196 um on a side. ``flow/floorplan.tcl`` does the same sum on the
 measured netlist before the floorplan is made, and writes it to
-``reports/.../floorplan_outline.txt``. The RTL of the first full synthesis gave these figures:
+``reports/.../floorplan_outline.txt``. A synthesis of the full RTL gave these figures, which move
+with the RTL until it is frozen:
 
 .. list-table::
    :header-rows: 1
@@ -40,24 +41,24 @@ measured netlist before the floorplan is made, and writes it to
      - measured
    * - standard cells (um2)
      - 8,270
-     - 19,736
+     - 17,823
    * - scan growth (um2)
      - in the cells
-     - 2,177
+     - 1,977
    * - macros (um2)
      - 6,930
      - 6,929
    * - box side S (um)
      - 196
-     - 274.32
+     - 263.52
    * - core L area (um2)
      - 28,700
-     - 55,258
+     - 50,948
    * - utilization at the floorplan
      - 0.53
-     - 0.522
+     - 0.525
 
-The measured cell area (128,355 cells) is 2.4 times the estimate, so the box grows with it. The
+The measured cell area (115,288 cells) is 2.2 times the estimate, so the box grows with it. The
 outline is fixed at RTL freeze by writing the computed ``DIE_AREA`` into ``flow/config.mk``.
 The script then takes the side from it, derives the core with the same margin, and only reports
 the utilization.
@@ -238,13 +239,13 @@ is one stretch of that order. ``scan_in[i]`` feeds chain i and a buffer drives `
 Since SDFH has only QN, each stage inverts. The lengths go to
 ``reports/.../scan_chains.txt``.
 
-The chains cannot be balanced within 10% on the present RTL. Its first full synthesis has
-26,989 tx flops, 2,792 obs flops and 80 pclk flops, 1,866 a chain on average. The obs chains
-hold 2,872 flops, which is more than one chain's share and less than two. With two obs chains of
-1,436 flops against 14 tx chains of 1,928 the spread is 25.5%, and with one obs chain of 2,872
-against 15 of 1,799 it is 37%. The obs domain would need about 1,870 or about 3,730 flops to
-balance, or one chain would have to cross from tx to obs through a second lockup latch. Until
-one of these is decided the balance item of the check fails, and it stays in as a known miss.
+The chains cannot be balanced within 10% on the present RTL. Its synthesis has 24,601 tx flops,
+2,432 obs flops and 80 pclk flops, 1,695 a chain on average. The obs chains hold 2,512 flops,
+which is more than one chain's share and less than two. With two obs chains of 1,256 flops
+against 14 tx chains of 1,758 the spread is 28.6%, and with one obs chain of 2,512 against 15 of
+1,640 it is 35%. The obs domain would need about 1,700 or about 3,400 flops to balance, or one
+chain would have to cross from tx to obs through a second lockup latch. Until one of these is
+decided the balance item of the check fails, and it stays in as a known miss.
 
 Checks
 ------
