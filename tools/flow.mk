@@ -5,8 +5,8 @@ EQUIV_EXE := $(shell command -v eqcheck)
 FLOW_HOME ?= /opt/orfs/flow
 
 # FOLDERS
-# The equivalence checker refuses paths through a link, and build/ is one.
-FLOW_BUILD   = $(realpath $(BUILD))/flow
+# The equivalence checker refuses paths through a link, and build/ may be one.
+FLOW_BUILD   = $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/albacore_duc/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/albacore_duc/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/albacore_duc/base
