@@ -28,7 +28,7 @@ to a multiple of 2.16 um. That step keeps both halves of the L on whole rows (0.
 swap will replace (DFFHQN to SDFH), counted at synthesis.
 
 With the estimate of the plan, 8,270 um2 of cells and 6,930 um2 of macros, the core's L needs
-28,700 um2 and the box is 196 um on a side. ``flow/floorplan.tcl`` does the same sum on the
+28,700 um2. That is a box of 196 um without the margin, and of 198.72 um with it. ``flow/floorplan.tcl`` does the same sum on the
 measured netlist before the floorplan is made, and writes it to
 ``reports/.../floorplan_outline.txt``. A synthesis of the full RTL gave these figures, which move
 with the RTL until it is frozen:
@@ -49,7 +49,7 @@ with the RTL until it is frozen:
      - 6,930
      - 6,929
    * - box side S (um)
-     - 196
+     - 198.72
      - 263.52
    * - core L area (um2)
      - 28,700
@@ -217,8 +217,8 @@ their typical views only.
 
 The grid needs two settings that the stock one does not. Vias between M6 and M7 take a cut pitch
 of 0.078 um and those between M8 and M9 one of 0.114 um, which keeps the default arrays within
-the V6 spacing rule and the GDS check. M8 and M9 have no resistance in the platform, so a later
-step that analyses the drop in the flow must give them one with ``set_layer_rc`` first.
+the V6 spacing rule and the GDS check. M8 and M9 have no resistance in the platform, which stops the flow's own drop analysis, so the
+grid step gives them 0.4 ohm/sq with ``set_layer_rc``.
 
 Scan
 ----
