@@ -217,8 +217,8 @@ their typical views only.
 
 The grid needs two settings that the stock one does not. Vias between M6 and M7 take a cut pitch
 of 0.078 um and those between M8 and M9 one of 0.114 um, which keeps the default arrays within
-the V6 spacing rule and the GDS check. M8 and M9 have no resistance in the platform, which stops the flow's own drop analysis, so the
-grid step gives them 0.4 ohm/sq with ``set_layer_rc``.
+the V6 spacing rule and the GDS check. M8 and M9 have no resistance in the platform, which stops
+the flow's own drop analysis, so the grid step gives them 0.4 ohm/sq with ``set_layer_rc``.
 
 Scan
 ----
