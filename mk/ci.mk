@@ -4,7 +4,7 @@ CI_DIR = $(BUILD)/ci
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/albacore_duc.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench
-CI_PLACED_DEF = $(BUILD)/flow/results/asap7/albacore_duc/base/3_place_gp.def
+CI_PLACED_DEF = $(BUILD)/flow/results/asap7/albacore_duc/base/3_place.def
 CI_STEPS = ci-model ci-occ ci-function ci-place ci-floorplan ci-equiv ci-early
 
 .PHONY: ci $(CI_STEPS)
@@ -34,4 +34,4 @@ ci-floorplan: floorplan-check
 ci-equiv: equiv
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) -D final=3_place --out $(CI_DIR)/early -j $(THREADS)
