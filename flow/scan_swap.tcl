@@ -41,3 +41,42 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan swap: $swapped flops swapped, $left_raw on raw clocks and $left_synchronizer synchronizer first stages left plain"
+
+# CLOCK GATE TEST ENABLE
+# Synthesis ties SE low on every clock gate, so in shift a gated register would get no clock
+# while its functional enable is low. Each gate outside the clock controllers takes scan_en
+# instead. The controllers' own gates keep SE low, since scan_en must not open them.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set gates_opened 0
+set gates_kept 0
+foreach inst $gates {
+  if {[string match u_clock_control.* [$inst getName]]} {
+    incr gates_kept
+    continue
+  }
+  set se [$inst findITerm SE]
+  set tie_net [$se getNet]
+  $se disconnect
+  $se connect $scan_enable
+  incr gates_opened
+
+  # Each tie cell serves one pin here, and goes with it.
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+if {$gates_kept == 0} {
+  utl::error FLW 911 "no clock gate found in u_clock_control"
+}
+
+puts "Scan swap: $gates_opened clock gates on scan_en, $gates_kept controller gates left with SE low"
