@@ -25,9 +25,11 @@ if {$tx_count == 0 || $obs_count == 0} {
   utl::error FLW 921 "no scan flops on tx_clk or obs_clk"
 }
 
-# CHAIN COUNTS
-# Every chain stays in one clock tree. The pclk flops head one obs chain, so the tx share of
-# the 16 chains is chosen for the least spread of lengths.
+# CHAIN LENGTHS
+# All scan flops form one order, pclk first, then obs, then tx, and the chains are stretches of
+# it whose lengths differ by one flop at most. A stretch that holds two clock trees crosses
+# between them through a lockup latch. So the pclk flops head the chain that the obs flops
+# begin, and the chain where the obs flops end runs on into the tx tree.
 proc split_sizes {count parts} {
   set sizes {}
   for {set i 0} {$i < $parts} {incr i} {
@@ -36,30 +38,22 @@ proc split_sizes {count parts} {
   return $sizes
 }
 
-set best_spread 2.0
-for {set tx_chains 1} {$tx_chains < $chain_count} {incr tx_chains} {
-  set obs_chains [expr {$chain_count - $tx_chains}]
-  set obs_sizes [split_sizes [expr {$obs_count + $pclk_count}] $obs_chains]
-  if {[lindex $obs_sizes 0] <= $pclk_count} {
-    continue
-  }
-  set sizes [concat [split_sizes $tx_count $tx_chains] $obs_sizes]
-  set longest [tcl::mathfunc::max {*}$sizes]
-  set spread [expr {double($longest - [tcl::mathfunc::min {*}$sizes]) / $longest}]
-  if {$spread < $best_spread} {
-    set best_spread $spread
-    set best_tx_chains $tx_chains
+set sizes [split_sizes [expr {$tx_count + $obs_count + $pclk_count}] $chain_count]
+if {$pclk_count >= [lindex $sizes 0]} {
+  utl::error FLW 922 "the pclk flops ($pclk_count) do not fit the head of one chain"
+}
+set tx_start [expr {$pclk_count + $obs_count}]
+set position 0
+foreach size $sizes {
+  incr position $size
+  if {$position >= $tx_start} {
+    break
   }
 }
-if {![info exists best_tx_chains]} {
-  utl::error FLW 922 "the pclk flops ($pclk_count) do not fit the head of one obs chain"
-}
-set tx_sizes [split_sizes $tx_count $best_tx_chains]
-set obs_sizes [split_sizes [expr {$obs_count + $pclk_count}] [expr {$chain_count - $best_tx_chains}]]
+set crossing_tx [expr {$position - $tx_start}]
 
 # ORDER BY PLACE
-# Flops are taken row band by row band, west to east and back, and each chain is one stretch of
-# that path.
+# Flops are taken row band by row band, west to east and back.
 proc serpentine {insts band_height} {
   set keyed {}
   foreach inst $insts {
@@ -76,18 +70,73 @@ proc serpentine {insts band_height} {
   return $ordered
 }
 
+proc distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}]
+}
+
+proc nearest {inst candidates} {
+  set best_index 0
+  set best_distance ""
+  set index 0
+  foreach candidate $candidates {
+    set d [distance $inst $candidate]
+    if {$best_distance eq "" || $d < $best_distance} {
+      set best_distance $d
+      set best_index $index
+    }
+    incr index
+  }
+  return [list $best_index $best_distance]
+}
+
+# The pclk and obs orders run either way, whichever makes the two crossings shortest. The
+# crossing chain takes its tx flops from the one nearest the last obs flop onwards, and the tx
+# order closes over the gap they leave.
+set tx_order [serpentine $flops(tx_clk) $band_height]
+set pclk_forward [serpentine $flops(pclk) $band_height]
+set obs_forward [serpentine $flops(obs_clk) $band_height]
+set best_cost ""
+foreach pclk_order [list $pclk_forward [lreverse $pclk_forward]] {
+  foreach obs_order [list $obs_forward [lreverse $obs_forward]] {
+    set cost 0
+    set tx_head 0
+    if {$pclk_count > 0} {
+      incr cost [distance [lindex $pclk_order end] [lindex $obs_order 0]]
+    }
+    if {$crossing_tx > 0} {
+      lassign [nearest [lindex $obs_order end] $tx_order] tx_head tx_distance
+      incr cost $tx_distance
+    }
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best_cost $cost
+      set best [list $pclk_order $obs_order $tx_head]
+    }
+  }
+}
+lassign $best pclk_order obs_order tx_head
+set tx_head [expr {min($tx_head, $tx_count - $crossing_tx)}]
+set tx_after [expr {$tx_head + $crossing_tx}]
+set tx_order [concat [lrange $tx_order $tx_head [expr {$tx_after - 1}]] \
+  [lrange $tx_order 0 [expr {$tx_head - 1}]] [lrange $tx_order $tx_after end]]
+
+# CHAINS
+# Chains are numbered from the tx end, so the pclk flops head the last one.
+set order {}
+foreach inst $pclk_order {
+  lappend order [list pclk $inst]
+}
+foreach inst $obs_order {
+  lappend order [list obs_clk $inst]
+}
+foreach inst $tx_order {
+  lappend order [list tx_clk $inst]
+}
 set chains {}
 set position 0
-set tx_order [serpentine $flops(tx_clk) $band_height]
-foreach size $tx_sizes {
-  lappend chains [list tx_clk [lrange $tx_order $position [expr {$position + $size - 1}]]]
-  incr position $size
-}
-set obs_order [concat [serpentine $flops(pclk) $band_height] [serpentine $flops(obs_clk) $band_height]]
-set position 0
-foreach size $obs_sizes {
-  set domain [expr {$position == 0 && $pclk_count > 0 ? "pclk+obs_clk" : "obs_clk"}]
-  lappend chains [list $domain [lrange $obs_order $position [expr {$position + $size - 1}]]]
+foreach size $sizes {
+  set chains [linsert $chains 0 [lrange $order $position [expr {$position + $size - 1}]]]
   incr position $size
 }
 
@@ -137,37 +186,48 @@ proc free_port_net {net} {
 }
 
 # STITCH
+# A lockup latch on the clock of the flop before a crossing holds its output for the low
+# phase, which covers the skew between the two trees in shift. It stands beside the flop after
+# the crossing, so the long wire, if any, is the one into the latch.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report [format "%-6s %-13s %7s %9s  %s" chain domain length wire_um "head / tail"]
+puts $report [format "%-6s %-16s %7s %8s %9s  %s" chain trees length lockups wire_um "head / tail"]
 set index 0
+set lengths {}
+set crossings {}
+set lockup_count 0
 foreach chain $chains {
-  lassign $chain domain members
   set previous [port_net "scan_in\[$index\]"]
   set wire 0
-  set last_box ""
-  set member_index 0
-  foreach inst $members {
-    if {$domain eq "pclk+obs_clk" && $member_index == $pclk_count} {
-      set tail [lindex $members [expr {$member_index - 1}]]
-      set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$index]
+  set trees {}
+  set lockups 0
+  set last ""
+  foreach member $chain {
+    lassign $member domain inst
+    if {[lsearch -exact $trees $domain] < 0} {
+      lappend trees $domain
+    }
+    if {$last ne "" && $domain ne $last_domain} {
+      set lockup [odb::dbInst_create $block $lockup_master scan_lockup_${index}_$lockups]
       [$lockup findITerm D] connect $previous
-      [$lockup findITerm CLK] connect [[$tail findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block scan_lockup_${index}_q]
+      [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block scan_lockup_${index}_${lockups}_q]
       [$lockup findITerm Q] connect $previous
-      place_beside $lockup $tail
+      place_beside $lockup $inst
+      lappend crossings [format "%s from %s to %s, %.1f um from the last %s flop" [$lockup getName] \
+        $last_domain $domain [expr {double([distance $last $inst]) / $dbu}] $last_domain]
+      incr lockups
     }
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [output_net $inst QN]
-    set box [$inst getBBox]
-    if {$last_box ne ""} {
-      incr wire [expr {abs([$box xMin] - [$last_box xMin]) + abs([$box yMin] - [$last_box yMin])}]
+    if {$last ne ""} {
+      incr wire [distance $last $inst]
     }
-    set last_box $box
-    incr member_index
+    set last $inst
+    set last_domain $domain
   }
 
   set out_net [port_net "scan_out\[$index\]"]
@@ -175,23 +235,28 @@ foreach chain $chains {
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
-  place_beside $buffer [lindex $members end]
+  place_beside $buffer $last
 
-  set tail_name [[lindex $members end] getName]
+  set head_name [[lindex $chain 0 1] getName]
+  set tail_name [$last getName]
   if {[string match *stage1* $tail_name]} {
     utl::error FLW 923 "chain $index ends on synchronizer stage $tail_name"
   }
-  puts $report [format "%-6d %-13s %7d %9.1f  %s / %s" $index $domain [llength $members] \
-    [expr {double($wire) / $dbu}] [[lindex $members 0] getName] $tail_name]
+  puts $report [format "%-6d %-16s %7d %8d %9.1f  %s / %s" $index [join $trees +] [llength $chain] \
+    $lockups [expr {double($wire) / $dbu}] $head_name $tail_name]
+  lappend lengths [llength $chain]
+  incr lockup_count $lockups
   incr index
 }
 
-set lengths [lmap chain $chains {llength [lindex $chain 1]}]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-puts $report [format "chains %d, scan flops %d (tx %d, obs %d, pclk %d), lengths %d to %d, spread %.1f%%" \
+puts $report [format "chains %d, scan flops %d (tx %d, obs %d, pclk %d), lockup latches %d, lengths %d to %d, spread %.1f%%" \
   [llength $chains] [expr {$tx_count + $obs_count + $pclk_count}] $tx_count $obs_count $pclk_count \
-  $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}]]
+  $lockup_count $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}]]
+foreach crossing $crossings {
+  puts $report $crossing
+}
 close $report
 global_connect
-puts "Scan stitch: [llength $chains] chains of $shortest to $longest flops"
+puts "Scan stitch: [llength $chains] chains of $shortest to $longest flops, $lockup_count lockup latches"
