@@ -7,6 +7,7 @@ set utilization_tolerance 0.03
 set least_halo 1.0
 set chain_count 16
 set chain_spread 0.10
+set lockup_reach 5.0
 set top_signal_layer M7
 
 set ::passed 0
@@ -280,12 +281,13 @@ check "signals up to $top_signal_layer" [expr {[llength $above] == 0}] \
   "[llength $above] pins or nets above it [lrange $above 0 5]"
 
 # SCAN CHAINS
-# Each chain runs from scan_in[i] through SI pins to the buffer that drives scan_out[i]. Its
-# flops share one clock tree, but for the pclk flops that head one chain behind a lockup latch.
-# A flop's clock tree is named by the net at its root: the clock pin is followed back through
-# buffers, inverters and clock gates.
-proc clock_tree_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# Each chain runs from scan_in[i] through SI pins to the buffer that drives scan_out[i]. A
+# chain may pass from one clock tree to another only through a lockup latch named
+# scan_lockup_*, on the tree before the crossing and beside the flop after it. A flop's clock
+# tree is named by the net at its root: the clock pin is followed back through buffers,
+# inverters and clock gates.
+proc clock_tree_root {iterm} {
+  set net [$iterm getNet]
   set key [expr {$net eq "NULL" ? "" : [$net getName]}]
   if {[info exists ::clock_roots($key)]} {
     return $::clock_roots($key)
@@ -309,8 +311,18 @@ proc clock_tree_root {inst} {
   return $net
 }
 
+proc tree_name {net} {
+  return [expr {$net eq "NULL" ? "none" : [$net getName]}]
+}
+
+proc distance_um {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {(abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])) / $::um}]
+}
+
 # The next chain element reads the net at its SI pin, or at the D pin of a lockup latch, also
-# behind buffers that repair put in.
+# behind buffers and inverters that repair put in.
 proc next_in_chain {net} {
   set nets [list $net]
   for {set depth 0} {$depth < 4} {incr depth} {
@@ -325,7 +337,7 @@ proc next_in_chain {net} {
         if {$pin eq "D" && [string match DLL* [$master getName]]} {
           return $iterm
         }
-        if {$pin eq "A" && [string match BUF* [$master getName]]} {
+        if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
           set output [[[$iterm getInst] findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next_nets $output
@@ -347,7 +359,7 @@ proc drives_port {net port_net} {
         return 1
       }
       foreach iterm [$candidate getITerms] {
-        if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
           set output [[[$iterm getInst] findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next_nets $output
@@ -362,6 +374,10 @@ proc drives_port {net port_net} {
 
 set lengths {}
 set chain_faults {}
+set crossing_faults {}
+set crossings 0
+set crossing_chains 0
+set farthest_lockup 0.0
 for {set i 0} {$i < $chain_count} {incr i} {
   set in_term [$block findBTerm "scan_in\[$i\]"]
   set out_term [$block findBTerm "scan_out\[$i\]"]
@@ -371,8 +387,9 @@ for {set i 0} {$i < $chain_count} {incr i} {
   }
   set net [$in_term getNet]
   set length 0
-  set clocks {}
-  set lockups 0
+  set tree ""
+  set latch ""
+  set chain_crossings 0
   set last ""
   while {1} {
     set iterm [next_in_chain $net]
@@ -381,15 +398,38 @@ for {set i 0} {$i < $chain_count} {incr i} {
     }
     set inst [$iterm getInst]
     if {[string match DLL* [[$inst getMaster] getName]]} {
-      incr lockups
+      if {![string match scan_lockup_* [$inst getName]]} {
+        lappend crossing_faults "chain $i has latch [$inst getName] outside the scan_lockup_* names"
+      }
+      if {$latch ne ""} {
+        lappend crossing_faults "chain $i has two latches in a row at [$inst getName]"
+      }
+      set latch $inst
       set net [[$inst findITerm Q] getNet]
       continue
     }
+
     incr length
-    set clock [clock_tree_root $inst]
-    if {[lsearch -exact $clocks $clock] < 0} {
-      lappend clocks $clock
+    set flop_tree [clock_tree_root [$inst findITerm CLK]]
+    if {$tree ne "" && $flop_tree ne $tree} {
+      incr chain_crossings
+      if {$latch eq ""} {
+        lappend crossing_faults "chain $i passes from [tree_name $tree] to [tree_name $flop_tree] at [$inst getName] without a lockup latch"
+      } elseif {[clock_tree_root [$latch findITerm CLK]] ne $tree} {
+        lappend crossing_faults "chain $i has [$latch getName] on [tree_name [clock_tree_root [$latch findITerm CLK]]], not on [tree_name $tree]"
+      } else {
+        set reach [distance_um $latch $inst]
+        set farthest_lockup [expr {max($farthest_lockup, $reach)}]
+        if {$reach > $lockup_reach} {
+          lappend crossing_faults [format "chain %d has %s %.1f um from the flop after it" $i \
+            [$latch getName] $reach]
+        }
+      }
+    } elseif {$latch ne ""} {
+      lappend crossing_faults "chain $i has [$latch getName] where it stays in one clock tree"
     }
+    set latch ""
+    set tree $flop_tree
     set last $inst
     set net [[$inst findITerm QN] getNet]
     if {$length > 100000} {
@@ -399,16 +439,23 @@ for {set i 0} {$i < $chain_count} {incr i} {
   if {![drives_port $net [$out_term getNet]]} {
     lappend chain_faults "chain $i does not reach scan_out\[$i\]"
   }
-  if {[llength $clocks] != $lockups + 1} {
-    lappend chain_faults "chain $i spans [llength $clocks] clock trees with $lockups lockup latches"
+  if {$latch ne ""} {
+    lappend crossing_faults "chain $i ends on [$latch getName]"
   }
   if {$last ne "" && [string match *stage1* [$last getName]]} {
     lappend chain_faults "chain $i ends on synchronizer stage [$last getName]"
+  }
+  incr crossings $chain_crossings
+  if {$chain_crossings > 0} {
+    incr crossing_chains
   }
   lappend lengths $length
 }
 check "scan chain count" [expr {[llength $lengths] == $chain_count && [llength $chain_faults] == 0}] \
   "[llength $lengths] chains traced [lrange $chain_faults 0 5]"
+check "scan chain crossings" [expr {[llength $lengths] == $chain_count && [llength $crossing_faults] == 0}] \
+  [format "%d crossings in %d chains, lockup latches up to %.1f um from the next flop, limit %.1f, %d faults %s" \
+    $crossings $crossing_chains $farthest_lockup $lockup_reach [llength $crossing_faults] [lrange $crossing_faults 0 5]]
 if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] > 0} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set spread [expr {double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]
@@ -418,6 +465,61 @@ if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] > 0} {
 } else {
   check "scan chain balance" 0 "no chain has a flop"
 }
+
+# CLOCK GATE TEST ENABLE
+# Every clock gate outside u_clock_control takes scan_en at SE, also behind the buffers and
+# inverter pairs of its tree, so that its registers shift. The controllers' own gates keep SE
+# tied low.
+proc enable_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(TIELO|TIEHI)} $master -> tie]} {
+      return [list [expr {($tie eq "TIEHI") != $inverted ? "high" : "low"}] $net]
+    }
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net ne "NULL" && $net eq $::scan_enable} {
+    return [list [expr {$inverted ? "inverted scan_en" : "scan_en"}] $net]
+  }
+  return [list other [expr {$net eq "NULL" ? "no net" : [$net getName]}]]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gates_on_scan_enable 0
+set controller_gates 0
+set gate_faults {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [enable_source [[$inst findITerm SE] getNet]] source net
+  if {[string match u_clock_control.* [$inst getName]]} {
+    incr controller_gates
+    if {$source ne "low"} {
+      lappend gate_faults "[$inst getName] SE from $source, not tied low"
+    }
+  } elseif {$source eq "scan_en"} {
+    incr gates_on_scan_enable
+  } else {
+    lappend gate_faults "[$inst getName] SE from $source [expr {$source eq {other} ? $net : {}}]"
+  }
+}
+check "clock gate test enable" [expr {$gates_on_scan_enable > 0 && $controller_gates > 0 && [llength $gate_faults] == 0}] \
+  "$gates_on_scan_enable gates on scan_en, $controller_gates controller gates tied low, [llength $gate_faults] faults [lrange $gate_faults 0 5]"
 
 puts "$::passed passed, $::failed failed"
 if {$::failed > 0} {
