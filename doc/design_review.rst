@@ -174,3 +174,11 @@ Second round
        both banks at the new frame's first sample and discards the update in
        progress.
      - band path unit test; bench run ``test=review``
+   * - R2.5
+     - The flop counts measured at synthesis, 24,601 tx, 2,432 obs and 80
+       pclk, give the obs tree more than one chain's share and less than
+       two. Chains kept inside one tree spread by 28.6% at best.
+     - moderate
+     - One chain runs from the obs tree into the tx tree through a second
+       lockup latch, so all 16 chains have the same length to one flop.
+     - floorplan check (scan crossings and balance)

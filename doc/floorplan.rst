@@ -229,32 +229,71 @@ asynchronous clear have no scan twin and stay plain: the synchronizers, the rese
 and the clock controllers' own flops, which run on the raw fast clocks. First stages of
 synchronizers are also left out by name.
 
-After global placement the scan flops are stitched into 16 chains. The clock tree of each flop
-is found by following its clock pin back through buffers and clock gates to the clock mux, and
-each chain stays in one tree. The tx chains take the tx flops. The obs chains take the obs flops,
-and the first of them takes the pclk flops at its head, followed by a DLLx1 lockup latch on the
-last pclk flop's clock. The number of tx chains is chosen for the least spread of lengths. Within
-a domain the flops are ordered along row bands of 10.8 um, west to east and back, and each chain
-is one stretch of that order. ``scan_in[i]`` feeds chain i and a buffer drives ``scan_out[i]``.
-Since SDFH has only QN, each stage inverts. The lengths go to
-``reports/.../scan_chains.txt``.
+Synthesis ties the test enable of every clock gate low. In shift a gated register would then get
+no clock while its functional enable is low, and its chain would stop there. The swap therefore
+puts SE of every clock gate outside ``u_clock_control`` on ``scan_en`` and removes the tie cell
+that drove it. The two controllers' own gates keep SE tied low, since their pulse logic decides
+when they open.
 
-The chains cannot be balanced within 10% on the present RTL. Its synthesis has 24,601 tx flops,
-2,432 obs flops and 80 pclk flops, 1,695 a chain on average. The obs chains hold 2,512 flops,
-which is more than one chain's share and less than two. With two obs chains of 1,256 flops
-against 14 tx chains of 1,758 the spread is 28.6%, and with one obs chain of 2,512 against 15 of
-1,640 it is 35%. The obs domain would need about 1,700 or about 3,400 flops to balance, or one
-chain would have to cross from tx to obs through a second lockup latch. Until one of these is
-decided the balance item of the check fails, and it stays in as a known miss.
+After global placement the scan flops are stitched into 16 chains of equal length, give or take
+one flop. All scan flops are put in one order, the pclk flops first, then the obs flops, then the
+tx flops, and each chain is one stretch of that order. Within a domain the flops are ordered
+along row bands of 10.8 um, west to east and back. Where a stretch passes from one clock tree to
+another, a DLLx1 lockup latch named ``scan_lockup_<chain>_<n>`` stands between the two flops. In
+shift every flop is clocked by scan_clk through the controllers, and the latch, clocked from the
+flop before the crossing, holds that flop's output for the low half of the shift period. That
+covers the skew between the two trees. The latch stands beside the flop after the crossing.
+
+The obs tree holds more than one chain's share and less than two, so chains kept inside one tree
+cannot be balanced. The stretch that holds the pclk flops runs on into the obs flops, and the one
+after it runs from the obs tree into the tx tree. The pclk and obs orders run in whichever
+direction makes the two crossings shortest, and the crossing chain takes its tx flops from the
+one nearest the last obs flop onwards. The split is computed from the counts at each stitch, so it
+follows the RTL and the band count. A chain ending on a synchronizer's first stage stops the
+stitch.
+
+Chains are numbered from the tx end. ``scan_in[i]`` feeds chain i and a buffer drives
+``scan_out[i]``. Since SDFH has only QN, each stage inverts. The stitch writes each chain's clock
+trees, length, lockup latches and wire to ``reports/.../scan_chains.txt``. The synthesis of the
+present RTL gave these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock trees
+     - flops each
+     - lockup latches
+   * - 0 to 13
+     - tx
+     - 1,694 or 1,695
+     - none
+   * - 14
+     - obs, then tx
+     - 1,695 (817 obs, 878 tx)
+     - one, 0.6 um from the last obs flop at global placement
+   * - 15
+     - pclk, then obs
+     - 1,695 (80 pclk, 1,615 obs)
+     - one, 8.1 um from the last pclk flop at global placement
+
+That is 27,113 flops (24,601 tx, 2,432 obs and 80 pclk) with a spread of 0.1%. Kept inside one
+tree, the best split had been two obs chains of 1,256 flops against 14 tx chains of 1,758, a
+spread of 28.6%. A placement with three bands gave 38,229 flops (34,573 tx, 3,576 obs and 80
+pclk) in chains of 2,389 or 2,390, with the same two crossings. No shift has yet been simulated
+through the stitched chains.
 
 Checks
 ------
 
 ``scripts/check_floorplan.tcl`` reads the placed DEF and ``flow/config.mk`` in OpenROAD and
 checks the following. It prints one line per item and a closing count, and exits non-zero on any
-failure. ``make floorplan-check`` runs it on the placed design, and
-``make floorplan-check-negative`` runs it on a copy with the first basis macro turned to R0 and a
-configuration with ``MAX_ROUTING_LAYER`` at M9, and passes only if both are reported.
+failure. ``make floorplan-check`` runs it on the placed design. ``make floorplan-check-negative``
+runs it on a copy with four faults, and passes only if each is reported. In that copy the first
+basis macro is turned to R0, the first clock gate outside the controllers has its test enable on
+a controller's tie cell, and the first lockup latch is bypassed by joining its input and output
+nets. Its configuration has ``MAX_ROUTING_LAYER`` at M9. The balance item has been seen to fail
+on the layout before the crossing chain, at a spread of 28.6%.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +317,14 @@ configuration with ``MAX_ROUTING_LAYER`` at M9, and passes only if both are repo
    * - routing layers
      - ``MAX_ROUTING_LAYER`` is M7, and no signal pin or wire lies above M7
    * - scan chains
-     - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock tree but for one
-       lockup latch, none ending on a synchronizer's first stage, lengths within 10% of the
-       longest
+     - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, none ending on a synchronizer's first
+       stage
+   * - scan crossings
+     - every change of clock tree along a chain passes a lockup latch named ``scan_lockup_*``,
+       on the tree before the crossing and within 5 um of the flop after it, and no latch stands
+       inside one tree
+   * - scan balance
+     - chain lengths within 10% of the longest
+   * - clock gate test enable
+     - SE of every clock gate outside ``u_clock_control`` comes from ``scan_en``, through
+       buffers or inverter pairs only, and SE of the two controller gates is tied low
