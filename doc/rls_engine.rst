@@ -138,9 +138,11 @@ be used by an operation issued six cycles after the one that formed it.
 =====  ===========================================================
 cycle  stage
 =====  ===========================================================
-0      issue, with the ``P`` word of step 4 read a cycle earlier
-1      operand choice into one register of ``a`` per component sum
-       and one of ``b`` per multiplier, with the sign of the form
+0      issue, with the ``P`` word of step 4 read a cycle earlier,
+       and ``b`` read from its source
+1      choice of ``a`` and of the slice of ``b`` for the pass, into
+       one register of ``a`` per component sum and one of ``b`` per
+       multiplier, with the sign of the form
 2      the two complex product sums, with the low pass added to
        a high pass
 3      accumulator (add and saturate in one cycle), and the exact
@@ -157,14 +159,23 @@ an operand drives one multiplier only, so that no operand bit fans out to more
 than one Booth encoder or one set of partial products. The selects of the
 accumulator are held once for each quarter of each word for the same reason.
 
-The basis vector, the error entry and the ring word are not copied into the
-engine. Their sources hold them from their arrival until the engine's next
-read, and the engine reads again only at its next job. ``P`` for step 4
-goes from the macro's output straight to the operand register. ``k`` lives in
-two entries. ``k_(i+1)`` is formed at the start of row ``i`` of step 9 into the
-entry that ``k_(i-1)`` held. Registers that load once per update or per pair
-sit behind ``clock_gate`` wrappers. Their test enable is tied low, since the
-unit has no scan enable port, and scan insertion rewires it.
+``b`` is read from its source in the issue cycle into a register of its own,
+which the high pass of a two-pass product reuses. The band selects and the
+multiplexer of ``b`` therefore lie a cycle ahead of the operand registers, and
+only the slice for the pass and the sign of the form remain in front of them.
+Each source of ``b`` is valid by the cycle in which its flag lets the
+operation issue.
+
+The error entry, the ring word and the tag check are registered in the cycle
+in which the entry arrives, so that the band select of the pair ends at these
+registers. The check then acts a cycle later. The basis vector is not copied
+into the engine. Its source holds it from its arrival until the engine's next
+request. ``P`` for step 4 goes from the macro's output straight to the
+operand register. ``k`` lives in two entries. ``k_(i+1)`` is formed at the
+start of row ``i`` of step 9 into the entry that ``k_(i-1)`` held. Registers
+that load once per update or per pair sit behind ``clock_gate`` wrappers.
+Their test enable is tied low, since the unit has no scan enable port, and
+scan insertion rewires it.
 
 Schedule
 --------
@@ -176,7 +187,8 @@ latest. The figures were read from the unit test.
 =======  ==========================================================
 cycles   work
 =======  ==========================================================
-0-6      error, ring and basis reads, with the tag check at cycle 2
+0-6      error, ring and basis reads, with the error entry and the
+         ring word registered at cycle 2 and the tag check at cycle 3
 7-70     step 4, 64 products
 71-78    step 5, eight products
 79-87    steps 1 and 2, nine products
@@ -190,11 +202,12 @@ cycles   work
 214      weight commit
 =======  ==========================================================
 
-The basis read returns two to six cycles after its request, so an update
-keeps the engine busy for 210 to 214 cycles. Writing ``delta I`` into ``P``
+The basis read returns two to six cycles after its request, and step 4
+starts no earlier than the cycle after the tag check, so an update keeps the
+engine busy for 211 to 214 cycles. Writing ``delta I`` into ``P``
 is a job of its own of 66 cycles. It runs before a band's first update after
-reset, after its ``rls_enable`` rises and after a sync. A probe pair takes 13
-cycles, and a pair that fails its tag check 3. The engine waits two idle
+reset, after its ``rls_enable`` rises and after a sync. A probe pair takes 14
+cycles, and a pair that fails its tag check 4. The engine waits two idle
 cycles between jobs, so that the band state has taken the last job's result
 before the next choice. Bands are chosen round robin among those with a job
 ready.
@@ -233,12 +246,12 @@ breaks the shift of step 9 and sees the test fail.
 =====================================================  ============  ============  ============
 figure (seed 1)                                        one band      two bands     three bands
 =====================================================  ============  ============  ============
-checks passed, failed                                  3819, 0       8836, 0       14033, 0
+checks passed, failed                                  3819, 0       8825, 0       13868, 0
 longest update, error read to commit                   214 cycles    214 cycles    214 cycles
-longest wait from a new pair to its commit             245 cycles    434 cycles    651 cycles
+longest wait from a new pair to its commit             243 cycles    434 cycles    651 cycles
 limit, 256 x ``NUM_BANDS``                             256           512           768
 least error power fall, term 0 only, 12 updates        50.1 dB       50.1 dB       50.1 dB
-least error power fall, eight terms, 40 updates        49.6 dB       48.4 dB       52.4 dB
+least error power fall, eight terms, 40 updates        49.6 dB       44.8 dB       47.2 dB
 =====================================================  ============  ============  ============
 
 A fall compares the mean error power of the first four updates after
@@ -250,18 +263,28 @@ convergence run.
 
 Synthesis of the unit alone with two bands (``unit-rls-synth``, slow corner,
 1.0 GHz, ports with a quarter period for the wires to the neighbours) gives
-16,828 cells, 2,677 of them registers and 30 clock gates, and 2,810 um2 of
-cells besides the two ``P`` macros. The engine before this design, with four
-32 x 32 multipliers in 32 x 11 slices, took 24,719 cells and 4,769 registers.
-By the synthesis estimate of the layout the clock is met with 4 ps to spare,
-since synthesis trades any spare time for area. The same unit synthesized
-for a 940 ps clock meets it with 1 ps to spare and 17,427 cells. The timing
-of the netlist without layout repair, which leaves fan-outs and the port
-wires unbuffered, puts paths up to 137 ps late, the worst from the ring
-word's port into ``ec + yr``, and the accumulator loop 2 ps late. The two
-product sums take a fifth of the area and the registers more than a quarter.
-The figures are from synthesis only, and the macros' timing rests on their
-typical view.
+17,221 cells, 2,838 of them registers and 31 clock gates, and 2,891 um2 with
+the two ``P`` macros. The engine before this design, with four 32 x 32
+multipliers in 32 x 11 slices, took 24,719 cells and 4,769 registers. By the
+synthesis estimate of the layout the clock is met with 3 ps to spare, since
+synthesis trades any spare time for area. The same unit synthesized for a
+940 ps clock meets it with 3 ps to spare and 17,508 cells. The timing of the
+netlist without layout repair, which leaves fan-outs and the port wires
+unbuffered, puts paths up to 134 ps late, the worst from the band
+configuration's port into the band's bound flag, and meets the accumulator
+loop with 0.5 ps to spare. The two product sums take a fifth of the area and
+the registers more than a quarter. The figures are from synthesis only, and
+the macros' timing rests on their typical view.
+
+The whole chip was placed with this engine at the slow corner, with scan
+flops. The paths into the ``b`` registers of the multiply-accumulate unit then
+have 150 ps to spare, the paths into the register of ``b`` in the sequencer
+122 ps and the paths from the pair's band copy 246 ps. The engine's worst path
+is the multiplier's own, from an operand register into a product sum, with
+4 ps. The same flow with the band select of the pair still in the path of
+``b`` put the path from the pair's band copy into ``b`` 47.5 ps late, the
+worst of the chip. The clock tree and
+routing were not run for these figures.
 
 Open points
 -----------
@@ -275,10 +298,11 @@ Open points
 * The engine takes ``sample_index`` as held between beats, and takes the
   basis history and the ring as holding ``U[j]`` and ``yr[j]`` one band
   sample after the last beat of sample ``j``.
-* The engine takes ``history_data``, ``error_read_data`` and ``ring_data`` as
-  held by their sources from their arrival until its next request, read or
-  change of ``ring_index``, as the basis generator, the observation front end
-  and the cancellation synthesizer hold them.
+* The engine takes ``history_data`` as held by the basis generator from its
+  arrival until the next request. It registers ``error_read_data``,
+  ``ring_data`` and ``ring_hit`` two cycles after the read leaves, and takes
+  the observation front end and the cancellation synthesizer as presenting
+  the entry and the word of the new ``ring_index`` by then.
 * The candidate is two band samples behind the running index. An obs side
   that lags by more than that makes the tag check fail until the entry
   arrives, which delays the update but takes no wrong pair.

@@ -30,8 +30,8 @@ module rls_sequencer
   output logic [48:0]                       probe_power,
 
   // NEIGHBOURS
-  // The basis history, the error entry and the ring word are read once per job and
-  // held by their sources until the engine's next read, so they are used where they are.
+  // The basis history is read once per job and held by its source until the engine's
+  // next read, so it is used where it is.
   output logic [NUM_BANDS-1:0]              history_request,
   output logic [7:0]                        history_address,
   input  logic [NUM_BANDS-1:0]              history_valid,
@@ -261,24 +261,39 @@ module rls_sequencer
   end
 
   // PAIR
+  // The error entry, the ring word and their tag check are registered in the cycle in which
+  // the entry arrives, so that the band select ends at these registers and no operand waits
+  // for it. The check then acts one cycle later.
   logic [3:0]            fetch_count;
   logic                  basis_arrived;
   logic                  basis_ready;
+  logic                  pair_arrived;
+  logic                  pair_clock;
   logic                  pair_ok;
-  logic [63:0]           e_word;
   logic [23:0]           e_re;
   logic [23:0]           e_im;
   logic [23:0]           yr_re;
   logic [23:0]           yr_im;
   logic [255:0]          u_word;
 
-  assign e_word = error_read_data[pair_band];
-  assign e_re = e_word[23:0];
-  assign e_im = e_word[47:24];
-  assign yr_re = ring_data[pair_band][23:0];
-  assign yr_im = ring_data[pair_band][47:24];
+  assign pair_arrived = (state == STATE_FETCH) && (fetch_count == 4'd2);
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_arrived),
+    .test_enable (1'b0),
+    .gated_clk   (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    e_re <= error_read_data[pair_band][23:0];
+    e_im <= error_read_data[pair_band][47:24];
+    yr_re <= ring_data[pair_band][23:0];
+    yr_im <= ring_data[pair_band][47:24];
+    pair_ok <= ring_hit[pair_band] && (error_read_data[pair_band][63:48] == job_k);
+  end
+
   assign u_word = history_data[basis_band];
-  assign pair_ok = ring_hit[pair_band] && (e_word[63:48] == job_k);
   assign basis_ready = basis_arrived || history_valid[job_band];
 
   // ISSUE
@@ -426,15 +441,15 @@ module rls_sequencer
             state <= STATE_DRAIN;
         end
 
-        // The pair is checked in the cycle in which the error entry arrives.
+        // The pair is checked in the cycle after the error entry arrives.
         STATE_FETCH: begin
           fetch_count <= fetch_count + 4'd1;
-          if (fetch_count == 4'd2 && !pair_ok) begin
+          if (fetch_count == 4'd3 && !pair_ok) begin
             state <= STATE_IDLE;
             idle_wait <= '0;
-          end else if (fetch_count >= 4'd2 && job_kind == JOB_PROBE) begin
+          end else if (fetch_count >= 4'd3 && job_kind == JOB_PROBE) begin
             state <= STATE_PROBE;
-          end else if (fetch_count >= 4'd2 && basis_ready) begin
+          end else if (fetch_count >= 4'd3 && basis_ready) begin
             state <= STATE_PRODUCT;
           end else if (fetch_count == 4'd9) begin
             state <= STATE_IDLE;
@@ -581,7 +596,7 @@ module rls_sequencer
       init_done <= '0;
       update_done <= '0;
       weight_commit <= '0;
-      if (!flush && state == STATE_FETCH && fetch_count == 4'd2) begin
+      if (!flush && state == STATE_FETCH && fetch_count == 4'd3) begin
         pair_used[job_band] <= pair_ok;
         pair_failed[job_band] <= !pair_ok;
       end
@@ -641,34 +656,20 @@ module rls_sequencer
   logic [47:0] w_word;
   logic [1:0]  operand_pass;
   logic [2:0]  pi_index;
-  logic [2:0]  u_index;
   logic [31:0] pi_a_re;
   logic [31:0] pi_a_im;
-  logic [15:0] u_re;
-  logic [15:0] u_im;
-  logic [31:0] k_b_re;
-  logic [31:0] k_b_im;
-  logic [31:0] b_re;
-  logic [31:0] b_im;
 
   assign operand_tag = tags[0];
   assign p_word = p_read_data[matrix_band];
   assign w_word = weight_read_data[weight_band];
   assign operand_pass = !two_pass(operand_tag.op) ? PASS_WHOLE : operand_tag.high ? PASS_HIGH : PASS_LOW;
   assign pi_index = (operand_tag.op == OP_MATRIX) ? operand_tag.column : operand_tag.row;
-  assign u_index = (operand_tag.op == OP_PRODUCT) ? operand_tag.column : operand_tag.row;
   assign pi_a_re = pi_re[pi_index];
   assign pi_a_im = pi_im[pi_index];
-  assign u_re = u_word[32*u_index +: 16];
-  assign u_im = u_word[32*u_index + 16 +: 16];
-  assign k_b_re = k_re[operand_tag.row[0]];
-  assign k_b_im = k_im[operand_tag.row[0]];
 
   always_comb begin
     mac_a_re = '0;
     mac_a_im = '0;
-    b_re = '0;
-    b_im = '0;
     mac_form = FORM_CONJ_B;
     mac_first = 1'b0;
     mac_scale = 1'b0;
@@ -678,8 +679,6 @@ module rls_sequencer
       OP_PRODUCT: begin
         mac_a_re = p_word[31:0];
         mac_a_im = p_word[63:32];
-        b_re = 32'(u_re);
-        b_im = 32'(u_im);
         mac_form = FORM_PLAIN;
         mac_first = (operand_tag.column == 3'd0);
         mac_scale = 1'b1;
@@ -688,8 +687,6 @@ module rls_sequencer
       OP_ALPHA: begin
         mac_a_re = pi_a_re;
         mac_a_im = pi_a_im;
-        b_re = 32'(u_re);
-        b_im = 32'(u_im);
         mac_first = (operand_tag.row == 3'd0);
         mac_scale = 1'b1;
         mac_round_shift = 3'd0;
@@ -697,8 +694,6 @@ module rls_sequencer
       OP_CORRECTION: begin
         mac_a_re = extend_24(e_re);
         mac_a_im = extend_24(e_im);
-        b_re = 32'(job_c_re);
-        b_im = 32'(job_c_im);
         mac_form = FORM_PLAIN;
         mac_first = 1'b1;
         mac_round_shift = 3'd1;
@@ -707,8 +702,6 @@ module rls_sequencer
       OP_CURRENT: begin
         mac_a_re = extend_24(w_word[23:0]);
         mac_a_im = extend_24(w_word[47:24]);
-        b_re = 32'(u_re);
-        b_im = 32'(u_im);
         mac_form = FORM_CONJ_A;
         mac_first = (operand_tag.row == 3'd0);
         mac_round_shift = 3'd1;
@@ -717,21 +710,16 @@ module rls_sequencer
       OP_POWER: begin
         mac_a_re = extend_24(ea_re);
         mac_a_im = extend_24(ea_im);
-        b_re = extend_24(ea_re);
-        b_im = extend_24(ea_im);
       end
       OP_GAIN: begin
         mac_a_re = pi_a_re;
         mac_a_im = pi_a_im;
-        b_re = {1'b0, divider_quotient};
         mac_form = FORM_PLAIN;
         mac_round_shift = 3'd4;
       end
       OP_WEIGHT: begin
         mac_a_re = extend_24(ea_re);
         mac_a_im = extend_24(ea_im);
-        b_re = k_b_re;
-        b_im = k_b_im;
         mac_form = FORM_CONJ_A;
         mac_round_shift = 3'd3;
         mac_round_width = 2'd1;
@@ -739,24 +727,75 @@ module rls_sequencer
       OP_MATRIX: begin
         mac_a_re = pi_a_re;
         mac_a_im = pi_a_im;
-        b_re = k_b_re;
-        b_im = k_b_im;
         mac_form = FORM_CONJ_A;
         mac_round_width = 2'd3;
       end
       OP_PROBE_CORR: begin
         mac_a_re = extend_24(e_re);
         mac_a_im = extend_24(e_im);
-        b_re = extend_24(yr_re);
-        b_im = extend_24(yr_im);
       end
       default: begin
         mac_a_re = extend_24(yr_re);
         mac_a_im = extend_24(yr_im);
-        b_re = extend_24(yr_re);
-        b_im = extend_24(yr_im);
       end
     endcase
+  end
+
+  // B OPERAND
+  // b is read from its source in the cycle in which its operation is chosen, a cycle before
+  // a, and the high pass of a two-pass product reuses it. Only the slice for the pass and
+  // the sign of the form then lie between this register and the multipliers. Each source
+  // is valid by the cycle in which its flag lets the operation be chosen.
+  logic [2:0]  u_index;
+  logic [15:0] u_re;
+  logic [15:0] u_im;
+  logic [31:0] k_b_re;
+  logic [31:0] k_b_im;
+  logic [31:0] b_next_re;
+  logic [31:0] b_next_im;
+  logic [31:0] b_re;
+  logic [31:0] b_im;
+
+  assign u_index = (choice.op == OP_PRODUCT) ? choice.column : choice.row;
+  assign u_re = u_word[32*u_index +: 16];
+  assign u_im = u_word[32*u_index + 16 +: 16];
+  assign k_b_re = k_re[choice.row[0]];
+  assign k_b_im = k_im[choice.row[0]];
+
+  always_comb begin
+    case (choice.op)
+      OP_PRODUCT, OP_ALPHA, OP_CURRENT: begin
+        b_next_re = 32'(u_re);
+        b_next_im = 32'(u_im);
+      end
+      OP_CORRECTION: begin
+        b_next_re = 32'(job_c_re);
+        b_next_im = 32'(job_c_im);
+      end
+      OP_POWER: begin
+        b_next_re = extend_24(ea_re);
+        b_next_im = extend_24(ea_im);
+      end
+      OP_GAIN: begin
+        b_next_re = {1'b0, divider_quotient};
+        b_next_im = '0;
+      end
+      OP_WEIGHT, OP_MATRIX: begin
+        b_next_re = k_b_re;
+        b_next_im = k_b_im;
+      end
+      default: begin
+        b_next_re = extend_24(yr_re);
+        b_next_im = extend_24(yr_im);
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!replay) begin
+      b_re <= b_next_re;
+      b_im <= b_next_im;
+    end
   end
 
   assign mac_b_re = slice_of(b_re, operand_pass);
