@@ -254,8 +254,8 @@ entries follow the schemes above.
   synchronizers are bypassed, so the resets have an entry of their own there.
 
 The crossing search holds the scan inputs at 0 once the chains are stitched,
-so ``scan_en`` and ``scan_in`` need no entry. Scan flops, chains and the
-lockup latch are listed as inserted by the layout flow, with ``scan_en`` and
+so ``scan_en`` and ``scan_in`` need no entry. Scan flops, chains and the two
+lockup latches are listed as inserted by the layout flow, with ``scan_en`` and
 ``scan_mode`` held at 0 for the functional comparison.
 
 The static drop is judged at the slow corner in mission mode. The supplies

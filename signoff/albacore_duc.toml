@@ -141,7 +141,7 @@ reason = "scan flops, chains and lockup latches are added by the layout flow; th
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch joins the pclk flops at the head of one obs chain to the obs flops behind them"
+reason = "two lockup latches join chains across clock trees in shift: the pclk flops at the head of one chain to the obs flops behind them, and the obs flops of another chain to the tx flops behind them"
 
 # POWER
 # Each supply has bumps on its own 50 um lattice, the two lattices half a pitch apart and
