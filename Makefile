@@ -7,6 +7,10 @@ THREADS ?= 4
 .PHONY: all test
 all: test
 
-include $(sort $(wildcard tools/*.mk))
+test: ci
+
+# The simulator's include comes first, so the fragments that guard on it do not read it twice.
+include tools/sim.mk
+include $(filter-out tools/sim.mk,$(sort $(wildcard tools/*.mk)))
 include $(sort $(wildcard mk/*.mk))
 include $(sort $(wildcard tests/*/*.mk))

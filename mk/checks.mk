@@ -6,7 +6,7 @@ CHECKS_BUILD   = $(BUILD)/checks
 CHECKS_FLOW    = $(BUILD)/flow/results/asap7/albacore_duc/base
 NETLIST       ?= $(CHECKS_FLOW)/1_2_yosys.v
 # OpenROAD cannot read the flow's own databases, so the layout comes as DEF.
-DEF           ?= $(CHECKS_FLOW)/3_place_gp.def
+DEF           ?= $(CHECKS_FLOW)/3_place.def
 
 # $(call checks_run,TOOL,SCRIPT,INPUT VARIABLE,LOG,NAME) runs one check script and passes on a zero exit and
 # its PASS line only, so a crash or a missing report is a failure.
