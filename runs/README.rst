@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at the slow corner
+unless the stage says otherwise, with ideal clocks before the clock tree.
+Area is cells and macros after synthesis. Each record names its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``first_synthesis``
+     - 31a6813
+     - synthesis
+     - -72 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 30,290
+   * - ``placement``
+     - 592b33d
+     - detailed placement
+     - -47.5
+     - -200
+     - -8.5
+     - 9 gcells
+     - not routed
+     - 24,611
+   * - ``placement_balanced``
+     - c389813
+     - detailed placement
+     - 0 (worst +7.8)
+     - 0
+     - -7.7
+     - 30 tracks
+     - not routed
+     - 24,611
+
+The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
+DEF of the last row.
