@@ -1,0 +1,333 @@
+Top-level verification
+======================
+
+The top-level testbench ``albacore_duc_tb`` (``tb/``) drives Albacore-DUC
+through its ports only. It was written from the specification, the interface
+document and the port list of ``albacore_duc``, and it checks the DAC output,
+the register responses and the behaviour of the closed loop against them. The
+reference model supplies the expected DAC samples of the open-loop
+scenarios. Everything else the bench works out itself.
+
+The same binary serves every run. A run is chosen by its plusargs, and the
+sign-off adds ``+period_ns=1`` for the ``tx_clk`` period. ``obs_clk`` and
+``pclk`` follow from it at 4/3 and 10 periods. Each run prints one
+``BENCH FAIL`` line for each check that fails and ends with ``BENCH PASS``
+only when every check passed and at least one ran. A watchdog ends a run that
+stops making progress, and a run that cannot reach a check fails.
+
+Testbench
+---------
+
+The bench has these parts, all in the top module and its include files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - function
+   * - clocks
+     - The three clocks are placed from absolute times, so ``obs_clk`` keeps
+       exactly four periods to three of ``tx_clk``. Their phases are drawn
+       from the seed and no two edges come within 5% of a ``tx_clk`` period.
+       ``pclk`` can be stretched by whole ``tx_clk`` periods, which lets the
+       bench put an APB setup edge on a chosen ``tx_clk`` cycle.
+   * - APB host
+     - Drives every input on falling edges and reads on falling edges. It
+       records the ``tx_clk`` cycle of each setup edge and the number of
+       ``pclk`` cycles to ``apb_ready``. A second form of the access stops
+       when ``presetn`` cuts it off.
+   * - carrier source
+     - Plays a vector file cycle by cycle, sends constant, impulse or
+       multi-tone beats on a grid of one beat in four cycles, or sends
+       nothing. Cycles without a valid beat carry random data.
+   * - transmitter and receiver
+     - ``y = x + a3 x |x|^2`` on each DAC sample (``a3 = -0.4 + 0.15j``),
+       held for one ``tx_clk`` period. The receiver takes ``y`` after a
+       fixed delay of 36 cycles on every ``obs_clk`` edge, applies a gain of
+       0.8 at 0.9 rad and quantizes it to 14 bits.
+   * - in-band meters
+     - Mix ``y``, and separately its distortion term alone, down by each
+       band's frequency and filter it with four 32-sample boxcars in real
+       arithmetic. The distortion alone is the leakage that the band would
+       carry without cancellation, so the depth is measured on the same
+       samples as the output.
+   * - monitors
+     - Compare ``dac_data`` with the model sample by sample, find the
+       restart of a carrier NCO in the DAC output, record an impulse
+       response, count DAC samples and zero samples.
+
+The closed loop puts band 0 on product 0 at 40 MHz and band 1 on product 1 at
+227.5 MHz. Carrier 0 sits at 102.5 MHz and carrier 1 at 165 MHz, each
+-12 dBFS and made of three tones within 0.5 MHz of its centre. Every carrier,
+product and image of the loop then falls on a multiple of 31.25 MHz from both
+bands, where the decimators and the meters have nulls. The term shifts are
+3, 7, 7 and 11 for terms 0 to 3 and again for 4 to 7, ``BAND_P_BOUND`` is
+256.0 and the loop delay register is set from the bench's delay, ``D = 8``.
+
+The loop-correction word comes from the procedure of the specification on
+both bands at once: a test weight of +0.5 and then -0.5 on term 0, 64 probe
+pairs each, ``G = -(CORR1 + CORR2) / (POWER1 + POWER2)`` and ``c = 1/G`` in
+Q4.12. A probe has no done flag, so the bench reads ``BAND_PROBE_POWER``
+until two reads 300 cycles apart agree.
+
+Sync timing
+~~~~~~~~~~~
+
+The vector files ask for a later sync on a given beat. A sync takes the first
+locked beat after the write reaches the tx side, and that time is fixed for a
+given phase of ``pclk`` against ``tx_clk``. Each open-loop run measures it
+first. With constant beats on carrier 0 it switches the carrier word between
+0 and half a turn and writes ``CONTROL.sync`` with its setup edge on each of
+the four ``tx_clk`` cycles of a beat. The first DAC sample of the new word
+shows the sync beat ``n_s`` on edge ``E_0 + 231 + 4 n_s``. The four offsets
+from setup edge to sync beat must be four consecutive numbers, and the
+smallest is the latency that later syncs are aimed with. The sync of
+``second_sync`` can then be set up on any of the four cycles that reach beat
+1029.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - run
+     - checks
+     - covers
+   * - ``+test=open``
+     - Sync timing, then the four scenarios of ``tests/cases/`` from a reset
+       each, ``second_sync`` four times with its later sync set up on each
+       of the four cycles that reach beat 1029: every DAC sample from
+       ``E_0 + 16`` on equals ``out[p]``, ``LATENCY``, ``STATUS``,
+       ``MISSING_COUNT`` and ``SYNC_COUNT`` after the file, and after the
+       later sync the weights of the band whose word changed read zero and
+       the other band's read as written.
+     - every case; DR3, DR4; second review (d)
+   * - ``+test=workload``
+     - Carrier latency from an impulse, in-band power with zero weights, the
+       correction procedure, 48 updates on both bands, depth over the next
+       8,192 cycles, update intervals by polling.
+     - DR1, DR2 (one sync); figures
+   * - ``+test=resets +seed=1``
+     - Random start, then a short exact check. ``obs_rst_n`` and ``presetn``
+       alone in mid-traffic of an exact scenario, ``tx_rst_n`` alone in
+       mid-traffic, the restart after it, each reset over each cycle of an
+       access, and all three together.
+     - DR4, DR7, DR8
+   * - ``+test=restarts +seed=2``
+     - The same from another random start and other clock phases, without
+       the resets across an access.
+     - DR4, DR7
+   * - ``+test=registers``
+     - Reset values, access types, refused values, unmapped addresses and
+       bands, refused weight writes, pair reads across a swap, access length.
+     - interface
+   * - ``+test=syncs``
+     - Four locks on grids that move by 1, 30 and 31 cycles, so that the
+       sync beat takes all four ``tx_clk`` phases and the later restarts land
+       one cycle after, two before and one before a band-sample boundary of
+       the previous obs frame. Each sync: holds and first update, the
+       correction procedure and convergence after 48 updates.
+     - DR2, DR5; second review (b)
+   * - ``+test=loop``
+     - With fixed weights and no observation input, every update error is
+       zero and the weights stay. Then with ``m = 4``: convergence from zero
+       weights for the basis turned to 0, 90, 180 and 270 degrees; carrier 1
+       off for at least 85 updates and back; ``obs_rst_n`` on converged
+       bands; ``tx_rst_n`` while both bands update and convergence after it;
+       a sync that retunes band 1 while it updates alone.
+     - DR1, DR6, DR7, DR15; second review (c), (d)
+   * - ``+test=delay``
+     - A loop delay of 64 band samples: correction procedure and convergence,
+       with the output never above the leakage in any 1,024-cycle block.
+     - second review (a)
+
+Open-loop scenarios
+~~~~~~~~~~~~~~~~~~~
+
+The bench programs the configuration words, writes and commits the weights
+of both banks, writes ``CONTROL`` with enable and sync and then plays the
+beats file, so that the pending sync takes effect on the locking beat, which
+is beat 0. After the last cycle of the file it keeps sending zero beats on
+the grid, which changes no compared sample and keeps ``MISSING_COUNT`` at the
+file's count.
+
+Resets
+~~~~~~
+
+Each reset is held for exactly its minimum of the specification, 32
+``tx_clk``, 24 ``obs_clk`` or 4 ``pclk`` rising edges, and released at a
+random point of the next low phase. The first access after a reset starts on
+the next ``pclk`` edge. An access to the reset domain may end with
+``apb_slverr`` until the far side takes requests, with read data zero, and is
+repeated until it completes.
+
+From the setup edge of an access to beyond its end, the bench asserts one
+reset in each cycle: ``tx_rst_n`` in each of 75 ``tx_clk`` cycles over a
+write and a read of ``BAND_TERM_SHIFT`` of band 1, and ``obs_rst_n`` in each
+of 57 ``obs_clk`` cycles over a read of ``OBS_SAMPLE`` while the observation
+input is constant. ``presetn`` is asserted in each ``tx_clk`` cycle of the
+first 25, in which the request crosses to the tx side, and in every fifth
+cycle after that, over the same write and read. After a far reset the
+register reads its reset value, and a read that completed returned the old
+value or the reset value. After ``presetn`` the register holds the old or
+the written value, ``CARRIER0_FREQ`` and ``CONTROL`` hold theirs, so no
+access wrote anything else, and a read that completed returned the old
+value.
+
+Closed-loop checks
+~~~~~~~~~~~~~~~~~~
+
+Every converged loop must show at least 20 dB between the leakage and the
+output on the same samples after 48 updates of each band. The workload
+measured 24.0 to 33.9 dB over seeds 1 to 3 and the review runs 21 to 38 dB.
+The limit is the basis filtering. The basis passes the decimator and the
+anti-signal the interpolator, and across the product's bandwidth their droop
+is a filter that eight weights on two beats cannot follow. With band-limited
+noise carriers of 1 MHz the same loop gave 11 to 28 dB, which is why the
+carriers are narrow groups of tones. The reference model's own closed loop
+gives 29.3 dB. The workload also checks that the output with zero weights
+equals the leakage within 0.5 dB, which validates the meters.
+
+The loop gain that the probe measures is 0.31 to 0.37, below the 0.51 that
+the gains of the two paths give, because the receiver samples the held DAC
+output and the pair sees the spread of both decimators. The correction word
+takes it out, so it does not limit the depth.
+
+Figures
+-------
+
+The workload prints these figures.
+
+=================================  ==================================================================
+figure                             method
+=================================  ==================================================================
+``dac_samples_per_kcycle``         DAC samples that differ from the previous one, per 1,000 cycles,
+                                   over the last window of the run
+``carrier_latency_cycles``         energy centre of the DAC response to one impulse beat on carrier
+                                   0, less its port edge, rounded
+``rls_update_cycles_per_band``     largest interval between two changes of ``BAND_UPDATE_COUNT``
+                                   seen by polling each band for 4,096 cycles, divided by
+                                   ``NUM_BANDS``; each read takes about 80 cycles
+``cancellation_depth_db``          the smaller depth of the two bands, rounded down
+=================================  ==================================================================
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - finding
+     - how the bench shows it
+   * - DR1
+     - ``test=loop``: convergence from zero weights with the basis at four
+       phases 90 degrees apart, and in every other closed-loop run.
+   * - DR2
+     - ``test=syncs``: a sync at each of the four ``tx_clk`` phases of the
+       beat grid, each with the correction procedure and convergence. The
+       measured loop phase is printed for each.
+   * - DR3
+     - ``test=open``: the later sync of ``second_sync`` requested on each of
+       the four cycles of its beat, bit exact each time.
+   * - DR4
+     - ``test=open``: bit exact across a mid-traffic sync.
+       ``test=resets``: ``obs_rst_n`` in mid-traffic leaves every DAC
+       sample equal to the model and the weights unchanged.
+   * - DR5
+     - ``test=syncs``: from each sync beat until the first update, band 0
+       shows a hold of reason 2 to 5, and the hold is not released before
+       ``32 (D + 8)`` cycles.
+   * - DR6
+     - ``test=loop``: carrier 1 off for at least 85 updates with ``m = 4``,
+       which would take a diagonal of P from the bound of 256.0 past the
+       limit of its 32 bits if the bound were not applied. With the carrier
+       back the bands cancel again within 48 updates.
+   * - DR7
+     - ``test=resets``: the weights read zero after ``tx_rst_n``.
+       ``test=loop``: ``tx_rst_n`` at a random point while both bands update,
+       which lands in the write-back of P about one time in three, and
+       convergence afterwards.
+   * - DR8
+     - ``test=resets``: each reset over each cycle of an access.
+   * - DR15
+     - ``test=loop`` runs every convergence with ``m = 4``, the largest
+       forgetting step.
+   * - (a)
+     - ``test=delay``.
+   * - (b)
+     - ``test=syncs``, locks two to four.
+   * - (c)
+     - ``test=loop``: after ``obs_rst_n`` the update counts do not move and
+       ``BAND_STATUS`` shows reason 2 until the correction word is written,
+       and the depth holds meanwhile.
+   * - (d)
+     - ``test=open`` (second_sync) for the clear at the new frame's first
+       sample, bit exact. ``test=loop``: a sync that changes band 1's word
+       while its updates run alone leaves its weights zero 800 and 1,600
+       cycles later, so no update in progress was written back; band 0's
+       weights stay.
+
+Build and run
+-------------
+
+``make bench`` builds the bench with Verilator as the sign-off does and runs
+every line of ``tb/runs.txt`` with ``+period_ns=1``, printing each run's time
+and figures. ``make bench-sim`` runs the same lines in the four-state
+simulator. Logs go to ``build/bench/``.
+
+Results
+-------
+
+``make bench`` on the RTL of this commit, one run after another on an
+otherwise idle machine, gave these results. The design simulates at about
+40,000 ``tx_clk`` cycles a second in these runs.
+
+=========================  ======  =========  ===========  ==================================================
+run                        result  tx cycles  seconds      figures and notes
+=========================  ======  =========  ===========  ==================================================
+``test=open``              pass    97,000     2.1          seven scenarios bit exact, sync latency 17 cycles
+``test=workload``          pass    87,000     2.1          1000 samples, 230 cycles, 245 cycles, 24 dB
+``test=registers``         fail    24,000     0.5          two misses, listed in ``tb/pending``
+``test=resets +seed=1``    pass    135,000    3.2          1,750 checks
+``test=restarts +seed=2``  pass    45,000     1.3
+``test=syncs``             pass    275,000    6.4          loop phase per sync printed
+``test=loop``              pass    265,000    6.5
+``test=delay``             pass    76,000     1.8          largest block 0.0 dB above the leakage
+all                                           24.1
+=========================  ======  =========  ===========  ==================================================
+
+The register run finds two differences from the interface document, which
+stand in ``tb/pending`` until the RTL or the document changes:
+
+* A write of the I word of ``BAND_WEIGHT`` while the band's ``rls_enable``
+  is 1 completes without ``apb_slverr``. The interface lists a weight write
+  in that state as refused. The Q write and the commit are refused.
+* An access to a tx or obs register takes six ``pclk`` cycles from the setup
+  edge to the edge that samples ``apb_ready``, four wait states, where the
+  interface gives seven cycles and five wait states.
+
+Each check was seen to fail on a faulty design. Earlier states of the RTL
+left the anti-signal out of the DAC output after weights loaded before the
+first sync and cleared a band's weights at a sync that kept its words, and
+the open-loop run failed on both. The bench's own faults were found the same
+way: a beat grid left running across a reset made the scenario lock early,
+and the reset run failed on it.
+
+What is not checked
+-------------------
+
+* The scan and capture modes. The bench holds ``scan_mode`` and ``scan_en``
+  low.
+* Metastability. The synchronizers resolve in the cycle that the RTL gives.
+* Collisions in one ``tx_clk`` cycle between an APB write and a sync or a
+  beat event, which the bench cannot place from the bus. The register unit
+  test covers them.
+* Three bands. The vectors are for two bands. The bench reads ``NUM_BANDS``
+  from ``VERSION`` and checks the register map for it, but the loop uses
+  bands 0 and 1 only.
+* The skipped-update count of the specification, which no register holds.
+* The probe's 64-pair count exactly: the bench only sees the sums settle.
