@@ -172,7 +172,7 @@ Register access
 
 The APB side takes an access in its first access-phase cycle
 (``apb_sel`` and ``apb_enable`` high) and holds ``apb_ready`` low until the
-owning domain has answered. An access to a tx or obs register takes seven
+owning domain has answered. An access to a tx or obs register takes six
 ``pclk`` cycles from the setup edge to the edge that samples ``apb_ready``,
 that is five wait states. Accesses are served one at a time.
 
@@ -182,8 +182,8 @@ An access ends with ``apb_slverr`` and changes nothing when
   band at or above ``NUM_BANDS``,
 * it writes a read-only register,
 * it writes a value that the register refuses (``BAND_LOOP_DELAY`` above 96,
-  ``BAND_LAMBDA`` outside 4 to 12, a weight or commit while the band's
-  ``rls_enable`` is 1),
+  ``BAND_LAMBDA`` outside 4 to 12, a weight write of I or Q or a commit
+  while the band's ``rls_enable`` is 1),
 * or the domain that owns the register is in reset, or was reset during the
   access (see Resets).
 

@@ -126,7 +126,7 @@ module config_tx
       if (register_number == BAND_REG_LAMBDA) begin
         value_refused = access_data < 32'd4 || access_data > 32'd12;
       end
-      if (register_number == BAND_REG_WEIGHT_COMMIT || (register_number >= BAND_REG_WEIGHT && register_number[0])) begin
+      if (register_number == BAND_REG_WEIGHT_COMMIT || register_number >= BAND_REG_WEIGHT) begin
         value_refused = rls_enabled;
       end
     end

@@ -957,7 +957,7 @@ module registers_tb #(
       write_register(band_address(band, BAND_CONTROL), 32'h200);
       writes = weight_writes[band];
       commits = weight_commits[band];
-      write_register(band_address(band, BAND_WEIGHT + 8'd8), 32'h1);
+      write_refused(band_address(band, BAND_WEIGHT + 8'd8), 32'h1);
       write_refused(band_address(band, BAND_WEIGHT + 8'd12), 32'h2);
       write_refused(band_address(band, BAND_WEIGHT_COMMIT), 32'h0);
       read_expect(band_address(band, BAND_WEIGHT + 8'd40), 32'h0012_3456, "weight read while the RLS is on");
