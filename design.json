@@ -93,7 +93,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=open_loop"
+      "+test=open",
+      "+test=workload",
+      "+test=registers",
+      "+test=resets +seed=1",
+      "+test=restarts +seed=2",
+      "+test=syncs",
+      "+test=loop",
+      "+test=delay"
     ]
   },
   "spec": "doc/specification.rst",
