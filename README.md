@@ -36,6 +36,7 @@ target below that needs them is open.
 | RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` under sign-off (59f73ab) | met |
 | cancellation depth | (no bar set) | 24 dB in the workload's closed loop | bench `test=workload` under sign-off (59f73ab) | recorded |
 | testbench | every run passes | 8 of 8 runs, `SIGNOFF PARTIAL` for lock, design, bench | sign-off `--only lock,design,bench` (59f73ab) | met |
+| mutants | 85% of 30 caught, 70% of 20 in control logic | 80% (24 of 30) and 75% (15 of 20) | sign-off `--only mutants` (59f73ab) | open: six survivors need better tests |
 | clock controllers | exact pulse count, no runts, over 16 trigger phases | 73 of 73 checks | `make occ-test` (394a206) | met |
 | four-state reset | no unknown control output after reset | pass, 4 runs | `make xcheck` (5a7c7f5) | met on RTL |
 | flops behind controllers | every tx and obs flop | 0 offenders | `make controller-coverage` | met at placement |
