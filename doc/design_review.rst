@@ -26,7 +26,7 @@ First round
      - serious
      - The anti-signal is ``-sum(conj(w) u)`` and the update is
        ``w += k conj(e)``, so the loop converges for every basis phase.
-     - model test ``dr1_phases``; bench run ``test=review``
+     - model test ``dr1_phases``; bench run ``test=loop`` (basis at four phases)
    * - DR2
      - The obs restart lands on one of several obs edges, so the loop phase
        moves by ``2 pi fb dT`` (108 degrees at 300 MHz), beyond what RLS
@@ -35,7 +35,7 @@ First round
      - A per-band complex loop-correction word multiplies the error. It is
        measured by the loop probe and rewritten after every sync or
        realignment (specification, Loop correction).
-     - bench run ``test=review`` (syncs at each of the four tx phases)
+     - bench run ``test=syncs`` (syncs at each of the four tx phases)
    * - DR3
      - A sync not tied to the carrier beat moved the basis NCO phase by the
        beat offset and the anti-signal latency by 1 to 3 cycles.
@@ -58,14 +58,14 @@ First round
      - moderate
      - No update until ``D + 8`` error entries have arrived since the obs
        acknowledge, and none with a basis index below 8 in the frame.
-     - RLS unit test (hold rules); bench run ``test=review``
+     - RLS unit test (hold rules); bench run ``test=syncs``
    * - DR6
      - With one carrier off, ``u = 0`` and P grows by ``1/lambda`` every
        update until the accumulator clips.
      - serious
      - Per-term scale shifts, and the write-back skips the division when the
        largest diagonal of P exceeds ``BAND_P_BOUND``.
-     - model test ``dr6_bound``; RLS unit test; bench run ``test=review``
+     - model test ``dr6_bound``; RLS unit test; bench run ``test=loop`` (carrier 1 off and back)
    * - DR7
      - Weights and P were undefined after ``tx_rst_n``, and a reset during
        the P write-back left P unsymmetric.
@@ -73,8 +73,8 @@ First round
      - ``tx_rst_n`` clears both weight banks and the bank select. P is
        written with ``delta I`` before the first update after a reset, a
        band enable or a sync.
-     - gate simulation from random starts (sign-off); bench run
-       ``test=resets``
+     - gate simulation from random starts (sign-off, not yet run); bench runs
+       ``test=resets`` and ``test=loop`` (tx_rst_n during updates)
    * - DR8
      - A reset cutting a handshake made a phantom write of zero to address
        zero, or completed a read with zero and no error.
@@ -149,7 +149,7 @@ Second round
      - The applied value ``yr`` of every eighth index is kept, and the update
        uses ``ea = ec + yr - yn``, the error that the current weights would
        leave.
-     - model test ``long_loop_delay``; bench run ``test=review``
+     - model test ``long_loop_delay``; bench run ``test=delay``
    * - R2.2
      - The obs side kept its own frame and restarted only index and NCOs,
        so the basis-to-error delay changed by up to one band sample at each
@@ -158,14 +158,14 @@ Second round
      - The obs frame itself restarts exactly four obs cycles after the
        synchronized toggle, which the tx side sends on a band-sample
        boundary, also for an obs-only realignment.
-     - register unit test (four-cycle restart); bench run ``test=review``
+     - register unit test (four-cycle restart); bench run ``test=syncs``
    * - R2.3
      - After an obs-only reset, updates resumed with the old correction word
        before the decimator had settled.
      - serious
      - Updates are held until the correction word has been written since the
        restart and ``D + 8`` new error entries have arrived.
-     - RLS unit test; bench run ``test=review``
+     - RLS unit test; bench run ``test=loop`` (obs_rst_n on converged bands)
    * - R2.4
      - Whether a sync clears the weights was open, so old weights could drive
        a retuned band.
@@ -173,7 +173,7 @@ Second round
      - A sync that changes a band's word, product or a carrier word clears
        both banks at the new frame's first sample and discards the update in
        progress.
-     - band path unit test; bench run ``test=review``
+     - band path unit test; bench runs ``test=open`` (second_sync) and ``test=loop``
    * - R2.5
      - The flop counts measured at synthesis, 24,601 tx, 2,432 obs and 80
        pclk, give the obs tree more than one chain's share and less than
