@@ -45,5 +45,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - not routed
      - 24,611
 
+   * - ``combined``
+     - 789e52d
+     - detailed placement
+     - 0 (worst +8.4)
+     - 0
+     - -8.3
+     - 26 tracks
+     - not routed
+     - 24,669
+
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
-DEF of the last row.
+DEF of the ``placement_balanced`` row.

@@ -24,13 +24,13 @@ target below that needs them is open.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| clock | 1.0 GHz at SS with 5% OCV | placed WNS 0 ps, worst +7.8 ps, ideal clocks | `placement_balanced` (c389813) | met at placement; no tree or routing yet |
-| hold | no violation at SS and FF | -7.7 ps at placement, ideal clocks, before hold repair | `placement_balanced` (c389813) | open |
-| cells | about 52,000 (estimate); sign-off bar 156,000 | 115,288 synthesized | `first_synthesis` (592b33d) | under the bar, 2.2 times the estimate |
+| clock | 1.0 GHz at SS with 5% OCV | placed WNS 0 ps, worst +8.4 ps, ideal clocks | `combined` (789e52d) | met at placement; no tree or routing yet |
+| hold | no violation at SS and FF | -8.3 ps at placement, ideal clocks, before hold repair | `combined` (789e52d) | open |
+| cells | about 52,000 (estimate); sign-off bar 156,000 | 115,621 synthesized | `combined` (789e52d) | under the bar, 2.2 times the estimate |
 | bands | 2 to 3, nearest 52,000 cells | 2 | `first_synthesis` (31a6813) | set |
 | starting utilization | 53% over the L | 52.5% at the floorplan, 53.8% placed | `placement` (592b33d) | met |
 | SLVT share | at most 32% of cells | 7.94% of 121,803 cells | `placement_balanced` (c389813) | met at placement |
-| scan chains | 16, balanced within 10% | 16 chains of 1,694 to 1,695 flops, spread 0.1% | `placement_balanced` (c389813) | met; no shift simulation yet |
+| scan chains | 16, balanced within 10% | 16 chains of 1,704 to 1,705 flops, spread 0.1% | `combined` (789e52d) | met; no shift simulation yet |
 | carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` under sign-off (59f73ab) | met |
 | DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` under sign-off (59f73ab) | met |
 | RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` under sign-off (59f73ab) | met |
@@ -46,8 +46,13 @@ target below that needs them is open.
 | DRC, LVS, antenna | no violation | not run | | open: not routed |
 | sign-off | `SIGNOFF PASS` | `SIGNOFF PARTIAL` (early run, nothing failed) | CI early run | not signed off |
 
+The locked limits plan 104,000 cells, twice the specification's estimate of
+52,000; the size check is held to 1.5 times the locked figure. The design
+measures 115,621 cells with two bands, so two bands, the smallest count in the
+allowed range, is the value nearest the estimate.
+
 Run records are in [runs/](runs/README.rst). Open items are listed in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 ## Building and testing
 
