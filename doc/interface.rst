@@ -173,8 +173,8 @@ Register access
 The APB side takes an access in its first access-phase cycle
 (``apb_sel`` and ``apb_enable`` high) and holds ``apb_ready`` low until the
 owning domain has answered. An access to a tx or obs register takes six
-``pclk`` cycles from the setup edge to the edge that samples ``apb_ready``,
-that is five wait states. Accesses are served one at a time.
+``pclk`` cycles, counting the setup cycle, so ``apb_ready`` is sampled on the
+fifth edge after the setup edge. That is four wait states. Accesses are served one at a time.
 
 An access ends with ``apb_slverr`` and changes nothing when
 
