@@ -182,7 +182,7 @@
   localparam int APB_TIMEOUT = 64;
 
   longint apb_setup_cycle;                   // tx cycle of the latest setup edge
-  int     apb_wait_cycles;                   // pclk cycles from setup edge to the edge that sampled ready
+  int     apb_wait_states;                   // access-phase edges that sampled apb_ready low
   bit     apb_timed_out;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -207,7 +207,7 @@
     end
     read_data = apb_rdata;
     error = apb_slverr;
-    apb_wait_cycles = waited + 2;
+    apb_wait_states = waited;
     if (apb_timed_out) begin
       fail($sformatf("APB %s of 0x%03h got no apb_ready in %0d pclk cycles", write ? "write" : "read", address,
                      APB_TIMEOUT));

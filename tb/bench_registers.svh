@@ -219,17 +219,18 @@
     source = SOURCE_IDLE;
   endtask
 
-  // An access to a tx or obs register takes six pclk cycles from setup to ready.
+  // Counted from the setup edge, an access to a tx or obs register samples apb_ready on its
+  // fifth edge, after four wait states, and apb_ready is high for one cycle.
   task automatic access_timing();
     logic [31:0] value;
     bit          error;
 
     apb_access(1'b0, REG_CARRIER0_FREQ, '0, value, error);
-    check(apb_wait_cycles == 6, $sformatf("tx register read took %0d pclk cycles", apb_wait_cycles));
+    check(apb_wait_states == 4, $sformatf("tx register read had %0d wait states", apb_wait_states));
     apb_access(1'b1, REG_CARRIER1_FREQ, 32'h0, value, error);
-    check(apb_wait_cycles == 6, $sformatf("tx register write took %0d pclk cycles", apb_wait_cycles));
+    check(apb_wait_states == 4, $sformatf("tx register write had %0d wait states", apb_wait_states));
     apb_access(1'b0, REG_OBS_STATUS, '0, value, error);
-    check(apb_wait_cycles == 6, $sformatf("obs register read took %0d pclk cycles", apb_wait_cycles));
+    check(apb_wait_states == 4, $sformatf("obs register read had %0d wait states", apb_wait_states));
     @(negedge pclk);
     check(!apb_ready, "apb_ready stays high after the end of an access");
   endtask

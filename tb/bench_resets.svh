@@ -135,6 +135,28 @@
     check(!error, $sformatf("%s: read of 0x%03h still refused after %0d tries", what, address, refused));
   endtask
 
+  // An access that waits for the far side to take requests after its reset holds its address
+  // for several pclk cycles. Reads of an unmapped address with bit 7 set, started at a range of
+  // times after the release, must all end with apb_slverr.
+  task automatic refused_after_reset(reset_t kind, logic [11:0] address);
+    logic [31:0] value;
+    bit          error;
+    int          refused;
+
+    for (int delay = 10; delay <= 60; delay += 10) begin
+      pulse_reset(kind);
+      if (kind == RESET_TX)
+        wait_tx(delay);
+      else
+        wait_obs(delay);
+      apb_access(1'b0, address, '0, value, error);
+      check(error && value == 0,
+            $sformatf("%s: read of unmapped 0x%03h %0d cycles after the release gave 0x%08h, error %0d",
+                      reset_name(kind), address, delay, value, error));
+      read_after_reset(reset_name(kind), kind == RESET_TX ? REG_CONTROL : REG_OBS_STATUS, value, refused);
+    end
+  endtask
+
   // MID-TRAFFIC RESETS
   task automatic traffic_resets();
     bit          loaded;
@@ -210,6 +232,9 @@
     wait_until_tx(quiet_to);
     check(quiet_samples == 0, $sformatf("tx_rst_n in traffic: %0d nonzero DAC samples after the reset", quiet_samples));
     source = SOURCE_IDLE;
+
+    refused_after_reset(RESET_TX, 12'h188);
+    refused_after_reset(RESET_OBS, 12'h888);
 
     // the block restarts with a sync
     run_case("second_sync", random_range(0, 3), 1'b0);

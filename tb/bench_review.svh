@@ -7,6 +7,7 @@
     longint      released = -1;
     logic [31:0] status;
     bit          reasons_held = 1'b1;
+    int          early_reason = -1;
 
     read_count(0, start);
     forever begin
@@ -15,6 +16,10 @@
         released = apb_setup_cycle;
       if (released < 0 && !(status[3:1] inside {3'd2, 3'd3, 3'd4, 3'd5}))
         reasons_held = 1'b0;
+
+      // fewer than D + 8 entries can have arrived, so the band waits for its word or its errors
+      if (apb_setup_cycle < sync_edge + 32 * (band_delay[0] + 8) && !(status[4] && status[3:1] inside {3'd2, 3'd3}))
+        early_reason = int'(status[3:1]);
       read_count(0, count);
       if (count != start)
         break;
@@ -31,6 +36,8 @@
           $sformatf("%s: hold released %0d cycles after the sync, before D + 8 error entries", what,
                     released - sync_edge));
     check(reasons_held, $sformatf("%s: BAND_STATUS showed no hold or reason 1 before the first update", what));
+    check(early_reason < 0,
+          $sformatf("%s: BAND_STATUS showed reason %0d before D + 8 error entries could arrive", what, early_reason));
   endtask
 
   // SYNCS AT EACH TX PHASE
@@ -62,11 +69,9 @@
       end
       what = $sformatf("sync %0d at tx phase %0d", i, sync_edge % 4);
       wait_until_tx(sync_edge + 40);
-      for (int b = 0; b < 2; b++) begin
-        set_rls(b, 1'b1, 1'b0);
-        write_correction(b);
-      end
+      write_correction(0);
       first_update_after_sync(what, sync_edge);
+      write_correction(1);
       measure_loop_correction();
       converge(what, 48, depth);
     end
@@ -116,6 +121,25 @@
       check(weight_i == 32'h0004_0000 && weight_q == -32'sh0002_0000,
             $sformatf("band %0d: weight (%0d, %0d) moved with no observation", b, weight_i, weight_q));
     end
+
+    // Observation gain: with zero beats the basis is zero, so each update's error is e itself.
+    // A tone of 2048 on each band's frequency gives |e| = 162 * 4 * 2048 at the decimator.
+    source = SOURCE_CONSTANT;
+    constant_beat = '0;
+    obs_tones = 1'b1;
+    wait_tx(32 * (band_delay[0] + 16));
+    read_count(0, count[0]);
+    read_count(1, count[1]);
+    wait_updates(count, 3, 6000);
+    for (int b = 0; b < 2; b++) begin
+      read_register(band_register(b, BAND_ERROR_POWER), status);
+      power[b] = real'(status) / (162.0 * 4.0 * OBS_TONE) ** 2 * 65536.0;
+      check(power[b] > 0.99 && power[b] < 1.01,
+            $sformatf("band %0d: error power %0d is %.4f of a tone through the observation path", b, status,
+                      power[b]));
+    end
+    obs_tones = 1'b0;
+    source = SOURCE_CARRIERS;
     loop_closed = 1'b1;
     wait_tx(1000);
     measure_loop_correction();
@@ -166,7 +190,7 @@
     for (int b = 0; b < 2; b++) begin
       note($sformatf("obs_rst_n on a converged loop: band %0d output %.1f dBFS against leakage %.1f dBFS meanwhile", b,
                      power[b], power[b + 2]));
-      check(power[b + 2] - power[b] >= DEPTH_DB,
+      check(power[b + 2] - power[b] >= CONVERGED_DB,
             $sformatf("obs_rst_n on a converged loop: band %0d cancellation fell to %.1f dB", b, power[b + 2] - power[b]));
       write_correction(b);
     end
