@@ -141,7 +141,7 @@ module scan_shift_tb;
     string unknown_from;
 
     for (int t = length; t < SHIFT_CYCLES; t++) begin
-      if ($isunknown(seen[chain][t])) begin
+      if (seen[chain][t] !== 1'b0 && seen[chain][t] !== 1'b1) begin
         unknown++;
         first_unknown = first_unknown < 0 ? t : first_unknown;
       end else if (seen[chain][t] !== (sent[chain][t - length] ^ expected_inverted)) begin
