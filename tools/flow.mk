@@ -13,10 +13,25 @@ FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/albacore_duc/base
 EQUIV_DIR    = $(FLOW_BUILD)/equiv
 
 # DESIGN
-FLOW_SDC     ?= constraints/func.sdc
+# Synthesis is timed in mission mode; the layout takes every mode's clocks at once.
+SYNTH_SDC    ?= constraints/func.sdc
+FLOW_SDC     ?= constraints/flow.sdc
 DESIGN_JSON  ?= design.json
 DESIGN_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-FLOW_HOOKS    = $(wildcard flow/*.tcl) flow/config.mk
+FLOW_HOOKS    = $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl config.mk)
+
+# CONTENT STAMPS
+# A stage depends on a stamp of its inputs' content, which is rewritten only when that content
+# changes, so a file touched without a change starts nothing.
+STAMPS = $(FLOW_BUILD)/stamps
+define content_stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
 
 # LIBRARIES
 ASAP7_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -34,30 +49,35 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 ORFS = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) NUM_BANDS=$(NUM_BANDS) \
-	SDC_FILE=$(abspath $(FLOW_SDC)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	SYNTH_NETLIST_FILES=$(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place equiv
+.PHONY: synth floorplan place cts grt route final gds equiv
 
 # SYNTHESIS
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_SDC) tools/synth.tcl
+$(eval $(call content_stamp,synth,$(DESIGN_JSON) $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl))
+$(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	rm -rf $(FLOW_RESULTS)/synth_stages
 	DESIGN_NAME=albacore_duc NUM_BANDS=$(NUM_BANDS) SYNTH_THREADS=$(THREADS) \
-	SYNTH_FILES='$(DESIGN_FILES)' SYNTH_SDC=$(abspath $(FLOW_SDC)) \
+	SYNTH_FILES='$(DESIGN_FILES)' SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
 	SYNTH_RESULTS=$(FLOW_RESULTS) SYNTH_REPORTS=$(FLOW_REPORTS) \
 	$(SYNTH_EXE) tools/synth.tcl > $(FLOW_LOGS)/1_2_synth.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/1_2_synth.log; exit 1; }
 	grep -E 'FLOW-04[012]' $(FLOW_LOGS)/1_2_synth.log
-	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_SDC) $@
 
 # FLOORPLAN
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
-$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_HOOKS)
+$(eval $(call content_stamp,floorplan,$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_HOOKS)))
+$(FLOW_RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
 	$(ORFS) do-1_synth do-floorplan
 	ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$@ \
 		$(PNR_EXE) -exit -no_init -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
@@ -68,12 +88,54 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_HOOKS)
 # ends by writing a .done file, since the stock run target hides its exit code.
 place: $(FLOW_REPORTS)/3_3_place_gp.done $(FLOW_REPORTS)/3_place.done
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/scan_domains.tcl
+$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/scan_domains.tcl))
+$(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place
 
-$(FLOW_REPORTS)/%.done: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
+$(FLOW_REPORTS)/3_3_place_gp.done $(FLOW_REPORTS)/3_place.done: $(FLOW_REPORTS)/%.done: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=$*_report PLACE_REPORT_STAGE=$*
+	test -f $@
+
+# CLOCK TREE
+# The tree, then the constraints read again and timing repaired (flow/cts_finish.tcl).
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) flow/cts_prepare.tcl flow/cts_finish.tcl flow/config.mk))
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+	ODB_FILE=$@ DEF_FILE=$(FLOW_RESULTS)/4_cts.def \
+		$(PNR_EXE) -exit -no_init -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
+
+# ROUTING
+# Global routing with repair on its parasitics, then detailed routing and filler cells.
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.odb))
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+	ODB_FILE=$@ DEF_FILE=$(FLOW_RESULTS)/5_1_grt.def \
+		$(PNR_EXE) -exit -no_init -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb))
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $@
+
+# FINISH
+# The final report writes 6_final.odb, .def, .v and .spef; the GDS merge follows.
+final: $(FLOW_RESULTS)/6_final.def
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_route.odb flow/final_report.tcl))
+$(FLOW_RESULTS)/6_final.def: $(STAMPS)/final.sum
+	$(ORFS) do-finish
+	test -f $@
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds
 	test -f $@
 
 # EQUIVALENCE
