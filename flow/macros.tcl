@@ -39,9 +39,51 @@ proc width_of {inst} {
 }
 
 # The pins of all three macros lie on the west edge in R0, so MY turns them east.
+# A pin column right under an M5 track draws every pin's access onto that one track, where the
+# router could not close. Within eight sites the origin is moved so that the column lies
+# midway between two M5 tracks.
+proc pin_column {inst orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {$orientation eq "MY"} {
+      set center [expr {double([$master getWidth]) / $dbu - $center}]
+    }
+    return $center
+  }
+  utl::error FLW 904 "[$master getName] has no signal pin"
+}
+
+proc between_tracks {x column} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set tracks [$grid getGridX]
+  set origin [expr {double([lindex $tracks 0]) / $dbu}]
+  set pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
+  set best $x
+  set best_error $pitch
+  for {set step 0} {$step < 8} {incr step} {
+    set candidate [expr {$x + $step * $::macro_x_step}]
+    set offset [expr {fmod($candidate + $column - $origin, $pitch)}]
+    set error [expr {abs($offset - $pitch / 2.0)}]
+    if {$error < $best_error - 1e-6} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  return $best
+}
+
 proc put_macro {inst x y orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [snap_down $x $::macro_x_step]
+  set x [between_tracks $x [pin_column $inst $orientation]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   set margin [expr {round($::macro_halo * $dbu)}]

@@ -8,6 +8,11 @@ set half [expr {$side / 2.0}]
 set ::pin_length 0.24
 set ::pin_width 0.024
 
+# Pins on the notch's edges end against the notch, which the router holds as an obstruction, so
+# a minimum-width pin there breaks the end-of-line rules of M4 and M5. They are drawn 0.12 um
+# wide, the first width of the layers' width tables above the end-of-line width of 0.025 um.
+set ::notch_pin_width 0.12
+
 proc nearest_track {layer_name position} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -30,7 +35,10 @@ proc nearest_track {layer_name position} {
 
 # Edges are named by the side of the die that they bound: the inside lies west of an east
 # edge, so the pin's shape is drawn inward from the edge line.
-proc place_edge_pin {port edge line position} {
+proc place_edge_pin {port edge line position {width ""}} {
+  if {$width eq ""} {
+    set width $::pin_width
+  }
   set inset [expr {$::pin_length / 2.0}]
   switch $edge {
     west  { set layer M4; set x [expr {$line + $inset}]; set y [nearest_track M4 $position] }
@@ -39,17 +47,17 @@ proc place_edge_pin {port edge line position} {
     north { set layer M5; set y [expr {$line - $inset}]; set x [nearest_track M5 $position] }
   }
   if {$layer eq "M4"} {
-    set size [list $::pin_length $::pin_width]
+    set size [list $::pin_length $width]
   } else {
-    set size [list $::pin_width $::pin_length]
+    set size [list $width $::pin_length]
   }
   place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
 }
 
-proc place_edge_row {ports edge line start step} {
+proc place_edge_row {ports edge line start step {width ""}} {
   set position $start
   foreach port $ports {
-    place_edge_pin $port $edge $line $position
+    place_edge_pin $port $edge $line $position $width
     set position [expr {$position + $step}]
   }
 }
@@ -65,10 +73,10 @@ proc bus {name width} {
 # NOTCH CORNER
 # The inner corner is at (half, half). tx_clk and tx_rst_n take the first tracks east of it on
 # the notch's horizontal edge, and both DAC halves stay within 20 um of it.
-place_edge_pin tx_clk north $half [expr {$half + 0.6}]
-place_edge_pin tx_rst_n north $half [expr {$half + 1.6}]
-place_edge_row [lrange [bus dac_data 32] 0 15] east $half [expr {$half + 2.0}] 1.0
-place_edge_row [lrange [bus dac_data 32] 16 31] north $half [expr {$half + 3.0}] 1.0
+place_edge_pin tx_clk north $half [expr {$half + 0.6}] $::notch_pin_width
+place_edge_pin tx_rst_n north $half [expr {$half + 1.6}] $::notch_pin_width
+place_edge_row [lrange [bus dac_data 32] 0 15] east $half [expr {$half + 2.0}] 1.0 $::notch_pin_width
+place_edge_row [lrange [bus dac_data 32] 16 31] north $half [expr {$half + 3.0}] 1.0 $::notch_pin_width
 
 # CARRIER
 # West edge of the upper half, above the carrier delay macro.

@@ -150,14 +150,20 @@ reason = "two lockup latches join chains across clock trees in shift: the pclk f
 [power]
 mode = "func"
 corner = "SS"
+# Feed points written by scripts/bump_sources.py from the 263.52 um L outline.
 sources.VDD = [
     ["M9", 11.88, 15], ["M9", 22.68, 15], ["M9", 65.88, 15], ["M9", 109.08, 15], ["M9", 119.88, 15],
-    ["M9", 163.08, 15], ["M9", 11.88, 65], ["M9", 22.68, 65], ["M9", 65.88, 65], ["M9", 109.08, 65],
-    ["M9", 119.88, 65], ["M9", 163.08, 65], ["M9", 11.88, 115], ["M9", 22.68, 115], ["M9", 65.88, 115],
-    ["M9", 11.88, 165], ["M9", 22.68, 165], ["M9", 65.88, 165]
+    ["M9", 163.08, 15], ["M9", 217.08, 15], ["M9", 11.88, 65], ["M9", 22.68, 65], ["M9", 65.88, 65],
+    ["M9", 109.08, 65], ["M9", 119.88, 65], ["M9", 163.08, 65], ["M9", 217.08, 65], ["M9", 11.88, 115],
+    ["M9", 22.68, 115], ["M9", 65.88, 115], ["M9", 109.08, 115], ["M9", 119.88, 115], ["M9", 163.08, 115],
+    ["M9", 217.08, 115], ["M9", 11.88, 165], ["M9", 22.68, 165], ["M9", 65.88, 165], ["M9", 109.08, 165],
+    ["M9", 119.88, 165], ["M9", 11.88, 215], ["M9", 22.68, 215], ["M9", 65.88, 215], ["M9", 109.08, 215],
+    ["M9", 119.88, 215]
 ]
 sources.VSS = [
     ["M9", 38.88, 40], ["M9", 82.08, 40], ["M9", 92.88, 40], ["M9", 136.08, 40], ["M9", 146.88, 40],
-    ["M9", 38.88, 90], ["M9", 82.08, 90], ["M9", 92.88, 90], ["M9", 136.08, 90], ["M9", 146.88, 90],
-    ["M9", 38.88, 140], ["M9", 82.08, 140], ["M9", 92.88, 140]
+    ["M9", 190.08, 40], ["M9", 233.28, 40], ["M9", 244.08, 40], ["M9", 38.88, 90], ["M9", 82.08, 90],
+    ["M9", 92.88, 90], ["M9", 136.08, 90], ["M9", 146.88, 90], ["M9", 190.08, 90], ["M9", 233.28, 90],
+    ["M9", 244.08, 90], ["M9", 38.88, 140], ["M9", 82.08, 140], ["M9", 92.88, 140], ["M9", 38.88, 190],
+    ["M9", 82.08, 190], ["M9", 92.88, 190], ["M9", 38.88, 240], ["M9", 82.08, 240], ["M9", 92.88, 240]
 ]

@@ -1,0 +1,140 @@
+# Clock insertion delay and skew of one mode at one corner, registers and macros included
+set platform $::env(PLATFORM_DIR)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set insertion_limit 350.0
+set skew_limit 80.0
+set derate 1.05
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+# LIBRARIES AND LAYOUT
+set corner_tag [dict get {slow SS fast FF} $corner]
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] 0]
+  }
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_*.lib] 0]
+}
+set macros {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+
+# CONSTRAINTS AND PARASITICS
+# Latencies are read without the derates and the late one is applied to the insertion delay,
+# so skew is that of the tree alone.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+unset_timing_derate
+source $platform/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# MACRO CLOCK PINS
+# Each macro clock pin is timed through one data pin of its own, since a register list holds
+# one clock pin of each instance. The capture clock and its arrival are read off the path.
+set macro_data {clk addr_in rclk raddr_in wclk waddr_in}
+set macro_pins {}
+foreach inst [get_cells * -filter "ref_name=~fake*"] {
+  set name [get_full_name $inst]
+  foreach {clock_pin data_pin} $macro_data {
+    if {[get_pins -quiet -of_objects $inst -filter "lib_pin_name==$clock_pin"] eq ""} {
+      continue
+    }
+    set data [lindex [get_pins -of_objects $inst -filter "lib_pin_name=~$data_pin*"] 0]
+    sta::redirect_string_begin
+    report_checks -path_delay min -to $data -format full_clock_expanded -digits 2 -group_path_count 1
+    set text [sta::redirect_string_end]
+    set capture ""
+    set arrival ""
+    foreach line [split $text "\n"] {
+      regexp {clock (\S+) \(rise edge\)} $line -> capture
+      if {[string first "$name/$clock_pin " $line] >= 0 && [regexp {^\s*\S+\s+(-?[\d.]+)\s+\^} $line -> time]} {
+        set arrival $time
+        set arrival_clock $capture
+      }
+    }
+    if {$arrival eq ""} {
+      fail "$name/$clock_pin: no clock arrival found on the path to [get_full_name $data]"
+      continue
+    }
+    lappend macro_pins [list "$name/$clock_pin" $arrival_clock $arrival]
+  }
+}
+
+# REGISTER LATENCY
+proc register_latency {clock} {
+  sta::redirect_string_begin
+  report_clock_latency -clock [get_clocks $clock] -digits 2
+  set report [sta::redirect_string_end]
+  set section [string range $report [string first "rise -> rise" $report] end]
+  if {![regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\n\s+(-?[\d.]+)\s+skew} $section -> min max skew]} {
+    return {}
+  }
+  return [list $min $max]
+}
+
+# CLOCKS OF THE MODE
+set clocks [dict get {func {tx_clk obs_clk pclk} shift {scan_clk} capture {tx_clk obs_clk scan_clk}} $mode]
+foreach clock $clocks {
+  set registers [register_latency $clock]
+  if {$registers eq ""} {
+    fail "$clock $mode $corner: no register latency reported"
+    continue
+  }
+  lassign $registers low high
+  set macro_list {}
+  foreach entry $macro_pins {
+    if {[lindex $entry 1] eq $clock} {
+      lappend macro_list [list [lindex $entry 0] [lindex $entry 2]]
+    }
+  }
+  set macro_low ""
+  set macro_high ""
+  foreach entry $macro_list {
+    set arrival [lindex $entry 1]
+    if {$macro_low eq "" || $arrival < $macro_low} { set macro_low $arrival }
+    if {$macro_high eq "" || $arrival > $macro_high} { set macro_high $arrival }
+    if {$arrival < $low} { set low $arrival }
+    if {$arrival > $high} { set high $arrival }
+  }
+  set insertion [expr {$high * $derate}]
+  set skew [expr {$high - $low}]
+  set macro_text "no macros"
+  if {[llength $macro_list] > 0} {
+    set macro_text [format "%d macro pins %.1f to %.1f" [llength $macro_list] $macro_low $macro_high]
+  }
+  puts [format "%s %s %s: registers %.1f to %.1f ps, %s, insertion %.1f ps derated, skew %.1f ps" \
+    $clock $mode $corner [lindex $registers 0] [lindex $registers 1] $macro_text $insertion $skew]
+  if {$insertion > $insertion_limit} {
+    fail [format "insertion %s %s %s: %.1f ps over %.0f" $clock $mode $corner $insertion $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    fail [format "skew %s %s %s: %.1f ps over %.0f" $clock $mode $corner $skew $skew_limit]
+  }
+}
+
+if {$failures == 0} {
+  puts "PASS clock tree $mode $corner"
+} else {
+  puts "FAIL clock tree $mode $corner: $failures faults"
+  exit 1
+}
