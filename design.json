@@ -100,7 +100,8 @@
       "+test=restarts +seed=2",
       "+test=syncs",
       "+test=loop",
-      "+test=delay"
+      "+test=delay",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

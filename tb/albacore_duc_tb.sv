@@ -33,6 +33,10 @@ module albacore_duc_tb;
   logic [31:0] apb_rdata;
   logic        apb_ready;
   logic        apb_slverr;
+  logic        scan_mode = 1'b0;
+  logic        scan_occ_sel = 1'b0;
+  logic        scan_occ_double = 1'b0;
+  logic        scan_occ_trigger = 1'b0;
   logic [15:0] scan_out;
 
   // DEVICE UNDER TEST
@@ -45,10 +49,10 @@ module albacore_duc_tb;
     .presetn          (presetn),
     .scan_clk         (1'b0),
     .scan_en          (1'b0),
-    .scan_mode        (1'b0),
-    .scan_occ_sel     (1'b0),
-    .scan_occ_double  (1'b0),
-    .scan_occ_trigger (1'b0),
+    .scan_mode        (scan_mode),
+    .scan_occ_sel     (scan_occ_sel),
+    .scan_occ_double  (scan_occ_double),
+    .scan_occ_trigger (scan_occ_trigger),
     .scan_in          (16'h0000),
     .scan_out         (scan_out),
     .car_tdata        (car_tdata),
@@ -74,6 +78,7 @@ module albacore_duc_tb;
   `include "bench_resets.svh"
   `include "bench_review.svh"
   `include "bench_registers.svh"
+  `include "bench_capture.svh"
 
   // RUN
   initial begin : run
@@ -99,6 +104,7 @@ module albacore_duc_tb;
       "loop":      run_loop_review();
       "delay":     run_delay();
       "registers": run_registers();
+      "capture":   run_capture();
       default:     fail($sformatf("unknown test '%s'", test));
     endcase
 

@@ -237,19 +237,33 @@
       fail($sformatf("read of 0x%03h ended with apb_slverr", address));
   endtask
 
-  // Places the setup edge of a write on a chosen tx cycle by stretching pclk.
-  task automatic write_register_at(input logic [11:0] address, input logic [31:0] value, input longint setup);
+  // Stretches pclk so that the next access sets up on a chosen tx cycle.
+  task automatic align_setup(input logic [11:0] address, input longint setup);
     @(posedge pclk);
     if (setup - tx_cycle < 30)
-      fail($sformatf("write to 0x%03h asked for setup at tx cycle %0d, too late at %0d", address, setup, tx_cycle));
+      fail($sformatf("access to 0x%03h asked for setup at tx cycle %0d, too late at %0d", address, setup, tx_cycle));
     if ((setup - tx_cycle) % 10 != 0)
       shift_pclk(int'((setup - tx_cycle) % 10));
     do
       @(posedge pclk);
     while (tx_cycle < setup - 10);
-    write_register(address, value);
+  endtask
+
+  task automatic check_setup(input logic [11:0] address, input longint setup);
     if (apb_setup_cycle != setup)
-      fail($sformatf("write to 0x%03h set up at tx cycle %0d instead of %0d", address, apb_setup_cycle, setup));
+      fail($sformatf("access to 0x%03h set up at tx cycle %0d instead of %0d", address, apb_setup_cycle, setup));
+  endtask
+
+  task automatic write_register_at(input logic [11:0] address, input logic [31:0] value, input longint setup);
+    align_setup(address, setup);
+    write_register(address, value);
+    check_setup(address, setup);
+  endtask
+
+  task automatic read_register_at(input logic [11:0] address, output logic [31:0] value, input longint setup);
+    align_setup(address, setup);
+    read_register(address, value);
+    check_setup(address, setup);
   endtask
 
   function automatic logic [11:0] band_register(int band, logic [7:0] offset);
