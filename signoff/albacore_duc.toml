@@ -167,3 +167,9 @@ sources.VSS = [
     ["M9", 244.08, 90], ["M9", 38.88, 140], ["M9", 82.08, 140], ["M9", 92.88, 140], ["M9", 38.88, 190],
     ["M9", 82.08, 190], ["M9", 92.88, 190], ["M9", 38.88, 240], ["M9", 82.08, 240], ["M9", 92.88, 240]
 ]
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "obs_frontend"
+text = ["(sine == 16'h8000) ? 16'h7fff"]
+reason = "the obs NCO's sine is 0 after reset and otherwise plus or minus a quarter-wave table entry of at most 32767, so it never reads 0x8000 and the saturating arm of the conjugate is never taken"
