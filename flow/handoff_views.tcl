@@ -1,0 +1,27 @@
+# TIMING VIEW OF ONE MODE AND CORNER
+# One corner is loaded a session, since with several the fast view takes the slow corner's
+# clock-to-output. The constraints come without set_driving_cell, which the model would
+# otherwise count into every arc.
+set platform $::env(PLATFORM_DIR)
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set corner_tag [dict get {slow SS fast FF} $corner]
+
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] 0]
+  }
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_*.lib] 0]
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(VIEW_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+
+set name albacore_duc_${mode}_[string tolower $corner_tag]
+write_timing_model -library_name $name $::env(VIEW_DIR)/$name.lib
+puts "wrote $name.lib"
