@@ -119,10 +119,16 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb))
+# The route ECO (flow/eco_route.tcl) routes again the nets of the markers that the router left,
+# on the routed and filled database, and its result is the routed stage's.
+$(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb flow/eco_route.tcl))
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	test -f $@
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	rm -f $(FLOW_RESULTS)/5_4_route_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	test -f $(FLOW_RESULTS)/5_4_route_eco.odb
+	cp $(FLOW_RESULTS)/5_4_route_eco.odb $@
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # FINISH
 # The final report writes 6_final.odb, .def, .v and .spef; the GDS merge follows.
