@@ -11,9 +11,21 @@ loads in fF, as the ASAP7 Liberty files give them.
 
 Each file stands alone. The flow copies the SDC that it reads into its
 results folder, where a file sourced beside it would not be found, so the
-parts that the modes share are repeated in each. Synthesis and the layout
-flow read ``func.sdc``. Sign-off reads all three at the slow and the fast
-corner.
+parts that the modes share are repeated in each. Synthesis reads
+``func.sdc``. Sign-off reads all three at the slow and the fast corner.
+
+The layout flow reads a fourth file, ``flow.sdc``, which holds all four
+clocks at once with ``scan_mode`` and ``scan_en`` free. The fast clocks and
+``scan_clk`` then both reach every scan flop, so the shift paths get hold
+repair in the same run as the mission paths, and no integrated clock gate has
+an input held by case analysis (OpenSTA passes no rising edge through an ICG
+whose enable is held at 1). ``scan_clk`` stands for shift there and is
+logically exclusive with the functional clocks. The file takes the mission
+budgets, the shift budget of the scan ports, the capture bound of ``scan_en``,
+a bound of one shift period on ``scan_mode``, and the capture bound of one tx
+period on the resets, which in scan mode reach the flops through the
+synchronizer bypass. It also aims the clock pins at 50 ps of slew at SS.
+Sign-off does not read it.
 
 Clocks
 ------
@@ -31,7 +43,7 @@ clock         port          period      setup uncertainty   hold uncertainty   m
 ``scan_clk``  ``scan_clk``  10000       300                 8                  shift, capture
 ============  ============  ==========  ==================  =================  ==============
 
-The clocks are created ideal. The flow reads ``func.sdc`` a second time after
+The clocks are created ideal. The flow reads ``flow.sdc`` a second time after
 the clock tree, with ``::clock_tree_built`` set to 1. Creating a clock again
 makes it ideal, so the files then propagate every clock themselves.
 
@@ -139,7 +151,8 @@ sign-off configuration states the test-mode budgets itself.
 Exceptions
 ----------
 
-There is no false path on a whole path and no clock group. Every crossing and
+There is no false path on a whole path and no clock group in the mode files
+(``flow.sdc`` has the one group above). Every crossing and
 every asynchronous input keeps a ``set_max_delay -ignore_clock_latency`` bound
 with ``set_false_path -hold``. Each exception in the files has its reason in a
 comment above it.

@@ -58,10 +58,23 @@ with the RTL until it is frozen:
      - 0.53
      - 0.525
 
-The measured cell area (115,288 cells) is 2.2 times the estimate, so the box grows with it. The
-outline is fixed at RTL freeze by writing the computed ``DIE_AREA`` into ``flow/config.mk``.
-The script then takes the side from it, derives the core with the same margin, and only reports
-the utilization.
+The measured cell area (115,288 cells) is 2.2 times the estimate, so the box grows with it.
+
+Frozen outline
+^^^^^^^^^^^^^^
+
+The outline was frozen at RTL freeze from the measured areas above. The cells, their scan
+growth and the macros take 17,823 + 1,977 + 6,929 = 26,728 um2, so at 53% the core's L needs
+50,431 um2. With m = 1.08 um the side is
+
+.. math::
+
+   S = \frac{4m + \sqrt{4m^2 + 3 A_{core}}}{1.5} = 262.19\ \mu m
+
+which rounds up to 263.52 um (122 steps of 2.16 um). The die is the L inside a bounding box of
+263.52 x 263.52 um, that is 69,443 um2 of bounding box, 52,082 um2 of L and 50,948 um2 of
+core L. ``DIE_AREA`` in ``flow/config.mk`` now holds this outline, the script takes the side
+from it, and the utilization is only reported (52.5% at the floorplan).
 
 The flow accepts a rectilinear die: the die and core are polygons, the rows exist only inside
 the L, and the tap cells, power grid and pins follow it. The notch therefore needs no rows to be
@@ -109,7 +122,10 @@ inputs (BUFx2, 0.073 um2 each, 101 um2), which fill 36% of the 544 um2 of channe
 stand back to back 1.08 um apart, where the halos leave no rows.
 
 The register files follow the same rule: in each row the first of two faces east and the second
-west, with an 8.64 um channel between them. The error buffers stand in the lower row, 30% of H
+west, with an 8.64 um channel between them. Every macro origin is then moved right by up to
+seven sites, so that its pin column lies midway between two M5 tracks. In the first routed run
+band 1's error buffer had its pin column right under an M5 track, the router took every pin's
+access onto that one track and left 300 violations there, and the next run had none. The error buffers stand in the lower row, 30% of H
 above the south edge, so that the observation front ends have the band along the edge to
 themselves. The P macros stand in the row above, closer to the RLS engine.
 
@@ -121,7 +137,13 @@ checks it against ``NUM_BANDS``, and stops if a row does not fit.
 Pins
 ----
 
-Pins on vertical edges are on M4, pins on horizontal edges on M5, each 0.24 um long on a track.
+Pins on vertical edges are on M4, pins on horizontal edges on M5, each 0.24 um long on a track
+and 0.024 um wide. The router holds the notch as an obstruction, and a minimum-width pin that
+ends against it breaks the end-of-line rules of M4 and M5 (68 markers in the first routed run).
+Pins on the notch's edges are therefore 0.12 um wide, the first width of the layers' width tables
+above the end-of-line width. The router still reports each of these 34 pins as touching the
+notch. The sign-off checker, which does not count the notch as an obstruction, finds nothing
+there.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +175,15 @@ Pins on vertical edges are on M4, pins on horizontal edges on M5, each 0.24 um l
    * - observation
      - south edge, east half
      - from H + 20 um to 4 um short of the east edge
+
+Clock controllers
+-----------------
+
+The placer pulled both clock controllers towards ``scan_clk`` on the south edge, which put the
+tx tree's root 123 um from ``tx_clk`` and cost about 110 ps of insertion. ``flow/controllers.tcl``
+holds the named cells of each controller in a 6.48 um region before global placement: the tx
+controller just inside the inner corner, below ``tx_clk``, and the obs controller beside
+``obs_clk`` on the south edge. The pclk test mux is left to the placer.
 
 Power grid
 ----------

@@ -1,3 +1,82 @@
+# SCAN CLOCK FEEDS
+# The tree builder balances the three controllers' scan_clk inputs against each other. That
+# delays scan_clk by about 90 ps on its 123 um way to the tx controller and pads the other two
+# to match, so shift misses the insertion budget. Each controller input instead gets a buffer of
+# its own beside the scan_clk pin, driving one wire straight to it, and the built feed is removed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+set feed_buffers {}
+set controller_inputs {}
+set pending [list $scan_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend feed_buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } else {
+      lappend controller_inputs $iterm
+    }
+  }
+}
+if {[llength $controller_inputs] != 3} {
+  utl::error FLW 931 "scan_clk reaches [llength $controller_inputs] cells past its buffers, not the three controllers"
+}
+
+set port_box [$scan_port getBBox]
+set port_x [$port_box xCenter]
+set feed_y [expr {round(2.16 * $dbu)}]
+set index 0
+foreach iterm $controller_inputs {
+  set name scan_clk_feed_$index
+  set buffer [odb::dbInst_create $block $feed_master $name]
+  $buffer setLocation [expr {$port_x + round(($index - 1) * 1.08 * $dbu)}] $feed_y
+  $buffer setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block $name]
+  $feed_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $feed_net
+  [$buffer findITerm A] connect $scan_net
+  [$buffer findITerm Y] connect $feed_net
+  puts "Scan clock feed: $name drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  incr index
+}
+set feed_nets {}
+foreach inst $feed_buffers {
+  lappend feed_nets [[$inst findITerm Y] getNet]
+}
+foreach inst $feed_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net [lsort -unique $feed_nets] {
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "Scan clock feed: [llength $feed_buffers] tree buffers removed"
+global_connect
+
+# The feed buffers are wired by hand, so repair keeps them as they are.
+set_dont_touch [get_cells scan_clk_feed_*]
+set_dont_touch [get_nets scan_clk_feed_*]
+
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree
 # is built, so the constraints are read again before timing repair.

@@ -51,32 +51,37 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 # MACRO CLOCK PINS
 # Each macro clock pin is timed through one data pin of its own, since a register list holds
 # one clock pin of each instance. The capture clock and its arrival are read off the path.
-set macro_data {clk addr_in rclk raddr_in wclk waddr_in}
-set macro_pins {}
-foreach inst [get_cells * -filter "ref_name=~fake*"] {
-  set name [get_full_name $inst]
-  foreach {clock_pin data_pin} $macro_data {
-    if {[get_pins -quiet -of_objects $inst -filter "lib_pin_name==$clock_pin"] eq ""} {
-      continue
-    }
-    set data [lindex [get_pins -of_objects $inst -filter "lib_pin_name=~$data_pin*"] 0]
-    sta::redirect_string_begin
-    report_checks -path_delay min -to $data -format full_clock_expanded -digits 2 -group_path_count 1
-    set text [sta::redirect_string_end]
-    set capture ""
-    set arrival ""
-    foreach line [split $text "\n"] {
-      regexp {clock (\S+) \(rise edge\)} $line -> capture
-      if {[string first "$name/$clock_pin " $line] >= 0 && [regexp {^\s*\S+\s+(-?[\d.]+)\s+\^} $line -> time]} {
-        set arrival $time
-        set arrival_clock $capture
+proc measure_macros {strict} {
+  global macro_pins
+  set macro_data {clk addr_in rclk raddr_in wclk waddr_in}
+  set macro_pins {}
+  foreach inst [get_cells * -filter "ref_name=~fake*"] {
+    set name [get_full_name $inst]
+    foreach {clock_pin data_pin} $macro_data {
+      if {[get_pins -quiet -of_objects $inst -filter "lib_pin_name==$clock_pin"] eq ""} {
+        continue
       }
+      set data [lindex [get_pins -of_objects $inst -filter "lib_pin_name=~$data_pin*"] 0]
+      sta::redirect_string_begin
+      report_checks -path_delay min -to $data -format full_clock_expanded -digits 2 -group_path_count 1
+      set text [sta::redirect_string_end]
+      set capture ""
+      set arrival ""
+      foreach line [split $text "\n"] {
+        regexp {clock (\S+) \(rise edge\)} $line -> capture
+        if {[string first "$name/$clock_pin " $line] >= 0 && [regexp {^\s*\S+\s+(-?[\d.]+)\s+\^} $line -> time]} {
+          set arrival $time
+          set arrival_clock $capture
+        }
+      }
+      if {$arrival eq ""} {
+        if {$strict} {
+          fail "$name/$clock_pin: no clock arrival found on the path to [get_full_name $data]"
+        }
+        continue
+      }
+      lappend macro_pins [list "$name/$clock_pin" $arrival_clock $arrival]
     }
-    if {$arrival eq ""} {
-      fail "$name/$clock_pin: no clock arrival found on the path to [get_full_name $data]"
-      continue
-    }
-    lappend macro_pins [list "$name/$clock_pin" $arrival_clock $arrival]
   }
 }
 
@@ -92,44 +97,71 @@ proc register_latency {clock} {
   return [list $min $max]
 }
 
-# CLOCKS OF THE MODE
-set clocks [dict get {func {tx_clk obs_clk pclk} shift {scan_clk} capture {tx_clk obs_clk scan_clk}} $mode]
-foreach clock $clocks {
+# TREES OF THE MODE
+# A domain is the tree behind one controller. In shift scan_clk passes all three, so each is
+# measured alone, with the arcs of the other two controllers' output cells disabled.
+set controllers {
+  tx   u_clock_control.u_tx_occ.u_mux.u_cell
+  obs  u_clock_control.u_obs_occ.u_mux.u_cell
+  pclk u_clock_control.u_pclk_mux.u_cell
+}
+set trees [dict get {
+  func    {{tx_clk {}} {obs_clk {}} {pclk {}}}
+  shift   {{scan_clk tx} {scan_clk obs} {scan_clk pclk}}
+  capture {{tx_clk {}} {obs_clk {}} {scan_clk {}}}
+} $mode]
+
+proc measure {clock label} {
+  global macro_pins mode corner derate insertion_limit skew_limit
   set registers [register_latency $clock]
   if {$registers eq ""} {
-    fail "$clock $mode $corner: no register latency reported"
-    continue
+    fail "$label $mode $corner: no register latency reported"
+    return
   }
   lassign $registers low high
   set macro_list {}
   foreach entry $macro_pins {
     if {[lindex $entry 1] eq $clock} {
-      lappend macro_list [list [lindex $entry 0] [lindex $entry 2]]
+      lappend macro_list [lindex $entry 2]
     }
   }
-  set macro_low ""
-  set macro_high ""
-  foreach entry $macro_list {
-    set arrival [lindex $entry 1]
-    if {$macro_low eq "" || $arrival < $macro_low} { set macro_low $arrival }
-    if {$macro_high eq "" || $arrival > $macro_high} { set macro_high $arrival }
-    if {$arrival < $low} { set low $arrival }
-    if {$arrival > $high} { set high $arrival }
+  set macro_text "no macros"
+  if {[llength $macro_list] > 0} {
+    set macro_low [tcl::mathfunc::min {*}$macro_list]
+    set macro_high [tcl::mathfunc::max {*}$macro_list]
+    set macro_text [format "%d macro pins %.1f to %.1f" [llength $macro_list] $macro_low $macro_high]
+    set low [expr {min($low, $macro_low)}]
+    set high [expr {max($high, $macro_high)}]
   }
   set insertion [expr {$high * $derate}]
   set skew [expr {$high - $low}]
-  set macro_text "no macros"
-  if {[llength $macro_list] > 0} {
-    set macro_text [format "%d macro pins %.1f to %.1f" [llength $macro_list] $macro_low $macro_high]
-  }
   puts [format "%s %s %s: registers %.1f to %.1f ps, %s, insertion %.1f ps derated, skew %.1f ps" \
-    $clock $mode $corner [lindex $registers 0] [lindex $registers 1] $macro_text $insertion $skew]
+    $label $mode $corner [lindex $registers 0] [lindex $registers 1] $macro_text $insertion $skew]
   if {$insertion > $insertion_limit} {
-    fail [format "insertion %s %s %s: %.1f ps over %.0f" $clock $mode $corner $insertion $insertion_limit]
+    fail [format "insertion %s %s %s: %.1f ps over %.0f" $label $mode $corner $insertion $insertion_limit]
   }
   if {$skew > $skew_limit} {
-    fail [format "skew %s %s %s: %.1f ps over %.0f" $clock $mode $corner $skew $skew_limit]
+    fail [format "skew %s %s %s: %.1f ps over %.0f" $label $mode $corner $skew $skew_limit]
   }
+}
+
+measure_macros 1
+foreach tree $trees {
+  lassign $tree clock through
+  if {$through eq ""} {
+    measure $clock $clock
+    continue
+  }
+  set disabled {}
+  dict for {name cell} $controllers {
+    if {$name ne $through} {
+      lappend disabled [get_cells $cell]
+    }
+  }
+  set_disable_timing $disabled
+  measure_macros 0
+  measure $clock "$clock/$through"
+  unset_disable_timing $disabled
 }
 
 if {$failures == 0} {
