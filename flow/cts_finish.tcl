@@ -77,6 +77,46 @@ global_connect
 set_dont_touch [get_cells scan_clk_feed_*]
 set_dont_touch [get_nets scan_clk_feed_*]
 
+# PORT BUFFERS
+# Every input port that switches must reach the logic through a buffer; the clock pins reach
+# their trees. Repair before the tree removed the port buffers of apb_sel and apb_enable, so
+# each input whose net still reaches a cell other than a buffer gets one again beside its pin,
+# which then drives all its loads.
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {tx_clk obs_clk pclk scan_clk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  set bare 0
+  foreach iterm $loads {
+    if {![is_buffer [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {!$bare || [llength $loads] == 0} {
+    continue
+  }
+  set name [string map {[ _ ] _} "port_buffer_[$bterm getName]"]
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  puts "Port buffer: $name drives [llength $loads] loads"
+}
+global_connect
+
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree
 # is built, so the constraints are read again before timing repair.
