@@ -171,6 +171,29 @@
           $sformatf("%s: %0d updates in %0d cycles, %0d expected", what, count - start, cycles, expected));
   endtask
 
+  // ALPHA OF A FIRST UPDATE
+  // With constant beats and a basis NCO that barely turns every term of band 0 is constant.
+  // From P = delta I the first update has alpha = lambda + delta |u|^2 / 2^30 for m = 8, with
+  // |u|^2 over the eight terms, of which 4 to 7 repeat 0 to 3.
+  function automatic logic [31:0] delta_for_alpha(real alpha);
+    real x0_re = real'(signed'(constant_beat[15:0]));
+    real x0_im = real'(signed'(constant_beat[31:16]));
+    real x1_re = real'(signed'(constant_beat[47:32]));
+    real x1_im = real'(signed'(constant_beat[63:48]));
+    real g0 = (x0_re * x0_re + x0_im * x0_im) / 32768.0;
+    real g1 = (x1_re * x1_re + x1_im * x1_im) / 32768.0;
+    real g01 = g0 * g1 / 32768.0;
+    real t_re = (x0_re * x0_re - x0_im * x0_im) / 32768.0;
+    real t_im = 2.0 * x0_re * x0_im / 32768.0;
+    real b_re = (t_re * x1_re + t_im * x1_im) / 32768.0;
+    real b_im = (t_im * x1_re - t_re * x1_im) / 32768.0;
+    real h_power = (b_re * b_re + b_im * b_im) * (32767.0 / 32768.0) ** 2;
+    real u_power = 2.0 * h_power * (1.0 + (g0 / 32768.0) ** 2 + (g1 / 32768.0) ** 2 + (g01 / 32768.0) ** 2);
+    real lambda = 65281.0;                   // m = 8
+
+    return 32'(longint'($floor((alpha - lambda) * 1073741824.0 / u_power + 0.5)));
+  endfunction
+
   // CAPTURE RUN
   task automatic run_capture();
     logic [31:0] value;
@@ -181,15 +204,18 @@
     int          weight_i;
     int          weight_q;
     longint      trigger_cycle;
+    longint      count;
+    longint      later;
     string       when [2] = '{"before", "after"};
 
     watchdog_cycles = 60_000;
     reset_all();
     read_band_count();
 
-    // a constant beat on carrier 0 at 62.5 MHz, and an aligned obs frame
-    constant_beat = 64'h0000_0000_0000_2000;
+    // constant beats, carrier 0 at 62.5 MHz, band 0 on 2 f0 - f1, and an aligned obs frame
+    constant_beat = 64'h0000_4000_0000_2000;
     write_register(REG_CARRIER0_FREQ, carrier_word(62.5));
+    write_register(band_register(0, BAND_FREQ), band_word(125.0));
     write_register(REG_CONTROL, 32'h3);
     start_beats(SOURCE_CONSTANT, tx_cycle + 24);
     wait_tx(400);
@@ -204,7 +230,25 @@
     set_band_control(0, 0, 1'b1, 1'b1, 1'b0);
     wait_tx(1000);
     updates_in_window("band 0 with a loop delay of 0", 2048);
+
+    // P starts as delta I when rls_enable rises. An alpha at or below 0 skips every update, and
+    // one up to 2^15 clips the reciprocal but still updates.
+    set_rls(0, 1'b0, 1'b0);
+    write_register(band_register(0, BAND_DELTA), delta_for_alpha(-32768.0));
+    set_rls(0, 1'b1, 1'b0);
+    read_count(0, count);
+    wait_tx(2048);
+    read_count(0, later);
+    check(later == count, $sformatf("alpha of -32768: %0d updates in 2048 cycles, none expected", later - count));
+    set_rls(0, 1'b0, 1'b0);
+    write_register(band_register(0, BAND_DELTA), delta_for_alpha(16384.0));
+    set_rls(0, 1'b1, 1'b0);
+    read_count(0, count);
+    wait_tx(1024);
+    read_count(0, later);
+    check(later > count, "alpha of 16384: no update in 1024 cycles");
     set_band_control(0, 0, 1'b0, 1'b0, 1'b0);
+    write_register(band_register(0, BAND_DELTA), 32'h0080_0000);
 
     frame_anchor = tx_cycle;
     obs_frame_position(old_position);
