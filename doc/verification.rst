@@ -145,6 +145,12 @@ Runs
      - A loop delay of 64 band samples: correction procedure and convergence,
        with the output never above the leakage in any 1,024-cycle block.
      - second review (a)
+   * - ``+test=capture``
+     - Band 0 alone with a loop delay of 0, then with an ``alpha`` at or
+       below 0 and with one below ``2^15``. Then capture mode: the pulse
+       count, spacing and delay of each clock controller, the obs frame
+       after obs pulses, and ``tx_rst_n`` over one capture pulse.
+     - RLS steps 5 and 6, clocking, scan capture
 
 Open-loop scenarios
 ~~~~~~~~~~~~~~~~~~~
@@ -182,6 +188,55 @@ value or the reset value. After ``presetn`` the register holds the old or
 the written value, ``CARRIER0_FREQ`` and ``CONTROL`` hold theirs, so no
 access wrote anything else, and a read that completed returned the old
 value.
+
+Capture run
+~~~~~~~~~~~
+
+The beats are constant, with carrier 0 at 0.25 of full scale and 62.5 MHz and
+carrier 1 at 0.5 and 0 MHz, and band 0 sits on product 0 at 125 MHz. Its
+basis NCO then turns by -4 in 2^32 a beat, so its phasor stays on one table
+entry and every basis term is constant.
+
+Band 0 first updates alone with ``BAND_LOOP_DELAY`` at its reset value of 0.
+The error entry of each new pair then arrives after the pair's first try, and
+the band must still take seven of the eight pairs in 2,048 cycles. From
+``P = delta I`` the first update has ``alpha = lambda + delta |u|^2 / 2^30``,
+with ``|u|^2`` taken over the eight terms from the specification's formulas.
+The bench sets ``BAND_DELTA`` for an ``alpha`` of -32,768 and then of 16,384,
+each time with ``rls_enable`` rising so that ``P`` is written anew. The first
+must leave ``BAND_UPDATE_COUNT`` still for 2,048 cycles, and the second must
+update within 1,024 cycles with the reciprocal clipped. A search on
+``BAND_DELTA`` outside the bench found the real threshold within 5 of the
+computed ``alpha``.
+
+The run then sets ``scan_mode`` with ``scan_en`` low, so that the tx and obs
+domains see only the pulses of their clock controllers. ``scan_clk`` stays
+low, because the design description gives it no period, and with it
+``pclk_core``, so no APB access is made in capture mode. ``scan_mode`` changes
+while ``pclk`` is low. Each trigger rises a quarter of a ``tx_clk`` period
+after a falling edge and stays high for 24 cycles.
+
+Carrier 0 moves the DAC output in every tx cycle, so the bench counts the tx
+pulses on the DAC. A single tx capture must give one pulse, a double one two
+pulses on consecutive edges, and the first pulse must come at least seven
+periods after the trigger and on the same edge every time. Obs captures and a
+wait without a trigger must give the tx domain no pulse.
+
+The obs pulses are counted through ``OBS_INDEX``, which steps once every
+24 ``obs_clk`` cycles, 32 ``tx_clk`` cycles. Reads set up on each offset of a
+32-cycle grid find the offset at which the index steps, before and after
+capture mode. The obs domain misses every gated ``obs_clk`` edge but its
+pulses, and the bench leaves capture mode when that count is a multiple of
+three, so the step must move by exactly four cycles for each three missed
+edges. With one single and two double obs captures the bench expects five
+pulses.
+
+Last, both banks of both bands are written with nonzero weights and
+``tx_rst_n`` is held low over the rising edge of one tx pulse and released
+while the pulse is high. In scan mode the pin reaches the tx flops directly,
+so that edge alone must clear the domain. The DAC output must read zero after
+it, and ``CARRIER0_FREQ``, ``CONTROL`` and all 32 weights must read zero
+afterwards, in the active bank and after a commit in the other.
 
 Closed-loop checks
 ~~~~~~~~~~~~~~~~~~
@@ -287,27 +342,30 @@ Build and run
 every line of ``tb/runs.txt`` with ``+period_ns=1``, printing each run's time
 and figures. ``make bench-sim`` runs the same lines in the four-state
 simulator, which builds the design anew for each run. Logs go to
-``build/bench/``. So far only ``test=registers`` was run in the four-state
-simulator, with the same result as in Verilator.
+``build/bench/``. All nine runs pass in the four-state simulator as they do
+in Verilator.
 
 Results
 -------
 
-The runs below were made one after another on the RTL of this commit, on an
-otherwise idle machine. The design simulates at 35,000 to 40,000 ``tx_clk``
-cycles a second, so the eight runs take about 29 s of the 40 s allowed.
+The runs below were made one after another with ``make bench`` on the RTL of
+this commit, while other jobs loaded the machine. The design simulated at
+21,000 to 35,000 ``tx_clk`` cycles a second, and the nine runs took 37.3 s of
+the 40 s allowed. An earlier set on a quieter machine, with 3,800 cycles less
+in the capture run, took 27.4 s.
 
 =========================  ======  =========  =======  ==================================================
 run                        result  tx cycles  seconds  figures and notes
 =========================  ======  =========  =======  ==================================================
-``test=open``              pass    94,397     2.4      seven scenario runs bit exact, sync latency 17
-``test=workload``          pass    87,069     2.3      1000 samples, 230 cycles, 245 cycles, 24 dB
-``test=registers``         pass    24,069     0.6      four wait states
-``test=resets +seed=1``    pass    140,048    3.7      1,255 checks
-``test=restarts +seed=2``  pass    54,888     1.7
-``test=syncs``             pass    286,834    8.6      loop phase of each sync printed
-``test=loop``              pass    299,979    7.1
-``test=delay``             pass    79,714     2.2      largest block 0.0 dB above the leakage
+``test=open``              pass    94,397     2.9      seven scenario runs bit exact, sync latency 17
+``test=workload``          pass    87,069     3.2      1000 samples, 230 cycles, 245 cycles, 24 dB
+``test=registers``         pass    24,069     0.9      four wait states
+``test=resets +seed=1``    pass    140,048    4.0      1,255 checks
+``test=restarts +seed=2``  pass    54,888     1.9
+``test=syncs``             pass    286,834    9.2      loop phase of each sync printed
+``test=loop``              pass    299,979    10.5
+``test=delay``             pass    79,714     3.7      largest block 0.0 dB above the leakage
+``test=capture``           pass    20,336     0.8      tx pulse 8 edges after the trigger
 =========================  ======  =========  =======  ==================================================
 
 The register run counts the wait states of an access to a tx or obs
@@ -325,15 +383,102 @@ arrive, and with the obs phasor's conjugate stuck, ``test=loop`` measured a
 quarter of the expected error power. A copy whose held APB address loses
 bit 7 after one ``pclk`` cycle passed every run. In every access the bench
 makes, also those that wait after a far reset, the far side takes the held
-words within one ``pclk`` cycle of the request. The bench's own
-faults were found the same way: a beat grid left running across a reset made
-a scenario lock early, and the reset run failed on it.
+words within one ``pclk`` cycle of the request. The capture run failed on
+six more copies: an obs controller that never arms (the obs frame moved by
+the gated edges alone), a double capture that gives one pulse, the clock of
+one weight entry's gate inverted (that entry kept its weight through the
+reset over one pulse), a failed pair that is not tried again when the next
+error entry arrives (band 0 made no update with a loop delay of 0), an update
+that is not skipped at ``alpha <= 0`` and a divider that never finishes below
+``2^15``. The bench's own faults were found the same way: a beat grid left
+running across a reset made a scenario lock early, and the reset run failed on
+it.
+
+Coverage
+--------
+
+The sign-off's coverage check merges the nine runs of this bench in
+Verilator. On the RTL of this commit they reached these figures, each against
+a bar of 90%.
+
+==========  =======  ==================
+measure     figure   points
+==========  =======  ==================
+lines       99.70%   1,997 of 2,003
+branches    99.47%   749 of 753
+==========  =======  ==================
+
+The capture run raised them from 98.35% and 97.09%, when the clock
+controllers' arming and pulse logic, the pair retry of the RLS and the
+reciprocal's clip were not reached.
+
+One exclusion in ``signoff/albacore_duc.toml`` leaves out two points.
+
+================  =============================================  ==================================================
+module            point                                          reason
+================  =============================================  ==================================================
+``obs_frontend``  ``(sine == 16'h8000) ? 16'h7fff``, the         The obs NCO's sine is 0 after reset and otherwise
+                  saturating arm of the obs phasor's conjugate   plus or minus a quarter-wave table entry of at most
+                                                                 32,767, so it never reads 0x8000.
+================  =============================================  ==================================================
+
+These points of ``rls_sequencer`` are not reached.
+
+=========  ==========================================  ==========================================================
+line       point                                       reason
+=========  ==========================================  ==========================================================
+354        no valid ``pi_i`` for the next step 5       The products of step 4 run in order of ``i``, and the
+           product                                     last ``pi`` is ready six cycles after its last product,
+                                                       before step 5 reaches it. No input changes that schedule.
+454        the fetch gives up after nine cycles        The basis arrives at most six cycles after its request
+                                                       (RLS engine, Schedule).
+469        no step 5 product issued in a cycle         Only a discard, by a sync or by ``rls_enable`` falling,
+                                                       in the eight cycles of step 5 does this. The bench's
+                                                       syncs and disables do not fall there.
+530        the default of the state case               No input leads to one of the six unused state codes.
+=========  ==========================================  ==========================================================
+
+Mutants
+-------
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic, and a mutant is caught when a run fails or hangs. On the RTL
+of this commit the nine runs caught 27 of 30, against a bar of 26, and 15 of
+20, against a bar of 14. The capture run caught the obs controller that never
+arms and the weight entry whose gate takes an inverted clock, and the
+observation gain check of ``test=loop`` caught the obs phasor's conjugate
+stuck at its saturated value. These three survive.
+
+=========================  ====================================================================================
+mutant                     why no run can catch it
+=========================  ====================================================================================
+``basis_products.sv:230``  Bit 14 of the squarer's 20-bit sum stuck at 1 in ``value > 32767``. Setting that bit
+                           changes the comparison for none of the 2^20 values, which was checked one by one, so
+                           the mutant is equivalent. The sign-off's prover cannot run on this design.
+``apb_regs.sv:87``         Bit 7 of the held address lost one ``pclk`` cycle after the access starts. At the
+                           clock rates of the specification both far sides take the address within one ``pclk``
+                           cycle. Only capture mode slows them, and there the APB side runs on ``scan_clk``,
+                           which the bench must hold low while the design description gives it no period.
+``rls_divider.sv:48``      The bound of the clipped reciprocal raised from 32,768 to 32,832 for ``ready``. Above
+                           32,768 the division still runs, and ``ready`` only rises for the cycle after the start.
+                           The sequencer reads ``ready`` in its reciprocal state, which comes after the error
+                           products and so after that cycle. A copy with ``ready`` high in the cycle after every
+                           start gave the same DAC output, bit for bit, in the workload, loop and delay runs.
+=========================  ====================================================================================
+
+The five survivors of the control draw, in the obs handshake target
+(``handshake_target.sv:44`` and ``:50``), the P write kind of the sequencer
+(``rls_sequencer.sv:1049``), the tx side's acknowledge edge of the obs link
+(``obs_link.sv:79``) and band 1's failed-pair flag
+(``rls_band_control.sv:157``), have not been studied yet.
 
 What is not checked
 -------------------
 
-* The scan and capture modes. The bench holds ``scan_mode`` and ``scan_en``
-  low.
+* Shift mode. The bench holds ``scan_en`` and ``scan_clk`` low, since the RTL
+  has no scan chains and the design description gives ``scan_clk`` no
+  period. No APB access is made in capture mode, where ``pclk_core`` follows
+  ``scan_clk``.
 * Metastability. The synchronizers resolve in the cycle that the RTL gives.
 * Collisions in one ``tx_clk`` cycle between an APB write and a sync or a
   beat event, which the bench cannot place from the bus. The register unit
@@ -342,4 +487,7 @@ What is not checked
   from ``VERSION`` and checks the register map for it, but the loop uses
   bands 0 and 1 only.
 * The skipped-update count of the specification, which no register holds.
+  The bench sees only that a skipped update leaves ``BAND_UPDATE_COUNT``.
+* The value of the reciprocal. With the loop open the update error is zero,
+  so an update with ``alpha`` up to ``2^15`` changes no weight.
 * The probe's 64-pair count exactly: the bench only sees the sums settle.
