@@ -384,13 +384,14 @@ quarter of the expected error power. A copy whose held APB address loses
 bit 7 after one ``pclk`` cycle passed every run. In every access the bench
 makes, also those that wait after a far reset, the far side takes the held
 words within one ``pclk`` cycle of the request. The capture run failed on
-six more copies: an obs controller that never arms (the obs frame moved by
-the gated edges alone), a double capture that gives one pulse, the clock of
-one weight entry's gate inverted (that entry kept its weight through the
-reset over one pulse), a failed pair that is not tried again when the next
-error entry arrives (band 0 made no update with a loop delay of 0), an update
-that is not skipped at ``alpha <= 0`` and a divider that never finishes below
-``2^15``. The bench's own faults were found the same way: a beat grid left
+eight more copies: an obs controller that never arms (the obs frame moved by
+the gated edges alone), a tx controller that also takes obs captures, one
+waiting edge in place of four, a double capture that gives one pulse, the
+clock of one weight entry's gate inverted (that entry kept its weight through
+the reset over one pulse), a failed pair that is not tried again when the
+next error entry arrives (band 0 made no update with a loop delay of 0), an
+update that is not skipped at ``alpha <= 0`` and a divider that never
+finishes below ``2^15``. The bench's own faults were found the same way: a beat grid left
 running across a reset made a scenario lock early, and the reset run failed on
 it.
 
