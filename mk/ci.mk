@@ -3,7 +3,7 @@
 CI_DIR = $(BUILD)/ci
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/albacore_duc.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PLACED_DEF = $(BUILD)/flow/results/asap7/albacore_duc/base/3_place.def
 CI_STEPS = ci-model ci-occ ci-function ci-place ci-floorplan ci-equiv ci-early
 
