@@ -54,6 +54,46 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 26 tracks
      - not routed
      - 24,669
+   * - ``first_route``
+     - d0d878a
+     - GDS
+     - 0 (worst +20.1)
+     - 0
+     - met in the flow
+     - 20 tracks
+     - 37 router, 3 sign-off
+     - 24,669
+   * - ``scan_feed``
+     - 44517c6
+     - GDS (trial)
+     - 0 (worst +20.1)
+     - 0
+     - met in the flow
+     - 
+     - 34 router (notch pins), 0 other
+     - 24,669
+   * - ``signoff_first``
+     - d0d878a layout
+     - whole sign-off run
+     - setup met, all modes
+     - 0
+     - -0.6 (shift, FF)
+     - 
+     - see record
+     - 24,669
+   * - ``routed``
+     - see record
+     - GDS, frozen RTL
+     - 0 (worst +19.9)
+     - 0
+     - met in the flow
+     - 
+     - 34 router (notch pins), 0 other
+     - 24,669
 
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
-DEF of the ``placement_balanced`` row.
+DEF of the ``placement_balanced`` row, and ``routed.png`` by
+``make routed-picture`` from the final DEF of the ``routed`` row. From
+``first_route`` on, WNS and TNS are the flow's final report at SS with
+extracted parasitics, and hold is judged by the sign-off run where one was
+made.
