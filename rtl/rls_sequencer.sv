@@ -861,10 +861,18 @@ module rls_sequencer
       .gated_clk   (pi_clock)
     );
 
+    // Each entry is a register of its own behind its own gate, and the array only reads them,
+    // so that no entry shares a memory with others on other clocks.
+    logic [31:0] product_re;
+    logic [31:0] product_im;
+
     always_ff @(posedge pi_clock) begin
-      pi_re[i] <= result_re[31:0];
-      pi_im[i] <= result_im[31:0];
+      product_re <= result_re[31:0];
+      product_im <= result_im[31:0];
     end
+
+    assign pi_re[i] = product_re;
+    assign pi_im[i] = product_im;
   end
 
   for (genvar s = 0; s < 2; s++) begin : gen_k
@@ -877,10 +885,16 @@ module rls_sequencer
       .gated_clk   (k_clock)
     );
 
+    logic [31:0] gain_re;
+    logic [31:0] gain_im;
+
     always_ff @(posedge k_clock) begin
-      k_re[s] <= result_re[31:0];
-      k_im[s] <= result_im[31:0];
+      gain_re <= result_re[31:0];
+      gain_im <= result_im[31:0];
     end
+
+    assign k_re[s] = gain_re;
+    assign k_im[s] = gain_im;
   end
 
   // SCALARS
