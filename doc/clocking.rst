@@ -99,6 +99,65 @@ A trial synthesis of clock_control alone, timed at SS without wires and with 3 f
 
 In func mode the case analysis holds the gate's enable at 1, and OpenSTA then passes no rising edge through an ICG. The flow's constraints must leave scan_mode free, or every register behind a controller goes untimed in the flow. Sign-off times each mode on its own.
 
+Clock trees as built
+--------------------
+
+The tree builder makes one tree behind each controller's output, with SLVT
+buffers (BUFx4 to BUFx16f) and leaves aimed at 50 ps of slew at SS. Its root
+nets get a non-default rule. The macros' clock pins are sinks of the register
+trees. The post-tree hook then replaces the builder's ``scan_clk`` feed: the
+builder balanced the three controllers' ``scan_clk`` inputs against each
+other, which padded the short ones and gave the tx controller its input only
+90 ps after the pin. Each controller input now has its own BUFx16f beside the
+``scan_clk`` pin and one wire to it. In shift the three trees are not balanced
+against each other. The chains cross between them only through the two
+lockup latches, so that skew costs no hold margin.
+
+The own clock tree check (``make clock-tree``, ``scripts/check_clock_tree.tcl``)
+reads the final DEF and SPEF in each mode at SS and FF and measures each
+controller's tree alone, registers and macro clock pins together. Insertion
+is the latest arrival with the 5% late derate, skew the spread without it.
+On the routed design (run ``routed`` in ``runs/``) at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - tree
+     - insertion (ps)
+     - skew (ps)
+   * - func, capture
+     - tx_clk
+     - 340.5
+     - 39.8 to 40.6
+   * - func, capture
+     - obs_clk
+     - 265.3
+     - 39.0 to 40.0
+   * - func
+     - pclk
+     - 179.2
+     - 17.5
+   * - shift
+     - scan_clk through the tx controller
+     - 364.7
+     - 42.6
+   * - shift
+     - scan_clk through the obs controller
+     - 269.7
+     - 35.6
+   * - shift, capture
+     - scan_clk through the pclk test mux
+     - 150.3
+     - 20.3
+
+Every figure meets 350 ps and 80 ps except the tx tree in shift, 15 ps over.
+In a worst shift path of the routed trial before it (``runs/scan_feed.rst``),
+the ``scan_clk`` feed took 84 ps from the pin to the tx controller's output,
+against 90 ps for the feed and the controller in the budget, and the tree
+below it nine buffer levels of 24 to 39 ps each, 245 ps against 240 ps. At FF
+every tree is under 236 ps.
+
 Resets
 ------
 

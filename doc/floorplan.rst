@@ -63,18 +63,18 @@ The measured cell area (115,288 cells) is 2.2 times the estimate, so the box gro
 Frozen outline
 ^^^^^^^^^^^^^^
 
-The outline was frozen at RTL freeze from the measured areas above. The cells, their scan
-growth and the macros take 17,823 + 1,977 + 6,929 = 26,728 um2, so at 53% the core's L needs
-50,431 um2. With m = 1.08 um the side is
+The outline was frozen at RTL freeze from the synthesis of the frozen RTL. Its cells, their scan
+growth and the macros take 17,881 + 1,988 + 6,929 = 26,798 um2, so at 53% the core's L needs
+50,562 um2. With m = 1.08 um the side is
 
 .. math::
 
-   S = \frac{4m + \sqrt{4m^2 + 3 A_{core}}}{1.5} = 262.19\ \mu m
+   S = \frac{4m + \sqrt{4m^2 + 3 A_{core}}}{1.5} = 262.53\ \mu m
 
 which rounds up to 263.52 um (122 steps of 2.16 um). The die is the L inside a bounding box of
 263.52 x 263.52 um, that is 69,443 um2 of bounding box, 52,082 um2 of L and 50,948 um2 of
 core L. ``DIE_AREA`` in ``flow/config.mk`` now holds this outline, the script takes the side
-from it, and the utilization is only reported (52.5% at the floorplan).
+from it, and the utilization is only reported (52.6% at the floorplan).
 
 The flow accepts a rectilinear die: the die and core are polygons, the rows exist only inside
 the L, and the tap cells, power grid and pins follow it. The notch therefore needs no rows to be

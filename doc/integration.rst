@@ -16,9 +16,26 @@ inner corner. ``tx_clk`` and ``tx_rst_n`` are on the horizontal notch edge
 at the corner, so the SerDes clock source can sit right beside them.
 
 The hand-off LEF describes the L with OVERLAP shapes and carries no routing
-obstruction over the notch. The placement and routing blockages over the
-notch exist only in the block's own database. The outline is fixed at RTL
-freeze and is given in ``floorplan.rst``.
+obstruction over the notch. The block's own database has a placement
+blockage over the notch and no routing blockage, since the die itself is the
+L. The outline is fixed at RTL freeze and is given in ``floorplan.rst``: an L
+in a 263.52 um box. The ASAP7 technology LEF has its OVERLAP layer commented
+out, so a top that reads the LEF must declare a layer of type OVERLAP, or
+drop those two rectangles and take the L from the obstructions, which are cut
+to it.
+
+Pins on the notch's edges are 0.12 um wide, the rest 0.024 um. The router
+holds the notch as an obstruction and reports each notch pin as touching it
+(34 markers); the sign-off checker, which reads the die as drawn, finds none.
+
+``make handoff`` writes the views to ``build/handoff/``: the GDS, the LEF
+abstract, the routed netlist and its SPEF, the three mode constraints, the
+pin order (name, layer, x, y), and a Liberty model for each mode at SS and at
+FF. Each model was written in a session of its own from the mode's
+constraints without ``set_driving_cell``, so no corner's delays leak into the
+other and the port's driver is not counted into every arc. The models drop
+path exceptions that use ``-through`` or ``-to``, so they may be tighter than
+the block.
 
 =====================  ==========================================
 edge                   ports

@@ -1,10 +1,15 @@
-Reset, clock coverage and SLVT checks
-=====================================
+Own checks
+==========
 
-Three targets of Albacore-DUC are not measured by the sign-off command. No
+Several targets of Albacore-DUC are not measured by the sign-off command. No
 control output may be unknown after reset, every flop and macro on
-``tx_clk`` and ``obs_clk`` must be clocked through its clock controller, and
-at most 32% of the standard cells may be SLVT. We check each of them with a
+``tx_clk`` and ``obs_clk`` must be clocked through its clock controller, at
+most 32% of the standard cells may be SLVT, every scan chain must shift, and
+each clock tree must stay within 350 ps of insertion and 80 ps of skew in
+every mode. The floorplan and scan targets, with the utilization over the L,
+are held by the floorplan check of ``flow.mk``, and the clock controllers by
+their own testbench under ``tests/occ``. Flat timing across a hierarchy does
+not apply, because the block is one level. We check each of them with a
 short script of our own. Each script fails when it cannot run, and each has a
 make rule that feeds it a bad input and passes only when the check fails on
 it.
@@ -15,6 +20,8 @@ make rule                               check                                   
 ``xcheck``                              four-state simulation of the RTL after reset  ``xcheck-negative``
 ``controller-coverage NETLIST=...``     clock walk on a netlist or DEF                ``controller-coverage-negative``
 ``vt-share DEF=...``                    cell count on a DEF or netlist                ``vt-share-negative``
+``scan-shift NETLIST=...``              chain trace and shift simulation              ``scan-shift-negative``
+``clock-tree``                          insertion and skew per tree, mode and corner  ``clock-tree-negative``
 ======================================  ============================================  ==================================
 
 ``NETLIST`` defaults to the flow's synthesized netlist and ``DEF`` to its
@@ -184,3 +191,62 @@ The check does not cover the following.
 * The placed layout is its default input. Repair after the clock tree and
   routing can add SLVT cells, so the figure must be taken again on the
   routed DEF.
+
+On the final DEF of run ``routed`` the share was 15,623 of 133,138 standard
+cells (11.73%), with 7,540 taps and 160,351 fill cells left out, and the
+clock walk on its netlist found 24,811 tx and 2,439 obs register clock pins
+behind the controllers, 22 controller flops on the raw clocks and no offender.
+
+Scan shift simulation
+---------------------
+
+The check runs in two parts. ``scripts/scan_chain_trace.py`` traces every
+chain in the netlist from its scan input to its scan output, through buffers,
+inverters and lockup latches, and compares the flop count, latch count,
+inversion, head and tail with the chain report that the stitch writes, and
+that no scan flop is left off a chain. The bench ``tests/scan/scan_shift_tb.sv``
+then simulates the whole netlist with the kit's cell models and no delays,
+with scan mode and scan enable high, resets inactive and functional clocks
+low. It shifts a separate pseudo-random stream into each of the 16 chains
+for twice the longest chain plus 32 cycles of ``scan_clk``. Each chain's
+length and polarity are measured as the smallest shift that explains every
+output from then on. A chain passes when these match the chain report, with
+an inverted output when the length is odd, since every scan flop has only
+QN. An unknown or wrong output after the chain has filled fails the chain.
+
+On the final netlist of run ``routed`` all 16 chains passed at 1,704 and
+1,705 cycles. The negative run drops one flop from chain 5 and leaves one
+scan input of chain 11 undriven. It reports chain 5 one cycle short with the
+wrong polarity and chain 11 unknown from the cycle it fills, while the other
+14 pass. The netlist of about 131,800 instances compiles and runs in about
+3 s.
+
+The check does not cover the following.
+
+* It runs without delays, so shift timing and hold are left to the timing
+  analysis of shift mode.
+* Capture and the controllers' pulses are not exercised here.
+* It rejects falling-edge scan flops, of which the design has none.
+
+Clock tree check
+----------------
+
+``scripts/check_clock_tree.tcl`` reads the final DEF and its SPEF (or, for an
+earlier stage, estimates the wires with M5's values) in one session per mode
+and corner, with the mode's constraints and the derates removed. A tree is
+everything behind one controller. For each tree it takes the earliest and
+latest clock arrival at the register clock pins, and the arrival at every
+macro clock pin, read off the path to one of that pin's data inputs.
+Insertion is the latest arrival times the 5% late derate, and skew the
+spread. In shift, where ``scan_clk`` passes all three controllers, each tree
+is measured alone, with the other two controllers' output cells disabled.
+The check fails on an insertion over 350 ps, a skew over 80 ps, a clock
+without a latency report or a macro pin without an arrival.
+
+The open timer found no path through the macros in a DEF written by the
+router, so the check runs in the router's timer (``tools/clock_tree.mk``).
+``clock-tree-negative`` moves the clock pin of one carrier input register
+onto the tx controller's output net, a whole tree early, and must see the
+check fail on skew. It did (286.4 ps over 80). The figures of the routed
+design are in ``clocking.rst``. The check does not judge slew, which the
+sign-off clock check does.

@@ -470,3 +470,17 @@ Open numerical points
 The closed-loop convergence, the term shifts and the loop-correction scaling
 are shown by the reference model and by the testbench's workload run. Both
 state their figures.
+
+RTL freeze
+----------
+
+The RTL is frozen. A change to it from here on needs a reason from a report, a
+review or a failing test, and its commit names that reason. The last change
+before the freeze gave each pi and k entry of the RLS sequencer a register of
+its own, because the sign-off RTL reader could not map arrays whose entries
+were written on different gated clocks.
+
+The outline was fixed at the freeze from the measured cell and macro area:
+53% starting utilization over the core's L gives an L in a bounding box of
+263.52 x 263.52 um, a die area of 69,443 um2 as a bounding box (52,082 um2 of
+L). ``floorplan.rst`` gives the derivation.

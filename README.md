@@ -10,41 +10,44 @@ anti-signal to the composite. The block is one flat level, `albacore_duc`, in
 ASAP7 at 1.0 GHz, with nine SRAM macros and an L-shaped outline that leaves
 the upper-right quarter to the SerDes.
 
-![Placed cell density, macros in blue](runs/placed.png)
+![Routed cell density, macros in blue](runs/routed.png)
 
-The picture is the placed design of run `placement_balanced` (cell density per
-square micron).
+The picture is the routed design of run `routed` (cell density per square
+micron, with the tree, repair and filler cells).
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement are in place. The design has not yet been taken through the
-clock tree, routing or a whole sign-off run, so every layout, timing and power
-target below that needs them is open.
+**Status: not signed off.** The RTL is frozen and the design is routed to GDS
+on the frozen outline, an L in a 263.52 um box (69,443 um2 as a bounding box,
+derived in `doc/floorplan.rst`). A whole sign-off run in all three modes at
+SS and FF has been made; what it and the project's own checks found open is
+listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| clock | 1.0 GHz at SS with 5% OCV | placed WNS 0 ps, worst +8.4 ps, ideal clocks | `combined` (789e52d) | met at placement; no tree or routing yet |
-| hold | no violation at SS and FF | -8.3 ps at placement, ideal clocks, before hold repair | `combined` (789e52d) | open |
-| cells | about 52,000 (estimate); sign-off bar 156,000 | 115,621 synthesized | `combined` (789e52d) | under the bar, 2.2 times the estimate |
+| clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted | whole sign-off run `signoff_first` (44517c6 tree, d0d878a layout) | met |
+| hold | met at SS and FF, all modes | one miss, -0.6 ps in shift at FF (obs_data_i[11]), of 55,744 endpoints | `signoff_first` | open; fixed in the layout constraints since, to be confirmed |
+| insertion delay | at most 350 ps from each pin, every mode, SS, derated | func and capture tx 340.5 ps, obs 265.3, pclk 179.2; shift through the tx controller 364.7 | `make clock-tree`, run `routed` | open: shift tx 15 ps over after three attempts |
+| skew | at most 80 ps per domain | 17.5 to 42.6 ps in every tree, mode and corner | `make clock-tree`, run `routed` | met |
+| static IR drop | at most 3% per rail, workload activity | VDD 7.22% (45.5 mV), VSS 4.79% (30.2 mV), worst at the register-file macros; median cell 1.6% | `signoff_first` | open |
+| utilization | 53% starting, over the L | 52.6% at the floorplan | `make floorplan-check`, run `routed` | met |
+| die area | from 53% at RTL freeze | 263.52 um box, 69,443 um2 bounding box, 52,082 um2 L | `doc/floorplan.rst` | frozen |
+| SLVT share | at most 32% of cells | 11.73% of 133,138 standard cells, final DEF | `make vt-share`, run `routed` | met |
+| routing | M1 to M7 signals, M8/M9 power; no router marker | 3 markers at one macro pin in `signoff_first`; 0 after the route ECO | `signoff_first`; router on run `routed` | open until the next whole run |
+| DRC, LVS | as a stock ASAP7 block | LVS passed; DRC see `runs/signoff_first.rst` | `signoff_first` | see record |
+| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check`, run `routed` | met |
+| flops behind controllers | every tx and obs flop | 27,250 register clock pins, 0 offenders, final netlist | `make controller-coverage`, run `routed` | met |
+| clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` | met |
+| four-state reset | no unknown control output after reset | pass, 4 runs | `make xcheck` | met on RTL |
+| cells | about 52,000 (estimate); sign-off bar 156,000 | 115,621 synthesized, 133,138 routed standard cells | `signoff_first` size check passed | under the bar |
 | bands | 2 to 3, nearest 52,000 cells | 2 | `first_synthesis` (31a6813) | set |
-| starting utilization | 53% over the L | 52.5% at the floorplan, 53.8% placed | `placement` (592b33d) | met |
-| SLVT share | at most 32% of cells | 7.94% of 121,803 cells | `placement_balanced` (c389813) | met at placement |
-| scan chains | 16, balanced within 10% | 16 chains of 1,704 to 1,705 flops, spread 0.1% | `combined` (789e52d) | met; no shift simulation yet |
-| carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` under sign-off (59f73ab) | met |
-| DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` under sign-off (59f73ab) | met |
-| RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` under sign-off (59f73ab) | met |
-| cancellation depth | (no bar set) | 24 dB in the workload's closed loop | bench `test=workload` under sign-off (59f73ab) | recorded |
-| testbench | every run passes | 8 of 8 runs, `SIGNOFF PARTIAL` for lock, design, bench | sign-off `--only lock,design,bench` (59f73ab) | met |
-| mutants | 85% of 30 caught, 70% of 20 in control logic | 80% (24 of 30) and 75% (15 of 20) | sign-off `--only mutants` (59f73ab) | open: six survivors need better tests |
-| clock controllers | exact pulse count, no runts, over 16 trigger phases | 73 of 73 checks | `make occ-test` (394a206) | met |
-| four-state reset | no unknown control output after reset | pass, 4 runs | `make xcheck` (5a7c7f5) | met on RTL |
-| flops behind controllers | every tx and obs flop | 0 offenders | `make controller-coverage` | met at placement |
-| insertion delay | at most 350 ps, every mode | not measured | | open: no clock tree |
-| skew | at most 80 ps per domain | not measured | | open: no clock tree |
-| static IR drop | at most 3% per rail | not measured | | open: no routed grid analysis |
-| DRC, LVS, antenna | no violation | not run | | open: not routed |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PARTIAL` (early run, nothing failed) | CI early run | not signed off |
+| carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` | met |
+| DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` | met |
+| RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` | met |
+| testbench | every run passes | 9 of 9 runs, 15 of 15 items | `signoff_first` | met |
+| coverage | 90% of lines and branches | 99.70% lines, 99.47% branches, one exclusion | `signoff_first` | met |
+| mutants | 26 of 30, 14 of 20 in control logic | see `runs/signoff_first.rst` | `signoff_first` | see record |
+| sign-off | `SIGNOFF PASS` | not passed | `signoff_first` | not signed off |
 
 The locked limits plan 104,000 cells, twice the specification's estimate of
 52,000; the size check is held to 1.5 times the locked figure. The design
@@ -52,7 +55,8 @@ measures 115,621 cells with two bands, so two bands, the smallest count in the
 allowed range, is the value nearest the estimate.
 
 Run records are in [runs/](runs/README.rst). Open items are listed in
-`signoff/pending`.
+`signoff/pending`. The sign-off command `signoff` is a tool that the project
+needs; only its `SIGNOFF PASS` signs the design off.
 
 ## Building and testing
 
@@ -61,7 +65,8 @@ The test command is
     make ci
 
 It runs the reference model's checks, the clock controller testbench, the
-sign-off command's lock, design and bench checks, the flow through placement,
+sign-off command's lock, design, bench, mutants and coverage checks, the flow
+through placement,
 the floorplan and scan check, the equivalence proof of the placed netlist and
 the early sign-off run on the placed design. It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
@@ -69,9 +74,14 @@ command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step. `.ci/run` installs the rest and calls `make ci`.
 
-Other useful targets: `make synth`, `make floorplan`, `make place`,
-`make equiv`, `make bench`, `make model-test`, `make vectors`,
-`make occ-test`, `make xcheck`, `make floorplan-check`, `make picture`.
+`make signoff` rebuilds the design from the checkout to GDS, runs the own
+checks on the final layout and then the whole sign-off run. Other useful
+targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final`, `make gds`, `make handoff` (GDS, LEF, Liberty per
+mode and corner, netlist, SPEF, SDC, pin order), `make equiv`, `make bench`,
+`make model-test`, `make vectors`, `make occ-test`, `make xcheck`,
+`make floorplan-check`, `make clock-tree`, `make scan-shift`, `make vt-share`,
+`make controller-coverage`, `make picture`, `make routed-picture`.
 Build outputs go to `build/`, which may be a link to a cache folder.
 
 ## Contents
@@ -83,8 +93,8 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/` | unit and own-check testbenches; `tests/cases/` holds generated vectors |
-| `constraints/` | one SDC per mode: func, shift, capture |
-| `flow/` | flow settings and hooks: floorplan, pins, macros, power grid, scan |
+| `constraints/` | one SDC per mode (func, shift, capture) and the layout's all-mode `flow.sdc` |
+| `flow/` | flow settings and hooks: floorplan, pins, macros, power grid, scan, controller regions, clock tree, route ECO, hand-off views |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, clocking, floorplan, constraints, review, integration notes |
