@@ -79,7 +79,10 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 # The shift budget of the mode constraints: half of the 10 ns period is left outside the block.
 set scan_reference [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_reference -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_reference -min 0 [get_ports {scan_in[*]}]
+# The tree's reference register for the mean arrival is picked before routing, and in the first
+# routed run sign-off's mean came up to 25 ps later than the layout's. The chain heads' short paths
+# from scan_in are therefore given 30 ps of extra hold here.
+set_input_delay {*}$scan_reference -min -30 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_reference -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_reference -min 0 [get_ports {scan_out[*]}]
 

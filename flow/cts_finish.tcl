@@ -81,7 +81,8 @@ set_dont_touch [get_nets scan_clk_feed_*]
 # Every input port that switches must reach the logic through a buffer; the clock pins reach
 # their trees. Repair before the tree removed the port buffers of apb_sel and apb_enable, so
 # each input whose net still reaches a cell other than a buffer gets one again beside its pin,
-# which then drives all its loads.
+# which then drives all its loads. Repair removed two of these again in the first routed run, so
+# they are kept as they are.
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
@@ -113,6 +114,7 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $inner
+  set_dont_touch [get_cells $name]
   puts "Port buffer: $name drives [llength $loads] loads"
 }
 global_connect
