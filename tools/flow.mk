@@ -62,7 +62,7 @@ $(eval $(call content_stamp,synth,$(DESIGN_JSON) $(DESIGN_FILES) $(SYNTH_SDC) to
 $(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	rm -rf $(FLOW_RESULTS)/synth_stages
-	DESIGN_NAME=albacore_duc NUM_BANDS=$(NUM_BANDS) SYNTH_THREADS=$(THREADS) \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=albacore_duc NUM_BANDS=$(NUM_BANDS) SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES='$(DESIGN_FILES)' SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
 	SYNTH_RESULTS=$(FLOW_RESULTS) SYNTH_REPORTS=$(FLOW_REPORTS) \
 	$(SYNTH_EXE) tools/synth.tcl > $(FLOW_LOGS)/1_2_synth.log 2>&1 \
