@@ -49,7 +49,7 @@ foreach iterm $controller_inputs {
   set buffer [odb::dbInst_create $block $feed_master $name]
   $buffer setLocation [expr {$port_x + round(($index - 1) * 1.08 * $dbu)}] $feed_y
   $buffer setPlacementStatus PLACED
-  set feed_net [odb::dbNet_create $block $name]
+  set feed_net [odb::dbNet_create $block ${name}_out]
   $feed_net setSigType CLOCK
   $iterm disconnect
   $iterm connect $feed_net
@@ -73,9 +73,10 @@ foreach net [lsort -unique $feed_nets] {
 puts "Scan clock feed: [llength $feed_buffers] tree buffers removed"
 global_connect
 
-# The feed buffers are wired by hand, so repair keeps them as they are.
+# The feed buffers are wired by hand, so repair keeps them as they are. Their nets take a name of
+# their own, since a netlist cannot hold a wire and a cell of one name.
 set_dont_touch [get_cells scan_clk_feed_*]
-set_dont_touch [get_nets scan_clk_feed_*]
+set_dont_touch [get_nets scan_clk_feed_*_out]
 
 # PORT BUFFERS
 # Every input port that switches must reach the logic through a buffer; the clock pins reach
@@ -107,7 +108,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block $name]
+  set inner [odb::dbNet_create $block ${name}_out]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $inner
