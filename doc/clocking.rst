@@ -128,35 +128,35 @@ On the routed design (run ``routed`` in ``runs/``) at SS:
      - skew (ps)
    * - func, capture
      - tx_clk
-     - 340.5
-     - 39.8 to 40.6
+     - 343.1
+     - 42.2 to 43.1
    * - func, capture
      - obs_clk
-     - 265.3
-     - 39.0 to 40.0
+     - 265.0
+     - 38.4 to 39.4
    * - func
      - pclk
-     - 179.2
+     - 178.5
      - 17.5
    * - shift
      - scan_clk through the tx controller
-     - 364.7
-     - 42.6
+     - 367.1
+     - 45.1
    * - shift
      - scan_clk through the obs controller
-     - 269.7
+     - 270.2
      - 35.6
    * - shift, capture
      - scan_clk through the pclk test mux
      - 150.3
      - 20.3
 
-Every figure meets 350 ps and 80 ps except the tx tree in shift, 15 ps over.
+Every figure meets 350 ps and 80 ps except the tx tree in shift, 17 ps over.
 In a worst shift path of the routed trial before it (``runs/scan_feed.rst``),
 the ``scan_clk`` feed took 84 ps from the pin to the tx controller's output,
 against 90 ps for the feed and the controller in the budget, and the tree
 below it nine buffer levels of 24 to 39 ps each, 245 ps against 240 ps. At FF
-every tree is under 236 ps.
+every tree is under 237 ps of insertion and 31 ps of skew.
 
 Resets
 ------

@@ -192,8 +192,8 @@ The check does not cover the following.
   routing can add SLVT cells, so the figure must be taken again on the
   routed DEF.
 
-On the final DEF of run ``routed`` the share was 15,623 of 133,138 standard
-cells (11.73%), with 7,540 taps and 160,351 fill cells left out, and the
+On the final DEF of run ``routed`` the share was 15,792 of 150,234 standard
+cells (10.51%), with 7,540 taps and 165,347 fill cells left out, and the
 clock walk on its netlist found 24,811 tx and 2,439 obs register clock pins
 behind the controllers, 22 controller flops on the raw clocks and no offender.
 

@@ -82,9 +82,9 @@ Area is cells and macros after synthesis. Each record names its commit.
      - see record
      - 24,669
    * - ``routed``
-     - see record
+     - fa66807
      - GDS, frozen RTL
-     - 0 (worst +19.9)
+     - 0 (worst +16.0)
      - 0
      - met in the flow
      - 

@@ -27,19 +27,19 @@ listed below and in `signoff/pending`.
 |---|---|---|---|---|
 | clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted | whole sign-off run `signoff_first` (44517c6 tree, d0d878a layout) | met |
 | hold | met at SS and FF, all modes | one miss, -0.6 ps in shift at FF (obs_data_i[11]), of 55,744 endpoints | `signoff_first` | open; fixed in the layout constraints since, to be confirmed |
-| insertion delay | at most 350 ps from each pin, every mode, SS, derated | func and capture tx 340.5 ps, obs 265.3, pclk 179.2; shift through the tx controller 364.7 | `make clock-tree`, run `routed` | open: shift tx 15 ps over after three attempts |
-| skew | at most 80 ps per domain | 17.5 to 42.6 ps in every tree, mode and corner | `make clock-tree`, run `routed` | met |
+| insertion delay | at most 350 ps from each pin, every mode, SS, derated | func and capture tx 343.1 ps, obs 265.0, pclk 178.5; shift through the tx controller 367.1 | `make clock-tree`, run `routed` (fa66807) | open: shift tx 17 ps over after three attempts |
+| skew | at most 80 ps per domain | at most 45.1 ps in every tree, mode and corner | `make clock-tree`, run `routed` (fa66807) | met |
 | static IR drop | at most 3% per rail, workload activity | VDD 7.22% (45.5 mV), VSS 4.79% (30.2 mV), worst at the register-file macros; median cell 1.6% | `signoff_first` | open |
-| utilization | 53% starting, over the L | 52.6% at the floorplan | `make floorplan-check`, run `routed` | met |
+| utilization | 53% starting, over the L | 52.6% at the floorplan, 54.1% placed | `make floorplan-check`, run `routed` (fa66807) | met |
 | die area | from 53% at RTL freeze | 263.52 um box, 69,443 um2 bounding box, 52,082 um2 L | `doc/floorplan.rst` | frozen |
-| SLVT share | at most 32% of cells | 11.73% of 133,138 standard cells, final DEF | `make vt-share`, run `routed` | met |
-| routing | M1 to M7 signals, M8/M9 power; no router marker | 3 markers at one macro pin in `signoff_first`; 0 after the route ECO | `signoff_first`; router on run `routed` | open until the next whole run |
+| SLVT share | at most 32% of cells | 10.51% of 150,234 standard cells, final DEF | `make vt-share`, run `routed` (fa66807) | met |
+| routing | M1 to M7 signals, M8/M9 power; no router marker | 3 markers at one macro pin in `signoff_first`; 0 after the route ECO | `signoff_first`; router on run `routed` (fa66807) | open until the next whole run |
 | DRC, LVS | as a stock ASAP7 block | LVS passed; DRC see `runs/signoff_first.rst` | `signoff_first` | see record |
-| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check`, run `routed` | met |
-| flops behind controllers | every tx and obs flop | 27,250 register clock pins, 0 offenders, final netlist | `make controller-coverage`, run `routed` | met |
+| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check`, run `routed` (fa66807) | met |
+| flops behind controllers | every tx and obs flop | 27,250 register clock pins, 0 offenders, final netlist | `make controller-coverage`, run `routed` (fa66807) | met |
 | clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` | met |
 | four-state reset | no unknown control output after reset | pass, 4 runs | `make xcheck` | met on RTL |
-| cells | about 52,000 (estimate); sign-off bar 156,000 | 115,621 synthesized, 133,138 routed standard cells | `signoff_first` size check passed | under the bar |
+| cells | about 52,000 (estimate); sign-off bar 156,000 | 115,621 synthesized, 150,234 routed standard cells (23,518 hold buffers) | `signoff_first` size check passed | under the bar |
 | bands | 2 to 3, nearest 52,000 cells | 2 | `first_synthesis` (31a6813) | set |
 | carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` | met |
 | DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` | met |
