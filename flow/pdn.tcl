@@ -5,17 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Each supply has one strap per 10.8 um on M5 to M9. Widths and pitch come from the 3% drop
-# budget with bumps on a 50 um pitch.
+# Each supply has one strap per 10.8 um on M5 to M7 and one per 5.4 um on M8 and M9, which carry
+# no signals. Three M9 straps of each net then lie under every 16 um bump pad, and the top mesh
+# spreads a bump's current at half the resistance.
 set pitch 10.8
+set top_pitch 5.4
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $pitch -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $pitch -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $pitch -offset 5.4 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $pitch -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $pitch -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $top_pitch -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $top_pitch -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -4,9 +4,11 @@ import re
 import sys
 
 # BUMP LATTICES
-# One square lattice a supply, half a pitch apart. A bump feeds its net's M9 straps under its pad.
+# One square lattice a supply, half a pitch apart. A bump feeds its net's M9 straps under its pad,
+# each at points 3.2 um apart along the strap's run beneath the pad.
 PITCH = 50.0
 PAD = 16.0
+ALONG = (-6.4, -3.2, 0.0, 3.2, 6.4)
 ANCHOR = {"VDD": 15.0, "VSS": 40.0}
 
 
@@ -68,9 +70,9 @@ def main():
                     for x0, y0, x1, y1, width in straps[net]:
                         vertical = abs(x0 - x1) < 1e-6
                         if vertical and abs(x0 - x) <= PAD / 2.0 and min(y0, y1) <= y <= max(y0, y1):
-                            sources.append((round(x0, 3), y))
+                            sources.extend((round(x0, 3), y + d) for d in ALONG if min(y0, y1) <= y + d <= max(y0, y1))
                         elif not vertical and abs(y0 - y) <= PAD / 2.0 and min(x0, x1) <= x <= max(x0, x1):
-                            sources.append((x, round(y0, 3)))
+                            sources.extend((x + d, round(y0, 3)) for d in ALONG if min(x0, x1) <= x + d <= max(x0, x1))
                 x += PITCH
             y += PITCH
         if not sources:

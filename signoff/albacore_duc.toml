@@ -146,26 +146,125 @@ reason = "two lockup latches join chains across clock trees in shift: the pclk f
 # POWER
 # Each supply has bumps on its own 50 um lattice, the two lattices half a pitch apart and
 # anchored 15 um from the die's lower-left corner, with none over the notch. A bump feeds
-# every M9 strap of its net under its 16 um pad.
+# every M9 strap of its net under its 16 um pad, at five points 3.2 um apart along each.
 [power]
 mode = "func"
 corner = "SS"
 # Feed points written by scripts/bump_sources.py from the 263.52 um L outline.
 sources.VDD = [
-    ["M9", 11.88, 15], ["M9", 22.68, 15], ["M9", 65.88, 15], ["M9", 109.08, 15], ["M9", 119.88, 15],
-    ["M9", 163.08, 15], ["M9", 217.08, 15], ["M9", 11.88, 65], ["M9", 22.68, 65], ["M9", 65.88, 65],
-    ["M9", 109.08, 65], ["M9", 119.88, 65], ["M9", 163.08, 65], ["M9", 217.08, 65], ["M9", 11.88, 115],
-    ["M9", 22.68, 115], ["M9", 65.88, 115], ["M9", 109.08, 115], ["M9", 119.88, 115], ["M9", 163.08, 115],
-    ["M9", 217.08, 115], ["M9", 11.88, 165], ["M9", 22.68, 165], ["M9", 65.88, 165], ["M9", 109.08, 165],
-    ["M9", 119.88, 165], ["M9", 11.88, 215], ["M9", 22.68, 215], ["M9", 65.88, 215], ["M9", 109.08, 215],
-    ["M9", 119.88, 215]
+    ["M9", 9.18, 8.6], ["M9", 14.58, 8.6], ["M9", 19.98, 8.6], ["M9", 57.78, 8.6], ["M9", 63.18, 8.6],
+    ["M9", 68.58, 8.6], ["M9", 111.78, 8.6], ["M9", 117.18, 8.6], ["M9", 122.58, 8.6], ["M9", 160.38, 8.6],
+    ["M9", 165.78, 8.6], ["M9", 171.18, 8.6], ["M9", 208.98, 8.6], ["M9", 214.38, 8.6], ["M9", 219.78, 8.6],
+    ["M9", 9.18, 11.8], ["M9", 14.58, 11.8], ["M9", 19.98, 11.8], ["M9", 57.78, 11.8], ["M9", 63.18, 11.8],
+    ["M9", 68.58, 11.8], ["M9", 111.78, 11.8], ["M9", 117.18, 11.8], ["M9", 122.58, 11.8], ["M9", 160.38, 11.8],
+    ["M9", 165.78, 11.8], ["M9", 171.18, 11.8], ["M9", 208.98, 11.8], ["M9", 214.38, 11.8], ["M9", 219.78, 11.8],
+    ["M9", 9.18, 15], ["M9", 14.58, 15], ["M9", 19.98, 15], ["M9", 57.78, 15], ["M9", 63.18, 15],
+    ["M9", 68.58, 15], ["M9", 111.78, 15], ["M9", 117.18, 15], ["M9", 122.58, 15], ["M9", 160.38, 15],
+    ["M9", 165.78, 15], ["M9", 171.18, 15], ["M9", 208.98, 15], ["M9", 214.38, 15], ["M9", 219.78, 15],
+    ["M9", 9.18, 18.2], ["M9", 14.58, 18.2], ["M9", 19.98, 18.2], ["M9", 57.78, 18.2], ["M9", 63.18, 18.2],
+    ["M9", 68.58, 18.2], ["M9", 111.78, 18.2], ["M9", 117.18, 18.2], ["M9", 122.58, 18.2], ["M9", 160.38, 18.2],
+    ["M9", 165.78, 18.2], ["M9", 171.18, 18.2], ["M9", 208.98, 18.2], ["M9", 214.38, 18.2], ["M9", 219.78, 18.2],
+    ["M9", 9.18, 21.4], ["M9", 14.58, 21.4], ["M9", 19.98, 21.4], ["M9", 57.78, 21.4], ["M9", 63.18, 21.4],
+    ["M9", 68.58, 21.4], ["M9", 111.78, 21.4], ["M9", 117.18, 21.4], ["M9", 122.58, 21.4], ["M9", 160.38, 21.4],
+    ["M9", 165.78, 21.4], ["M9", 171.18, 21.4], ["M9", 208.98, 21.4], ["M9", 214.38, 21.4], ["M9", 219.78, 21.4],
+    ["M9", 9.18, 58.6], ["M9", 14.58, 58.6], ["M9", 19.98, 58.6], ["M9", 57.78, 58.6], ["M9", 63.18, 58.6],
+    ["M9", 68.58, 58.6], ["M9", 111.78, 58.6], ["M9", 117.18, 58.6], ["M9", 122.58, 58.6], ["M9", 160.38, 58.6],
+    ["M9", 165.78, 58.6], ["M9", 171.18, 58.6], ["M9", 208.98, 58.6], ["M9", 214.38, 58.6], ["M9", 219.78, 58.6],
+    ["M9", 9.18, 61.8], ["M9", 14.58, 61.8], ["M9", 19.98, 61.8], ["M9", 57.78, 61.8], ["M9", 63.18, 61.8],
+    ["M9", 68.58, 61.8], ["M9", 111.78, 61.8], ["M9", 117.18, 61.8], ["M9", 122.58, 61.8], ["M9", 160.38, 61.8],
+    ["M9", 165.78, 61.8], ["M9", 171.18, 61.8], ["M9", 208.98, 61.8], ["M9", 214.38, 61.8], ["M9", 219.78, 61.8],
+    ["M9", 9.18, 65], ["M9", 14.58, 65], ["M9", 19.98, 65], ["M9", 57.78, 65], ["M9", 63.18, 65],
+    ["M9", 68.58, 65], ["M9", 111.78, 65], ["M9", 117.18, 65], ["M9", 122.58, 65], ["M9", 160.38, 65],
+    ["M9", 165.78, 65], ["M9", 171.18, 65], ["M9", 208.98, 65], ["M9", 214.38, 65], ["M9", 219.78, 65],
+    ["M9", 9.18, 68.2], ["M9", 14.58, 68.2], ["M9", 19.98, 68.2], ["M9", 57.78, 68.2], ["M9", 63.18, 68.2],
+    ["M9", 68.58, 68.2], ["M9", 111.78, 68.2], ["M9", 117.18, 68.2], ["M9", 122.58, 68.2], ["M9", 160.38, 68.2],
+    ["M9", 165.78, 68.2], ["M9", 171.18, 68.2], ["M9", 208.98, 68.2], ["M9", 214.38, 68.2], ["M9", 219.78, 68.2],
+    ["M9", 9.18, 71.4], ["M9", 14.58, 71.4], ["M9", 19.98, 71.4], ["M9", 57.78, 71.4], ["M9", 63.18, 71.4],
+    ["M9", 68.58, 71.4], ["M9", 111.78, 71.4], ["M9", 117.18, 71.4], ["M9", 122.58, 71.4], ["M9", 160.38, 71.4],
+    ["M9", 165.78, 71.4], ["M9", 171.18, 71.4], ["M9", 208.98, 71.4], ["M9", 214.38, 71.4], ["M9", 219.78, 71.4],
+    ["M9", 9.18, 108.6], ["M9", 14.58, 108.6], ["M9", 19.98, 108.6], ["M9", 57.78, 108.6], ["M9", 63.18, 108.6],
+    ["M9", 68.58, 108.6], ["M9", 111.78, 108.6], ["M9", 117.18, 108.6], ["M9", 122.58, 108.6], ["M9", 160.38, 108.6],
+    ["M9", 165.78, 108.6], ["M9", 171.18, 108.6], ["M9", 208.98, 108.6], ["M9", 214.38, 108.6], ["M9", 219.78, 108.6],
+    ["M9", 9.18, 111.8], ["M9", 14.58, 111.8], ["M9", 19.98, 111.8], ["M9", 57.78, 111.8], ["M9", 63.18, 111.8],
+    ["M9", 68.58, 111.8], ["M9", 111.78, 111.8], ["M9", 117.18, 111.8], ["M9", 122.58, 111.8], ["M9", 160.38, 111.8],
+    ["M9", 165.78, 111.8], ["M9", 171.18, 111.8], ["M9", 208.98, 111.8], ["M9", 214.38, 111.8], ["M9", 219.78, 111.8],
+    ["M9", 9.18, 115], ["M9", 14.58, 115], ["M9", 19.98, 115], ["M9", 57.78, 115], ["M9", 63.18, 115],
+    ["M9", 68.58, 115], ["M9", 111.78, 115], ["M9", 117.18, 115], ["M9", 122.58, 115], ["M9", 160.38, 115],
+    ["M9", 165.78, 115], ["M9", 171.18, 115], ["M9", 208.98, 115], ["M9", 214.38, 115], ["M9", 219.78, 115],
+    ["M9", 9.18, 118.2], ["M9", 14.58, 118.2], ["M9", 19.98, 118.2], ["M9", 57.78, 118.2], ["M9", 63.18, 118.2],
+    ["M9", 68.58, 118.2], ["M9", 111.78, 118.2], ["M9", 117.18, 118.2], ["M9", 122.58, 118.2], ["M9", 160.38, 118.2],
+    ["M9", 165.78, 118.2], ["M9", 171.18, 118.2], ["M9", 208.98, 118.2], ["M9", 214.38, 118.2], ["M9", 219.78, 118.2],
+    ["M9", 9.18, 121.4], ["M9", 14.58, 121.4], ["M9", 19.98, 121.4], ["M9", 57.78, 121.4], ["M9", 63.18, 121.4],
+    ["M9", 68.58, 121.4], ["M9", 111.78, 121.4], ["M9", 117.18, 121.4], ["M9", 122.58, 121.4], ["M9", 160.38, 121.4],
+    ["M9", 165.78, 121.4], ["M9", 171.18, 121.4], ["M9", 208.98, 121.4], ["M9", 214.38, 121.4], ["M9", 219.78, 121.4],
+    ["M9", 9.18, 158.6], ["M9", 14.58, 158.6], ["M9", 19.98, 158.6], ["M9", 57.78, 158.6], ["M9", 63.18, 158.6],
+    ["M9", 68.58, 158.6], ["M9", 111.78, 158.6], ["M9", 117.18, 158.6], ["M9", 122.58, 158.6], ["M9", 9.18, 161.8],
+    ["M9", 14.58, 161.8], ["M9", 19.98, 161.8], ["M9", 57.78, 161.8], ["M9", 63.18, 161.8], ["M9", 68.58, 161.8],
+    ["M9", 111.78, 161.8], ["M9", 117.18, 161.8], ["M9", 122.58, 161.8], ["M9", 9.18, 165], ["M9", 14.58, 165],
+    ["M9", 19.98, 165], ["M9", 57.78, 165], ["M9", 63.18, 165], ["M9", 68.58, 165], ["M9", 111.78, 165],
+    ["M9", 117.18, 165], ["M9", 122.58, 165], ["M9", 9.18, 168.2], ["M9", 14.58, 168.2], ["M9", 19.98, 168.2],
+    ["M9", 57.78, 168.2], ["M9", 63.18, 168.2], ["M9", 68.58, 168.2], ["M9", 111.78, 168.2], ["M9", 117.18, 168.2],
+    ["M9", 122.58, 168.2], ["M9", 9.18, 171.4], ["M9", 14.58, 171.4], ["M9", 19.98, 171.4], ["M9", 57.78, 171.4],
+    ["M9", 63.18, 171.4], ["M9", 68.58, 171.4], ["M9", 111.78, 171.4], ["M9", 117.18, 171.4], ["M9", 122.58, 171.4],
+    ["M9", 9.18, 208.6], ["M9", 14.58, 208.6], ["M9", 19.98, 208.6], ["M9", 57.78, 208.6], ["M9", 63.18, 208.6],
+    ["M9", 68.58, 208.6], ["M9", 111.78, 208.6], ["M9", 117.18, 208.6], ["M9", 122.58, 208.6], ["M9", 9.18, 211.8],
+    ["M9", 14.58, 211.8], ["M9", 19.98, 211.8], ["M9", 57.78, 211.8], ["M9", 63.18, 211.8], ["M9", 68.58, 211.8],
+    ["M9", 111.78, 211.8], ["M9", 117.18, 211.8], ["M9", 122.58, 211.8], ["M9", 9.18, 215], ["M9", 14.58, 215],
+    ["M9", 19.98, 215], ["M9", 57.78, 215], ["M9", 63.18, 215], ["M9", 68.58, 215], ["M9", 111.78, 215],
+    ["M9", 117.18, 215], ["M9", 122.58, 215], ["M9", 9.18, 218.2], ["M9", 14.58, 218.2], ["M9", 19.98, 218.2],
+    ["M9", 57.78, 218.2], ["M9", 63.18, 218.2], ["M9", 68.58, 218.2], ["M9", 111.78, 218.2], ["M9", 117.18, 218.2],
+    ["M9", 122.58, 218.2], ["M9", 9.18, 221.4], ["M9", 14.58, 221.4], ["M9", 19.98, 221.4], ["M9", 57.78, 221.4],
+    ["M9", 63.18, 221.4], ["M9", 68.58, 221.4], ["M9", 111.78, 221.4], ["M9", 117.18, 221.4], ["M9", 122.58, 221.4]
 ]
 sources.VSS = [
-    ["M9", 38.88, 40], ["M9", 82.08, 40], ["M9", 92.88, 40], ["M9", 136.08, 40], ["M9", 146.88, 40],
-    ["M9", 190.08, 40], ["M9", 233.28, 40], ["M9", 244.08, 40], ["M9", 38.88, 90], ["M9", 82.08, 90],
-    ["M9", 92.88, 90], ["M9", 136.08, 90], ["M9", 146.88, 90], ["M9", 190.08, 90], ["M9", 233.28, 90],
-    ["M9", 244.08, 90], ["M9", 38.88, 140], ["M9", 82.08, 140], ["M9", 92.88, 140], ["M9", 38.88, 190],
-    ["M9", 82.08, 190], ["M9", 92.88, 190], ["M9", 38.88, 240], ["M9", 82.08, 240], ["M9", 92.88, 240]
+    ["M9", 33.48, 33.6], ["M9", 38.88, 33.6], ["M9", 44.28, 33.6], ["M9", 82.08, 33.6], ["M9", 87.48, 33.6],
+    ["M9", 92.88, 33.6], ["M9", 136.08, 33.6], ["M9", 141.48, 33.6], ["M9", 146.88, 33.6], ["M9", 184.68, 33.6],
+    ["M9", 190.08, 33.6], ["M9", 195.48, 33.6], ["M9", 233.28, 33.6], ["M9", 238.68, 33.6], ["M9", 244.08, 33.6],
+    ["M9", 33.48, 36.8], ["M9", 38.88, 36.8], ["M9", 44.28, 36.8], ["M9", 82.08, 36.8], ["M9", 87.48, 36.8],
+    ["M9", 92.88, 36.8], ["M9", 136.08, 36.8], ["M9", 141.48, 36.8], ["M9", 146.88, 36.8], ["M9", 184.68, 36.8],
+    ["M9", 190.08, 36.8], ["M9", 195.48, 36.8], ["M9", 233.28, 36.8], ["M9", 238.68, 36.8], ["M9", 244.08, 36.8],
+    ["M9", 33.48, 40], ["M9", 38.88, 40], ["M9", 44.28, 40], ["M9", 82.08, 40], ["M9", 87.48, 40],
+    ["M9", 92.88, 40], ["M9", 136.08, 40], ["M9", 141.48, 40], ["M9", 146.88, 40], ["M9", 184.68, 40],
+    ["M9", 190.08, 40], ["M9", 195.48, 40], ["M9", 233.28, 40], ["M9", 238.68, 40], ["M9", 244.08, 40],
+    ["M9", 33.48, 43.2], ["M9", 38.88, 43.2], ["M9", 44.28, 43.2], ["M9", 82.08, 43.2], ["M9", 87.48, 43.2],
+    ["M9", 92.88, 43.2], ["M9", 136.08, 43.2], ["M9", 141.48, 43.2], ["M9", 146.88, 43.2], ["M9", 184.68, 43.2],
+    ["M9", 190.08, 43.2], ["M9", 195.48, 43.2], ["M9", 233.28, 43.2], ["M9", 238.68, 43.2], ["M9", 244.08, 43.2],
+    ["M9", 33.48, 46.4], ["M9", 38.88, 46.4], ["M9", 44.28, 46.4], ["M9", 82.08, 46.4], ["M9", 87.48, 46.4],
+    ["M9", 92.88, 46.4], ["M9", 136.08, 46.4], ["M9", 141.48, 46.4], ["M9", 146.88, 46.4], ["M9", 184.68, 46.4],
+    ["M9", 190.08, 46.4], ["M9", 195.48, 46.4], ["M9", 233.28, 46.4], ["M9", 238.68, 46.4], ["M9", 244.08, 46.4],
+    ["M9", 33.48, 83.6], ["M9", 38.88, 83.6], ["M9", 44.28, 83.6], ["M9", 82.08, 83.6], ["M9", 87.48, 83.6],
+    ["M9", 92.88, 83.6], ["M9", 136.08, 83.6], ["M9", 141.48, 83.6], ["M9", 146.88, 83.6], ["M9", 184.68, 83.6],
+    ["M9", 190.08, 83.6], ["M9", 195.48, 83.6], ["M9", 233.28, 83.6], ["M9", 238.68, 83.6], ["M9", 244.08, 83.6],
+    ["M9", 33.48, 86.8], ["M9", 38.88, 86.8], ["M9", 44.28, 86.8], ["M9", 82.08, 86.8], ["M9", 87.48, 86.8],
+    ["M9", 92.88, 86.8], ["M9", 136.08, 86.8], ["M9", 141.48, 86.8], ["M9", 146.88, 86.8], ["M9", 184.68, 86.8],
+    ["M9", 190.08, 86.8], ["M9", 195.48, 86.8], ["M9", 233.28, 86.8], ["M9", 238.68, 86.8], ["M9", 244.08, 86.8],
+    ["M9", 33.48, 90], ["M9", 38.88, 90], ["M9", 44.28, 90], ["M9", 82.08, 90], ["M9", 87.48, 90],
+    ["M9", 92.88, 90], ["M9", 136.08, 90], ["M9", 141.48, 90], ["M9", 146.88, 90], ["M9", 184.68, 90],
+    ["M9", 190.08, 90], ["M9", 195.48, 90], ["M9", 233.28, 90], ["M9", 238.68, 90], ["M9", 244.08, 90],
+    ["M9", 33.48, 93.2], ["M9", 38.88, 93.2], ["M9", 44.28, 93.2], ["M9", 82.08, 93.2], ["M9", 87.48, 93.2],
+    ["M9", 92.88, 93.2], ["M9", 136.08, 93.2], ["M9", 141.48, 93.2], ["M9", 146.88, 93.2], ["M9", 184.68, 93.2],
+    ["M9", 190.08, 93.2], ["M9", 195.48, 93.2], ["M9", 233.28, 93.2], ["M9", 238.68, 93.2], ["M9", 244.08, 93.2],
+    ["M9", 33.48, 96.4], ["M9", 38.88, 96.4], ["M9", 44.28, 96.4], ["M9", 82.08, 96.4], ["M9", 87.48, 96.4],
+    ["M9", 92.88, 96.4], ["M9", 136.08, 96.4], ["M9", 141.48, 96.4], ["M9", 146.88, 96.4], ["M9", 184.68, 96.4],
+    ["M9", 190.08, 96.4], ["M9", 195.48, 96.4], ["M9", 233.28, 96.4], ["M9", 238.68, 96.4], ["M9", 244.08, 96.4],
+    ["M9", 33.48, 133.6], ["M9", 38.88, 133.6], ["M9", 44.28, 133.6], ["M9", 82.08, 133.6], ["M9", 87.48, 133.6],
+    ["M9", 92.88, 133.6], ["M9", 33.48, 136.8], ["M9", 38.88, 136.8], ["M9", 44.28, 136.8], ["M9", 82.08, 136.8],
+    ["M9", 87.48, 136.8], ["M9", 92.88, 136.8], ["M9", 33.48, 140], ["M9", 38.88, 140], ["M9", 44.28, 140],
+    ["M9", 82.08, 140], ["M9", 87.48, 140], ["M9", 92.88, 140], ["M9", 33.48, 143.2], ["M9", 38.88, 143.2],
+    ["M9", 44.28, 143.2], ["M9", 82.08, 143.2], ["M9", 87.48, 143.2], ["M9", 92.88, 143.2], ["M9", 33.48, 146.4],
+    ["M9", 38.88, 146.4], ["M9", 44.28, 146.4], ["M9", 82.08, 146.4], ["M9", 87.48, 146.4], ["M9", 92.88, 146.4],
+    ["M9", 33.48, 183.6], ["M9", 38.88, 183.6], ["M9", 44.28, 183.6], ["M9", 82.08, 183.6], ["M9", 87.48, 183.6],
+    ["M9", 92.88, 183.6], ["M9", 33.48, 186.8], ["M9", 38.88, 186.8], ["M9", 44.28, 186.8], ["M9", 82.08, 186.8],
+    ["M9", 87.48, 186.8], ["M9", 92.88, 186.8], ["M9", 33.48, 190], ["M9", 38.88, 190], ["M9", 44.28, 190],
+    ["M9", 82.08, 190], ["M9", 87.48, 190], ["M9", 92.88, 190], ["M9", 33.48, 193.2], ["M9", 38.88, 193.2],
+    ["M9", 44.28, 193.2], ["M9", 82.08, 193.2], ["M9", 87.48, 193.2], ["M9", 92.88, 193.2], ["M9", 33.48, 196.4],
+    ["M9", 38.88, 196.4], ["M9", 44.28, 196.4], ["M9", 82.08, 196.4], ["M9", 87.48, 196.4], ["M9", 92.88, 196.4],
+    ["M9", 33.48, 233.6], ["M9", 38.88, 233.6], ["M9", 44.28, 233.6], ["M9", 82.08, 233.6], ["M9", 87.48, 233.6],
+    ["M9", 92.88, 233.6], ["M9", 33.48, 236.8], ["M9", 38.88, 236.8], ["M9", 44.28, 236.8], ["M9", 82.08, 236.8],
+    ["M9", 87.48, 236.8], ["M9", 92.88, 236.8], ["M9", 33.48, 240], ["M9", 38.88, 240], ["M9", 44.28, 240],
+    ["M9", 82.08, 240], ["M9", 87.48, 240], ["M9", 92.88, 240], ["M9", 33.48, 243.2], ["M9", 38.88, 243.2],
+    ["M9", 44.28, 243.2], ["M9", 82.08, 243.2], ["M9", 87.48, 243.2], ["M9", 92.88, 243.2], ["M9", 33.48, 246.4],
+    ["M9", 38.88, 246.4], ["M9", 44.28, 246.4], ["M9", 82.08, 246.4], ["M9", 87.48, 246.4], ["M9", 92.88, 246.4]
 ]
 
 # COVERAGE EXCLUSIONS
