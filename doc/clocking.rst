@@ -117,7 +117,8 @@ The own clock tree check (``make clock-tree``, ``scripts/check_clock_tree.tcl``)
 reads the final DEF and SPEF in each mode at SS and FF and measures each
 controller's tree alone, registers and macro clock pins together. Insertion
 is the latest arrival with the 5% late derate, skew the spread without it.
-On the routed design (run ``routed`` in ``runs/``) at SS:
+On the routed design of the whole sign-off run ``signoff_frozen`` in ``runs/``
+(commit ``4482ddb``) at SS:
 
 .. list-table::
    :header-rows: 1
@@ -128,35 +129,43 @@ On the routed design (run ``routed`` in ``runs/``) at SS:
      - skew (ps)
    * - func, capture
      - tx_clk
-     - 343.1
-     - 42.2 to 43.1
+     - 343.9 to 345.2
+     - 43.9 to 45.9
    * - func, capture
      - obs_clk
-     - 265.0
-     - 38.4 to 39.4
+     - 263.3
+     - 34.7 to 35.8
    * - func
      - pclk
-     - 178.5
-     - 17.5
+     - 177.7
+     - 13.7
    * - shift
      - scan_clk through the tx controller
-     - 367.1
-     - 45.1
+     - 365.8
+     - 46.0
    * - shift
      - scan_clk through the obs controller
-     - 270.2
-     - 35.6
+     - 266.0
+     - 31.0
    * - shift, capture
      - scan_clk through the pclk test mux
-     - 150.3
-     - 20.3
+     - 147.4
+     - 16.5
 
-Every figure meets 350 ps and 80 ps except the tx tree in shift, 17 ps over.
-In a worst shift path of the routed trial before it (``runs/scan_feed.rst``),
+Every figure meets 350 ps and 80 ps except the tx tree in shift, 16 ps over
+(17 ps on the layout of run ``routed``, commit ``fa66807``). In a worst shift path of the routed trial before it (``runs/scan_feed.rst``),
 the ``scan_clk`` feed took 84 ps from the pin to the tx controller's output,
 against 90 ps for the feed and the controller in the budget, and the tree
 below it nine buffer levels of 24 to 39 ps each, 245 ps against 240 ps. At FF
-every tree is under 237 ps of insertion and 31 ps of skew.
+every tree is under 235 ps of insertion and 34 ps of skew.
+
+The tree builder reports path depths of 10 to 13 buffers for the 24,825 tx
+sinks, with 1,036 leaf buffers and, above them, a tree that splits in two or
+three at each level and repeats along the long wires. The plan's 240 ps
+assumed M6 and M7 trunks; the builder sizes the tree with M5's wire values and
+leaves the layer to the router. A trunk of fixed buffers on M6 and M7 down to
+the leaf clusters, with the builder run on the leaf nets below it, is the
+next step for the shift figure; it was not tried.
 
 Resets
 ------

@@ -275,9 +275,10 @@ The static drop is judged at the slow corner in mission mode. The supplies
 are fed at bump sites, an assumption of the integration. Each supply has
 bumps on its own 50 um lattice, the two lattices half a pitch apart and
 anchored 15 um from the die's lower-left corner. Each bump feeds the M9
-straps of its net under a 16 um pad. The coordinates follow the power grid's
-strap positions, which count from the core origin, and must be checked again
-when the outline is frozen.
+straps of its net under a 16 um pad, at five points 3.2 um apart along each
+strap. The coordinates follow the power grid's strap positions, which count
+from the core origin; ``scripts/bump_sources.py`` writes them from the final
+DEF, and they are written again whenever the grid changes.
 
 What was run
 ------------

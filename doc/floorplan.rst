@@ -188,11 +188,11 @@ controller just inside the inner corner, below ``tx_clk``, and the obs controlle
 Power grid
 ----------
 
-The grid has the kit's M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh. Every strap
-layer has one VDD and one VSS strap per 10.8 um, with widths of 0.12 um on M5, 0.288 um on M6,
-0.544 um on M7 and 1.6 um on M8 and M9. The mesh's M9 straps are the supply pins. Over each macro
-a grid of its own puts M5 straps every 2.16 um across the macro's M4 rails and joins them to M6.
-Signals keep to M1 to M7.
+The grid has the kit's M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh. M5 to M7
+have one VDD and one VSS strap per 10.8 um, and M8 and M9, which carry no signals, one per
+5.4 um. Widths are 0.12 um on M5, 0.288 um on M6, 0.544 um on M7 and 1.6 um on M8 and M9. The
+mesh's M9 straps are the supply pins. Over each macro a grid of its own puts M5 straps every
+2.16 um across the macro's M4 rails and joins them to M6. Signals keep to M1 to M7.
 
 The pitch follows from the limit of 3% static drop per rail. We take a power density of
 1.6 W/mm2 over the block, which covers the 1.5 mW of each 256x128 macro and the 1.0 mW of each
@@ -202,8 +202,9 @@ carries :math:`I_b = J \cdot (50\ \mu m)^2 = 5.7` mA.
 
 Sheet resistances are 0.401 ohm/sq on M7 to M9, 0.380 on M6, 0.463 on M5, 0.832 on M2 and 1.268
 on M1. With straps of width w every p, a layer conducts along its direction like a sheet of
-:math:`R_{eff} = \rho\, p / w`, which is 2.71 ohm/sq for M8 and M9 at 1.6 um every 10.8 um. A
-uniformly loaded sheet fed at points on a square lattice of pitch P drops by about
+:math:`R_{eff} = \rho\, p / w`, which is 1.35 ohm/sq for M8 and M9 at 1.6 um every 5.4 um
+(2.71 at the first grid's 10.8 um). A uniformly loaded sheet fed at points on a square lattice
+of pitch P drops by about
 
 .. math::
 
@@ -211,7 +212,8 @@ uniformly loaded sheet fed at points on a square lattice of pitch P drops by abo
    \qquad R_c = P / \sqrt{\pi}
 
 from a feed of radius a to the farthest point. With a single feed point on a strap
-(a = 0.8 um) that is 7.5 mV, and with a 16 um pad (a = 8 um) it is 1.9 mV.
+(a = 0.8 um) that is 3.8 mV, and with a 16 um pad (a = 8 um) it is 0.9 mV. Each pad lies over
+three M9 straps of its net, and the feed points follow each strap for the pad's length.
 
 Each strap layer below is fed by the one above every 10.8 um and carries the current of the
 10.8 um band that it serves, so its drop is :math:`I' R' p^2 / 8`:
@@ -240,11 +242,16 @@ Each strap layer below is fed by the one above every 10.8 um and carries the cur
      - 6.2e-7
      - 0.25
 
-The total is 9.9 mV, 1.4% of the supply, with single feed points. That leaves about half of the
-budget for a power figure above the estimate. Doubling the pitch to 21.6 um would bring the
-mesh alone to 15 mV and the M5 straps to 5.6 mV, about 3%, so 10.8 um is kept. The figure is an
-estimate until the workload power of the routed block is known, and the macros' power rests on
-their typical views only.
+The estimate leaves out the vias, 17.2 ohm a cut from V1 to V3, 11.8 on V4 and V5, 8.2 on V6
+and V7 and 6.3 on V8 and V9 in the sign-off extraction, and it spreads the macros' power over
+the block. The first whole sign-off run (``runs/signoff_first.rst``) measured 7.2% on VDD at
+the register-file macros with the first grid, M8 and M9 at 10.8 um and one feed point a strap,
+and 3 to 3.5% at the cells of the lower-right quarter, where each pad covered a single strap.
+The denser mesh and the pad-length feeds answer the second. The first rests on the macros'
+power: sign-off counts each macro at its kit Liberty's placeholder energies plus the figure of
+the specification, 4.3 mW for a 256x128 macro and 5.8 to 6.5 mW for a register file, and the
+current of a register file reaches the mesh through the M6 straps over it, 3.5 mA in each.
+``runs/signoff_frozen.rst`` has the figures of the grid as built.
 
 The grid needs two settings that the stock one does not. Vias between M6 and M7 take a cut pitch
 of 0.078 um and those between M8 and M9 one of 0.114 um, which keeps the default arrays within

@@ -47,10 +47,10 @@ Diagnosis and fixes
 * ir: the median cell dropped 1.6%, the worst 1% of cells more than 3.3% and the worst cell 5.0%, and
   the register-file macros 7.2%. The power density of the workload, 96.8 mW
   over the L's 0.052 mm2 or 1.9 W/mm2, is above the 1.6 W/mm2 that the grid
-  was sized for, and the sizing left out via resistance. No change to the grid
-  was made in this session; the item stays open.
+  was sized for, and the sizing left out via resistance. The grid was changed
+  afterwards (``signoff_frozen.rst``).
 * record: no run with ``--record`` has been made.
 
 Not judged here: DRC ran the deck on 146 of the die's 729 windows, as the
 command draws them; the other windows were not checked. The own checks were
-run apart (``own_checks.rst``).
+run apart; their figures are in ``routed.rst`` and ``signoff_frozen.rst``.
