@@ -91,9 +91,19 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 34 router (notch pins), 0 other
      - 24,669
 
+   * - ``signoff_frozen``
+     - 4482ddb
+     - whole sign-off run, ``--record``
+     - 0 (worst +25.2)
+     - 0
+     - +21.3 (worst, all modes)
+     - 
+     - 0 router; DRC passed (146 windows)
+     - 24,669
+
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by
-``make routed-picture`` from the final DEF of the ``routed`` row. From
+``make routed-picture`` from the final DEF of the ``signoff_frozen`` row. From
 ``first_route`` on, WNS and TNS are the flow's final report at SS with
 extracted parasitics, and hold is judged by the sign-off run where one was
 made.

@@ -55,7 +55,52 @@ below M8 changed.
 Whole run on ``4482ddb``
 ------------------------
 
-RESULTS
+The run took 3 h 53 min at ``-j 3`` (the CI run went beside it for 35
+minutes), most of it in DRC, the mutants and the gate-level bench. Verdict::
+
+    SIGNOFF FAIL albacore_duc (not signed off): 26 passed; failed: rtl; open: ir;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.025168 hold_slack_ns=0.021261 power_mw=98.136
+      cell_area_um2=22586 wire_length_um=7.6064e+05 timed_endpoints=1.9519e+05 exceptions=62
+
+Passed: lock, size, placement, structure, design, lvs, grid, crossings,
+bench (15 of 15), equiv, macros, coverage (99.70% of lines, 99.47% of
+branches), power, electrical, parasitics, slack (every mode at SS, TT and
+FF), corners, routing (no marker, open or short), gatesim (18 of 18),
+clocks, exceptions, sdc, constrained, drc, mutants, goals. ``record`` wrote
+17 figures to ``runs/signoff.csv`` and compared none.
+
+Open and failed::
+
+    FAIL  rtl   fail registers: 954 of 18274 registers' next states differ from the RTL:
+                gen_band[0].u_basis_generator.u_decimator.gen_vector[0].high_term_n[0], ...
+                note: 9064 registers of the RTL have no partner:
+                gen_band[0].u_basis_generator.u_decimator.gen_integrator[0].ring[3][110], ...
+    OPEN  ir    fail drop/VDD: 5.0206 % (at most 3), 31.6 mV at u_carrier_delay.u_buffer.u_macro
+
+* rtl: the subset on ``395771a`` passed this check with the same RTL, the
+  same synthesis and the same register names (the decimators'
+  ``high_term_n`` flops keep their RTL names in both netlists), with 1,372 of
+  83,400 compare points resting on random runs. Here the check paired none of
+  the decimators' integrator rings, whose registers synthesis renamed, and
+  the random runs found the ``high_term_n`` next states different. The same
+  run's equiv check passed (final netlist against the synthesized one), and
+  the flow's equivalence proof of the placed netlist against the RTL passed
+  in CI on ``b26750a``. The row stays open; listing the decimators under
+  ``[[retimed]]`` is the next step and has not been run.
+* ir: VDD 5.02% at the carrier delay register file and 4.10% at band 1's P
+  matrix; VSS 2.62%. Five cells beside the carrier delay macro drop more than
+  3% (3.09% at most). The macros are counted at 48.5 of the 98.1 mW, as
+  above.
+
+Notes of the run: DRC ran the deck on 146 of the die's 729 windows, and
+118,443 markers in 16 rules that stock blocks break too were not judged;
+LVS traced metal and vias to the cells' pins, with no device extraction and
+the macros as their LEF pins. Mutant survivors: of all 30, three
+(``basis_products.sv:230``, ``apb_regs.sv:87``, ``rls_divider.sv:48``); of the
+20 in control logic, five (``handshake_target.sv:44`` and ``:50``,
+``rls_sequencer.sv:1063``, ``obs_link.sv:79``, ``rls_band_control.sv:157``).
+The bars of 26 and 14 are met; the survivors have no better test yet.
 
 Figures before and after the grid change:
 
@@ -67,8 +112,8 @@ VSS drop, worst (carrier delay macro)            4.81%        2.62%
 VDD drop, median instance                        1.61%        0.53%
 VDD drop, 99th percentile of instances           3.37%        1.21%
 instances over 3% on VDD, macros aside           14,226       5
-setup slack, worst over modes and corners        +14.4 ps     SETUP
-hold slack, worst over modes and corners         +19.3 ps     HOLD
+setup slack, worst over modes and corners        +14.4 ps     +25.2 ps
+hold slack, worst over modes and corners         +19.3 ps     +21.3 ps
 standard cells in the final DEF                  149,807      149,117
 SLVT share                                       9.56%        10.65%
 ===============================================  ===========  ===========

@@ -12,42 +12,48 @@ the upper-right quarter to the SerDes.
 
 ![Routed cell density, macros in blue](runs/routed.png)
 
-The picture is the routed design of run `routed` (cell density per square
-micron, with the tree, repair and filler cells).
+The picture is the routed design of run `signoff_frozen` (cell density per
+square micron, with the tree, repair and filler cells).
 
 **Status: not signed off.** The RTL is frozen and the design is routed to GDS
 on the frozen outline, an L in a 263.52 um box (69,443 um2 as a bounding box,
-derived in `doc/floorplan.rst`). A whole sign-off run in all three modes at
-SS and FF has been made; what it and the project's own checks found open is
-listed below and in `signoff/pending`.
+derived in `doc/floorplan.rst`). The whole sign-off run `signoff_frozen` on
+commit 4482ddb, all three modes at SS, TT and FF, passed 26 checks and ended
+`SIGNOFF FAIL` on two: the RTL comparison, which paired none of the basis
+decimators' renamed registers, and the static drop on VDD at the
+register-file macros (5.0% against 3%). The shift-mode insertion delay of the
+tx tree, 16 ps over, is open in the project's own clock tree check. All three
+are listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted | whole sign-off run `signoff_first` (44517c6 tree, d0d878a layout) | met |
-| hold | met at SS and FF, all modes | one miss, -0.6 ps in shift at FF (obs_data_i[11]), of 55,744 endpoints | `signoff_first` | open; fixed in the layout constraints since, to be confirmed |
-| insertion delay | at most 350 ps from each pin, every mode, SS, derated | func and capture tx 343.1 ps, obs 265.0, pclk 178.5; shift through the tx controller 367.1 | `make clock-tree`, run `routed` (fa66807) | open: shift tx 17 ps over after three attempts |
-| skew | at most 80 ps per domain | at most 45.1 ps in every tree, mode and corner | `make clock-tree`, run `routed` (fa66807) | met |
-| static IR drop | at most 3% per rail, workload activity | VDD 7.22% (45.5 mV), VSS 4.79% (30.2 mV), worst at the register-file macros; median cell 1.6% | `signoff_first` | open |
-| utilization | 53% starting, over the L | 52.6% at the floorplan, 54.1% placed | `make floorplan-check`, run `routed` (fa66807) | met |
+| clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted; worst slack +25.2 ps | whole sign-off run `signoff_frozen` (4482ddb) | met |
+| hold | met at SS and FF, all modes | met in every mode and corner; worst slack +21.3 ps | `signoff_frozen` (4482ddb) | met |
+| insertion delay | at most 350 ps from each pin, every mode, SS, derated | func and capture tx 343.9 to 345.2 ps, obs 263.3, pclk 177.7; shift through the tx controller 365.8 | `make clock-tree` on the layout of `signoff_frozen` (4482ddb) | open: shift tx 16 ps over |
+| skew | at most 80 ps per domain | at most 46.0 ps in every tree, mode and corner | `make clock-tree`, `signoff_frozen` layout (4482ddb) | met |
+| static IR drop | at most 3% per rail, workload activity | VDD 5.02% (31.6 mV) at the carrier delay macro, VSS 2.62%; median instance 0.53% on VDD, 5 cells over 3% | `signoff_frozen` (4482ddb) | open on VDD at the register-file macros |
+| utilization | 53% starting, over the L | 52.6% at the floorplan, 54.1% placed | `make floorplan-check`, `signoff_frozen` layout (4482ddb) | met |
 | die area | from 53% at RTL freeze | 263.52 um box, 69,443 um2 bounding box, 52,082 um2 L | `doc/floorplan.rst` | frozen |
-| SLVT share | at most 32% of cells | 10.51% of 150,234 standard cells, final DEF | `make vt-share`, run `routed` (fa66807) | met |
-| routing | M1 to M7 signals, M8/M9 power; no router marker | 3 markers at one macro pin in `signoff_first`; 0 after the route ECO | `signoff_first`; router on run `routed` (fa66807) | open until the next whole run |
-| DRC, LVS | as a stock ASAP7 block | LVS passed; DRC see `runs/signoff_first.rst` | `signoff_first` | see record |
-| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check`, run `routed` (fa66807) | met |
-| flops behind controllers | every tx and obs flop | 27,250 register clock pins, 0 offenders, final netlist | `make controller-coverage`, run `routed` (fa66807) | met |
+| SLVT share | at most 32% of cells | 10.65% of 149,117 standard cells, final DEF | `make vt-share`, `signoff_frozen` layout (4482ddb) | met |
+| routing | M1 to M7 signals, M8/M9 power; no router marker | no marker, open or short; signals on M2 to M7 | `signoff_frozen` (4482ddb) | met |
+| DRC, LVS | as a stock ASAP7 block | DRC passed on the 146 of 729 windows that the command draws; LVS passed (metal and vias traced to cell pins, no devices) | `signoff_frozen` (4482ddb) | met where run |
+| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check`, `signoff_frozen` layout (4482ddb) | met |
+| flops behind controllers | every tx and obs flop | 27,250 register clock pins, 0 offenders, final netlist | `make controller-coverage`, `signoff_frozen` layout (4482ddb) | met |
 | clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` | met |
 | four-state reset | no unknown control output after reset | pass, 4 runs | `make xcheck` | met on RTL |
-| cells | about 52,000 (estimate); sign-off bar 156,000 | 115,621 synthesized, 150,234 routed standard cells (23,518 hold buffers) | `signoff_first` size check passed | under the bar |
+| cells | about 52,000 (estimate); sign-off bar 156,000 | 115,621 synthesized, 149,117 routed standard cells (22,858 hold buffers) | `signoff_frozen` size check passed | under the bar |
 | bands | 2 to 3, nearest 52,000 cells | 2 | `first_synthesis` (31a6813) | set |
 | carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` | met |
 | DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` | met |
 | RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` | met |
-| testbench | every run passes | 9 of 9 runs, 15 of 15 items | `signoff_first` | met |
-| coverage | 90% of lines and branches | 99.70% lines, 99.47% branches, one exclusion | `signoff_first` | met |
-| mutants | 26 of 30, 14 of 20 in control logic | see `runs/signoff_first.rst` | `signoff_first` | see record |
-| sign-off | `SIGNOFF PASS` | not passed | `signoff_first` | not signed off |
+| testbench | every run passes | 15 of 15 items on RTL; 18 of 18 gate-level items | `signoff_frozen` (4482ddb) | met |
+| coverage | 90% of lines and branches | 99.70% lines, 99.47% branches, one exclusion | `signoff_frozen` (4482ddb) | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic; survivors listed in `runs/signoff_frozen.rst` | `signoff_frozen` (4482ddb) | met |
+| power | workload activity (no limit) | 98.1 mW, of which 48.5 mW in the macros (kit Liberty energies plus the limits' macro figures) | `signoff_frozen` (4482ddb) | recorded |
+| netlist against RTL | final netlist equal to the RTL | equiv passed (final against synthesized netlist); rtl failed: 954 next states of the basis decimators, whose 9,064 renamed ring registers found no partner (passed on the 395771a layout) | `signoff_frozen` (4482ddb) | open |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 passed; failed rtl; open ir | `signoff_frozen` (4482ddb) | not signed off |
 
 The locked limits plan 104,000 cells, twice the specification's estimate of
 52,000; the size check is held to 1.5 times the locked figure. The design
