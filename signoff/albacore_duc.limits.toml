@@ -9,6 +9,8 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The specification's assumed power of each macro. Sign-off adds it to the kit Liberty's own
+# energies, so the drop is judged at more than the specification's figure, never less.
 [power]
 macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeregfile_128x64 = 1.0
@@ -78,3 +80,10 @@ max = 512
 [[goal]]
 figure = "bench_rls_update_cycles_per_band"
 max = 256
+
+# OUTLINE
+# Fixed at RTL freeze: the L in a 263.52 um square box, from 53% starting utilization of the
+# frozen netlist's cells, their scan growth and the nine macros. The figure is the bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 69443
