@@ -42,7 +42,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $design -parameter NUM_BANDS=$::env(NUM_BANDS) {*}$::env(SYNTH_FILES)
+# Bits of unpacked arrays are named by first index and bit (ring[3][110]), as the sign-off
+# reader names them, so the decimators' ring registers pair by name and not by matching.
+read_rtl -arrays bits -top $design -parameter NUM_BANDS=$::env(NUM_BANDS) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # An always-enabled clock gate would otherwise be dissolved.
