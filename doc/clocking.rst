@@ -76,6 +76,25 @@ The wrappers instantiate kit cells, so synthesis keeps the clock path as drawn.
      - one sync_cell with its input tied high, and a bypass mux
      - asynchronous assertion, release on the second edge
 
+Macro clock gates
+-----------------
+
+Each macro clock pin sits behind a clock gate of its own in the memory
+wrapper (``u_clock_gate`` in ``sram_256x128``, ``u_write_gate`` and
+``u_read_gate`` in the register file wrappers), opened by that port's enable.
+Nine macros have 14 clock pins, so there are 14 such gates. They were added
+after the RTL freeze because the kit's Liberty charges a macro's energy to
+every clock edge at its pins, enabled or not (see the specification,
+Memories). The gates sit between the controller's tree and the macro, so the
+macros stay behind their controllers and count as sinks of the controller
+coverage and clock tree checks. The test enable of each gate is tied low:
+the macros are not in the scan chains, and in shift their clock follows the
+port enable like any other clock gate's.
+
+The gate adds its own delay to the macro's clock path. The tree builder
+balances the gate's output pin against the registers as it does for the
+other gates, and the macros' read paths are timed from the gated clock.
+
 Insertion delay
 ---------------
 

@@ -471,6 +471,30 @@ The closed-loop convergence, the term shifts and the loop-correction scaling
 are shown by the reference model and by the testbench's workload run. Both
 state their figures.
 
+Memories
+--------
+
+Every memory is a kit macro behind a wrapper of its own.
+
+=====================  ======================  ====  ===========================  ============
+memory                 macro                   per   ports and clocks             access rate
+=====================  ======================  ====  ===========================  ============
+basis history A and B  fakeram_256x128         band  one read-write port, tx      written once per band sample, read for RLS updates
+error buffer           fakeregfile_128x64      band  write obs, read tx           written once per band sample, read for RLS updates
+correlation matrix P   fakeregfile_64x64       band  write tx, read tx            read and written during each update
+carrier delay          fakeregfile_128x64      one   write tx, read tx            one write and one read per carrier beat
+=====================  ======================  ====  ===========================  ============
+
+Each wrapper passes a port's clock to the macro through a clock gate that the
+port's enable opens, so a macro sees a clock edge only in a cycle that reads
+or writes it. The reason is the macro models' power. The kit's Liberty puts
+the macro's energy on its clock pins, for each rising and each falling edge
+with no condition on the enables, so an ungated macro is charged as if it
+were accessed every cycle. In the sign-off power report of the frozen layout
+the nine macros took 48.5 of 98.1 mW. The gate leaves the function as it was,
+since a macro with its enable low neither writes nor changes its read data.
+The enable already met the macro's own setup, and it now meets the gate's.
+
 RTL freeze
 ----------
 
@@ -478,7 +502,9 @@ The RTL is frozen. A change to it from here on needs a reason from a report, a
 review or a failing test, and its commit names that reason. The last change
 before the freeze gave each pi and k entry of the RLS sequencer a register of
 its own, because the sign-off RTL reader could not map arrays whose entries
-were written on different gated clocks.
+were written on different gated clocks. The first change after the freeze
+gated each macro port's clock with its enable (see Memories above), because
+of the sign-off power report.
 
 The outline was fixed at the freeze from the measured cell and macro area:
 53% starting utilization over the core's L gives an L in a bounding box of

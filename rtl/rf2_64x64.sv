@@ -10,13 +10,32 @@ module rf2_64x64 (
   output logic [63:0] read_data
 );
 
+  // Each clock pin of the macro draws its energy on every edge, enabled or not, so each port's
+  // clock only reaches it in cycles that use that port.
+  logic macro_write_clk;
+  logic macro_read_clk;
+
+  clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (write_clk),
+    .wclk      (macro_write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (read_clk),
+    .rclk      (macro_read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data)

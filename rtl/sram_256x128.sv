@@ -8,8 +8,19 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
+  // The macro's clock pin draws its energy on every edge, enabled or not, so the clock only
+  // reaches it in cycles that access it.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
