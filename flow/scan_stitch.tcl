@@ -190,7 +190,8 @@ proc free_port_net {net} {
 # phase, which covers the skew between the two trees in shift. It stands beside the flop after
 # the crossing, so the long wire, if any, is the one into the latch.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set out_gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_mode_net [port_net scan_mode]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-16s %7s %8s %9s  %s" chain trees length lockups wire_um "head / tail"]
 set index 0
@@ -232,10 +233,13 @@ foreach chain $chains {
 
   set out_net [port_net "scan_out\[$index\]"]
   free_port_net $out_net
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
-  place_beside $buffer $last
+  # Outside scan mode the pin reads low, as in the RTL, and not the last flop's data, which has
+  # no reset and would leave the pin unknown after reset.
+  set out_gate [odb::dbInst_create $block $out_gate_master scan_out_gate_$index]
+  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm B] connect $scan_mode_net
+  [$out_gate findITerm Y] connect $out_net
+  place_beside $out_gate $last
 
   set head_name [[lindex $chain 0 1] getName]
   set tail_name [$last getName]

@@ -7,6 +7,7 @@ SCAN_FLOP = re.compile(r'^SDF([HL])x\d+_ASAP7_75t_\w+$')
 LOCKUP_LATCH = re.compile(r'^DLLx\d+_ASAP7_75t_\w+$')
 BUFFER = re.compile(r'^(BUF|HB)\w*_ASAP7_75t_\w+$')
 INVERTER = re.compile(r'^(INV|CKINV)\w*_ASAP7_75t_\w+$')
+AND_GATE = re.compile(r'^AND2x\d+_ASAP7_75t_\w+$')
 
 TOKEN = re.compile(r"""\s*(?:
     (?P<escaped>\\\S+)
@@ -197,6 +198,24 @@ def plain(name):
 
 
 # TRACE
+def buffered_copies(netlist, port):
+    copies = {port}
+    frontier = [port]
+    while frontier:
+        current = frontier.pop()
+        for alias in netlist.aliases.get(current, []):
+            if alias not in copies:
+                copies.add(alias)
+                frontier.append(alias)
+        for name, pin in netlist.loads.get(current, []):
+            if pin == 'A' and BUFFER.match(netlist.masters[name]):
+                output = netlist.net(name, 'Y')
+                if output is not None and output not in copies:
+                    copies.add(output)
+                    frontier.append(output)
+    return copies
+
+
 def next_stages(netlist, net):
     found = []
     seen = {net}
@@ -215,6 +234,12 @@ def next_stages(netlist, net):
                 found.append(('flop', name, inverted))
             elif LOCKUP_LATCH.match(master) and pin == 'D':
                 found.append(('latch', name, inverted))
+            elif pin == 'A' and AND_GATE.match(master) and netlist.net(name, 'B') in netlist.scan_mode_copies:
+                # A scan output is held low outside scan mode by a gate on scan_mode.
+                output = netlist.net(name, 'Y')
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    frontier.append((output, inverted))
             elif pin == 'A' and (BUFFER.match(master) or INVERTER.match(master)):
                 output = netlist.net(name, 'Y')
                 if output is not None and output not in seen:
@@ -299,6 +324,7 @@ def main():
     write_expected(args.expected, report, count, args.chains)
 
     netlist = Netlist(args.netlist)
+    netlist.scan_mode_copies = buffered_copies(netlist, 'scan_mode')
     scan_inputs = sorted(int(port[8:-1]) for port, direction in netlist.ports.items()
                          if port.startswith('scan_in[') and direction == 'input')
     failed = 0
@@ -307,7 +333,7 @@ def main():
         print(f'FAIL trace: the netlist has {len(scan_inputs)} scan inputs and the report {count} chains')
         failed += 1
 
-    # Every scan cell in this design has only QN, and the latch and port buffer keep the sense, so a
+    # Every scan cell in this design has only QN, and the latch and the port gate keep the sense, so a
     # chain inverts when its length is odd.
     all_flops = sum(1 for master in netlist.masters.values() if SCAN_FLOP.match(master))
     limit = all_flops + 1
