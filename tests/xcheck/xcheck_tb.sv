@@ -56,10 +56,15 @@ module xcheck_tb
   logic        apb_slverr;
 
   // DESIGN
-  // Mission mode, so the test inputs are tied and scan_clk is held low.
-  albacore_duc #(
+  // Mission mode, so the test inputs are tied and scan_clk is held low. A gate netlist has its band count
+  // built in, and NUM_BANDS must then be set to match it.
+  albacore_duc
+`ifndef GATE_NETLIST
+  #(
     .NUM_BANDS (NUM_BANDS)
-  ) dut (
+  )
+`endif
+  dut (
     .tx_clk           (tx_clk),
     .tx_rst_n         (tx_rst_n),
     .obs_clk          (obs_clk),
