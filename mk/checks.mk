@@ -15,12 +15,17 @@ checks_run = mkdir -p $(dir $(4)) \
   grep -E '^(PASS|FAIL)|^$(5):|^(tx|obs)_clk:' $(4); \
   test $$status -eq 0 && grep -q '^PASS $(5)$$' $(4)
 
-.PHONY: xcheck xcheck-negative controller-coverage controller-coverage-negative vt-share vt-share-negative
+.PHONY: xcheck xcheck-negative xcheck-netlist xcheck-netlist-negative controller-coverage controller-coverage-negative vt-share vt-share-negative
 
 # FOUR-STATE RESET CHECK
 xcheck: xcheck-sim
 
 xcheck-negative: xcheck-sim-negative
+
+# The same bench on the final netlist of the flow.
+xcheck-netlist: xcheck-netlist-sim
+
+xcheck-netlist-negative: xcheck-netlist-sim-negative
 
 # CONTROLLER COVERAGE
 # The rules read what the flow has left and build nothing, so a missing netlist or layout fails here.
