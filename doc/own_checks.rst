@@ -18,6 +18,7 @@ it.
 make rule                               check                                         bad input
 ======================================  ============================================  ==================================
 ``xcheck``                              four-state simulation of the RTL after reset  ``xcheck-negative``
+``xcheck-netlist``                      the same on the final netlist                 ``xcheck-netlist-negative``
 ``controller-coverage NETLIST=...``     clock walk on a netlist or DEF                ``controller-coverage-negative``
 ``vt-share DEF=...``                    cell count on a DEF or netlist                ``vt-share-negative``
 ``scan-shift NETLIST=...``              chain trace and shift simulation              ``scan-shift-negative``
@@ -28,8 +29,9 @@ make rule                               check                                   
 placed layout, ``1_2_yosys.v`` and ``3_place_gp.def`` under
 ``build/flow/results/asap7/albacore_duc/base/``. OpenROAD cannot read the
 flow's own databases, so the layout is taken as DEF. The rules build
-neither input, so a missing file fails the check. Logs go to
-``build/checks/`` and ``build/xcheck/``.
+neither input, so a missing file fails the check. ``xcheck-netlist`` reads
+``6_final.v`` from the same folder, or the file given as ``XCHECK_NETLIST``.
+Logs go to ``build/checks/`` and ``build/xcheck/``.
 
 Four-state reset check
 ----------------------
@@ -99,13 +101,156 @@ weight read, and 8 of the 36 read samples were unknown.
 
 The check does not cover the following.
 
-* The netlist has not been run. RTL simulation takes the ``else`` branch of
-  an ``if`` on an unknown condition, so it can hide an unknown that the
-  gates would pass on.
+* RTL simulation takes the ``else`` branch of an ``if`` on an unknown
+  condition, so it can hide an unknown that the gates would pass on. The
+  netlist run below covers this.
 * Every reset is asserted at time zero together with the others. A reset of
   one domain alone, a reset in mid-traffic and writes are left to the
   register unit test and the top-level testbench.
 * Scan mode and the at-speed capture are not run.
+
+Final netlist
+~~~~~~~~~~~~~
+
+``xcheck-netlist`` runs the same bench on the flow's final netlist with the
+kit's functional cell models and no delays. The kit has models for RVT cells
+only, so the LVT and SLVT cells take copies with the suffix changed. The
+bench is compiled with ``GATE_NETLIST`` defined, which leaves the band count
+off the instance, and ``NUM_BANDS`` is set to the number of bands found in
+the netlist. ``albacore_pkg`` gives the register addresses and the models
+under ``models/`` stand in for the macros. Every flop and latch starts
+unknown, the scan flops, which have no reset, the latches of the 205 clock
+gates and the two lockup latches among them. Seeds 1 to 3 run each time, and
+the rule fails when any run exits with an error, ends without the summary
+line or reports a failed item.
+
+The runs below are of the final netlist of a flow run of commit 5e9445f
+(149,126 instances). Each run took 3.6 to 4.6 s to compile and run, with
+the simulator's build on three threads, and the rule about 13 s for the
+three seeds.
+
+==============================  ==========  ============  =====  ===============================  ======
+run                             tx samples  pclk samples  reads  unknown output                   result
+==============================  ==========  ============  =====  ===============================  ======
+seed 1                          6268        623           36     ``scan_out``, every sample       fail
+seed 2                          6362        632           36     ``scan_out``, every sample       fail
+seed 3                          6283        624           36     ``scan_out``, every sample       fail
+``CARRIER0_FREQ`` bit 0 held    6268        623           36     ``scan_out``; ``apb_rdata`` on   fail
+                                                                 the ``CARRIER0_FREQ`` read
+==============================  ==========  ============  =====  ===============================  ======
+
+``dac_data``, ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` were known at
+every sample of the three seeds. Eleven bits of ``scan_out`` were unknown
+from the first sample to the last, in seed 1 (the other seeds were not
+split by bit). Bits 0, 1, 2, 7 and 10 were known throughout, and bit 15 was
+known in 11 of 6268 samples.
+
+In the netlist each ``scan_out`` pin is driven through a buffer by the last
+flop of its chain, which the stitch picks by placement. In mission mode that
+flop holds design data, and eleven of the sixteen are data registers that
+the design leaves without reset or that follow an unknown input. Their
+unknown state is real and not an effect of the models. In silicon these
+flops power up at random, and the pins show that data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - bit
+     - last flop of the chain
+     - why it stays unknown after reset
+   * - 3
+     - ``gen_band[1].u_basis_generator.u_decimator.gen_comb[0].ring[1][3][7]``
+     - The comb and integrator rings have no reset and restart from zero on a
+       sync. No sync comes while ``CONTROL.enable`` is low.
+   * - 8
+     - ``gen_band[1].u_basis_generator.u_decimator.gen_comb[3].ring[0][3][20]``
+     - as bit 3
+   * - 9
+     - ``gen_band[1].u_basis_generator.u_decimator.comb[3][2][17]``
+     - as bit 3
+   * - 11
+     - ``gen_band[0].u_basis_generator.u_decimator.gen_comb[2].ring[3][3][23]``
+     - as bit 3
+   * - 12
+     - ``gen_band[0].u_basis_generator.u_decimator.gen_integrator[0].ring[3][3][22]``
+     - as bit 3
+   * - 14
+     - ``gen_band[0].u_basis_generator.u_decimator.gen_comb[0].ring[2][0][15]``
+     - as bit 3
+   * - 4
+     - ``gen_band[0].u_cancel_synth.gen_ring[3].value[36]``
+     - A ring entry without reset, behind a clock gate that opens only while
+       basis vectors run.
+   * - 5
+     - ``gen_band[1].u_cancel_synth.anti_sample[4]``
+     - No reset. It loads from the cancellation sums, which follow the
+       decimators of bit 3.
+   * - 6
+     - ``gen_band[0].u_basis_generator.u_products.base_a_n[7]``
+     - No reset, and never loaded, since its clock gate opens only when a beat
+       reaches its stage.
+   * - 13
+     - ``u_rls_engine.u_sequencer.gen_pi[4].product_re[19]``
+     - No reset. Its operands come from the P matrix and history memories,
+       which read unknown words until written.
+   * - 15
+     - ``gen_band[0].u_obs_frontend.u_decimator.integrator_n[1][1][10]``
+     - Reset, then integrates ``obs_data_i`` and ``obs_data_q``, which the bench
+       holds unknown.
+
+The RTL run cannot show this, because the RTL ties ``scan_out`` to zero and
+the chains exist only after the stitch. The fix we propose is in the stitch
+and not in the RTL. In ``flow/scan_stitch.tcl`` (line 235), the buffer
+``scan_out_buffer_<i>`` becomes a two-input AND cell whose second input is
+``scan_mode``, so that ``scan_out`` reads zero outside test mode as in the
+RTL. ``scan_mode`` is static in test, so the shift and the first bit after
+capture are unchanged. The chain trace of ``scripts/scan_chain_trace.py``
+must then pass that cell. A change in the RTL alone cannot reach these pins,
+since the stitch replaces their driver. The stitch has not been changed. In a
+copy of the netlist whose 16 buffers were replaced by hand with ``AND2x2``
+cells on the ``scan_mode`` port, seeds 1 to 3 passed with every output
+known. That copy was neither placed nor timed.
+
+In seed 1, no clock gate latch was unknown 10 ns after the checks began,
+when 18,159 of the 27,565 flops and latches were unknown. At 3 us, with
+``tx_clk`` high, no clock pin of a flop, latch or macro was unknown, and 591
+of the flops that synthesis built with a synchronous reset were. Of these, 560 obs integrators, 28 bits of
+``u_obs_link.obs_sample`` and ``u_carrier_input.port_valid`` follow inputs
+that the bench holds unknown. The two ``u_cancel_synth.applied_first`` bits
+have no reset in the RTL and sit behind a clock gate that opens only on a
+vector start. The lockup latch ``scan_lockup_14_0`` is unknown because it
+follows the last obs flop of chain 14, and it drives only the scan input of
+the next flop.
+
+The models add no unknown of their own here. In a small case with one scan
+flop and one clock gate, the scan flop took ``D`` exactly while ``SE`` was 0
+and ``SI`` unknown, and the clock gate passed a known clock while its enable
+was known. With an unknown enable it gave an unknown clock, as the real cell
+would give a pulse or none.
+
+For the bad input, ``xcheck-netlist-negative`` runs
+``tests/xcheck/hold_register.py`` on the netlist. It rewires the data pin of
+the flop of ``u_config_tx.carrier0_register[0]`` to the flop's own output
+through a new inverter, so that the register keeps the value it starts with
+and never takes its reset. The bench writes no register, so the copy differs
+from the good netlist in the reset alone. The run failed as intended with
+``apb_rdata`` first unknown at 3489.4 ns, on the read of ``CARRIER0_FREQ``,
+which returned ``0x0000000X``. The rule also asks for that line, so the
+``scan_out`` finding alone cannot make it pass. The same break of the weight bank
+select of band 0, the bad input of the RTL run, reached no output in the
+netlist. Reset clears both banks, so the select chooses between two zero
+words and the and-or cells of the read mux give zero.
+
+A missing netlist and a netlist cut off in mid-file each failed the rule, the
+first before the simulator ran and the second with a compile error and no
+summary line.
+
+The netlist run does not cover the following.
+
+* It runs without delays, so glitches and races on the gated clocks are not
+  seen. The enable timing of the clock gates is left to the timing analysis.
+* The resets, scan mode and the reads are as in the RTL run above.
 
 Clock controller coverage
 -------------------------

@@ -42,7 +42,7 @@ are listed below and in `signoff/pending`.
 | scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check`, `signoff_frozen` layout (4482ddb) | met |
 | flops behind controllers | every tx and obs flop | 27,250 register clock pins, 0 offenders, final netlist | `make controller-coverage`, `signoff_frozen` layout (4482ddb) | met |
 | clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` | met |
-| four-state reset | no unknown control output after reset | pass, 4 runs | `make xcheck` | met on RTL |
+| four-state reset | no unknown control output after reset | RTL: pass, 4 runs; final netlist: `scan_out` unknown on 11 of 16 bits in 3 of 3 runs, other outputs known | `make xcheck`, `make xcheck-netlist` on a flow run of 5e9445f | met on RTL, open on the netlist (`scan_out`) |
 | cells | about 52,000 (estimate); sign-off bar 156,000 | 115,621 synthesized, 149,117 routed standard cells (22,858 hold buffers) | `signoff_frozen` size check passed | under the bar |
 | bands | 2 to 3, nearest 52,000 cells | 2 | `first_synthesis` (31a6813) | set |
 | carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` | met |
