@@ -200,17 +200,16 @@ flops power up at random, and the pins show that data.
        holds unknown.
 
 The RTL run cannot show this, because the RTL ties ``scan_out`` to zero and
-the chains exist only after the stitch. The fix we propose is in the stitch
-and not in the RTL. In ``flow/scan_stitch.tcl`` (line 235), the buffer
-``scan_out_buffer_<i>`` becomes a two-input AND cell whose second input is
+the chains exist only after the stitch, which replaces the pins' driver. The
+stitch (``flow/scan_stitch.tcl``) therefore drives each pin through a
+two-input AND cell, ``scan_out_gate_<i>``, whose second input is
 ``scan_mode``, so that ``scan_out`` reads zero outside test mode as in the
-RTL. ``scan_mode`` is static in test, so the shift and the first bit after
-capture are unchanged. The chain trace of ``scripts/scan_chain_trace.py``
-must then pass that cell. A change in the RTL alone cannot reach these pins,
-since the stitch replaces their driver. The stitch has not been changed. In a
-copy of the netlist whose 16 buffers were replaced by hand with ``AND2x2``
-cells on the ``scan_mode`` port, seeds 1 to 3 passed with every output
-known. That copy was neither placed nor timed.
+RTL. ``scan_mode`` is static in test, so the shift is unchanged, and the
+chain trace of ``scripts/scan_chain_trace.py`` passes the cell only where its
+second input is ``scan_mode`` or a buffered copy of it. On the final netlist
+of a flow run of commit ``f21d17c``, the first with the gate, all three seeds
+passed with every output known at every sample
+(``xcheck: 6 passed, 0 failed``, 26 s for the rule).
 
 In seed 1, no clock gate latch was unknown 10 ns after the checks began,
 when 18,159 of the 27,565 flops and latches were unknown. At 3 us, with
