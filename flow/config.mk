@@ -54,13 +54,14 @@ export MAX_ROUTING_LAYER     = M7
 
 # CLOCK TREE
 # SLVT buffers keep the tree within the insertion budget. Timing is repaired after the constraints
-# are read again with the tree's latencies, in the hook below. Hold is repaired with 25 ps in hand:
-# sign-off read hold up to 17 ps worse than the flow at FF on paths between two trees in shift.
+# are read again with the tree's latencies, in the hook below. Hold is repaired with 10 ps in hand:
+# on one routed layout sign-off read hold at FF at most 9.2 ps worse than the flow on any
+# endpoint, with no class of path worse on average than 1 ps (runs/hold_margin.rst).
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 25
+export HOLD_SLACK_MARGIN      = 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_report.tcl
