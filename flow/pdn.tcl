@@ -35,8 +35,11 @@ set_layer_rc -layer M8 -resistance 1.0e-2
 set_layer_rc -layer M9 -resistance 1.0e-2
 
 # MACRO GRIDS
-# The macros' rails run on M4 across their full width: M5 straps over each macro reach them
-# and join the core's M6.
+# The macros' rails run on M4 across their full width: M5 straps over each macro reach them.
+# A macro draws several mA from a few square microns, and with the core's M6 and M7 alone the
+# current of a macro at the die's edge reached it along three M6 straps from an M7 strap
+# beside it. M6 straps at 2.16 um and M7 straps over each macro take it straight down from the
+# M8 mesh instead.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -47,5 +50,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -halo {1.08 1.08 1.08 1.08} \
   -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch 2.7 -offset 0.54 -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
