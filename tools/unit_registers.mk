@@ -9,7 +9,8 @@ REGISTERS_COMMA := ,
 
 .PHONY: unit-registers unit-registers-negative unit-registers-broken-held-words unit-registers-broken-start \
   unit-registers-broken-restart-delay unit-registers-broken-lambda-reset unit-registers-broken-refuse \
-  unit-registers-broken-starting unit-registers-broken-quiet unit-registers-broken-acknowledge
+  unit-registers-broken-starting unit-registers-broken-quiet unit-registers-broken-acknowledge \
+  unit-registers-broken-early-acknowledge unit-registers-broken-held-address unit-registers-broken-far-acknowledge
 
 # $(call registers_run,NAME,SEED,OPTIONS) runs the bench once and passes on a zero exit and a clean summary only
 registers_run = $(REGISTERS_SIM) -f $(REGISTERS_FILES) --top registers_tb --seed $(2) $(3) \
@@ -19,7 +20,9 @@ registers_run = $(REGISTERS_SIM) -f $(REGISTERS_FILES) --top registers_tb --seed
 
 # BENCH
 # Three phase relations of the nominal clocks, an obs clock off its ratio so that the phase drifts, three
-# bands, and far resets of eight cycles to show the margin below the minimum lengths.
+# bands, far resets of eight cycles to show the margin below the minimum lengths, and pclk at 2 GHz with
+# presetn still held for 40 ns. At the nominal clocks both far sides take the held words and answer
+# within one pclk cycle, which hides a word or an acknowledge that changes too early.
 unit-registers:
 	mkdir -p $(REGISTERS_BUILD)
 	for seed in $(REGISTERS_SEEDS); do \
@@ -28,6 +31,7 @@ unit-registers:
 	$(call registers_run,drift,7,+obs_period_ps=1337)
 	$(call registers_run,bands3,4,-G NUM_BANDS=3)
 	$(call registers_run,short_resets,5,+short_resets)
+	$(call registers_run,fast_pclk,6,+pclk_period_ps=500 +p_reset_cycles=80)
 
 # BROKEN COPIES
 # $(call registers_broken,CASE,FILE,SED,MESSAGE,OPTIONS) runs the bench with FILE changed by SED. The case
@@ -44,7 +48,8 @@ registers_broken = mkdir -p $(REGISTERS_BUILD)/$(1) \
 
 unit-registers-negative: unit-registers-broken-held-words unit-registers-broken-start \
   unit-registers-broken-restart-delay unit-registers-broken-lambda-reset unit-registers-broken-refuse \
-  unit-registers-broken-starting unit-registers-broken-quiet unit-registers-broken-acknowledge
+  unit-registers-broken-starting unit-registers-broken-quiet unit-registers-broken-acknowledge \
+  unit-registers-broken-early-acknowledge unit-registers-broken-held-address unit-registers-broken-far-acknowledge
 
 # held access words cleared at once by the pclk reset
 unit-registers-broken-held-words:
@@ -76,6 +81,18 @@ unit-registers-broken-starting:
 # no quiet window between restarts
 unit-registers-broken-quiet:
 	$(call registers_broken,$@,rtl/obs_link.sv,"s/QUIET_CYCLES = 31/QUIET_CYCLES = 1/",'a sync in the quiet window restarted',)
+
+# the tx side takes every change of the acknowledge toggle back to 0 as an acknowledge
+unit-registers-broken-early-acknowledge:
+	$(call registers_broken,$@,rtl/obs_link.sv,"s/assign acknowledge_arrived = .*/assign acknowledge_arrived = !acknowledge_delayed;/",'an acknowledge before the obs side placed the restart',)
+
+# held address bit 7 cleared one pclk cycle after the access starts
+unit-registers-broken-held-address:
+	$(call registers_broken,$@,rtl/apb_regs.sv,"s/    if (tx_start || obs_start) begin/    held_address[7] <= 1'b0;\n&/",'never reached its block',+pclk_period_ps=500 +p_reset_cycles=80)
+
+# a far side that acknowledges before its register block has answered
+unit-registers-broken-far-acknowledge:
+	$(call registers_broken,$@,rtl/handshake_target.sv,"s/end else if (busy) begin/& acknowledge <= 1'b1;/",'gave.*expected',+pclk_period_ps=500 +p_reset_cycles=80)
 
 # an acknowledge that copies the restart toggle, which an obs reset can leave unchanged
 unit-registers-broken-acknowledge:

@@ -25,8 +25,9 @@ unit-rls:
 	done
 
 # BROKEN ENGINE
-# A copy that divides P by 1 + 2^-(m+1) instead of 1 + 2^-m. The bench must run to its
-# summary and fail on P.
+# A copy that divides P by 1 + 2^-(m+1) instead of 1 + 2^-m, and one that forgets a pair that
+# failed its tag check, so that the pair is tried again before another entry arrives. The
+# bench must run to its summary and fail on each.
 unit-rls-negative:
 	mkdir -p $(RLS_BUILD)/negative
 	sed 's/>>> job_m_\(re\|im\))/>>> (job_m_\1 + 4'"'"'d1))/g' rtl/rls_sequencer.sv > $(RLS_BUILD)/negative/rls_sequencer.sv
@@ -37,6 +38,15 @@ unit-rls-negative:
 	grep -E '^rls_engine: [0-9]+ passed, [1-9][0-9]* failed$$' $(RLS_BUILD)/negative/bands_2.log
 	grep -q 'P entries differ' $(RLS_BUILD)/negative/bands_2.log
 	grep -q 'P00 after one update without excitation' $(RLS_BUILD)/negative/bands_2.log
+	mkdir -p $(RLS_BUILD)/negative_failed
+	sed 's/else if (pair_failed)$$/else if (1'"'"'b0)/' rtl/rls_band_control.sv > $(RLS_BUILD)/negative_failed/rls_band_control.sv
+	! cmp -s rtl/rls_band_control.sv $(RLS_BUILD)/negative_failed/rls_band_control.sv
+	sed 's|^rtl/rls_band_control.sv$$|$(RLS_BUILD)/negative_failed/rls_band_control.sv|' $(RLS_FILES) \
+	  > $(RLS_BUILD)/negative_failed/files.f
+	! $(RLS_SIM) -G NUM_BANDS=2 -f $(RLS_BUILD)/negative_failed/files.f --top rls_engine_tb --seed $(RLS_SEED) \
+	  > $(RLS_BUILD)/negative_failed/bands_2.log 2>&1
+	grep -E '^rls_engine: [0-9]+ passed, [1-9][0-9]* failed$$' $(RLS_BUILD)/negative_failed/bands_2.log
+	grep -q 'band 1 pair k [0-9]* tried again with no entry since it failed' $(RLS_BUILD)/negative_failed/bands_2.log
 
 # SYNTHESIS OF THE UNIT
 # Two bands at the slow corner with the project's synthesis script, then the accumulator
