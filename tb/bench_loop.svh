@@ -13,6 +13,7 @@
   logic [13:0] obs_constant_i = '0;          // observation input while the loop is open
   logic [13:0] obs_constant_q = '0;
   bit          obs_tones = 1'b0;             // one tone on each band's frequency instead
+  bit          obs_count = 1'b0;             // the obs_clk cycle count instead, I and its complement Q
   logic [31:0] obs_tone_step [2];            // 4k, the obs NCO step of each band
   logic [31:0] obs_tone_phase [2] = '{32'd0, 32'd0};
   real analog_re [ANALOG_DEPTH];
@@ -80,6 +81,9 @@
       end
       obs_data_i <= clip14(y_re);
       obs_data_q <= clip14(y_im);
+    end else if (obs_count) begin
+      obs_data_i <= 14'(obs_cycle);
+      obs_data_q <= ~14'(obs_cycle);
     end else begin
       obs_data_i <= obs_constant_i;
       obs_data_q <= obs_constant_q;

@@ -235,6 +235,38 @@
     check(!apb_ready, "apb_ready stays high after the end of an access");
   endtask
 
+  // OBS_SAMPLE TIMING
+  // With the obs_clk cycle count on the observation input, OBS_SAMPLE tells which obs_clk edge
+  // took it. The request passes two synchronizer edges, the far end raises its request to the
+  // register block on the third and the block reads on the fourth, so a read returns the
+  // sample of the fourth obs_clk edge after the pclk edge that takes the access. Each read is
+  // set up one tx_clk period later against obs_clk than the one before.
+  task automatic obs_sample_timing();
+    logic [31:0] value;
+    longint      access_obs_cycle;
+    int          edge_number;
+
+    obs_count = 1'b1;
+    wait_obs(4);
+    for (int n = 0; n < 8; n++) begin
+      shift_pclk(1);
+      fork
+        begin
+          do
+            @(posedge pclk);
+          while (!apb_enable);
+          access_obs_cycle = obs_cycle;
+        end
+      join_none
+      read_register(REG_OBS_SAMPLE, value);
+      edge_number = int'(14'(value[13:0] - 14'(access_obs_cycle))) + 1;
+      check(value[29:16] == ~value[13:0] && edge_number == 4,
+            $sformatf("OBS_SAMPLE 0x%08h is the sample of obs_clk edge %0d after the access edge, 4 expected", value,
+                      edge_number));
+    end
+    obs_count = 1'b0;
+  endtask
+
   task automatic run_registers();
     watchdog_cycles = 60_000;
     obs_constant_i = -14'sd1234;
@@ -247,4 +279,5 @@
     access_types();
     unmapped_addresses();
     access_timing();
+    obs_sample_timing();
   endtask

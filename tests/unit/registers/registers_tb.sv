@@ -12,7 +12,8 @@ module registers_tb #(
   localparam realtime ACCESS_TIMEOUT = 4us;
 
   // Reset lengths in cycles of each reset's own clock. They are the specification's minimums, or with
-  // +short_resets eight far cycles, which the pclk synchronizers are not sure to see.
+  // +short_resets eight far cycles, which the pclk synchronizers are not sure to see. +p_reset_cycles
+  // keeps presetn as long in time when pclk runs faster.
   int tx_reset_cycles = 32;
   int obs_reset_cycles = 24;
   int p_reset_cycles = 4;
@@ -51,6 +52,7 @@ module registers_tb #(
     if ($value$plusargs("pclk_period_ps=%d", pclk_period_ps)) begin
       pclk_period = pclk_period_ps;
     end
+    void'($value$plusargs("p_reset_cycles=%d", p_reset_cycles));
     if ($test$plusargs("short_resets")) begin
       tx_reset_cycles = 8;
       obs_reset_cycles = 8;
@@ -577,6 +579,8 @@ module registers_tb #(
   int      restarts_after_tx_reset = 0;
   int      acknowledges = 0;
   int      realignments = 0;
+  realtime restart_placed = 0;
+  realtime toggle_changed = 0;
   logic [NUM_BANDS-1:0][31:0] words_at_sync;
 
   always @(posedge obs_clk) begin
@@ -592,6 +596,7 @@ module registers_tb #(
       end
       if (obs_restart === 1'b1 && restart_before !== 1'b1) begin
         restarts++;
+        restart_placed = $realtime;
         restart_indices.push_back(obs_restart_index);
         expect_acknowledge();
         check(restart_expected.size() > 0 && restart_expected[0] == obs_edge,
@@ -658,8 +663,15 @@ module registers_tb #(
     end
   end
 
+  // The tx side may count a restart as acknowledged only after the obs side has placed it.
+  always @(u_obs_link.restart_toggle) toggle_changed = $realtime;
+
   always @(posedge tx_clk) begin
-    if (obs_acknowledged === 1'b1) acknowledges++;
+    if (obs_acknowledged === 1'b1) begin
+      acknowledges++;
+      check(restart_placed > toggle_changed || far_reset_since(TX, toggle_changed) || far_reset_since(OBS, toggle_changed),
+            "an acknowledge before the obs side placed the restart");
+    end
     if (realigned === 1'b1) realignments++;
   end
 

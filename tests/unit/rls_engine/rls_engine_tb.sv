@@ -136,6 +136,9 @@ module rls_engine_tb;
   int          last_ack = -1;
   int          entries_since_ack [B];
   int          corrupt_index [B];
+  int          last_entry_cycle [B];
+  int          failed_k [B];                 // pair that failed its tag check, -1 if none
+  int          failed_cycle [B];
   int          weight_re [B][2][8];
   int          weight_im [B][2][8];
   int          active [B];
@@ -304,6 +307,7 @@ module rls_engine_tb;
             if (corrupt_index[b] == j)
               error_entry[b][j % 128][63:48] = 16'(j + 1);
             error_written[b][j % 128] = cycle;
+            last_entry_cycle[b] = cycle;
             error_count[b]++;
             if (last_ack >= 0 && cycle > last_ack)
               entries_since_ack[b]++;
@@ -626,6 +630,14 @@ module rls_engine_tb;
     check(j >= 8, $sformatf("band %0d pair taken while the basis settles (j %0d)", b, j));
     check(!pair_ok || error_written[b][job_k % 128] > last_ack,
           $sformatf("band %0d entry %0d was written before the acknowledge", b, job_k));
+
+    // A pair that failed its tag check is tried again only after another entry, an acknowledge or
+    // a sync. An entry written up to six cycles before the failure may still reach the band after it.
+    check(!(failed_k[b] == job_k && last_entry_cycle[b] < failed_cycle[b] - 6 && last_ack < failed_cycle[b]
+            && frame_cycle < failed_cycle[b]),
+          $sformatf("band %0d pair k %0d tried again with no entry since it failed", b, job_k));
+    failed_k[b] = pair_ok ? -1 : job_k;
+    failed_cycle[b] = cycle;
     if (update) begin
       check(band_config[b].rls_enable && band_config[b].loop_corr_valid && !band_config[b].probe_enable,
             $sformatf("band %0d update while held", b));
@@ -815,6 +827,9 @@ module rls_engine_tb;
       error_count[b] = 0;
       entries_since_ack[b] = 0;
       corrupt_index[b] = -1;
+      last_entry_cycle[b] = -1;
+      failed_k[b] = -1;
+      failed_cycle[b] = -1;
       used_k[b] = -1;
       enable_fall[b] = -100;
       updates_done[b] = 0;
@@ -948,13 +963,18 @@ module rls_engine_tb;
     wait_updates(0, 3);
 
     // ENTRY WITH A WRONG TAG
+    // Each band gets one, and its pair fails until the candidate moves on.
     previous = current_index + 8;
-    corrupt_index[0] = previous - (((previous - int'(band_config[0].loop_delay)) % 8) + 8) % 8;
-    restart_gap(0);
+    for (int b = 0; b < B; b++) begin
+      corrupt_index[b] = previous - (((previous - int'(band_config[b].loop_delay)) % 8) + 8) % 8;
+      restart_gap(b);
+    end
     wait_samples(24 + 8 * B);
-    check(used_k[0] > corrupt_index[0], "band 0 went on past the entry with a wrong tag");
-    corrupt_index[0] = -1;
-    restart_gap(0);
+    for (int b = 0; b < B; b++) begin
+      check(used_k[b] > corrupt_index[b], $sformatf("band %0d went on past the entry with a wrong tag", b));
+      corrupt_index[b] = -1;
+      restart_gap(b);
+    end
 
     // REALIGNMENT OF THE OBS SIDE
     realign();
