@@ -711,8 +711,11 @@ The register unit test (``tests/unit/registers``) runs the four register and
 link units with models of the synthesizer's weight banks, the carrier input's
 frame signals and the RLS status. It runs at the three clock periods with
 three phase relations, once with ``obs_clk`` at 1337 ps so that the phase
-drifts, once with three bands, and once with tx and obs resets of eight
-cycles to show the margin below the minimum lengths. It checks every
+drifts, once with three bands, once with tx and obs resets of eight
+cycles to show the margin below the minimum lengths, and once with ``pclk``
+at 2 GHz and ``presetn`` still held for 40 ns. At the nominal clocks both far
+sides take the held words and answer within one ``pclk`` cycle, which would
+hide a held word or an acknowledge that changes too early. It checks every
 register's reset value and access type, the refused values, unmapped
 addresses and bands, the sync capture and ``words_changed``, weight staging,
 commit and pair reads across a swap, and every request that reaches a
@@ -721,7 +724,8 @@ alone, for its minimum length, in every cycle of its own clock over an access
 and beyond its end, with a write and with a read, and is followed by an
 access on the next ``pclk`` edge. Obs resets in every ``tx_clk`` cycle of two
 band samples check the realignment, and every obs restart is checked for the
-four-cycle delay, its index and words, and its acknowledge. Broken copies of
+four-cycle delay, its index and words, and its acknowledge, which must not
+reach the tx side before the obs side has placed the restart. Broken copies of
 the units show that the test fails on each fault it is meant to catch.
 
 The test simulates the RTL only. Synchronizer metastability, gate-level

@@ -236,22 +236,25 @@ the discard on a sync, ``P`` under the bound without excitation (``P00``
 becomes exactly ``delta (1 + 2^-m)`` after one update, and stops growing once
 above the bound), sums of steps 4 and 5 that saturate, ``r`` clipped at
 ``alpha <= 2^15``, skipped updates for ``alpha <= 0``, an entry with a wrong
-tag, a realignment of the obs side, the probe sums over 64 pairs and, with a
-leakage model ``e = G (d - yr)``, convergence from zero weights for a basis of
+tag in every band, that a pair which failed its tag check is not tried again
+before another entry, an acknowledge or a sync, a realignment of the obs
+side, the probe sums over 64 pairs and, with a leakage model
+``e = G (d - yr)``, convergence from zero weights for a basis of
 phase 1, j, -1, -j and random phases and for eight random terms. It measures
 the longest update and the longest wait from a new pair to its commit, and
 fails above 256 and 256 x ``NUM_BANDS`` cycles. The run ``unit-rls-negative``
-breaks the shift of step 9 and sees the test fail.
+breaks the shift of step 9, and then makes the band control forget every
+failed pair, and sees the test fail on each.
 
 =====================================================  ============  ============  ============
 figure (seed 1)                                        one band      two bands     three bands
 =====================================================  ============  ============  ============
-checks passed, failed                                  3819, 0       8825, 0       13868, 0
+checks passed, failed                                  4038, 0       9409, 0       14559, 0
 longest update, error read to commit                   214 cycles    214 cycles    214 cycles
 longest wait from a new pair to its commit             243 cycles    434 cycles    651 cycles
 limit, 256 x ``NUM_BANDS``                             256           512           768
 least error power fall, term 0 only, 12 updates        50.1 dB       50.1 dB       50.1 dB
-least error power fall, eight terms, 40 updates        49.6 dB       44.8 dB       47.2 dB
+least error power fall, eight terms, 40 updates        49.6 dB       45.3 dB       48.3 dB
 =====================================================  ============  ============  ============
 
 A fall compares the mean error power of the first four updates after

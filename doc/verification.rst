@@ -122,7 +122,8 @@ Runs
      - DR4, DR7
    * - ``+test=registers``
      - Reset values, access types, refused values, unmapped addresses and
-       bands, refused weight writes, pair reads across a swap, access length.
+       bands, refused weight writes, pair reads across a swap, access length,
+       the ``obs_clk`` edge that an ``OBS_SAMPLE`` read takes.
      - interface
    * - ``+test=syncs``
      - Four locks on grids that move by 1, 30 and 31 cycles, so that the
@@ -188,6 +189,20 @@ value or the reset value. After ``presetn`` the register holds the old or
 the written value, ``CARRIER0_FREQ`` and ``CONTROL`` hold theirs, so no
 access wrote anything else, and a read that completed returned the old
 value.
+
+Observation sample timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of the register run the bench puts its own ``obs_clk`` cycle
+count on ``obs_data_i`` and the complement on ``obs_data_q``, so the value
+of an ``OBS_SAMPLE`` read names the edge that took it. The request passes
+two synchronizer edges on the obs side, the handshake target raises its
+request to the register block on the third and the block reads on the
+fourth. Each of eight reads must therefore return the sample of the fourth
+``obs_clk`` edge after the ``pclk`` edge that takes the access. ``pclk`` is
+stretched by one ``tx_clk`` period before each read, so the reads see
+different phases of ``obs_clk``. The wait states cannot show an early read,
+because the obs side answers within one ``pclk`` cycle either way.
 
 Capture run
 ~~~~~~~~~~~
@@ -342,30 +357,31 @@ Build and run
 every line of ``tb/runs.txt`` with ``+period_ns=1``, printing each run's time
 and figures. ``make bench-sim`` runs the same lines in the four-state
 simulator, which builds the design anew for each run. Logs go to
-``build/bench/``. All nine runs pass in the four-state simulator as they do
-in Verilator.
+``build/bench/``. All nine runs passed in the four-state simulator as they
+do in Verilator, and the register run passed there again with the
+observation sample timing.
 
 Results
 -------
 
-The runs below were made one after another with ``make bench`` on the RTL of
-this commit, while other jobs loaded the machine. The design simulated at
-21,000 to 35,000 ``tx_clk`` cycles a second, and the nine runs took 37.3 s of
-the 40 s allowed. An earlier set on a quieter machine, with 3,800 cycles less
-in the capture run, took 27.4 s.
+The runs below are those of the sign-off's bench check on the RTL of this
+commit, made one after another in Verilator while other jobs loaded the
+machine. The nine runs took 29.3 s of the 40 s allowed. An earlier set with
+``make bench`` under a heavier load, before the observation sample timing was
+added to the register run, took 37.3 s.
 
 =========================  ======  =========  =======  ==================================================
 run                        result  tx cycles  seconds  figures and notes
 =========================  ======  =========  =======  ==================================================
-``test=open``              pass    94,397     2.9      seven scenario runs bit exact, sync latency 17
-``test=workload``          pass    87,069     3.2      1000 samples, 230 cycles, 245 cycles, 24 dB
-``test=registers``         pass    24,069     0.9      four wait states
-``test=resets +seed=1``    pass    140,048    4.0      1,255 checks
-``test=restarts +seed=2``  pass    54,888     1.9
-``test=syncs``             pass    286,834    9.2      loop phase of each sync printed
-``test=loop``              pass    299,979    10.5
-``test=delay``             pass    79,714     3.7      largest block 0.0 dB above the leakage
-``test=capture``           pass    20,336     0.8      tx pulse 8 edges after the trigger
+``test=open``              pass    94,397     2.5      seven scenario runs bit exact, sync latency 17
+``test=workload``          pass    87,069     2.4      1000 samples, 230 cycles, 245 cycles, 24 dB
+``test=registers``         pass    24,717     0.5      four wait states, eight samples of the fourth edge
+``test=resets +seed=1``    pass    140,048    3.8      1,255 checks
+``test=restarts +seed=2``  pass    54,888     1.4
+``test=syncs``             pass    286,834    8.2      loop phase of each sync printed
+``test=loop``              pass    299,979    8.1
+``test=delay``             pass    79,714     1.9      largest block 0.0 dB above the leakage
+``test=capture``           pass    20,336     0.5      tx pulse 8 edges after the trigger
 =========================  ======  =========  =======  ==================================================
 
 The register run counts the wait states of an access to a tx or obs
@@ -444,34 +460,143 @@ Mutants
 
 The sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when a run fails or hangs. On the RTL
-of this commit the nine runs caught 27 of 30, against a bar of 26, and 15 of
+of this commit the nine runs caught 27 of 30, against a bar of 26, and 16 of
 20, against a bar of 14. The capture run caught the obs controller that never
-arms and the weight entry whose gate takes an inverted clock, and the
-observation gain check of ``test=loop`` caught the obs phasor's conjugate
-stuck at its saturated value. These three survive.
+arms and the weight entry whose gate takes an inverted clock, and the observation gain check of ``test=loop`` caught the
+obs phasor's conjugate stuck at its saturated value. The observation sample
+timing of ``test=registers`` catches an obs handshake target that raises its
+request to the register block in every idle cycle
+(``handshake_target.sv:44``). The block then reads on every edge, and the
+target takes the answer that was under way when the real request came, so
+the read returns the sample of the second ``obs_clk`` edge after the access
+edge instead of the fourth.
 
-=========================  ====================================================================================
-mutant                     why no run can catch it
-=========================  ====================================================================================
-``basis_products.sv:230``  Bit 14 of the squarer's 20-bit sum stuck at 1 in ``value > 32767``. Setting that bit
-                           changes the comparison for none of the 2^20 values, which was checked one by one, so
-                           the mutant is equivalent. The sign-off's prover cannot run on this design.
-``apb_regs.sv:87``         Bit 7 of the held address lost one ``pclk`` cycle after the access starts. At the
-                           clock rates of the specification both far sides take the address within one ``pclk``
-                           cycle. Only capture mode slows them, and there the APB side runs on ``scan_clk``,
-                           which the bench must hold low while the design description gives it no period.
-``rls_divider.sv:48``      The bound of the clipped reciprocal raised from 32,768 to 32,832 for ``ready``. Above
-                           32,768 the division still runs, and ``ready`` only rises for the cycle after the start.
-                           The sequencer reads ``ready`` in its reciprocal state, which comes after the error
-                           products and so after that cycle. A copy with ``ready`` high in the cycle after every
-                           start gave the same DAC output, bit for bit, in the workload, loop and delay runs.
-=========================  ====================================================================================
+The other seven survivors are listed below. Two change the ports only in
+windows that the bench cannot place an access against, and the unit tests,
+which see the units' own signals, catch them. Two are equivalent at the
+specification's clocks and are caught by the register unit test with a
+faster ``pclk``. Three are equivalent. The arguments for the last five follow
+the table.
 
-The five survivors of the control draw, in the obs handshake target
-(``handshake_target.sv:44`` and ``:50``), the P write kind of the sequencer
-(``rls_sequencer.sv:1049``), the tx side's acknowledge edge of the obs link
-(``obs_link.sv:79``) and band 1's failed-pair flag
-(``rls_band_control.sv:157``), have not been studied yet.
+===============================  ==============================================================================
+mutant                           where it is caught
+===============================  ==============================================================================
+``obs_link.sv:79``               ``acknowledge_seen`` stuck at 1. The tx side takes an acknowledge one cycle
+                                 after every restart that it launches while the synchronized acknowledge toggle
+                                 reads 0, which is every other restart. The register unit test checks that each
+                                 ``obs_acknowledged`` comes after the obs side has placed the restart, and fails.
+                                 The early acknowledge only moves by about ten ``tx_clk`` cycles the point from
+                                 which a band counts entries and the point at which a realignment makes the
+                                 correction word stale. No port shows the moment of the restart, so the bench
+                                 cannot place an access against that window.
+``rls_band_control.sv:157``      Band 1 never keeps a pair that failed its tag check, so the pair is tried again
+                                 in every free slot of the engine instead of once per new entry. Every try gives
+                                 the same result, the successful one comes at most a few cycles earlier, and in
+                                 the bench's runs the missing entry arrives within one band sample. No update
+                                 differs. A copy of the capture run with band 1 alone at a loop delay of 0, run
+                                 by hand, read the same 32 hold reasons with and without the mutant. The RLS
+                                 unit test gives every band an entry with a wrong tag, so the failed pair stays
+                                 failed until the candidate moves on, and checks that no failed pair is tried
+                                 again before another entry, an acknowledge or a sync. It fails on band 1.
+``apb_regs.sv:87``               Equivalent at the specification's clocks, see below. The register unit test's
+                                 run with ``pclk`` at 2 GHz catches it.
+``handshake_target.sv:50``       Equivalent at the specification's clocks, see below. The register unit test's
+                                 run with ``pclk`` at 2 GHz catches it.
+``basis_products.sv:230``        Equivalent, see below.
+``rls_divider.sv:48``            Equivalent, see below.
+``rls_sequencer.sv:1063``        Equivalent, see below.
+===============================  ==============================================================================
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+The sign-off's proof did not replace these five, so they stay survivors in
+its report. The arguments follow the RTL step by step.
+
+``basis_products.sv:230``, bit 14 of the squarer's sum stuck at 1 in
+``value > 32767``:
+
+#. ``square_result`` is ``saturate16`` of the 20-bit value
+   ``v = square_sum[34:15]``. The mutant sets bit 14 of ``v`` at the input
+   of the first comparison only. The second comparison and the returned
+   bits take ``v`` unchanged.
+#. 32767 is 2^15 - 1, so ``v > 32767`` holds exactly when bit 19 (the sign)
+   is 0 and one of bits 18 to 15 is 1. Bit 14 takes no part in that.
+#. With bit 19 at 0 and bits 18 to 15 at 0, ``v`` is at most 32767 whether
+   bit 14 is set or not, so the comparison stays false. In every other case
+   bits 19 to 15 decide it alone.
+#. The function's result is therefore the same for every input, which a
+   script also checked for all 2^20 values. Driving the squarer into
+   saturation, with carriers near full scale, does not help: there bit 15
+   or above is already set, and the result is 0x7fff either way.
+
+``rls_divider.sv:48``, the bound of ``ready`` at a start raised from 32,768
+to 32,832:
+
+#. For a divisor up to 32,768 nothing changes. For one of 32,769 to 32,832
+   ``busy`` and the quotient follow the unchanged bound, so the division runs
+   as before, and only ``ready`` is high in the cycle after the start.
+#. From the next cycle ``ready`` is ``remaining == 0`` while ``busy`` is
+   high, as before, and a flush clears both in either design.
+#. Only the sequencer reads ``ready``, in its reciprocal state with the
+   power product issued. The division starts when ``alpha_valid`` rises with
+   the last alpha product, and the power product needs the error products,
+   which come after the alpha products through the same pipeline in order.
+   A monitor added to a copy of the RLS unit test found, over 1,114
+   divisions with one, two and three bands, that the first cycle in which the
+   sequencer could take ``ready`` came at least 10 cycles after the start.
+#. So the sequencer takes the same ``ready`` and the same quotient in every
+   update.
+
+``rls_sequencer.sv:1063``, bit 0 of the P write kind set in a cycle in which
+no P write is set up:
+
+#. ``p_write_enable`` is cleared in every cycle and set only in the three
+   branches that set up a write, and each of them also sets ``write_kind``.
+   The mutant acts only when none of them applies, so ``p_write_enable`` is
+   all zero in the next cycle.
+#. ``write_kind`` is read only by ``p_write_data`` and by the condition of
+   the mirror write, which also needs ``p_write_enable`` of the job's band.
+   The register file takes ``p_write_data`` only with its write enable.
+#. The next write that is set up sets ``write_kind`` again. So every write
+   to the ``P`` memories carries the same address and data, and only the
+   data pins change while no write is enabled.
+#. The RLS unit test, which compares all 64 words of ``P`` after every
+   update, passed with the mutant for two and three bands.
+
+``apb_regs.sv:87``, bit 7 of the held address cleared at each ``pclk`` edge
+that starts no access, so one ``pclk`` period after the start:
+
+#. The far side takes the held address on the fourth edge of its clock after
+   the ``pclk`` edge that starts the access: two synchronizer edges, the
+   handshake target's request edge and the register block's capture edge.
+   That is at most 4 ns on ``tx_clk`` and 5.3 ns on ``obs_clk``, and the next
+   ``pclk`` edge is 10 ns after the start. The bench only ever stretches
+   ``pclk``.
+#. A far side that is still busy does not delay this. ``pclk`` starts an
+   access only when its synchronized view shows the far side idle, and the
+   far side raises its acknowledge only in answer to a request. A far reset
+   during the access ends it with an error within four ``pclk`` cycles, long
+   before the 64 cycles in which the far side takes no request, so a request
+   is never taken late.
+#. So no register block sees the changed bit at the specification's clocks.
+   In capture mode the APB side runs on ``scan_clk``, which the bench must
+   hold low because the design description gives it no period.
+
+``handshake_target.sv:50``, the obs target's ``acknowledge`` set while it
+waits for the register block:
+
+#. The acknowledge rises on the edge after the request to the block instead
+   of with the answer two edges later. ``held_data`` and ``held_error``
+   still load with the answer.
+#. That answer comes on the sixth ``obs_clk`` edge after the ``pclk`` edge
+   that starts the access, at most 8.0 ns after it. ``pclk`` first samples the
+   acknowledge on its next edge, 10 ns after the start, and takes the held
+   words one edge after its synchronizer passes it on.
+#. So the acknowledge and the held words are final before ``pclk`` first
+   looks at them, and every access ends on the same edge with the same
+   response. An obs reset in that window clears the acknowledge in either
+   design before ``pclk`` samples it.
 
 What is not checked
 -------------------
