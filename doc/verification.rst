@@ -357,9 +357,8 @@ Build and run
 every line of ``tb/runs.txt`` with ``+period_ns=1``, printing each run's time
 and figures. ``make bench-sim`` runs the same lines in the four-state
 simulator, which builds the design anew for each run. Logs go to
-``build/bench/``. All nine runs passed in the four-state simulator as they
-do in Verilator, and the register run passed there again with the
-observation sample timing.
+``build/bench/``. All nine runs pass in the four-state simulator as they do
+in Verilator.
 
 Results
 -------
