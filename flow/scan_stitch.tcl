@@ -191,6 +191,7 @@ proc free_port_net {net} {
 # the crossing, so the long wire, if any, is the one into the latch.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set out_gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set scan_mode_net [port_net scan_mode]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-16s %7s %8s %9s  %s" chain trees length lockups wire_um "head / tail"]
@@ -234,12 +235,18 @@ foreach chain $chains {
   set out_net [port_net "scan_out\[$index\]"]
   free_port_net $out_net
   # Outside scan mode the pin reads low, as in the RTL, and not the last flop's data, which has
-  # no reset and would leave the pin unknown after reset.
+  # no reset and would leave the pin unknown after reset. A buffer stands between the gate and
+  # the pin, like every other port's.
   set out_gate [odb::dbInst_create $block $out_gate_master scan_out_gate_$index]
+  set gated_net [odb::dbNet_create $block scan_out_gate_${index}_y]
   [$out_gate findITerm A] connect $previous
   [$out_gate findITerm B] connect $scan_mode_net
-  [$out_gate findITerm Y] connect $out_net
+  [$out_gate findITerm Y] connect $gated_net
   place_beside $out_gate $last
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
+  place_beside $buffer $last
 
   set head_name [[lindex $chain 0 1] getName]
   set tail_name [$last getName]
