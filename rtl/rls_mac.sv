@@ -122,7 +122,8 @@ module rls_mac (
   // ACCUMULATOR
   // The add and saturate below is the one loop that cannot be pipelined. After the high
   // pass of a two-pass product the exact product is {sum, low}.
-  round_select_t            sum_round [2];
+  round_select_t            sum_round_re;
+  round_select_t            sum_round_im;
   logic signed [48:0]       sum_re;
   logic signed [48:0]       sum_im;
   logic [15:0]              low_re;
@@ -156,8 +157,8 @@ module rls_mac (
   end
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 2; n++)
-      sum_round[n] <= term_round;
+    sum_round_re <= term_round;
+    sum_round_im <= term_round;
     sum_re <= next_re;
     sum_im <= next_im;
     low_re <= sum_re[15:0];
@@ -171,12 +172,12 @@ module rls_mac (
   logic signed [49:0]       shifted_re;
   logic signed [49:0]       shifted_im;
 
-  assign shifted_re = shift_right(sum_re, low_re, sum_round[0].shift);
-  assign shifted_im = shift_right(sum_im, low_im, sum_round[1].shift);
+  assign shifted_re = shift_right(sum_re, low_re, sum_round_re.shift);
+  assign shifted_im = shift_right(sum_im, low_im, sum_round_im.shift);
 
   always_ff @(posedge clk) begin
-    result_re <= clip((shifted_re + 50'sd1) >>> 1, sum_round[0].width);
-    result_im <= clip((shifted_im + 50'sd1) >>> 1, sum_round[1].width);
+    result_re <= clip((shifted_re + 50'sd1) >>> 1, sum_round_re.width);
+    result_im <= clip((shifted_im + 50'sd1) >>> 1, sum_round_im.width);
   end
 
 endmodule
