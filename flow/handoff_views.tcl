@@ -5,14 +5,14 @@
 set platform $::env(PLATFORM_DIR)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set corner_tag [dict get {slow SS fast FF} $corner]
 
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] 0]
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] 0]
   }
-  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_*.lib] 0]
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib] 0]
 }
+# The kit has one typical view of each macro, used at every corner.
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
@@ -22,6 +22,17 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
-set name albacore_duc_${mode}_[string tolower $corner_tag]
-write_timing_model -library_name $name $::env(VIEW_DIR)/$name.lib
+set name albacore_duc_${mode}_[string tolower $corner]
+write_timing_model -library_name $name -cell_name albacore_duc $::env(VIEW_DIR)/$name.lib
 puts "wrote $name.lib"
+
+# MEAN CLOCK ARRIVAL
+# The port budgets count from it. The stand-alone constraints take it from here as a number,
+# with the register that the mode's constraints reference.
+set arrival_file [open $::env(VIEW_DIR)/$name.arrival w]
+foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+  set reference [dict get [at_mean_arrival $clock] -reference_pin]
+  puts $arrival_file [format "%s %.2f %s" $clock [mean_clock_arrival $clock] [get_full_name $reference]]
+}
+close $arrival_file
+puts "wrote $name.arrival"

@@ -15,7 +15,7 @@ checks_run = mkdir -p $(dir $(4)) \
   grep -E '^(PASS|FAIL)|^$(5):|^(tx|obs)_clk:' $(4); \
   test $$status -eq 0 && grep -q '^PASS $(5)$$' $(4)
 
-.PHONY: xcheck xcheck-negative controller-coverage controller-coverage-negative vt-share vt-share-negative
+.PHONY: xcheck xcheck-negative controller-coverage controller-coverage-negative vt-share vt-share-negative handoff-check-negative
 
 # FOUR-STATE RESET CHECK
 xcheck: xcheck-sim
@@ -61,3 +61,34 @@ vt-share-negative:
 	if $(call checks_run,$(OPENROAD) -threads 4,scripts/check_vt_share.tcl,CHECK_DEF=$(CHECKS_BUILD)/negative/slvt.def,$(CHECKS_BUILD)/negative/vt_share.log,vt share); then \
 	  echo "the SLVT share check passed a layout above the limit"; exit 1; fi
 	grep -E '^FAIL vt share$$' $(CHECKS_BUILD)/negative/vt_share.log
+
+# HAND-OFF VIEWS
+# The bad input moves the LEF pin of dac_data[5] 1 um up the notch edge and makes the setup of
+# car_tvalid 20 ps longer in the func model at SS; the check must fail on each. It reuses the
+# flat timing that make handoff-check wrote.
+handoff-check-negative:
+	test -s $(HANDOFF_CHECK_DIR)/func_ss.txt || { echo "no flat timing in $(HANDOFF_CHECK_DIR): run make handoff-check"; exit 1; }
+	rm -rf $(HANDOFF_CHECK_DIR)/negative && mkdir -p $(HANDOFF_CHECK_DIR)/negative
+	for lib in $(HANDOFF_DIR)/*.lib; do ln -s $(abspath $(HANDOFF_DIR))/$$(basename $$lib) $(HANDOFF_CHECK_DIR)/negative/; done
+	python3 -c 'import re, sys; \
+	  text = open(sys.argv[1]).read(); \
+	  start = text.index("\n  PIN dac_data[5]\n"); end = text.index("\n  END dac_data[5]\n", start); \
+	  move = lambda m: "RECT  %s %g %s %g ;" % (m.group(1), float(m.group(2)) + 1.0, m.group(3), float(m.group(4)) + 1.0); \
+	  pin, count = re.subn(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", move, text[start:end]); \
+	  assert count == 1, "no dac_data[5] shape"; \
+	  open(sys.argv[2], "w").write(text[:start] + pin + text[end:])' \
+		$(HANDOFF_DIR)/albacore_duc.lef $(HANDOFF_CHECK_DIR)/negative/moved_pin.lef
+	rm $(HANDOFF_CHECK_DIR)/negative/albacore_duc_func_ss.lib
+	python3 -c 'import re, sys; \
+	  text = open(sys.argv[1]).read(); \
+	  pin = text.index("pin(\"car_tvalid\")"); arc = text.index("timing_type : setup_rising", pin); \
+	  table = text.index("values(\"", arc) + len("values(\""); end = text.index(",", table); \
+	  print("bad model: car_tvalid setup", text[table:end], "ps raised by 20 ps"); \
+	  open(sys.argv[2], "w").write(text[:table] + "%.2f" % (float(text[table:end]) + 20.0) + text[end:])' \
+		$(HANDOFF_DIR)/albacore_duc_func_ss.lib $(HANDOFF_CHECK_DIR)/negative/albacore_duc_func_ss.lib
+	if python3 scripts/check_views.py --def $(FLOW_RESULTS)/6_final.def --lef $(HANDOFF_CHECK_DIR)/negative/moved_pin.lef \
+		--views $(HANDOFF_CHECK_DIR)/negative --flat $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/negative/check_views.txt 2>&1; then \
+		echo "the view check passed a bad input"; exit 1; fi
+	grep -E '^FAIL lef: pin dac_data\[5\] is ' $(HANDOFF_CHECK_DIR)/negative/check_views.txt
+	grep -E '^FAIL albacore_duc_func_ss: setup car_tvalid to tx_clk ' $(HANDOFF_CHECK_DIR)/negative/check_views.txt
+	grep -E '^FAIL views: 2 faults$$' $(HANDOFF_CHECK_DIR)/negative/check_views.txt
