@@ -1,32 +1,68 @@
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics, the three mode constraints, the pin order, the LEF abstract cut to
-# the L, and a Liberty model for each mode at SS and FF, each written by the router in a
-# session of its own.
-HANDOFF_DIR  = $(BUILD)/handoff
-HANDOFF_RUN  = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -threads 2 -no_init -exit
+# GDS, LEF abstract of the L, final netlist, SPEF per corner, the three stand-alone mode
+# constraints, the pin order, and a Liberty model for each mode at SS, TT and FF. The router
+# writes each model in a session of its own, one corner loaded, one thread each, four at a time.
+HANDOFF_DIR     = $(BUILD)/handoff
+HANDOFF_MODES   = func shift capture
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_PAIRS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+HANDOFF_JOBS    = 4
+HANDOFF_BUILD  ?= $(shell git describe --always --dirty 2>/dev/null)
+HANDOFF_RUN     = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -no_init -exit
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/views
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/albacore_duc.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/albacore_duc.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/albacore_duc.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(HANDOFF_DIR)/
-	awk '/^PINS/,/^END PINS/' $(FLOW_RESULTS)/6_final.def \
-		| awk '/^    - /{name=$$2} /LAYER/{layer=$$3} /FIXED|PLACED/{print name, layer, $$3/1000, $$4/1000}' \
-		> $(HANDOFF_DIR)/pin_order.txt
-	test -s $(HANDOFF_DIR)/pin_order.txt
-	printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' $(FLOW_RESULTS)/6_final.odb \
-		$(HANDOFF_DIR)/views/abstract.lef > $(HANDOFF_DIR)/views/abstract.tcl
-	$(HANDOFF_RUN) $(HANDOFF_DIR)/views/abstract.tcl > $(HANDOFF_DIR)/views/abstract.log 2>&1
-	python3 scripts/lef_outline.py $(HANDOFF_DIR)/views/abstract.lef $(HANDOFF_DIR)/albacore_duc.lef
-	@for mode in func shift capture; do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$$mode.sdc; done
-	@for mode in func shift capture; do for corner in slow fast; do \
-	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  VIEW_SDC=$(HANDOFF_DIR)/views/$$mode.sdc VIEW_DIR=$(HANDOFF_DIR) \
-	    $(HANDOFF_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/views/$$mode.$$corner.log 2>&1 & \
-	done; done; wait
-	@status=0; for mode in func shift capture; do for tag in ss ff; do \
-	  test -s $(HANDOFF_DIR)/albacore_duc_$${mode}_$$tag.lib || { echo "missing view $$mode $$tag"; status=1; }; \
-	done; done; exit $$status
-	ls $(HANDOFF_DIR)
+
+	VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_DIR)/views/albacore_duc.spef \
+		$(HANDOFF_RUN) -threads $(HANDOFF_JOBS) flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
+		|| { tail -5 $(HANDOFF_DIR)/views/parasitics.log; exit 1; }
+	for corner in ss tt ff; do cp $(HANDOFF_DIR)/views/albacore_duc.spef $(HANDOFF_DIR)/albacore_duc_$$corner.spef; done
+
+	VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/views/abstract.lef \
+		$(HANDOFF_RUN) -threads 1 flow/handoff_abstract.tcl > $(HANDOFF_DIR)/views/abstract.log 2>&1 \
+		|| { tail -5 $(HANDOFF_DIR)/views/abstract.log; exit 1; }
+	python3 scripts/lef_outline.py $(HANDOFF_DIR)/views/abstract.lef $(FLOW_RESULTS)/6_final.def $(HANDOFF_DIR)/albacore_duc.lef
+	python3 scripts/pin_order.py $(FLOW_RESULTS)/6_final.def $(HANDOFF_DIR)/albacore_duc_pins.txt
+
+	for mode in $(HANDOFF_MODES); do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$$mode.sdc; done
+	printf '%s\n' $(HANDOFF_PAIRS) | xargs -P $(HANDOFF_JOBS) -I PAIR sh -c ' \
+	  mode=$${1%.*}; corner=$${1#*.}; lower=$$(echo $$corner | tr A-Z a-z); \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef VIEW_SDC=$(HANDOFF_DIR)/views/$$mode.sdc VIEW_DIR=$(HANDOFF_DIR) \
+	    $(HANDOFF_RUN) -threads 1 flow/handoff_views.tcl > $(HANDOFF_DIR)/views/$$mode.$$lower.log 2>&1 \
+	  || { echo "view $$mode $$corner failed"; tail -5 $(HANDOFF_DIR)/views/$$mode.$$lower.log; exit 1; }' sh PAIR
+	mv $(HANDOFF_DIR)/*.arrival $(HANDOFF_DIR)/views/
+
+	for mode in $(HANDOFF_MODES); do \
+	  python3 scripts/write_handoff_sdc.py --mode $$mode --sdc constraints/$$mode.sdc --build '$(HANDOFF_BUILD)' \
+	    --slow $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ss.arrival --typical $(HANDOFF_DIR)/views/albacore_duc_$${mode}_tt.arrival \
+	    --fast $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ff.arrival --output $(HANDOFF_DIR)/albacore_duc_$$mode.sdc || exit 1; \
+	done
+	@status=0; for pair in $(HANDOFF_PAIRS); do \
+	  name=albacore_duc_$$(echo $$pair | tr A-Z. a-z_); \
+	  test -s $(HANDOFF_DIR)/$$name.lib || { echo "missing view $$name.lib"; status=1; }; \
+	done; exit $$status
+	ls -l $(HANDOFF_DIR)
+
+# VIEWS AGAINST THE LAYOUT
+# The flat port timing of the final layout, one session a mode and corner, then the comparison
+# with the LEF and the models (scripts/check_views.py). It reads what make handoff wrote and
+# builds nothing, so a missing view fails.
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
+
+handoff-check:
+	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	printf '%s\n' $(HANDOFF_PAIRS) | xargs -P $(HANDOFF_JOBS) -I PAIR sh -c ' \
+	  mode=$${1%.*}; corner=$${1#*.}; lower=$$(echo $$corner | tr A-Z a-z); \
+	  test -f $(HANDOFF_DIR)/albacore_duc_$$lower.spef || { echo "no SPEF for $$corner"; exit 1; }; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  CHECK_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef CHECK_SDC=constraints/$$mode.sdc \
+	  CHECK_OUT=$(HANDOFF_CHECK_DIR)/$${mode}_$$lower.txt \
+	    $(HANDOFF_RUN) -threads 1 scripts/port_timing.tcl > $(HANDOFF_CHECK_DIR)/$$mode.$$lower.log 2>&1 \
+	  || { echo "port timing $$mode $$corner failed"; tail -5 $(HANDOFF_CHECK_DIR)/$$mode.$$lower.log; exit 1; }' sh PAIR
+	python3 scripts/check_views.py --def $(FLOW_RESULTS)/6_final.def --lef $(HANDOFF_DIR)/albacore_duc.lef \
+		--views $(HANDOFF_DIR) --flat $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/check_views.txt 2>&1; status=$$?; \
+		cat $(HANDOFF_CHECK_DIR)/check_views.txt; exit $$status
