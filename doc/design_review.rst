@@ -115,7 +115,9 @@ First round
      - serious
      - The hand-off LEF describes the L with OVERLAP shapes and no routing
        obstruction over the notch.
-     - hand-off LEF check (not yet built)
+     - ``make handoff-check``: no obstruction but the OVERLAP shapes reaches
+       into the notch, and every notch pin matches the final DEF (passed on
+       the layout of 5e9445f)
    * - DR14
      - Chains by domain cannot balance: the pclk side is far shorter.
      - minor

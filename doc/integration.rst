@@ -2,114 +2,316 @@ Integration notes
 =================
 
 Albacore-DUC is one flat block, ``albacore_duc``, placed once per transmit
-chain. These notes are for the top-level team: what the block expects at its
-edges, what it assumes about the top, and what the top receives.
+chain beside the transmit SerDes. These notes are for the top-level team:
+what the block expects at its edges, what it assumes about the top, and what
+the top receives. The figures of the views come from ``make handoff`` on the
+layout built from commit 5e9445f, the frozen design of run
+``signoff_frozen`` built again to GDS (build ``a``).
 
-Placement and pins
-------------------
+Hand-off views
+--------------
 
-The block is L-shaped. The upper-right quarter of its bounding box is left
-for the transmit SerDes, and the DAC lanes leave on the two inner edges of
-that notch: ``dac_data[15:0]`` (I) on the vertical edge and
-``dac_data[31:16]`` (Q) on the horizontal edge, all within 20 um of the
-inner corner. ``tx_clk`` and ``tx_rst_n`` are on the horizontal notch edge
-at the corner, so the SerDes clock source can sit right beside them.
+``make handoff`` writes the views to ``build/handoff/`` from a clean
+checkout, after building the layout to GDS. None of them is committed.
 
-The hand-off LEF describes the L with OVERLAP shapes and carries no routing
-obstruction over the notch. The block's own database has a placement
-blockage over the notch and no routing blockage, since the die itself is the
-L. The outline is fixed at RTL freeze and is given in ``floorplan.rst``: an L
-in a 263.52 um box. The ASAP7 technology LEF has its OVERLAP layer commented
-out, so a top that reads the LEF must declare a layer of type OVERLAP, or
-drop those two rectangles and take the L from the obstructions, which are cut
-to it.
+=============================================  =============  ===================================================
+file                                           size           contents
+=============================================  =============  ===================================================
+``albacore_duc.gds``                           174 MB         merged layout, top cell ``albacore_duc``
+``albacore_duc.lef``                           53 kB          abstract of the L
+``albacore_duc.v``                             19 MB          final netlist with the scan chains
+``albacore_duc_ss.spef``, ``_tt``, ``_ff``     145 MB each    parasitics of the final layout
+``albacore_duc_<mode>_<corner>.lib``           610 to 641 kB  timing model of one mode at one corner, nine files
+                                                              (modes func, shift, capture; corners ss, tt, ff)
+``albacore_duc_<mode>.sdc``                    4 to 8 kB      stand-alone constraints of one mode, three files
+``albacore_duc_pins.txt``                      20 kB          pin order
+=============================================  =============  ===================================================
 
-Pins on the notch's edges are 0.12 um wide, the rest 0.024 um. The router
-holds the notch as an obstruction and reports each notch pin as touching it
-(34 markers); the sign-off checker, which reads the die as drawn, finds none.
+The GDS holds the nine SRAM macros as the kit provides them. The kit's
+``fakeram_256x128``, ``fakeregfile_128x64`` and ``fakeregfile_64x64`` have
+LEF and Liberty views but no layout, so the GDS has an empty cell of each
+name, placed nine times. The top's merge must put the real macro layouts in
+those cells.
 
-``make handoff`` writes the views to ``build/handoff/``: the GDS, the LEF
-abstract, the routed netlist and its SPEF, the three mode constraints, the
-pin order (name, layer, x, y), and a Liberty model for each mode at SS and at
-FF. Each model was written in a session of its own from the mode's
-constraints without ``set_driving_cell``, so no corner's delays leak into the
-other and the port's driver is not counted into every arc. The models drop
-path exceptions that use ``-through`` or ``-to``, so they may be tighter than
-the block.
+The kit's extraction rules hold one model, a typical one. The three SPEF
+files are therefore one extraction of the final layout with those rules,
+written under each corner's name. Only the cells change between corners.
 
-=====================  ==========================================
-edge                   ports
-=====================  ==========================================
-west, upper half       ``car_tdata``, ``car_tvalid``
-north                  APB, ``pclk``, ``presetn``
-south, east half       ``obs_data_i``, ``obs_data_q``, ``obs_clk``, ``obs_rst_n``
-south, middle          scan ports, ``scan_clk`` below the inner corner
-notch edges            ``dac_data``, ``tx_clk``, ``tx_rst_n``
-=====================  ==========================================
+Each timing model was written in a session of its own, with only that
+corner's Liberty loaded, from the mode's constraints without
+``set_driving_cell``. With several corners loaded, the fast model takes the
+slow clock-to-output, and the driving cell would be counted into every arc.
+The macros have a typical view only, which every corner uses.
+
+The constraints in ``constraints/`` source a helper of the sign-off
+installation that is not shipped. ``scripts/write_handoff_sdc.py`` writes
+each mode's file again with every variable, loop and helper call resolved,
+grouped by clock and interface, with the reason above every exception. The
+port budgets there count from the mean clock arrival of the final layout,
+written out as a number (see Timing at the boundary).
+
+Placement and outline
+---------------------
+
+The block is an L in a 263.52 um box. The upper-right quarter, x and y from
+131.76 um to 263.52 um, is the notch, left for the transmit SerDes. The
+outline is derived in ``floorplan.rst``. The SerDes abuts the two inner
+edges of the notch, the vertical one at x = 131.76 um and the horizontal one
+at y = 131.76 um, and the DAC lanes, ``tx_clk`` and ``tx_rst_n`` leave there
+within 20 um of the inner corner, so its wires to them are short.
+
+The LEF describes the L by two OVERLAP rectangles and has no obstruction over
+the notch on any layer. Every layer of the block is blocked over the L: the
+base layers and M1 to M8 by two rectangles each, and M9 by the pieces of the
+supply straps outside the bump pads (see Power). The Pad layer is left to the
+top. The ASAP7 technology LEF has its OVERLAP layer commented out, so a top
+that reads the LEF must declare a layer of type OVERLAP, or drop those two
+rectangles and take the L from the obstructions.
+
+Pins
+----
+
+``albacore_duc_pins.txt`` lists each signal pin's name, edge, order along
+the edge, layer and centre, from the final DEF. Horizontal edges count from
+west to east and vertical edges from south to north. Pins on vertical edges
+are on M4, pins on horizontal edges on M5, 0.24 um long. Pins on the notch's
+edges are 0.12 um wide, the rest 0.024 um.
+
+=================  =====  ========================================================================
+edge               pins   ports, in order
+=================  =====  ========================================================================
+west               65     ``car_tdata[0]`` to ``[63]``, ``car_tvalid``, ending 4 um below the top
+north              83     ``presetn``, ``pclk``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+                          ``apb_addr``, ``apb_wdata``, ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+notch vertical     16     ``dac_data[0]`` (I, nearest the corner) to ``dac_data[15]``, 1 um apart
+notch horizontal   18     ``tx_clk``, ``tx_rst_n``, then ``dac_data[16]`` (Q) to ``dac_data[31]``
+south              68     ``scan_in[15]`` to ``[0]``, the scan controls, ``scan_clk`` at x =
+                          131.76 um, ``scan_out[0]`` to ``[15]``, then ``obs_clk``,
+                          ``obs_rst_n``, ``obs_data_i``, ``obs_data_q``
+=================  =====  ========================================================================
+
+The router holds the notch as an obstruction and reports each of the 34
+notch pins as touching it; the sign-off checker, which reads the die as
+drawn, finds none.
+
+Clocks and insertion
+--------------------
+
+Every clock enters on its own pin and reaches its registers through the
+clock controllers in ``u_clock_control`` (``clocking.rst``). Each timing
+model carries the insertion of its clock pins as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, tables over the pin's input slew. They hold
+the earliest and latest clock arrival at the block's registers, as the
+timer's clock latency report gives it, without derate. The top derates them
+as its own cells. The clock pins have no ``clock_latency`` attribute, so a
+top clock tree builder that balances against a block must read these arcs.
+At an input slew of 0, rising edge, in ps:
+
+==========  =========  =============  =============  =============
+mode        clock pin  SS             TT             FF
+==========  =========  =============  =============  =============
+func        tx_clk     262.8 - 302.1  197.6 - 230.2  162.8 - 194.0
+func        obs_clk    199.1 - 230.8  154.9 - 177.9  130.5 - 148.5
+func        pclk       144.1 - 154.8  115.6 - 124.0  101.0 - 108.0
+shift       scan_clk   95.5 - 312.8   76.4 - 242.4   66.4 - 206.9
+capture     tx_clk     261.9 - 303.3  196.9 - 230.8  162.1 - 194.4
+capture     obs_clk    198.0 - 230.8  154.1 - 177.9  129.7 - 148.5
+capture     scan_clk   95.5 - 104.9   76.4 - 83.6    66.4 - 72.3
+==========  =========  =============  =============  =============
+
+The port budgets count from the mean arrival, which the views' sessions
+measured as below. These are the numbers in the stand-alone constraints.
+
+==========  =========  =====  =====  =====
+mode        clock      SS     TT     FF
+==========  =========  =====  =====  =====
+func        tx_clk     284.4  217.5  181.6
+func        obs_clk    213.3  164.2  138.5
+func        pclk       150.8  120.8  105.2
+shift       scan_clk   286.9  223.2  189.0
+capture     tx_clk     284.7  217.4  181.4
+capture     obs_clk    212.9  163.8  138.1
+capture     scan_clk   101.5  80.9   70.1
+==========  =========  =====  =====  =====
+
+In shift ``scan_clk`` passes all three controllers, so its range spans the
+pclk tree's registers (from 95.5 ps) to the tx tree's (312.8 ps). The chains
+cross trees only through the two lockup latches, so the tester needs no
+balance there. The clock tree check of ``clocking.rst`` counts the BUFx2
+that the constraints put on every pin, and it derates, so it reads more than
+the models (tx_clk in func at SS: 327.5 to 328.8 ps without derate, against
+302.1 ps here).
+
+The neighbours that must be balanced against these figures are these:
+
+* The SerDes samples ``dac_data`` on ``tx_clk``. Its capture flops should see
+  ``tx_clk`` about 285 ps (SS) after the pin, so that the 350 ps output
+  budget holds as planned. The carrier source on the west edge launches
+  ``car_tdata`` and ``car_tvalid`` on the same clock, with 450 ps of budget
+  from the same reference.
+* The observation receiver launches ``obs_data_i`` and ``obs_data_q`` on
+  ``obs_clk``, balanced to about 213 ps (SS).
+* The APB master on ``pclk`` has 4.0 ns each way and needs no balance
+  beyond the mean of 151 ps (SS).
+* The tester drives ``scan_clk``. Its 5.0 ns budgets leave the balance
+  free.
 
 Timing at the boundary
 ----------------------
 
-Port budgets count from the mean clock arrival at the block's registers, so
-the top must deliver each clock to the pin with the block's insertion delay
-in mind. The block's own insertion from pin to flops is planned at 350 ps or
-less in every mode (see ``clocking.rst``).
+Budgets count from the mean clock arrival at the block's registers. The
+stand-alone constraints write them with the SS mean for the late figure
+(setup) and the FF mean for the early figure (hold), and list all three
+corners at their head. At SS for hold and at FF for setup they are off by
+the difference of the means (about 100 ps for tx_clk). Read back at SS on
+the final layout, the func file gave the same worst setup slack as the
+project's constraints (+18.00 ps) and a worst hold slack of +3.98 ps against
++43.37 ps, and the shift file showed hold at -1.81 ps on ``car_tdata[61]``.
+A top that times the ports at SS for hold or at TT should put that corner's
+mean in the early figures.
 
-=============================  =====================  ============
-ports                          clock                  budget
-=============================  =====================  ============
-``car_tdata``, ``car_tvalid``  ``tx_clk``             450 ps in
-``dac_data``                   ``tx_clk``             350 ps out
-``obs_data_i``, ``_q``         ``obs_clk``            700 ps in
-APB                            ``pclk``               4.0 ns in and out
-scan ports                     ``scan_clk`` (shift)   5.0 ns in and out
-=============================  =====================  ============
+=============================  =====================  ====================  ===========================
+ports                          clock                  budget                in the func SDC (SS / FF)
+=============================  =====================  ====================  ===========================
+``car_tdata``, ``car_tvalid``  ``tx_clk``             450 ps in             input 734.4 max, 181.6 min
+``dac_data``                   ``tx_clk``             350 ps out            output 65.6 max, -181.6 min
+``obs_data_i``, ``_q``         ``obs_clk``            700 ps in             input 913.3 max, 138.5 min
+APB                            ``pclk``               4.0 ns in and out     input 4150.8, output 3849.2
+scan ports                     ``scan_clk`` (shift)   5.0 ns in and out     in the shift SDC
+=============================  =====================  ====================  ===========================
 
 Every input is assumed to be driven by a BUFx2 and every output to see 4 fF.
 ``obs_clk`` and ``pclk`` are asynchronous to ``tx_clk`` and to each other.
-The constraints in ``constraints/`` are the ones the block was closed with,
-one file per mode.
+
+A timing model holds the register checks and delays at each port, and no
+delay bound and no exception with ``-through`` or ``-to``. The bounds on the
+resets, the clock controller inputs, ``scan_en`` in capture and the scan
+data in func and capture are ``set_max_delay -ignore_clock_latency`` in the
+constraints, and the clock-domain crossings likewise. A top that times the
+block by its models alone sees those ports' plain register checks, and it
+must add the bounds from the stand-alone constraints.
+
+The views were checked against the layout (``make handoff-check``,
+``own_checks.rst``). Every port arc of every model agrees with the flat
+timing of the final layout in its mode and corner within 2 ps, at an input
+slew of 0 and a load of 4 fF; the largest difference was 1.05 ps.
+
+Scan
+----
+
+``scan_mode`` selects the test clocks and bypasses the reset synchronizers.
+It changes only while ``scan_en`` is low, and shift starts no earlier than
+4 ns after it rises. ``scan_en`` changes only while ``scan_clk`` is low.
+
+``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it. The 16 chains hold
+27,274 scan flops (24,762 tx, 2,432 obs, 80 pclk):
+
+========  ===================  =========  ===========================================
+chains    clock trees          flops      lockup latch
+========  ===================  =========  ===========================================
+0 to 5    tx                   1,704
+6 to 13   tx                   1,705
+14        obs, then tx         1,705      ``scan_lockup_14_0``, obs to tx
+15        pclk, then obs       1,705      ``scan_lockup_15_0``, pclk to obs
+========  ===================  =========  ===========================================
+
+Every scan flop has only an inverted output, so a chain of odd length
+(1,705) delivers its input inverted and one of 1,704 does not. In shift
+every flop runs on ``scan_clk`` through the two clock controllers and the
+pclk test mux. Each lockup latch holds the last flop of the first tree for
+the low half of the shift period, which covers the skew between trees.
+
+At-speed capture runs one domain at a time through its clock controller.
+
+1. With the scan load, set ``scan_occ_sel`` (0 for tx, 1 for obs) and
+   ``scan_occ_double`` (one or two pulses). Both enter the controllers
+   without a synchronizer and must hold until the pulses are out.
+2. Bring ``scan_en`` low.
+3. Raise ``scan_occ_trigger``. The named controller synchronizes it, arms
+   and waits until it has seen ``scan_en`` low on four consecutive edges of
+   its own clock. It then gives one or two whole functional pulses, one
+   period apart, at least seven fast periods after the trigger rises and six
+   after ``scan_en`` falls. The other controller gives none.
+4. Return the trigger low before the next capture, since only a rising
+   edge arms a controller.
+
+The fast clocks must run throughout capture. ``scan_clk`` clocks the pclk
+side through the test mux in capture as in shift.
+
+Resets
+------
+
+Each reset may be applied alone and is asserted asynchronously. The domain's
+core reset is released on the second rising edge of its clock after the pin
+rises, so the clocks must run. The minimum low times come from the other
+domains, which see a reset through two-flop synchronizers (``interface.rst``).
+
+==============  ========================  =======================================
+pin             minimum low time          reason
+==============  ========================  =======================================
+``tx_rst_n``    32 ``tx_clk`` cycles      three pclk periods, so the APB side
+                (32 ns)                   always sees it
+``obs_rst_n``   24 ``obs_clk`` cycles     as for ``tx_rst_n``
+                (32 ns)
+``presetn``     4 ``pclk`` cycles         its own synchronizer and the handshake
+                (40 ns)                   state
+==============  ========================  =======================================
+
+A reset of ``obs_rst_n`` alone leaves the DAC output running and the weights
+held. After it, and after every sync, software must measure and rewrite each
+band's loop-correction word before updates resume (the specification's Loop
+correction section). Until then the band's updates are held, and
+``BAND_STATUS`` says why. In scan mode the synchronizers are bypassed and
+the core resets follow the pins.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, with a mesh on M8 and M9 and
-signals on M1 to M7 only. The static drop budget of 3% per rail is the
-block's own. In a hierarchy the drops of the levels add, so the top must
-keep its own drop within what is left of the chip's total. The block's
-analysis assumes bumps on a 50 um pitch per rail, the two rails' lattices
-offset by half a pitch, with 16 um pads feeding the M9 straps below them.
-A top that feeds the block differently must repeat the drop analysis.
+signals on M1 to M7 only. The LEF's supply pins are on M9 where the bumps
+land: each bump pad of 16 um lies over three M9 straps of its net, and the
+pieces of those straps under the pad form one port. VDD has 21 such ports
+and VSS 16. The rest of the M9 straps is obstruction.
 
-Resets and software
--------------------
+The drop analysis assumed one bump lattice per rail at a 50 um pitch, the two
+lattices half a pitch apart, VDD anchored 15 um and VSS 40 um from the
+die's lower-left corner. Each bump feeds its straps at five points 3.2 um
+apart under the pad (``scripts/bump_sources.py``). A top that places the
+bumps differently must repeat the drop analysis.
 
-Each reset may be applied alone. The minimum low times are 32 ns for
-``tx_rst_n`` and ``obs_rst_n`` and 40 ns for ``presetn``, with the clocks
-running. A reset of ``obs_rst_n`` alone leaves the DAC output running and
-the weights held. After it, and after every sync, software must measure and
-rewrite each band's loop-correction word before updates resume (the
-specification's Loop correction section gives the procedure). Until then the
-band's updates are held, and ``BAND_STATUS`` says why.
+The block's own static drop limit is 3% per rail. In a hierarchy the drops
+of the levels add, so the top must hold its own drop within what is left of
+the chip's total after the block's. At commit 4482ddb the block used 5.02%
+on VDD (31.6 mV, at the carrier delay register file), which is 167% of its
+limit, and 2.62% on VSS, 87% of its limit. The VDD figure is open
+(``signoff/pending``) and will change.
 
-Test
-----
+Estimates
+---------
 
-``scan_mode`` selects the test clocks and bypasses the reset synchronizers.
-It must change only while ``scan_en`` is low. In shift, ``scan_clk`` clocks
-every flop through the two clock controllers and the pclk test mux, and
-``scan_in[i]`` to ``scan_out[i]`` are 16 chains. In capture, a rising
-``scan_occ_trigger`` makes the controller named by ``scan_occ_sel`` give one
-or two functional pulses (``scan_occ_double``), no earlier than four fast
-cycles after ``scan_en`` has fallen. ``scan_occ_sel`` and
-``scan_occ_double`` are set with the scan load and held through the
-capture.
+The three SRAM macros have a typical Liberty view only, used at every corner
+with a 10% derate in place of 5%. Every figure that rests on them is an
+estimate:
 
-Hand-off views
---------------
+* internal timing through the macros at SS and FF, and so the block's own
+  setup and hold closure there,
+* the clock arrival at the macros' clock pins,
+* the macros' power, and so the drop at the register files and the block's
+  power of 98.1 mW.
 
-The top receives the GDS, a LEF of the L, per-mode Liberty timing views for
-the slow and fast corners, the routed netlist, SPEF, the three-mode SDC and
-the pin order. Each timing view is to be written from the routed database in
-a session of its own for its corner. None of these views is built yet,
-because the block has not been routed.
+The models and the view check use the same macro views, so the check cannot
+show an error in them.
+
+What is not signed off
+----------------------
+
+* The block itself: the whole sign-off run ``signoff_frozen`` (4482ddb) ended
+  ``SIGNOFF FAIL``, on the RTL comparison of the basis decimators' renamed
+  registers and on the VDD drop. The shift insertion of the tx tree is 16 ps
+  over the 350 ps plan.
+* The views: the sign-off command does not judge them. Only the project's own
+  check compares them with the layout. The GDS was not run through DRC or
+  LVS as a view, and the LEF was not read by a top-level router.
+* The SPEF rests on the kit's typical extraction rules at every corner.
+* The stand-alone constraints' SS and FF split of the mean arrival, described
+  under Timing at the boundary.

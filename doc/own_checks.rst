@@ -6,7 +6,8 @@ control output may be unknown after reset, every flop and macro on
 ``tx_clk`` and ``obs_clk`` must be clocked through its clock controller, at
 most 32% of the standard cells may be SLVT, every scan chain must shift, and
 each clock tree must stay within 350 ps of insertion and 80 ps of skew in
-every mode. The floorplan and scan targets, with the utilization over the L,
+every mode, and the hand-off views must agree with the layout they were written
+from. The floorplan and scan targets, with the utilization over the L,
 are held by the floorplan check of ``flow.mk``, and the clock controllers by
 their own testbench under ``tests/occ``. Flat timing across a hierarchy does
 not apply, because the block is one level. We check each of them with a
@@ -22,6 +23,7 @@ make rule                               check                                   
 ``vt-share DEF=...``                    cell count on a DEF or netlist                ``vt-share-negative``
 ``scan-shift NETLIST=...``              chain trace and shift simulation              ``scan-shift-negative``
 ``clock-tree``                          insertion and skew per tree, mode and corner  ``clock-tree-negative``
+``handoff-check``                       hand-off LEF and models against the layout    ``handoff-check-negative``
 ======================================  ============================================  ==================================
 
 ``NETLIST`` defaults to the flow's synthesized netlist and ``DEF`` to its
@@ -250,3 +252,74 @@ onto the tx controller's output net, a whole tree early, and must see the
 check fail on skew. It did (286.4 ps over 80). The figures of the routed
 design are in ``clocking.rst``. The check does not judge slew, which the
 sign-off clock check does.
+
+Hand-off views
+--------------
+
+``scripts/check_views.py`` compares the views of ``make handoff`` with the
+final layout. ``make handoff-check`` first runs ``scripts/port_timing.tcl``
+in the router's timer, one session for each mode and corner, on the final
+database with the corner's SPEF. That session reads the mode's constraints
+without port delays, driving cell, delay bounds and exceptions with
+``-through`` or ``-to``, which is what a timing model holds, and sets the
+clocks' uncertainty to 0. It then times every input from 0 against each
+clock: setup is the period less the worst slack over all path groups,
+recovery checks included, and hold the negative of the worst hold slack,
+both with the derates. With the derates removed, as a model's delays carry
+none, it takes the latest and earliest arrival at every output and each
+clock's earliest and latest register latency.
+
+The comparison passes when:
+
+* the LEF has every signal pin of the final DEF and no other, each with one
+  shape on the same layer and within 0.5 nm of the same rectangle,
+* every VDD and VSS shape of the LEF is on M9 and inside an M9 strap of its
+  net,
+* no obstruction but the OVERLAP shapes reaches into the notch, and the
+  OVERLAP and each of M1 to M8 cover the area of the L,
+* every model has the cell ``albacore_duc`` and every signal pin with the
+  layout's direction,
+* every arc of a model has its flat figure and every flat figure its arc,
+  for setup, hold, the late and early clock-to-output delay and the minimum
+  and maximum clock tree path, and each pair agrees within 2 ps. A model is
+  read at an input slew of 0 and, for outputs, at the pin's own capacitance
+  plus the block's load of 4 fF, by linear interpolation in its table.
+
+It prints one line per view and ``PASS views``, or one ``FAIL`` line per
+fault and exits non-zero. A view or flat figure that is missing or cannot be
+parsed is a fault.
+
+On the views of the layout built from commit 5e9445f it passed: 250 signal
+pins and 111 supply shapes matched, and each model compared 481 (func), 483
+(shift) or 486 (capture) figures, with the largest difference 1.05 ps
+(func, SS), from the interpolation over the output load. The nine timing
+sessions took 66 s on four threads.
+
+``handoff-check-negative`` reuses that flat timing. Its bad input moves the
+LEF pin of ``dac_data[5]`` 1 um up the notch edge and raises the setup of
+``car_tvalid`` in the func model at SS by 20 ps, and it passes only when
+the check fails on exactly those two. It did::
+
+    FAIL lef: pin dac_data[5] is M4 131.520 139.720 131.760 139.840, the layout has M4 131.520 138.720 131.760 138.840
+    FAIL albacore_duc_func_ss: setup car_tvalid to tx_clk is -22.25 ps in the model and -42.25 ps flat
+    FAIL views: 2 faults
+
+The check failed once on the real views as well: its first version took the
+first path group's worst path, the recovery checks of the far-reset
+synchronizers, where the models take the worst over all groups. Resets and
+``scan_en`` in shift and capture then differed by up to 960 ps, and the
+check was mended to sort the paths by slack.
+
+The check does not cover the following.
+
+* The GDS is copied from the flow and not compared with the LEF, beyond its
+  top cell, which was read once with KLayout.
+* A model's tables are compared at one slew and load only.
+* The check reads the same macro views as the models.
+* The stand-alone constraints are not compared by the check. They were read
+  back once at SS in the router's timer on the final layout, each in a
+  session of its own: every file read without an error and left no
+  negative total slack. Setup agreed with the project's constraints (worst
+  +18.00 ps in func), while hold came out worse by design of the early
+  figure, as ``integration.rst`` says (func +3.98 ps against +43.37 ps, and
+  -1.81 ps on ``car_tdata[61]`` in shift).

@@ -84,7 +84,9 @@ step. `.ci/run` installs the rest and calls `make ci`.
 checks on the final layout and then the whole sign-off run. Other useful
 targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make handoff` (GDS, LEF, Liberty per
-mode and corner, netlist, SPEF, SDC, pin order), `make equiv`, `make bench`,
+mode at SS, TT and FF, netlist, SPEF per corner, stand-alone SDC per mode, pin
+order; see `doc/integration.rst`), `make handoff-check` (the views against the
+layout), `make equiv`, `make bench`,
 `make model-test`, `make vectors`, `make occ-test`, `make xcheck`,
 `make floorplan-check`, `make clock-tree`, `make scan-shift`, `make vt-share`,
 `make controller-coverage`, `make picture`, `make routed-picture`.
