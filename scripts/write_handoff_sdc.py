@@ -85,6 +85,7 @@ def resolve(groups, slow, fast):
     resolved = []
     for group in groups:
         commands = []
+        comments = group["comments"]
         for body in group["commands"]:
             head = body[0].strip()
             if head.startswith("source "):
@@ -104,8 +105,8 @@ def resolve(groups, slow, fast):
                         commands.append(inner.strip().replace("$" + match.group(1), value))
                 continue
             if head.startswith("if {[info exists ::clock_tree_built]"):
-                # The tree is built in the final layout, so its clocks are propagated.
                 commands.extend(inner.strip() for inner in body[1:-1])
+                comments = ["# The clock trees are built in the final layout, so every clock is propagated."]
                 continue
             if len(body) != 1:
                 fail("unknown block: " + head)
@@ -125,7 +126,7 @@ def resolve(groups, slow, fast):
                 fail("unresolved command: " + command)
             final.append(command)
         if final:
-            resolved.append({"section": group["section"], "comments": group["comments"], "commands": final})
+            resolved.append({"section": group["section"], "comments": comments, "commands": final})
     return resolved
 
 
