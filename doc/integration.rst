@@ -98,7 +98,18 @@ Clocks and insertion
 --------------------
 
 Every clock enters on its own pin and reaches its registers through the
-clock controllers in ``u_clock_control`` (``clocking.rst``). Each timing
+clock controllers in ``u_clock_control`` (``clocking.rst``).
+
+============  ==========  ===================================  ==========================================
+clock         period      pin                                  source at the top
+============  ==========  ===================================  ==========================================
+``tx_clk``    1000 ps     notch horizontal edge, first pin     the SerDes clock, from beside the corner
+``obs_clk``   1333.3 ps   south edge, east half                the observation receiver's clock
+``pclk``      10 ns       north edge                           the APB interconnect's clock
+``scan_clk``  10 ns       south edge, below the inner corner   the tester, through the chip's scan pad
+============  ==========  ===================================  ==========================================
+
+Each timing
 model carries the insertion of its clock pins as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, tables over the pin's input slew. They hold
 the earliest and latest clock arrival at the block's registers, as the
