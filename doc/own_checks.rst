@@ -295,6 +295,12 @@ pins and 111 supply shapes matched, and each model compared 481 (func), 483
 (func, SS), from the interpolation over the output load. The nine timing
 sessions took 66 s on four threads.
 
+The same branch, exported into an empty folder and run as ``make handoff
+handoff-check THREADS=4`` with an empty build folder, synthesized and laid out
+the design again, wrote the views and passed in 13 min 41 s. Its netlist, SPEF,
+LEF, pin order and models were byte for byte those above; the GDS differed
+only as a new file does.
+
 ``handoff-check-negative`` reuses that flat timing. Its bad input moves the
 LEF pin of ``dac_data[5]`` 1 um up the notch edge and raises the setup of
 ``car_tvalid`` in the func model at SS by 20 ps, and it passes only when
