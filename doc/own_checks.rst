@@ -298,8 +298,8 @@ sessions took 66 s on four threads.
 The same branch, exported into an empty folder and run as ``make handoff
 handoff-check THREADS=4`` with an empty build folder, synthesized and laid out
 the design again, wrote the views and passed in 13 min 41 s. Its netlist, SPEF,
-LEF, pin order and models were byte for byte those above; the GDS differed
-only as a new file does.
+LEF, pin order and models were byte for byte those above, and the GDS
+differed only in the date stamps of its library and cell records.
 
 ``handoff-check-negative`` reuses that flat timing. Its bad input moves the
 LEF pin of ``dac_data[5]`` 1 um up the notch edge and raises the setup of
