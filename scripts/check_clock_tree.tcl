@@ -1,4 +1,4 @@
-# Clock insertion delay and skew of one mode at one corner, registers and macros included
+# Clock insertion delay, skew and depth of every tree in one mode at one corner
 set platform $::env(PLATFORM_DIR)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -48,95 +48,168 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# MACRO CLOCK PINS
-# Each macro clock pin is timed through one data pin of its own, since a register list holds
-# one clock pin of each instance. The capture clock and its arrival are read off the path.
-proc measure_macros {strict} {
-  global macro_pins
-  set macro_data {clk addr_in rclk raddr_in wclk waddr_in}
-  set macro_pins {}
-  foreach inst [get_cells * -filter "ref_name=~fake*"] {
-    set name [get_full_name $inst]
-    foreach {clock_pin data_pin} $macro_data {
-      if {[get_pins -quiet -of_objects $inst -filter "lib_pin_name==$clock_pin"] eq ""} {
-        continue
-      }
-      set data [lindex [get_pins -of_objects $inst -filter "lib_pin_name=~$data_pin*"] 0]
-      sta::redirect_string_begin
-      report_checks -path_delay min -to $data -format full_clock_expanded -digits 2 -group_path_count 1
-      set text [sta::redirect_string_end]
-      set capture ""
-      set arrival ""
-      foreach line [split $text "\n"] {
-        regexp {clock (\S+) \(rise edge\)} $line -> capture
-        if {[string first "$name/$clock_pin " $line] >= 0 && [regexp {^\s*\S+\s+(-?[\d.]+)\s+\^} $line -> time]} {
-          set arrival $time
-          set arrival_clock $capture
-        }
-      }
-      if {$arrival eq ""} {
-        if {$strict} {
-          fail "$name/$clock_pin: no clock arrival found on the path to [get_full_name $data]"
-        }
-        continue
-      }
-      lappend macro_pins [list "$name/$clock_pin" $arrival_clock $arrival]
-    }
-  }
-}
-
-# REGISTER LATENCY
-proc register_latency {clock} {
-  sta::redirect_string_begin
-  report_clock_latency -clock [get_clocks $clock] -digits 2
-  set report [sta::redirect_string_end]
-  set section [string range $report [string first "rise -> rise" $report] end]
-  if {![regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\n\s+(-?[\d.]+)\s+skew} $section -> min max skew]} {
-    return {}
-  }
-  return [list $min $max]
-}
-
 # TREES OF THE MODE
-# A domain is the tree behind one controller. In shift scan_clk passes all three, so each is
-# measured alone, with the arcs of the other two controllers' output cells disabled.
-set controllers {
-  tx   u_clock_control.u_tx_occ.u_mux.u_cell
-  obs  u_clock_control.u_obs_occ.u_mux.u_cell
-  pclk u_clock_control.u_pclk_mux.u_cell
-}
+# A domain is the tree behind one controller, and its sinks are the registers and macro clock
+# pins found behind the controller's output, through buffers and clock gates. The controllers'
+# own pulse logic runs on the raw clock and is no part of it. In shift scan_clk passes all three
+# controllers, and each tree is measured alone.
 set trees [dict get {
-  func    {{tx_clk {}} {obs_clk {}} {pclk {}}}
-  shift   {{scan_clk tx} {scan_clk obs} {scan_clk pclk}}
-  capture {{tx_clk {}} {obs_clk {}} {scan_clk {}}}
+  func    {{tx_clk {} tx} {obs_clk {} obs} {pclk {} pclk}}
+  shift   {{scan_clk tx tx} {scan_clk obs obs} {scan_clk pclk pclk}}
+  capture {{tx_clk {} tx} {obs_clk {} obs} {scan_clk {} pclk}}
 } $mode]
 
-proc measure {clock label} {
-  global macro_pins mode corner derate insertion_limit skew_limit
-  set registers [register_latency $clock]
-  if {$registers eq ""} {
-    fail "$label $mode $corner: no register latency reported"
-    return
+# CLOCK NETWORK
+# The network is walked by structure, so case analysis does not cut it. A cell passes the clock
+# on unless it is a register or a macro, which end the walk as sinks.
+proc passes_clock {cell} {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    return 0
   }
-  lassign $registers low high
-  set macro_list {}
-  foreach entry $macro_pins {
-    if {[lindex $entry 1] eq $clock} {
-      lappend macro_list [lindex $entry 2]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      return 0
     }
   }
-  set macro_text "no macros"
-  if {[llength $macro_list] > 0} {
-    set macro_low [tcl::mathfunc::min {*}$macro_list]
-    set macro_high [tcl::mathfunc::max {*}$macro_list]
-    set macro_text [format "%d macro pins %.1f to %.1f" [llength $macro_list] $macro_low $macro_high]
+  return 1
+}
+
+# Nets reached from one clock port, in the order of a breadth-first walk
+proc clock_nets {port} {
+  set queue [get_nets -of_objects [get_ports $port]]
+  set seen [dict create [get_full_name [lindex $queue 0]] 1]
+  for {set i 0} {$i < [llength $queue]} {incr i} {
+    foreach pin [get_pins -quiet -of_objects [lindex $queue $i] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![passes_clock $cell]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {$net ne "" && ![dict exists $seen [get_full_name $net]]} {
+          dict set seen [get_full_name $net] 1
+          lappend queue $net
+        }
+      }
+    }
+  }
+  return $queue
+}
+
+# A controller's output is the first net on its clock's way that scan_clk also reaches.
+set scan_reach [dict create]
+foreach net [clock_nets scan_clk] {
+  dict set scan_reach [get_full_name $net] 1
+}
+set roots [dict create]
+foreach {domain port} {tx tx_clk obs obs_clk pclk pclk} {
+  foreach net [clock_nets $port] {
+    if {[dict exists $scan_reach [get_full_name $net]]} {
+      dict set roots $domain $net
+      break
+    }
+  }
+  if {![dict exists $roots $domain]} {
+    fail "$domain: no controller output found between $port and scan_clk"
+  }
+}
+
+# An arrival at a pin is the latest of any path, so the data pins of the cells that pass a clock
+# (gate enables, mux selects) are cut, and an arrival at a sink is then the clock's alone.
+set clock_inputs [dict create]
+set passing [dict create]
+foreach port {tx_clk obs_clk pclk scan_clk} {
+  foreach net [clock_nets $port] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[passes_clock $cell]} {
+        dict set clock_inputs [get_full_name $pin] 1
+        dict set passing [get_full_name $cell] $cell
+      }
+    }
+  }
+}
+set data_pins {}
+dict for {name cell} $passing {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![dict exists $clock_inputs [get_full_name $pin]]} {
+      lappend data_pins $pin
+    }
+  }
+}
+if {[llength $data_pins] > 0} {
+  set_disable_timing $data_pins
+}
+
+# Sinks behind a controller's output, {pin depth macro}, where depth counts the cells passed
+proc tree_sinks {root} {
+  set sinks {}
+  set queue [list [list $root 0]]
+  for {set i 0} {$i < [llength $queue]} {incr i} {
+    lassign [lindex $queue $i] net depth
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![passes_clock $cell]} {
+        lappend sinks [list $pin $depth [[[sta::sta_to_db_inst $cell] getMaster] isBlock]]
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} {
+          lappend queue [list $next [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Insertion is the latest arrival at a sink with the late derate, skew the spread without it.
+proc measure {label domain} {
+  global mode corner derate insertion_limit skew_limit roots
+  set sinks [tree_sinks [dict get $roots $domain]]
+  set registers {}
+  set macros {}
+  set depths {}
+  set missing 0
+  foreach sink $sinks {
+    lassign $sink pin depth macro
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || $late > 1e6} {
+      incr missing
+      continue
+    }
+    if {$macro} {
+      lappend macros $early $late
+    } else {
+      lappend registers $early $late
+    }
+    lappend depths $depth
+  }
+  if {[llength $registers] == 0} {
+    fail "$label $mode $corner: no register behind the $domain controller"
+    return
+  }
+  if {$missing > 0} {
+    fail "$label $mode $corner: $missing sinks behind the $domain controller have no clock arrival"
+  }
+  set low [tcl::mathfunc::min {*}$registers]
+  set high [tcl::mathfunc::max {*}$registers]
+  set text [format "%d registers %.1f to %.1f ps" [expr {[llength $registers] / 2}] $low $high]
+  if {[llength $macros] > 0} {
+    set macro_low [tcl::mathfunc::min {*}$macros]
+    set macro_high [tcl::mathfunc::max {*}$macros]
+    append text [format ", %d macro pins %.1f to %.1f" [expr {[llength $macros] / 2}] $macro_low $macro_high]
     set low [expr {min($low, $macro_low)}]
     set high [expr {max($high, $macro_high)}]
+  } else {
+    append text ", no macros"
   }
   set insertion [expr {$high * $derate}]
   set skew [expr {$high - $low}]
-  puts [format "%s %s %s: registers %.1f to %.1f ps, %s, insertion %.1f ps derated, skew %.1f ps" \
-    $label $mode $corner [lindex $registers 0] [lindex $registers 1] $macro_text $insertion $skew]
+  puts [format "%s %s %s: %s, insertion %.1f ps derated, skew %.1f ps, depth %d to %d" $label $mode $corner \
+    $text $insertion $skew [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
   if {$insertion > $insertion_limit} {
     fail [format "insertion %s %s %s: %.1f ps over %.0f" $label $mode $corner $insertion $insertion_limit]
   }
@@ -145,23 +218,13 @@ proc measure {clock label} {
   }
 }
 
-measure_macros 1
+if {[dict size $roots] < 3} {
+  puts "FAIL clock tree $mode $corner: $failures faults"
+  exit 1
+}
 foreach tree $trees {
-  lassign $tree clock through
-  if {$through eq ""} {
-    measure $clock $clock
-    continue
-  }
-  set disabled {}
-  dict for {name cell} $controllers {
-    if {$name ne $through} {
-      lappend disabled [get_cells $cell]
-    }
-  }
-  set_disable_timing $disabled
-  measure_macros 0
-  measure $clock "$clock/$through"
-  unset_disable_timing $disabled
+  lassign $tree clock through domain
+  measure [expr {$through eq "" ? $clock : "$clock/$through"}] $domain
 }
 
 if {$failures == 0} {
