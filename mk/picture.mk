@@ -14,3 +14,10 @@ ROUTED_PICTURE_DEF ?= $(BUILD)/flow/results/asap7/albacore_duc/base/6_final.def
 
 routed-picture:
 	python3 scripts/placement_map.py --def $(ROUTED_PICTURE_DEF) $(PICTURE_LEFS) --out runs/routed.png
+
+# runs/clock_trunk.png shows the trunks of a final DEF built with CLOCK_TRUNKS set.
+TRUNK_PICTURE_DEF ?= $(BUILD)/flow/results/asap7/albacore_duc/base/6_final.def
+
+.PHONY: trunk-picture
+trunk-picture:
+	python3 scripts/trunk_map.py --def $(TRUNK_PICTURE_DEF) --out runs/clock_trunk.png
