@@ -164,8 +164,63 @@ sinks, with 1,036 leaf buffers and, above them, a tree that splits in two or
 three at each level and repeats along the long wires. The plan's 240 ps
 assumed M6 and M7 trunks; the builder sizes the tree with M5's wire values and
 leaves the layer to the router. A trunk of fixed buffers on M6 and M7 down to
-the leaf clusters, with the builder run on the leaf nets below it, is the
-next step for the shift figure; it was not tried.
+the leaf clusters was tried next (see Clock trunks). It did not shorten the
+routed trees, and the flow keeps the builder's own trees.
+
+The check walks the clock network by structure from the clock pins. A
+controller's output is the first net on its clock's way that ``scan_clk``
+also reaches, and a tree's sinks are every register and macro clock pin
+behind it, through buffers and clock gates, so a gate in front of a macro
+clock pin changes nothing. The controllers' own pulse flops on the raw clocks
+are no part of a tree. The data pins of gates and muxes are cut while the
+arrivals are read, so that an arrival is the clock's alone. Depth counts the
+cells from the controller's output to a sink, gates included. ``make
+clock-tree-negative`` hangs one register on the tx controller's output, and
+the check then fails with a skew of 183 ps and a depth of 0.
+
+Clock trunks
+------------
+
+``flow/clock_trunk.tcl`` builds a trunk below each controller named in
+``CLOCK_TRUNKS`` (``flow/config.mk``), which is empty. With ``tx_clk`` and
+``obs_clk`` named, the pre-tree hook does the following:
+
+- It finds each controller's output by query, as the largest clock net reached
+  from the clock pin, and splits the net's loads into leaves. Registers are
+  bisected into taps (a BUFx16f each) of at most 448 registers and 80 um of
+  half perimeter, each macro gets a tap of its own, and each clock gate is a
+  leaf of its own and moves to the centroid of its registers.
+- It runs the tree builder on the leaf nets alone, with every leaf still on the
+  controller's output, and times each leaf tree at SS.
+- It builds the trunk from the lowest level up, grouping the leaves of a level
+  and the buffers of the level below by place, at most six to a BUFx24 SLVT.
+  A leaf hangs one level higher for every 43 ps of tree latency that it has
+  over the fastest, so that the slowest leaf trees hang two levels below the
+  top, which stands beside the controller.
+- Timed on the built trunk, late leaves move up a level and early ones move
+  down or behind a pad buffer, until the leaves lie within 25 ps. The post-tree
+  hook repeats this after detailed placement.
+- Trunk nets get a rule of twice the width and spacing (``create_ndr``) and
+  all clock nets that reach no register run on M6 and M7. The trunk cells and
+  nets are kept from repair.
+
+The controllers stay in their regions beside the pins. Moved to the centroid
+of its registers, with a feed buffer at the pin, the obs tree came 34 ps later
+in the trials, and the tx centroid lies 38 um west of the inner corner, which
+lengthens both feeds. The pulse logic of an unmoved controller goes behind a
+buffer of its own, so that the pin drives the gate and one buffer, as the
+builder had arranged it.
+
+The trial is recorded in ``runs/clock_trunk.rst``. At global routing the tx
+tree came 20 ps earlier than the builder's, but routed it was no earlier, and
+skew grew from 44 to 62 ps. The trunk's wires are long, its upper levels drive
+up to 90 fF, and 34 more clock pins than before broke the flow's 50 ps clock
+slew limit, trunk inputs up to 126 ps. At SS a
+BUFx24 stage takes 25 ps before any load, so the trunk saves little over the
+builder's own BUFx16f levels of about 28 ps. The leaf trees of the
+decimators' 16 gates of 448 registers each span up to 120 um and took 107
+to 133 ps at the tree stage, and they set the insertion of the tx tree either
+way.
 
 Resets
 ------

@@ -101,9 +101,21 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 0 router; DRC passed (146 windows)
      - 24,669
 
+   * - ``clock_trunk``
+     - 0fb9818, trunks on
+     - GDS (trial)
+     - 0 (worst +5.6)
+     - 0
+     - -32.0 (APB output, FF)
+     - 
+     - 34 router (as ``routed``)
+     - 24,669
+
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by
-``make routed-picture`` from the final DEF of the ``signoff_frozen`` row. From
+``make routed-picture`` from the final DEF of the ``signoff_frozen`` row, and
+``clock_trunk.png`` by ``make trunk-picture`` from that of the ``clock_trunk``
+row. From
 ``first_route`` on, WNS and TNS are the flow's final report at SS with
 extracted parasitics, and hold is judged by the sign-off run where one was
 made.
