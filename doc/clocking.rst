@@ -87,9 +87,11 @@ after the RTL freeze because the kit's Liberty charges a macro's energy to
 every clock edge at its pins, enabled or not (see the specification,
 Memories). The gates sit between the controller's tree and the macro, so the
 macros stay behind their controllers and count as sinks of the controller
-coverage and clock tree checks. The test enable of each gate is tied low:
-the macros are not in the scan chains, and in shift their clock follows the
-port enable like any other clock gate's.
+coverage and clock tree checks. The RTL ties each gate's test enable low,
+and the layout's scan swap joins it to ``scan_en`` like that of every other
+gate outside the controllers, so in shift the macros see ``scan_clk``. The
+macros are not in the chains, and what they store during shift is not
+used.
 
 The gate adds its own delay to the macro's clock path. The tree builder
 balances the gate's output pin against the registers as it does for the

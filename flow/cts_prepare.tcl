@@ -3,6 +3,8 @@
 # from M4 up, so the tree is sized with M5's values.
 set_wire_rc -clock -layer M5
 
+source $::env(DESIGN_DIR)/clock_gates.tcl
+
 # CLOCK TRUNKS
 if {$::env(CLOCK_TRUNKS) ne ""} {
   source $::env(DESIGN_DIR)/clock_trunk.tcl
