@@ -95,12 +95,12 @@ scheme = "synchroniser"
 from = ["u_apb_regs.u_tx_source.request", "u_apb_regs.u_obs_source.request",
         "u_apb_regs.u_tx_target.acknowledge", "u_apb_regs.u_tx_target.starting",
         "u_apb_regs.u_obs_target.acknowledge", "u_apb_regs.u_obs_target.starting",
-        "u_clock_control.u_tx_reset_sync.u_release.stage2", "u_clock_control.u_obs_reset_sync.u_release.stage2"]
+        "u_clock_control.u_tx_reset_sync.u_release.q", "u_clock_control.u_obs_reset_sync.u_release.q"]
 reason = "APB handshake levels, and the far domains' released resets that end an access with an error, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.held_address", "u_apb_regs.held_write", "u_apb_regs.held_write_data",
+from = ["u_apb_regs.obs_address", "u_apb_regs.obs_write", "u_apb_regs.obs_write_data",
         "u_apb_regs.u_tx_target.held_data", "u_apb_regs.u_tx_target.held_error",
         "u_apb_regs.u_obs_target.held_data", "u_apb_regs.u_obs_target.held_error"]
 reason = "access and response words are held from the request until the acknowledge and are taken only on the synchronized request or acknowledge"
