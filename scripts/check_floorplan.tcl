@@ -281,7 +281,7 @@ check "signals up to $top_signal_layer" [expr {[llength $above] == 0}] \
   "[llength $above] pins or nets above it [lrange $above 0 5]"
 
 # SCAN CHAINS
-# Each chain runs from scan_in[i] through SI pins to the buffer that drives scan_out[i]. A
+# Each chain runs from scan_in[i] through SI pins to the gate and buffer that drive scan_out[i]. A
 # chain may pass from one clock tree to another only through a lockup latch named
 # scan_lockup_*, on the tree before the crossing and beside the flop after it. A flop's clock
 # tree is named by the net at its root: the clock pin is followed back through buffers,
@@ -323,6 +323,28 @@ proc distance_um {a b} {
 
 # The next chain element reads the net at its SI pin, or at the D pin of a lockup latch, also
 # behind buffers and inverters that repair put in.
+# A scan output is held low outside scan mode by an AND gate whose other input is scan_mode,
+# straight from its pin or through buffers.
+proc scan_mode_gate {inst} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm B] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_mode"} {
+        return 1
+      }
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![regexp {^(BUF|HB)} [[[$output getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$output getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 proc next_in_chain {net} {
   set nets [list $net]
   for {set depth 0} {$depth < 4} {incr depth} {
@@ -337,7 +359,7 @@ proc next_in_chain {net} {
         if {$pin eq "D" && [string match DLL* [$master getName]]} {
           return $iterm
         }
-        if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {$pin eq "A" && ([regexp {^(BUF|INV|CKINV|HB)} [$master getName]] || [scan_mode_gate [$iterm getInst]])} {
           set output [[[$iterm getInst] findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next_nets $output
@@ -359,7 +381,8 @@ proc drives_port {net port_net} {
         return 1
       }
       foreach iterm [$candidate getITerms] {
-        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "A" && ([regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [scan_mode_gate $inst])} {
           set output [[[$iterm getInst] findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next_nets $output
@@ -485,7 +508,7 @@ proc enable_source {net} {
     if {[regexp {^(TIELO|TIEHI)} $master -> tie]} {
       return [list [expr {($tie eq "TIEHI") != $inverted ? "high" : "low"}] $net]
     }
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![regexp {^(BUF|HB)} $master]} {
       break
