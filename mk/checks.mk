@@ -33,7 +33,8 @@ controller-coverage:
 	test -f $(NETLIST) || { echo "no netlist at $(NETLIST)"; exit 1; }
 	$(call checks_run,$(STA),scripts/check_controller_coverage.tcl,CHECK_NETLIST=$(NETLIST),$(CHECKS_BUILD)/controller_coverage.log,controller coverage)
 
-# The bad input wires the clock pin of the first tx register block flop straight to the tx_clk port.
+# The bad inputs wire the clock pin of the first tx register block flop straight to the tx_clk port, and
+# the clock pin of band 0's error buffer write gate to the obs_clk port.
 controller-coverage-negative:
 	test -f $(NETLIST) || { echo "no netlist at $(NETLIST)"; exit 1; }
 	mkdir -p $(CHECKS_BUILD)/negative
@@ -45,6 +46,13 @@ controller-coverage-negative:
 	  echo "the controller coverage check passed a flop on the raw clock"; exit 1; fi
 	grep -E '^FAIL tx_clk reaches u_config_tx\.' $(CHECKS_BUILD)/negative/controller_coverage.log
 	grep -E '^controller coverage: .* 1 offenders$$' $(CHECKS_BUILD)/negative/controller_coverage.log
+	python3 -c 'import re, sys; \
+	  text, count = re.subn(r"(\\gen_band\[0\]\.u_obs_frontend\.u_error_buffer\.u_write_gate\.u_cell\s+\(\s*(?:\.\w+\([^()]*\),\s*)*?\.CLK\()[^()]*\)", r"\1obs_clk)", open(sys.argv[1]).read(), count=1); \
+	  assert count == 1, "no error buffer write gate found"; \
+	  open(sys.argv[2], "w").write(text)' $(NETLIST) $(CHECKS_BUILD)/negative/raw_macro_clock.v
+	if $(call checks_run,$(STA),scripts/check_controller_coverage.tcl,CHECK_NETLIST=$(CHECKS_BUILD)/negative/raw_macro_clock.v,$(CHECKS_BUILD)/negative/controller_coverage_macro.log,controller coverage); then \
+	  echo "the controller coverage check passed a macro write clock on the raw clock"; exit 1; fi
+	grep -E '^FAIL obs_clk reaches .*u_error_buffer\.u_macro/wclk' $(CHECKS_BUILD)/negative/controller_coverage_macro.log
 
 # SLVT SHARE
 vt-share:

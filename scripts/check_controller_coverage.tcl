@@ -67,7 +67,10 @@ proc is_register {cell} {
 
 # CLOCK WALK
 # Follows a clock forward from one net through combinational cells and clock gates, and returns the register
-# clock pins that it reaches. The walk does not pass stop_net.
+# clock pins and macro pins that it reaches. A macro's write clock is no register clock in its timing view,
+# so every macro pin that the clock reaches is taken as a sink. The walk does not pass stop_net.
+set macro_refs {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+
 proc walk {start_net stop_net} {
   set clock_pins {}
   set queue [list $start_net]
@@ -76,7 +79,7 @@ proc walk {start_net stop_net} {
     set net [lindex $queue $i]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[get_property $pin is_register_clock]} {
+      if {[get_property $pin is_register_clock] || [get_property $cell ref_name] in $::macro_refs} {
         lappend clock_pins $pin
         continue
       }
@@ -117,7 +120,14 @@ foreach {port controller output_cell} $domains {
   set output_net [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
   set output_name [get_full_name $output_net]
 
-  set behind [llength [walk $output_net ""]]
+  set behind_pins [walk $output_net ""]
+  set behind [llength $behind_pins]
+  set macro_pins 0
+  foreach pin $behind_pins {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_refs} {
+      incr macro_pins
+    }
+  }
   set own 0
   set offenders {}
   foreach pin [walk $port_net $output_name] {
@@ -132,7 +142,7 @@ foreach {port controller output_cell} $domains {
   foreach pin [lsort $offenders] {
     puts "FAIL $port reaches $pin without the controller"
   }
-  puts "$port: $behind register clock pins behind [get_full_name $mux] (net $output_name),\
+  puts "$port: $behind clock pins behind [get_full_name $mux] (net $output_name), $macro_pins of them on macros,\
     $own controller flops on the raw clock, [llength $offenders] offenders"
   if {$behind == 0} {
     puts "FAIL $port: no register behind the controller"
@@ -144,7 +154,7 @@ foreach {port controller output_cell} $domains {
 }
 
 # SUMMARY
-puts "controller coverage: $total_behind register clock pins behind the controllers,\
+puts "controller coverage: $total_behind clock pins behind the controllers,\
   $total_own controller flops, $total_offenders offenders"
 if {$broken || $total_offenders > 0} {
   puts "FAIL controller coverage"
