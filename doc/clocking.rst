@@ -64,8 +64,8 @@ The wrappers instantiate kit cells, so synthesis keeps the clock path as drawn.
      - cells
      - reason
    * - clock_gate
-     - ICGx1_ASAP7_75t_R
-     - latch-based gate with a test enable, so enable changes never cut a pulse
+     - ICGx1_ASAP7_75t_R, ICGx2_ASAP7_75t_SL in the layout
+     - latch-based gate with a test enable, so enable changes never cut a pulse; the layout swaps it before the tree (Clock gates in the layout)
    * - clock_mux
      - AO22x2_ASAP7_75t_SL, INVx1_ASAP7_75t_R on the select
      - The kit has no mux cell. Each clock passes one non-inverting stage and keeps its sense. SLVT keeps the controller within its insertion budget.
@@ -116,7 +116,7 @@ The specification allows 350 ps of insertion from each clock pin to the flops in
    * - total
      - 330, or 346.5 derated
 
-A trial synthesis of clock_control alone, timed at SS without wires and with 3 fF on each core clock, gave 49.3 ps from tx_clk to tx_clk_core on the rising edge and 27.2 ps from scan_clk. The margin is small. An SLVT gate would take the controller to about 38 ps, but clock_gate serves the gated register banks too and stays RVT.
+A trial synthesis of clock_control alone, timed at SS without wires and with 3 fF on each core clock, gave 49.3 ps from tx_clk to tx_clk_core on the rising edge and 27.2 ps from scan_clk. The margin is small, so the layout swaps every clock gate, the controllers' included, to ICGx2 SLVT before the tree, which takes the controller to about 38 ps.
 
 In func mode the case analysis holds the gate's enable at 1, and OpenSTA then passes no rising edge through an ICG. The flow's constraints must leave scan_mode free, or every register behind a controller goes untimed in the flow. Sign-off times each mode on its own.
 
@@ -138,8 +138,8 @@ The own clock tree check (``make clock-tree``, ``scripts/check_clock_tree.tcl``)
 reads the final DEF and SPEF in each mode at SS and FF and measures each
 controller's tree alone, registers and macro clock pins together. Insertion
 is the latest arrival with the 5% late derate, skew the spread without it.
-On the routed design of the whole sign-off run ``signoff_frozen`` in ``runs/``
-(commit ``4482ddb``) at SS:
+On the routed layout of commit ``ad081a2`` (``runs/closure_subset.rst``), with
+the clock gates of the next section, at SS:
 
 .. list-table::
    :header-rows: 1
@@ -148,45 +148,53 @@ On the routed design of the whole sign-off run ``signoff_frozen`` in ``runs/``
      - tree
      - insertion (ps)
      - skew (ps)
+     - depth
    * - func, capture
      - tx_clk
-     - 343.9 to 345.2
-     - 43.9 to 45.9
+     - 311.8
+     - 48.5 to 49.3
+     - 8 to 9
    * - func, capture
      - obs_clk
-     - 263.3
-     - 34.7 to 35.8
+     - 240.9
+     - 29.6 to 30.4
+     - 6 to 7
    * - func
      - pclk
-     - 177.7
-     - 13.7
+     - 183.3
+     - 15.7
+     - 2
    * - shift
      - scan_clk through the tx controller
-     - 365.8
-     - 46.0
+     - 349.8
+     - 52.3
+     - 8 to 9
    * - shift
      - scan_clk through the obs controller
-     - 266.0
-     - 31.0
+     - 262.0
+     - 33.4
+     - 6 to 7
    * - shift, capture
      - scan_clk through the pclk test mux
-     - 147.4
-     - 16.5
+     - 153.9
+     - 18.6
+     - 2
 
-Every figure meets 350 ps and 80 ps except the tx tree in shift, 16 ps over
-(17 ps on the layout of run ``routed``, commit ``fa66807``). In a worst shift path of the routed trial before it (``runs/scan_feed.rst``),
-the ``scan_clk`` feed took 84 ps from the pin to the tx controller's output,
-against 90 ps for the feed and the controller in the budget, and the tree
-below it nine buffer levels of 24 to 39 ps each, 245 ps against 240 ps. At FF
-every tree is under 235 ps of insertion and 34 ps of skew.
+Every figure meets 350 ps and 80 ps. The tx tree in shift does so by 0.2 ps:
+the ``scan_clk`` feed from the south edge to the controller at the inner
+corner costs about 38 ps more than the ``tx_clk`` pin beside it. At FF every
+tree is under 228 ps of insertion and 34 ps of skew. On the frozen layout
+(``signoff_frozen``, commit ``4482ddb``) the tx tree was 343.9 to 345.2 ps in
+func and capture and 365.8 ps in shift, 10 to 13 levels deep. In a worst
+shift path of an earlier routed trial (``runs/scan_feed.rst``) the
+``scan_clk`` feed took 84 ps from the pin to the tx controller's output,
+against 90 ps for the feed and the controller in the budget.
 
-The tree builder reports path depths of 10 to 13 buffers for the 24,825 tx
-sinks, with 1,036 leaf buffers and, above them, a tree that splits in two or
-three at each level and repeats along the long wires. The plan's 240 ps
-assumed M6 and M7 trunks; the builder sizes the tree with M5's wire values and
-leaves the layer to the router. A trunk of fixed buffers on M6 and M7 down to
-the leaf clusters was tried next (see Clock trunks). It did not shorten the
-routed trees, and the flow keeps the builder's own trees.
+The plan's 240 ps for the tree assumed M6 and M7 trunks; the builder sizes
+the tree with M5's wire values and leaves the layer to the router. A trunk of
+fixed buffers on M6 and M7 down to the leaf clusters was tried (see Clock
+trunks). It did not shorten the routed trees. What set the insertion was the
+trees below the wide clock gates, which the next section shortens.
 
 The check walks the clock network by structure from the clock pins. A
 controller's output is the first net on its clock's way that ``scan_clk``
@@ -199,28 +207,52 @@ cells from the controller's output to a sink, gates included. ``make
 clock-tree-negative`` hangs one register on the tx controller's output, and
 the check then fails with a skew of 183 ps and a depth of 0.
 
+Clock gates in the layout
+-------------------------
+
+Before the tree, ``flow/clock_gates.tcl`` works on the clock gates that
+synthesis left:
+
+- Every ICGx1 RVT gate becomes ICGx2 SLVT (219 gates, the two controller
+  gates and the 14 macro gates included). A gate is a level of the tree like
+  any buffer, so it takes the tree's Vt, and twice the drive for its load.
+- Every gate with more than 96 registers is cloned: its registers are
+  bisected by location, along the wider spread, into groups of at most 96,
+  and each group gets a copy of the gate at its centre, with the same clock,
+  enable and test enable. On ``ad081a2`` 24 gates got 124 copies. The
+  decimators' 16 gates of 448 registers each had spread their registers over
+  up to 120 um and hung a tree of their own of 107 to 133 ps below the main
+  one. With a copy at each cluster, the main tree reaches the clusters and
+  the tree below each copy stays short.
+
+Together these took the tx tree from 343.9 to 311.8 ps in func and from 365.8
+to 349.8 ps in shift, and from 10 to 13 levels to 8 or 9. The copies are
+proved as enables by the equivalence check like any other gate, and SLVT
+stays at 12.8% of the cells. Each copy keeps its original's clock, so it
+stays on one tree and behind its controller.
+
 Clock trunks
 ------------
 
-``flow/clock_trunk.tcl`` builds a trunk below each controller named in
-``CLOCK_TRUNKS`` (``flow/config.mk``), which is empty. With ``tx_clk`` and
-``obs_clk`` named, the pre-tree hook does the following:
+The trunk was built by a pre-tree hook, ``flow/clock_trunk.tcl``, which was
+removed once the trial ended; commit ``0fb9818`` holds it. With ``tx_clk``
+and ``obs_clk`` named, it did the following:
 
-- It finds each controller's output by query, as the largest clock net reached
-  from the clock pin, and splits the net's loads into leaves. Registers are
+- It found each controller's output by query, as the largest clock net reached
+  from the clock pin, and split the net's loads into leaves. Registers are
   bisected into taps (a BUFx16f each) of at most 448 registers and 80 um of
   half perimeter, each macro gets a tap of its own, and each clock gate is a
   leaf of its own and moves to the centroid of its registers.
-- It runs the tree builder on the leaf nets alone, with every leaf still on the
+- It ran the tree builder on the leaf nets alone, with every leaf still on the
   controller's output, and times each leaf tree at SS.
-- It builds the trunk from the lowest level up, grouping the leaves of a level
+- It built the trunk from the lowest level up, grouping the leaves of a level
   and the buffers of the level below by place, at most six to a BUFx24 SLVT.
   A leaf hangs one level higher for every 43 ps of tree latency that it has
   over the fastest, so that the slowest leaf trees hang two levels below the
   top, which stands beside the controller.
 - Timed on the built trunk, late leaves move up a level and early ones move
   down or behind a pad buffer, until the leaves lie within 25 ps. The post-tree
-  hook repeats this after detailed placement.
+  hook repeated this after detailed placement.
 - Trunk nets get a rule of twice the width and spacing (``create_ndr``) and
   all clock nets that reach no register run on M6 and M7. The trunk cells and
   nets are kept from repair.

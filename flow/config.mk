@@ -58,13 +58,6 @@ export MAX_ROUTING_LAYER     = M7
 # on one routed layout sign-off read hold at FF at most 9.2 ps worse than the flow on any
 # endpoint, with no class of path worse on average than 1 ps (runs/hold_margin.rst).
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-# CLOCK_TRUNKS names the fast clocks that get a trunk of fixed buffers above the tree builder's
-# leaf trees (flow/clock_trunk.tcl). None does: routed, the trunks of tx_clk and obs_clk were no
-# earlier than the builder's own trees and lost hold on the APB outputs (runs/clock_trunk.rst).
-# A controller named in CLOCK_TRUNK_CENTRED moves to the centroid of its registers; that cost the
-# obs tree 34 ps of insertion in the trials.
-export CLOCK_TRUNKS           =
-export CLOCK_TRUNK_CENTRED    =
 export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,10 +1,3 @@
-# TRUNK BALANCE
-# Detailed placement has moved the trunk buffers and pads, so the trunks are balanced again.
-if {$::env(CLOCK_TRUNKS) ne ""} {
-  rebalance_trunks
-  detailed_placement
-}
-
 # SCAN CLOCK FEEDS
 # The tree builder balances the three controllers' scan_clk inputs against each other. That
 # delays scan_clk by about 90 ps on its 123 um way to the tx controller and pads the other two

@@ -4,8 +4,3 @@
 set_wire_rc -clock -layer M5
 
 source $::env(DESIGN_DIR)/clock_gates.tcl
-
-# CLOCK TRUNKS
-if {$::env(CLOCK_TRUNKS) ne ""} {
-  source $::env(DESIGN_DIR)/clock_trunk.tcl
-}

@@ -15,7 +15,7 @@ ROUTED_PICTURE_DEF ?= $(BUILD)/flow/results/asap7/albacore_duc/base/6_final.def
 routed-picture:
 	python3 scripts/placement_map.py --def $(ROUTED_PICTURE_DEF) $(PICTURE_LEFS) --out runs/routed.png
 
-# runs/clock_trunk.png shows the trunks of a final DEF built with CLOCK_TRUNKS set.
+# runs/clock_trunk.png shows the trunks of a final DEF built with the trunk script of commit 0fb9818.
 TRUNK_PICTURE_DEF ?= $(BUILD)/flow/results/asap7/albacore_duc/base/6_final.def
 
 .PHONY: trunk-picture
