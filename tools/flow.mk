@@ -101,7 +101,7 @@ $(FLOW_REPORTS)/3_3_place_gp.done $(FLOW_REPORTS)/3_place.done: $(FLOW_REPORTS)/
 # The tree, then the constraints read again and timing repaired (flow/cts_finish.tcl).
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) flow/cts_prepare.tcl flow/clock_gates.tcl flow/clock_trunk.tcl flow/cts_finish.tcl flow/config.mk))
+$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) flow/cts_prepare.tcl flow/clock_gates.tcl flow/cts_finish.tcl flow/config.mk))
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 	ODB_FILE=$@ DEF_FILE=$(FLOW_RESULTS)/4_cts.def \
