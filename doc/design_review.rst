@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by engineers who had no part
-in it. Each finding below came with a failing case worked through the plan.
+The plan was reviewed against the requirements in a review pass that had no
+part in writing it and was given only the requirements and the plan. Each
+finding below came with a failing case worked through the plan.
 The table keeps the case, its severity, the fix that is now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (see ``verification.rst``).
@@ -184,3 +185,63 @@ Second round
      - One chain runs from the obs tree into the tx tree through a second
        lockup latch, so all 16 chains have the same length to one flop.
      - floorplan check (scan crossings and balance)
+
+Clock changes after the freeze
+------------------------------
+
+The macro clock gates, the clock trunk trial and the layout's clock gate
+swap and cloning were reviewed the same way, against the requirements and
+the changed ``clocking.rst`` and specification, with timing queries and the
+own checks run on the routed layout of ``ad081a2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR1
+     - The register files' write clock pins carry no register-clock flag in
+       their timing views, so the controller coverage walk passed them by. With
+       band 0's error buffer write gate moved onto the raw ``obs_clk``, the
+       check still passed with no offender.
+     - moderate
+     - Every macro pin that a clock reaches is a sink of the coverage check,
+       and its count is reported per tree (12 tx, 2 obs).
+     - ``make controller-coverage-negative`` (moved write gate);
+       ``make controller-coverage`` on the final netlist
+   * - CR2
+     - The layout's swap made the two controller gates ICGx2 SLVT, while the
+       plan said the controller gate stays ICGx1 RVT with a 49.3 ps budget.
+     - minor
+     - The plan now states the swap of every gate, the controllers' included,
+       and its effect on the controller's delay.
+     - ``make clock-tree`` on the final layout
+   * - CR3
+     - The swap and cloning of the clock gates were in the layout but not in
+       the plan, and the plan's tree figures and open items were those of the
+       frozen layout.
+     - minor
+     - ``clocking.rst`` has a section on the clock gates in the layout with
+       the measured trees; ``signoff/pending`` follows the closure runs.
+     - ``make clock-tree``; ``runs/closure_subset.rst``
+   * - CR4
+     - The trunk hook stayed in the flow, 701 lines, switched off after its
+       trial.
+     - minor
+     - Removed; commit ``0fb9818`` keeps it and ``runs/clock_trunk.rst``
+       records the trial.
+     - rebuild of the layout after the removal, compared with the one before
+
+Cases worked through that held: a macro read in the cycle after its enable
+falls keeps its read data; the enables of the 14 macro gates had 576 to
+1,051 ps of setup slack at SS and at least 70 ps of hold at FF; the macro pins
+arrive within the tx registers' spread; in shift the gates pass ``scan_clk``
+through the test enable; an error buffer write gate while ``obs_rst_n`` is
+asserted stays closed; each gate copy keeps its original's clock and test
+enable, so it stays on one tree and shifts; SLVT was 12.8% of the cells.
+The tx tree in shift met 350 ps by 0.2 ps, which leaves no margin.
+
