@@ -68,12 +68,10 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # SCAN PORTS
 # With scan_en low, scan_in reaches only the SI pins of the chain heads, which no flop
-# takes, and scan_out only repeats the chain tails. Neither has a clock in this mode, so
-# one tx period bounds each wire and hold is not checked.
+# takes. It has no clock in this mode, so one tx period bounds the wire and hold is not
+# checked. scan_out is held low by its gate on scan_mode here and has no path to time.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # RESETS
 # Each reset is asynchronous and reaches only the two flops of its synchronizer here. One

@@ -243,10 +243,14 @@ not checked.
      - capture
      - 4000 to ``tx_clk`` flops, 5333.2 to ``obs_clk`` flops, 10000 to ``scan_clk`` flops
      - each controller waits four of its cycles with ``scan_en`` low before its first pulse
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
      - func, capture
      - 1000
-     - reach only the chain heads' SI pins and the chain tails, and no flop takes SI
+     - reaches only the chain heads' SI pins, and no flop takes SI
+   * - ``scan_out``
+     - capture
+     - 1000
+     - repeats the chain tails; in func its gate on ``scan_mode`` holds it low, so it has no path
 
 The ``scan_en`` bound is the one that at-speed test rests on. A controller
 counts four fast cycles with ``scan_en`` low before its pulse window opens,
