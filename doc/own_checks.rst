@@ -208,7 +208,7 @@ two-input AND cell, ``scan_out_gate_<i>``, whose second input is
 ``scan_mode``, so that ``scan_out`` reads zero outside test mode as in the
 RTL. ``scan_mode`` is static in test, so the shift is unchanged, and the
 chain trace of ``scripts/scan_chain_trace.py`` passes the cell only where its
-second input is ``scan_mode`` or a buffered copy of it. A buffer drives each
+second input carries ``scan_mode`` through buffers or pairs of inverters. A buffer drives each
 pin from its gate, as for every other port. On the final netlist
 of a flow run of commit ``f21d17c``, the first with the gate, all three seeds
 passed with every output known at every sample

@@ -324,20 +324,27 @@ proc distance_um {a b} {
 # The next chain element reads the net at its SI pin, or at the D pin of a lockup latch, also
 # behind buffers and inverters that repair put in.
 # A scan output is held low outside scan mode by an AND gate whose other input is scan_mode,
-# straight from its pin or through buffers.
+# straight from its pin or through buffers and pairs of inverters.
 proc scan_mode_gate {inst} {
   if {![string match AND2* [[$inst getMaster] getName]]} {
     return 0
   }
   set net [[$inst findITerm B] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_mode"} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set output [$net getFirstOutput]
-    if {$output eq "NULL" || ![regexp {^(BUF|HB)} [[[$output getInst] getMaster] getName]]} {
+    if {$output eq "NULL"} {
+      return 0
+    }
+    set master [[[$output getInst] getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
       return 0
     }
     set net [[[$output getInst] findITerm A] getNet]

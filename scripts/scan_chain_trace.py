@@ -199,21 +199,23 @@ def plain(name):
 
 # TRACE
 def buffered_copies(netlist, port):
-    copies = {port}
+    """Nets that carry the port's value through buffers and pairs of inverters."""
+    parity = {port: 0}
     frontier = [port]
     while frontier:
         current = frontier.pop()
         for alias in netlist.aliases.get(current, []):
-            if alias not in copies:
-                copies.add(alias)
+            if alias not in parity:
+                parity[alias] = parity[current]
                 frontier.append(alias)
         for name, pin in netlist.loads.get(current, []):
-            if pin == 'A' and BUFFER.match(netlist.masters[name]):
+            master = netlist.masters[name]
+            if pin == 'A' and (BUFFER.match(master) or INVERTER.match(master)):
                 output = netlist.net(name, 'Y')
-                if output is not None and output not in copies:
-                    copies.add(output)
+                if output is not None and output not in parity:
+                    parity[output] = parity[current] ^ (1 if INVERTER.match(master) else 0)
                     frontier.append(output)
-    return copies
+    return {net for net, inverted in parity.items() if inverted == 0}
 
 
 def next_stages(netlist, net):
