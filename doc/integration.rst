@@ -5,8 +5,9 @@ Albacore-DUC is one flat block, ``albacore_duc``, placed once per transmit
 chain beside the transmit SerDes. These notes are for the top-level team:
 what the block expects at its edges, what it assumes about the top, and what
 the top receives. The figures of the views come from ``make handoff`` on the
-layout built from commit 5e9445f, the frozen design of run
-``signoff_frozen`` built again to GDS (build ``a``).
+layout built from commit ``28a210e``, whose final DEF and netlist are
+byte-identical to those of ``ad081a2``, the layout of the closure run
+``closure_subset`` in ``runs/``.
 
 Hand-off views
 --------------
@@ -121,49 +122,50 @@ At an input slew of 0, rising edge, in ps:
 ==========  =========  =============  =============  =============
 mode        clock pin  SS             TT             FF
 ==========  =========  =============  =============  =============
-func        tx_clk     262.8 - 302.1  197.6 - 230.2  162.8 - 194.0
-func        obs_clk    199.1 - 230.8  154.9 - 177.9  130.5 - 148.5
-func        pclk       144.1 - 154.8  115.6 - 124.0  101.0 - 108.0
-shift       scan_clk   95.5 - 312.8   76.4 - 242.4   66.4 - 206.9
-capture     tx_clk     261.9 - 303.3  196.9 - 230.8  162.1 - 194.4
-capture     obs_clk    198.0 - 230.8  154.1 - 177.9  129.7 - 148.5
-capture     scan_clk   95.5 - 104.9   76.4 - 83.6    66.4 - 72.3
+func        tx_clk     232.2 - 277.4  180.0 - 215.2  152.3 - 182.9
+func        obs_clk    184.9 - 211.1  144.9 - 164.5  123.9 - 140.4
+func        pclk       147.3 - 160.1  117.5 - 127.4  102.0 - 110.0
+shift       scan_clk   99.1 - 297.1   78.7 - 232.8   67.9 - 199.3
+capture     tx_clk     231.2 - 277.4  179.2 - 215.2  151.5 - 182.9
+capture     obs_clk    184.1 - 211.1  144.2 - 164.5  123.2 - 140.4
+capture     scan_clk   99.1 - 110.6   78.7 - 87.4    67.9 - 74.7
 ==========  =========  =============  =============  =============
 
-The port budgets count from the mean arrival, which the views' sessions
-measured as below. These are the numbers in the stand-alone constraints.
+The port budgets count from the mean arrival. The stand-alone constraints
+carry it at SS for the maximum delays and at FF for the minimum ones, as
+measured in the views' sessions:
 
-==========  =========  =====  =====  =====
-mode        clock      SS     TT     FF
-==========  =========  =====  =====  =====
-func        tx_clk     284.4  217.5  181.6
-func        obs_clk    213.3  164.2  138.5
-func        pclk       150.8  120.8  105.2
-shift       scan_clk   286.9  223.2  189.0
-capture     tx_clk     284.7  217.4  181.4
-capture     obs_clk    212.9  163.8  138.1
-capture     scan_clk   101.5  80.9   70.1
-==========  =========  =====  =====  =====
+==========  =========  =====  =====
+mode        clock      SS     FF
+==========  =========  =====  =====
+func        tx_clk     257.3  168.5
+func        obs_clk    197.8  131.2
+func        pclk       156.7  107.6
+shift       scan_clk   269.6  179.9
+capture     tx_clk     256.8  168.1
+capture     obs_clk    197.4  130.9
+capture     scan_clk   107.8  72.9
+==========  =========  =====  =====
 
 In shift ``scan_clk`` passes all three controllers, so its range spans the
-pclk tree's registers (from 95.5 ps) to the tx tree's (312.8 ps). The chains
+pclk tree's registers (from 99.1 ps) to the tx tree's (297.1 ps). The chains
 cross trees only through the two lockup latches, so the tester needs no
 balance there. The clock tree check of ``clocking.rst`` counts the BUFx2
 that the constraints put on every pin, and it derates, so it reads more than
-the models (tx_clk in func at SS: 327.5 to 328.8 ps without derate, against
-302.1 ps here).
+the models (tx_clk in func at SS: 248.4 to 296.9 ps without derate, against
+232.2 to 277.4 ps here).
 
 The neighbours that must be balanced against these figures are these:
 
 * The SerDes samples ``dac_data`` on ``tx_clk``. Its capture flops should see
-  ``tx_clk`` about 285 ps (SS) after the pin, so that the 350 ps output
+  ``tx_clk`` about 257 ps (SS) after the pin, so that the 350 ps output
   budget holds as planned. The carrier source on the west edge launches
   ``car_tdata`` and ``car_tvalid`` on the same clock, with 450 ps of budget
   from the same reference.
 * The observation receiver launches ``obs_data_i`` and ``obs_data_q`` on
-  ``obs_clk``, balanced to about 213 ps (SS).
+  ``obs_clk``, balanced to about 198 ps (SS).
 * The APB master on ``pclk`` has 4.0 ns each way and needs no balance
-  beyond the mean of 151 ps (SS).
+  beyond the mean of 157 ps (SS).
 * The tester drives ``scan_clk``. Its 5.0 ns budgets leave the balance
   free.
 
@@ -174,20 +176,21 @@ Budgets count from the mean clock arrival at the block's registers. The
 stand-alone constraints write them with the SS mean for the late figure
 (setup) and the FF mean for the early figure (hold), and list all three
 corners at their head. At SS for hold and at FF for setup they are off by
-the difference of the means (about 100 ps for tx_clk). Read back at SS on
-the final layout, the func file gave the same worst setup slack as the
+the difference of the means (about 90 ps for tx_clk). Read back at SS on
+the frozen layout, the func file gave the same worst setup slack as the
 project's constraints (+18.00 ps) and a worst hold slack of +3.98 ps against
-+43.37 ps, and the shift file showed hold at -1.81 ps on ``car_tdata[61]``.
++43.37 ps, and the shift file showed hold at -1.81 ps on ``car_tdata[61]``;
+this read-back was not repeated on the closure layout.
 A top that times the ports at SS for hold or at TT should put that corner's
 mean in the early figures.
 
 =============================  =====================  ====================  ===========================
 ports                          clock                  budget                in the func SDC (SS / FF)
 =============================  =====================  ====================  ===========================
-``car_tdata``, ``car_tvalid``  ``tx_clk``             450 ps in             input 734.4 max, 181.6 min
-``dac_data``                   ``tx_clk``             350 ps out            output 65.6 max, -181.6 min
-``obs_data_i``, ``_q``         ``obs_clk``            700 ps in             input 913.3 max, 138.5 min
-APB                            ``pclk``               4.0 ns in and out     input 4150.8, output 3849.2
+``car_tdata``, ``car_tvalid``  ``tx_clk``             450 ps in             input 707.3 max, 168.5 min
+``dac_data``                   ``tx_clk``             350 ps out            output 92.7 max, -168.5 min
+``obs_data_i``, ``_q``         ``obs_clk``            700 ps in             input 897.8 max, 131.2 min
+APB                            ``pclk``               4.0 ns in and out     input 4156.6, output 3843.3
 scan ports                     ``scan_clk`` (shift)   5.0 ns in and out     in the shift SDC
 =============================  =====================  ====================  ===========================
 
