@@ -111,9 +111,46 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 34 router (as ``routed``)
      - 24,669
 
+   * - ``rtl_names``
+     - f21d17c, 7751043
+     - sign-off subset
+     - 0 (worst +23.7, 7751043)
+     - 0
+     - +8.0 (FF)
+     - 
+     - not run
+     - 24,807
+   * - ``macro_power_ir``
+     - f21d17c, 1aeda9f
+     - sign-off subset (power, ir)
+     - 0 (worst +14.2, 1aeda9f)
+     - 0
+     - +8.7 (FF, 1aeda9f)
+     - 
+     - not run
+     - 24,807
+   * - ``hold_margin``
+     - d3515f5 (routed on 7751043)
+     - sign-off subset (slack)
+     - 0 (worst +23.7)
+     - 0
+     - +8.0 (FF)
+     - 
+     - not run
+     - 24,807
+   * - ``closure_subset``
+     - ad081a2 (28a210e repeats it)
+     - GDS, sign-off subset
+     - 0 (worst +19.4)
+     - 0
+     - +9.1 (FF)
+     - 
+     - 0 router; DRC not run
+     - 24,807
+
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by
-``make routed-picture`` from the final DEF of the ``signoff_frozen`` row, and
+``make routed-picture`` from the final DEF of the ``closure_subset`` row, and
 ``clock_trunk.png`` by ``make trunk-picture`` from that of the ``clock_trunk``
 row. From
 ``first_route`` on, WNS and TNS are the flow's final report at SS with
