@@ -192,7 +192,9 @@ The grid has the kit's M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 m
 have one VDD and one VSS strap per 10.8 um, and M8 and M9, which carry no signals, one per
 5.4 um. Widths are 0.12 um on M5, 0.288 um on M6, 0.544 um on M7 and 1.6 um on M8 and M9. The
 mesh's M9 straps are the supply pins. Over each macro a grid of its own puts M5 straps every
-2.16 um across the macro's M4 rails and joins them to M6. Signals keep to M1 to M7.
+2.16 um across the macro's M4 rails, M6 straps every 2.16 um over them and three M7 straps
+(0.544 um every 2.7 um) joined to the M8 mesh, so a macro's current comes straight down from M8.
+Signals keep to M1 to M7.
 
 The pitch follows from the limit of 3% static drop per rail. We take a power density of
 1.6 W/mm2 over the block, which covers the 1.5 mW of each 256x128 macro and the 1.0 mW of each
@@ -247,11 +249,15 @@ and V7 and 6.3 on V8 and V9 in the sign-off extraction, and it spreads the macro
 the block. The first whole sign-off run (``runs/signoff_first.rst``) measured 7.2% on VDD at
 the register-file macros with the first grid, M8 and M9 at 10.8 um and one feed point a strap,
 and 3 to 3.5% at the cells of the lower-right quarter, where each pad covered a single strap.
-The denser mesh and the pad-length feeds answer the second. The first rests on the macros'
-power: sign-off counts each macro at its kit Liberty's placeholder energies plus the figure of
-the specification, 4.3 mW for a 256x128 macro and 5.8 to 6.5 mW for a register file, and the
-current of a register file reaches the mesh through the M6 straps over it, 3.5 mA in each.
-``runs/signoff_frozen.rst`` has the figures of the grid as built.
+The denser mesh and the pad-length feeds answer the second. The first rested on the macros'
+power and on how their current reached the mesh: sign-off counts each macro at its kit
+Liberty's energies plus the figure of the specification, 4.3 mW for a 256x128 macro and 5.8 to
+6.5 mW for a register file while every macro took a clock edge each cycle, and the current of
+the carrier delay register file, flush with the west edge, reached the mesh along three M6
+straps from an M7 strap beside it, 3.5 mA in each. The macro clock gates (the specification,
+Memories) took the macros to 14.8 mW together, and the macro grid's M6 and M7 straps to at most
+0.29 mA in any M6 strap at that macro, with 0.27% of drop there (``runs/macro_power_ir.rst``).
+On the closure layout the drop is 1.95% on VDD and 1.53% on VSS (``runs/closure_subset.rst``).
 
 The grid needs two settings that the stock one does not. Vias between M6 and M7 take a cut pitch
 of 0.078 um and those between M8 and M9 one of 0.114 um, which keeps the default arrays within
@@ -290,8 +296,8 @@ one nearest the last obs flop onwards. The split is computed from the counts at 
 follows the RTL and the band count. A chain ending on a synchronizer's first stage stops the
 stitch.
 
-Chains are numbered from the tx end. ``scan_in[i]`` feeds chain i and a buffer drives
-``scan_out[i]``. Since SDFH has only QN, each stage inverts. The stitch writes each chain's clock
+Chains are numbered from the tx end. ``scan_in[i]`` feeds chain i, and an AND gate on
+``scan_mode`` and a buffer drive ``scan_out[i]``, so the pin reads low outside scan mode. Since SDFH has only QN, each stage inverts. The stitch writes each chain's clock
 trees, length, lockup latches and wire to ``reports/.../scan_chains.txt``. The synthesis of the
 present RTL gave these chains:
 
