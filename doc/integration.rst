@@ -295,10 +295,10 @@ bumps differently must repeat the drop analysis.
 
 The block's own static drop limit is 3% per rail. In a hierarchy the drops
 of the levels add, so the top must hold its own drop within what is left of
-the chip's total after the block's. At commit 4482ddb the block used 5.02%
-on VDD (31.6 mV, at the carrier delay register file), which is 167% of its
-limit, and 2.62% on VSS, 87% of its limit. The VDD figure is open
-(``signoff/pending``) and will change.
+the chip's total after the block's. On the closure layout (commit
+``ad081a2``) the block used 1.95% on VDD (12.3 mV), 65% of its limit, and
+1.53% on VSS (9.6 mV), 51% of it. The top can count on the remaining 1.05 and
+1.47 points only where its bumps sit as assumed above.
 
 Estimates
 ---------
@@ -310,8 +310,8 @@ estimate:
 * internal timing through the macros at SS and FF, and so the block's own
   setup and hold closure there,
 * the clock arrival at the macros' clock pins,
-* the macros' power, and so the drop at the register files and the block's
-  power of 98.1 mW.
+* the macros' power, and so the drop at the macros and the block's power of
+  63.5 mW at the workload (14.8 mW of it in the macros).
 
 The models and the view check use the same macro views, so the check cannot
 show an error in them.
@@ -319,10 +319,12 @@ show an error in them.
 What is not signed off
 ----------------------
 
-* The block itself: the whole sign-off run ``signoff_frozen`` (4482ddb) ended
-  ``SIGNOFF FAIL``, on the RTL comparison of the basis decimators' renamed
-  registers and on the VDD drop. The shift insertion of the tx tree is 16 ps
-  over the 350 ps plan.
+* The block itself: the closure layout passes every check of the sign-off
+  subset that was run on it (``runs/closure_subset.rst``) and every own
+  check, but the whole sign-off run, with DRC and gate-level simulation, has
+  not been made on it. The last whole run, on the frozen layout, ended
+  ``SIGNOFF FAIL`` on the two items that the closure round fixed. The shift
+  insertion of the tx tree meets 350 ps by 0.2 ps.
 * The views: the sign-off command does not judge them. Only the project's own
   check compares them with the layout. The GDS was not run through DRC or
   LVS as a view, and the LEF was not read by a top-level router.
