@@ -81,10 +81,10 @@ It runs two groups side by side: the reference model's checks, the clock
 controller testbench and the sign-off command's lock, design, bench, mutants
 and coverage checks in one; the flow through placement, the floorplan and scan
 check, the equivalence proof of the placed netlist and the early sign-off run
-on the placed design in the other. The last green run took 39.5 minutes on a
-machine busy with two layout runs (bcc627a), against an aim of 20; the
-sign-off group is the longer one, and an idle run has not been timed since
-the change. It needs the installed sign-off
+on the placed design in the other. The last green run took 35.4 minutes in a
+fresh clone beside a sign-off subset run (cfd8821), against an aim of 20;
+the sign-off group (bench, mutants and coverage, 35 minutes) is the longer
+one, and an idle run has not been timed since the change. It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, Verilator, OpenROAD, and the four tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
