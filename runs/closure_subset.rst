@@ -21,6 +21,7 @@ Results
 
 Passed: lock, design, size, structure, placement, grid, lvs, equiv, rtl,
 crossings, macros, electrical, parasitics, slack, corners, routing, power.
+Not finished: clocks, goals, sdc, constrained, exceptions (see below).
 The rtl and ir checks failed only on their own pending rows, under which
 nothing failed, and the rows were removed::
 
@@ -28,11 +29,14 @@ nothing failed, and the rows were removed::
     FAIL  ir      fail pending/*: nothing fails under the pending row albacore_duc:ir: remove the row
 
 The RTL comparison rests 1,407 of 83,354 points on 20,000 random cycles, as
-on ``7751043``. The exceptions check of the same run still read the func
-constraints with a bound on ``scan_out``, which the early run of CI had found
-matching no path once the pin is gated; the file was corrected in
-``bde13d3`` and sdc, constrained, exceptions, clocks and goals were run again
-on the rebuilt layout (below).
+on ``7751043``. The subset run still read the func constraints with a bound
+on ``scan_out``, which the early run of CI had found matching no path once
+the pin is gated. The file was corrected in ``bde13d3``, and the early run of
+CI on the placed design of ``cfd8821`` passed exceptions, sdc and constrained
+with it. The subset run was stopped before its clocks, goals, sdc,
+constrained and exceptions checks ended, and a run of these five on the
+routed layout of ``28a210e`` with the corrected file was started; its result
+is not in this record.
 
 =====================  ==================  ==================  ==================
 figure                 func                shift               capture
