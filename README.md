@@ -19,9 +19,11 @@ and filler cells).
 **Status: not signed off.** The design is routed to GDS on the frozen
 outline, an L in a 263.52 um box (69,443 um2 as a bounding box, derived in
 `doc/floorplan.rst`). After the closure round every check that was run on
-the closure layout passes: the sign-off subset `closure_subset` (rtl, equiv,
-crossings, slack in all three modes at SS, TT and FF, electrical, power, IR
-drop, routing, LVS and the rest listed in its record) and all own checks.
+the closure layout passes: the checks of the sign-off subset
+`closure_subset` that ended (rtl, equiv, crossings, slack in all three modes
+at SS, TT and FF, electrical, power, IR drop, routing, LVS and the rest listed
+in its record; clocks, goals, sdc, constrained and exceptions did not end)
+and all own checks.
 `signoff/pending` is empty. The whole `make signoff` run, with DRC, gatesim
 and `--record`, has not been made on this layout, so the block is not signed
 off; the last whole run, `signoff_frozen` on 4482ddb, ended `SIGNOFF FAIL`
@@ -42,7 +44,7 @@ the run column says otherwise.
 | skew | at most 80 ps per domain | at most 52.3 ps in every tree, mode and corner | `make clock-tree` (28a210e) | met |
 | static IR drop | at most 3% per rail, workload activity | VDD 1.95% (12.3 mV), VSS 1.53% (9.6 mV); 0.27% at the carrier delay macro on 1aeda9f | `closure_subset` (ad081a2); `macro_power_ir` | met |
 | utilization | 53% starting, over the L | 54.3% placed | `make floorplan-check` (28a210e) | met |
-| die area | at most 69,443 um2 (frozen goal) | 263.52 um box, 69,443 um2 bounding box, 52,082 um2 L | `doc/floorplan.rst`; outline check | met |
+| die area | at most 69,443 um2 (frozen goal) | 263.52 um box, 69,443 um2 bounding box, 52,082 um2 L; sign-off's goals check not run on this layout | `make floorplan-check` outline (28a210e) | met by the own check |
 | SLVT share | at most 32% of cells | 12.77% of 133,004 standard cells | `make vt-share` (28a210e) | met |
 | routing | M1 to M7 signals, M8/M9 power; no router marker | no marker, open or short | `closure_subset` (ad081a2) | met |
 | DRC, LVS | as a stock ASAP7 block | LVS passed (metal and vias traced to cell pins, no devices); DRC not run on this layout, passed on 146 of 729 windows on 4482ddb | `closure_subset` (ad081a2); `signoff_frozen` (4482ddb) | LVS met; DRC not run |
