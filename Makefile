@@ -2,7 +2,7 @@
 
 BUILD ?= build
 NUM_BANDS ?= 2
-THREADS ?= 4
+THREADS ?= 8
 
 .PHONY: all test
 all: test
