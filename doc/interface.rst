@@ -174,18 +174,8 @@ The APB side takes an access in its first access-phase cycle
 (``apb_sel`` and ``apb_enable`` high) and holds ``apb_ready`` low until the
 owning domain has answered. An access to a tx or obs register takes six
 ``pclk`` cycles, counting the setup cycle, so ``apb_ready`` is sampled on the
-fifth edge after the setup edge. That is four wait states. Accesses are served one at a time.
-
-An access ends with ``apb_slverr`` and changes nothing when
-
-* its address is not in the map below, is not a multiple of four, or names a
-  band at or above ``NUM_BANDS``,
-* it writes a read-only register,
-* it writes a value that the register refuses (``BAND_LOOP_DELAY`` above 96,
-  ``BAND_LAMBDA`` outside 4 to 12, a weight write of I or Q or a commit
-  while the band's ``rls_enable`` is 1),
-* or the domain that owns the register is in reset, or was reset during the
-  access (see Resets).
+fifth edge after the setup edge. That is four wait states. Accesses are
+served one at a time.
 
 Reserved bits read as zero and ignore writes. The access types are these.
 
@@ -198,6 +188,17 @@ W1C     Read. Writing 1 clears the bit and writing 0 leaves it.
 WC      Read. Any write clears the register and ends without error.
 WO      Write only. A read returns zero and ends without error.
 ======  ====================================================================
+
+An access ends with ``apb_slverr`` and changes nothing when
+
+* its address is not in the map below, is not a multiple of four, or names a
+  band at or above ``NUM_BANDS``,
+* it writes a read-only register,
+* it writes a value that the register refuses (``BAND_LOOP_DELAY`` above 96,
+  ``BAND_LAMBDA`` outside 4 to 12, a weight write of I or Q or a commit
+  while the band's ``rls_enable`` is 1),
+* or the domain that owns the register is in reset, or was reset during the
+  access (see Resets).
 
 Registers
 ---------
@@ -505,6 +506,84 @@ A sync marks every band's correction word stale, and so does the
 acknowledge of a realignment (see Clock-domain crossings). The loop probe
 procedure in the specification then writes it again.
 
+Clock-domain crossings
+----------------------
+
+Every synchronized bit goes through ``sync_cell``. Words cross only as held
+data beside a level or toggle, and are stable from at least one source cycle
+before the level or toggle changes until the far side has taken them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - signal
+     - from, to
+     - kind
+     - rule
+   * - APB request, one per domain
+     - pclk, tx or obs
+     - level
+     - Raised with the held address, write flag and write data, lowered when
+       the access ends. The far side makes one request pulse for each rise.
+   * - held address, write flag, write data
+     - pclk, tx and obs
+     - held words
+     - Loaded on the edge that raises the request. Not reset.
+   * - APB acknowledge
+     - tx or obs, pclk
+     - level
+     - Raised with the held read data and error, lowered once the request
+       has fallen.
+   * - held read data and error
+     - tx or obs, pclk
+     - held words
+     - Loaded on the edge that raises the acknowledge. Not reset.
+   * - far start
+     - tx or obs, pclk
+     - level
+     - High from the far reset until 64 far cycles after its release. The
+       far side takes no request meanwhile, and the APB side ends a request
+       in flight with ``apb_slverr``.
+   * - far core reset
+     - tx or obs, pclk
+     - level
+     - A new access to a domain seen in reset ends with ``apb_slverr``.
+   * - restart toggle
+     - tx, obs
+     - toggle
+     - Changes two ``tx_clk`` cycles after a band-sample boundary, on a sync
+       and when a realignment is pending.
+   * - restart index and band words
+     - tx, obs
+     - held words
+     - The boundary's band-sample index (0 for a sync) and the working band
+       words, loaded one cycle before the toggle changes. Not reset.
+   * - realignment request toggle
+     - obs, tx
+     - toggle
+     - Reset to 0 and changed once, three ``obs_clk`` cycles after the obs
+       side leaves reset.
+   * - restart acknowledge toggle
+     - obs, tx
+     - toggle
+     - Changes once for each restart that the obs side places.
+
+The obs side takes the restart index and words on the edge after its
+synchronized toggle changes, and raises ``obs_restart`` for one cycle exactly
+four ``obs_clk`` edges after the edge on which the synchronizer output
+changed. The observation sample in that cycle is sample 0 of the new frame.
+From the tx edge that samples the boundary to the rise of ``obs_restart`` it
+is 8.7 to 10.0 ns, and one ``obs_clk`` cycle more when the synchronizer
+resolves late. The obs side then changes its acknowledge toggle, and the tx
+side gives ``obs_acknowledged`` for the latest restart, with ``realigned`` as
+well when that restart answered a realignment request. A realignment request
+that arrives while a restart is outstanding cancels it, because the obs side
+was reset meanwhile, and the restart that answers the request replaces it.
+For three ``obs_clk`` cycles after its reset the obs side follows the
+restart toggle without acting on it, since a change it saw in reset cannot be
+placed in time.
+
 Where requests meet
 -------------------
 
@@ -626,100 +705,30 @@ index and words of the last restart, because the restart toggle returns to
 its reset value. The RLS is in reset then, and the sync that follows restarts
 the obs frame properly.
 
-Clock-domain crossings
-----------------------
-
-Every synchronized bit goes through ``sync_cell``. Words cross only as held
-data beside a level or toggle, and are stable from at least one source cycle
-before the level or toggle changes until the far side has taken them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 14 52
-
-   * - signal
-     - from, to
-     - kind
-     - rule
-   * - APB request, one per domain
-     - pclk, tx or obs
-     - level
-     - Raised with the held address, write flag and write data, lowered when
-       the access ends. The far side makes one request pulse for each rise.
-   * - held address, write flag, write data
-     - pclk, tx and obs
-     - held words
-     - Loaded on the edge that raises the request. Not reset.
-   * - APB acknowledge
-     - tx or obs, pclk
-     - level
-     - Raised with the held read data and error, lowered once the request
-       has fallen.
-   * - held read data and error
-     - tx or obs, pclk
-     - held words
-     - Loaded on the edge that raises the acknowledge. Not reset.
-   * - far start
-     - tx or obs, pclk
-     - level
-     - High from the far reset until 64 far cycles after its release. The
-       far side takes no request meanwhile, and the APB side ends a request
-       in flight with ``apb_slverr``.
-   * - far core reset
-     - tx or obs, pclk
-     - level
-     - A new access to a domain seen in reset ends with ``apb_slverr``.
-   * - restart toggle
-     - tx, obs
-     - toggle
-     - Changes two ``tx_clk`` cycles after a band-sample boundary, on a sync
-       and when a realignment is pending.
-   * - restart index and band words
-     - tx, obs
-     - held words
-     - The boundary's band-sample index (0 for a sync) and the working band
-       words, loaded one cycle before the toggle changes. Not reset.
-   * - realignment request toggle
-     - obs, tx
-     - toggle
-     - Reset to 0 and changed once, three ``obs_clk`` cycles after the obs
-       side leaves reset.
-   * - restart acknowledge toggle
-     - obs, tx
-     - toggle
-     - Changes once for each restart that the obs side places.
-
-The obs side takes the restart index and words on the edge after its
-synchronized toggle changes, and raises ``obs_restart`` for one cycle exactly
-four ``obs_clk`` edges after the edge on which the synchronizer output
-changed. The observation sample in that cycle is sample 0 of the new frame.
-From the tx edge that samples the boundary to the rise of ``obs_restart`` it
-is 8.7 to 10.0 ns, and one ``obs_clk`` cycle more when the synchronizer
-resolves late. The obs side then changes its acknowledge toggle, and the tx
-side gives ``obs_acknowledged`` for the latest restart, with ``realigned`` as
-well when that restart answered a realignment request. A realignment request
-that arrives while a restart is outstanding cancels it, because the obs side
-was reset meanwhile, and the restart that answers the request replaces it.
-For three ``obs_clk`` cycles after its reset the obs side follows the
-restart toggle without acting on it, since a change it saw in reset cannot be
-placed in time.
-
 Verification
 ------------
 
 The register unit test (``tests/unit/registers``) runs the four register and
 link units with models of the synthesizer's weight banks, the carrier input's
-frame signals and the RLS status. It runs at the three clock periods with
-three phase relations, once with ``obs_clk`` at 1337 ps so that the phase
-drifts, once with three bands, once with tx and obs resets of eight
-cycles to show the margin below the minimum lengths, and once with ``pclk``
-at 2 GHz and ``presetn`` still held for 40 ns. At the nominal clocks both far
-sides take the held words and answer within one ``pclk`` cycle, which would
-hide a held word or an acknowledge that changes too early. It checks every
+frame signals and the RLS status. It runs in these settings:
+
+* the three clock periods with three phase relations,
+* ``obs_clk`` at 1337 ps, so that the phase drifts,
+* three bands,
+* tx and obs resets of eight cycles, to show the margin below the minimum
+  lengths,
+* ``pclk`` at 2 GHz with ``presetn`` still held for 40 ns. At the nominal
+  clocks both far sides take the held words and answer within one ``pclk``
+  cycle, which would hide a held word or an acknowledge that changes too
+  early.
+
+The test checks every
 register's reset value and access type, the refused values, unmapped
 addresses and bands, the sync capture and ``words_changed``, weight staging,
 commit and pair reads across a swap, and every request that reaches a
-register block against the access that was issued. Each reset is asserted
+register block against the access that was issued.
+
+Each reset is asserted
 alone, for its minimum length, in every cycle of its own clock over an access
 and beyond its end, with a write and with a read, and is followed by an
 access on the next ``pclk`` edge. Obs resets in every ``tx_clk`` cycle of two

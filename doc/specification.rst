@@ -10,11 +10,11 @@ carriers, weights it with coefficients that an RLS engine learns from the
 observation receiver, and adds it to the composite so that the transmitter's
 own intermodulation in that band is cancelled.
 
-The block is one flat level, ``albacore_duc``, in ASAP7 at 1.0 GHz. This
-document is the plan of record for its function, numbers and timing.
-Ports and registers are in ``interface.rst``, clocking and test modes in
-``clocking.rst``, the floorplan in ``floorplan.rst`` and the constraints in
-``constraints.rst``.
+The block is one flat level, ``albacore_duc``, in ASAP7 at 1.0 GHz. The
+function, numbers and timing given here are the plan of record. The ports and
+registers are given in ``doc/interface.rst``, the clocking and test modes in
+``doc/clocking.rst``, the floorplan in ``doc/floorplan.rst`` and the
+constraints in ``doc/constraints.rst``.
 
 Rates and sizes
 ---------------
@@ -69,21 +69,21 @@ half-entry offset makes the folding exact. Phase truncation to 10 bits sets
 the worst spur at about -60 dBc, which is below the DAC's own floor for a
 16-bit composite carrying two carriers.
 
-An NCO restart sets the accumulator to zero on the restart sample and loads
-the new frequency word, which applies from the next sample on. Until the first
-sync every word is zero, so every phasor is ``32767 + j101`` (the table's
-value at index 0, since the table is offset by half an entry) and product 0
-is selected.
-
 The carrier NCOs step once per 1 GS/s sample by the carrier word ``w0`` or
 ``w1``. Each band has an integer word ``k``. Its tx NCO steps by ``3k`` per
-tx cycle and its obs NCO by ``4k`` per obs cycle, so both have exactly the
+tx cycle and its obs NCO by ``4k`` per obs cycle, so both have the
 band frequency ``3k * 1 GHz / 2^32``. The basis NCO of a band steps once per
 carrier beat by the shift word
 
 ``S = 4 * (m0 * w0 + m1 * w1 - 3k) mod 2^32``
 
 where ``(m0, m1)`` belongs to the band's product (below).
+
+An NCO restart sets the accumulator to zero on the restart sample and loads
+the new frequency word, which applies from the next sample on. Until the first
+sync every word is zero, so every phasor is ``32767 + j101`` (the table's
+value at index 0, since the table is offset by half an entry) and product 0
+is selected.
 
 Carrier input
 -------------
@@ -92,15 +92,16 @@ Carrier input
 1 I in 47:32 and carrier 1 Q in 63:48. There is no ready. The input is
 sampled on every ``tx_clk`` edge.
 
-While ``CONTROL.enable`` is low the input is ignored and the lock is lost.
-The first beat with ``car_tvalid`` high after enable sets the beat phase:
-from then on one slot in four is a beat slot. A slot with ``car_tvalid`` low
-is a missing beat, which is replaced by zeros, counted in
+The first beat with ``car_tvalid`` high after ``CONTROL.enable`` rises sets
+the beat phase. From then on one slot in four is a beat slot. A slot with
+``car_tvalid`` low is a missing beat, which is replaced by zeros, counted in
 ``MISSING_COUNT`` and flagged in ``STATUS``. A valid beat outside a beat
 slot is an extra beat. It is dropped and flagged. Neither event moves the
-phase, so the output stays one beat per four cycles. Carrier beats are also
-ignored while ``tx_rst_n`` or its synchronized copy holds the tx domain in
-reset.
+phase, so the output stays one beat per four cycles.
+
+While ``CONTROL.enable`` is low the input is ignored and the lock is lost.
+Carrier beats are also ignored while ``tx_rst_n`` or its synchronized copy
+holds the tx domain in reset.
 
 Sync
 ----
@@ -112,7 +113,8 @@ registers, and a sync copies them to the working set.
 A write of ``CONTROL.sync`` sets a pending sync. It takes effect on the
 first locked beat after it, which is beat ``n_s``. A pending sync that is
 set before the input locks takes effect on the locking beat itself. A new
-lock needs a new sync: ``STATUS.synced`` is cleared when the lock is lost.
+lock needs a new sync, because ``STATUS.synced`` is cleared when the lock is
+lost.
 
 On the sync beat:
 
@@ -286,9 +288,9 @@ the 24-bit full scale, so a full-scale tone cannot overflow.
 The obs frame and index follow the tx frame. On a sync, and on a realignment,
 the tx side toggles a restart line at a tx band-sample boundary and holds the
 band-sample index of that boundary and the band words beside it. The obs side
-synchronizes the toggle. Exactly four obs cycles after the synchronized
-toggle changes, the obs frame restarts: that obs sample is the first of frame
-``i``, where ``i`` is the held index, the obs NCOs restart with ``4k``, and
+synchronizes the toggle. Four obs cycles after the synchronized
+toggle changes, the obs frame restarts. That obs sample is the first of frame
+``i``, where ``i`` is the held index. The obs NCOs restart with ``4k``, and
 the decimator outputs on the last sample of each 24-sample frame. The obs
 side then acknowledges with a toggle of its own. A reset of ``obs_rst_n``
 alone makes the obs side request a realignment when it leaves reset. The tx
@@ -322,12 +324,12 @@ been written after the obs side acknowledged the latest restart.
 
 The band is held, with no update, while any of these is true:
 
-* ``BAND_CONTROL.rls_enable`` is low, or the tx frame has not started;
-* the loop-correction word has not been written since the last sync or
-  realignment;
-* fewer than ``D + 8`` error entries have been written since the obs side
-  acknowledged the latest restart (the 8 covers the settling of both
-  decimators);
+* ``BAND_CONTROL.rls_enable`` is low, or the tx frame has not started.
+* The loop-correction word has not been written since the last sync or
+  realignment.
+* Fewer than ``D + 8`` error entries have been written since the obs side
+  acknowledged the latest restart. The 8 covers the settling of both
+  decimators.
 * ``j`` is below 8 in the current frame (basis settling).
 
 ``BAND_STATUS`` shows the hold and its reason.
@@ -438,6 +440,31 @@ half-band and mixer pipeline. The reference model computes both totals from
 the formulas above, and the testbench compares the DAC output with the model
 sample for sample.
 
+Memories
+--------
+
+Every memory is a kit macro behind a wrapper of its own.
+
+=====================  ======================  ====  ===========================  ============
+memory                 macro                   per   ports and clocks             access rate
+=====================  ======================  ====  ===========================  ============
+basis history A and B  fakeram_256x128         band  one read-write port, tx      written once per band sample, read for RLS updates
+error buffer           fakeregfile_128x64      band  write obs, read tx           written once per band sample, read for RLS updates
+correlation matrix P   fakeregfile_64x64       band  write tx, read tx            read and written during each update
+carrier delay          fakeregfile_128x64      one   write tx, read tx            one write and one read per carrier beat
+=====================  ======================  ====  ===========================  ============
+
+Each wrapper passes a port's clock to the macro through a clock gate that the
+port's enable opens, so a macro sees a clock edge only in a cycle that reads
+or writes it. The reason is the macro models' power. The kit's Liberty puts
+the macro's energy on its clock pins, for each rising and each falling edge
+with no condition on the enables, so an ungated macro is charged as if it
+were accessed every cycle. In the sign-off power report of the frozen layout
+(``signoff_frozen``, commit ``4482ddb``) the nine macros took 48.5 of
+98.1 mW. The gate leaves the function as it was, since a macro with its
+enable low neither writes nor changes its read data.
+The enable already met the macro's own setup, and it now meets the gate's.
+
 Resets
 ------
 
@@ -471,30 +498,6 @@ The closed-loop convergence, the term shifts and the loop-correction scaling
 are shown by the reference model and by the testbench's workload run. Both
 state their figures.
 
-Memories
---------
-
-Every memory is a kit macro behind a wrapper of its own.
-
-=====================  ======================  ====  ===========================  ============
-memory                 macro                   per   ports and clocks             access rate
-=====================  ======================  ====  ===========================  ============
-basis history A and B  fakeram_256x128         band  one read-write port, tx      written once per band sample, read for RLS updates
-error buffer           fakeregfile_128x64      band  write obs, read tx           written once per band sample, read for RLS updates
-correlation matrix P   fakeregfile_64x64       band  write tx, read tx            read and written during each update
-carrier delay          fakeregfile_128x64      one   write tx, read tx            one write and one read per carrier beat
-=====================  ======================  ====  ===========================  ============
-
-Each wrapper passes a port's clock to the macro through a clock gate that the
-port's enable opens, so a macro sees a clock edge only in a cycle that reads
-or writes it. The reason is the macro models' power. The kit's Liberty puts
-the macro's energy on its clock pins, for each rising and each falling edge
-with no condition on the enables, so an ungated macro is charged as if it
-were accessed every cycle. In the sign-off power report of the frozen layout
-the nine macros took 48.5 of 98.1 mW. The gate leaves the function as it was,
-since a macro with its enable low neither writes nor changes its read data.
-The enable already met the macro's own setup, and it now meets the gate's.
-
 RTL freeze
 ----------
 
@@ -506,7 +509,7 @@ were written on different gated clocks. The first change after the freeze
 gated each macro port's clock with its enable (see Memories above), because
 of the sign-off power report.
 
-The outline was fixed at the freeze from the measured cell and macro area:
-53% starting utilization over the core's L gives an L in a bounding box of
-263.52 x 263.52 um, a die area of 69,443 um2 as a bounding box (52,082 um2 of
-L). ``floorplan.rst`` gives the derivation.
+The outline was fixed at the freeze from the measured cell and macro area.
+A starting utilization of 53% over the core's L gives an L in a bounding box
+of 263.52 x 263.52 um, a die area of 69,443 um2 as a bounding box (52,082 um2
+of L). The derivation is in ``doc/floorplan.rst`` (Frozen outline).
