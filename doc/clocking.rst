@@ -65,16 +65,16 @@ The wrappers instantiate kit cells, so synthesis keeps the clock path as drawn.
      - reason
    * - clock_gate
      - ICGx1_ASAP7_75t_R, ICGx2_ASAP7_75t_SL in the layout
-     - latch-based gate with a test enable, so enable changes never cut a pulse; the layout swaps it before the tree (Clock gates in the layout)
+     - Latch-based gate with a test enable, so an enable change cannot cut a pulse. The layout swaps it before the tree (see Clock gates in the layout).
    * - clock_mux
      - AO22x2_ASAP7_75t_SL, INVx1_ASAP7_75t_R on the select
      - The kit has no mux cell. Each clock passes one non-inverting stage and keeps its sense. SLVT keeps the controller within its insertion budget.
    * - sync_cell
-     - two flops a bit with asynchronous clear, from RTL
+     - two flops a bit with asynchronous clear, from the RTL
      - The first stage is named ``stage1`` and feeds only ``stage2``.
    * - reset_sync
      - one sync_cell with its input tied high, and a bypass mux
-     - asynchronous assertion, release on the second edge
+     - Asserts asynchronously and releases on the second edge.
 
 Macro clock gates
 -----------------
@@ -126,8 +126,8 @@ Clock trees as built
 The tree builder makes one tree behind each controller's output, with SLVT
 buffers (BUFx4 to BUFx16f) and leaves aimed at 50 ps of slew at SS. Its root
 nets get a non-default rule. The macros' clock pins are sinks of the register
-trees. The post-tree hook then replaces the builder's ``scan_clk`` feed: the
-builder balanced the three controllers' ``scan_clk`` inputs against each
+trees. The post-tree hook then replaces the builder's ``scan_clk`` feed. The
+builder had balanced the three controllers' ``scan_clk`` inputs against each
 other, which padded the short ones and gave the tx controller its input only
 90 ps after the pin. Each controller input now has its own BUFx16f beside the
 ``scan_clk`` pin and one wire to it. In shift the three trees are not balanced
@@ -180,17 +180,22 @@ the clock gates of the next section, at SS:
      - 18.6
      - 2
 
-Every figure meets 350 ps and 80 ps. The tx tree in shift does so by 0.2 ps:
-the ``scan_clk`` feed from the south edge to the controller at the inner
-corner costs about 38 ps more than the ``tx_clk`` pin beside it. At FF every
-tree is under 228 ps of insertion and 34 ps of skew. On the frozen layout
-(``signoff_frozen``, commit ``4482ddb``) the tx tree was 343.9 to 345.2 ps in
-func and capture and 365.8 ps in shift, 10 to 13 levels deep. In a worst
-shift path of an earlier routed trial (``runs/scan_feed.rst``) the
-``scan_clk`` feed took 84 ps from the pin to the tx controller's output,
-against 90 ps for the feed and the controller in the budget.
+Every figure meets 350 ps and 80 ps. The tx tree in shift does so by 0.2 ps,
+because the ``scan_clk`` feed from the south edge to the controller at the
+inner corner costs about 38 ps more than the ``tx_clk`` pin beside it. At FF,
+on the same layout, every tree is under 228 ps of insertion and 34 ps of
+skew.
 
-The plan's 240 ps for the tree assumed M6 and M7 trunks; the builder sizes
+Earlier layouts gave these tx figures:
+
+* On the frozen layout (``signoff_frozen``, commit ``4482ddb``) the tx tree
+  was 343.9 to 345.2 ps in func and capture and 365.8 ps in shift, 10 to 13
+  levels deep.
+* In a worst shift path of an earlier routed trial (``runs/scan_feed.rst``)
+  the ``scan_clk`` feed took 84 ps from the pin to the tx controller's
+  output, against 90 ps for the feed and the controller in the budget.
+
+The plan's 240 ps for the tree assumed M6 and M7 trunks. The builder sizes
 the tree with M5's wire values and leaves the layer to the router. A trunk of
 fixed buffers on M6 and M7 down to the leaf clusters was tried (see Clock
 trunks). It did not shorten the routed trees. What set the insertion was the
@@ -219,23 +224,25 @@ synthesis left:
 - Every gate with more than 96 registers is cloned: its registers are
   bisected by location, along the wider spread, into groups of at most 96,
   and each group gets a copy of the gate at its centre, with the same clock,
-  enable and test enable. On ``ad081a2`` 24 gates got 124 copies. The
+  enable and test enable. On ``ad081a2`` (``runs/closure_subset.rst``) 24
+  gates got 124 copies. The
   decimators' 16 gates of 448 registers each had spread their registers over
   up to 120 um and hung a tree of their own of 107 to 133 ps below the main
   one. With a copy at each cluster, the main tree reaches the clusters and
   the tree below each copy stays short.
 
 Together these took the tx tree from 343.9 to 311.8 ps in func and from 365.8
-to 349.8 ps in shift, and from 10 to 13 levels to 8 or 9. The copies are
-proved as enables by the equivalence check like any other gate, and SLVT
-stays at 12.8% of the cells. Each copy keeps its original's clock, so it
+to 349.8 ps in shift, and from 10 to 13 levels to 8 or 9, from the frozen
+layout (``signoff_frozen``) to ``ad081a2`` (``closure_subset``). The copies
+are proved as enables by the equivalence check like any other gate, and SLVT
+stays at 12.8% of the cells (``make vt-share`` in ``closure_subset``). Each copy keeps its original's clock, so it
 stays on one tree and behind its controller.
 
 Clock trunks
 ------------
 
 The trunk was built by a pre-tree hook, ``flow/clock_trunk.tcl``, which was
-removed once the trial ended; commit ``0fb9818`` holds it. With ``tx_clk``
+removed once the trial ended. Commit ``0fb9818`` holds it. With ``tx_clk``
 and ``obs_clk`` named, it did the following:
 
 - It found each controller's output by query, as the largest clock net reached
@@ -259,18 +266,18 @@ and ``obs_clk`` named, it did the following:
 
 The controllers stay in their regions beside the pins. Moved to the centroid
 of its registers, with a feed buffer at the pin, the obs tree came 34 ps later
-in the trials, and the tx centroid lies 38 um west of the inner corner, which
+in the trials of ``runs/clock_trunk.rst``, and the tx centroid lies 38 um west of the inner corner, which
 lengthens both feeds. The pulse logic of an unmoved controller goes behind a
 buffer of its own, so that the pin drives the gate and one buffer, as the
 builder had arranged it.
 
-The trial is recorded in ``runs/clock_trunk.rst``. At global routing the tx
-tree came 20 ps earlier than the builder's, but routed it was no earlier, and
-skew grew from 44 to 62 ps. The trunk's wires are long, its upper levels drive
-up to 90 fF, and 34 more clock pins than before broke the flow's 50 ps clock
-slew limit, trunk inputs up to 126 ps. At SS a
-BUFx24 stage takes 25 ps before any load, so the trunk saves little over the
-builder's own BUFx16f levels of about 28 ps. The leaf trees of the
+The trial is recorded in ``runs/clock_trunk.rst`` (run ``clock_trunk``). At
+global routing the tx tree came 20 ps earlier than the builder's, but routed
+it was no earlier, and skew grew from 44 to 62 ps. The trunk's wires are
+long, and its upper levels drive up to 90 fF. 34 more clock pins than before
+broke the flow's 50 ps clock slew limit, with trunk inputs at up to 126 ps.
+At SS a BUFx24 stage takes 25 ps before any load, so the trunk saves little
+over the builder's BUFx16f levels of about 28 ps. The leaf trees of the
 decimators' 16 gates of 448 registers each span up to 120 um and took 107
 to 133 ps at the tree stage, and they set the insertion of the tx tree either
 way.
@@ -365,4 +372,4 @@ Controller testbench
    * - pclk test mux selected by scan_en
      - pclk follow check
 
-The bench passed with 73 of 73 checks at seeds 1 to 20, and each broken copy was caught. It runs without delays, so it cannot show a glitch from skew between a mux select and a clock, nor a synchronizer that resolves late. Those rest on the tester rules above and on the constraints. The netlist has not been simulated with this bench.
+The bench passed with 73 of 73 checks at seeds 1 to 20, and each broken copy was caught. CI on ``bcc627a`` gave the same 73 of 73 at the default seed. It runs without delays, so it cannot show a glitch from skew between a mux select and a clock, nor a synchronizer that resolves late. Those rest on the tester rules above and on the constraints. The netlist has not been simulated with this bench.

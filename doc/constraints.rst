@@ -16,7 +16,7 @@ parts that the modes share are repeated in each. Synthesis reads
 The sign-off helper that they source is not shipped, so ``make handoff``
 writes each mode again for the top-level team, with the helper's reference
 replaced by the mean clock arrival of the final layout
-(``scripts/write_handoff_sdc.py``, ``integration.rst``).
+(``scripts/write_handoff_sdc.py``, ``doc/integration.rst``).
 
 The layout flow reads a fourth file, ``flow.sdc``, which holds all four
 clocks at once with ``scan_mode`` and ``scan_en`` free. The fast clocks and
@@ -250,7 +250,7 @@ not checked.
    * - ``scan_out``
      - capture
      - 1000
-     - repeats the chain tails; in func its gate on ``scan_mode`` holds it low, so it has no path
+     - Repeats the chain tails. In func its gate on ``scan_mode`` holds it low, so it has no path.
 
 The ``scan_en`` bound is the one that at-speed test rests on. A controller
 counts four fast cycles with ``scan_en`` low before its pulse window opens,
@@ -285,22 +285,39 @@ bumps on its own 50 um lattice, the two lattices half a pitch apart and
 anchored 15 um from the die's lower-left corner. Each bump feeds the M9
 straps of its net under a 16 um pad, at five points 3.2 um apart along each
 strap. The coordinates follow the power grid's strap positions, which count
-from the core origin; ``scripts/bump_sources.py`` writes them from the final
+from the core origin. ``scripts/bump_sources.py`` writes them from the final
 DEF, and they are written again whenever the grid changes.
 
 What was run
 ------------
 
-* ``signoff run --only lock,design`` on the committed sources passed.
-* ``signoff run --early`` on a placed and stitched DEF of the current RTL
-  (flow run to global placement, 166,761 cells) gave SIGNOFF PARTIAL with
-  ``sdc``, ``constrained``, ``exceptions``, ``lock`` and the tap rule passing
-  in all three modes at all three corners. It took 15 minutes on four threads.
-* ``signoff run --only crossings,structure`` on the same DEF passed
-  ``structure`` and every crossing entry but the mission-mode reset entry.
-  Synthesis maps the reset synchronizer's scan bypass to an OA222 with a
-  consensus term, so ``scan_mode`` at 0 does not cut the raw reset from the
-  core flops. The bypass needs a kit-cell mux as in ``clock_mux``. The row
-  stands in ``signoff/pending`` until then.
-* Slack, clocks, parasitics and the static drop have not been run, because
-  there is no routed layout yet.
+These runs were made before the layout was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - run
+     - input
+     - result
+   * - ``signoff run --only lock,design``
+     - the committed sources
+     - passed
+   * - ``signoff run --early``
+     - a placed and stitched DEF of the current RTL (flow run to global
+       placement, 166,761 cells)
+     - SIGNOFF PARTIAL, with ``sdc``, ``constrained``, ``exceptions``,
+       ``lock`` and the tap rule passing in all three modes at all three
+       corners, in 15 minutes on four threads
+   * - ``signoff run --only crossings,structure``
+     - the same DEF
+     - ``structure`` and every crossing entry passed but the mission-mode
+       reset entry
+
+The reset entry failed because synthesis maps the reset synchronizer's scan
+bypass to an OA222 with a consensus term, so ``scan_mode`` at 0 does not cut
+the raw reset from the core flops. The bypass needs a kit-cell mux as in
+``clock_mux``. The row stands in ``signoff/pending`` until then.
+
+Slack, clocks, parasitics and the static drop have not been run, because
+there is no routed layout yet.

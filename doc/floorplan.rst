@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-Albacore-DUC is laid out flat on an L-shaped die: a square bounding box whose upper-right
+Albacore-DUC is laid out flat on an L-shaped die, a square bounding box whose upper-right
 quarter is left to the transmit SerDes. The DAC lanes leave on the two inner edges of that notch,
 the carriers enter on the west edge, observation samples and scan on the south edge, and APB on
 the north edge. The floorplan follows the data flow: carriers run from the west edge down into
@@ -9,8 +9,8 @@ the basis generators and east to the notch corner, where the composite sum and t
 sit, and the observation path runs up from the south edge into the error buffers and the RLS
 engine under the corner.
 
-The hooks under ``flow/`` build all of it from the netlist by query. This note derives the
-numbers that they use.
+The hooks under ``flow/`` build all of it from the netlist by query, with the numbers derived
+below.
 
 Outline
 -------
@@ -28,10 +28,12 @@ to a multiple of 2.16 um. That step keeps both halves of the L on whole rows (0.
 swap will replace (DFFHQN to SDFH), counted at synthesis.
 
 With the estimate of the plan, 8,270 um2 of cells and 6,930 um2 of macros, the core's L needs
-28,700 um2. That is a box of 196 um without the margin, and of 198.72 um with it. ``flow/floorplan.tcl`` does the same sum on the
-measured netlist before the floorplan is made, and writes it to
-``reports/.../floorplan_outline.txt``. A synthesis of the full RTL gave these figures, which move
-with the RTL until it is frozen:
+28,700 um2. That is a box of 196 um without the margin, and of 198.72 um with it.
+
+``flow/floorplan.tcl`` does the same sum on the measured netlist before the floorplan is made,
+and writes it to ``reports/.../floorplan_outline.txt``. The synthesis of the full RTL in the
+``placement`` run (commit ``592b33d``) gave the measured figures below, which moved with the RTL
+until it was frozen.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +60,8 @@ with the RTL until it is frozen:
      - 0.53
      - 0.525
 
-The measured cell area (115,288 cells) is 2.2 times the estimate, so the box grows with it.
+The measured cell area (115,288 cells, ``first_synthesis`` at ``592b33d``) is 2.2 times the
+estimate, so the box grows with it.
 
 Frozen outline
 ^^^^^^^^^^^^^^
@@ -76,7 +79,7 @@ which rounds up to 263.52 um (122 steps of 2.16 um). The die is the L inside a b
 core L. ``DIE_AREA`` in ``flow/config.mk`` now holds this outline, the script takes the side
 from it, and the utilization is only reported (52.6% at the floorplan).
 
-The flow accepts a rectilinear die: the die and core are polygons, the rows exist only inside
+The flow accepts a rectilinear die. The die and core are polygons, the rows exist only inside
 the L, and the tap cells, power grid and pins follow it. The notch therefore needs no rows to be
 removed and no routing blockage. The global placer still spreads a few cells into the bounding
 box over the notch, so the block's database has a hard placement blockage there, with no routing
@@ -124,9 +127,11 @@ stand back to back 1.08 um apart, where the halos leave no rows.
 The register files follow the same rule: in each row the first of two faces east and the second
 west, with an 8.64 um channel between them. Every macro origin is then moved right by up to
 seven sites, so that its pin column lies midway between two M5 tracks. In the first routed run
-band 1's error buffer had its pin column right under an M5 track, the router took every pin's
-access onto that one track and left 300 violations there, and the next run had none. The error buffers stand in the lower row, 30% of H
-above the south edge, so that the observation front ends have the band along the edge to
+(``first_route``) band 1's error buffer had its pin column right under an M5 track. The router
+took every pin's access onto that one track and left 300 violations there, and the next run had
+none.
+
+The error buffers stand in the lower row, 30% of H above the south edge, so that the observation front ends have the band along the edge to
 themselves. The P macros stand in the row above, closer to the RLS engine.
 
 With three bands the third basis pair starts the lower-right quarter at its west end, beside the
@@ -139,10 +144,10 @@ Pins
 
 Pins on vertical edges are on M4, pins on horizontal edges on M5, each 0.24 um long on a track
 and 0.024 um wide. The router holds the notch as an obstruction, and a minimum-width pin that
-ends against it breaks the end-of-line rules of M4 and M5 (68 markers in the first routed run).
-Pins on the notch's edges are therefore 0.12 um wide, the first width of the layers' width tables
-above the end-of-line width. The router still reports each of these 34 pins as touching the
-notch. The sign-off checker, which does not count the notch as an obstruction, finds nothing
+ends against it breaks the end-of-line rules of M4 and M5 (68 markers in the first routed run,
+``first_route``). Pins on the notch's edges are therefore 0.12 um wide, the first width of the
+layers' width tables above the end-of-line width. The router still reports each of these 34 pins
+as touching the notch (``first_route``, ``routed``). The sign-off checker, which does not count the notch as an obstruction, finds nothing
 there.
 
 .. list-table::
@@ -179,11 +184,13 @@ there.
 Clock controllers
 -----------------
 
-The placer pulled both clock controllers towards ``scan_clk`` on the south edge, which put the
-tx tree's root 123 um from ``tx_clk`` and cost about 110 ps of insertion. ``flow/controllers.tcl``
-holds the named cells of each controller in a 6.48 um region before global placement: the tx
-controller just inside the inner corner, below ``tx_clk``, and the obs controller beside
-``obs_clk`` on the south edge. The pclk test mux is left to the placer.
+``flow/controllers.tcl`` holds the named cells of each controller in a 6.48 um region before
+global placement. The tx controller sits just inside the inner corner, below ``tx_clk``, and the
+obs controller beside ``obs_clk`` on the south edge. The pclk test mux is left to the placer.
+
+Without the regions the placer pulled both clock controllers towards ``scan_clk`` on the south
+edge. In the first clock tree (``first_route``) that put the tx tree's root 123 um from
+``tx_clk`` and cost about 110 ps of insertion.
 
 Power grid
 ----------
@@ -246,18 +253,48 @@ Each strap layer below is fed by the one above every 10.8 um and carries the cur
 
 The estimate leaves out the vias, 17.2 ohm a cut from V1 to V3, 11.8 on V4 and V5, 8.2 on V6
 and V7 and 6.3 on V8 and V9 in the sign-off extraction, and it spreads the macros' power over
-the block. The first whole sign-off run (``runs/signoff_first.rst``) measured 7.2% on VDD at
-the register-file macros with the first grid, M8 and M9 at 10.8 um and one feed point a strap,
-and 3 to 3.5% at the cells of the lower-right quarter, where each pad covered a single strap.
-The denser mesh and the pad-length feeds answer the second. The first rested on the macros'
-power and on how their current reached the mesh: sign-off counts each macro at its kit
-Liberty's energies plus the figure of the specification, 4.3 mW for a 256x128 macro and 5.8 to
-6.5 mW for a register file while every macro took a clock edge each cycle, and the current of
-the carrier delay register file, flush with the west edge, reached the mesh along three M6
-straps from an M7 strap beside it, 3.5 mA in each. The macro clock gates (the specification,
-Memories) took the macros to 14.8 mW together, and the macro grid's M6 and M7 straps to at most
-0.29 mA in any M6 strap at that macro, with 0.27% of drop there (``runs/macro_power_ir.rst``).
-On the closure layout the drop is 1.95% on VDD and 1.53% on VSS (``runs/closure_subset.rst``).
+the block. With the first grid (M8 and M9 at 10.8 um, one feed point a strap) the drop was over
+the limit in two places:
+
+* At the register-file macros. This rested on the macros' power and on how their current reached
+  the mesh. Sign-off counts each macro at its kit Liberty's energies plus the figure of the
+  specification, and while every macro took a clock edge each cycle that came to 4.3 mW for a
+  256x128 macro and 5.8 to 6.5 mW for a register file. The current of the carrier delay register
+  file, flush with the west edge, reached the mesh along three M6 straps from an M7 strap beside
+  it.
+* At the cells of the lower-right quarter, where each pad covered a single strap.
+
+The denser mesh and the pad-length feeds answer the second. The macro clock gates (the
+specification, Memories) and the macro grid's M6 and M7 straps answer the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - figure
+     - value
+     - run
+   * - VDD drop at the register-file macros, first grid
+     - 7.2%
+     - ``signoff_first`` (``runs/signoff_first.rst``)
+   * - drop of the worst cells in the lower-right quarter, first grid
+     - 3 to 3.5%
+     - ``signoff_frozen``, subset on ``395771a``
+   * - current in each of the three M6 straps at the carrier delay macro, first grid
+     - 3.5 mA
+     - ``signoff_frozen``
+   * - power of the nine macros behind their clock gates
+     - 14.8 mW
+     - ``macro_power_ir`` (``runs/macro_power_ir.rst``)
+   * - largest current in an M6 strap at the carrier delay macro, macro grid
+     - 0.29 mA
+     - ``macro_power_ir``
+   * - drop at the carrier delay macro, macro grid
+     - 0.27%
+     - ``macro_power_ir``
+   * - VDD and VSS drop of the closure layout
+     - 1.95% and 1.53%
+     - ``closure_subset`` (``runs/closure_subset.rst``)
 
 The grid needs two settings that the stock one does not. Vias between M6 and M7 take a cut pitch
 of 0.078 um and those between M8 and M9 one of 0.114 um, which keeps the default arrays within
@@ -298,8 +335,8 @@ stitch.
 
 Chains are numbered from the tx end. ``scan_in[i]`` feeds chain i, and an AND gate on
 ``scan_mode`` and a buffer drive ``scan_out[i]``, so the pin reads low outside scan mode. Since SDFH has only QN, each stage inverts. The stitch writes each chain's clock
-trees, length, lockup latches and wire to ``reports/.../scan_chains.txt``. The synthesis of the
-present RTL gave these chains:
+trees, length, lockup latches and wire to ``reports/.../scan_chains.txt``. The stitch of the
+``placement_balanced`` run (commit ``c389813``) gave these chains.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +360,7 @@ present RTL gave these chains:
 
 That is 27,113 flops (24,601 tx, 2,432 obs and 80 pclk) with a spread of 0.1%. Kept inside one
 tree, the best split had been two obs chains of 1,256 flops against 14 tx chains of 1,758, a
-spread of 28.6%. A placement with three bands gave 38,229 flops (34,573 tx, 3,576 obs and 80
+spread of 28.6% (``placement``, commit ``592b33d``). A placement with three bands gave 38,229 flops (34,573 tx, 3,576 obs and 80
 pclk) in chains of 2,389 or 2,390, with the same two crossings. No shift has yet been simulated
 through the stitched chains.
 
@@ -337,7 +374,7 @@ runs it on a copy with four faults, and passes only if each is reported. In that
 basis macro is turned to R0, the first clock gate outside the controllers has its test enable on
 a controller's tie cell, and the first lockup latch is bypassed by joining its input and output
 nets. Its configuration has ``MAX_ROUTING_LAYER`` at M9. The balance item has been seen to fail
-on the layout before the crossing chain, at a spread of 28.6%.
+on the layout before the crossing chain, at a spread of 28.6% (``placement``).
 
 .. list-table::
    :header-rows: 1
