@@ -87,7 +87,9 @@ four terms' states in a ring of four registers that turns once per term, so
 the head always belongs to the term being added. The integrator rings turn
 on every beat, and the comb rings turn only on the last beat of a band
 sample, ``n_j = n_s + 8j + 7``. Each ring level turns through its own clock
-gate and has no reset. The sync beat carries a flag down the pipeline, so
+gate and has no reset.
+
+The sync beat carries a flag down the pipeline, so
 each integrator adds it to zero instead of its old state. A second flag marks
 the last beat of the frame's first band sample, on which the combs subtract
 zero. Together they restart the decimator as a reset would, while ``u4`` to
@@ -167,16 +169,17 @@ Weight banks
 ~~~~~~~~~~~~
 
 Writes from the RLS engine and from the register interface go to the idle
-bank. A write from each in the same cycle keeps the RLS write, which cannot
-happen while the interface refuses writes under ``rls_enable``. A commit from
-either side sets a pending swap in the next cycle. The swap takes effect at
-the next vector start, or in the cycle after the commit while no frame has
-started since reset, and ``weight_swapped`` is high in the following cycle.
-All eight weights of a vector are read after the vector start, so a vector
-never mixes banks. A write in the cycle of the swap lands in the bank that
-becomes active. Each entry loads through its own clock gate. The three read
-ports share one selection of the active bank and each picks its term from
-it.
+bank, and each entry loads through its own clock gate. A commit from either
+side sets a pending swap in the next cycle. The swap takes effect at the next
+vector start, or in the cycle after the commit while no frame has started
+since reset, and ``weight_swapped`` is high in the following cycle. All eight
+weights of a vector are read after the vector start, so a vector does not
+mix banks. The three read ports share one selection of the active bank and
+each picks its term from it.
+
+A write in the cycle of the swap lands in the bank that becomes active. A
+write from each side in the same cycle keeps the RLS write, which cannot
+happen while the interface refuses writes under ``rls_enable``.
 
 Every ``frame_start`` after the first one since reset arms a clear. At the
 vector start of the frame's first vector, both banks are cleared if
@@ -218,16 +221,17 @@ t+16     error buffer written on this edge
 t+17     Gray count moves on this edge
 =======  ================================================================
 
+Entry ``e[i]`` is written at address ``i mod 128``. The Gray count moves one
+obs cycle after the write, so the entry is in the macro before the tx side
+can see the new count. A read enabled in tx cycle ``c`` has its data in the
+register next to the macro in cycle ``c + 2``.
+
 The frames run only after the first restart since reset, and ``obs_index``
 shows the frame in progress, zero until then. The restart flag follows the
 sample to the decimator, where each integrator adds sample 0 to zero and the
 first output after the restart runs the combs against zero. The comb
 registers have no reset, and the first output after reset runs the combs
 against zero too.
-Entry ``e[i]`` is written at address ``i mod 128``. The Gray count moves one
-obs cycle after the write, so the entry is in the macro before the tx side
-can see the new count. A read enabled in tx cycle ``c`` has its data in the
-register next to the macro in cycle ``c + 2``.
 
 Assumptions at the ports
 ------------------------
@@ -294,8 +298,8 @@ exact tie in the obs rounding.
 Synthesis
 ---------
 
-Each unit alone, at the slow corner, with the SDCs in the bench folder. Their
-setup uncertainty is 30 ps above the chip's, so a unit that meets them keeps
+Each unit was synthesized alone at the slow corner, with the SDCs in the
+bench folder. Their setup uncertainty is 30 ps above the chip's, so a unit that meets them keeps
 30 ps to spare at the chip's uncertainty.
 
 =================  ======  =========  ==========  ================================================

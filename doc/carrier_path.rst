@@ -35,8 +35,8 @@ extra beat                  a valid sample outside a slot, dropped and flagged
 sync                        a pending request takes the first beat, the locking beat
                             included, whose port edge is at least 230 cycles after
                             the previous sync beat's
-loss of lock                ``enable`` low; ``synced`` is cleared, the frame stops
-                            and ``sample_index`` holds until the next sync
+loss of lock                ``enable`` low, which clears ``synced``, stops the frame
+                            and holds ``sample_index`` until the next sync
 ==========================  ==========================================================
 
 The 230 cycles are the carrier latency, after which every NCO of the previous
@@ -187,4 +187,5 @@ Both meet the clock. The latest stage is the mixers' 16 x 8 partial products
 from the NCO output register. The upconverter alone still meets a 650 ps clock
 and misses a 600 ps clock by 56 ps with the same stage latest, so that stage
 takes about 656 ps with estimated wires, clock to output included.
+
 Gate-level simulation and layout of the path alone were not run.

@@ -266,28 +266,53 @@ convergence run.
 
 Synthesis of the unit alone with two bands (``unit-rls-synth``, slow corner,
 1.0 GHz, ports with a quarter period for the wires to the neighbours) gives
-17,221 cells, 2,838 of them registers and 31 clock gates, and 2,891 um2 with
-the two ``P`` macros. The engine before this design, with four 32 x 32
-multipliers in 32 x 11 slices, took 24,719 cells and 4,769 registers. By the
-synthesis estimate of the layout the clock is met with 3 ps to spare, since
-synthesis trades any spare time for area. The same unit synthesized for a
-940 ps clock meets it with 3 ps to spare and 17,508 cells. The timing of the
-netlist without layout repair, which leaves fan-outs and the port wires
-unbuffered, puts paths up to 134 ps late, the worst from the band
-configuration's port into the band's bound flag, and meets the accumulator
-loop with 0.5 ps to spare. The two product sums take a fifth of the area and
-the registers more than a quarter. The figures are from synthesis only, and
-the macros' timing rests on their typical view.
+these figures. The figures are from synthesis only, and the macros' timing
+rests on their typical view.
+
+==============================================  ==========================================
+figure                                          value
+==============================================  ==========================================
+cells                                           17,221, of them 2,838 registers and 31
+                                                clock gates
+area with the two ``P`` macros                  2,891 um2
+slack, synthesis estimate of the layout         +3 ps
+the same for a 940 ps clock                     +3 ps, 17,508 cells
+netlist without layout repair                   paths up to 134 ps late, the worst from the
+                                                band configuration's port into the band's
+                                                bound flag
+accumulator loop, without layout repair         +0.5 ps
+==============================================  ==========================================
+
+Synthesis trades any spare time for area, so the slack stays small at either
+clock. The netlist without layout repair leaves fan-outs and the port wires
+unbuffered. The two product sums take a fifth of the area and the registers
+more than a quarter. The engine before this design, with four 32 x 32
+multipliers in 32 x 11 slices, took 24,719 cells (``first_synthesis``, commit
+``31a6813``) and 4,769 registers.
 
 The whole chip was placed with this engine at the slow corner, with scan
-flops. The paths into the ``b`` registers of the multiply-accumulate unit then
-have 150 ps to spare, the paths into the register of ``b`` in the sequencer
-122 ps and the paths from the pair's band copy 246 ps. The engine's worst path
-is the multiplier's own, from an operand register into a product sum, with
-4 ps. The same flow with the band select of the pair still in the path of
-``b`` put the path from the pair's band copy into ``b`` 47.5 ps late, the
-worst of the chip. The clock tree and
-routing were not run for these figures.
+flops. That is the separate placement of the RLS change of commit ``3218f67``
+that the ``placement_balanced`` record names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - path
+     - slack (ps)
+   * - into the ``b`` registers of the multiply-accumulate unit
+     - +150
+   * - into the register of ``b`` in the sequencer
+     - +122
+   * - from the pair's band copy
+     - +246
+   * - the engine's worst, the multiplier's own from an operand register
+       into a product sum
+     - +4
+
+The same flow with the band select of the pair still in the path of ``b``
+(``placement``, commit ``592b33d``) put the path from the pair's band copy
+into ``b`` 47.5 ps late, the worst of the chip. The clock tree and routing were not run for these figures.
 
 Open points
 -----------
