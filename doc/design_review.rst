@@ -3,10 +3,9 @@ Design review
 
 The plan was reviewed against the requirements in a review pass that had no
 part in writing it and was given only the requirements and the plan. Each
-finding below came with a failing case worked through the plan.
-The table keeps the case, its severity, the fix that is now in the
-specification, and the test or run that covers it. Bench runs are named by
-their plusargs (see ``verification.rst``).
+finding came with a failing case worked through the plan, and its fix is now
+in the specification. Bench runs are named by their plusargs, as in
+``doc/verification.rst``.
 
 First round
 -----------
@@ -43,7 +42,7 @@ First round
      - serious
      - A sync takes effect on the first locked beat. Frame and index start
        there, and a new lock needs a new sync.
-     - carrier path unit test; bench open-loop run with a mid-traffic sync
+     - carrier path unit test, bench open-loop run with a mid-traffic sync
    * - DR4
      - NCOs restarted at different pipeline depths, so for about 330 cycles
        the leakage and the anti-signal used different phases.
@@ -51,7 +50,7 @@ First round
      - Each NCO restarts when the sync beat reaches it (carrier mixer at
        ``q = 4 n_s + 13``, basis NCO at ``n_s``, band NCO at
        ``p = 4 n_s + 214``). An obs-only reset realigns only the obs side.
-     - bench open-loop run with a mid-traffic sync (bit exact); bench run
+     - bench open-loop run with a mid-traffic sync (bit exact), bench run
        ``test=resets`` (obs_rst_n alone leaves the DAC output unchanged)
    * - DR5
      - The first error after a sync was paired with a basis entry written
@@ -59,14 +58,14 @@ First round
      - moderate
      - No update until ``D + 8`` error entries have arrived since the obs
        acknowledge, and none with a basis index below 8 in the frame.
-     - RLS unit test (hold rules); bench run ``test=syncs``
+     - RLS unit test (hold rules), bench run ``test=syncs``
    * - DR6
      - With one carrier off, ``u = 0`` and P grows by ``1/lambda`` every
        update until the accumulator clips.
      - serious
      - Per-term scale shifts, and the write-back skips the division when the
        largest diagonal of P exceeds ``BAND_P_BOUND``.
-     - model test ``dr6_bound``; RLS unit test; bench run ``test=loop`` (carrier 1 off and back)
+     - model test ``dr6_bound``, RLS unit test, bench run ``test=loop`` (carrier 1 off and back)
    * - DR7
      - Weights and P were undefined after ``tx_rst_n``, and a reset during
        the P write-back left P unsymmetric.
@@ -74,7 +73,7 @@ First round
      - ``tx_rst_n`` clears both weight banks and the bank select. P is
        written with ``delta I`` before the first update after a reset, a
        band enable or a sync.
-     - gate simulation from random starts (sign-off, not yet run); bench runs
+     - gate simulation from random starts (sign-off, not yet run), bench runs
        ``test=resets`` and ``test=loop`` (tx_rst_n during updates)
    * - DR8
      - A reset cutting a handshake made a phantom write of zero to address
@@ -83,7 +82,7 @@ First round
      - Only request, acknowledge and state flops are reset. An access cut
        off by a reset completes with its own data or does not happen, and a
        far-side reset ends it with ``apb_slverr``.
-     - register unit test; bench run ``test=resets``
+     - register unit test, bench run ``test=resets``
    * - DR9
      - Four basis macros turned with pins north need 336 um against a
        195.5 um box.
@@ -123,14 +122,14 @@ First round
      - Chains by domain cannot balance: the pclk side is far shorter.
      - minor
      - The pclk flops join the head of one obs chain through a lockup latch.
-     - scan stitch report and CI floorplan check; scan shift simulation
+     - scan stitch report and CI floorplan check, scan shift simulation
        (not yet run)
    * - DR15
      - ``1/(1 - 2^-m)`` is not one shift and add.
      - minor
      - ``1/lambda = 1 + 2^-m`` by definition, and alpha uses
        ``lambda = 1/(1 + 2^-m)`` from a table.
-     - model test ``dr15_lambda``; RLS unit test (bit exact)
+     - model test ``dr15_lambda``, RLS unit test (bit exact)
 
 Second round
 ------------
@@ -161,14 +160,14 @@ Second round
      - The obs frame itself restarts exactly four obs cycles after the
        synchronized toggle, which the tx side sends on a band-sample
        boundary, also for an obs-only realignment.
-     - register unit test (four-cycle restart); bench run ``test=syncs``
+     - register unit test (four-cycle restart), bench run ``test=syncs``
    * - R2.3
      - After an obs-only reset, updates resumed with the old correction word
        before the decimator had settled.
      - serious
      - Updates are held until the correction word has been written since the
        restart and ``D + 8`` new error entries have arrived.
-     - RLS unit test; bench run ``test=loop`` (obs_rst_n on converged bands)
+     - RLS unit test, bench run ``test=loop`` (obs_rst_n on converged bands)
    * - R2.4
      - Whether a sync clears the weights was open, so old weights could drive
        a retuned band.
@@ -176,10 +175,10 @@ Second round
      - A sync that changes a band's word, product or a carrier word clears
        both banks at the new frame's first sample and discards the update in
        progress.
-     - band path unit test; bench runs ``test=open`` (second_sync) and ``test=loop``
+     - band path unit test, bench runs ``test=open`` (second_sync) and ``test=loop``
    * - R2.5
-     - The flop counts measured at synthesis, 24,601 tx, 2,432 obs and 80
-       pclk, give the obs tree more than one chain's share and less than
+     - The flop counts measured at synthesis (``placement_balanced``), 24,601
+       tx, 2,432 obs and 80 pclk, give the obs tree more than one chain's share and less than
        two. Chains kept inside one tree spread by 28.6% at best.
      - moderate
      - One chain runs from the obs tree into the tx tree through a second
@@ -191,7 +190,7 @@ Clock changes after the freeze
 
 The macro clock gates, the clock trunk trial and the layout's clock gate
 swap and cloning were reviewed the same way, against the requirements and
-the changed ``clocking.rst`` and specification, with timing queries and the
+the changed ``doc/clocking.rst`` and specification, with timing queries and the
 own checks run on the routed layout of ``ad081a2``.
 
 .. list-table::
@@ -211,7 +210,7 @@ own checks run on the routed layout of ``ad081a2``.
      - moderate
      - Every macro pin that a clock reaches is a sink of the coverage check,
        and its count is reported per tree (12 tx, 2 obs).
-     - ``make controller-coverage-negative`` (moved write gate);
+     - ``make controller-coverage-negative`` (moved write gate) and
        ``make controller-coverage`` on the final netlist
    * - CR2
      - The layout's swap made the two controller gates ICGx2 SLVT, while the
@@ -225,23 +224,30 @@ own checks run on the routed layout of ``ad081a2``.
        the plan, and the plan's tree figures and open items were those of the
        frozen layout.
      - minor
-     - ``clocking.rst`` has a section on the clock gates in the layout with
-       the measured trees; ``signoff/pending`` follows the closure runs.
-     - ``make clock-tree``; ``runs/closure_subset.rst``
+     - ``doc/clocking.rst`` has a section on the clock gates in the layout
+       with the measured trees, and ``signoff/pending`` follows the closure
+       runs.
+     - ``make clock-tree``, ``runs/closure_subset.rst``
    * - CR4
      - The trunk hook stayed in the flow, 701 lines, switched off after its
        trial.
      - minor
-     - Removed; commit ``0fb9818`` keeps it and ``runs/clock_trunk.rst``
+     - Removed. Commit ``0fb9818`` keeps it, and ``runs/clock_trunk.rst``
        records the trial.
      - rebuild of the layout after the removal, compared with the one before
 
-Cases worked through that held: a macro read in the cycle after its enable
-falls keeps its read data; the enables of the 14 macro gates had 576 to
-1,051 ps of setup slack at SS and at least 70 ps of hold at FF; the macro pins
-arrive within the tx registers' spread; in shift the gates pass ``scan_clk``
-through the test enable; an error buffer write gate while ``obs_rst_n`` is
-asserted stays closed; each gate copy keeps its original's clock and test
-enable, so it stays on one tree and shifts; SLVT was 12.8% of the cells.
-The tx tree in shift met 350 ps by 0.2 ps, which leaves no margin.
+These cases were worked through and held:
+
+* A macro read in the cycle after its enable falls keeps its read data.
+* The enables of the 14 macro gates had 576 to 1,051 ps of setup slack at SS
+  and at least 70 ps of hold at FF.
+* The macro pins arrive within the tx registers' spread.
+* In shift the gates pass ``scan_clk`` through the test enable.
+* An error buffer write gate stays closed while ``obs_rst_n`` is asserted.
+* Each gate copy keeps the clock and test enable of the gate it copies, so it
+  stays on one tree and shifts.
+* SLVT was 12.8% of the cells (``closure_subset``).
+
+The tx tree in shift met 350 ps by 0.2 ps (``closure_subset``), which leaves
+no margin.
 

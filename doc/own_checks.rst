@@ -1,19 +1,24 @@
 Own checks
 ==========
 
-Several targets of Albacore-DUC are not measured by the sign-off command. No
-control output may be unknown after reset, every flop and macro on
-``tx_clk`` and ``obs_clk`` must be clocked through its clock controller, at
-most 32% of the standard cells may be SLVT, every scan chain must shift, and
-each clock tree must stay within 350 ps of insertion and 80 ps of skew in
-every mode, and the hand-off views must agree with the layout they were written
-from. The floorplan and scan targets, with the utilization over the L,
-are held by the floorplan check of ``flow.mk``, and the clock controllers by
-their own testbench under ``tests/occ``. Flat timing across a hierarchy does
-not apply, because the block is one level. We check each of them with a
-short script of our own. Each script fails when it cannot run, and each has a
-make rule that feeds it a bad input and passes only when the check fails on
-it.
+Several targets of Albacore-DUC are not measured by the sign-off command, so
+we check each of them with a short script of our own:
+
+* No control output may be unknown after reset.
+* Every flop and macro on ``tx_clk`` and ``obs_clk`` must be clocked through
+  its clock controller.
+* At most 32% of the standard cells may be SLVT.
+* Every scan chain must shift.
+* Each clock tree must stay within 350 ps of insertion and 80 ps of skew in
+  every mode.
+* The hand-off views must agree with the layout they were written from.
+
+Each script fails when it cannot run, and each has a make rule that feeds it
+a bad input and passes only when the check fails on it. The floorplan and
+scan targets, with the utilization over the L, are held by the floorplan
+check of ``flow.mk``, and the clock controllers by their testbench under
+``tests/occ``. Flat timing across a hierarchy does not apply, because the
+block is one level.
 
 ======================================  ============================================  ==================================
 make rule                               check                                         bad input
@@ -137,7 +142,7 @@ run                             tx samples  pclk samples  reads  unknown output 
 seed 1                          6268        623           36     ``scan_out``, every sample       fail
 seed 2                          6362        632           36     ``scan_out``, every sample       fail
 seed 3                          6283        624           36     ``scan_out``, every sample       fail
-``CARRIER0_FREQ`` bit 0 held    6268        623           36     ``scan_out``; ``apb_rdata`` on   fail
+``CARRIER0_FREQ`` bit 0 held    6268        623           36     ``scan_out``, ``apb_rdata`` on   fail
                                                                  the ``CARRIER0_FREQ`` read
 ==============================  ==========  ============  =====  ===============================  ======
 
@@ -208,8 +213,8 @@ two-input AND cell, ``scan_out_gate_<i>``, whose second input is
 ``scan_mode``, so that ``scan_out`` reads zero outside test mode as in the
 RTL. ``scan_mode`` is static in test, so the shift is unchanged, and the
 chain trace of ``scripts/scan_chain_trace.py`` passes the cell only where its
-second input carries ``scan_mode`` through buffers or pairs of inverters. A buffer drives each
-pin from its gate, as for every other port. On the final netlist
+second input carries ``scan_mode`` through buffers or pairs of inverters. A
+buffer drives each pin from its gate, as for every other port. On the final netlist
 of a flow run of commit ``f21d17c``, the first with the gate, all three seeds
 passed with every output known at every sample
 (``xcheck: 6 passed, 0 failed``, 26 s for the rule).
@@ -217,8 +222,9 @@ passed with every output known at every sample
 In seed 1, no clock gate latch was unknown 10 ns after the checks began,
 when 18,159 of the 27,565 flops and latches were unknown. At 3 us, with
 ``tx_clk`` high, no clock pin of a flop, latch or macro was unknown, and 591
-of the flops that synthesis built with a synchronous reset were. Of these, 560 obs integrators, 28 bits of
-``u_obs_link.obs_sample`` and ``u_carrier_input.port_valid`` follow inputs
+of the flops that synthesis built with a synchronous reset were. Of these,
+560 obs integrators, 28 bits of ``u_obs_link.obs_sample`` and
+``u_carrier_input.port_valid`` follow inputs
 that the bench holds unknown. The two ``u_cancel_synth.applied_first`` bits
 have no reset in the RTL and sit behind a clock gate that opens only on a
 vector start. The lockup latch ``scan_lockup_14_0`` is unknown because it
@@ -239,8 +245,8 @@ and never takes its reset. The bench writes no register, so the copy differs
 from the good netlist in the reset alone. The run failed as intended with
 ``apb_rdata`` first unknown at 3489.4 ns, on the read of ``CARRIER0_FREQ``,
 which returned ``0x0000000X``. The rule also asks for that line, so the
-``scan_out`` finding alone cannot make it pass. The same break of the weight bank
-select of band 0, the bad input of the RTL run, reached no output in the
+``scan_out`` finding alone cannot make it pass. The same break of the weight
+bank select of band 0, the bad input of the RTL run, reached no output in the
 netlist. Reset clears both banks, so the select chooses between two zero
 words and the and-or cells of the read mux give zero.
 
@@ -339,10 +345,19 @@ The check does not cover the following.
   routing can add SLVT cells, so the figure must be taken again on the
   routed DEF.
 
-On the final DEF of run ``routed`` the share was 15,792 of 150,234 standard
-cells (10.51%), with 7,540 taps and 165,347 fill cells left out, and the
-clock walk on its netlist found 24,811 tx and 2,439 obs register clock pins
-behind the controllers, 22 controller flops on the raw clocks and no offender.
+The share and the clock walk on the final layout of run ``routed`` (commit
+``fa66807``) gave these figures.
+
+================================================  ==========================
+figure                                            ``routed``
+================================================  ==========================
+SLVT share                                        15,792 of 150,234 standard
+                                                  cells (10.51%)
+taps and fill cells left out                      7,540 and 165,347
+register clock pins behind the controllers        24,811 tx and 2,439 obs
+controller flops on the raw clocks                22
+offenders                                         none
+================================================  ==========================
 
 Scan shift simulation
 ---------------------
@@ -395,7 +410,7 @@ router, so the check runs in the router's timer (``tools/clock_tree.mk``).
 ``clock-tree-negative`` moves the clock pin of one carrier input register
 onto the tx controller's output net, a whole tree early, and must see the
 check fail on skew. It did (286.4 ps over 80). The figures of the routed
-design are in ``clocking.rst``. The check does not judge slew, which the
+design are in ``doc/clocking.rst``. The check does not judge slew, which the
 sign-off clock check does.
 
 Hand-off views
@@ -434,11 +449,18 @@ It prints one line per view and ``PASS views``, or one ``FAIL`` line per
 fault and exits non-zero. A view or flat figure that is missing or cannot be
 parsed is a fault.
 
-On the views of the layout built from commit 5e9445f it passed: 250 signal
-pins and 111 supply shapes matched, and each model compared 481 (func), 483
-(shift) or 486 (capture) figures, with the largest difference 1.05 ps
-(func, SS), from the interpolation over the output load. The nine timing
-sessions took 66 s on four threads.
+The check passed on the views of the layout built from commit ``5e9445f``.
+The largest difference comes from the interpolation over the output load.
+
+================================  ==================================================
+figure                            ``5e9445f``
+================================  ==================================================
+signal pins matched               250
+supply shapes matched             111
+figures compared per model        481 (func), 483 (shift), 486 (capture)
+largest difference                1.05 ps (func, SS)
+time of the nine timing sessions  66 s on four threads
+================================  ==================================================
 
 The same branch, exported into an empty folder and run as ``make handoff
 handoff-check THREADS=4`` with an empty build folder, synthesized and laid out
@@ -472,5 +494,5 @@ The check does not cover the following.
   session of its own: every file read without an error and left no
   negative total slack. Setup agreed with the project's constraints (worst
   +18.00 ps in func), while hold came out worse by design of the early
-  figure, as ``integration.rst`` says (func +3.98 ps against +43.37 ps, and
+  figure, as ``doc/integration.rst`` says (func +3.98 ps against +43.37 ps, and
   -1.81 ps on ``car_tdata[61]`` in shift).

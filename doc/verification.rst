@@ -104,12 +104,12 @@ Runs
        ``MISSING_COUNT`` and ``SYNC_COUNT`` after the file, and after the
        later sync the weights of the band whose word changed read zero and
        the other band's read as written.
-     - every case; DR3, DR4; second review (d)
+     - every case, DR3, DR4, second review (d)
    * - ``+test=workload``
      - Carrier latency from an impulse, in-band power with zero weights, the
        correction procedure, 48 updates on both bands, depth over the next
        8,192 cycles, update intervals by polling.
-     - DR1, DR2 (one sync); figures
+     - DR1, DR2 (one sync), figures
    * - ``+test=resets +seed=1``
      - Random start, then a short exact check. ``obs_rst_n`` and ``presetn``
        alone in mid-traffic of an exact scenario, ``tx_rst_n`` alone in
@@ -131,17 +131,18 @@ Runs
        one cycle after, two before and one before a band-sample boundary of
        the previous obs frame. Each sync: holds and first update, the
        correction procedure and convergence after 48 updates.
-     - DR2, DR5; second review (b)
+     - DR2, DR5, second review (b)
    * - ``+test=loop``
      - With fixed weights and no observation input, every update error is
        zero and the weights stay. With zero beats and a tone of 2,048 on
        each band's frequency at the observation input, the error power is
-       within 1% of ``rs((162 * 4 * 2048)^2, 16, 32)``. Then with ``m = 4``: convergence from zero
-       weights for the basis turned to 0, 90, 180 and 270 degrees; carrier 1
-       off for at least 85 updates and back; ``obs_rst_n`` on converged
-       bands; ``tx_rst_n`` while both bands update and convergence after it;
-       a sync that retunes band 1 while it updates alone.
-     - DR1, DR6, DR7, DR15; second review (c), (d)
+       within 1% of ``rs((162 * 4 * 2048)^2, 16, 32)``. Then, with
+       ``m = 4``, the run checks convergence from zero weights for the basis
+       turned to 0, 90, 180 and 270 degrees, carrier 1 off for at least 85
+       updates and back, ``obs_rst_n`` on converged bands, ``tx_rst_n`` while
+       both bands update and convergence after it, and a sync that retunes
+       band 1 while it updates alone.
+     - DR1, DR6, DR7, DR15, second review (c) and (d)
    * - ``+test=delay``
      - A loop delay of 64 band samples: correction procedure and convergence,
        with the output never above the leakage in any 1,024-cycle block.
@@ -162,6 +163,49 @@ beats file, so that the pending sync takes effect on the locking beat, which
 is beat 0. After the last cycle of the file it keeps sending zero beats on
 the grid, which changes no compared sample and keeps ``MISSING_COUNT`` at the
 file's count.
+
+Closed-loop checks
+~~~~~~~~~~~~~~~~~~
+
+The workload must show at least 20 dB between the leakage and the output on
+the same 8,192 samples after 48 updates of each band. The review runs ask
+15 dB on 4,096 samples after 48 updates as the sign that a loop has
+converged. The workload also checks that the output with zero weights equals
+the leakage within 0.5 dB, which validates the meters.
+
+===================================================================  =====  ==================
+loop                                                                 limit  depth measured
+===================================================================  =====  ==================
+workload, seeds 1 to 3                                               20 dB  24.0 to 33.9 dB
+review runs                                                          15 dB  18.6 to 37.7 dB
+a loop that does not converge, or converges the wrong way as in DR1         near or below 0 dB
+band-limited noise carriers of 1 MHz                                        11 to 28 dB
+the reference model's closed loop                                           29.3 dB
+===================================================================  =====  ==================
+
+The limit is the basis filtering. The basis passes the decimator and the
+anti-signal the interpolator, and across the product's bandwidth their droop
+is a filter that eight weights on two beats cannot follow. That is why the
+carriers are narrow groups of tones rather than band-limited noise.
+
+The loop gain that the probe measures is 0.31 to 0.37, below the 0.51 that
+the gains of the two paths give, because the receiver samples the held DAC
+output and the pair sees the spread of both decimators. The correction word
+takes it out, so it does not limit the depth.
+
+Observation sample timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of the register run the bench puts its own ``obs_clk`` cycle
+count on ``obs_data_i`` and the complement on ``obs_data_q``, so the value
+of an ``OBS_SAMPLE`` read names the edge that took it. The request passes
+two synchronizer edges on the obs side, the handshake target raises its
+request to the register block on the third and the block reads on the
+fourth. Each of eight reads must therefore return the sample of the fourth
+``obs_clk`` edge after the ``pclk`` edge that takes the access. ``pclk`` is
+stretched by one ``tx_clk`` period before each read, so the reads see
+different phases of ``obs_clk``. The wait states cannot show an early read,
+because the obs side answers within one ``pclk`` cycle either way.
 
 Resets
 ~~~~~~
@@ -189,20 +233,6 @@ value or the reset value. After ``presetn`` the register holds the old or
 the written value, ``CARRIER0_FREQ`` and ``CONTROL`` hold theirs, so no
 access wrote anything else, and a read that completed returned the old
 value.
-
-Observation sample timing
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-At the end of the register run the bench puts its own ``obs_clk`` cycle
-count on ``obs_data_i`` and the complement on ``obs_data_q``, so the value
-of an ``OBS_SAMPLE`` read names the edge that took it. The request passes
-two synchronizer edges on the obs side, the handshake target raises its
-request to the register block on the third and the block reads on the
-fourth. Each of eight reads must therefore return the sample of the fourth
-``obs_clk`` edge after the ``pclk`` edge that takes the access. ``pclk`` is
-stretched by one ``tx_clk`` period before each read, so the reads see
-different phases of ``obs_clk``. The wait states cannot show an early read,
-because the obs side answers within one ``pclk`` cycle either way.
 
 Capture run
 ~~~~~~~~~~~
@@ -253,27 +283,6 @@ so that edge alone must clear the domain. The DAC output must read zero after
 it, and ``CARRIER0_FREQ``, ``CONTROL`` and all 32 weights must read zero
 afterwards, in the active bank and after a commit in the other.
 
-Closed-loop checks
-~~~~~~~~~~~~~~~~~~
-
-The workload must show at least 20 dB between the leakage and the output on
-the same 8,192 samples after 48 updates of each band, and it measured 24.0 to
-33.9 dB over seeds 1 to 3. The review runs ask 15 dB on 4,096 samples after
-48 updates as the sign that a loop has converged. They measured 18.6 to
-37.7 dB, and a loop that does not converge, or converges the wrong way as in
-DR1, stays near or below 0 dB. The limit is the basis filtering. The basis passes the decimator and the
-anti-signal the interpolator, and across the product's bandwidth their droop
-is a filter that eight weights on two beats cannot follow. With band-limited
-noise carriers of 1 MHz the same loop gave 11 to 28 dB, which is why the
-carriers are narrow groups of tones. The reference model's own closed loop
-gives 29.3 dB. The workload also checks that the output with zero weights
-equals the leakage within 0.5 dB, which validates the meters.
-
-The loop gain that the probe measures is 0.31 to 0.37, below the 0.51 that
-the gains of the two paths give, because the receiver samples the held DAC
-output and the pair sees the spread of both decimators. The correction word
-takes it out, so it does not limit the depth.
-
 Figures
 -------
 
@@ -288,7 +297,7 @@ figure                             method
                                    0, less its port edge, rounded
 ``rls_update_cycles_per_band``     largest interval between two changes of ``BAND_UPDATE_COUNT``
                                    seen by polling each band for 4,096 cycles, divided by
-                                   ``NUM_BANDS``; each read takes about 80 cycles
+                                   ``NUM_BANDS``. Each read takes about 80 cycles.
 ``cancellation_depth_db``          the smaller depth of the two bands, rounded down
 =================================  ==================================================================
 
@@ -347,7 +356,7 @@ Review findings
      - ``test=open`` (second_sync) for the clear at the new frame's first
        sample, bit exact. ``test=loop``: a sync that changes band 1's word
        while its updates run alone leaves its weights zero 800 and 1,600
-       cycles later, so no update in progress was written back; band 0's
+       cycles later, so no update in progress was written back. Band 0's
        weights stay.
 
 Build and run
@@ -383,6 +392,10 @@ run                        result  tx cycles  seconds  figures and notes
 ``test=capture``           pass    20,336     0.5      tx pulse 8 edges after the trigger
 =========================  ======  =========  =======  ==================================================
 
+The figures of ``test=workload`` (1000 samples, 230 cycles, 245 cycles and
+24 dB) are also those of CI on ``bcc627a`` and of ``runs/signoff.csv``, which
+the whole run ``signoff_frozen`` wrote.
+
 The register run counts the wait states of an access to a tx or obs
 register and expects the four that the interface gives (``apb_ready`` sampled
 on the fifth ``pclk`` edge after the setup edge).
@@ -406,16 +419,17 @@ clock of one weight entry's gate inverted (that entry kept its weight through
 the reset over one pulse), a failed pair that is not tried again when the
 next error entry arrives (band 0 made no update with a loop delay of 0), an
 update that is not skipped at ``alpha <= 0`` and a divider that never
-finishes below ``2^15``. The bench's own faults were found the same way: a beat grid left
-running across a reset made a scenario lock early, and the reset run failed on
-it.
+finishes below ``2^15``. The bench's own faults were found the same way. A
+beat grid left running across a reset made a scenario lock early, and the
+reset run failed on it.
 
 Coverage
 --------
 
 The sign-off's coverage check merges the nine runs of this bench in
 Verilator. On the RTL of this commit they reached these figures, each against
-a bar of 90%.
+a bar of 90%. CI on ``bcc627a`` and the whole run ``signoff_frozen`` (commit
+``4482ddb``) report the same figures.
 
 ==========  =======  ==================
 measure     figure   points
@@ -460,9 +474,10 @@ Mutants
 The sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when a run fails or hangs. On the RTL
 of this commit the nine runs caught 27 of 30, against a bar of 26, and 16 of
-20, against a bar of 14. The capture run caught the obs controller that never
-arms and the weight entry whose gate takes an inverted clock, and the observation gain check of ``test=loop`` caught the
-obs phasor's conjugate stuck at its saturated value. The observation sample
+20, against a bar of 14 (CI on ``bcc627a``). The capture run caught the obs controller that never
+arms and the weight entry whose gate takes an inverted clock, and the
+observation gain check of ``test=loop`` caught the obs phasor's conjugate
+stuck at its saturated value. The observation sample
 timing of ``test=registers`` catches an obs handshake target that raises its
 request to the register block in every idle cycle
 (``handshake_target.sv:44``). The block then reads on every edge, and the
