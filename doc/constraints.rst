@@ -13,8 +13,8 @@ Each file stands alone. The flow copies the SDC that it reads into its
 results folder, where a file sourced beside it would not be found, so the
 parts that the modes share are repeated in each. Synthesis reads
 ``func.sdc``. Sign-off reads all three at the slow and the fast corner.
-The sign-off helper that they source is not shipped, so ``make handoff``
-writes each mode again for the top-level team, with the helper's reference
+The sign-off script that they source is not shipped, so ``make handoff``
+writes each mode again for the top-level team, with the script's reference
 replaced by the mean clock arrival of the final layout
 (``scripts/write_handoff_sdc.py``, ``doc/integration.rst``).
 

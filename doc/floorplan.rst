@@ -4,7 +4,7 @@ Floorplan
 Albacore-DUC is laid out flat on an L-shaped die, a square bounding box whose upper-right
 quarter is left to the transmit SerDes. The DAC lanes leave on the two inner edges of that notch,
 the carriers enter on the west edge, observation samples and scan on the south edge, and APB on
-the north edge. The floorplan follows the data flow: carriers run from the west edge down into
+the north edge. The floorplan follows the data flow. Carriers run from the west edge down into
 the basis generators and east to the notch corner, where the composite sum and the DAC registers
 sit, and the observation path runs up from the south edge into the error buffers and the RLS
 engine under the corner.
@@ -117,14 +117,14 @@ upright and fixed, and each has a halo of 1.08 um in which no rows are made.
 
 The fakeram_256x128 has all its pins on one long edge, the west edge in R0. Turned so that the
 pins face north, four macros would need 336 um of width. They stand upright instead, and the two
-macros of a band face each other across one pin channel: A is mirrored (MY, pins east) and B
+macros of a band face each other across one pin channel. A is mirrored (MY, pins east) and B
 keeps R0 (pins west). The channel holds that band's read registers and the hold buffers of both
 macros. Its width of 8.64 um leaves 6.48 um of rows between the halos. A band's two macros need
 256 read flops (SDFHx1, 0.36 um2 each, 93 um2) and about five hold buffers on each of 2 x 139
 inputs (BUFx2, 0.073 um2 each, 101 um2), which fill 36% of the 544 um2 of channel rows. Pairs
 stand back to back 1.08 um apart, where the halos leave no rows.
 
-The register files follow the same rule: in each row the first of two faces east and the second
+The register files follow the same rule. In each row the first of two faces east and the second
 west, with an 8.64 um channel between them. Every macro origin is then moved right by up to
 seven sites, so that its pin column lies midway between two M5 tracks. In the first routed run
 (``first_route``) band 1's error buffer had its pin column right under an M5 track. The router

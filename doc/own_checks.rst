@@ -423,7 +423,7 @@ database with the corner's SPEF. That session reads the mode's constraints
 without port delays, driving cell, delay bounds and exceptions with
 ``-through`` or ``-to``, which is what a timing model holds, and sets the
 clocks' uncertainty to 0. It then times every input from 0 against each
-clock: setup is the period less the worst slack over all path groups,
+clock. Setup is the period less the worst slack over all path groups,
 recovery checks included, and hold the negative of the worst hold slack,
 both with the derates. With the derates removed, as a model's delays carry
 none, it takes the latest and earliest arrival at every output and each
@@ -477,7 +477,7 @@ the check fails on exactly those two. It did::
     FAIL albacore_duc_func_ss: setup car_tvalid to tx_clk is -22.25 ps in the model and -42.25 ps flat
     FAIL views: 2 faults
 
-The check failed once on the real views as well: its first version took the
+The check failed once on the real views as well. Its first version took the
 first path group's worst path, the recovery checks of the far-reset
 synchronizers, where the models take the worst over all groups. Resets and
 ``scan_en`` in shift and capture then differed by up to 960 ps, and the
@@ -491,7 +491,7 @@ The check does not cover the following.
 * The check reads the same macro views as the models.
 * The stand-alone constraints are not compared by the check. They were read
   back once at SS in the router's timer on the final layout, each in a
-  session of its own: every file read without an error and left no
+  session of its own. Every file read without an error and left no
   negative total slack. Setup agreed with the project's constraints (worst
   +18.00 ps in func), while hold came out worse by design of the early
   figure, as ``doc/integration.rst`` says (func +3.98 ps against +43.37 ps, and

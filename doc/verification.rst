@@ -405,7 +405,7 @@ left the anti-signal out of the DAC output after weights loaded before the
 first sync, cleared a band's weights at a sync that kept its words and
 accepted a weight I write while the RLS owned the weights, and the open-loop
 and register runs failed on them. Copies of the RTL with one fault each were
-run by hand: with the hold for ``D + 8`` entries and the basis settling both
+also run by hand. With the hold for ``D + 8`` entries and the basis settling both
 shortened, ``test=syncs`` failed on the reason shown before the entries could
 arrive, and with the obs phasor's conjugate stuck, ``test=loop`` measured a
 quarter of the expected error power. A copy whose held APB address loses
@@ -541,8 +541,8 @@ its report. The arguments follow the RTL step by step.
    bits 19 to 15 decide it alone.
 #. The function's result is therefore the same for every input, which a
    script also checked for all 2^20 values. Driving the squarer into
-   saturation, with carriers near full scale, does not help: there bit 15
-   or above is already set, and the result is 0x7fff either way.
+   saturation, with carriers near full scale, does not help, because there
+   bit 15 or above is already set, and the result is 0x7fff either way.
 
 ``rls_divider.sv:48``, the bound of ``ready`` at a start raised from 32,768
 to 32,832:
