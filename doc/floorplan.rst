@@ -360,9 +360,9 @@ trees, length, lockup latches and wire to ``reports/.../scan_chains.txt``. The s
 
 That is 27,113 flops (24,601 tx, 2,432 obs and 80 pclk) with a spread of 0.1%. Kept inside one
 tree, the best split had been two obs chains of 1,256 flops against 14 tx chains of 1,758, a
-spread of 28.6% (``placement``, commit ``592b33d``). A placement with three bands gave 38,229 flops (34,573 tx, 3,576 obs and 80
-pclk) in chains of 2,389 or 2,390, with the same two crossings. No shift has yet been simulated
-through the stitched chains.
+spread of 28.6% (``placement``, commit ``592b33d``). A placement with three bands gave 38,229
+flops (34,573 tx, 3,576 obs and 80 pclk) in chains of 2,389 or 2,390, with the same two crossings.
+No shift has yet been simulated through the stitched chains.
 
 Checks
 ------
