@@ -116,7 +116,7 @@ The specification allows 350 ps of insertion from each clock pin to the flops in
    * - total
      - 330, or 346.5 derated
 
-A trial synthesis of clock_control alone, timed at SS without wires and with 3 fF on each core clock, gave 49.3 ps from tx_clk to tx_clk_core on the rising edge and 27.2 ps from scan_clk. The margin is small, so the layout swaps every clock gate, the controllers' included, to ICGx2 SLVT before the tree, which takes the controller to about 38 ps.
+A trial synthesis of clock_control alone on commit ``394a206``, timed at SS without wires and with 3 fF on each core clock, gave 49.3 ps from tx_clk to tx_clk_core on the rising edge and 27.2 ps from scan_clk. The margin is small, so the layout swaps every clock gate, the controllers' included, to ICGx2 SLVT before the tree. The same trial estimated the controller at about 38 ps with an SLVT gate.
 
 In func mode the case analysis holds the gate's enable at 1, and OpenSTA then passes no rising edge through an ICG. The flow's constraints must leave scan_mode free, or every register behind a controller goes untimed in the flow. Sign-off times each mode on its own.
 
@@ -129,7 +129,7 @@ nets get a non-default rule. The macros' clock pins are sinks of the register
 trees. The post-tree hook then replaces the builder's ``scan_clk`` feed. The
 builder had balanced the three controllers' ``scan_clk`` inputs against each
 other, which padded the short ones and gave the tx controller its input only
-90 ps after the pin. Each controller input now has its own BUFx16f beside the
+97 ps after the pin (``scan_feed``). Each controller input now has its own BUFx16f beside the
 ``scan_clk`` pin and one wire to it. In shift the three trees are not balanced
 against each other. The chains cross between them only through the two
 lockup latches, so that skew costs no hold margin.
@@ -148,7 +148,7 @@ the clock gates of the next section, at SS:
      - tree
      - insertion (ps)
      - skew (ps)
-     - depth
+     - depth (cells)
    * - func, capture
      - tx_clk
      - 311.8
@@ -182,15 +182,42 @@ the clock gates of the next section, at SS:
 
 Every figure meets 350 ps and 80 ps. The tx tree in shift does so by 0.2 ps,
 because the ``scan_clk`` feed from the south edge to the controller at the
-inner corner costs about 38 ps more than the ``tx_clk`` pin beside it. At FF,
-on the same layout, every tree is under 228 ps of insertion and 34 ps of
-skew.
+inner corner costs about 38 ps more than the ``tx_clk`` pin beside it.
+
+At FF every tree is under 228 ps of insertion and 34 ps of skew. These
+figures come from ``make clock-tree`` on commit ``ea2c2ad``, whose layout is
+byte for byte that of ``ad081a2``.
+
+.. list-table:: The same trees at FF
+   :header-rows: 1
+
+   * - tree
+     - insertion (ps)
+     - skew (ps)
+   * - tx_clk, func and capture
+     - 201.4
+     - 32.0 to 32.7
+   * - scan_clk through the tx controller, shift
+     - 227.1
+     - 33.5
+   * - obs_clk, func and capture
+     - 156.0
+     - 17.8 to 18.6
+   * - scan_clk through the obs controller, shift
+     - 167.4
+     - 19.3
+   * - pclk, and scan_clk through the pclk test mux
+     - 96.3 to 122.7
+     - 9.1 to 9.7
 
 Earlier layouts gave these tx figures:
 
 * On the frozen layout (``signoff_frozen``, commit ``4482ddb``) the tx tree
-  was 343.9 to 345.2 ps in func and capture and 365.8 ps in shift, 10 to 13
-  levels deep.
+  was 343.9 to 345.2 ps in func and capture and 365.8 ps in shift. By the
+  check's count it was 8 to 9 cells deep, as now (``clock_trunk``, on the
+  same design built at ``5e9445f``). The tree builder's own report on
+  ``4482ddb`` gave path depths of 10 to 13 buffers for it, which is the
+  builder's count and not the check's.
 * In a worst shift path of an earlier routed trial (``runs/scan_feed.rst``)
   the ``scan_clk`` feed took 84 ps from the pin to the tx controller's
   output, against 90 ps for the feed and the controller in the budget.
@@ -208,9 +235,13 @@ behind it, through buffers and clock gates, so a gate in front of a macro
 clock pin changes nothing. The controllers' own pulse flops on the raw clocks
 are no part of a tree. The data pins of gates and muxes are cut while the
 arrivals are read, so that an arrival is the clock's alone. Depth counts the
-cells from the controller's output to a sink, gates included. ``make
-clock-tree-negative`` hangs one register on the tx controller's output, and
-the check then fails with a skew of 183 ps and a depth of 0.
+cells from the controller's output to a sink, gates included.
+
+``make clock-tree-negative`` takes the clock pin of one carrier input
+register off its leaf net and joins it to the tx controller's output net, so
+that register is clocked a whole tree early at a depth of 0. The check runs
+on that DEF in func at SS with estimated wires and must fail on the tx skew
+(see the own checks notes).
 
 Clock gates in the layout
 -------------------------
@@ -218,22 +249,23 @@ Clock gates in the layout
 Before the tree, ``flow/clock_gates.tcl`` works on the clock gates that
 synthesis left:
 
-- Every ICGx1 RVT gate becomes ICGx2 SLVT (219 gates, the two controller
-  gates and the 14 macro gates included). A gate is a level of the tree like
+- Every ICGx1 RVT gate becomes ICGx2 SLVT (219 gates on ``ad081a2``, the
+  two controller gates and the 14 macro gates included). A gate is a level of the tree like
   any buffer, so it takes the tree's Vt, and twice the drive for its load.
 - Every gate with more than 96 registers is cloned: its registers are
   bisected by location, along the wider spread, into groups of at most 96,
   and each group gets a copy of the gate at its centre, with the same clock,
   enable and test enable. On ``ad081a2`` (``runs/closure_subset.rst``) 24
-  gates got 124 copies. The
-  decimators' 16 gates of 448 registers each had spread their registers over
-  up to 120 um and hung a tree of their own of 107 to 133 ps below the main
-  one. With a copy at each cluster, the main tree reaches the clusters and
+  gates got 124 copies. The decimators' 16 gates of 448 registers each had
+  spread their registers over up to 120 um and hung a tree of their own
+  below the main one, which took 107 to 133 ps at the tree stage of the
+  ``clock_trunk`` trial (commit ``0fb9818``). With a copy at each cluster, the main tree reaches the clusters and
   the tree below each copy stays short.
 
 Together these took the tx tree from 343.9 to 311.8 ps in func and from 365.8
-to 349.8 ps in shift, and from 10 to 13 levels to 8 or 9, from the frozen
-layout (``signoff_frozen``) to ``ad081a2`` (``closure_subset``). The copies
+to 349.8 ps in shift, from the frozen layout (``signoff_frozen``) to
+``ad081a2`` (``closure_subset``). Its depth by the check's count stayed at 8
+to 9 cells. The copies
 are proved as enables by the equivalence check like any other gate, and SLVT
 stays at 12.8% of the cells (``make vt-share`` in ``closure_subset``). Each copy keeps its original's clock, so it
 stays on one tree and behind its controller.
@@ -279,7 +311,7 @@ broke the flow's 50 ps clock slew limit, with trunk inputs at up to 126 ps.
 At SS a BUFx24 stage takes 25 ps before any load, so the trunk saves little
 over the builder's BUFx16f levels of about 28 ps. The leaf trees of the
 decimators' 16 gates of 448 registers each span up to 120 um and took 107
-to 133 ps at the tree stage, and they set the insertion of the tx tree either
+to 133 ps at the tree stage of that trial, and they set the insertion of the tx tree either
 way.
 
 Resets
@@ -372,4 +404,4 @@ Controller testbench
    * - pclk test mux selected by scan_en
      - pclk follow check
 
-The bench passed with 73 of 73 checks at seeds 1 to 20, and each broken copy was caught. CI on ``bcc627a`` gave the same 73 of 73 at the default seed. It runs without delays, so it cannot show a glitch from skew between a mux select and a clock, nor a synchronizer that resolves late. Those rest on the tester rules above and on the constraints. The netlist has not been simulated with this bench.
+On commit ``394a206`` the bench passed with 73 of 73 checks at seeds 1 to 20, and each broken copy was caught. CI on ``bcc627a`` gave the same 73 of 73 at the default seed. It runs without delays, so it cannot show a glitch from skew between a mux select and a clock, nor a synchronizer that resolves late. Those rest on the tester rules above and on the constraints. The netlist has not been simulated with this bench.

@@ -142,8 +142,8 @@ before. Every minimum delay is 0.
 The tester drives ``scan_in`` and samples ``scan_out`` at the chip's pins on
 ``scan_clk``. We leave half of the 10 ns shift period outside the block for
 pads, package and tester skew. The other half covers the wires between the
-south edge and the chain heads and tails, which is far more than a 200 um
-block needs.
+south edge and the chain heads and tails, which is far more than a block of
+263.52 um needs.
 
 While the chains shift, the tester holds the functional inputs and reads no
 functional output. The port flops still run on ``scan_clk``, so those ports
@@ -291,7 +291,7 @@ DEF, and they are written again whenever the grid changes.
 What was run
 ------------
 
-These runs were made before the layout was routed.
+These runs were made on commit ``61a3468``, before the layout was routed.
 
 .. list-table::
    :header-rows: 1
@@ -314,10 +314,34 @@ These runs were made before the layout was routed.
      - ``structure`` and every crossing entry passed but the mission-mode
        reset entry
 
-The reset entry failed because synthesis maps the reset synchronizer's scan
-bypass to an OA222 with a consensus term, so ``scan_mode`` at 0 does not cut
-the raw reset from the core flops. The bypass needs a kit-cell mux as in
-``clock_mux``. The row stands in ``signoff/pending`` until then.
+The reset entry failed because synthesis mapped the reset synchronizer's scan
+bypass to an OA222 with a consensus term, so ``scan_mode`` at 0 did not cut
+the raw reset from the core flops. Commit ``1febd24`` builds the bypass from
+kit cells (an inverter and an AO22), as ``clock_mux`` does, and the reset
+entry passed in the crossing checks of the three runs below. Its row has
+left ``signoff/pending``, which is now empty.
 
-Slack, clocks, parasitics and the static drop have not been run, because
-there is no routed layout yet.
+The routed layouts were judged later, with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - run
+     - layout
+     - result
+   * - ``signoff_first``
+     - ``d0d878a``
+     - Whole run. Crossings, parasitics and clocks failed only on pending
+       rows written before the layout existed, with nothing under them.
+       Setup was met in every mode, hold missed by 0.6 ps in shift at FF,
+       and the drop was 7.2% on VDD.
+   * - ``signoff_frozen``
+     - ``4482ddb``
+     - Whole run. Crossings, slack (every mode at SS, TT and FF),
+       parasitics and clocks passed. The drop stayed open at 5.02% on VDD.
+   * - ``closure_subset``
+     - ``ad081a2``
+     - Subset. Crossings, slack, parasitics and corners passed, and the
+       drop was 1.95% on VDD and 1.53% on VSS. The clocks check did not
+       finish.

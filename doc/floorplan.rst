@@ -46,7 +46,7 @@ until it was frozen.
      - 17,823
    * - scan growth (um2)
      - in the cells
-     - 1,977
+     - 1,976
    * - macros (um2)
      - 6,930
      - 6,929
@@ -61,13 +61,18 @@ until it was frozen.
      - 0.525
 
 The measured cell area (115,288 cells, ``first_synthesis`` at ``592b33d``) is 2.2 times the
-estimate, so the box grows with it.
+estimate, so the box grows with it. The script sums the cells at their sizes in the layout
+database, which for the same netlist comes to 141 um2 more than the area that synthesis reports.
+The ``placement`` record gives the synthesis figure, 24,611 um2 of cells and macros, against the
+17,823 + 6,929 = 24,752 um2 of the table.
 
 Frozen outline
 ^^^^^^^^^^^^^^
 
-The outline was frozen at RTL freeze from the synthesis of the frozen RTL. Its cells, their scan
-growth and the macros take 17,881 + 1,988 + 6,929 = 26,798 um2, so at 53% the core's L needs
+The outline was frozen at RTL freeze from the synthesis of the frozen RTL. The floorplan step on
+that RTL, recorded with the freeze in commit ``e2d4e65``, gave 17,881 + 1,988 + 6,929 =
+26,798 um2 for its cells, their scan growth and the macros (synthesis gives 24,669 um2 of cells
+and macros for the same RTL in ``routed`` and ``signoff_frozen``). At 53% the core's L then needs
 50,562 um2. With m = 1.08 um the side is
 
 .. math::
@@ -77,7 +82,7 @@ growth and the macros take 17,881 + 1,988 + 6,929 = 26,798 um2, so at 53% the co
 which rounds up to 263.52 um (122 steps of 2.16 um). The die is the L inside a bounding box of
 263.52 x 263.52 um, that is 69,443 um2 of bounding box, 52,082 um2 of L and 50,948 um2 of
 core L. ``DIE_AREA`` in ``flow/config.mk`` now holds this outline, the script takes the side
-from it, and the utilization is only reported (52.6% at the floorplan).
+from it, and the utilization is only reported (52.6% at the floorplan of the frozen RTL).
 
 The flow accepts a rectilinear die. The die and core are polygons, the rows exist only inside
 the L, and the tap cells, power grid and pins follow it. The notch therefore needs no rows to be
@@ -189,8 +194,9 @@ global placement. The tx controller sits just inside the inner corner, below ``t
 obs controller beside ``obs_clk`` on the south edge. The pclk test mux is left to the placer.
 
 Without the regions the placer pulled both clock controllers towards ``scan_clk`` on the south
-edge. In the first clock tree (``first_route``) that put the tx tree's root 123 um from
-``tx_clk`` and cost about 110 ps of insertion.
+edge. In the first clock tree (``first_route``, flow of ``cf186c8``) that put the tx tree's root
+123 um from ``tx_clk``, and the tx insertion came to 478 ps by the estimate of the own check. With
+the regions the routed layout of ``d0d878a`` gave 336 ps in the same record.
 
 Power grid
 ----------
@@ -282,7 +288,7 @@ specification, Memories) and the macro grid's M6 and M7 straps answer the first.
      - ``signoff_frozen``, subset on ``395771a``
    * - current in each of the three M6 straps at the carrier delay macro, first grid
      - 3.5 mA
-     - ``signoff_frozen``
+     - ``signoff_frozen``, subset on ``395771a``
    * - power of the nine macros behind their clock gates
      - 14.8 mW
      - ``macro_power_ir`` (``runs/macro_power_ir.rst``)
@@ -359,10 +365,14 @@ trees, length, lockup latches and wire to ``reports/.../scan_chains.txt``. The s
      - one, 8.1 um from the last pclk flop at global placement
 
 That is 27,113 flops (24,601 tx, 2,432 obs and 80 pclk) with a spread of 0.1%. Kept inside one
-tree, the best split had been two obs chains of 1,256 flops against 14 tx chains of 1,758, a
-spread of 28.6% (``placement``, commit ``592b33d``). A placement with three bands gave 38,229
-flops (34,573 tx, 3,576 obs and 80 pclk) in chains of 2,389 or 2,390, with the same two crossings.
-No shift has yet been simulated through the stitched chains.
+tree, the best split had been two obs chains of 1,256 flops against 14 tx chains of 1,757 or
+1,758, a spread of 28.6% (``placement``, commit ``592b33d``). A placement with three bands on
+commit ``c389813`` gave 38,229 flops (34,573 tx, 3,576 obs and 80 pclk) in chains of 2,389 or
+2,390, with the same two crossings.
+
+The stitched chains shift. ``make scan-shift`` passed all 16 chains on the final netlists of
+``routed`` (commit ``fa66807``, 1,704 and 1,705 cycles), ``signoff_frozen`` (commit ``4482ddb``)
+and ``closure_subset`` (commit ``ad081a2``).
 
 Checks
 ------
