@@ -158,11 +158,11 @@ and ``U = c + jd``, the products ``k1 = c (a - b)``, ``k2 = a (d - c)`` and
 ``k3 = b (c + d)`` give ``Re(conj(w) U) = k1 + k3`` and
 ``Im(conj(w) U) = k1 + k2``. The differences and sums are formed before the
 operand registers, the products are registered in the next cycle, and both
-parts are accumulated in the cycle after. The sum is kept exactly in 44 bits.
-The specification's 43 bits cannot hold the corner in which every weight is
-``-2^23`` and every basis component ``-2^15``, whose real part is ``2^42``. It
-stays until the next vector's first product, so ``ya`` and ``yr`` are rounded
-from it directly. The interpolator combs keep 20-bit registers, which hold
+parts are accumulated in the cycle after. The sum is kept exactly in 44 bits,
+as the specification gives it. Fewer bits cannot hold the corner in which
+every weight is ``-2^23`` and every basis component ``-2^15``, whose real part
+is ``2^42``. The sum stays until the next vector's first product, so ``ya``
+and ``yr`` are rounded from it directly. The interpolator combs keep 20-bit registers, which hold
 every comb value of a 16-bit input and so equal 32-bit wrapping ones.
 
 Weight banks
@@ -299,8 +299,9 @@ Synthesis
 ---------
 
 Each unit was synthesized alone at the slow corner, with the SDCs in the
-bench folder. Their setup uncertainty is 30 ps above the chip's, so a unit that meets them keeps
-30 ps to spare at the chip's uncertainty.
+bench folder (``make unit_band_synth`` on commit ``4abbcaf``). Their setup
+uncertainty is 30 ps above the chip's, so a unit that meets them keeps 30 ps
+to spare at the chip's uncertainty.
 
 =================  ======  =========  ==========  ================================================
 unit               cells   registers  area (um2)  latest stage
@@ -316,9 +317,9 @@ obs_frontend       6,623   1,178      1,209       decimator integrator to the ne
 The stages are timed with an estimate of the layout and meet the clock in all
 three units. Synthesis trades spare time for area, so every unit ends within
 a few picoseconds of its period with the added uncertainty. Before
-buffering, with ideal clocks, the worst stages miss by 77 ps and 222 ps (the
-reset fan-out to the NCO accumulators of the two tx units) and 46 ps (the
-obs mixer's sum).
+buffering, with ideal clocks, the same runs found the worst stages late by
+77 ps and 222 ps (the reset fan-out to the NCO accumulators of the two tx
+units) and by 46 ps (the obs mixer's sum).
 
 The library's flip-flops have only an inverted output, and synthesis keeps
 the stored polarity of every register. A register that copies another one,

@@ -154,6 +154,8 @@ in traffic and saturation in both half-band stages, the mixers and the sum.
 A second bench checks the NCO at every table index and the multiplier against
 random and extreme operands for three parameter sets.
 
+``make unit_carrier`` on commit ``cb88464`` gave these results.
+
 =======================================  ==========================================
 run, seed 1                              result
 =======================================  ==========================================
@@ -165,15 +167,16 @@ measured carrier latency                 230 cycles, impulse centre 19,999 for
                                          20,000 at the port
 =======================================  ==========================================
 
-Seeds 1 to 12 passed with two and with three bands. Altered copies of the RTL
-with one fault each failed the bench. The faults were an NCO restart a cycle
-early, a read delay one beat short, a short sync hold, a wrong half-band
-coefficient, wrong rounding in the second stage, a wrong frame flag, a wrong
-saturation limit, a wrong frame start count, a missing history or NCO reset,
-the wrong restart word and an extra beat flagged while disabled.
+Seeds 1 to 12 passed with two and with three bands on the same commit. Altered
+copies of the RTL with one fault each failed the bench. The faults were an NCO
+restart a cycle early, a read delay one beat short, a short sync hold, a wrong
+half-band coefficient, wrong rounding in the second stage, a wrong frame flag,
+a wrong saturation limit, a wrong frame start count, a missing history or NCO
+reset, the wrong restart word and an extra beat flagged while disabled.
 
 Synthesis at the slow corner with a 1,000 ps clock, 30 ps of uncertainty and a
-5% late derate gave these figures.
+5% late derate (``make unit_carrier_synth``) gave these figures, the
+upconverter alone on commit ``4eaa620`` and the whole path on ``8f77474``.
 
 =============================================  ========  =========  ===========
 block                                          cells     registers  area (um2)
@@ -184,8 +187,9 @@ upconverter, with the register file
 =============================================  ========  =========  ===========
 
 Both meet the clock. The latest stage is the mixers' 16 x 8 partial products
-from the NCO output register. The upconverter alone still meets a 650 ps clock
-and misses a 600 ps clock by 56 ps with the same stage latest, so that stage
-takes about 656 ps with estimated wires, clock to output included.
+from the NCO output register. Synthesized again on ``4eaa620`` for shorter
+clocks, the upconverter alone still met a 650 ps clock and missed a 600 ps
+clock by 56 ps with the same stage latest, so that stage takes about 656 ps
+with estimated wires, clock to output included.
 
 Gate-level simulation and layout of the path alone were not run.

@@ -10,8 +10,9 @@ expected DAC samples for the top-level testbench and checks the numbers that
 the specification rests on: filter gains, latency, and the fixed-point RLS
 update.
 
-``make model-test`` runs the checks (about 10 s) and ``make vectors``
-rewrites the vector files in ``tests/cases/`` (about 2 s). The checks run as a
+``make model-test`` runs the checks and ``make vectors`` rewrites the vector
+files in ``tests/cases/``. On commit ``4dcd1c0`` they took about 10 s and
+about 2 s. The checks run as a
 plain script, ``python3 model/test_model.py``, because pytest is not part of
 the project's environment. The script prints its figures, closes with
 ``N passed, N failed`` and exits non-zero on a failure.
@@ -132,7 +133,8 @@ before the carriers, because the first band sample enters the interpolator at
 Model checks
 ------------
 
-``make model-test`` gave these figures.
+``make model-test`` on commit ``4dcd1c0`` gave these figures. The model and
+its checks have not changed since.
 
 =====================  ===============================================================  ==========
 check                  result                                                           fault
@@ -181,10 +183,11 @@ receiver scales, delays and resamples its output to 750 MS/s and quantizes it
 to 14 bits. The carriers sit 62.5 and 125 MHz above the band, on nulls of the
 observation decimator. The loop correction word comes from the probe
 procedure of the specification with test weights of +0.5 and -0.5, which
-measured a loop gain of 0.417 at 98.7 degrees. The loop delay is 7 band
-samples and lambda has m = 6. The closed-loop floor of -78.2 dBFS is 6 dB
-above the error of the same loop with a distortion-free amplifier
-(-84.3 dBFS).
+measured a loop gain of 0.417 at 98.7 degrees (``make model-test``). The
+loop delay is 7 band samples and lambda has m = 6. The closed-loop floor of
+-78.2 dBFS is 6 dB above the error of the same loop with a distortion-free
+amplifier, -84.3 dBFS in a run on commit ``4dcd1c0`` that is not part of
+``make model-test``.
 
 With a loop delay of 64 band samples and an update every 8, the first eight
 updates see errors measured with zero weights. Without the a-priori
@@ -194,32 +197,36 @@ the weight reaches 3.012. With it the weight goes to 1.000 and stays there.
 Points settled in the model
 ---------------------------
 
-The specification leaves these points open or contradicts itself on them.
-The model takes the reading below, and the RTL should follow it.
+When the model was written, the specification left these points open or
+contradicted itself on them. The model took the reading below, and the
+specification took the same reading in commit ``5cef40e`` (the 44-bit sum in
+commit ``42b0431``).
 
 * The phasor at phase zero is ``32767 + j101``, because the table is offset
-  by half an entry (``sin`` of index 0 is ``T[0] = 101``). The sentence that
-  every phasor is ``32767 + j0`` before the first sync does not hold for this
-  table. The model follows the table.
+  by half an entry (``sin`` of index 0 is ``T[0] = 101``). The model follows
+  the table, and so every phasor before the first sync is ``32767 + j101``.
+  The specification before ``5cef40e`` gave ``32767 + j0`` there.
 * A sync restarts both CIC stages of every band, as a reset does. The
   decimator's integrators and combs are zero before the sync beat is added,
   and the interpolator's are zero before the input at ``p_0`` of the new
-  frame. The specification keeps the integrators running and the comb
-  registers across a sync. For a sync off the old frame grid that gives four
-  decimator outputs of arbitrary size, and the interpolator's inputs are no
-  longer evenly spaced, so its integrators keep a residue that grows without
-  end and wraps. With that rule the anti-signal after a sync at frame offset 5
-  stays at full scale (peak 46,269 against 1,984), and the ``alignment`` error
-  after the sync grows from 2 % to over 10,000 %.
+  frame. The specification before ``5cef40e`` kept the integrators running
+  and the comb registers across a sync. For a sync off the old frame grid
+  that gives four decimator outputs of arbitrary size, and the
+  interpolator's inputs are no longer evenly spaced, so its integrators keep
+  a residue that grows without end and wraps. With that rule the model's
+  anti-signal after a sync at frame offset 5 stayed at full scale (peak
+  46,269 against 1,984), and the ``alignment`` error after the sync grew from
+  2 % to over 10,000 % (``MODEL_FAULT=sync`` on ``4dcd1c0``).
 * A later sync clears both weight banks of a band whose words changed. The
   first sync after reset has no previous capture to compare with, so it
   clears nothing and the weights written before it apply. A bank cleared this
   way stays zero until it is written again.
 * A frame that a later sync cuts short gives no decimator output. The new
   frame starts on the sync beat.
-* ``yn`` in step 2 is summed exactly, as ``y`` is (43 bits), so that it
-  equals ``yr`` when the weights have not changed. A 40-bit saturating sum
-  gives the same result while every partial sum stays within 2^39.
+* ``yn`` in step 2 is summed exactly, as ``y`` is (44 bits in the
+  specification), so that it equals ``yr`` when the weights have not
+  changed. A 40-bit saturating sum gives the same result while every partial
+  sum stays within 2^39.
 * ``conj`` saturates at the width of its operand: 16 bits for samples, 24 for
   ``ea`` and 32 for ``pi`` and the lower half of P.
 * The 40-bit accumulator adds terms in ascending index. In step 4 each

@@ -257,17 +257,20 @@ least error power fall, term 0 only, 12 updates        50.1 dB       50.1 dB    
 least error power fall, eight terms, 40 updates        49.6 dB       45.3 dB       48.3 dB
 =====================================================  ============  ============  ============
 
-A fall compares the mean error power of the first four updates after
-``rls_enable`` rises with that of the last four, and the test asks for at
-least 30 dB in each convergence run. The test passed with seeds 2, 3 and 4
-as well, with the same longest update. A copy of the engine with the
-conjugate left out of step 8, run by hand with two bands, fails every
-convergence run.
+The figures come from ``make unit-rls`` at seed 1, each row from the commit
+that last measured it. The check counts and the falls with eight terms are
+those of ``bb63f51``, the waits those of ``3218f67``, the longest update that
+of ``df59ef4`` and the falls with term 0 those of ``d72148f``. A fall compares the mean error power of
+the first four updates after ``rls_enable`` rises with that of the last four,
+and the test asks for at least 30 dB in each convergence run. On ``df59ef4``
+the test passed with seeds 2, 3 and 4 as well, with the same longest update. A
+copy of the engine with the conjugate left out of step 8, run by hand with two
+bands, fails every convergence run.
 
-Synthesis of the unit alone with two bands (``unit-rls-synth``, slow corner,
-1.0 GHz, ports with a quarter period for the wires to the neighbours) gives
-these figures. The figures are from synthesis only, and the macros' timing
-rests on their typical view.
+Synthesis of the unit alone with two bands (``make unit-rls-synth`` on commit
+``3218f67``, slow corner, 1.0 GHz, ports with a quarter period for the wires
+to the neighbours) gave these figures. The figures are from synthesis only,
+and the macros' timing rests on their typical view.
 
 ==============================================  ==========================================
 figure                                          value
@@ -287,12 +290,14 @@ Synthesis trades any spare time for area, so the slack stays small at either
 clock. The netlist without layout repair leaves fan-outs and the port wires
 unbuffered. The two product sums take a fifth of the area and the registers
 more than a quarter. The engine before this design, with four 32 x 32
-multipliers in 32 x 11 slices, took 24,719 cells (``first_synthesis``, commit
-``31a6813``) and 4,769 registers.
+multipliers in 32 x 11 slices, took 24,719 cells and 4,769 registers in the
+same synthesis on commit ``808207e``, and the same 24,719 cells in the chip's
+synthesis of ``first_synthesis`` (commit ``31a6813``).
 
 The whole chip was placed with this engine at the slow corner, with scan
-flops. That is the separate placement of the RLS change of commit ``3218f67``
-that the ``placement_balanced`` record names.
+flops (``make place`` on commit ``3218f67``). That is the separate placement
+of the RLS change that the ``placement_balanced`` record names, and it gave
+these slacks.
 
 .. list-table::
    :header-rows: 1
