@@ -73,8 +73,9 @@ First round
      - ``tx_rst_n`` clears both weight banks and the bank select. P is
        written with ``delta I`` before the first update after a reset, a
        band enable or a sync.
-     - gate simulation from random starts (sign-off, not yet run), bench runs
-       ``test=resets`` and ``test=loop`` (tx_rst_n during updates)
+     - gate simulation of the bench in sign-off (gatesim 18 of 18 in
+       ``signoff_frozen``, commit ``4482ddb``), bench runs ``test=resets``
+       and ``test=loop`` (tx_rst_n during updates)
    * - DR8
      - A reset cutting a handshake made a phantom write of zero to address
        zero, or completed a read with zero and no error.
@@ -95,7 +96,10 @@ First round
      - serious
      - Controller 50 ps, scan_clk feed 40 ps on M7, SLVT tree 240 ps:
        346 ps derated.
-     - insertion and skew script after the first clock tree (not yet run)
+     - ``make clock-tree`` on the routed layouts. It first ran in
+       ``first_route`` (commit ``d0d878a``, 387 ps in shift), then in
+       ``scan_feed`` (commit ``44517c6``, 358 ps), and passed in
+       ``closure_subset`` (commit ``ad081a2``, 349.8 ps)
    * - DR11
      - The 880 ps stage budget missed by 60 to 90 ps at SS with OCV.
      - moderate
@@ -122,8 +126,8 @@ First round
      - Chains by domain cannot balance: the pclk side is far shorter.
      - minor
      - The pclk flops join the head of one obs chain through a lockup latch.
-     - scan stitch report and CI floorplan check, scan shift simulation
-       (not yet run)
+     - scan stitch report and CI floorplan check, ``make scan-shift`` (all
+       16 chains in ``routed``, ``signoff_frozen`` and ``closure_subset``)
    * - DR15
      - ``1/(1 - 2^-m)`` is not one shift and add.
      - minor

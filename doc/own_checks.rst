@@ -88,7 +88,8 @@ The run passes when no sample of these outputs is X or Z, each has been
 sampled at least once, and every read has seen ``apb_ready`` within 64
 ``pclk`` cycles. The bench then prints ``xcheck: 6 passed, 0 failed`` and
 exits with 0. Each read's data and error are written to the log. The runs
-below are of the committed RTL.
+below are ``make xcheck`` and ``make xcheck-negative`` on the RTL of commit
+``cce20fa``.
 
 ============================  =====  ==========  ============  =====  ======
 run                           bands  tx samples  pclk samples  reads  result
@@ -131,10 +132,11 @@ gates and the two lockup latches among them. Seeds 1 to 3 run each time, and
 the rule fails when any run exits with an error, ends without the summary
 line or reports a failed item.
 
-The runs below are of the final netlist of a flow run of commit 5e9445f
-(149,126 instances). Each run took 3.6 to 4.6 s to compile and run, with
-the simulator's build on three threads, and the rule about 13 s for the
-three seeds.
+The runs below are ``make xcheck-netlist`` and its bad input, recorded in
+commit ``c2e9f45``, on the final netlist of a flow run of commit ``5e9445f``
+(149,126 instances). Each run took 3.6 to 4.6 s to compile and run, with the
+simulator's build on three threads, and the rule about 13 s for the three
+seeds.
 
 ==============================  ==========  ============  =====  ===============================  ======
 run                             tx samples  pclk samples  reads  unknown output                   result
@@ -293,10 +295,10 @@ own synthesis, as DEF in OpenROAD          29162      2776        22         0  
 =========================================  =========  ==========  =========  =========  ======
 
 The flow had not yet written to its default folder, so these runs read the
-netlists of a trial run of the flow through placement, of the same RTL,
+netlists of a trial run of the flow through placement on commit ``cce20fa``,
 under ``build/flow/trial/``. The last row is a netlist made earlier under
-``build/checks/`` with the project's synthesis script, read as a DEF to run
-the OpenROAD path. For the bad input, ``controller-coverage-negative``
+``build/checks/`` with the project's synthesis script (commit ``ab4b4fc``),
+read as a DEF to run the OpenROAD path. For the bad input, ``controller-coverage-negative``
 connects the clock pin of the first flop of ``u_config_tx`` in a copy of the
 netlist to the ``tx_clk`` port. On the placed netlist the check named
 ``u_config_tx.access$_SDFF_PP0_/CLK`` and failed.
@@ -308,7 +310,11 @@ The check does not cover the following.
 * A clock that reaches a data pin is not followed further.
 * A hierarchical netlist is not read. The controller's cell is not found
   there, so the check fails.
-* The clock tree after CTS has not been checked yet.
+
+The check has also run after the clock tree, on the final layouts of
+``routed`` (commit ``fa66807``, table below), ``signoff_frozen`` (commit
+``4482ddb``, 27,250 register clock pins) and ``closure_subset`` (commit
+``ad081a2``, 27,255 clock pins), with no offender on any of them.
 
 SLVT share
 ----------
@@ -331,12 +337,14 @@ test DEF with fill                            157307          10391 (6.61%)   50
 test DEF, every third cell swapped            157307          59363 (37.74%)  5070  150   fail
 ============================================  ==============  ==============  ====  ====  ======
 
-``vt-share-negative`` makes its bad input from the DEF it is given by
-swapping every third LVT or RVT standard cell to its SLVT twin, which raises
-the share above a third whatever it was before. The flow places no fill
-before routing, so a test DEF was made from the earlier netlist under
-``build/checks/``, with OpenROAD's tap cell insertion and 150 fill and decap
-instances added by hand, to see the cells left out.
+The flow trial rows are of the trial run on commit ``cce20fa`` above, and
+the test DEF rows of commit ``ab4b4fc``. ``vt-share-negative`` makes its bad
+input from the DEF it is given by swapping every third LVT or RVT standard
+cell to its SLVT twin, which raises the share above a third whatever it was
+before. The flow places no fill before routing, so a test DEF was made from
+the earlier netlist under ``build/checks/``, with OpenROAD's tap cell
+insertion and 150 fill and decap instances added by hand, to see the cells
+left out.
 
 The check does not cover the following.
 
@@ -376,12 +384,15 @@ output from then on. A chain passes when these match the chain report, with
 an inverted output when the length is odd, since every scan flop has only
 QN. An unknown or wrong output after the chain has filled fails the chain.
 
-On the final netlist of run ``routed`` all 16 chains passed at 1,704 and
-1,705 cycles. The negative run drops one flop from chain 5 and leaves one
-scan input of chain 11 undriven. It reports chain 5 one cycle short with the
-wrong polarity and chain 11 unknown from the cycle it fills, while the other
-14 pass. The netlist of about 131,800 instances compiles and runs in about
-3 s.
+All 16 chains passed on the final netlists of ``routed`` (commit
+``fa66807``, 1,704 and 1,705 cycles), ``signoff_frozen`` (commit ``4482ddb``)
+and ``closure_subset`` (commit ``ad081a2``). The check was first run, with
+its bad input, on the layout of commit ``6729595``, the first of the
+``routed`` record, where the netlist of about 131,800 instances compiled and
+ran in about 3 s (commit ``e2d4e65``). The negative run drops one flop from
+chain 5 and leaves one scan input of chain 11 undriven. It reported chain 5
+one cycle short with the wrong polarity and chain 11 unknown from the cycle
+it fills, while the other 14 passed.
 
 The check does not cover the following.
 
@@ -408,8 +419,10 @@ without a latency report or a macro pin without an arrival.
 The open timer found no path through the macros in a DEF written by the
 router, so the check runs in the router's timer (``tools/clock_tree.mk``).
 ``clock-tree-negative`` moves the clock pin of one carrier input register
-onto the tx controller's output net, a whole tree early, and must see the
-check fail on skew. It did (286.4 ps over 80). The figures of the routed
+from its leaf net onto the tx controller's output net, a whole tree early,
+and runs the check on that DEF in func at SS with estimated wires. It must
+see the check fail on the tx skew. It did on commit ``9378833``, with the
+moved register at a depth of 0. The figures of the routed
 design are in ``doc/clocking.rst``. The check does not judge slew, which the
 sign-off clock check does.
 
@@ -449,7 +462,8 @@ It prints one line per view and ``PASS views``, or one ``FAIL`` line per
 fault and exits non-zero. A view or flat figure that is missing or cannot be
 parsed is a fault.
 
-The check passed on the views of the layout built from commit ``5e9445f``.
+``make handoff-check`` passed on the views of the layout built from commit
+``5e9445f``, as recorded in commit ``fd8d93e``.
 The largest difference comes from the interpolation over the output load.
 
 ================================  ==================================================
@@ -464,7 +478,8 @@ time of the nine timing sessions  66 s on four threads
 
 The same branch, exported into an empty folder and run as ``make handoff
 handoff-check THREADS=4`` with an empty build folder, synthesized and laid out
-the design again, wrote the views and passed in 13 min 41 s. Its netlist, SPEF,
+the design again, wrote the views and passed in 13 min 41 s (recorded in
+commit ``1e4c35b``). Its netlist, SPEF,
 LEF, pin order and models were byte for byte those above, and the GDS
 differed only in the date stamps of its library and cell records.
 
@@ -490,8 +505,8 @@ The check does not cover the following.
 * A model's tables are compared at one slew and load only.
 * The check reads the same macro views as the models.
 * The stand-alone constraints are not compared by the check. They were read
-  back once at SS in the router's timer on the final layout, each in a
-  session of its own. Every file read without an error and left no
+  back once at SS in the router's timer on the final layout of ``5e9445f``,
+  each in a session of its own. Every file read without an error and left no
   negative total slack. Setup agreed with the project's constraints (worst
   +18.00 ps in func), while hold came out worse by design of the early
   figure, as ``doc/integration.rst`` says (func +3.98 ps against +43.37 ps, and

@@ -104,7 +104,7 @@ Runs
        ``MISSING_COUNT`` and ``SYNC_COUNT`` after the file, and after the
        later sync the weights of the band whose word changed read zero and
        the other band's read as written.
-     - every case, DR3, DR4, second review (d)
+     - every case, DR3, DR4, R2.4
    * - ``+test=workload``
      - Carrier latency from an impulse, in-band power with zero weights, the
        correction procedure, 48 updates on both bands, depth over the next
@@ -131,7 +131,7 @@ Runs
        one cycle after, two before and one before a band-sample boundary of
        the previous obs frame. Each sync: holds and first update, the
        correction procedure and convergence after 48 updates.
-     - DR2, DR5, second review (b)
+     - DR2, DR5, R2.2
    * - ``+test=loop``
      - With fixed weights and no observation input, every update error is
        zero and the weights stay. With zero beats and a tone of 2,048 on
@@ -142,11 +142,11 @@ Runs
        updates and back, ``obs_rst_n`` on converged bands, ``tx_rst_n`` while
        both bands update and convergence after it, and a sync that retunes
        band 1 while it updates alone.
-     - DR1, DR6, DR7, DR15, second review (c) and (d)
+     - DR1, DR6, DR7, DR15, R2.3, R2.4
    * - ``+test=delay``
      - A loop delay of 64 band samples: correction procedure and convergence,
        with the output never above the leakage in any 1,024-cycle block.
-     - second review (a)
+     - R2.1
    * - ``+test=capture``
      - Band 0 alone with a loop delay of 0, then with an ``alpha`` at or
        below 0 and with one below ``2^15``. Then capture mode: the pulse
@@ -173,25 +173,25 @@ the same 8,192 samples after 48 updates of each band. The review runs ask
 converged. The workload also checks that the output with zero weights equals
 the leakage within 0.5 dB, which validates the meters.
 
-===================================================================  =====  ==================
-loop                                                                 limit  depth measured
-===================================================================  =====  ==================
-workload, seeds 1 to 3                                               20 dB  24.0 to 33.9 dB
-review runs                                                          15 dB  18.6 to 37.7 dB
-a loop that does not converge, or converges the wrong way as in DR1         near or below 0 dB
-band-limited noise carriers of 1 MHz                                        11 to 28 dB
-the reference model's closed loop                                           29.3 dB
-===================================================================  =====  ==================
+===================================================================  =====  ==================  ================================
+loop                                                                 limit  depth measured      run
+===================================================================  =====  ==================  ================================
+workload, seeds 1 to 3                                               20 dB  24.0 to 33.9 dB     bench on ``620a2c3``
+review runs                                                          15 dB  18.6 to 37.7 dB     bench on ``7575dba``
+a loop that does not converge, or converges the wrong way as in DR1         near or below 0 dB  bench on ``7575dba``
+band-limited noise carriers of 1 MHz                                        11 to 28 dB         bench trial on ``620a2c3``
+the reference model's closed loop                                           29.3 dB             ``make model-test``, ``4dcd1c0``
+===================================================================  =====  ==================  ================================
 
 The limit is the basis filtering. The basis passes the decimator and the
 anti-signal the interpolator, and across the product's bandwidth their droop
 is a filter that eight weights on two beats cannot follow. That is why the
 carriers are narrow groups of tones rather than band-limited noise.
 
-The loop gain that the probe measures is 0.31 to 0.37, below the 0.51 that
-the gains of the two paths give, because the receiver samples the held DAC
-output and the pair sees the spread of both decimators. The correction word
-takes it out, so it does not limit the depth.
+The loop gain that the probe measured on ``620a2c3`` is 0.31 to 0.37, below
+the 0.51 that the gains of the two paths give, because the receiver samples
+the held DAC output and the pair sees the spread of both decimators. The
+correction word takes it out, so it does not limit the depth.
 
 Observation sample timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,8 +251,8 @@ The bench sets ``BAND_DELTA`` for an ``alpha`` of -32,768 and then of 16,384,
 each time with ``rls_enable`` rising so that ``P`` is written anew. The first
 must leave ``BAND_UPDATE_COUNT`` still for 2,048 cycles, and the second must
 update within 1,024 cycles with the reciprocal clipped. A search on
-``BAND_DELTA`` outside the bench found the real threshold within 5 of the
-computed ``alpha``.
+``BAND_DELTA`` outside the bench, recorded in commit ``fbef568``, found the
+real threshold within 5 of the computed ``alpha``.
 
 The run then sets ``scan_mode`` with ``scan_en`` low, so that the tx and obs
 domains see only the pulses of their clock controllers. ``scan_clk`` stays
@@ -344,15 +344,15 @@ Review findings
    * - DR15
      - ``test=loop`` runs every convergence with ``m = 4``, the largest
        forgetting step.
-   * - (a)
+   * - R2.1
      - ``test=delay``.
-   * - (b)
+   * - R2.2
      - ``test=syncs``, locks two to four.
-   * - (c)
+   * - R2.3
      - ``test=loop``: after ``obs_rst_n`` the update counts do not move and
        ``BAND_STATUS`` shows reason 2 until the correction word is written,
        and the depth holds meanwhile.
-   * - (d)
+   * - R2.4
      - ``test=open`` (second_sync) for the clear at the new frame's first
        sample, bit exact. ``test=loop``: a sync that changes band 1's word
        while its updates run alone leaves its weights zero 800 and 1,600
@@ -372,11 +372,11 @@ in Verilator.
 Results
 -------
 
-The runs below are those of the sign-off's bench check on the RTL of this
-commit, made one after another in Verilator while other jobs loaded the
+The runs below are those of the sign-off's bench check on the RTL of commit
+``bb63f51``, made one after another in Verilator while other jobs loaded the
 machine. The nine runs took 29.3 s of the 40 s allowed. An earlier set with
-``make bench`` under a heavier load, before the observation sample timing was
-added to the register run, took 37.3 s.
+``make bench`` on commit ``fbef568``, under a heavier load and before the
+observation sample timing was added to the register run, took 37.3 s.
 
 =========================  ======  =========  =======  ==================================================
 run                        result  tx cycles  seconds  figures and notes
@@ -427,8 +427,8 @@ Coverage
 --------
 
 The sign-off's coverage check merges the nine runs of this bench in
-Verilator. On the RTL of this commit they reached these figures, each against
-a bar of 90%. CI on ``bcc627a`` and the whole run ``signoff_frozen`` (commit
+Verilator. On the RTL of commit ``fbef568`` they reached these figures, each
+against a bar of 90%. CI on ``bcc627a`` and the whole run ``signoff_frozen`` (commit
 ``4482ddb``) report the same figures.
 
 ==========  =======  ==================
@@ -438,7 +438,8 @@ lines       99.70%   1,997 of 2,003
 branches    99.47%   749 of 753
 ==========  =======  ==================
 
-The capture run raised them from 98.35% and 97.09%, when the clock
+The capture run raised them from 98.35% and 97.09% (the eight runs before
+it, as recorded in commit ``fbef568``), when the clock
 controllers' arming and pulse logic, the pair retry of the RLS and the
 reciprocal's clip were not reached.
 
@@ -472,18 +473,17 @@ Mutants
 -------
 
 The sign-off's mutants check draws 30 mutants over all modules and 20 more in
-control logic, and a mutant is caught when a run fails or hangs. On the RTL
-of this commit the nine runs caught 27 of 30, against a bar of 26, and 16 of
-20, against a bar of 14 (CI on ``bcc627a``). The capture run caught the obs controller that never
-arms and the weight entry whose gate takes an inverted clock, and the
-observation gain check of ``test=loop`` caught the obs phasor's conjugate
-stuck at its saturated value. The observation sample
-timing of ``test=registers`` catches an obs handshake target that raises its
-request to the register block in every idle cycle
-(``handshake_target.sv:44``). The block then reads on every edge, and the
-target takes the answer that was under way when the real request came, so
-the read returns the sample of the second ``obs_clk`` edge after the access
-edge instead of the fourth.
+control logic, and a mutant is caught when a run fails or hangs. On the RTL of
+commit ``bb63f51`` the nine runs caught 27 of 30, against a bar of 26, and 16
+of 20, against a bar of 14 (CI on ``bcc627a``). The capture run caught the obs
+controller that never arms and the weight entry whose gate takes an inverted
+clock, and the observation gain check of ``test=loop`` caught the obs phasor's
+conjugate stuck at its saturated value. The observation sample timing of
+``test=registers`` catches an obs handshake target that raises its request to
+the register block in every idle cycle (``handshake_target.sv:44``). The block
+then reads on every edge, and the target takes the answer that was under way
+when the real request came, so the read returns the sample of the second
+``obs_clk`` edge after the access edge instead of the fourth.
 
 The other seven survivors are listed below. Two change the ports only in
 windows that the bench cannot place an access against, and the unit tests,
@@ -552,11 +552,11 @@ to 32,832:
    as before, and only ``ready`` is high in the cycle after the start.
 #. From the next cycle ``ready`` is ``remaining == 0`` while ``busy`` is
    high, as before, and a flush clears both in either design.
-#. Only the sequencer reads ``ready``, in its reciprocal state with the
-   power product issued. The division starts when ``alpha_valid`` rises with
-   the last alpha product, and the power product needs the error products,
-   which come after the alpha products through the same pipeline in order.
-   A monitor added to a copy of the RLS unit test found, over 1,114
+#. Only the sequencer reads ``ready``, in its reciprocal state with the power
+   product issued. The division starts when ``alpha_valid`` rises with the
+   last alpha product, and the power product needs the error products, which
+   come after the alpha products through the same pipeline in order. A monitor
+   added to a copy of the RLS unit test (commit ``bb63f51``) found, over 1,114
    divisions with one, two and three bands, that the first cycle in which the
    sequencer could take ``ready`` came at least 10 cycles after the start.
 #. So the sequencer takes the same ``ready`` and the same quotient in every
