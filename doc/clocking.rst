@@ -129,8 +129,8 @@ nets get a non-default rule. The macros' clock pins are sinks of the register
 trees. The post-tree hook then replaces the builder's ``scan_clk`` feed. The
 builder had balanced the three controllers' ``scan_clk`` inputs against each
 other, which padded the short ones and gave the tx controller its input only
-97 ps after the pin (``scan_feed``). Each controller input now has its own BUFx16f beside the
-``scan_clk`` pin and one wire to it. In shift the three trees are not balanced
+97 ps after the pin (``scan_feed``). Each controller input now has its own
+BUFx16f beside the ``scan_clk`` pin and one wire to it. In shift the three trees are not balanced
 against each other. The chains cross between them only through the two
 lockup latches, so that skew costs no hold margin.
 
@@ -250,8 +250,9 @@ Before the tree, ``flow/clock_gates.tcl`` works on the clock gates that
 synthesis left:
 
 - Every ICGx1 RVT gate becomes ICGx2 SLVT (219 gates on ``ad081a2``, the
-  two controller gates and the 14 macro gates included). A gate is a level of the tree like
-  any buffer, so it takes the tree's Vt, and twice the drive for its load.
+  two controller gates and the 14 macro gates included). A gate is a level
+  of the tree like any buffer, so it takes the tree's Vt, and twice the
+  drive for its load.
 - Every gate with more than 96 registers is cloned: its registers are
   bisected by location, along the wider spread, into groups of at most 96,
   and each group gets a copy of the gate at its centre, with the same clock,
@@ -259,16 +260,17 @@ synthesis left:
   gates got 124 copies. The decimators' 16 gates of 448 registers each had
   spread their registers over up to 120 um and hung a tree of their own
   below the main one, which took 107 to 133 ps at the tree stage of the
-  ``clock_trunk`` trial (commit ``0fb9818``). With a copy at each cluster, the main tree reaches the clusters and
-  the tree below each copy stays short.
+  ``clock_trunk`` trial (commit ``0fb9818``). With a copy at each cluster,
+  the main tree reaches the clusters and the tree below each copy stays
+  short.
 
 Together these took the tx tree from 343.9 to 311.8 ps in func and from 365.8
 to 349.8 ps in shift, from the frozen layout (``signoff_frozen``) to
 ``ad081a2`` (``closure_subset``). Its depth by the check's count stayed at 8
-to 9 cells. The copies
-are proved as enables by the equivalence check like any other gate, and SLVT
-stays at 12.8% of the cells (``make vt-share`` in ``closure_subset``). Each copy keeps its original's clock, so it
-stays on one tree and behind its controller.
+to 9 cells. The copies are proved as enables by the equivalence check like any
+other gate, and SLVT stays at 12.8% of the cells (``make vt-share`` in
+``closure_subset``). Each copy keeps its original's clock, so it stays on one
+tree and behind its controller.
 
 Clock trunks
 ------------
@@ -311,8 +313,8 @@ broke the flow's 50 ps clock slew limit, with trunk inputs at up to 126 ps.
 At SS a BUFx24 stage takes 25 ps before any load, so the trunk saves little
 over the builder's BUFx16f levels of about 28 ps. The leaf trees of the
 decimators' 16 gates of 448 registers each span up to 120 um and took 107
-to 133 ps at the tree stage of that trial, and they set the insertion of the tx tree either
-way.
+to 133 ps at the tree stage of that trial, and they set the insertion of the
+tx tree either way.
 
 Resets
 ------

@@ -304,7 +304,7 @@ These runs were made on commit ``61a3468``, before the layout was routed.
      - the committed sources
      - passed
    * - ``signoff run --early``
-     - a placed and stitched DEF of the current RTL (flow run to global
+     - a placed and stitched DEF of that commit (flow run to global
        placement, 166,761 cells)
      - SIGNOFF PARTIAL, with ``sdc``, ``constrained``, ``exceptions``,
        ``lock`` and the tap rule passing in all three modes at all three

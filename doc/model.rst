@@ -12,10 +12,9 @@ update.
 
 ``make model-test`` runs the checks and ``make vectors`` rewrites the vector
 files in ``tests/cases/``. On commit ``4dcd1c0`` they took about 10 s and
-about 2 s. The checks run as a
-plain script, ``python3 model/test_model.py``, because pytest is not part of
-the project's environment. The script prints its figures, closes with
-``N passed, N failed`` and exits non-zero on a failure.
+about 2 s. The checks run as a plain script, ``python3 model/test_model.py``,
+because pytest is not part of the project's environment. The script prints its
+figures, closes with ``N passed, N failed`` and exits non-zero on a failure.
 
 What the model covers
 ---------------------

@@ -298,9 +298,9 @@ The flow had not yet written to its default folder, so these runs read the
 netlists of a trial run of the flow through placement on commit ``cce20fa``,
 under ``build/flow/trial/``. The last row is a netlist made earlier under
 ``build/checks/`` with the project's synthesis script (commit ``ab4b4fc``),
-read as a DEF to run the OpenROAD path. For the bad input, ``controller-coverage-negative``
-connects the clock pin of the first flop of ``u_config_tx`` in a copy of the
-netlist to the ``tx_clk`` port. On the placed netlist the check named
+read as a DEF to run the OpenROAD path. For the bad input,
+``controller-coverage-negative`` connects the clock pin of the first flop of
+``u_config_tx`` in a copy of the netlist to the ``tx_clk`` port. On the placed netlist the check named
 ``u_config_tx.access$_SDFF_PP0_/CLK`` and failed.
 
 The check does not cover the following.
@@ -386,13 +386,13 @@ QN. An unknown or wrong output after the chain has filled fails the chain.
 
 All 16 chains passed on the final netlists of ``routed`` (commit
 ``fa66807``, 1,704 and 1,705 cycles), ``signoff_frozen`` (commit ``4482ddb``)
-and ``closure_subset`` (commit ``ad081a2``). The check was first run, with
-its bad input, on the layout of commit ``6729595``, the first of the
-``routed`` record, where the netlist of about 131,800 instances compiled and
-ran in about 3 s (commit ``e2d4e65``). The negative run drops one flop from
-chain 5 and leaves one scan input of chain 11 undriven. It reported chain 5
-one cycle short with the wrong polarity and chain 11 unknown from the cycle
-it fills, while the other 14 passed.
+and ``closure_subset`` (commit ``ad081a2``). The negative run drops one flop
+from chain 5 and leaves one scan input of chain 11 undriven. Recorded in
+commit ``e2d4e65`` on the layout of commit ``6729595``, the first of the
+``routed`` record, it reported chain 5 one cycle short with the wrong
+polarity and chain 11 unknown from the cycle it fills, while the other 14
+passed. That netlist of about 131,800 instances compiled and ran in about
+3 s.
 
 The check does not cover the following.
 
@@ -422,9 +422,9 @@ router, so the check runs in the router's timer (``tools/clock_tree.mk``).
 from its leaf net onto the tx controller's output net, a whole tree early,
 and runs the check on that DEF in func at SS with estimated wires. It must
 see the check fail on the tx skew. It did on commit ``9378833``, with the
-moved register at a depth of 0. The figures of the routed
-design are in ``doc/clocking.rst``. The check does not judge slew, which the
-sign-off clock check does.
+moved register at a depth of 0. The figures of the routed design are in
+``doc/clocking.rst``. The check does not judge slew, which the sign-off clock
+check does.
 
 Hand-off views
 --------------
