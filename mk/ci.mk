@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/albacore_duc.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PLACED_DEF = $(BUILD)/flow/results/asap7/albacore_duc/base/3_place.def
-CI_FUNCTION_JOBS ?= 4
+CI_FUNCTION_JOBS ?= 7
 
 # Two groups run side by side: the model, the controller test and the RTL checks on one side, the
 # flow through placement and what reads its result on the other. Within a group the steps run in
