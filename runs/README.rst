@@ -147,10 +147,20 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 0 router; DRC not run
      - 24,807
+   * - ``signoff_closure``
+     - ea2c2ad
+     - ``make signoff``, whole run, ``--record``: ``SIGNOFF PASS``
+     - 0 (worst +19.4)
+     - 0
+     - +9.1 (FF)
+     - 
+     - 0 router; DRC 0 beyond the stock class
+     - 24,807
 
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by
-``make routed-picture`` from the final DEF of the ``closure_subset`` row, and
+``make routed-picture`` from the final DEF of the ``closure_subset`` row (the
+``signoff_closure`` layout gives the same figures), and
 ``clock_trunk.png`` by ``make trunk-picture`` from that of the ``clock_trunk``
 row. From
 ``first_route`` on, WNS and TNS are the flow's final report at SS with

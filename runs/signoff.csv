@@ -3,16 +3,16 @@ albacore_duc,bench_cancellation_depth_db,24
 albacore_duc,bench_carrier_latency_cycles,230
 albacore_duc,bench_dac_samples_per_kcycle,1000
 albacore_duc,bench_rls_update_cycles_per_band,245
-albacore_duc,cell_area_um2,22586.4
+albacore_duc,cell_area_um2,21389.6
 albacore_duc,core_area_um2,68309
 albacore_duc,die_area_um2,69442.8
-albacore_duc,excepted_endpoints,82334
-albacore_duc,exceptions,62
-albacore_duc,hold_slack_ns,0.021261
+albacore_duc,excepted_endpoints,82586
+albacore_duc,exceptions,60
+albacore_duc,hold_slack_ns,0.00909
 albacore_duc,max_delays_ns,21.6665
 albacore_duc,period_ns,1
-albacore_duc,power_mw,98.1364
-albacore_duc,setup_slack_ns,0.025168
-albacore_duc,synth_cells,115612
-albacore_duc,timed_endpoints,195191
-albacore_duc,wire_length_um,760636
+albacore_duc,power_mw,63.4784
+albacore_duc,setup_slack_ns,0.0194
+albacore_duc,synth_cells,117101
+albacore_duc,timed_endpoints,195727
+albacore_duc,wire_length_um,760671

@@ -16,53 +16,52 @@ The picture is the routed design of the closure layout, commit ad081a2
 (run `closure_subset`; cell density per square micron, with the tree, repair
 and filler cells).
 
-**Status: not signed off.** The design is routed to GDS on the frozen
-outline, an L in a 263.52 um box (69,443 um2 as a bounding box, derived in
-`doc/floorplan.rst`). After the closure round every check that was run on
-the closure layout passes: the checks of the sign-off subset
-`closure_subset` that ended (rtl, equiv, crossings, slack in all three modes
-at SS, TT and FF, electrical, power, IR drop, routing, LVS and the rest listed
-in its record; clocks, goals, sdc, constrained and exceptions did not end)
-and all own checks.
-`signoff/pending` is empty. The whole `make signoff` run, with DRC, gatesim
-and `--record`, has not been made on this layout, so the block is not signed
-off; the last whole run, `signoff_frozen` on 4482ddb, ended `SIGNOFF FAIL`
-on the two items that this round closed. The tx tree in shift meets the
-350 ps insertion limit by 0.2 ps.
+**Status: signed off.** `make signoff` on commit ea2c2ad, from a fresh clone
+with an empty build folder, ended `SIGNOFF PASS` in func, shift and capture at
+SS, TT and FF, with every own check passing (run `signoff_closure`,
+`runs/signoff_closure.rst`); it wrote `runs/signoff.csv`. The block is an L in
+a 263.52 um box (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
+`signoff/pending` is empty. The release run (`signoff run --release`) has not
+been made yet, so there is no release.
+
+Open, though met: the tx tree meets the 350 ps insertion limit in shift by
+0.2 ps, because the `scan_clk` feed from the south edge costs about 38 ps more
+than `tx_clk`'s; two mutants are killed only by unit tests, which sign-off does
+not run; figures that rest on the typical-only macro views are estimates.
 
 ## Targets and measured results
 
-Figures are from the closure layout of commit ad081a2, whose final DEF and
-netlist a build of 28a210e from an empty folder repeats byte for byte, unless
-the run column says otherwise.
+Figures are from the whole sign-off run `signoff_closure` on commit ea2c2ad
+and the own checks of the same `make signoff`, unless the run column says
+otherwise. Its layout gives the same figures as the closure layout of ad081a2.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted; worst +19.4 ps | `closure_subset` (ad081a2) | met |
-| hold | met at SS and FF, all modes, 8 ps uncertainty | met in every mode and corner; worst +9.1 ps at FF, +25.1 ps at SS | `closure_subset` (ad081a2) | met |
-| insertion delay | at most 350 ps from each pin, every mode, SS, derated | tx 311.8 ps in func and capture, 349.8 ps in shift; obs 240.9 (262.0 in shift); pclk 183.3 | `make clock-tree` (28a210e) | met, 0.2 ps to spare in shift |
-| skew | at most 80 ps per domain | at most 52.3 ps in every tree, mode and corner | `make clock-tree` (28a210e) | met |
-| static IR drop | at most 3% per rail, workload activity | VDD 1.95% (12.3 mV), VSS 1.53% (9.6 mV); 0.27% at the carrier delay macro on 1aeda9f | `closure_subset` (ad081a2); `macro_power_ir` | met |
-| utilization | 53% starting, over the L | 54.3% placed | `make floorplan-check` (28a210e) | met |
-| die area | at most 69,443 um2 (frozen goal) | 263.52 um box, 69,443 um2 bounding box, 52,082 um2 L; sign-off's goals check not run on this layout | `make floorplan-check` outline (28a210e) | met by the own check |
-| SLVT share | at most 32% of cells | 12.77% of 133,004 standard cells | `make vt-share` (28a210e) | met |
-| routing | M1 to M7 signals, M8/M9 power; no router marker | no marker, open or short | `closure_subset` (ad081a2) | met |
-| DRC, LVS | as a stock ASAP7 block | LVS passed (metal and vias traced to cell pins, no devices); DRC not run on this layout, passed on 146 of 729 windows on 4482ddb | `closure_subset` (ad081a2); `signoff_frozen` (4482ddb) | LVS met; DRC not run |
-| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check` (28a210e) | met |
-| flops behind controllers | every tx and obs flop | 27,255 clock pins (14 on macros), 0 outside the controllers | `make controller-coverage` (ad081a2) | met |
-| clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` (CI, bcc627a) | met |
-| four-state reset | no unknown control output after reset | RTL pass; final netlist 3 of 3 seeds, every output known | `make xcheck`, `make xcheck-netlist` (f21d17c netlist) | met |
-| cells | about 52,000 (estimate); sign-off bar 156,000 | 117,110 synthesized; 133,004 placed standard cells, 6,598 of them hold buffers | `closure_subset` size check (ad081a2) | under the bar |
+| clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted; worst +19.4 ps | `signoff_closure` (ea2c2ad) | met |
+| hold | met at SS and FF, all modes, 8 ps uncertainty | met in every mode and corner; worst +9.1 ps at FF, +25.1 ps at SS | `signoff_closure` (ea2c2ad) | met |
+| insertion delay | at most 350 ps from each pin, every mode, SS, derated | tx 311.8 ps in func and capture, 349.8 ps in shift; obs 240.9 (262.0 in shift); pclk 183.3 | `make clock-tree` in `signoff_closure` (ea2c2ad) | met, 0.2 ps to spare in shift |
+| skew | at most 80 ps per domain | at most 52.3 ps in every tree, mode and corner | `make clock-tree` in `signoff_closure` (ea2c2ad) | met |
+| static IR drop | at most 3% per rail, workload activity | VDD 1.95% (12.3 mV), VSS 1.53% (9.6 mV); 0.27% at the carrier delay macro on 1aeda9f | `signoff_closure` (ea2c2ad); `macro_power_ir` | met |
+| utilization | 53% starting, over the L | 54.3% placed | `make floorplan-check` in `signoff_closure` (ea2c2ad) | met |
+| die area | at most 69,443 um2 (frozen goal) | 263.52 um box, 69,442.8 um2 bounding box, 52,082 um2 L | goals check in `signoff_closure` (ea2c2ad) | met |
+| SLVT share | at most 32% of cells | 12.77% of 133,004 standard cells | `make vt-share` in `signoff_closure` (ea2c2ad) | met |
+| routing | M1 to M7 signals, M8/M9 power; no router marker | no marker, open or short; 760,671 um of wire | `signoff_closure` (ea2c2ad) | met |
+| DRC, LVS | as a stock ASAP7 block | LVS passed (metal and vias traced to cell pins, no devices; 0 opens of 144,088 nets); DRC 0 violations beyond the stock class, 258 rules | `signoff_closure` (ea2c2ad) | met |
+| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check` in `signoff_closure` (ea2c2ad) | met |
+| flops behind controllers | every tx and obs flop | 27,255 clock pins (14 on macros), 0 outside the controllers | `make controller-coverage` in `signoff_closure` (ea2c2ad) | met |
+| clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` in `signoff_closure` (ea2c2ad) | met |
+| four-state reset | no unknown control output after reset | RTL pass; final netlist 3 of 3 seeds, every output known | `make xcheck`, `make xcheck-netlist` in `signoff_closure` (ea2c2ad) | met |
+| cells | about 52,000 (estimate); sign-off bar 156,000 | 117,101 synthesized (27,358 registers); 133,004 placed standard cells, 6,598 of them hold buffers | `signoff_closure` size check (ea2c2ad); hold buffers `closure_subset` | under the bar |
 | bands | 2 to 3, nearest 52,000 cells | 2 | `first_synthesis` (31a6813) | set |
-| carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` (CI, bcc627a) | met |
-| DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` (CI, bcc627a) | met |
-| RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` (CI, bcc627a) | met |
-| testbench | every run passes | 15 of 15 items on RTL; gate level 18 of 18 on 4482ddb, not run on this layout | CI (bcc627a); `signoff_frozen` | met on RTL |
-| coverage | 90% of lines and branches | 99.70% lines, 99.47% branches, one exclusion | CI (bcc627a) | met |
-| mutants | 85% of all, 70% in control logic | 27 of 30, 16 of 20 in control; survivors argued in `doc/verification.rst` | CI (bcc627a) | met |
-| power | workload activity (no limit) | 63.5 mW, of which 14.8 mW in the macros (98.1 and 48.5 mW before the macro clock gates) | `closure_subset` (ad081a2) | recorded |
-| netlist against RTL | final netlist equal to the RTL | rtl passed (1,407 of 83,354 points on random cycles); equiv passed | `closure_subset` (ad081a2) | met |
-| sign-off | `SIGNOFF PASS` | whole run not made on this layout; subset passes | `closure_subset` (ad081a2) | not signed off |
+| carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` in `signoff_closure` (ea2c2ad) | met |
+| DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` in `signoff_closure` (ea2c2ad) | met |
+| RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` in `signoff_closure` (ea2c2ad) | met |
+| testbench | every run passes | 15 of 15 items on RTL; gate level 18 of 18 on the synthesized and final netlists | `signoff_closure` (ea2c2ad) | met |
+| coverage | 90% of lines and branches | 99.70% lines, 99.47% branches, one exclusion | `signoff_closure` (ea2c2ad) | met |
+| mutants | 85% of all, 70% in control logic | 27 of 30, 16 of 20 in control; survivors argued in `doc/verification.rst` | `signoff_closure` (ea2c2ad) | met |
+| power | workload activity (no limit) | 63.5 mW, of which 14.8 mW in the macros (98.1 and 48.5 mW before the macro clock gates) | `signoff_closure` (ea2c2ad); `macro_power_ir` | recorded |
+| netlist against RTL | final netlist equal to the RTL | rtl passed (1,402 of 83,354 points on random cycles); equiv passed | `signoff_closure` (ea2c2ad) | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF; `--release` not run | `signoff_closure` (ea2c2ad) | signed off |
 
 The locked limits plan 104,000 cells, twice the specification's estimate of
 52,000; the size check is held to 1.5 times the locked figure. The design
@@ -83,10 +82,11 @@ It runs two groups side by side: the reference model's checks, the clock
 controller testbench and the sign-off command's lock, design, bench, mutants
 and coverage checks in one; the flow through placement, the floorplan and scan
 check, the equivalence proof of the placed netlist and the early sign-off run
-on the placed design in the other. The last green run took 35.4 minutes in a
-fresh clone beside a sign-off subset run (cfd8821), against an aim of 20;
-the sign-off group (bench, mutants and coverage, 35 minutes) is the longer
-one, and an idle run has not been timed since the change. It needs the installed sign-off
+on the placed design in the other. The last green run took 14.8 minutes (887 s)
+in a fresh clone with an empty HOME, beside the whole sign-off run
+`signoff_closure`, with the RTL checks on seven jobs (93262d3), against an aim
+of 20. The RTL group (bench, mutants and coverage, 868 s) is the longer one;
+the layout group took 721 s. An idle run has not been timed. It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, Verilator, OpenROAD, and the four tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
