@@ -4,10 +4,9 @@ Integration notes
 Albacore-DUC is one flat block, ``albacore_duc``, placed once per transmit
 chain beside the transmit SerDes. These notes are for the top-level team:
 what the block expects at its edges, what it assumes about the top, and what
-the top receives. The figures of the views come from ``make handoff`` on the
-layout built from commit ``28a210e``, whose final DEF and netlist are
-byte-identical to those of ``ad081a2``, the layout of the closure run
-``closure_subset`` in ``runs/``.
+the top receives. The figures of the views come from ``make handoff`` within
+``make signoff`` on commit ``ea2c2ad`` (run ``signoff_closure`` in ``runs/``),
+which signed the block off.
 
 Hand-off views
 --------------
@@ -208,7 +207,8 @@ must add the bounds from the stand-alone constraints.
 The views were checked against the layout (``make handoff-check``,
 ``own_checks.rst``). Every port arc of every model agrees with the flat
 timing of the final layout in its mode and corner within 2 ps, at an input
-slew of 0 and a load of 4 fF; the largest difference was 1.05 ps.
+slew of 0 and a load of 4 fF. In ``signoff_closure`` the largest difference
+was 0.82 ps (func at SS).
 
 Scan
 ----
@@ -295,8 +295,8 @@ bumps differently must repeat the drop analysis.
 
 The block's own static drop limit is 3% per rail. In a hierarchy the drops
 of the levels add, so the top must hold its own drop within what is left of
-the chip's total after the block's. On the closure layout (commit
-``ad081a2``) the block used 1.95% on VDD (12.3 mV), 65% of its limit, and
+the chip's total after the block's. In ``signoff_closure`` (commit
+``ea2c2ad``) the block used 1.95% on VDD (12.3 mV), 65% of its limit, and
 1.53% on VSS (9.6 mV), 51% of it. The top can count on the remaining 1.05 and
 1.47 points only where its bumps sit as assumed above.
 
@@ -319,12 +319,10 @@ show an error in them.
 What is not signed off
 ----------------------
 
-* The block itself: the closure layout passes every check of the sign-off
-  subset that was run on it (``runs/closure_subset.rst``) and every own
-  check, but the whole sign-off run, with DRC and gate-level simulation, has
-  not been made on it. The last whole run, on the frozen layout, ended
-  ``SIGNOFF FAIL`` on the two items that the closure round fixed. The shift
-  insertion of the tx tree meets 350 ps by 0.2 ps.
+The block is signed off (``signoff_closure``, ``SIGNOFF PASS`` in all three
+modes at SS, TT and FF). The shift insertion of its tx tree meets 350 ps by
+0.2 ps. The sign-off does not cover the following:
+
 * The views: the sign-off command does not judge them. Only the project's own
   check compares them with the layout. The GDS was not run through DRC or
   LVS as a view, and the LEF was not read by a top-level router.
