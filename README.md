@@ -12,9 +12,10 @@ the upper-right quarter to the SerDes.
 
 ![Routed cell density, macros in blue](runs/routed.png)
 
-The picture is the routed design of the closure layout, commit ad081a2
-(run `closure_subset`; cell density per square micron, with the tree, repair
-and filler cells).
+The picture is the routed design that was signed off, commit ea2c2ad (run
+`signoff_closure`; cell density per square micron, with the tree, repair and
+filler cells). `make routed-picture` on that build draws the same file byte
+for byte as on the closure layout of ad081a2.
 
 **Status: signed off.** `make signoff` on commit ea2c2ad, from a fresh clone
 with an empty build folder, ended `SIGNOFF PASS` in func, shift and capture at
