@@ -394,7 +394,7 @@ run                        result  tx cycles  seconds  figures and notes
 
 The figures of ``test=workload`` (1000 samples, 230 cycles, 245 cycles and
 24 dB) are also those of CI on ``bcc627a`` and of ``runs/signoff.csv``, which
-the whole run ``signoff_frozen`` wrote.
+the whole run ``signoff_closure`` wrote.
 
 The register run counts the wait states of an access to a tx or obs
 register and expects the four that the interface gives (``apb_ready`` sampled
@@ -427,14 +427,14 @@ Coverage
 --------
 
 The sign-off's coverage check merges the nine runs of this bench in
-Verilator. On the RTL of commit ``fbef568`` they reached these figures, each
-against a bar of 90%. CI on ``bcc627a`` and the whole run ``signoff_frozen`` (commit
-``4482ddb``) report the same figures.
+Verilator. In the whole run ``signoff_closure`` (commit ``ea2c2ad``) they
+reached these figures, each against a bar of 90%. The RTL of commit
+``fbef568`` gave the same percentages, on 1,997 of 2,003 lines.
 
 ==========  =======  ==================
 measure     figure   points
 ==========  =======  ==================
-lines       99.70%   1,997 of 2,003
+lines       99.70%   1,995 of 2,001
 branches    99.47%   749 of 753
 ==========  =======  ==================
 
@@ -475,7 +475,8 @@ Mutants
 The sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when a run fails or hangs. On the RTL of
 commit ``bb63f51`` the nine runs caught 27 of 30, against a bar of 26, and 16
-of 20, against a bar of 14 (CI on ``bcc627a``). The capture run caught the obs
+of 20, against a bar of 14 (CI on ``bcc627a``). The whole run
+``signoff_closure`` (commit ``ea2c2ad``) gave the same counts. The capture run caught the obs
 controller that never arms and the weight entry whose gate takes an inverted
 clock, and the observation gain check of ``test=loop`` caught the obs phasor's
 conjugate stuck at its saturated value. The observation sample timing of
