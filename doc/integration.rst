@@ -324,8 +324,9 @@ modes at SS, TT and FF). The shift insertion of its tx tree meets 350 ps by
 0.2 ps. The sign-off does not cover the following:
 
 * The views: the sign-off command does not judge them. Only the project's own
-  check compares them with the layout. The GDS was not run through DRC or
-  LVS as a view, and the LEF was not read by a top-level router.
+  check compares them with the layout. The GDS view is a copy of the file
+  that the sign-off's DRC and LVS read. The LEF was not read by a top-level
+  router.
 * The SPEF rests on the kit's typical extraction rules at every corner.
 * The stand-alone constraints' SS and FF split of the mean arrival, described
   under Timing at the boundary.
