@@ -156,6 +156,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 0 router; DRC 0 beyond the stock class
      - 24,807
+   * - ``scan_feed_load``
+     - 19a76ad (trial)
+     - GDS, own clock tree check
+     - 0 (worst +17.5, flow)
+     - 0
+     - +5.1 (flow)
+     - 
+     - not run
+     - 24,807
 
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by
