@@ -27,7 +27,8 @@ been made yet, so there is no release.
 
 Open, though met: the tx tree meets the 350 ps insertion limit in shift by
 0.2 ps, because the `scan_clk` feed from the south edge costs about 38 ps more
-than `tx_clk`'s; two mutants are killed only by unit tests, which sign-off does
+than `tx_clk`'s (a trial with lighter feed buffers at the pin reached 333.4 ps,
+`runs/scan_feed_load.rst`, and has not been through sign-off); two mutants are killed only by unit tests, which sign-off does
 not run; figures that rest on the typical-only macro views are estimates.
 
 ## Targets and measured results
