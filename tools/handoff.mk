@@ -10,7 +10,7 @@ HANDOFF_JOBS    = 4
 HANDOFF_BUILD  ?= $(shell git describe --always --dirty 2>/dev/null)
 HANDOFF_RUN     = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -no_init -exit
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-readback
 handoff: $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/views
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/albacore_duc.gds
@@ -66,3 +66,24 @@ handoff-check:
 	python3 scripts/check_views.py --def $(FLOW_RESULTS)/6_final.def --lef $(HANDOFF_DIR)/albacore_duc.lef \
 		--views $(HANDOFF_DIR) --flat $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/check_views.txt 2>&1; status=$$?; \
 		cat $(HANDOFF_CHECK_DIR)/check_views.txt; exit $$status
+
+# STAND-ALONE CONSTRAINTS READ BACK
+# Worst slacks of the final layout under each mode's own constraints and under its stand-alone
+# file, at SS and FF, side by side. A report, not a check: the two files differ by design where
+# the stand-alone one writes the mean clock arrival as a number (doc/integration.rst).
+READBACK_DIR = $(HANDOFF_DIR)/readback
+
+handoff-readback:
+	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
+	printf '%s\n' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(mode).$(corner).project $(mode).$(corner).handoff)) \
+	| xargs -P $(HANDOFF_JOBS) -I RUN sh -c ' \
+	  mode=$$(echo $$1 | cut -d. -f1); corner=$$(echo $$1 | cut -d. -f2); kind=$$(echo $$1 | cut -d. -f3); \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  if [ $$kind = project ]; then sdc=constraints/$$mode.sdc; else sdc=$(HANDOFF_DIR)/albacore_duc_$$mode.sdc; fi; \
+	  test -f $$sdc || { echo "no constraints $$sdc"; exit 1; }; \
+	  READBACK_CORNER=$$corner READBACK_ODB=$(FLOW_RESULTS)/6_final.odb READBACK_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef \
+	  READBACK_SDC=$$sdc READBACK_OUT=$(READBACK_DIR)/$$1.txt \
+	    $(HANDOFF_RUN) -threads 1 scripts/sdc_readback.tcl > $(READBACK_DIR)/$$1.log 2>&1 \
+	  || { echo "read-back $$1 failed"; tail -5 $(READBACK_DIR)/$$1.log; exit 1; }; \
+	  test -s $(READBACK_DIR)/$$1.txt || { echo "read-back $$1 wrote nothing"; exit 1; }' sh RUN
+	@for file in $(READBACK_DIR)/*.txt; do name=$$(basename $$file .txt); sed "s/^/$$name /" $$file; done
