@@ -175,11 +175,18 @@ Budgets count from the mean clock arrival at the block's registers. The
 stand-alone constraints write them with the SS mean for the late figure
 (setup) and the FF mean for the early figure (hold), and list all three
 corners at their head. At SS for hold and at FF for setup they are off by
-the difference of the means (about 90 ps for tx_clk). Read back at SS on
-the frozen layout, the func file gave the same worst setup slack as the
-project's constraints (+18.00 ps) and a worst hold slack of +3.98 ps against
-+43.37 ps, and the shift file showed hold at -1.81 ps on ``car_tdata[61]``;
-this read-back was not repeated on the closure layout.
+the difference of the means (about 90 ps for tx_clk).
+
+Read back on the signed-off layout (``make handoff-readback``, record
+``runs/sdc_readback.rst``), the stand-alone files give the same worst paths
+inside the block as the project's constraints, but they are optimistic at
+the ports: up to 38.5 ps in setup at SS (``car_tdata``) and up to 30.7 ps in
+hold at FF (``apb_slverr`` in shift). The project's constraints take each
+budget from the arrival at a register's clock pin, which the timer derates
+and delays through the clock port's driving cell, where the stand-alone
+files write a fixed mean. A top that times the ports from the stand-alone
+files should keep about 40 ps of margin in port setup at SS and 31 ps in
+port hold at FF.
 A top that times the ports at SS for hold or at TT should put that corner's
 mean in the early figures.
 
@@ -328,5 +335,5 @@ modes at SS, TT and FF). The shift insertion of its tx tree meets 350 ps by
   that the sign-off's DRC and LVS read. The LEF was not read by a top-level
   router.
 * The SPEF rests on the kit's typical extraction rules at every corner.
-* The stand-alone constraints' SS and FF split of the mean arrival, described
-  under Timing at the boundary.
+* The stand-alone constraints, which are optimistic at the ports by up to
+  38.5 ps in setup and 30.7 ps in hold (Timing at the boundary).

@@ -156,6 +156,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 0 router; DRC 0 beyond the stock class
      - 24,807
+   * - ``sdc_readback``
+     - ea2c2ad build
+     - constraints read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``scan_feed_load``
      - 19a76ad (trial)
      - GDS, own clock tree check
