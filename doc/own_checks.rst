@@ -463,18 +463,20 @@ fault and exits non-zero. A view or flat figure that is missing or cannot be
 parsed is a fault.
 
 ``make handoff-check`` passed on the views of the layout built from commit
-``5e9445f``, as recorded in commit ``fd8d93e``.
+``5e9445f``, as recorded in commit ``fd8d93e``, and again in ``make signoff``
+on commit ``ea2c2ad`` (``signoff_closure``).
 The largest difference comes from the interpolation over the output load.
 
-================================  ==================================================
-figure                            ``5e9445f``
-================================  ==================================================
-signal pins matched               250
-supply shapes matched             111
-figures compared per model        481 (func), 483 (shift), 486 (capture)
-largest difference                1.05 ps (func, SS)
-time of the nine timing sessions  66 s on four threads
-================================  ==================================================
+================================  ==============================  ==============================
+figure                            ``5e9445f``                     ``ea2c2ad``
+================================  ==============================  ==============================
+signal pins matched               250                             250
+supply shapes matched             111                             111
+figures compared per model        481 (func), 483 (shift),        449 (func), 483 (shift),
+                                  486 (capture)                   486 (capture)
+largest difference                1.05 ps (func, SS)              0.82 ps (func, SS)
+time of the nine timing sessions  66 s on four threads            not recorded
+================================  ==============================  ==============================
 
 The same branch, exported into an empty folder and run as ``make handoff
 handoff-check THREADS=4`` with an empty build folder, synthesized and laid out
