@@ -25,14 +25,17 @@ a 263.52 um box (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
 `signoff/pending` is empty. The release run (`signoff run --release`) has not
 been made yet, so there is no release.
 
-Open, though met: the tx tree meets the 350 ps insertion limit in shift by
-0.2 ps, because the `scan_clk` feed from the south edge costs about 38 ps more
-than `tx_clk`'s (a trial with lighter feed buffers at the pin reached 333.4 ps,
-`runs/scan_feed_load.rst`, and has not been through sign-off); two mutants are killed only by unit tests, which sign-off does
-not run; the stand-alone hand-off constraints are optimistic at the ports by
-up to 38.5 ps in setup and 30.7 ps in hold against the project's own
-(`runs/sdc_readback.rst`); figures that rest on the typical-only macro views
-are estimates.
+Open items, none of them a failed limit:
+
+- The tx tree meets the 350 ps insertion limit in shift by 0.2 ps. The
+  `scan_clk` path to the tx controller costs about 38 ps more than
+  `tx_clk`'s. A trial with lighter feed buffers at the pin reached 333.4 ps
+  (`runs/scan_feed_load.rst`) and has not been through sign-off.
+- Two mutants are killed only by unit tests, which sign-off does not run.
+- The stand-alone hand-off constraints are optimistic at the ports by up to
+  38.5 ps in setup and 30.7 ps in hold against the project's own
+  (`runs/sdc_readback.rst`).
+- Figures that rest on the typical-only macro views are estimates.
 
 ## Targets and measured results
 
