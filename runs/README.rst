@@ -156,6 +156,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 0 router; DRC 0 beyond the stock class
      - 24,807
+   * - ``signoff_release``
+     - 085bda5 (build of ea2c2ad)
+     - ``--release``: ``SIGNOFF PASS``
+     - 0 (worst +19.4)
+     - 0
+     - +9.1 (FF)
+     - 
+     - 0 router; DRC 0 beyond the stock class
+     - 24,807
    * - ``sdc_readback``
      - ea2c2ad build
      - constraints read back

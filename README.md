@@ -22,8 +22,10 @@ with an empty build folder, ended `SIGNOFF PASS` in func, shift and capture at
 SS, TT and FF, with every own check passing (run `signoff_closure`,
 `runs/signoff_closure.rst`); it wrote `runs/signoff.csv`. The block is an L in
 a 263.52 um box (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
-`signoff/pending` is empty. The release run (`signoff run --release`) has not
-been made yet, so there is no release.
+`signoff/pending` is empty. The release run, `signoff run --release` on
+commit 085bda5 over the same build, also ended `SIGNOFF PASS` and found every
+recorded figure unchanged (`runs/signoff_release.rst`). That commit is release
+1.0, tagged `v1.0`. The release notes are in `doc/release.rst`.
 
 Open items, none of them a failed limit:
 
@@ -69,7 +71,7 @@ otherwise. Its layout gives the same figures as the closure layout of ad081a2.
 | mutants | 85% of all, 70% in control logic | 27 of 30, 16 of 20 in control; survivors argued in `doc/verification.rst` | `signoff_closure` (ea2c2ad) | met |
 | power | workload activity (no limit) | 63.5 mW, of which 14.8 mW in the macros (98.1 and 48.5 mW before the macro clock gates) | `signoff_closure` (ea2c2ad); `macro_power_ir` | recorded |
 | netlist against RTL | final netlist equal to the RTL | rtl passed (1,402 of 83,354 points on random cycles); equiv passed | `signoff_closure` (ea2c2ad) | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF; `--release` not run | `signoff_closure` (ea2c2ad) | signed off |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF; `--release` `SIGNOFF PASS` | `signoff_closure` (ea2c2ad); `signoff_release` (085bda5) | signed off, released as 1.0 |
 
 The locked limits plan 104,000 cells, twice the specification's estimate of
 52,000; the size check is held to 1.5 times the locked figure. The design
@@ -126,6 +128,6 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 | `flow/` | flow settings and hooks: floorplan, pins, macros, power grid, scan, controller regions, clock tree, route ECO, hand-off views |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, clocking, floorplan, constraints, review, integration notes |
+| `doc/` | specification, interface, clocking, floorplan, constraints, review, integration notes, release notes |
 | `runs/` | run table and records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
