@@ -92,11 +92,11 @@ It runs two groups side by side: the reference model's checks, the clock
 controller testbench and the sign-off command's lock, design, bench, mutants
 and coverage checks in one; the flow through placement, the floorplan and scan
 check, the equivalence proof of the placed netlist and the early sign-off run
-on the placed design in the other. The last green run took 14.8 minutes (887 s)
-in a fresh clone with an empty HOME, beside the whole sign-off run
-`signoff_closure`, with the RTL checks on seven jobs (93262d3), against an aim
-of 20. The RTL group (bench, mutants and coverage, 868 s) is the longer one;
-the layout group took 721 s. An idle run has not been timed. It needs the installed sign-off
+on the placed design in the other. The last green run, on 42125d0 in a fresh clone with an empty HOME
+and nothing else running, took 980 s (16.3 minutes) against an aim of 20, with
+the RTL checks on seven jobs. The RTL group (bench, mutants and coverage,
+962 s) is the longer one. Earlier runs beside a sign-off run took 887 to 928 s.
+It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, Verilator, OpenROAD, and the four tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
