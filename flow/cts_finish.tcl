@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_port [$block findBTerm scan_clk]
 set scan_net [$scan_port getNet]
-set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set short_feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
@@ -46,7 +47,11 @@ set feed_y [expr {round(2.16 * $dbu)}]
 set index 0
 foreach iterm $controller_inputs {
   set name scan_clk_feed_$index
-  set buffer [odb::dbInst_create $block $feed_master $name]
+  set master $feed_master
+  if {![string match *u_tx_occ* [[$iterm getInst] getName]]} {
+    set master $short_feed_master
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {$port_x + round(($index - 1) * 1.08 * $dbu)}] $feed_y
   $buffer setPlacementStatus PLACED
   set feed_net [odb::dbNet_create $block ${name}_out]
