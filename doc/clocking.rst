@@ -130,9 +130,27 @@ trees. The post-tree hook then replaces the builder's ``scan_clk`` feed. The
 builder had balanced the three controllers' ``scan_clk`` inputs against each
 other, which padded the short ones and gave the tx controller its input only
 97 ps after the pin (``scan_feed``). Each controller input now has its own
-BUFx16f beside the ``scan_clk`` pin and one wire to it. In shift the three trees are not balanced
+buffer beside the ``scan_clk`` pin and one wire to it. In shift the three trees are not balanced
 against each other. The chains cross between them only through the two
 lockup latches, so that skew costs no hold margin.
+
+The pin's driver sees the three feed inputs, so the feeds are kept light. The
+tx feed is a BUFx12 (1.2 fF) and the obs and pclk feeds are BUFx4 (0.54 fF),
+which puts 2.3 fF on the pin in place of the 7.0 fF of three BUFx16f. In shift
+at SS the tx controller's input then comes 17 ps sooner
+(``runs/scan_feed_load.rst``). We tried two more changes on that layout and kept
+neither:
+
+* A BUFx16f for the tx feed drives the 120 um wire faster, but its input
+  doubles the pin's load. Shift insertion went from 333.4 to 335.2 ps.
+* Twice the width and spacing on the tx feed wire gave 333.0 ps. That gain
+  of 0.4 ps did not justify a non-default rule on a hand-made net.
+
+What is left of the feed (the buffer, about 14 ps of M7 wire and the
+controller's mux) keeps the tx tree in shift about 21 ps above the same tree in
+func, where ``tx_clk`` enters beside the controller. The aim for every tree is 335 ps at SS, which keeps
+15 ps in hand against the neighbors' 350 ps, and 60 ps of skew. The own check
+reports the aim beside the limits, and only a miss of a limit fails it.
 
 The own clock tree check (``make clock-tree``, ``scripts/check_clock_tree.tcl``)
 reads the final DEF and SPEF in each mode at SS and FF and measures each

@@ -4,6 +4,11 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set insertion_limit 350.0
 set skew_limit 80.0
+
+# The project's aim is reported beside the limits and fails nothing: 15 ps of insertion kept in hand
+# against the neighbors' 350 ps at SS, and 20 ps of skew.
+set insertion_aim 335.0
+set skew_aim 60.0
 set derate 1.05
 set failures 0
 
@@ -166,7 +171,7 @@ proc tree_sinks {root} {
 
 # Insertion is the latest arrival at a sink with the late derate, skew the spread without it.
 proc measure {label domain} {
-  global mode corner derate insertion_limit skew_limit roots
+  global mode corner derate insertion_limit skew_limit insertion_aim skew_aim roots
   set sinks [tree_sinks [dict get $roots $domain]]
   set registers {}
   set macros {}
@@ -210,6 +215,18 @@ proc measure {label domain} {
   set skew [expr {$high - $low}]
   puts [format "%s %s %s: %s, insertion %.1f ps derated, skew %.1f ps, depth %d to %d" $label $mode $corner \
     $text $insertion $skew [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+  set aim_misses {}
+  if {$corner eq "slow" && $insertion > $insertion_aim} {
+    lappend aim_misses [format "insertion %.1f ps over %.0f" $insertion $insertion_aim]
+  }
+  if {$skew > $skew_aim} {
+    lappend aim_misses [format "skew %.1f ps over %.0f" $skew $skew_aim]
+  }
+  if {[llength $aim_misses] > 0} {
+    puts [format "aim %s %s %s: missed, %s" $label $mode $corner [join $aim_misses ", "]]
+  } else {
+    puts [format "aim %s %s %s: met" $label $mode $corner]
+  }
   if {$insertion > $insertion_limit} {
     fail [format "insertion %s %s %s: %.1f ps over %.0f" $label $mode $corner $insertion $insertion_limit]
   }
