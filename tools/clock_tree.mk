@@ -13,7 +13,7 @@ define clock_tree_sessions
 	    $(CLOCK_TREE_RUN) > $(2)/$$mode.$$corner.log 2>&1 & \
 	done; done; wait
 	@status=0; for mode in func shift capture; do for corner in slow fast; do \
-	  grep -E '^(tx_clk|obs_clk|pclk|scan_clk)[ /]|^(PASS|FAIL)' $(2)/$$mode.$$corner.log; \
+	  grep -E '^(tx_clk|obs_clk|pclk|scan_clk)[ /]|^(PASS|FAIL|aim )' $(2)/$$mode.$$corner.log; \
 	  grep -q "^PASS clock tree $$mode $$corner$$" $(2)/$$mode.$$corner.log || status=1; \
 	done; done; exit $$status
 endef
