@@ -88,12 +88,21 @@ set_output_delay {*}$scan_reference -min 0 [get_ports {scan_out[*]}]
 
 # While the chains shift, the port flops run on scan_clk, so the functional ports keep the shift
 # budget too, beside their mission budgets, and get hold repair for it.
-set functional_inputs [get_ports {car_tdata[*] car_tvalid obs_data_i[*] obs_data_q[*] apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
-set functional_outputs [get_ports {dac_data[*] apb_rdata[*] apb_ready apb_slverr}]
+set functional_inputs [get_ports {car_tdata[*] car_tvalid obs_data_i[*] obs_data_q[*]}]
+set functional_outputs [get_ports {dac_data[*]}]
 set_input_delay {*}$scan_reference -max 5000 -add_delay $functional_inputs
 set_input_delay {*}$scan_reference -min 0 -add_delay $functional_inputs
 set_output_delay {*}$scan_reference -max 5000 -add_delay $functional_outputs
 set_output_delay {*}$scan_reference -min 0 -add_delay $functional_outputs
+
+# The APB registers sit behind the pclk test mux, on a tree that scan_clk reaches well ahead of the
+# tx tree. Their shift budget counts from scan_clk at the register that the pclk mean picks, which
+# is what shift.sdc reads from the branch's own clock there.
+set apb_scan_reference [lreplace $apb_reference 1 1 scan_clk]
+set_input_delay {*}$apb_scan_reference -max 5000 -add_delay $apb_inputs
+set_input_delay {*}$apb_scan_reference -min 0 -add_delay $apb_inputs
+set_output_delay {*}$apb_scan_reference -max 5000 -add_delay $apb_outputs
+set_output_delay {*}$apb_scan_reference -min 0 -add_delay $apb_outputs
 
 # scan_en settles within four fast periods at the fast flops, as in capture, and within one
 # shift period at the scan_clk flops. No edge of it is captured, so hold is cut.

@@ -3,6 +3,15 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# The pclk test mux passes scan_clk to the APB registers, whose tree is reached about 110 ps (FF)
+# to 170 ps (SS) ahead of the tx tree that sets scan_clk's mean. The branch is named as a clock of
+# its own, so that the APB ports count from the mean of the registers that drive and take them,
+# as they count from pclk's in mission mode. It has scan_clk's waveform and uncertainty, and stays
+# timed against scan_clk, with which it shares the source.
+create_generated_clock -name scan_pclk -source [get_ports scan_clk] -divide_by 1 -combinational [get_pins u_clock_control.u_pclk_mux.u_cell/Y]
+set_clock_uncertainty -setup 300 [get_clocks scan_pclk]
+set_clock_uncertainty -hold 8 [get_clocks scan_pclk]
+
 # A clock created again is ideal, so the reading after the clock tree propagates them again.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -49,14 +58,25 @@ set_output_delay {*}$scan_reference -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_reference -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
-# While the chains shift, the tester holds the functional inputs and reads no functional
-# output, but the port flops run on scan_clk, so these ports keep the scan budget.
-set functional_inputs [get_ports {car_tdata[*] car_tvalid obs_data_i[*] obs_data_q[*] apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
-set functional_outputs [get_ports {dac_data[*] apb_rdata[*] apb_ready apb_slverr}]
+# While the chains shift, every scan flop here and in the top takes its scan input, the tester
+# holds the functional inputs and reads no functional output, so no value crosses these ports.
+# They keep the scan budget, counted from the tree of the port flops, so that each port stays
+# clocked with its hold check and its wire is bounded by the shift period.
+set functional_inputs [get_ports {car_tdata[*] car_tvalid obs_data_i[*] obs_data_q[*]}]
+set functional_outputs [get_ports {dac_data[*]}]
 set_input_delay {*}$scan_reference -max 5000 $functional_inputs
 set_input_delay {*}$scan_reference -min 0 $functional_inputs
 set_output_delay {*}$scan_reference -max 5000 $functional_outputs
 set_output_delay {*}$scan_reference -min 0 $functional_outputs
+
+# The APB side counts from the pclk branch, as the top's APB registers sit on its own pclk tree.
+set apb_reference [at_mean_arrival scan_pclk]
+set apb_inputs [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay {*}$apb_reference -max 5000 $apb_inputs
+set_input_delay {*}$apb_reference -min 0 $apb_inputs
+set_output_delay {*}$apb_reference -max 5000 $apb_outputs
+set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # RESETS
 # With the synchronizers bypassed, each reset port reaches every flop of its domain

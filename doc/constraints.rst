@@ -34,9 +34,11 @@ Sign-off does not read it.
 Clocks
 ------
 
-Every clock is created on its port. The controllers, the test mux and the
-clock gates need no generated clocks, because each passes its input clock
-without division or inversion.
+Every clock is created on its port. The controllers and the clock gates
+need no generated clocks, because each passes its input clock without
+division or inversion. The one generated clock is ``scan_pclk`` in shift, on
+the pclk test mux output (``u_clock_control.u_pclk_mux.u_cell/Y``), which
+gives the APB side's scan clock a mean of its own (see Port budgets).
 
 ============  ============  ==========  ==================  =================  ==============
 clock         port          period      setup uncertainty   hold uncertainty   modes
@@ -45,6 +47,7 @@ clock         port          period      setup uncertainty   hold uncertainty   m
 ``obs_clk``   ``obs_clk``   1333.3      40                  8                  func, capture
 ``pclk``      ``pclk``      10000       300                 8                  func
 ``scan_clk``  ``scan_clk``  10000       300                 8                  shift, capture
+``scan_pclk`` pclk mux      10000       300                 8                  shift
 ============  ============  ==========  ==================  =================  ==============
 
 The clocks are created ideal. The flow reads ``flow.sdc`` a second time after
@@ -133,8 +136,13 @@ before. Every minimum delay is 0.
      - shift
      - 5000
      - 5000
-   * - carrier, observation, DAC and APB ports
+   * - carrier, observation and DAC ports
      - ``scan_clk``
+     - shift
+     - 5000
+     - 5000
+   * - APB ports
+     - ``scan_pclk``
      - shift
      - 5000
      - 5000
@@ -145,9 +153,28 @@ pads, package and tester skew. The other half covers the wires between the
 south edge and the chain heads and tails, which is far more than a block of
 263.52 um needs.
 
-While the chains shift, the tester holds the functional inputs and reads no
-functional output. The port flops still run on ``scan_clk``, so those ports
-keep the scan budget rather than becoming asynchronous inputs. The APB side
+While the chains shift, every scan flop in the block and in the top takes
+its scan input, the tester holds the functional inputs and reads no
+functional output, so no value crosses a functional port. The ports still
+keep the scan budget rather than becoming asynchronous, because sign-off
+keeps the hold check of a clocked port, and the budget bounds their wires.
+The budget counts from the tree of the port's own registers, as in mission
+mode. The mean of ``scan_clk`` is set by the tx tree, which suits the
+carrier, observation and DAC ports. The APB registers sit behind the pclk
+test mux, on a tree that ``scan_clk`` reaches about 110 ps (FF) to 170 ps
+(SS) earlier. Counted from the tx tree, the APB outputs needed that much
+hold that no receiver asks for, and the timers read it apart by up to 26 ps,
+because each picks its own reference register and takes its arrival early
+or late (``runs/port_hold.rst``). ``shift.sdc`` therefore names the mux
+output ``scan_pclk`` and counts the APB ports from its mean. A clock defined
+on a pin replaces in OpenSTA the clocks that arrive there, so the APB
+registers and the lockup latch at the head of their chain see only
+``scan_pclk``, whose latency still starts at the ``scan_clk`` port. Paths
+between the two clocks are timed as one clock's. ``flow.sdc`` carries
+``pclk`` and ``scan_clk`` through the same mux, so it counts the APB shift
+budget from ``scan_clk`` at the register that ``at_mean_arrival pclk``
+picks instead. In capture ``scan_clk`` reaches only the pclk branch, so its
+mean already is that branch's. The APB side
 runs on ``scan_clk`` in capture and keeps its functional budget there. The
 specification's limits give budgets for the functional modes only, so the
 sign-off configuration states the test-mode budgets itself.
