@@ -80,9 +80,9 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # RESETS
 # With the synchronizers bypassed, each reset port reaches every flop of its domain
-# directly. The tester changes it only between shift cycles, so one scan_clk period bounds
+# directly. The tester changes it only between shift cycles, so one shift period bounds
 # the wire and removal is not checked.
 set reset_inputs [get_ports {tx_rst_n obs_rst_n presetn}]
-set_max_delay 10000 -ignore_clock_latency -from $reset_inputs -to [get_clocks scan_clk]
+set_max_delay 10000 -ignore_clock_latency -from $reset_inputs -to [get_clocks {scan_clk scan_pclk}]
 set_false_path -hold -from $reset_inputs
 
