@@ -27,8 +27,8 @@ write_timing_model -library_name $name -cell_name albacore_duc $::env(VIEW_DIR)/
 puts "wrote $name.lib"
 
 # MEAN CLOCK ARRIVAL
-# The port budgets count from it. The stand-alone constraints take it from here as a number,
-# with the register that the mode's constraints reference.
+# Without the clock ports' driving cells and derates, for the integration notes. The stand-alone
+# constraints take their reference pins from flow/handoff_references.tcl instead.
 set arrival_file [open $::env(VIEW_DIR)/$name.arrival w]
 foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
   set reference [dict get [at_mean_arrival $clock] -reference_pin]

@@ -15,7 +15,7 @@ checks_run = mkdir -p $(dir $(4)) \
   grep -E '^(PASS|FAIL)|^$(5):|^(tx|obs)_clk:' $(4); \
   test $$status -eq 0 && grep -q '^PASS $(5)$$' $(4)
 
-.PHONY: xcheck xcheck-negative xcheck-netlist xcheck-netlist-negative controller-coverage controller-coverage-negative vt-share vt-share-negative handoff-check-negative
+.PHONY: xcheck xcheck-negative xcheck-netlist xcheck-netlist-negative controller-coverage controller-coverage-negative vt-share vt-share-negative handoff-check-negative handoff-readback-negative
 
 # FOUR-STATE RESET CHECK
 xcheck: xcheck-sim
@@ -105,3 +105,18 @@ handoff-check-negative:
 	grep -E '^FAIL lef: pin dac_data\[5\] is ' $(HANDOFF_CHECK_DIR)/negative/check_views.txt
 	grep -E '^FAIL albacore_duc_func_ss: setup car_tvalid to tx_clk ' $(HANDOFF_CHECK_DIR)/negative/check_views.txt
 	grep -E '^FAIL views: 2 faults$$' $(HANDOFF_CHECK_DIR)/negative/check_views.txt
+
+# STAND-ALONE CONSTRAINTS
+# The bad input is the stand-alone files of release 1.0, which write the mean clock arrival as one
+# number a corner. The read-back check must find them optimistic at the carrier inputs in setup at
+# SS and at the APB outputs in hold at FF. It reuses the project's read-backs of make handoff-readback.
+handoff-readback-negative:
+	test -s $(READBACK_DIR)/project/func_ss.txt || { echo "no read-back in $(READBACK_DIR): run make handoff-readback"; exit 1; }
+	rm -rf $(READBACK_DIR)/negative
+	$(call readback_sessions,1.0,tests/fixtures/handoff_1.0/albacore_duc_MODE.sdc,$(READBACK_DIR)/negative)
+	if python3 scripts/check_sdc_readback.py --project $(READBACK_DIR)/project --standalone $(READBACK_DIR)/negative \
+		> $(READBACK_DIR)/negative/check_sdc_readback.txt 2>&1; then \
+		echo "the read-back check passed the 1.0 files"; exit 1; fi
+	grep -E '^FAIL func SS: setup car_tdata\[0\] ' $(READBACK_DIR)/negative/check_sdc_readback.txt
+	grep -E '^FAIL shift FF: hold apb_slverr ' $(READBACK_DIR)/negative/check_sdc_readback.txt
+	grep -E '^FAIL sdc readback: [0-9]+ faults$$' $(READBACK_DIR)/negative/check_sdc_readback.txt

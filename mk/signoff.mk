@@ -3,7 +3,7 @@
 # the whole sign-off run. A failing check does not stop the others; the rule fails at the end.
 SIGNOFF_OUT   = $(BUILD)/signoff/albacore_duc
 SIGNOFF_JOBS ?= 3
-OWN_CHECKS    = floorplan-check scan-shift clock-tree occ-test xcheck xcheck-netlist handoff-check
+OWN_CHECKS    = floorplan-check scan-shift clock-tree occ-test xcheck xcheck-netlist handoff-check handoff-readback
 FINAL_DEF     = $(BUILD)/flow/results/asap7/albacore_duc/base/6_final.def
 FINAL_NETLIST = $(BUILD)/flow/results/asap7/albacore_duc/base/6_final.v
 

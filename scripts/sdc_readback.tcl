@@ -1,4 +1,4 @@
-# Worst slacks of the final layout under one mode's constraints at one corner
+# Worst setup and hold slack at each port of the final layout under one file of constraints at one corner
 set platform $::env(PLATFORM_DIR)
 set corner $::env(READBACK_CORNER)
 
@@ -23,14 +23,31 @@ proc worst {args} {
   if {$path eq ""} {
     return "none"
   }
-  return [format "%.2f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  return [format "%.3f %s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
 set output [open $::env(READBACK_OUT) w]
 puts $output "setup all [worst -path_delay max]"
 puts $output "hold all [worst -path_delay min]"
-puts $output "setup inputs [worst -from [all_inputs] -path_delay max]"
-puts $output "hold inputs [worst -from [all_inputs] -path_delay min]"
-puts $output "setup outputs [worst -to [all_outputs] -path_delay max]"
-puts $output "hold outputs [worst -to [all_outputs] -path_delay min]"
+
+# PORTS
+# Clock ports start no data path of their own and are left out.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+  if {$port in $clock_ports} continue
+  puts $output "setup $port [worst -from [get_ports $port] -path_delay max]"
+  puts $output "hold $port [worst -from [get_ports $port] -path_delay min]"
+}
+foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
+  puts $output "setup $port [worst -to [get_ports $port] -path_delay max]"
+  puts $output "hold $port [worst -to [get_ports $port] -path_delay min]"
+}
+puts $output "end"
 close $output
+puts "wrote $::env(READBACK_OUT)"

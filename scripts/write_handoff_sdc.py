@@ -5,28 +5,117 @@ import sys
 
 # STAND-ALONE MODE CONSTRAINTS
 # The project's mode files take the port budgets' reference from a helper of the sign-off
-# installation, which is not shipped. Here every variable, loop and helper call is resolved,
-# the reference becomes the mean clock arrival of the final layout as a number, and the
-# commands are regrouped by clock and interface.
+# installation, which is not shipped. Here every variable, loop and helper call is resolved, each
+# budget counts from a register clock pin of the final layout named as in the netlist, generated
+# clocks sit on their resolved pins, and the commands are regrouped by clock and interface.
 
-CLOCK_ORDER = ["tx_clk", "obs_clk", "pclk", "scan_clk"]
 EXCEPTIONS = ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_clock_groups")
+CORNERS = ("SS", "TT", "FF")
 
 
 def fail(message):
     sys.exit("FAIL " + message)
 
 
-def read_arrivals(path):
-    arrivals = {}
+def read_references(path):
+    """One corner's reference pins, register and tree arrivals, output launchers and generated clocks."""
+    data = {"chosen": {}, "arrivals": {}, "nodes": {}, "launch": {}, "generated": {}}
     for line in open(path):
         fields = line.split()
-        if len(fields) != 3:
+        if len(fields) == 3 and fields[0] == "reference":
+            data["chosen"][fields[1]] = fields[2]
+        elif len(fields) == 2 and fields[0] == "ideal":
+            data["chosen"][fields[1]] = None
+        elif len(fields) == 6 and fields[0] in ("arrival", "node"):
+            times = (float(fields[3]), float(fields[4]), fields[5])
+            data["arrivals" if fields[0] == "arrival" else "nodes"].setdefault(fields[1], {})[fields[2]] = times
+        elif len(fields) == 3 and fields[0] == "launch":
+            data["launch"].setdefault(fields[1], set()).add(fields[2])
+        elif len(fields) == 3 and fields[0] == "generated":
+            data["generated"].setdefault(fields[1], []).append(fields[2])
+        else:
             fail("unparsed line in %s: %s" % (path, line.strip()))
-        arrivals[fields[0]] = (float(fields[1]), fields[2])
-    if not arrivals:
+    if not data["chosen"]:
         fail("no clock in " + path)
-    return arrivals
+    for clock, pin in data["chosen"].items():
+        if pin is not None and pin not in data["arrivals"].get(clock, {}):
+            fail("%s: no arrival at the reference pin of %s" % (path, clock))
+    for pin in set().union(*data["launch"].values()):
+        if not any(pin in arrivals for arrivals in data["arrivals"].values()):
+            fail("%s: the output register %s is in no clock tree" % (path, pin))
+    return data
+
+
+def chain(nodes, leaf):
+    """The tree drivers from a register net's driver up to the clock source."""
+    path = []
+    while leaf != "-":
+        if leaf not in nodes or leaf in path:
+            fail("broken clock tree at " + leaf)
+        path.append(leaf)
+        leaf = nodes[leaf][2]
+    return path
+
+
+def matching(ports, names):
+    """The names that the get_ports patterns match, with * and ? as the only wildcards."""
+    found = set()
+    for pattern in ports.split():
+        expression = "".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern)
+        found.update(name for name in names if re.fullmatch(expression, name))
+    return found
+
+
+def pick(clock, references, role, ports):
+    """The register pin nearest to the project's reference pin that is never optimistic against it.
+
+    Input delays count from the reference's arrival: the maximum from its late one, the minimum from
+    its early one. Output delays also get the common path of the reference and the launching
+    register back (CRPR), so their figure is the early arrival plus that credit for the maximum and
+    the late arrival less it for the minimum, for every register that launches to those ports."""
+    late = role in ("input max", "output min")
+    sign = 1 if late else -1
+    index = 1 if late else 0
+    margins = {}
+    for corner, data in references.items():
+        if data["chosen"].get(clock) is None:
+            fail("%s has no reference pin at %s" % (clock, corner))
+        arrivals, nodes = data["arrivals"][clock], data["nodes"][clock]
+        chosen = data["chosen"][clock]
+        launchers = []
+        if role.startswith("output"):
+            launching = set().union(*(data["launch"][port] for port in matching(ports, data["launch"])))
+            launchers = sorted(launching & set(arrivals))
+        sets = [set(chain(nodes, arrivals[pin][2])) for pin in launchers]
+
+        def credit(leaf):
+            found = []
+            path = chain(nodes, leaf)
+            for ancestors in sets:
+                common = next((node for node in path if node in ancestors), None)
+                found.append(0.0 if common is None else nodes[common][1] - nodes[common][0])
+            return found
+
+        own = credit(arrivals[chosen][2])
+        spread = {}
+        for leaf in {times[2] for times in arrivals.values()}:
+            gaps = [mine - theirs for mine, theirs in zip(own, credit(leaf))] or [0.0]
+            spread[leaf] = (min(gaps), max(gaps))
+        target = arrivals[chosen][index]
+        for pin, times in arrivals.items():
+            low, high = spread[times[2]]
+            shift = sign * (times[index] - target)
+            margins.setdefault(pin, {})[corner] = (shift + low, shift + high)
+    best = None
+    for pin in sorted(margins):
+        if len(margins[pin]) != len(references) or min(low for low, _ in margins[pin].values()) < 0:
+            continue
+        worst = max(high for _, high in margins[pin].values())
+        if best is None or worst < best[0]:
+            best = (worst, pin)
+    if best is None:
+        fail("no register of %s serves as the reference of the %s delays of %s at every corner" % (clock, role, ports))
+    return best[1], {corner: margins[best[1]][corner][1] for corner in references}
 
 
 def read_groups(path):
@@ -78,11 +167,12 @@ def read_groups(path):
     return groups
 
 
-def resolve(groups, slow, fast):
-    """Substitute the variables, unroll the loops and write the mean arrival as numbers."""
+def resolve(groups, reference, generated):
+    """Substitute the variables, unroll the loops and name the reference pins."""
     variables = {}
     references = {}
     resolved = []
+    delayed = set()
     for group in groups:
         commands = []
         comments = group["comments"]
@@ -118,11 +208,14 @@ def resolve(groups, slow, fast):
                 name = match.group(1)
                 if name not in references:
                     fail("no reference named " + name)
-                command = reference_delay(command.replace(match.group(0), "-clock " + references[name]),
-                                          references[name], slow, fast)
+                command = command.replace(match.group(0), "-clock " + references[name])
             for name, value in variables.items():
                 command = re.sub(r"\$%s\b" % name, lambda _: value, command)
-            if "$" in command or "[at_mean_arrival" in command or "{*}" in command:
+            if match:
+                command = reference_delay(command, reference, delayed)
+            if command.startswith("create_generated_clock"):
+                command = generated_clock(command, generated)
+            if re.search(r"\$|\[at_mean_arrival|\{\*\}", unquoted(command)):
                 fail("unresolved command: " + command)
             final.append(command)
         if final:
@@ -130,26 +223,36 @@ def resolve(groups, slow, fast):
     return resolved
 
 
-def reference_delay(command, clock, slow, fast):
-    # Input data arrive a budget after the mean arrival, and outputs are due a budget before it.
-    # The late figure takes the slow corner's arrival and the early figure the fast corner's.
+def reference_delay(command, reference, delayed):
+    # A second delay on the same ports and clock is added to the first, since its pin differs.
     match = re.match(r"(set_(input|output)_delay) -clock (\w+) -(max|min) ([-\d.]+) (.*)$", command)
     if match is None:
         fail("port delay not understood: " + command)
-    kind, direction, name, bound, budget, rest = match.groups()
-    table = slow if bound == "max" else fast
-    if clock not in table:
-        fail("no mean arrival of %s" % clock)
-    arrival = table[clock][0]
-    value = float(budget) + arrival if direction == "input" else float(budget) - arrival
-    corner = "SS" if bound == "max" else "FF"
-    return "%s -clock %s -%s %s %s ;# %s %s the mean arrival, %s ps at %s" % (
-        kind, name, bound, number(value), rest, number(float(budget)),
-        "after" if direction == "input" else "before", number(arrival), corner)
+    kind, direction, clock, bound, budget, rest = match.groups()
+    ports = re.search(r"\[get_ports (?:\{([^{}]*)\}|([^\s\[\]{}]+))\]$", rest)
+    if ports is None:
+        fail("port delay not understood: " + command)
+    pin = reference(clock, "%s %s" % (direction, bound), ports.group(1) or ports.group(2))
+    key = (kind, clock, rest)
+    add = " -add_delay" if key in delayed else ""
+    delayed.add(key)
+    return "%s -clock %s -%s %s -reference_pin [get_pins {%s}]%s %s" % (kind, clock, bound, budget, pin, add, rest)
 
 
-def number(value):
-    return ("%.1f" % value).rstrip("0").rstrip(".") if abs(value - round(value)) > 1e-9 else "%d" % round(value)
+def generated_clock(command, generated):
+    # The clock's pins as the netlist names them, in place of the pattern of the mode file.
+    match = re.match(r"(create_generated_clock .*-name (\w+) .*?)(\[get_pins [^\]]*\])$", command)
+    if match is None:
+        fail("generated clock not understood: " + command)
+    head, name, _ = match.groups()
+    if name not in generated:
+        fail("no pin of the generated clock %s" % name)
+    return "%s[get_pins {%s}]" % (head, " ".join(generated[name]))
+
+
+def unquoted(command):
+    # Netlist names in braces may hold a dollar sign.
+    return re.sub(r"\{[^{}*]*\}", "{}", command)
 
 
 def clock_of(command):
@@ -187,17 +290,34 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mode", required=True)
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--slow", required=True, help="arrival file of the slow corner")
-    parser.add_argument("--typical", required=True, help="arrival file of the typical corner")
-    parser.add_argument("--fast", required=True, help="arrival file of the fast corner")
+    parser.add_argument("--slow", required=True, help="reference file of the slow corner")
+    parser.add_argument("--typical", required=True, help="reference file of the typical corner")
+    parser.add_argument("--fast", required=True, help="reference file of the fast corner")
     parser.add_argument("--build", required=True, help="name of the layout the figures come from")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
-    slow = read_arrivals(options.slow)
-    typical = read_arrivals(options.typical)
-    fast = read_arrivals(options.fast)
-    groups = resolve(read_groups(options.sdc), slow, fast)
+    references = dict(zip(CORNERS, (read_references(path) for path in (options.slow, options.typical, options.fast))))
+    generated = references["SS"]["generated"]
+    if any(data["generated"] != generated for data in references.values()):
+        fail("the generated clocks' pins differ between corners")
+    groups = read_groups(options.sdc)
+    clocks = []
+    for group in groups:
+        for body in group["commands"]:
+            match = re.match(r"create_(?:generated_)?clock .*-name (\w+)", body[0])
+            if match:
+                clocks.append(match.group(1))
+    picked = {}
+
+    def reference(clock, role, ports):
+        if role.startswith("input"):
+            ports = "inputs"
+        if (clock, role, ports) not in picked:
+            picked[(clock, role, ports)] = pick(clock, references, role, ports)
+        return picked[(clock, role, ports)][0]
+
+    groups = resolve(groups, reference, generated)
 
     for group in groups:
         if group["commands"][0].split()[0] in EXCEPTIONS and not group["comments"]:
@@ -211,14 +331,21 @@ def main():
     out.append("# %s mode of albacore_duc, written by scripts/write_handoff_sdc.py from %s" % (options.mode, options.sdc))
     out.append("# and the final layout of %s. Times in ps, loads in fF." % options.build)
     out.append("")
-    out.append("# MEAN CLOCK ARRIVAL")
-    out.append("# Port budgets count from the mean clock arrival at the block's registers, from the pin.")
-    out.append("# Late port delays below take the SS figure and early ones the FF figure.")
+    out.append("# REFERENCE PINS")
+    out.append("# Port budgets count from the clock at a register clock pin, which carries the tree, the clock")
+    out.append("# port's driving cell and the derates. The project's constraints take the register nearest the")
+    out.append("# mean arrival, which is not the same one at every corner. Each delay here counts from the")
+    out.append("# register that is never optimistic against it at SS, TT and FF and is nearest to it, the")
+    out.append("# outputs' common clock path with their launching registers included. The figures are the")
+    out.append("# largest pessimism at each corner.")
     out.append("#")
-    out.append("#   clock       SS       TT       FF   reference register")
-    for clock in CLOCK_ORDER:
-        if clock in slow:
-            out.append("#   %-8s %7.1f  %7.1f  %7.1f   %s" % (clock, slow[clock][0], typical[clock][0], fast[clock][0], slow[clock][1]))
+    out.append("#   clock      delay          SS     TT     FF   register")
+    for clock in clocks:
+        for role in ("input max", "input min", "output max", "output min"):
+            for (name, kind, ports), (pin, excess) in picked.items():
+                if (name, kind) == (clock, role):
+                    label = role if kind.startswith("input") else "%s of %s" % (role, ports)
+                    out.append("#   %-10s %-10s  %5.1f  %5.1f  %5.1f   %s" % (clock, label, *(excess[c] for c in CORNERS), pin))
     out.append("")
 
     def emit(title, entries):
@@ -231,14 +358,15 @@ def main():
     for title in ("MODE", "DERATES", "PORT DRIVE AND LOAD"):
         if title in sections:
             emit(title, sections.pop(title))
-    for clock in CLOCK_ORDER:
+    for clock in clocks:
         if clock not in sections:
             continue
         entries = sections.pop(clock)
-        clocks = [g for g in entries if g["commands"][0].split()[0] in ("create_clock", "set_clock_uncertainty")]
-        ports = [g for g in entries if g not in clocks]
+        creation = [g for g in entries if g["commands"][0].split()[0] in
+                    ("create_clock", "create_generated_clock", "set_clock_uncertainty")]
+        ports = [g for g in entries if g not in creation]
         out.append("# " + clock.upper())
-        for group in clocks:
+        for group in creation:
             out.extend(group["comments"])
             out.extend(group["commands"])
         out.append("")
@@ -257,7 +385,7 @@ def main():
 
     text = "\n".join(out).rstrip() + "\n"
     for line in text.split("\n"):
-        if line and not line.startswith("#") and re.search(r"\$|\[at_|\{\*\}|^source ", line):
+        if line and not line.startswith("#") and re.search(r"\$|\[at_|\{\*\}|^source ", unquoted(line)):
             fail("unresolved line: " + line)
     open(options.output, "w").write(text)
     count = sum(1 for line in text.split("\n") if line and not line.startswith("#"))
