@@ -10,7 +10,7 @@ HANDOFF_JOBS    = 4
 HANDOFF_BUILD  ?= $(shell git describe --always --dirty 2>/dev/null)
 HANDOFF_RUN     = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -no_init -exit
 
-.PHONY: handoff handoff-check handoff-readback
+.PHONY: handoff handoff-sdc handoff-check handoff-readback
 handoff: $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/views
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/albacore_duc.gds
@@ -35,12 +35,7 @@ handoff: $(FLOW_RESULTS)/6_final.gds
 	    $(HANDOFF_RUN) -threads 1 flow/handoff_views.tcl > $(HANDOFF_DIR)/views/$$mode.$$lower.log 2>&1 \
 	  || { echo "view $$mode $$corner failed"; tail -5 $(HANDOFF_DIR)/views/$$mode.$$lower.log; exit 1; }' sh PAIR
 	mv $(HANDOFF_DIR)/*.arrival $(HANDOFF_DIR)/views/
-
-	for mode in $(HANDOFF_MODES); do \
-	  python3 scripts/write_handoff_sdc.py --mode $$mode --sdc constraints/$$mode.sdc --build '$(HANDOFF_BUILD)' \
-	    --slow $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ss.arrival --typical $(HANDOFF_DIR)/views/albacore_duc_$${mode}_tt.arrival \
-	    --fast $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ff.arrival --output $(HANDOFF_DIR)/albacore_duc_$$mode.sdc || exit 1; \
-	done
+	$(MAKE) --no-print-directory handoff-sdc
 	@status=0; for pair in $(HANDOFF_PAIRS); do \
 	  name=albacore_duc_$$(echo $$pair | tr A-Z. a-z_); \
 	  test -s $(HANDOFF_DIR)/$$name.lib || { echo "missing view $$name.lib"; status=1; }; \
@@ -67,23 +62,50 @@ handoff-check:
 		--views $(HANDOFF_DIR) --flat $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/check_views.txt 2>&1; status=$$?; \
 		cat $(HANDOFF_CHECK_DIR)/check_views.txt; exit $$status
 
+# STAND-ALONE CONSTRAINTS
+# The router reads each mode's own constraints at each corner, one session each, and writes the
+# register pins that the budgets count from, every register's clock arrival and the clock trees.
+# The writer takes from these, for each port delay, a register that is never optimistic at SS, TT
+# and FF. It reads the layout and the SPEF that make handoff wrote and builds nothing.
+handoff-sdc:
+	mkdir -p $(HANDOFF_DIR)/views
+	printf '%s\n' $(HANDOFF_PAIRS) | xargs -P $(HANDOFF_JOBS) -I PAIR sh -c ' \
+	  mode=$${1%.*}; corner=$${1#*.}; lower=$$(echo $$corner | tr A-Z a-z); \
+	  test -f $(HANDOFF_DIR)/albacore_duc_$$lower.spef || { echo "no SPEF for $$corner"; exit 1; }; \
+	  REFERENCE_CORNER=$$corner REFERENCE_ODB=$(FLOW_RESULTS)/6_final.odb REFERENCE_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef \
+	  REFERENCE_SDC=constraints/$$mode.sdc REFERENCE_OUT=$(HANDOFF_DIR)/views/albacore_duc_$${mode}_$$lower.references \
+	    $(HANDOFF_RUN) -threads 1 flow/handoff_references.tcl > $(HANDOFF_DIR)/views/$$mode.$$lower.references.log 2>&1 \
+	  || { echo "references $$mode $$corner failed"; tail -5 $(HANDOFF_DIR)/views/$$mode.$$lower.references.log; exit 1; }' sh PAIR
+	for mode in $(HANDOFF_MODES); do \
+	  python3 scripts/write_handoff_sdc.py --mode $$mode --sdc constraints/$$mode.sdc --build '$(HANDOFF_BUILD)' \
+	    --slow $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ss.references \
+	    --typical $(HANDOFF_DIR)/views/albacore_duc_$${mode}_tt.references \
+	    --fast $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ff.references --output $(HANDOFF_DIR)/albacore_duc_$$mode.sdc || exit 1; \
+	done
+
 # STAND-ALONE CONSTRAINTS READ BACK
-# Worst slacks of the final layout under each mode's own constraints and under its stand-alone
-# file, at SS and FF, side by side. A report, not a check: the two files differ by design where
-# the stand-alone one writes the mean clock arrival as a number (doc/integration.rst).
-READBACK_DIR = $(HANDOFF_DIR)/readback
+# Worst setup and hold slack at every port of the final layout, at SS and FF, under each mode's own
+# constraints and under its stand-alone file, one session each; scripts/check_sdc_readback.py then
+# holds the stand-alone file to never optimistic. $(call readback_sessions,KIND,SDC,DIR) runs the
+# sessions of one kind, with MODE in SDC standing for the mode.
+READBACK_DIR     = $(HANDOFF_DIR)/readback
+READBACK_CORNERS = SS FF
+
+readback_sessions = mkdir -p $(3) && \
+	printf '%s\n' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(mode).$(corner))) \
+	| xargs -P $(HANDOFF_JOBS) -I RUN sh -c ' \
+	  mode=$${1%.*}; corner=$${1\#*.}; lower=$$(echo $$corner | tr A-Z a-z); sdc=$$(echo $(2) | sed "s/MODE/$$mode/"); \
+	  test -f $$sdc || { echo "no constraints $$sdc"; exit 1; }; \
+	  test -f $(HANDOFF_DIR)/albacore_duc_$$lower.spef || { echo "no SPEF for $$corner"; exit 1; }; \
+	  READBACK_CORNER=$$corner READBACK_ODB=$(FLOW_RESULTS)/6_final.odb READBACK_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef \
+	  READBACK_SDC=$$sdc READBACK_OUT=$(3)/$${mode}_$$lower.txt \
+	    $(HANDOFF_RUN) -threads 1 scripts/sdc_readback.tcl > $(3)/$$mode.$$lower.log 2>&1 \
+	  || { echo "$(1) read-back $$mode $$corner failed"; tail -5 $(3)/$$mode.$$lower.log; exit 1; }' sh RUN
 
 handoff-readback:
 	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
-	printf '%s\n' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(mode).$(corner).project $(mode).$(corner).handoff)) \
-	| xargs -P $(HANDOFF_JOBS) -I RUN sh -c ' \
-	  mode=$$(echo $$1 | cut -d. -f1); corner=$$(echo $$1 | cut -d. -f2); kind=$$(echo $$1 | cut -d. -f3); \
-	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  if [ $$kind = project ]; then sdc=constraints/$$mode.sdc; else sdc=$(HANDOFF_DIR)/albacore_duc_$$mode.sdc; fi; \
-	  test -f $$sdc || { echo "no constraints $$sdc"; exit 1; }; \
-	  READBACK_CORNER=$$corner READBACK_ODB=$(FLOW_RESULTS)/6_final.odb READBACK_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef \
-	  READBACK_SDC=$$sdc READBACK_OUT=$(READBACK_DIR)/$$1.txt \
-	    $(HANDOFF_RUN) -threads 1 scripts/sdc_readback.tcl > $(READBACK_DIR)/$$1.log 2>&1 \
-	  || { echo "read-back $$1 failed"; tail -5 $(READBACK_DIR)/$$1.log; exit 1; }; \
-	  test -s $(READBACK_DIR)/$$1.txt || { echo "read-back $$1 wrote nothing"; exit 1; }' sh RUN
-	@for file in $(READBACK_DIR)/*.txt; do name=$$(basename $$file .txt); sed "s/^/$$name /" $$file; done
+	$(call readback_sessions,project,constraints/MODE.sdc,$(READBACK_DIR)/project)
+	$(call readback_sessions,stand-alone,$(HANDOFF_DIR)/albacore_duc_MODE.sdc,$(READBACK_DIR)/standalone)
+	python3 scripts/check_sdc_readback.py --project $(READBACK_DIR)/project --standalone $(READBACK_DIR)/standalone \
+		> $(READBACK_DIR)/check_sdc_readback.txt 2>&1; status=$$?; \
+		cat $(READBACK_DIR)/check_sdc_readback.txt; exit $$status
