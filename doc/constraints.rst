@@ -15,8 +15,9 @@ parts that the modes share are repeated in each. Synthesis reads
 ``func.sdc``. Sign-off reads all three at the slow and the fast corner.
 The sign-off script that they source is not shipped, so ``make handoff``
 writes each mode again for the top-level team, with the script's reference
-replaced by the mean clock arrival of the final layout
-(``scripts/write_handoff_sdc.py``, ``doc/integration.rst``).
+replaced by register clock pins of the final netlist that are never
+optimistic against it at SS, TT and FF (``scripts/write_handoff_sdc.py``,
+``doc/integration.rst``).
 
 The layout flow reads a fourth file, ``flow.sdc``, which holds all four
 clocks at once with ``scan_mode`` and ``scan_en`` free. The fast clocks and

@@ -47,8 +47,8 @@ The constraints in ``constraints/`` source a helper of the sign-off
 installation that is not shipped. ``scripts/write_handoff_sdc.py`` writes
 each mode's file again with every variable, loop and helper call resolved,
 grouped by clock and interface, with the reason above every exception. The
-port budgets there count from the mean clock arrival of the final layout,
-written out as a number (see Timing at the boundary).
+port budgets there count from register clock pins of the final netlist (see
+Timing at the boundary).
 
 Placement and outline
 ---------------------
@@ -130,9 +130,9 @@ capture     obs_clk    184.1 - 211.1  144.2 - 164.5  123.2 - 140.4
 capture     scan_clk   99.1 - 110.6   78.7 - 87.4    67.9 - 74.7
 ==========  =========  =============  =============  =============
 
-The port budgets count from the mean arrival. The stand-alone constraints
-carry it at SS for the maximum delays and at FF for the minimum ones, as
-measured in the views' sessions:
+The port budgets count from a register near the mean arrival. Measured in
+the views' sessions, without the driving cell and without derate, the mean
+is:
 
 ==========  =========  =====  =====
 mode        clock      SS     FF
@@ -171,34 +171,53 @@ The neighbours that must be balanced against these figures are these:
 Timing at the boundary
 ----------------------
 
-Budgets count from the mean clock arrival at the block's registers. The
-stand-alone constraints write them with the SS mean for the late figure
-(setup) and the FF mean for the early figure (hold), and list all three
-corners at their head. At SS for hold and at FF for setup they are off by
-the difference of the means (about 90 ps for tx_clk).
+Budgets count from the clock arrival at a register near the mean of the
+block's registers. The project's constraints pick that register in each
+timing session, so it is a different one at SS, TT and FF. Each port delay
+of a stand-alone file names one register clock pin of the final netlist
+instead (``-reference_pin``), chosen so that the delay is never optimistic
+against the project's pick at any of the three corners:
+
+* maximum input delays count from a pin whose late arrival is no earlier,
+  minimum input delays from a pin whose early arrival is no later;
+* output delays do the same with the common clock path of the reference and
+  the registers that drive the ports included, since the timer gives that
+  path back (CRPR) on output checks.
+
+Among the pins that qualify, the one nearest to the project's pick is taken.
+The head of each file lists the pins with their largest pessimism at each
+corner. As with the project's constraints, the timer derates the arrival at
+a reference pin and counts the clock port's driving cell into it.
 
 Read back on the signed-off layout (``make handoff-readback``, record
-``runs/sdc_readback.rst``), the stand-alone files give the same worst paths
-inside the block as the project's constraints, but they are optimistic at
-the ports: up to 38.5 ps in setup at SS (``car_tdata``) and up to 30.7 ps in
-hold at FF (``apb_slverr`` in shift). The project's constraints take each
-budget from the arrival at a register's clock pin, which the timer derates
-and delays through the clock port's driving cell, where the stand-alone
-files write a fixed mean. A top that times the ports from the stand-alone
-files should keep about 40 ps of margin in port setup at SS and 31 ps in
-port hold at FF.
-A top that times the ports at SS for hold or at TT should put that corner's
-mean in the early figures.
+``runs/sdc_readback.rst``), every port's worst setup and hold slack at SS and
+FF under the stand-alone file is within 1 ps of the project's or below it.
+The read-back is an own check of ``make signoff``. The stand-alone files are
+pessimistic by at most 0.4 ps at the inputs, 2.7 ps at the DAC outputs and
+4.6 ps at the APB outputs. In shift the scan outputs are driven from all
+three trees, and one reference pin for the 16 ports costs up to 91.7 ps in
+setup and 16.0 ps in hold against 5.0 ns budgets.
 
-=============================  =====================  ====================  ===========================
-ports                          clock                  budget                in the func SDC (SS / FF)
-=============================  =====================  ====================  ===========================
-``car_tdata``, ``car_tvalid``  ``tx_clk``             450 ps in             input 707.3 max, 168.5 min
-``dac_data``                   ``tx_clk``             350 ps out            output 92.7 max, -168.5 min
-``obs_data_i``, ``_q``         ``obs_clk``            700 ps in             input 897.8 max, 131.2 min
-APB                            ``pclk``               4.0 ns in and out     input 4156.6, output 3843.3
-scan ports                     ``scan_clk`` (shift)   5.0 ns in and out     in the shift SDC
-=============================  =====================  ====================  ===========================
+=============================  =====================  ====================
+ports                          clock                  budget
+=============================  =====================  ====================
+``car_tdata``, ``car_tvalid``  ``tx_clk``             450 ps in
+``dac_data``                   ``tx_clk``             350 ps out
+``obs_data_i``, ``_q``         ``obs_clk``            700 ps in
+APB                            ``pclk``               4.0 ns in and out
+scan ports                     ``scan_clk`` (shift)   5.0 ns in and out
+=============================  =====================  ====================
+
+The top uses the files in one of two ways:
+
+* With the Liberty models. A model's arcs already hold the block's clock
+  latency and its internal paths, so the file's clocks and case analysis
+  apply, and its port budgets are the block's budget at its pins. The
+  reference pins lie inside the block, where a model has no pin, so the port
+  delays are read as budgets and not loaded.
+* With the netlist and the SPEF, timed flat. The file applies as it is, and
+  the reference pins resolve in the netlist. OpenSTA read the three files on
+  the final netlist without an unresolved name.
 
 Every input is assumed to be driven by a BUFx2 and every output to see 4 fF.
 ``obs_clk`` and ``pclk`` are asynchronous to ``tx_clk`` and to each other.
@@ -335,5 +354,6 @@ modes at SS, TT and FF). The shift insertion of its tx tree meets 350 ps by
   that the sign-off's DRC and LVS read. The LEF was not read by a top-level
   router.
 * The SPEF rests on the kit's typical extraction rules at every corner.
-* The stand-alone constraints, which are optimistic at the ports by up to
-  38.5 ps in setup and 30.7 ps in hold (Timing at the boundary).
+* The stand-alone constraints. Their read-back is an own check and is held
+  to the project's constraints as read in the router's sessions, which pick
+  other reference registers than the sign-off's own sessions.

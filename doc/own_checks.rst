@@ -12,6 +12,8 @@ we check each of them with a short script of our own:
 * Each clock tree must stay within 350 ps of insertion and 80 ps of skew in
   every mode.
 * The hand-off views must agree with the layout they were written from.
+* The stand-alone constraints must never be optimistic at a port against the
+  project's own.
 
 Each script fails when it cannot run, and each has a make rule that feeds it
 a bad input and passes only when the check fails on it. The floorplan and
@@ -30,6 +32,7 @@ make rule                               check                                   
 ``scan-shift NETLIST=...``              chain trace and shift simulation              ``scan-shift-negative``
 ``clock-tree``                          insertion and skew per tree, mode and corner  ``clock-tree-negative``
 ``handoff-check``                       hand-off LEF and models against the layout    ``handoff-check-negative``
+``handoff-readback``                    port slacks, stand-alone against own SDC      ``handoff-readback-negative``
 ======================================  ============================================  ==================================
 
 ``NETLIST`` defaults to the flow's synthesized netlist and ``DEF`` to its
@@ -506,10 +509,35 @@ The check does not cover the following.
   top cell, which was read once with KLayout.
 * A model's tables are compared at one slew and load only.
 * The check reads the same macro views as the models.
-* The stand-alone constraints are not compared by the check. They were read
-  back once at SS in the router's timer on the final layout of ``5e9445f``,
+* The stand-alone constraints are not compared by this check, but by the
+  read-back below. They were first read back at SS in the router's timer on
+  the final layout of ``5e9445f``,
   each in a session of its own. Every file read without an error and left no
   negative total slack. Setup agreed with the project's constraints (worst
   +18.00 ps in func), while hold came out worse by design of the early
   figure, as ``doc/integration.rst`` says (func +3.98 ps against +43.37 ps, and
   -1.81 ps on ``car_tdata[61]`` in shift).
+
+Stand-alone constraints
+-----------------------
+
+``make handoff-readback`` times the final layout with its SPEF in the
+router's timer at SS and FF, once under each mode's own constraints and once
+under its stand-alone file, one session each (``scripts/sdc_readback.tcl``).
+Each session writes the worst setup and hold slack from every input and to
+every output, clock ports aside. ``scripts/check_sdc_readback.py`` then
+passes when, in every mode and at both corners:
+
+* each port with a path under one file has one under the other,
+* the stand-alone slack is at most 1 ps above the project's, for setup and
+  for hold.
+
+It prints a table per port group (carrier in, DAC out, observation in, APB
+in, APB out, scan in, scan out, resets and test controls) with the highest
+and lowest difference, then ``PASS sdc readback``, or one ``FAIL`` line per
+port and check with both figures. A missing, truncated or unparsed read-back
+or a port in no group is a fault. ``handoff-readback-negative`` runs the
+stand-alone files of release 1.0 (``tests/fixtures/handoff_1.0``) against the
+project's read-backs and must see the check fail on ``car_tdata[0]`` in setup
+in func at SS and on ``apb_slverr`` in hold in shift at FF. Results are in
+``runs/sdc_readback.rst``.

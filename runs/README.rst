@@ -166,8 +166,8 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 0 router; DRC 0 beyond the stock class
      - 24,807
    * - ``sdc_readback``
-     - ea2c2ad build
-     - constraints read back
+     - ea2c2ad build; check of 001ed68
+     - constraints read back, check passes
      - 
      - 
      - 

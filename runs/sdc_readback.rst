@@ -1,15 +1,19 @@
 Stand-alone constraints read back on the signed-off layout
 ==========================================================
 
-``make handoff-readback`` on the build of ``signoff_closure`` (commit
-``ea2c2ad``; script of ``542ccb9``). Each mode was timed at SS and at FF on
-the final layout and its parasitics, once under the project's constraints in
-``constraints/`` and once under the stand-alone file of the hand-off. This
-session is not the sign-off's: its worst register-to-register setup at SS is
-+14.77 ps, where sign-off read +19.4 ps.
+The layout is the build of ``signoff_closure`` (commit ``ea2c2ad``), the one
+released as 1.0. Each mode was timed at SS and at FF on the final layout and
+its parasitics, once under the project's constraints in ``constraints/`` and
+once under a stand-alone file of the hand-off. This session is not the
+sign-off's: its worst register-to-register setup at SS is +14.77 ps, where
+sign-off read +19.4 ps.
 
-Results
--------
+The first read-back (script of ``542ccb9``) compared the 1.0 files by worst
+slack per direction. The second, on the scripts of ``001ed68``, wrote new
+files from the same layout and compared every port, 1.0 files included.
+
+Release 1.0
+-----------
 
 Worst slack in ps; inputs are paths from the input ports, outputs paths to
 the output ports.
@@ -31,7 +35,7 @@ shift    SS      hold, inputs    71.21        -25.23
 =======  ======  ==============  ===========  ============
 
 Diagnosis
----------
+~~~~~~~~~
 
 * Inside the block both files give the same worst paths, at both corners.
 * At the ports the stand-alone file is up to 38.5 ps optimistic in setup
@@ -48,7 +52,103 @@ Diagnosis
   passed output hold in every mode and corner. We have not found why the two
   sessions differ there.
 
-Not done: the stand-alone files were not changed. A top that times the
-block's ports from them should add about 40 ps of margin to the port setup
-checks at SS and 31 ps to the port hold checks at FF, or use the
-project's constraints with the helper.
+Reference registers per corner
+------------------------------
+
+The project's constraints take each budget from ``at_mean_arrival``, the
+register clock pin nearest the mean arrival, and every timing session picks
+its own. Read with the mode's constraints, driving cells included, one
+corner a session, the router picked a different register at SS, TT and FF
+for every clock of every mode. For ``tx_clk`` in func:
+
+==========  ===========================================================================  =============  =============
+corner      register picked                                                              at SS (ps)     at FF (ps)
+==========  ===========================================================================  =============  =============
+SS          ``gen_band[1].u_basis_generator.u_products.term[20]``                        254.8 - 295.8  164.1 - 188.8
+TT          ``gen_band[1].u_basis_generator.u_products.scale_a_q[15]``                   254.5 - 295.7  164.0 - 188.8
+FF          ``gen_band[0].u_cancel_synth.u_weights.gen_bank[1].gen_entry[0].entry[37]``  260.7 - 301.9  164.5 - 189.0
+==========  ===========================================================================  =============  =============
+
+The FF register is 6 ps late at SS, so no one of the three serves every
+corner. The sign-off's own sessions picked yet other registers (for
+``tx_clk`` in func at SS ``u_carrier_delay.valid_line[174]``), since they
+extract afresh and run the other branch of the helper.
+
+Fix
+---
+
+* A session per mode and corner (``flow/handoff_references.tcl``) reads the
+  mode's constraints as sign-off does and writes the picked register, the
+  early and late rising arrival of every register clock pin, the clock tree
+  as driver and parent, and the registers that launch to each output.
+* ``scripts/write_handoff_sdc.py`` names a ``-reference_pin`` for each port
+  delay. It takes the register pin nearest the pick that is never
+  optimistic at SS, TT and FF: late arrival no earlier for maximum input
+  delays, early arrival no later for minimum ones. For output delays it adds
+  the common clock path with each launching register, which the timer gives
+  back on output checks. A first trial that left it out was up to 7.5 ps
+  optimistic in setup at the DAC outputs at SS. The second delay on a port
+  carries ``-add_delay``.
+* Generated clocks are written on their resolved pins. A trial copy of the
+  shift constraints with ``scan_pclk`` at the pclk test mux output, the APB
+  ports counted from its mean, gave
+  ``create_generated_clock ... [get_pins {u_clock_control.u_pclk_mux.u_cell/Y}]``
+  and passed the check in shift at SS and FF.
+* ``make handoff-readback`` is now a check (``scripts/check_sdc_readback.py``).
+
+After
+-----
+
+``make handoff-sdc`` and ``make handoff-readback`` on hard links of the
+release build ended ``PASS sdc readback``. ``make handoff-readback-negative``
+on the 1.0 files ended with 1,277 faults, among them::
+
+  FAIL func SS: setup car_tdata[0] is 303.97 ps stand-alone, 265.44 ps under the project's constraints, 38.53 ps optimistic
+  FAIL shift FF: hold apb_slverr is 25.14 ps stand-alone, -5.55 ps under the project's constraints, 30.69 ps optimistic
+  FAIL sdc readback: 1277 faults
+
+Stand-alone less project slack in ps, over the three modes at SS and FF. The
+1.0 column is the most optimistic port, the others the least and the most
+pessimistic port of the new files. A figure above +1.0 fails.
+
+==========================  ======  =============  =============  =============
+ports                       check   1.0            new, highest   new, lowest
+==========================  ======  =============  =============  =============
+carrier in                  setup   +58.57         -0.01          -0.22
+carrier in                  hold    +4.34          -0.01          -0.32
+DAC out                     setup   +81.53         -1.10          -2.69
+DAC out                     hold    +125.78        -0.74          -2.69
+observation in              setup   +58.57         -0.01          -0.41
+observation in              hold    +3.50          -0.02          -0.32
+APB in                      setup   +58.57         0.00           -0.22
+APB in                      hold    +1.82          -0.01          -0.32
+APB out                     setup   +89.12         -0.01          -4.52
+APB out                     hold    +148.27        0.00           -4.55
+scan in                     setup   +58.57         0.00           -0.22
+scan in                     hold    -0.57          -0.02          -0.32
+scan out                    setup   +89.12         0.00           -91.72
+scan out                    hold    +148.27        -0.04          -15.98
+resets and test controls    setup   0.00           0.00           0.00
+==========================  ======  =============  =============  =============
+
+The largest 1.0 figures are at SS for hold and at FF for setup, where the
+1.0 files carried the other corner's mean by design. In shift the scan
+outputs are launched from all three trees, and one reference pin for the 16
+ports must be early enough for the tail that shares most of its tree with
+each corner's pick, which costs up to 91.7 ps in setup against a 5.0 ns
+budget.
+
+Not done
+--------
+
+* ``make signoff`` and ``make handoff`` were not run. The new targets ran
+  on copies of the release build's final database, SPEF and netlist.
+* The check holds the files to the project's constraints as the router's
+  sessions read them. Against the sign-off's own picks they may differ by
+  the spread between two registers near the mean, which was not measured.
+* ``apb_slverr`` in shift at FF reads -5.55 ps in hold under the project's
+  constraints in these sessions and the same under the new file, where the
+  sign-off's timing passed. The cause was not looked into.
+* OpenSTA read the three new files on the final netlist and SPEF without an
+  unresolved name, but found no path on ``tx_clk`` or ``scan_clk`` there,
+  so flat timing of the netlist outside the router was not compared.

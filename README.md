@@ -34,9 +34,11 @@ Open items, none of them a failed limit:
   `tx_clk`'s. A trial with lighter feed buffers at the pin reached 333.4 ps
   (`runs/scan_feed_load.rst`) and has not been through sign-off.
 - Two mutants are killed only by unit tests, which sign-off does not run.
-- The stand-alone hand-off constraints are optimistic at the ports by up to
-  38.5 ps in setup and 30.7 ps in hold against the project's own
-  (`runs/sdc_readback.rst`).
+- The stand-alone hand-off constraints of release 1.0 are optimistic at the
+  ports by up to 38.5 ps in setup and 30.7 ps in hold against the project's
+  own. The writer now counts each budget from a register pin and passes the
+  read-back on the 1.0 layout (`runs/sdc_readback.rst`), but has not been
+  through `make signoff`.
 - Figures that rest on the typical-only macro views are estimates.
 
 ## Targets and measured results
@@ -109,7 +111,8 @@ targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make handoff` (GDS, LEF, Liberty per
 mode at SS, TT and FF, netlist, SPEF per corner, stand-alone SDC per mode, pin
 order; see `doc/integration.rst`), `make handoff-check` (the views against the
-layout), `make equiv`, `make bench`,
+layout), `make handoff-readback` (the stand-alone constraints against the
+project's), `make equiv`, `make bench`,
 `make model-test`, `make vectors`, `make occ-test`, `make xcheck`,
 `make floorplan-check`, `make clock-tree`, `make scan-shift`, `make vt-share`,
 `make controller-coverage`, `make picture`, `make routed-picture`.
