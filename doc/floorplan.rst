@@ -374,16 +374,82 @@ The stitched chains shift. ``make scan-shift`` passed all 16 chains on the final
 ``routed`` (commit ``fa66807``, 1,704 and 1,705 cycles), ``signoff_frozen`` (commit ``4482ddb``)
 and ``closure_subset`` (commit ``ad081a2``).
 
+Spare cells
+-----------
+
+A fix after tape-out changes metal only, so every cell it needs must already stand in the base
+layers. Release 1.0 had no spare cells. The placement now holds groups of them, tied off and with
+open outputs, which a metal fix wires in by cutting a tie connection and routing to the pins.
+
+We size them from what a typical late fix needs. It replaces a gate or two, adds an inverter for
+a changed polarity, builds a small cone of two or three gates for a changed condition, and now and
+then adds a register. With a buffer for a longer wire, that is about eight cells a fix. A kit holds
+four such fixes, 32 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - INVx1
+     - 6
+     - polarity, the select of a mux
+   * - BUFx2
+     - 4
+     - a longer wire, a delay
+   * - NAND2x1, NOR2x1
+     - 6 each
+     - replaced or added gates
+   * - AOI22x1
+     - 3
+     - a two-term condition
+   * - OAI22x1
+     - 2
+     - a two-term condition
+   * - AO22x1
+     - 3
+     - a mux with an inverter on the select, since the kit's libraries have no MUX2
+   * - DFFHQNx1
+     - 2
+     - an added register, not a scan flop
+
+Each kit has 70 inputs, held low by five TIELOx1 cells of 16 loads each, the flops' clock pins
+included. The box is cut into a 6 x 6 grid of 43.92 um tiles, and each of the 27 tiles in the L
+gets one kit in its middle, so every cell lies within 22 um in x and in y of a group. Late fixes
+most often touch the APB interface, the two configuration blocks, the RLS sequencer and the band
+controls, so each of these gets a group of two kits at the centroid of its cells after global
+placement (six groups with two bands). That makes
+
+.. math::
+
+   N = 27 \cdot 32 + 6 \cdot 64 = 1{,}248
+
+spare gates and 189 tie cells, 1,437 cells in all, about 1% of the 133,000 placed standard cells.
+Their 137 um2 raise the utilization of the core's L by 0.3 points. The cell bar of sign-off
+judges the synthesized netlist, which the spare cells do not change.
+
+``flow/spares.tcl`` builds the groups in the global placement hook, after the scan stitch, so no
+spare flop joins a chain. A group fills one line in each of the rows nearest its target, four rows
+a kit, in free stretches between the tap cells, the controller regions and the other groups, and
+its cells are fixed there. The legalizer and every later placement step work around them. Cells
+and tie nets are marked dont_touch, so repair neither resizes nor buffers them, and the flops'
+clock pins are on tie nets, so no clock tree reaches them. Names follow
+``spare_<group>_<cell>_<n>``, tie nets ``spare_<group>_tie_<n>_low``. The groups and their places
+are in ``reports/.../spare_cells.txt`` and in ``integration.rst``.
+
+The tied flops have no clock, so the timer's setup check lists their clock pins as unclocked.
+
 Checks
 ------
 
 ``scripts/check_floorplan.tcl`` reads the placed DEF and ``flow/config.mk`` in OpenROAD and
 checks the following. It prints one line per item and a closing count, and exits non-zero on any
 failure. ``make floorplan-check`` runs it on the placed design. ``make floorplan-check-negative``
-runs it on a copy with four faults, and passes only if each is reported. In that copy the first
+runs it on a copy with five faults, and passes only if each is reported. In that copy the first
 basis macro is turned to R0, the first clock gate outside the controllers has its test enable on
-a controller's tie cell, and the first lockup latch is bypassed by joining its input and output
-nets. Its configuration has ``MAX_ROUTING_LAYER`` at M9. The balance item has been seen to fail
+a controller's tie cell, the first lockup latch is bypassed by joining its input and output nets,
+and the clock pin of the first spare flop is moved onto that latch's clock net. Its configuration has ``MAX_ROUTING_LAYER`` at M9. The balance item has been seen to fail
 on the layout before the crossing chain, at a spread of 28.6% (``placement``).
 
 .. list-table::
@@ -419,3 +485,12 @@ on the layout before the crossing chain, at a spread of 28.6% (``placement``).
    * - clock gate test enable
      - SE of every clock gate outside ``u_clock_control`` comes from ``scan_en``, through
        buffers or inverter pairs only, and SE of the two controller gates is tied low
+   * - spare cell count
+     - ``spare_*`` cells make 0.75% to 1.25% of the standard cells
+   * - spare groups
+     - every group holds every cell of the kit, the upper and the east arm of the L each hold a
+       group, and the groups of the APB interface, the configuration blocks, the sequencer and
+       each band control lie within 15 um of the centroid of their logic
+   * - spare cells apart
+     - every spare cell is fixed and of its kit size, its inputs are on a tie cell of its own
+       group, with no other cell on the net, its output is open, and no spare is in a chain

@@ -45,6 +45,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/controllers.tcl
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The scan stitch hook also places the spare cells (spares.tcl), after the chains so that none
+# joins one, and fixes them in the rows before legalization.
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
 
 # ROUTING LAYERS

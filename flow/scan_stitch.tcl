@@ -271,3 +271,7 @@ foreach crossing $crossings {
 close $report
 global_connect
 puts "Scan stitch: [llength $chains] chains of $shortest to $longest flops, $lockup_count lockup latches"
+
+# SPARE CELLS
+# They come after the stitch, so that no spare flop joins a chain.
+source [file join [file dirname [info script]] spares.tcl]
