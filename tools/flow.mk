@@ -88,7 +88,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
 # ends by writing a .done file, since the stock run target hides its exit code.
 place: $(FLOW_REPORTS)/3_3_place_gp.done $(FLOW_REPORTS)/3_place.done
 
-$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/scan_domains.tcl))
+$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/scan_domains.tcl flow/spares.tcl))
 $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place
 
