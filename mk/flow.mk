@@ -15,7 +15,8 @@ floorplan-check: place
 
 # The bad input turns the first basis macro to R0, moves the test enable of the first clock gate
 # outside the controllers onto the tie of a controller gate, joins the first lockup latch's input
-# and output nets, and lifts the routing layer limit to M9; the check must fail on each.
+# and output nets, puts the clock pin of the first spare flop on that latch's clock, and lifts the
+# routing layer limit to M9; the check must fail on each.
 floorplan-check-negative: place
 	@mkdir -p $(FLOW_CHECK_DIR)/negative
 	sed -e '0,/fakeram_256x128 + FIXED/s/\(fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' \
@@ -34,7 +35,10 @@ floorplan-check-negative: place
 	  nets[d] = nets[d].replace("( " + latch + " D )", "", 1); \
 	  loads = [p for p in re.findall(r"\( \S+ \S+ \)", nets[q]) if p != "( " + latch + " Q )"]; \
 	  nets[d] = add(d, " ".join(loads)); nets[q] = re.match(r"\s*- \S+", nets[q]).group(0) + " ;\n"; \
-	  print("bad scan:", pin, "on the controller tie,", latch, "bypassed"); \
+	  spare = "( " + re.search(r"\( (spare_\S+_dff_\d+) CLK \)", text[start:end]).group(1) + " CLK )"; \
+	  tie = find(re.escape(spare)); nets[tie] = nets[tie].replace(spare, "", 1); \
+	  clock = find(r"\( " + re.escape(latch) + r" CLK \)"); nets[clock] = add(clock, spare); \
+	  print("bad scan:", pin, "on the controller tie,", latch, "bypassed,", spare, "on its clock"); \
 	  open(sys.argv[2], "w").write(text[:start] + "".join(nets) + text[end:])' \
 		$(FLOW_CHECK_DIR)/negative/macro.def $(FLOW_CHECK_DIR)/negative/bad.def
 	sed -e 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M9/' flow/config.mk \
@@ -46,3 +50,4 @@ floorplan-check-negative: place
 	grep '^FAIL routing layer setting' $(FLOW_CHECK_DIR)/negative/check.txt
 	grep -E '^FAIL scan chain crossings: .* without a lockup latch' $(FLOW_CHECK_DIR)/negative/check.txt
 	grep -E '^FAIL clock gate test enable: .* 1 faults' $(FLOW_CHECK_DIR)/negative/check.txt
+	grep -E '^FAIL spare cells apart: .* 2 faults .* shares ' $(FLOW_CHECK_DIR)/negative/check.txt

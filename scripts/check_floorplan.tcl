@@ -404,6 +404,7 @@ proc drives_port {net port_net} {
 
 set lengths {}
 set chain_faults {}
+set ::spares_in_chains {}
 set crossing_faults {}
 set crossings 0
 set crossing_chains 0
@@ -461,6 +462,9 @@ for {set i 0} {$i < $chain_count} {incr i} {
     set latch ""
     set tree $flop_tree
     set last $inst
+    if {[string match spare_* [$inst getName]]} {
+      lappend ::spares_in_chains [$inst getName]
+    }
     set net [[$inst findITerm QN] getNet]
     if {$length > 100000} {
       break
@@ -495,6 +499,146 @@ if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] > 0} {
 } else {
   check "scan chain balance" 0 "no chain has a flop"
 }
+
+# SPARE CELLS
+# The spare groups hold about 1% of the standard cells. A group stands beside the APB registers,
+# each configuration block, the sequencer and each band control, and the grid groups cover both
+# arms of the L. Every spare is fixed, keeps its kit size, has its inputs on a tie of its own
+# group and its output open, so none is in a scan chain, on a clock or buffered.
+set spare_share [list 0.0075 0.0125]
+set spare_reach 15.0
+set spare_kit {inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R}
+set spare_logic {apb {^u_apb_regs\.} configtx {^u_config_tx\.} configobs {^u_config_obs\.}
+  sequencer {^u_rls_engine\.u_sequencer\.}}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rls_engine\.gen_band\\?\[(\d+)\\?\]\.u_band_control\.} [$inst getName] -> band]} {
+    dict set spare_logic band$band [format {^u_rls_engine\.gen_band\\?\[%d\\?\]\.u_band_control\.} $band]
+  }
+}
+
+set standard_cells 0
+set spares {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr standard_cells
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+
+set spare_faults {}
+set spare_groups [dict create]
+foreach inst $spares {
+  set name [$inst getName]
+  if {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_\d+$} $name -> group kind]
+      || ![dict exists $spare_kit $kind]} {
+    lappend spare_faults "$name is no kit cell"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [dict get $spare_kit $kind]} {
+    lappend spare_faults "$name is [[$inst getMaster] getName]"
+  }
+  if {![$inst isFixed]} {
+    lappend spare_faults "$name is [$inst getPlacementStatus]"
+  }
+  set box [$inst getBBox]
+  dict lappend spare_groups $group [list $kind [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getIoType] eq "OUTPUT" && $kind ne "tie"} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        lappend spare_faults "$name/$pin drives [$net getName]"
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      lappend spare_faults "$name/$pin is open"
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_name [[$other getInst] getName]
+      if {![string match spare_${group}_* $other_name]} {
+        lappend spare_faults "$name/$pin shares [$net getName] with $other_name"
+        break
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match spare_${group}_tie_* [[$driver getInst] getName]]} {
+      lappend spare_faults "$name/$pin is not on a tie of its group"
+    }
+  }
+}
+foreach name $::spares_in_chains {
+  lappend spare_faults "$name is in a scan chain"
+}
+
+set share [expr {double([llength $spares]) / max($standard_cells, 1)}]
+check "spare cell count" [expr {$share >= [lindex $spare_share 0] && $share <= [lindex $spare_share 1]}] \
+  [format "%d spare cells in %d groups, %.2f%% of %d standard cells, limits %.2f%% to %.2f%%" \
+    [llength $spares] [dict size $spare_groups] [expr {100 * $share}] $standard_cells \
+    [expr {100 * [lindex $spare_share 0]}] [expr {100 * [lindex $spare_share 1]}]]
+
+set group_faults {}
+set upper_arm 0
+set east_arm 0
+dict for {group members} $spare_groups {
+  set kinds [lsort -unique [lmap member $members {lindex $member 0}]]
+  if {[llength $kinds] != [dict size $spare_kit]} {
+    lappend group_faults "$group has only $kinds"
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+  dict set group_centres $group [list $x $y]
+  if {$x < $half && $y >= $half} {
+    incr upper_arm
+  }
+  if {$x >= $half && $y < $half} {
+    incr east_arm
+  }
+}
+set nearest 0.0
+dict for {group pattern} $spare_logic {
+  if {![dict exists $spare_groups $group]} {
+    lappend group_faults "no group $group"
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    lappend group_faults "no cell of $group's logic"
+    continue
+  }
+  lassign [dict get $group_centres $group] x y
+  set distance [expr {(abs($x - [tcl::mathop::+ {*}$xs] / [llength $xs])
+    + abs($y - [tcl::mathop::+ {*}$ys] / [llength $ys])) / $um}]
+  set nearest [expr {max($nearest, $distance)}]
+  if {$distance > $spare_reach} {
+    lappend group_faults [format "%s %.1f um from its logic" $group $distance]
+  }
+}
+check "spare groups" [expr {[dict size $spare_groups] > 0 && $upper_arm > 0 && $east_arm > 0
+    && [llength $group_faults] == 0}] \
+  [format "%d groups, %d on the upper arm, %d on the east arm, named groups up to %.1f um from their logic, limit %.1f, %d faults %s" \
+    [dict size $spare_groups] $upper_arm $east_arm $nearest $spare_reach [llength $group_faults] \
+    [lrange $group_faults 0 5]]
+check "spare cells apart" [expr {[llength $spares] > 0 && [llength $spare_faults] == 0}] \
+  "[llength $spares] fixed at kit size, inputs on their group's ties, outputs open, none in a chain, [llength $spare_faults] faults [lrange $spare_faults 0 5]"
 
 # CLOCK GATE TEST ENABLE
 # Every clock gate outside u_clock_control takes scan_en at SE, also behind the buffers and
