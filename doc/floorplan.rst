@@ -438,7 +438,8 @@ clock pins are on tie nets, so no clock tree reaches them. Names follow
 ``spare_<group>_<cell>_<n>``, tie nets ``spare_<group>_tie_<n>_low``. The groups and their places
 are in ``reports/.../spare_cells.txt`` and in ``integration.rst``.
 
-The tied flops have no clock, so the timer's setup check lists their clock pins as unclocked.
+The tied flops have no clock. The sign-off's constrained and structure checks passed with
+them (``runs/spares.rst``), so they need no listed exception.
 
 Checks
 ------

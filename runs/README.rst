@@ -183,6 +183,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - not run
      - 24,807
+   * - ``spares``
+     - 52d48ce
+     - GDS, sign-off slack and constrained
+     - 0 (worst +24.3)
+     - 0
+     - +8.8
+     - 
+     - not run
+     - 24,807
 
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by

@@ -138,6 +138,8 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow; the ports stand in the RTL with scan_out tied low"
 
 # STRUCTURE
+# The spare cells (spare_*) need no entry: with their inputs on tie cells and their outputs open,
+# the structure check finds nothing in them (runs/spares.rst).
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

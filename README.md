@@ -38,6 +38,8 @@ Open items, none of them a failed limit:
   38.5 ps in setup and 30.7 ps in hold against the project's own
   (`runs/sdc_readback.rst`).
 - Figures that rest on the typical-only macro views are estimates.
+- The spare cells for metal-only fixes, added after release 1.0, have been
+  judged only by sign-off subsets (`runs/spares.rst`), not by a whole run.
 
 ## Targets and measured results
 
