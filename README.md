@@ -40,6 +40,8 @@ Open items, none of them a failed limit:
   read-back on the 1.0 layout (`runs/sdc_readback.rst`), but has not been
   through `make signoff`.
 - Figures that rest on the typical-only macro views are estimates.
+- The spare cells for metal-only fixes, added after release 1.0, have been
+  judged only by sign-off subsets (`runs/spares.rst`), not by a whole run.
 
 ## Targets and measured results
 
