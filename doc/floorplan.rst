@@ -411,23 +411,33 @@ four such fixes, 32 cells:
      - 3
      - a mux with an inverter on the select, since the kit's libraries have no MUX2
    * - DFFHQNx1
-     - 2
+     - 1
      - an added register, not a scan flop
+   * - DFFASRHQNx1
+     - 1
+     - a register with asynchronous clear, as in the synchronizers
 
-Each kit has 70 inputs, held low by five TIELOx1 cells of 16 loads each, the flops' clock pins
-included. The box is cut into a 6 x 6 grid of 43.92 um tiles, and each of the 27 tiles in the L
-gets one kit in its middle, so every cell lies within 22 um in x and in y of a group. Late fixes
-most often touch the APB interface, the two configuration blocks, the RLS sequencer and the band
-controls, so each of these gets a group of two kits at the centroid of its cells after global
-placement (six groups with two bands). That makes
+Each kit has 70 inputs held low, the flops' clock pins included, by five TIELOx1 cells of 16 loads
+each. The set and clear of its DFFASRHQNx1 are held high by one TIEHIx1 of the group. The box is cut
+into a 6 x 6 grid of 43.92 um tiles, and each of the 27 tiles in the L gets one kit in its middle, so
+every cell lies within 22 um in x and in y of a group. Late fixes most often touch the APB
+interface, the two configuration blocks, the RLS sequencer and the band controls, so each of these
+gets a group of two kits at the centroid of its cells after global placement (six groups with two
+bands). That makes
 
 .. math::
 
    N = 27 \cdot 32 + 6 \cdot 64 = 1{,}248
 
-spare gates and 189 tie cells, 1,437 cells in all, about 1% of the 133,000 placed standard cells.
-Their 137 um2 raise the utilization of the core's L by 0.3 points. The cell bar of sign-off
-judges the synthesized netlist, which the spare cells do not change.
+spare gates, 189 tie-low and 33 tie-high cells, 1,470 cells in all. The floorplan check counts
+1.11% of the 132,437 standard cells of the placed design, and utilization over the L is 0.545 at
+placement. The cell bar of sign-off judges the synthesized netlist, which the spare cells do not
+change.
+
+A spare 22 um away costs a fix about 115 ps at SS for an RVT inverter with its two wires, by hand
+from the Liberty tables and the wire values (not run). A fix on a tx path with less slack than that
+takes the cells of the group nearest the path's cells, or resizes a cell in place. The kit is RVT,
+so that it adds nothing to the SLVT share.
 
 ``flow/spares.tcl`` builds the groups in the global placement hook, after the scan stitch, so no
 spare flop joins a chain. A group fills one line in each of the rows nearest its target, four rows

@@ -16,9 +16,15 @@ set ::spare_kit {
   aoi22 AOI22x1_ASAP7_75t_R  3
   oai22 OAI22x1_ASAP7_75t_R  2
   ao22  AO22x1_ASAP7_75t_R   3
-  dff   DFFHQNx1_ASAP7_75t_R 2
+  dff   DFFHQNx1_ASAP7_75t_R 1
+  dffr  DFFASRHQNx1_ASAP7_75t_R 1
 }
 set ::spare_tie_master TIELOx1_ASAP7_75t_R
+
+# The flop with asynchronous set and clear is the one that the synchronizers use. Its SETN and
+# RESETN are held inactive by a tie-high cell of the group, which a fix can also take.
+set ::spare_high_master TIEHIx1_ASAP7_75t_R
+set ::spare_high_pins {SETN RESETN}
 set ::spare_tie_fanout 16
 set ::spare_rows_per_kit 4
 set ::spare_reach [expr {round(12.0 * $dbu)}]
@@ -170,7 +176,8 @@ proc make_group {group kits target_x target_y} {
       set inst [odb::dbInst_create $block $master spare_${group}_${kind}_$i]
       lappend cells $inst
       foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}
+            && [$mterm getName] ni $::spare_high_pins} {
           incr inputs
         }
       }
@@ -192,12 +199,24 @@ proc make_group {group kits target_x target_y} {
     }
     lappend ties [list $tie $net]
   }
+  set high [odb::dbInst_create $block [$db findMaster $::spare_high_master] spare_${group}_high_0]
+  set high_net [odb::dbNet_create $block spare_${group}_high_0_out]
+  foreach iterm [$high getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+      $iterm connect $high_net
+    }
+  }
+
   # Each tie leads the cells that it holds, so its wires stay short.
   set pin 0
-  set ordered {}
+  set ordered [list $high]
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+        if {[[$iterm getMTerm] getName] in $::spare_high_pins} {
+          $iterm connect $high_net
+          continue
+        }
         if {$pin % $::spare_tie_fanout == 0} {
           lappend ordered [lindex $ties [expr {$pin / $::spare_tie_fanout}] 0]
         }
@@ -207,6 +226,7 @@ proc make_group {group kits target_x target_y} {
     }
     lappend ordered $inst
   }
+  $high_net setDoNotTouch 1
   foreach tie $ties {
     [lindex $tie 1] setDoNotTouch 1
   }

@@ -509,7 +509,8 @@ set spare_share [list 0.0075 0.0125]
 set spare_reach 15.0
 set spare_kit {inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R
   nor2 NOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
-  ao22 AO22x1_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R}
+  ao22 AO22x1_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R dffr DFFASRHQNx1_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R high TIEHIx1_ASAP7_75t_R}
 set spare_logic {apb {^u_apb_regs\.} configtx {^u_config_tx\.} configobs {^u_config_obs\.}
   sequencer {^u_rls_engine\.u_sequencer\.}}
 foreach inst [$block getInsts] {
@@ -554,7 +555,7 @@ foreach inst $spares {
     }
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
-    if {[$iterm getIoType] eq "OUTPUT" && $kind ne "tie"} {
+    if {[$iterm getIoType] eq "OUTPUT" && $kind ni {tie high}} {
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
         lappend spare_faults "$name/$pin drives [$net getName]"
       }
@@ -571,9 +572,11 @@ foreach inst $spares {
         break
       }
     }
+    # The asynchronous set and clear are held inactive by the group's tie-high, all else low.
+    set tie_kind [expr {$pin in {SETN RESETN} || $kind eq "high" ? "high" : "tie"}]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match spare_${group}_tie_* [[$driver getInst] getName]]} {
-      lappend spare_faults "$name/$pin is not on a tie of its group"
+    if {$driver eq "NULL" || ![string match spare_${group}_${tie_kind}_* [[$driver getInst] getName]]} {
+      lappend spare_faults "$name/$pin is not on a $tie_kind cell of its group"
     }
   }
 }

@@ -3,7 +3,7 @@ import re
 import sys
 from collections import defaultdict
 
-KINDS = ["inv", "buf", "nand2", "nor2", "aoi22", "oai22", "ao22", "dff", "tie"]
+KINDS = ["inv", "buf", "nand2", "nor2", "aoi22", "oai22", "ao22", "dff", "dffr", "tie", "high"]
 LOGIC = {
     "apb": "APB interface (``u_apb_regs``)",
     "configtx": "tx configuration (``u_config_tx``)",
