@@ -100,7 +100,7 @@ other gates, and the macros' read paths are timed from the gated clock.
 Insertion delay
 ---------------
 
-The specification allows 350 ps of insertion from each clock pin to the flops in every mode, at SS with the 5% derate. Shift mode binds for tx, because scan_clk enters on the south edge and runs about 98 um to the controller at the corner.
+The specification allows 350 ps of insertion from each clock pin to the flops in every mode, at SS with the 5% derate. Shift mode binds for tx, because scan_clk enters on the south edge and runs about 123 um to the controller at the inner corner.
 
 .. list-table:: tx insertion budget, before derate
    :header-rows: 1
@@ -141,8 +141,8 @@ at SS the tx controller's input then comes 17 ps sooner
 (``runs/scan_feed_load.rst``). We tried two more changes on that layout and kept
 neither:
 
-* A BUFx16f for the tx feed drives the 120 um wire faster, but its input
-  doubles the pin's load. Shift insertion went from 333.4 to 335.2 ps.
+* A BUFx16f for the tx feed drives the 123 um wire faster, but its input
+  raises the pin's load from 2.3 to 3.4 fF. Shift insertion went from 333.4 to 335.2 ps.
 * Twice the width and spacing on the tx feed wire gave 333.0 ps. That gain
   of 0.4 ps did not justify a non-default rule on a hand-made net.
 

@@ -255,3 +255,87 @@ These cases were worked through and held:
 The tx tree in shift met 350 ps by 0.2 ps (``closure_subset``), which leaves
 no margin.
 
+
+Scan clock feed and spare cells
+-------------------------------
+
+Release 1.1 changes the clock plan (lighter ``scan_clk`` feed buffers, and an
+aim of 335 ps) and the floorplan (spare cell groups). A review pass with no
+part in either change was given the requirements and the changed notes, and
+worked cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR1
+     - The lighter feeds and 1,437 spare cells were in the flow with no whole
+       sign-off run on them, and the clock notes showed the old layout's
+       trees (349.8 ps, 0.2 ps of margin).
+     - serious
+     - One whole sign-off on the commit that holds both changes. The clock
+       tables and the spare map are taken from that layout.
+     - ``make signoff``, ``runs/signoff_1_1.rst``
+   * - SR2
+     - A spare DFFHQNx1 with its clock on a tie net is listed as unclocked
+       by OpenSTA's ``check_setup``, which would fail the sign-off's check
+       that nothing is unconstrained.
+     - serious
+     - None needed. The sign-off's constrained check passed 26 of 26 items
+       with the 78 tied flops, and its structure check 7 of 7. No own check
+       reads ``check_setup``.
+     - ``runs/spares.rst``; ``make signoff``
+   * - SR3
+     - A polarity fix with an inverter 22 um away in x and in y adds about
+       115 ps at SS in RVT, by hand from the Liberty tables, and the worst tx
+       setup slack is about 20 ps.
+     - moderate
+     - The floorplan notes state the cost. A fix on a tx path with less slack
+       takes the cells of the group nearest the path's cells, or resizes in
+       place. The kit stays RVT. No trial fix was run.
+     - not run; listed as open
+   * - SR4
+     - The synchronizers use flops with asynchronous clear and a tie-high.
+       A kit had only DFFHQNx1 and TIELOx1, so a fix could not add a
+       synchronized bit that a reset clears.
+     - moderate
+     - Each kit holds one DFFASRHQNx1, whose set and clear are held inactive
+       by a TIEHIx1 of its group.
+     - ``make floorplan-check`` (kit cells and their ties); ``make signoff``
+   * - SR5
+     - Four grid groups sit in the pin channels of the basis macros, which
+       are the most crowded routing of the block.
+     - minor
+     - None. The router left the same markers as on the 1.0 layout, all on
+       the notch pins.
+     - routed DRC and the sign-off's routing check in ``make signoff``
+   * - SR6
+     - The APB group stands at the inner corner, far from the APB pins on
+       the north edge.
+     - minor
+     - None. The group follows the placed APB registers, which the placer
+       put near the inner corner. The map in the integration notes gives
+       each group's place.
+     - ``scripts/spare_map.py`` on the final DEF
+   * - SR7
+     - The claim that every cell lies within 22 um of a group is not
+       checked.
+     - minor
+     - None. The floorplan check holds the count, kit, ties, fixed places
+       and chains of the spares, and each named group's distance to its
+       logic, not the grid's reach.
+     - ``make floorplan-check``
+   * - SR8
+     - The notes gave the aim as 320 ps in one place and 335 in another,
+       the feed length as 98, 120 and 123 um, and a BUFx16f feed as twice
+       the pin's load.
+     - minor
+     - One aim of 335 ps with its reason, 123 um, and 2.3 against 3.4 fF.
+       The 320 ps figure stays only in the 1.0 release notes, as that
+       release's aim.
+     - reading

@@ -71,61 +71,60 @@ rectangles and take the L from the obstructions.
 Spare cells
 -----------
 
-The layout holds 1,437 spare cells in 33 groups for fixes in metal only
+The layout holds 1,470 spare cells in 33 groups for fixes in metal only
 (``floorplan.rst``, Spare cells). Each is fixed in the rows, its inputs and
-the flip-flops' clock pins are held low by a TIELOx1 of its own group, and
+the flip-flops' clock pins are held low by a TIELOx1 of its own group, the
+set and clear of its DFFASRHQNx1 are held high by the group's TIEHIx1, and
 its output is open. No spare is in a scan chain or on a clock tree. A fix
 cuts a tie connection in metal and wires the cell in. Cells are named
-``spare_<group>_<cell>_<n>`` and tie nets ``spare_<group>_tie_<n>_low``.
-The spare cells came after release 1.0. The layout that holds them has been
-judged only by the sign-off subsets in ``runs/spares.rst``, not by a whole
-sign-off run.
+``spare_<group>_<cell>_<n>``, tie nets ``spare_<group>_tie_<n>_low`` and
+``spare_<group>_high_0_out``.
 
 The table gives each group's place as the mean of its cells' origins, the
 logic it serves and its cells by type. For a grid group the logic named is
 the block that owns most named cells within 10 um of the group. The table is
-printed by ``python3 scripts/spare_map.py`` from the final DEF of run
-``spares`` (``runs/spares.rst``) and must be printed again whenever the
-layout changes.
+printed by ``python3 scripts/spare_map.py`` from the final DEF of release 1.1
+(``runs/signoff_1_1.rst``) and must be printed again whenever the layout
+changes.
 
-=============  ============  ===============================================  =====  ===  ===  =====  ====  =====  =====  ====  ===  ===
-group          x, y (um)     near                                             cells  inv  buf  nand2  nor2  aoi22  oai22  ao22  dff  tie
-=============  ============  ===============================================  =====  ===  ===  =====  ====  =====  =====  ====  ===  ===
-``apb``        153.7, 119.4  APB interface (``u_apb_regs``)                   73     12   8    12     12    6      4      6     4    9
-``band0``      188.8, 75.1   band 0 control (``gen_band[0].u_band_control``)  73     12   8    12     12    6      4      6     4    9
-``band1``      196.2, 74.9   band 1 control (``gen_band[1].u_band_control``)  73     12   8    12     12    6      4      6     4    9
-``configobs``  183.4, 106.4  obs configuration (``u_config_obs``)             73     12   8    12     12    6      4      6     4    9
-``configtx``   171.7, 97.4   tx configuration (``u_config_tx``)               73     12   8    12     12    6      4      6     4    9
-``sequencer``  165.2, 37.7   RLS sequencer (``u_rls_engine.u_sequencer``)     73     12   8    12     12    6      4      6     4    9
-``g00``        21.6, 21.8    grid, mostly ``gen_band[0].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g01``        21.6, 65.7    grid, mostly ``gen_band[0].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g02``        21.6, 109.7   grid, mostly ``gen_band[0].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g03``        21.6, 153.5   grid, mostly ``gen_band[0].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g04``        21.6, 197.5   grid, mostly ``gen_band[1].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g05``        21.6, 241.5   grid, mostly ``u_carrier_upconverter``           37     6    4    6      6     3      2      3     2    5
-``g10``        65.5, 21.8    grid, mostly ``gen_band[0].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g11``        65.5, 65.7    grid, mostly ``gen_band[0].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g12``        65.5, 109.7   grid, mostly ``gen_band[1].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g13``        65.5, 153.5   grid, mostly ``gen_band[1].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g14``        65.5, 197.5   grid, mostly ``gen_band[1].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g15``        65.5, 241.5   grid, mostly ``u_carrier_upconverter``           37     6    4    6      6     3      2      3     2    5
-``g20``        109.4, 21.8   grid, mostly ``gen_band[1].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g21``        109.4, 65.7   grid, mostly ``gen_band[1].u_basis_generator``   37     6    4    6      6     3      2      3     2    5
-``g22``        109.4, 109.7  grid, mostly ``gen_band[1].u_cancel_synth``      37     6    4    6      6     3      2      3     2    5
-``g23``        109.0, 153.5  grid, mostly ``gen_band[1].u_cancel_synth``      37     6    4    6      6     3      2      3     2    5
-``g24``        109.4, 197.5  grid, mostly ``gen_band[1].u_cancel_synth``      37     6    4    6      6     3      2      3     2    5
-``g25``        109.4, 241.5  grid, mostly ``u_carrier_upconverter``           37     6    4    6      6     3      2      3     2    5
-``g30``        153.4, 21.8   grid, mostly ``u_rls_engine.u_sequencer``        37     6    4    6      6     3      2      3     2    5
-``g31``        153.4, 65.7   grid, mostly ``gen_band[1].u_cancel_synth``      37     6    4    6      6     3      2      3     2    5
-``g32``        153.4, 109.7  grid, mostly ``u_config_tx``                     37     6    4    6      6     3      2      3     2    5
-``g40``        197.3, 21.8   grid, mostly ``u_rls_engine.u_mac``              37     6    4    6      6     3      2      3     2    5
-``g41``        197.3, 65.7   grid, mostly ``u_rls_engine.gen_band[1]``        37     6    4    6      6     3      2      3     2    5
-``g42``        197.3, 109.7  grid, mostly ``u_config_tx``                     37     6    4    6      6     3      2      3     2    5
-``g50``        241.2, 21.8   grid, mostly ``gen_band[0].u_obs_frontend``      37     6    4    6      6     3      2      3     2    5
-``g51``        241.2, 65.7   grid, mostly ``gen_band[1].u_obs_frontend``      37     6    4    6      6     3      2      3     2    5
-``g52``        241.2, 109.7  grid, mostly ``gen_band[1].u_obs_frontend``      37     6    4    6      6     3      2      3     2    5
-all                          33 groups                                        1437   234  156  234    234   117    78     117   78   189
-=============  ============  ===============================================  =====  ===  ===  =====  ====  =====  =====  ====  ===  ===
+=============  ============  ===============================================  =====  ===  ===  =====  ====  =====  =====  ====  ===  ====  ===  ====
+group          x, y (um)     near                                             cells  inv  buf  nand2  nor2  aoi22  oai22  ao22  dff  dffr  tie  high
+=============  ============  ===============================================  =====  ===  ===  =====  ====  =====  =====  ====  ===  ====  ===  ====
+``apb``        153.7, 119.4  APB interface (``u_apb_regs``)                   74     12   8    12     12    6      4      6     2    2     9    1
+``band0``      188.9, 75.1   band 0 control (``gen_band[0].u_band_control``)  74     12   8    12     12    6      4      6     2    2     9    1
+``band1``      196.0, 74.9   band 1 control (``gen_band[1].u_band_control``)  74     12   8    12     12    6      4      6     2    2     9    1
+``configobs``  183.4, 106.4  obs configuration (``u_config_obs``)             74     12   8    12     12    6      4      6     2    2     9    1
+``configtx``   171.8, 97.4   tx configuration (``u_config_tx``)               74     12   8    12     12    6      4      6     2    2     9    1
+``sequencer``  165.2, 37.7   RLS sequencer (``u_rls_engine.u_sequencer``)     74     12   8    12     12    6      4      6     2    2     9    1
+``g00``        21.7, 21.8    grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g01``        21.7, 65.7    grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g02``        21.7, 109.7   grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g03``        21.7, 153.6   grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g04``        21.7, 197.4   grid, mostly ``gen_band[1].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g05``        21.7, 241.4   grid, mostly ``u_carrier_upconverter``           38     6    4    6      6     3      2      3     1    1     5    1
+``g10``        65.6, 21.8    grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g11``        65.6, 65.7    grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g12``        65.6, 109.7   grid, mostly ``gen_band[1].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g13``        65.6, 153.6   grid, mostly ``gen_band[1].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g14``        65.6, 197.4   grid, mostly ``gen_band[1].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g15``        65.6, 241.4   grid, mostly ``u_carrier_upconverter``           38     6    4    6      6     3      2      3     1    1     5    1
+``g20``        109.5, 21.8   grid, mostly ``gen_band[1].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g21``        109.5, 65.7   grid, mostly ``gen_band[1].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g22``        109.5, 109.7  grid, mostly ``gen_band[1].u_cancel_synth``      38     6    4    6      6     3      2      3     1    1     5    1
+``g23``        109.0, 153.6  grid, mostly ``gen_band[1].u_cancel_synth``      38     6    4    6      6     3      2      3     1    1     5    1
+``g24``        109.5, 197.4  grid, mostly ``gen_band[1].u_cancel_synth``      38     6    4    6      6     3      2      3     1    1     5    1
+``g25``        109.5, 241.4  grid, mostly ``u_carrier_upconverter``           38     6    4    6      6     3      2      3     1    1     5    1
+``g30``        153.4, 21.8   grid, mostly ``u_rls_engine.u_sequencer``        38     6    4    6      6     3      2      3     1    1     5    1
+``g31``        153.4, 65.7   grid, mostly ``gen_band[1].u_cancel_synth``      38     6    4    6      6     3      2      3     1    1     5    1
+``g32``        153.4, 109.7  grid, mostly ``u_config_tx``                     38     6    4    6      6     3      2      3     1    1     5    1
+``g40``        197.3, 21.8   grid, mostly ``u_rls_engine.u_mac``              38     6    4    6      6     3      2      3     1    1     5    1
+``g41``        197.3, 65.7   grid, mostly ``u_rls_engine.gen_band[1]``        38     6    4    6      6     3      2      3     1    1     5    1
+``g42``        197.3, 109.7  grid, mostly ``u_config_tx``                     38     6    4    6      6     3      2      3     1    1     5    1
+``g50``        241.2, 21.8   grid, mostly ``gen_band[0].u_obs_frontend``      38     6    4    6      6     3      2      3     1    1     5    1
+``g51``        241.2, 65.7   grid, mostly ``gen_band[1].u_obs_frontend``      38     6    4    6      6     3      2      3     1    1     5    1
+``g52``        241.2, 109.7  grid, mostly ``gen_band[1].u_obs_frontend``      38     6    4    6      6     3      2      3     1    1     5    1
+all                          33 groups                                        1470   234  156  234    234   117    78     117   39   39    189  33
+=============  ============  ===============================================  =====  ===  ===  =====  ====  =====  =====  ====  ===  ====  ===  ====
 
 Pins
 ----

@@ -60,3 +60,10 @@ the signed-off design. ``flow/cts_finish.tcl`` was returned to the
 signed-off version in commit ``dd53ed2``, so ``make signoff`` at the head
 builds the layout of ``signoff_closure``. The change needs a whole sign-off
 run before it can be taken up again.
+
+Taken up
+--------
+
+The change was taken into the design again in commit ``df9af40`` for
+release 1.1, with the spare cells beside it, and goes through the whole
+sign-off of ``runs/signoff_1_1.rst``.
