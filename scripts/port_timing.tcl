@@ -43,9 +43,19 @@ read_sdc $filtered
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
+# A generated clock on an inner pin reaches the model through its master's port, so its figures go
+# under that port, merged with the master's own.
+set masters {}
+foreach line $kept {
+  if {[regexp {^create_generated_clock\s.*-name\s+(\S+)\s.*-source\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]} $line -> name port]} {
+    dict set masters $name $port
+  }
+}
 set clocks {}
 foreach clock [all_clocks] {
-  lappend clocks [get_name $clock] [get_name [lindex [get_property $clock sources] 0]] [get_property $clock period]
+  set name [get_name $clock]
+  set port [expr {[dict exists $masters $name] ? [dict get $masters $name] : [get_name [lindex [get_property $clock sources] 0]]}]
+  lappend clocks $name $port [get_property $clock period]
 }
 set clock_ports [lmap {name port period} $clocks {set port}]
 set inputs [lsort [lmap port [all_inputs] {
@@ -68,8 +78,18 @@ proc worst {args} {
 # CHECKS AT THE INPUTS
 # Setup is the data arrival less the capture clock's early arrival plus the setup time, with the
 # derates; hold the late capture arrival plus the hold time less the early data arrival.
+# An input counts from the port's own clock. Counted from a generated clock, it would start after
+# that clock's source latency, which the model holds inside its arcs.
 foreach {clock port period} $clocks {
-  set_input_delay 0 -clock $clock [get_ports $inputs]
+  set launch $clock
+  if {[dict exists $masters $clock]} {
+    foreach {other other_port other_period} $clocks {
+      if {$other_port eq $port && ![dict exists $masters $other]} {
+        set launch $other
+      }
+    }
+  }
+  set_input_delay 0 -clock $launch [get_ports $inputs]
   set_output_delay 0 -clock $clock [get_ports $outputs]
   foreach input $inputs {
     set path [worst -from [get_ports $input] -to [get_clocks $clock] -path_delay max]
@@ -81,7 +101,7 @@ foreach {clock port period} $clocks {
       lappend results [format "hold %s %s %.2f" $input $port [expr {-[get_property $path slack]}]]
     }
   }
-  unset_input_delay -clock $clock [get_ports $inputs]
+  unset_input_delay -clock $launch [get_ports $inputs]
   unset_output_delay -clock $clock [get_ports $outputs]
 }
 
@@ -114,6 +134,32 @@ foreach {clock port period} $clocks {
     }
     lappend results [format "tree_%s %s %s %.2f %.2f" $edge $port $port $low $high]
   }
+}
+
+# MERGED FIGURES
+# Where two clocks come in at one port, the model keeps the worse figure of each.
+set merged {}
+foreach line $results {
+  set fields [split $line]
+  set key [lrange $fields 0 2]
+  set values [lrange $fields 3 end]
+  if {![dict exists $merged $key]} {
+    dict set merged $key $values
+    continue
+  }
+  set old [dict get $merged $key]
+  switch [lindex $fields 0] {
+    early {set values [list [expr {min([lindex $old 0], [lindex $values 0])}]]}
+    tree_rise - tree_fall {
+      set values [list [expr {min([lindex $old 0], [lindex $values 0])}] [expr {max([lindex $old 1], [lindex $values 1])}]]
+    }
+    default {set values [list [expr {max([lindex $old 0], [lindex $values 0])}]]}
+  }
+  dict set merged $key $values
+}
+set results {}
+dict for {key values} $merged {
+  lappend results [join [concat $key [lmap value $values {format %.2f $value}]]]
 }
 
 set handle [open $output w]
