@@ -22,6 +22,15 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# SHIFT CLOCK BRANCH
+# scan_pclk is scan_clk past the pclk test mux in shift (constraints/shift.sdc), so it is held to
+# the limits of scan_clk.
+[[timing.clock]]
+name = "scan_pclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # TEST MODE PORT BUDGETS
 # The tester drives the inputs and samples the outputs on scan_clk in shift, with half the
 # shift period outside the block. In capture the APB side runs on scan_clk with its
