@@ -156,8 +156,9 @@ The own clock tree check (``make clock-tree``, ``scripts/check_clock_tree.tcl``)
 reads the final DEF and SPEF in each mode at SS and FF and measures each
 controller's tree alone, registers and macro clock pins together. Insertion
 is the latest arrival with the 5% late derate, skew the spread without it.
-On the routed layout of commit ``ad081a2`` (``runs/closure_subset.rst``), with
-the clock gates of the next section, at SS:
+On the layout of release 1.1 (``make signoff`` on commit ``cae7d90``, run
+``signoff_1_1``), with the clock gates of the next section and the lighter
+feeds, at SS:
 
 .. list-table::
    :header-rows: 1
@@ -169,42 +170,51 @@ the clock gates of the next section, at SS:
      - depth (cells)
    * - func, capture
      - tx_clk
-     - 311.8
-     - 48.5 to 49.3
-     - 8 to 9
+     - 318.7
+     - 48.3 to 49.1
+     - 7 to 9
    * - func, capture
      - obs_clk
-     - 240.9
-     - 29.6 to 30.4
+     - 238.5
+     - 30.4 to 31.3
      - 6 to 7
    * - func
      - pclk
-     - 183.3
-     - 15.7
+     - 174.4
+     - 13.3
      - 2
    * - shift
      - scan_clk through the tx controller
-     - 349.8
-     - 52.3
-     - 8 to 9
+     - 337.0
+     - 47.2
+     - 7 to 9
    * - shift
      - scan_clk through the obs controller
-     - 262.0
-     - 33.4
+     - 245.3
+     - 29.8
      - 6 to 7
    * - shift, capture
      - scan_clk through the pclk test mux
-     - 153.9
-     - 18.6
+     - 147.7
+     - 12.3
      - 2
 
-Every figure meets 350 ps and 80 ps. The tx tree in shift does so by 0.2 ps,
-because the ``scan_clk`` feed from the south edge to the controller at the
-inner corner costs about 38 ps more than the ``tx_clk`` pin beside it.
+Every figure meets 350 ps and 80 ps. The tx tree in shift keeps 13.0 ps in
+hand, against 0.2 ps in release 1.0, and misses the aim of 335 ps by 2.0 ps.
+The feeds gained 16.4 ps on the 1.0 placement (``runs/scan_feed_load.rst``),
+but the tx tree itself came out about 7 ps later in every mode on the
+placement with the spare cells (318.7 ps in func, against 311.8 and 312.2 ps
+on the two builds without them). The spares are fixed before the tree is
+built, so global placement, the leaf clusters and the tree's depth (now 7 to
+9 cells) all moved. We walked the tx tree level by level in func at SS on
+both final layouts. The controller's output comes 3 ps later (56.2 against
+53.2 ps), and the builder gave the second level a BUFx8 where 1.0 had a
+BUFx16f, on the same 40 um net into two BUFx16f of the third level. That
+stage alone takes 9 ps more, and by the fourth level the tree is 12 to 18 ps
+later. Upsizing the tree's first levels after the builder is the next step.
+It changes the layout, so it is not in release 1.1.
 
-At FF every tree is under 228 ps of insertion and 34 ps of skew. These
-figures come from ``make clock-tree`` on commit ``ea2c2ad``, whose layout is
-byte for byte that of ``ad081a2``.
+At FF every tree is under 220 ps of insertion and 34 ps of skew.
 
 .. list-table:: The same trees at FF
    :header-rows: 1
@@ -213,20 +223,23 @@ byte for byte that of ``ad081a2``.
      - insertion (ps)
      - skew (ps)
    * - tx_clk, func and capture
-     - 201.4
-     - 32.0 to 32.7
+     - 203.5
+     - 32.8 to 33.5
    * - scan_clk through the tx controller, shift
-     - 227.1
-     - 33.5
+     - 219.0
+     - 32.2
    * - obs_clk, func and capture
-     - 156.0
-     - 17.8 to 18.6
+     - 155.2
+     - 19.3 to 20.0
    * - scan_clk through the obs controller, shift
-     - 167.4
-     - 19.3
+     - 159.6
+     - 18.8
    * - pclk, and scan_clk through the pclk test mux
-     - 96.3 to 122.7
-     - 9.1 to 9.7
+     - 91.1 to 115.3
+     - 6.8 to 7.8
+
+Release 1.0 (``signoff_closure``, commit ``ea2c2ad``) had tx 311.8 ps in
+func and capture and 349.8 ps in shift at SS, and 227.1 ps in shift at FF.
 
 Earlier layouts gave these tx figures:
 

@@ -115,17 +115,19 @@ passed, 66 of 66 items, and read ``apb_slverr`` at +123.35 ps in func,
 shift and capture at FF. Sign-off now picks
 ``u_apb_regs.u_obs_source.u_far_sync.stage1[1]`` as the reference of
 ``scan_pclk`` at FF (89.2 ps), and its timing session lists ``scan_pclk`` as
-a clock derived through the mux cell. The verdicts of ``clocks``, ``sdc``,
-``constrained`` and ``exceptions`` had not come back when this record was
-written.
+a clock derived through the mux cell. ``clocks`` (30 of 30), ``constrained``
+(26 of 26), ``exceptions`` (3 of 3) and ``crossings`` (13 of 13) passed in a
+second subset run. ``sdc`` failed one item::
 
-Not done
---------
+    fail uncertainty/shift: scan_pclk: no [[timing.clock]] gives uncertainty_ns (the SDC has [hold, setup] = [0.008, 0.3])
 
-* The layout was not rebuilt with the new ``flow.sdc``. On a rebuild the
-  reference is picked at the clock tree stage, which the flow session above
-  stands in for by reading ``flow.sdc`` on the routed layout. Hold repair
-  will no longer buffer the APB outputs for shift.
-* ``make handoff`` was not run, so the stand-alone shift constraints were not
-  written again with ``scan_pclk``.
-* The other sign-off checks were not run on the new constraints.
+The sign-off configuration now holds ``scan_pclk`` to the limits of
+``scan_clk`` (commit ``cae7d90``).
+
+Not done on the 1.0 layout
+--------------------------
+
+* The layout was not rebuilt there. The rebuilt layout of release 1.1, with
+  these constraints, is judged in ``runs/signoff_1_1.rst``.
+* The other sign-off checks were not run on the 1.0 layout with the new
+  constraints.
