@@ -211,8 +211,10 @@ both final layouts. The controller's output comes 3 ps later (56.2 against
 53.2 ps), and the builder gave the second level a BUFx8 where 1.0 had a
 BUFx16f, on the same 40 um net into two BUFx16f of the third level. That
 stage alone takes 9 ps more, and by the fourth level the tree is 12 to 18 ps
-later. Upsizing the tree's first levels after the builder is the next step.
-It changes the layout, so it is not in release 1.1.
+later. A trial that gives the top three levels BUFx16f after the builder
+brought the tx tree in shift to 328.4 ps (``runs/tree_trunk.rst``). It
+changes the layout and has not been through sign-off, so it is not in
+release 1.1.
 
 At FF every tree is under 220 ps of insertion and 34 ps of skew.
 
