@@ -1,5 +1,114 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Albacore-DUC is the commit tagged ``v1.1``, which adds the
+records of run ``signoff_1_1`` to commit ``cae7d90``. It holds the layout that
+``make signoff`` signed off on ``cae7d90``, from a fresh clone with an empty
+build folder. The RTL is that of release 1.0. The commits after ``cae7d90``
+change notes and records only, and a trial (``runs/tree_trunk.rst``) that
+was reverted at once.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Stand-alone constraints. The files for the top counted each port budget
+  from a fixed mean clock arrival, which read up to 38.5 ps optimistic in
+  setup and 30.7 ps in hold against the project's own constraints. Each
+  budget now counts from a named register clock pin of the final netlist,
+  chosen so that it is never optimistic at SS, TT or FF. ``make
+  handoff-readback`` is an own check in ``make signoff``: every port, in
+  every mode at SS and FF, must agree within 1 ps or be pessimistic
+  (``runs/sdc_readback.rst``).
+* Port hold in shift. The APB ports counted from the mean of all
+  ``scan_clk`` registers, on the tx tree, while the APB registers sit on the
+  pclk tree, about 110 ps earlier at FF. Hold there rested on hold buffers
+  and on how each timer reads a reference on another tree, so three timing
+  sessions disagreed (+20.5, -5.6 and -4.0 ps). In shift the pclk test mux
+  output is now a generated clock, ``scan_pclk``, and the APB ports count
+  from its own mean (``runs/port_hold.rst``). The flow's constraints do the
+  same with a reference pin. Every session now reads hold above zero.
+* Clock feed. The ``scan_clk`` feed buffers at the pin are a BUFx12 for the
+  tx controller and BUFx4 for the others, in place of three BUFx16f. The tx
+  tree in shift keeps 13.0 ps in hand against the 350 ps limit, against
+  0.2 ps in 1.0 (``runs/scan_feed_load.rst``, ``doc/clocking.rst``).
+* Spare cells. 1,470 spare cells in 33 groups, 1.11% of the standard cells,
+  cover both arms of the L, with groups of two kits beside the APB registers,
+  the configuration blocks, the sequencer and the band controls. They are
+  tied off, fixed, outside the chains, the trees and repair
+  (``doc/floorplan.rst``, map in ``doc/integration.rst``).
+* The two changes to the plan were reviewed (``doc/design_review.rst``,
+  SR1 to SR8).
+
+Verdicts
+~~~~~~~~
+
+============================================  =========================  ======================================
+run                                           commit and build           verdict
+============================================  =========================  ======================================
+``make signoff`` (``signoff_1_1``)            ``cae7d90``, empty build   ``SIGNOFF PASS``, own checks all pass
+``--release``                                 not yet run
+============================================  =========================  ======================================
+
+The run covers func, shift and capture at SS, TT and FF with extracted
+parasitics (``runs/signoff_1_1.rst``). It passed 28 checks, and the own
+checks passed in the same make run, the read-back of the stand-alone
+constraints among them.
+
+Figures
+~~~~~~~
+
+===============================  ===============================================
+figure                           result
+===============================  ===============================================
+setup, worst                     +28.0 ps (SS)
+hold, worst                      +9.2 ps (FF), +26.9 ps (SS); 6,150 hold buffers
+tx insertion, SS, derated        318.7 ps (func, capture), 337.0 ps (shift)
+skew, worst tree                 49.1 ps
+static drop                      VDD 1.67%, VSS 1.59%
+power, workload at SS            62.9 mW (14.8 mW in the macros, estimate)
+DRC, LVS, routing                no violation beyond the stock block's class
+synthesized cells                117,110
+placed standard cells            133,464 (1,470 spare, 11.10% SLVT)
+===============================  ===============================================
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Nothing is on ``signoff/pending``.
+
+* The release run, ``signoff run --release`` on the ``v1.1`` commit, has not
+  been made.
+* The tx tree in shift misses the project's aim of 335 ps by 2.0 ps. A trial
+  reached 328.4 ps (``runs/tree_trunk.rst``) and waits for a sign-off run.
+* Two mutants are caught by the unit tests only, which the sign-off does not
+  run.
+* No metal-only fix has been tried with the spare cells.
+* Macro timing, power and drop rest on typical-only views and are estimates.
+
+Views
+~~~~~
+
+The views are those of 1.0 (see below), built by ``make handoff`` and
+checked in ``make signoff``. The stand-alone constraints now name register pins of
+the final netlist and a generated clock, ``scan_pclk``, in shift. ``make
+handoff-check`` matched the LEF and the nine models within 0.94 ps, and
+``make handoff-readback`` found the stand-alone files nowhere optimistic.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of ``v1.1`` with ``build/`` empty, ``make signoff``
+builds synthesis to GDS at 8 threads, the views, the own checks and the whole
+sign-off run. It took about 12 minutes to GDS and the views, and
+about 2 h 15 min for the sign-off run at ``-j 3``. Three builds of these flow
+inputs on one machine gave byte-identical netlists, DEFs and SPEF
+(``tools/README.rst``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Albacore-DUC is commit ``085bda5``, tagged ``v1.0``. It holds
 the design that ``make signoff`` signed off on commit ``ea2c2ad``. The two
@@ -8,7 +117,7 @@ configuration. ``085bda5`` adds the run record, ``runs/signoff.csv``, the
 updated notes and CI's job count.
 
 Verdicts
---------
+~~~~~~~~
 
 ============================================  =========================  ======================================
 run                                           commit and build           verdict
@@ -38,7 +147,7 @@ placed standard cells            133,004 (12.77% SLVT)
 ===============================  ===============================================
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 Nothing is on ``signoff/pending``. These points are met but carry no margin,
 or are estimates:
@@ -61,7 +170,7 @@ or are estimates:
 * CI took 14.8 minutes beside a sign-off run. An idle run has not been timed.
 
 Views
------
+~~~~~
 
 ``make handoff`` builds the views from a checkout of ``v1.0`` into
 ``build/handoff/``, after the layout. ``make signoff`` builds them too and
@@ -87,7 +196,7 @@ tolerance of 2 ps. ``doc/integration.rst`` says how the top-level team uses
 the views.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout of ``v1.0``, with the tools of ``tools/README.rst``
 installed and ``build/`` empty or a link to an empty folder::
@@ -99,7 +208,5 @@ whole sign-off run. On the machine of ``signoff_closure`` it took about 10
 minutes to GDS and the views, and 2 h 28 min for the sign-off run at
 ``-j 3``.
 
-Later commits on ``main`` add records and notes (the read-back of the
-stand-alone constraints, ``runs/sdc_readback.rst``) and a trial of lighter
-``scan_clk`` feed buffers, which was reverted (``runs/scan_feed_load.rst``).
-The head builds the layout of ``v1.0``.
+Release 1.0 builds from its own commit as above. Release 1.1 changes the
+layout, so later commits no longer build the layout of ``v1.0``.

@@ -192,11 +192,37 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - not run
      - 24,807
+   * - ``port_hold``
+     - ea2c2ad build; constraints of 2310c24
+     - sign-off slack, clocks, sdc, constrained, exceptions, crossings
+     - 
+     - 
+     - +9.1 (FF)
+     - 
+     - not run
+     - 24,807
+   * - ``tree_trunk``
+     - d9fa5ce (trial, reverted)
+     - GDS, own clock tree check
+     - 0 (worst +14.5, flow)
+     - 0
+     - 0 violations (flow)
+     - 
+     - not run
+     - 24,807
+   * - ``signoff_1_1``
+     - cae7d90
+     - ``make signoff``, whole run, ``--record``: ``SIGNOFF PASS``
+     - 0 (worst +28.0)
+     - 0
+     - +9.2 (FF)
+     - 
+     - 0 router; DRC 0 beyond the stock class
+     - 24,807
 
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by
-``make routed-picture`` from the final DEF of the ``closure_subset`` row (the
-``signoff_closure`` layout gives the same figures), and
+``make routed-picture`` from the final DEF of the ``signoff_1_1`` row, and
 ``clock_trunk.png`` by ``make trunk-picture`` from that of the ``clock_trunk``
 row. From
 ``first_route`` on, WNS and TNS are the flow's final report at SS with
