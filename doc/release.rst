@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Albacore-DUC is the commit tagged ``v1.1``, which adds the
+Release 1.1 of Albacore-DUC is commit ``28dd492``, tagged ``v1.1``, which adds the
 records of run ``signoff_1_1`` to commit ``cae7d90``. It holds the layout that
 ``make signoff`` signed off on ``cae7d90``, from a fresh clone with an empty
 build folder. The RTL is that of release 1.0. The commits after ``cae7d90``

@@ -21,7 +21,7 @@ fresh clone with an empty build folder, ended `SIGNOFF PASS` in func, shift and
 capture at SS, TT and FF, with every own check passing (run `signoff_1_1`,
 `runs/signoff_1_1.rst`); it wrote `runs/signoff.csv`. The block is an L in a
 263.52 um box (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
-`signoff/pending` is empty. Release 1.1 is the commit tagged `v1.1` (named in `doc/release.rst`),
+`signoff/pending` is empty. Release 1.1 is commit 28dd492, tagged `v1.1`,
 with the design of cae7d90, whose RTL is that of release 1.0 (085bda5,
 `v1.0`). The release notes are in `doc/release.rst`. The release run, `signoff run --release` on the release commit, has not
 been made yet.
