@@ -434,10 +434,12 @@ spare gates, 189 tie-low and 33 tie-high cells, 1,470 cells in all. The floorpla
 placement. The cell bar of sign-off judges the synthesized netlist, which the spare cells do not
 change.
 
-A spare 22 um away costs a fix about 115 ps at SS for an RVT inverter with its two wires, by hand
-from the Liberty tables and the wire values (not run). A fix on a tx path with less slack than that
-takes the cells of the group nearest the path's cells, or resizes a cell in place. The kit is RVT,
-so that it adds nothing to the SLVT share.
+Two spare inverters put in series after an APB holding register added 36.9 ps at SS (16.2 ps at
+FF) to its read-data path with the spares of the ``apb`` group, about 4 um from the register, and
+113.7 ps at SS (47.4 ps at FF) with those of the ``configtx`` group, about 20 um away with 45 um of
+added wire (run ``spare_eco``, ``runs/spare_eco.rst``). The cost of a spare is mostly its wires. A
+fix on a tx path with less slack than that takes the cells of the group nearest the path's cells, or
+resizes a cell in place. The kit is RVT, so that it adds nothing to the SLVT share.
 
 ``flow/spares.tcl`` builds the groups in the global placement hook, after the scan stitch, so no
 spare flop joins a chain. A group fills one line in each of the rows nearest its target, four rows

@@ -76,7 +76,9 @@ The layout holds 1,470 spare cells in 33 groups for fixes in metal only
 the flip-flops' clock pins are held low by a TIELOx1 of its own group, the
 set and clear of its DFFASRHQNx1 are held high by the group's TIEHIx1, and
 its output is open. No spare is in a scan chain or on a clock tree. A fix
-cuts a tie connection in metal and wires the cell in. Cells are named
+cuts a tie connection in metal and wires the cell in, as
+``flow/spare_eco_trial.tcl`` does on a copy of the layout
+(``runs/spare_eco.rst``). Cells are named
 ``spare_<group>_<cell>_<n>``, tie nets ``spare_<group>_tie_<n>_low`` and
 ``spare_<group>_high_0_out``.
 

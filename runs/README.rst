@@ -219,6 +219,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 0 router; DRC 0 beyond the stock class
      - 24,807
+   * - ``spare_eco``
+     - 75dbeda (trial on the layout of cae7d90)
+     - metal-only fix on a copy of the final layout; metal-only check, equivalence, extracted timing
+     - 0 (worst +18.9, router's timer, func)
+     - 0
+     - +8.95 (FF, router's timer, func)
+     - 
+     - 34 router markers, the notch pins, as in the release
+     - 24,807
 
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by

@@ -35,8 +35,10 @@ Open items, none of them a failed limit:
   through sign-off.
 - Two mutants are killed only by unit tests, which sign-off does not run.
 - Figures that rest on the typical-only macro views are estimates.
-- No metal-only fix has been tried with the spare cells. The cost of a spare
-  22 um away (about 115 ps at SS) is a hand estimate (`doc/floorplan.rst`).
+- A metal-only trial fix with two spare inverters passed its metal-only,
+  equivalence and routing checks on a copy of the release layout and cost
+  36.9 ps at SS with the nearest group, 113.7 ps with a group 20 um away
+  (`runs/spare_eco.rst`). It has not been through sign-off.
 - The read-back of the stand-alone constraints compares them with the
   project's constraints in the router's timer, not in the sign-off's.
 
