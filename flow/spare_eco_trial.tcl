@@ -169,8 +169,9 @@ foreach net $changed {
 global_route -end_incremental
 
 # DETAILED ROUTE
-# Antennas are cured with metal alone, since a diode or a repeater would be a new cell.
-detailed_route -output_drc $::env(REPORTS_DIR)/spare_eco_drc.rpt -bridge_antennas -verbose 1
+# Antennas must be cured with metal alone, since a diode or a repeater would be a new cell. The
+# make include passes the router's own option for that in SPARE_ECO_ROUTE_OPTIONS.
+detailed_route -output_drc $::env(REPORTS_DIR)/spare_eco_drc.rpt {*}$::env(SPARE_ECO_ROUTE_OPTIONS) -verbose 1
 
 # MARKERS
 # Markers between a notch-edge pin and the notch stay, as after the route ECO of the flow: no wire
