@@ -6,6 +6,9 @@
 SPARE_ECO_BASE  ?= $(FLOW_RESULTS)
 SPARE_ECO_GROUP ?=
 
+# laypnr's detailed_route cures antennas with repeaters or diodes by default; this keeps it to metal.
+SPARE_ECO_ROUTE_OPTIONS = -bridge_antennas
+
 .PHONY: spare-eco spare-eco-equiv spare-eco-equiv-negative spare-eco-parasitics spare-eco-timing
 spare-eco:
 	rm -rf $(SPARE_ECO_RESULTS) $(SPARE_ECO_REPORTS) $(FLOW_BUILD)/logs/asap7/albacore_duc/$(SPARE_ECO_VARIANT)
@@ -13,7 +16,7 @@ spare-eco:
 	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc; do \
 	  cp $(SPARE_ECO_BASE)/$$file $(SPARE_ECO_RESULTS)/ || exit 1; done
 	$(ORFS) run FLOW_VARIANT=$(SPARE_ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/spare_eco_trial.tcl RUN_LOG_NAME_STEM=spare_eco \
-		SPARE_ECO_GROUP=$(SPARE_ECO_GROUP)
+		SPARE_ECO_GROUP=$(SPARE_ECO_GROUP) SPARE_ECO_ROUTE_OPTIONS="$(SPARE_ECO_ROUTE_OPTIONS)"
 	test -f $(SPARE_ECO_RESULTS)/spare_eco.odb -a -f $(SPARE_ECO_RESULTS)/spare_eco.def -a -f $(SPARE_ECO_RESULTS)/spare_eco.v
 	cat $(SPARE_ECO_REPORTS)/spare_eco.txt
 
