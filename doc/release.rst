@@ -49,13 +49,15 @@ Verdicts
 run                                           commit and build           verdict
 ============================================  =========================  ======================================
 ``make signoff`` (``signoff_1_1``)            ``cae7d90``, empty build   ``SIGNOFF PASS``, own checks all pass
-``--release``                                 not yet run
+``--release`` (``signoff_release_1_1``)       ``28dd492``, same build    ``SIGNOFF PASS``, 29 passed
 ============================================  =========================  ======================================
 
 The run covers func, shift and capture at SS, TT and FF with extracted
 parasitics (``runs/signoff_1_1.rst``). It passed 28 checks, and the own
 checks passed in the same make run, the read-back of the stand-alone
-constraints among them.
+constraints among them. The release run on the tagged commit passed every
+check again and found each of the 17 recorded figures equal to its value in
+``runs/signoff.csv`` (``runs/signoff_release_1_1.rst``).
 
 Figures
 ~~~~~~~
@@ -79,8 +81,6 @@ What stays open
 
 Nothing is on ``signoff/pending``.
 
-* The release run, ``signoff run --release`` on the ``v1.1`` commit, has not
-  been made.
 * The tx tree in shift misses the project's aim of 335 ps by 2.0 ps. A trial
   reached 328.4 ps (``runs/tree_trunk.rst``) and waits for a sign-off run.
 * Two mutants are caught by the unit tests only, which the sign-off does not

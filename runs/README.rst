@@ -219,6 +219,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 0 router; DRC 0 beyond the stock class
      - 24,807
+   * - ``signoff_release_1_1``
+     - 28dd492 (build of cae7d90)
+     - ``--release``: ``SIGNOFF PASS``
+     - 0 (worst +28.0)
+     - 0
+     - +9.2 (FF)
+     - 
+     - 0 router; DRC 0 beyond the stock class
+     - 24,807
    * - ``spare_eco``
      - 75dbeda (trial on the layout of cae7d90)
      - metal-only fix on a copy of the final layout; metal-only check, equivalence, extracted timing

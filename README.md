@@ -23,8 +23,9 @@ capture at SS, TT and FF, with every own check passing (run `signoff_1_1`,
 263.52 um box (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
 `signoff/pending` is empty. Release 1.1 is commit 28dd492, tagged `v1.1`,
 with the design of cae7d90, whose RTL is that of release 1.0 (085bda5,
-`v1.0`). The release notes are in `doc/release.rst`. The release run, `signoff run --release` on the release commit, has not
-been made yet.
+`v1.0`). The release notes are in `doc/release.rst`. The release run, `signoff run
+--release` on the release commit, ended `SIGNOFF PASS` with 29 checks passed
+and every recorded figure equal (`runs/signoff_release_1_1.rst`).
 
 Open items, none of them a failed limit:
 
@@ -76,7 +77,7 @@ otherwise.
 | mutants | 85% of all, 70% in control logic | 27 of 30, 16 of 20 in control; survivors argued in `doc/verification.rst` | `signoff_1_1` (cae7d90) | met |
 | power | workload activity (no limit) | 62.9 mW, of which 14.8 mW in the macros | `signoff_1_1` (cae7d90) | recorded |
 | netlist against RTL | final netlist equal to the RTL | rtl passed (1,401 of 27,346 registers' next states on random cycles, 0 differences); equiv passed | `signoff_1_1` (cae7d90) | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF, 28 passed | `signoff_1_1` (cae7d90) | signed off; `--release` not yet run |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF, 28 passed; `--release` 29 passed | `signoff_1_1` (cae7d90), `signoff_release_1_1` (28dd492) | signed off and released |
 
 The locked limits plan 104,000 cells, twice the specification's estimate of
 52,000; the size check is held to 1.5 times the locked figure. The design
