@@ -5,16 +5,33 @@
 set platform $::env(PLATFORM_DIR)
 set corner $::env(REFERENCE_CORNER)
 
+# OpenROAD reads the SEQ files from REFERENCE_SEQ_DIR, with the clock gates' arcs of
+# scripts/clock_gate_liberty.py, and the DEF in place of the router's database.
+set seq_dir $platform/lib/NLDM
+if {[info exists ::env(REFERENCE_SEQ_DIR)]} {
+  set seq_dir $::env(REFERENCE_SEQ_DIR)
+}
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] 0]
   }
-  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib] 0]
+  read_liberty [lindex [glob $seq_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib] 0]
 }
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $::env(REFERENCE_ODB)
+if {[info exists ::env(REFERENCE_ODB)]} {
+  read_db $::env(REFERENCE_ODB)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_def $::env(REFERENCE_DEF)
+}
 read_spef $::env(REFERENCE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(REFERENCE_SDC)
@@ -88,7 +105,7 @@ foreach clock [all_clocks] {
     if {[dict exists $seen $label]} continue
     dict set seen $label 1
     set parent "-"
-    if {![get_property $driver is_port]} {
+    if {![llength [get_ports -quiet [get_full_name $driver]]] || [llength [get_pins -quiet [get_full_name $driver]]]} {
       foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
         if {$name in [lmap found [get_property $input clocks] {get_name $found}]} {
           set above [tree_driver [get_nets -of_objects $input]]

@@ -15,7 +15,7 @@ checks_run = mkdir -p $(dir $(4)) \
   grep -E '^(PASS|FAIL)|^$(5):|^(tx|obs)_clk:' $(4); \
   test $$status -eq 0 && grep -q '^PASS $(5)$$' $(4)
 
-.PHONY: xcheck xcheck-negative xcheck-netlist xcheck-netlist-negative controller-coverage controller-coverage-negative vt-share vt-share-negative handoff-check-negative handoff-readback-negative
+.PHONY: xcheck xcheck-negative xcheck-netlist xcheck-netlist-negative controller-coverage controller-coverage-negative vt-share vt-share-negative handoff-check-negative handoff-readback-negative readback-floor-negative
 
 # FOUR-STATE RESET CHECK
 xcheck: xcheck-sim
@@ -110,13 +110,30 @@ handoff-check-negative:
 # The bad input is the stand-alone files of release 1.0, which write the mean clock arrival as one
 # number a corner. The read-back check must find them optimistic at the carrier inputs in setup at
 # SS and somewhere in hold at FF. It reuses the project's read-backs of make handoff-readback.
-handoff-readback-negative:
+handoff-readback-negative: readback-floor-negative
 	test -s $(READBACK_DIR)/project/func_ss.txt || { echo "no read-back in $(READBACK_DIR): run make handoff-readback"; exit 1; }
 	rm -rf $(READBACK_DIR)/negative
-	$(call readback_sessions,1.0,tests/fixtures/handoff_1.0/albacore_duc_MODE.sdc,$(READBACK_DIR)/negative)
+	$(call readback_sessions,1.0,tests/fixtures/handoff_1.0/albacore_duc_MODE.sdc,$(READBACK_DIR)/negative,$(READBACK_ROUTER))
 	if python3 scripts/check_sdc_readback.py --project $(READBACK_DIR)/project --standalone $(READBACK_DIR)/negative \
 		> $(READBACK_DIR)/negative/check_sdc_readback.txt 2>&1; then \
 		echo "the read-back check passed the 1.0 files"; exit 1; fi
 	grep -E '^FAIL func SS: setup car_tdata\[0\] ' $(READBACK_DIR)/negative/check_sdc_readback.txt
 	grep -m 1 -E '^FAIL [a-z]+ FF: hold ' $(READBACK_DIR)/negative/check_sdc_readback.txt
 	grep -E '^FAIL sdc readback: [0-9]+ faults$$' $(READBACK_DIR)/negative/check_sdc_readback.txt
+
+# The read-back files in tests/cases/sdc_readback hold a worst hold below zero under the project's
+# constraints and an APB output 5 ps optimistic in the stand-alone file. The check must find both.
+# The clock gate copy of the SEQ files must refuse a file that holds no clock gate.
+readback-floor-negative:
+	if python3 scripts/check_sdc_readback.py --project tests/cases/sdc_readback/project \
+		--standalone tests/cases/sdc_readback/standalone --modes func --corners ss --floor 0 \
+		> $(BUILD)/readback_floor_negative.txt 2>&1; then \
+		echo "the read-back check passed a bad input"; exit 1; fi
+	grep -E '^FAIL func SS: worst hold is -1.50 ps under the project.s constraints, below 0.00 ps$$' $(BUILD)/readback_floor_negative.txt
+	grep -E '^FAIL func SS: hold apb_slverr is 15.00 ps stand-alone, .* 5.00 ps optimistic$$' $(BUILD)/readback_floor_negative.txt
+	grep -E '^FAIL sdc readback: 2 faults$$' $(BUILD)/readback_floor_negative.txt
+	if python3 scripts/clock_gate_liberty.py --input $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+		--output $(BUILD)/clock_gate_negative.lib > $(BUILD)/clock_gate_negative.txt 2>&1; then \
+		echo "the clock gate copy passed a file without clock gates"; exit 1; fi
+	grep -E '^FAIL .*: 0 clock gate cells, arcs changed in none$$' $(BUILD)/clock_gate_negative.txt
+

@@ -98,6 +98,7 @@ def main():
     parser.add_argument("--standalone", required=True, help="folder of the read-backs under the stand-alone files")
     parser.add_argument("--modes", default="func shift capture")
     parser.add_argument("--corners", default="ss ff")
+    parser.add_argument("--floor", type=float, help="least worst setup and hold slack in ps under the project's constraints")
     options = parser.parse_args()
 
     summary = {}
@@ -112,6 +113,14 @@ def main():
                 fail("%s: cannot read the read-back: %s" % (run, error))
                 continue
             compare(run, project, standalone, summary)
+            if options.floor is not None:
+                for check in ("setup", "hold"):
+                    worst = project.get((check, "all"), "missing")
+                    if worst in (None, "missing"):
+                        fail("%s: no worst %s under the project's constraints" % (run, check))
+                    elif worst < options.floor:
+                        fail("%s: worst %s is %.2f ps under the project's constraints, below %.2f ps"
+                             % (run, check, worst, options.floor))
 
     # Per port group, the least and the most that the stand-alone slack exceeds the project's.
     print("%-10s %-25s %-6s %5s %8s %8s" % ("run", "ports", "check", "ports", "highest", "lowest"))

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 
@@ -66,8 +67,9 @@ def matching(ports, names):
     return found
 
 
-def pick(clock, references, role, ports):
-    """The register pin nearest to the project's reference pin that is never optimistic against it.
+def role_margins(clock, references, role, ports):
+    """For each register pin and corner, the least and the most that it is pessimistic against the
+    project's reference pin in one role.
 
     Input delays count from the reference's arrival: the maximum from its late one, the minimum from
     its early one. Output delays also get the common path of the reference and the launching
@@ -100,22 +102,41 @@ def pick(clock, references, role, ports):
         spread = {}
         for leaf in {times[2] for times in arrivals.values()}:
             gaps = [mine - theirs for mine, theirs in zip(own, credit(leaf))] or [0.0]
-            spread[leaf] = (min(gaps), max(gaps))
+            # OpenROAD was found optimistic at the outputs with the credit counted, so an output's
+            # pin must also serve without it.
+            spread[leaf] = (min(gaps + [0.0]), max(gaps + [0.0]))
         target = arrivals[chosen][index]
         for pin, times in arrivals.items():
             low, high = spread[times[2]]
             shift = sign * (times[index] - target)
             margins.setdefault(pin, {})[corner] = (shift + low, shift + high)
+    return margins
+
+
+def pick(clock, references, direction, ports):
+    """One register pin for the maximum and the minimum delay of a port group, and for each the
+    amount added to its budget (maximum) or taken from it (minimum) so that it is never optimistic.
+
+    OpenROAD keeps one reference pin for the two delays of a port and clock, the last one read, so
+    both count from the same pin. Where that pin is optimistic in one role at some corner, the
+    budget of that role is widened by the largest shortfall. Of all pins the one with the least
+    pessimism after that is taken."""
+    roles = ("%s max" % direction, "%s min" % direction)
+    margins = [role_margins(clock, references, role, ports) for role in roles]
     best = None
-    for pin in sorted(margins):
-        if len(margins[pin]) != len(references) or min(low for low, _ in margins[pin].values()) < 0:
+    for pin in sorted(margins[0]):
+        if any(len(table.get(pin, {})) != len(references) for table in margins):
             continue
-        worst = max(high for _, high in margins[pin].values())
+        shortfalls = [max(0.0, -min(low for low, _ in table[pin].values())) for table in margins]
+        worst = max(max(high for _, high in table[pin].values()) + shortfall
+                    for table, shortfall in zip(margins, shortfalls))
         if best is None or worst < best[0]:
-            best = (worst, pin)
+            best = (worst, pin, shortfalls)
     if best is None:
-        fail("no register of %s serves as the reference of the %s delays of %s at every corner" % (clock, role, ports))
-    return best[1], {corner: margins[best[1]][corner][1] for corner in references}
+        fail("no register of %s serves as the reference of the %s delays of %s at every corner" % (clock, direction, ports))
+    _, pin, shortfalls = best
+    return pin, {role: (shortfall, {corner: table[pin][corner][1] + shortfall for corner in references})
+                 for role, table, shortfall in zip(roles, margins, shortfalls)}
 
 
 def read_groups(path):
@@ -172,7 +193,6 @@ def resolve(groups, reference, generated):
     variables = {}
     references = {}
     resolved = []
-    delayed = set()
     for group in groups:
         commands = []
         comments = group["comments"]
@@ -212,7 +232,7 @@ def resolve(groups, reference, generated):
             for name, value in variables.items():
                 command = re.sub(r"\$%s\b" % name, lambda _: value, command)
             if match:
-                command = reference_delay(command, reference, delayed)
+                command = reference_delay(command, reference)
             if command.startswith("create_generated_clock"):
                 command = generated_clock(command, generated)
             if re.search(r"\$|\[at_mean_arrival|\{\*\}", unquoted(command)):
@@ -223,8 +243,7 @@ def resolve(groups, reference, generated):
     return resolved
 
 
-def reference_delay(command, reference, delayed):
-    # A second delay on the same ports and clock is added to the first, since its pin differs.
+def reference_delay(command, reference):
     match = re.match(r"(set_(input|output)_delay) -clock (\w+) -(max|min) ([-\d.]+) (.*)$", command)
     if match is None:
         fail("port delay not understood: " + command)
@@ -232,11 +251,11 @@ def reference_delay(command, reference, delayed):
     ports = re.search(r"\[get_ports (?:\{([^{}]*)\}|([^\s\[\]{}]+))\]$", rest)
     if ports is None:
         fail("port delay not understood: " + command)
-    pin = reference(clock, "%s %s" % (direction, bound), ports.group(1) or ports.group(2))
-    key = (kind, clock, rest)
-    add = " -add_delay" if key in delayed else ""
-    delayed.add(key)
-    return "%s -clock %s -%s %s -reference_pin [get_pins {%s}]%s %s" % (kind, clock, bound, budget, pin, add, rest)
+    pin, widened = reference(clock, "%s %s" % (direction, bound), ports.group(1) or ports.group(2))
+    if widened:
+        step = math.ceil(widened * 10.0) / 10.0
+        budget = "%g" % round(float(budget) + (step if bound == "max" else -step), 1)
+    return "%s -clock %s -%s %s -reference_pin [get_pins {%s}] %s" % (kind, clock, bound, budget, pin, rest)
 
 
 def generated_clock(command, generated):
@@ -290,14 +309,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mode", required=True)
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--slow", required=True, help="reference file of the slow corner")
-    parser.add_argument("--typical", required=True, help="reference file of the typical corner")
-    parser.add_argument("--fast", required=True, help="reference file of the fast corner")
+    parser.add_argument("--slow", required=True, nargs="+", help="reference files of the slow corner, one a timer")
+    parser.add_argument("--typical", required=True, nargs="+", help="reference files of the typical corner, one a timer")
+    parser.add_argument("--fast", required=True, nargs="+", help="reference files of the fast corner, one a timer")
     parser.add_argument("--build", required=True, help="name of the layout the figures come from")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
-    references = dict(zip(CORNERS, (read_references(path) for path in (options.slow, options.typical, options.fast))))
+    # A pin must serve in every timer's reading of every corner; the first file of a corner is the
+    # corner's name, the others add the timer's number.
+    references = {}
+    for corner, paths in zip(CORNERS, (options.slow, options.typical, options.fast)):
+        for number, path in enumerate(paths, 1):
+            references[corner if number == 1 else "%s/%d" % (corner, number)] = read_references(path)
     generated = references["SS"]["generated"]
     if any(data["generated"] != generated for data in references.values()):
         fail("the generated clocks' pins differ between corners")
@@ -311,11 +335,13 @@ def main():
     picked = {}
 
     def reference(clock, role, ports):
-        if role.startswith("input"):
+        direction = role.split()[0]
+        if direction == "input":
             ports = "inputs"
-        if (clock, role, ports) not in picked:
-            picked[(clock, role, ports)] = pick(clock, references, role, ports)
-        return picked[(clock, role, ports)][0]
+        if (clock, direction, ports) not in picked:
+            picked[(clock, direction, ports)] = pick(clock, references, direction, ports)
+        pin, roles = picked[(clock, direction, ports)]
+        return pin, roles[role][0]
 
     groups = resolve(groups, reference, generated)
 
@@ -334,18 +360,22 @@ def main():
     out.append("# REFERENCE PINS")
     out.append("# Port budgets count from the clock at a register clock pin, which carries the tree, the clock")
     out.append("# port's driving cell and the derates. The project's constraints take the register nearest the")
-    out.append("# mean arrival, which is not the same one at every corner. Each delay here counts from the")
-    out.append("# register that is never optimistic against it at SS, TT and FF and is nearest to it, the")
-    out.append("# outputs' common clock path with their launching registers included. The figures are the")
-    out.append("# largest pessimism at each corner.")
+    out.append("# mean arrival, which is not the same one at every corner or in every timer. Both delays of a")
+    out.append("# port group count from one register here, since OpenSTA keeps one reference pin a port and")
+    out.append("# clock. Where that register is early or late against the project's pick at SS, TT or FF, in")
+    out.append("# OpenROAD or in the router's timer, the budget is widened by the shortfall, the outputs'")
+    out.append("# common clock path with their launching registers included. The figures are the widening")
+    out.append("# and the largest pessimism at each corner that remains.")
     out.append("#")
-    out.append("#   clock      delay          SS     TT     FF   register")
+    out.append("#   clock      delay      widened    SS     TT     FF   register")
     for clock in clocks:
-        for role in ("input max", "input min", "output max", "output min"):
-            for (name, kind, ports), (pin, excess) in picked.items():
-                if (name, kind) == (clock, role):
-                    label = role if kind.startswith("input") else "%s of %s" % (role, ports)
-                    out.append("#   %-10s %-10s  %5.1f  %5.1f  %5.1f   %s" % (clock, label, *(excess[c] for c in CORNERS), pin))
+        for (name, direction, ports), (pin, roles) in picked.items():
+            if name != clock:
+                continue
+            for role, (widened, excess) in roles.items():
+                label = role if direction == "input" else "%s of %s" % (role, ports)
+                out.append("#   %-10s %-10s  %5.1f  %5.1f  %5.1f  %5.1f   %s" % (
+                    clock, label, widened, *(max(figure for key, figure in excess.items() if key.split("/")[0] == c) for c in CORNERS), pin))
     out.append("")
 
     def emit(title, entries):
