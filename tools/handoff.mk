@@ -63,49 +63,76 @@ handoff-check:
 		cat $(HANDOFF_CHECK_DIR)/check_views.txt; exit $$status
 
 # STAND-ALONE CONSTRAINTS
-# The router reads each mode's own constraints at each corner, one session each, and writes the
-# register pins that the budgets count from, every register's clock arrival and the clock trees.
-# The writer takes from these, for each port delay, a register that is never optimistic at SS, TT
-# and FF. It reads the layout and the SPEF that make handoff wrote and builds nothing.
+# The router and OpenROAD each read each mode's own constraints at each corner, one session each,
+# and write the register pins that the budgets count from, every register's clock arrival and the
+# clock trees. The writer takes from these, for each port delay, a register that is never optimistic
+# at SS, TT and FF in either timer. It reads the layout and the SPEF that make handoff wrote and
+# builds nothing. OpenROAD reads the SEQ files as scripts/clock_gate_liberty.py writes them, since
+# with the kit's own it leaves gated registers untimed in shift; $(call clock_gate_libs,DIR,CORNERS)
+# writes them.
+clock_gate_libs = mkdir -p $(1) && \
+	for lib in $(foreach corner,$(2),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_$(corner)_nldm_*.lib)); do \
+	  python3 scripts/clock_gate_liberty.py --input $$lib --output $(1)/$$(basename $$lib) || exit 1; done; \
+	test $$(ls $(1) | wc -l) -eq $$(( 3 * $(words $(2)) ))
+
+REFERENCE_ROUTER   = REFERENCE_ODB=$(FLOW_RESULTS)/6_final.odb $(HANDOFF_RUN)
+REFERENCE_OPENROAD = REFERENCE_DEF=$(FLOW_RESULTS)/6_final.def REFERENCE_SEQ_DIR=$(HANDOFF_DIR)/views/liberty \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -no_splash -exit
+
 handoff-sdc:
 	mkdir -p $(HANDOFF_DIR)/views
-	printf '%s\n' $(HANDOFF_PAIRS) | xargs -P $(HANDOFF_JOBS) -I PAIR sh -c ' \
-	  mode=$${1%.*}; corner=$${1#*.}; lower=$$(echo $$corner | tr A-Z a-z); \
+	$(call clock_gate_libs,$(HANDOFF_DIR)/views/liberty,$(HANDOFF_CORNERS))
+	printf '%s\n' $(foreach pair,$(HANDOFF_PAIRS),$(pair).router $(pair).openroad) | xargs -P $(HANDOFF_JOBS) -I PAIR sh -c ' \
+	  timer=$${1##*.}; pair=$${1%.*}; mode=$${pair%.*}; corner=$${pair#*.}; lower=$$(echo $$corner | tr A-Z a-z); \
 	  test -f $(HANDOFF_DIR)/albacore_duc_$$lower.spef || { echo "no SPEF for $$corner"; exit 1; }; \
-	  REFERENCE_CORNER=$$corner REFERENCE_ODB=$(FLOW_RESULTS)/6_final.odb REFERENCE_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef \
-	  REFERENCE_SDC=constraints/$$mode.sdc REFERENCE_OUT=$(HANDOFF_DIR)/views/albacore_duc_$${mode}_$$lower.references \
-	    $(HANDOFF_RUN) -threads 1 flow/handoff_references.tcl > $(HANDOFF_DIR)/views/$$mode.$$lower.references.log 2>&1 \
-	  || { echo "references $$mode $$corner failed"; tail -5 $(HANDOFF_DIR)/views/$$mode.$$lower.references.log; exit 1; }' sh PAIR
+	  if [ $$timer = router ]; then run="$(REFERENCE_ROUTER)"; else run="$(REFERENCE_OPENROAD)"; fi; \
+	  REFERENCE_CORNER=$$corner REFERENCE_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef \
+	  REFERENCE_SDC=constraints/$$mode.sdc REFERENCE_OUT=$(HANDOFF_DIR)/views/albacore_duc_$${mode}_$$lower.$$timer.references \
+	    env $$run -threads 1 flow/handoff_references.tcl > $(HANDOFF_DIR)/views/$$mode.$$lower.$$timer.references.log 2>&1 \
+	  || { echo "references $$mode $$corner $$timer failed"; tail -5 $(HANDOFF_DIR)/views/$$mode.$$lower.$$timer.references.log; exit 1; }' sh PAIR
 	for mode in $(HANDOFF_MODES); do \
 	  python3 scripts/write_handoff_sdc.py --mode $$mode --sdc constraints/$$mode.sdc --build '$(HANDOFF_BUILD)' \
-	    --slow $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ss.references \
-	    --typical $(HANDOFF_DIR)/views/albacore_duc_$${mode}_tt.references \
-	    --fast $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ff.references --output $(HANDOFF_DIR)/albacore_duc_$$mode.sdc || exit 1; \
+	    --slow $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ss.router.references $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ss.openroad.references \
+	    --typical $(HANDOFF_DIR)/views/albacore_duc_$${mode}_tt.router.references $(HANDOFF_DIR)/views/albacore_duc_$${mode}_tt.openroad.references \
+	    --fast $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ff.router.references $(HANDOFF_DIR)/views/albacore_duc_$${mode}_ff.openroad.references \
+	    --output $(HANDOFF_DIR)/albacore_duc_$$mode.sdc || exit 1; \
 	done
 
 # STAND-ALONE CONSTRAINTS READ BACK
 # Worst setup and hold slack at every port of the final layout, at SS and FF, under each mode's own
 # constraints and under its stand-alone file, one session each; scripts/check_sdc_readback.py then
-# holds the stand-alone file to never optimistic. $(call readback_sessions,KIND,SDC,DIR) runs the
-# sessions of one kind, with MODE in SDC standing for the mode.
-READBACK_DIR     = $(HANDOFF_DIR)/readback
-READBACK_CORNERS = SS FF
+# holds the stand-alone file to never optimistic and the project's worst slack to zero or more.
+# Every session runs twice, in the router's timer on its database and in OpenROAD, the sign-off's
+# timer, on the DEF. $(call readback_sessions,KIND,SDC,DIR,TIMER) runs the sessions of one kind,
+# with MODE in SDC standing for the mode, and TIMER the design and the command that read it.
+READBACK_DIR      = $(HANDOFF_DIR)/readback
+READBACK_CORNERS  = SS FF
+READBACK_JOBS     = 6
+READBACK_ROUTER   = READBACK_ODB=$(FLOW_RESULTS)/6_final.odb $(HANDOFF_RUN)
+READBACK_OPENROAD = READBACK_DEF=$(FLOW_RESULTS)/6_final.def READBACK_SEQ_DIR=$(READBACK_DIR)/liberty PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -no_splash -exit
 
 readback_sessions = mkdir -p $(3) && \
 	printf '%s\n' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(mode).$(corner))) \
-	| xargs -P $(HANDOFF_JOBS) -I RUN sh -c ' \
+	| xargs -P $(READBACK_JOBS) -I RUN sh -c ' \
 	  mode=$${1%.*}; corner=$${1\#*.}; lower=$$(echo $$corner | tr A-Z a-z); sdc=$$(echo $(2) | sed "s/MODE/$$mode/"); \
 	  test -f $$sdc || { echo "no constraints $$sdc"; exit 1; }; \
 	  test -f $(HANDOFF_DIR)/albacore_duc_$$lower.spef || { echo "no SPEF for $$corner"; exit 1; }; \
-	  READBACK_CORNER=$$corner READBACK_ODB=$(FLOW_RESULTS)/6_final.odb READBACK_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef \
+	  READBACK_CORNER=$$corner READBACK_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef \
 	  READBACK_SDC=$$sdc READBACK_OUT=$(3)/$${mode}_$$lower.txt \
-	    $(HANDOFF_RUN) -threads 1 scripts/sdc_readback.tcl > $(3)/$$mode.$$lower.log 2>&1 \
+	    $(4) -threads 1 scripts/sdc_readback.tcl > $(3)/$$mode.$$lower.log 2>&1 \
 	  || { echo "$(1) read-back $$mode $$corner failed"; tail -5 $(3)/$$mode.$$lower.log; exit 1; }' sh RUN
 
 handoff-readback:
-	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
-	$(call readback_sessions,project,constraints/MODE.sdc,$(READBACK_DIR)/project)
-	$(call readback_sessions,stand-alone,$(HANDOFF_DIR)/albacore_duc_MODE.sdc,$(READBACK_DIR)/standalone)
-	python3 scripts/check_sdc_readback.py --project $(READBACK_DIR)/project --standalone $(READBACK_DIR)/standalone \
-		> $(READBACK_DIR)/check_sdc_readback.txt 2>&1; status=$$?; \
-		cat $(READBACK_DIR)/check_sdc_readback.txt; exit $$status
+	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)/openroad
+	$(call clock_gate_libs,$(READBACK_DIR)/liberty,$(READBACK_CORNERS))
+	$(call readback_sessions,project,constraints/MODE.sdc,$(READBACK_DIR)/project,$(READBACK_ROUTER))
+	$(call readback_sessions,stand-alone,$(HANDOFF_DIR)/albacore_duc_MODE.sdc,$(READBACK_DIR)/standalone,$(READBACK_ROUTER))
+	$(call readback_sessions,project,constraints/MODE.sdc,$(READBACK_DIR)/openroad/project,$(READBACK_OPENROAD))
+	$(call readback_sessions,stand-alone,$(HANDOFF_DIR)/albacore_duc_MODE.sdc,$(READBACK_DIR)/openroad/standalone,$(READBACK_OPENROAD))
+	status=0; \
+	python3 scripts/check_sdc_readback.py --project $(READBACK_DIR)/project --standalone $(READBACK_DIR)/standalone --floor 0 \
+		> $(READBACK_DIR)/check_sdc_readback.txt 2>&1 || status=1; \
+	python3 scripts/check_sdc_readback.py --project $(READBACK_DIR)/openroad/project --standalone $(READBACK_DIR)/openroad/standalone --floor 0 \
+		> $(READBACK_DIR)/openroad/check_sdc_readback.txt 2>&1 || status=1; \
+	echo "router's timer:"; cat $(READBACK_DIR)/check_sdc_readback.txt; \
+	echo "OpenROAD:"; cat $(READBACK_DIR)/openroad/check_sdc_readback.txt; exit $$status
