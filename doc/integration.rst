@@ -5,8 +5,9 @@ Albacore-DUC is one flat block, ``albacore_duc``, placed once per transmit
 chain beside the transmit SerDes. These notes are for the top-level team:
 what the block expects at its edges, what it assumes about the top, and what
 the top receives. The figures of the views come from ``make handoff`` within
-``make signoff`` on commit ``ea2c2ad`` (run ``signoff_closure`` in ``runs/``),
-which signed the block off.
+``make signoff`` on commit ``cae7d90`` (run ``signoff_1_1`` in ``runs/``),
+which signed release 1.1 off. The stand-alone constraints are those that
+commit ``d1125e5`` writes for the same layout (``runs/sdc_readback.rst``).
 
 Hand-off views
 --------------
@@ -233,30 +234,39 @@ Timing at the boundary
 
 Budgets count from the clock arrival at a register near the mean of the
 block's registers. The project's constraints pick that register in each
-timing session, so it is a different one at SS, TT and FF. Each port delay
-of a stand-alone file names one register clock pin of the final netlist
-instead (``-reference_pin``), chosen so that the delay is never optimistic
-against the project's pick at any of the three corners:
+timing session, so it is a different one at SS, TT and FF, and in the router
+and OpenROAD. Each port delay of a stand-alone file names one register clock
+pin of the final netlist instead (``-reference_pin``), the same one for the
+maximum and the minimum delay of a port group, since OpenSTA keeps one
+reference pin a port and clock:
 
-* maximum input delays count from a pin whose late arrival is no earlier,
-  minimum input delays from a pin whose early arrival is no later;
+* maximum input delays count from the pin's late arrival, minimum input
+  delays from its early arrival;
 * output delays do the same with the common clock path of the reference and
   the registers that drive the ports included, since the timer gives that
   path back (CRPR) on output checks.
 
-Among the pins that qualify, the one nearest to the project's pick is taken.
-The head of each file lists the pins with their largest pessimism at each
-corner. As with the project's constraints, the timer derates the arrival at
-a reference pin and counts the clock port's driving cell into it.
+Where the pin is early or late against the project's pick at a corner, in
+either timer, the budget of that delay is widened by the shortfall, rounded
+up to 0.1 ps. Of all pins the one with the least pessimism after that is
+taken. The head of each file lists the pins, the widening and the largest
+pessimism left at each corner. As with the project's constraints, the timer
+derates the arrival at a reference pin and counts the clock port's driving
+cell into it.
 
-Read back on the signed-off layout (``make handoff-readback``, record
-``runs/sdc_readback.rst``), every port's worst setup and hold slack at SS and
-FF under the stand-alone file is within 1 ps of the project's or below it.
-The read-back is an own check of ``make signoff``. The stand-alone files are
-pessimistic by at most 0.4 ps at the inputs, 2.7 ps at the DAC outputs and
-4.6 ps at the APB outputs. In shift the scan outputs are driven from all
-three trees, and one reference pin for the 16 ports costs up to 91.7 ps in
-setup and 16.0 ps in hold against 5.0 ns budgets.
+Read back on the signed-off layout in the router and in OpenROAD (``make
+handoff-readback``, record ``runs/sdc_readback.rst``), every port's worst
+setup and hold slack at SS and FF under the stand-alone file is within 1 ps
+of the project's or below it, in both timers. The read-back is an own check
+of ``make signoff``. The files are pessimistic by at most 1.2 ps at the
+inputs, 11.2 ps at the DAC outputs, 4.3 ps at the APB outputs and 8.8 ps at
+the scan outputs.
+
+With the kit's SEQ Liberty, OpenSTA passes no rising edge through an ICG
+cell whose SE or ENA a case analysis holds at 1, and leaves the registers
+behind it untimed, in shift every gated register. Time the block flat with
+copies of the SEQ files that ``scripts/clock_gate_liberty.py`` writes, which
+drop the condition of that one arc, as the sign-off does.
 
 =============================  =====================  ====================
 ports                          clock                  budget
@@ -276,8 +286,8 @@ The top uses the files in one of two ways:
   reference pins lie inside the block, where a model has no pin, so the port
   delays are read as budgets and not loaded.
 * With the netlist and the SPEF, timed flat. The file applies as it is, and
-  the reference pins resolve in the netlist. OpenSTA read the three files on
-  the final netlist without an unresolved name.
+  the reference pins resolve in the netlist. OpenROAD read the three files
+  on the final DEF and SPEF without an unresolved name.
 
 Every input is assumed to be driven by a BUFx2 and every output to see 4 fF.
 ``obs_clk`` and ``pclk`` are asynchronous to ``tx_clk`` and to each other.
@@ -293,8 +303,8 @@ must add the bounds from the stand-alone constraints.
 The views were checked against the layout (``make handoff-check``,
 ``own_checks.rst``). Every port arc of every model agrees with the flat
 timing of the final layout in its mode and corner within 2 ps, at an input
-slew of 0 and a load of 4 fF. In ``signoff_closure`` the largest difference
-was 0.82 ps (func at SS).
+slew of 0 and a load of 4 fF. In ``signoff_1_1`` the largest difference
+was 0.94 ps.
 
 Scan
 ----
@@ -381,10 +391,10 @@ bumps differently must repeat the drop analysis.
 
 The block's own static drop limit is 3% per rail. In a hierarchy the drops
 of the levels add, so the top must hold its own drop within what is left of
-the chip's total after the block's. In ``signoff_closure`` (commit
-``ea2c2ad``) the block used 1.95% on VDD (12.3 mV), 65% of its limit, and
-1.53% on VSS (9.6 mV), 51% of it. The top can count on the remaining 1.05 and
-1.47 points only where its bumps sit as assumed above.
+the chip's total after the block's. In ``signoff_1_1`` (commit
+``cae7d90``) the block used 1.67% on VDD (10.6 mV), 56% of its limit, and
+1.59% on VSS (10.0 mV), 53% of it. The top can count on the remaining 1.33 and
+1.41 points only where its bumps sit as assumed above.
 
 Estimates
 ---------
@@ -397,7 +407,7 @@ estimate:
   setup and hold closure there,
 * the clock arrival at the macros' clock pins,
 * the macros' power, and so the drop at the macros and the block's power of
-  63.5 mW at the workload (14.8 mW of it in the macros).
+  62.9 mW at the workload (14.8 mW of it in the macros).
 
 The models and the view check use the same macro views, so the check cannot
 show an error in them.
@@ -405,9 +415,10 @@ show an error in them.
 What is not signed off
 ----------------------
 
-The block is signed off (``signoff_closure``, ``SIGNOFF PASS`` in all three
-modes at SS, TT and FF). The shift insertion of its tx tree meets 350 ps by
-0.2 ps. The sign-off does not cover the following:
+The block is signed off (``signoff_1_1``, ``SIGNOFF PASS`` in all three
+modes at SS, TT and FF, and the release run ``signoff_release_1_1``). The
+shift insertion of its tx tree meets 350 ps by 13.0 ps. The sign-off does not
+cover the following:
 
 * The views: the sign-off command does not judge them. Only the project's own
   check compares them with the layout. The GDS view is a copy of the file
@@ -415,5 +426,5 @@ modes at SS, TT and FF). The shift insertion of its tx tree meets 350 ps by
   router.
 * The SPEF rests on the kit's typical extraction rules at every corner.
 * The stand-alone constraints. Their read-back is an own check and is held
-  to the project's constraints as read in the router's sessions, which pick
-  other reference registers than the sign-off's own sessions.
+  to the project's constraints as read in the router's and OpenROAD's
+  sessions on the hand-off SPEF, not in the sign-off's own sessions.

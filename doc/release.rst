@@ -85,8 +85,10 @@ Nothing is on ``signoff/pending``.
   reached 328.4 ps (``runs/tree_trunk.rst``) and waits for a sign-off run.
 * Two mutants are caught by the unit tests only, which the sign-off does not
   run.
-* No metal-only fix has been tried with the spare cells.
 * Macro timing, power and drop rest on typical-only views and are estimates.
+* The corrected stand-alone constraints (below) have had no sign-off run of
+  their own commit. The sign-off does not read them, and its inputs there are
+  those of ``v1.1``.
 
 Views
 ~~~~~
@@ -95,7 +97,28 @@ The views are those of 1.0 (see below), built by ``make handoff`` and
 checked in ``make signoff``. The stand-alone constraints now name register pins of
 the final netlist and a generated clock, ``scan_pclk``, in shift. ``make
 handoff-check`` matched the LEF and the nine models within 0.94 ps, and
-``make handoff-readback`` found the stand-alone files nowhere optimistic.
+``make handoff-readback`` found the stand-alone files nowhere optimistic in
+the router's sessions.
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+Two pieces of work on the layout of 1.1 followed the release. Neither
+changes the layout or anything that the sign-off reads.
+
+* Stand-alone constraints. Read back in OpenROAD, the sign-off's timer, the
+  files of ``v1.1`` left 131 ports of shift unconstrained and were up to
+  5.6 ps optimistic, because OpenSTA passes no rising edge through a clock
+  gate held on by a case analysis with the kit's SEQ Liberty, and keeps one
+  reference pin a port and clock. From commit ``d1125e5`` the files name one
+  pin for both delays of a port group, widen a budget by any shortfall, and
+  are checked in both timers: at most 0.15 ps optimistic and 11.2 ps
+  pessimistic (``runs/sdc_readback.rst``). A top takes the stand-alone files
+  from a build of that commit or later, which gives the same layout.
+* Spare cells. A metal-only trial fix put two spare inverters into an APB
+  register's read path on a copy of the final layout. It passed its
+  metal-only, equivalence and routing checks and cost 36.9 ps at SS with the
+  nearest group and 113.7 ps with one 20 um away (``runs/spare_eco.rst``).
 
 Rebuilding
 ~~~~~~~~~~

@@ -228,6 +228,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 0 router; DRC 0 beyond the stock class
      - 24,807
+   * - ``sdc_readback_1_1``
+     - layout of cae7d90; scripts of d1125e5, ad8c272
+     - constraints read back in the router and in OpenROAD, both checks pass
+     - 0 (worst +18.9 router, +19.0 OpenROAD)
+     - 0
+     - +8.95 router, +8.94 OpenROAD (FF)
+     - 
+     - 
+     - 
    * - ``spare_eco``
      - 75dbeda (trial on the layout of cae7d90)
      - metal-only fix on a copy of the final layout; metal-only check, equivalence, extracted timing

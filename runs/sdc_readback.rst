@@ -152,3 +152,78 @@ Not done
 * OpenSTA read the three new files on the final netlist and SPEF without an
   unresolved name, but found no path on ``tx_clk`` or ``scan_clk`` there,
   so flat timing of the netlist outside the router was not compared.
+
+Read back in OpenROAD on the layout of 1.1
+------------------------------------------
+
+The check of release 1.1 ran in the router's timer only. In run
+``sdc_readback_1_1`` we ran the same sessions in OpenROAD, the timer of the sign-off, on the final DEF and the
+hand-off SPEF of ``signoff_1_1`` (commit ``cae7d90``, released as
+``28dd492``), from a folder of links to that build, with the scripts of
+``d1125e5`` and ``ad8c272``. The sign-off's own results were not touched.
+
+Two causes made OpenROAD read the files of 1.1 differently:
+
+* The kit's SEQ Liberty gives each ICG cell a CLK to GCLK fall arc with the
+  condition ``(ENA) + (!ENA * SE)``. Where a case analysis holds SE or ENA at
+  1, OpenSTA disables the arc set and passes no rising edge to GCLK, so the
+  gated registers have no clock arrival. In shift the ICGs have SE at 1, and
+  the port delays of the 1.1 shift file that count from a gated register
+  (``gen_integrator[1].ring[3][53]`` for the inputs) were dropped: 131 ports
+  had no path at SS and at FF, 633 faults in all. This is also why OpenSTA
+  found no path on the netlist in the first read-back above.
+  ``scripts/clock_gate_liberty.py`` writes copies of the SEQ files without
+  that one condition, and OpenROAD's sessions read them. It refuses a file
+  without clock gates.
+* With the copies, 355 faults remained, up to 5.6 ps optimistic at
+  ``scan_out`` in setup. OpenROAD keeps one reference pin for the two delays
+  of a port and clock, the last one read, so the maximum output delay counted
+  from the pin picked for the minimum::
+
+    -300.000 10021.14   clock uncertainty       (capture at lane[1][12], the minimum's pin)
+    -5000.00  5021.14   output external delay
+
+  The router keeps both pins. Each timer also picks its own register nearest
+  the mean, a few ps apart.
+
+Fix: ``flow/handoff_references.tcl`` runs in both timers, and
+``scripts/write_handoff_sdc.py`` takes one pin for both delays of a port
+group, the one with the least pessimism over both timers at SS, TT and FF.
+Where that pin is early or late for one delay, the budget of that delay is
+widened by the shortfall, rounded up to 0.1 ps (for example
+``set_output_delay -clock scan_clk -max 5005.5``, ``-min -5.7`` at
+``scan_out``). A first trial that kept two pins and required both timers
+left 192 faults, up to 6.4 ps optimistic, for the reason above.
+
+Stand-alone less project slack in ps, most optimistic and most pessimistic
+port over the three modes at SS and FF, with the files of ``d1125e5``:
+
+========================  ======  ===============  ===============  ===============  ===============
+ports                     check   router, highest  router, lowest   OpenROAD, high.  OpenROAD, low.
+========================  ======  ===============  ===============  ===============  ===============
+carrier in                setup   -0.09            -1.16            -0.01            -0.54
+carrier in                hold    -0.07            -1.13            -0.09            -0.77
+DAC out                   setup   -0.92            -11.18           -0.52            -7.51
+DAC out                   hold    -0.36            -11.19           -0.52            -6.89
+observation in            setup   -0.23            -0.46            -0.35            -0.54
+observation in            hold    -0.11            -0.32            -0.14            -0.77
+APB in                    setup   -0.10            -0.18            0.00             -0.14
+APB in                    hold    -0.05            -0.21            -0.07            -0.21
+APB out                   setup   +0.13            -4.34            -0.16            -4.26
+APB out                   hold    +0.15            -4.32            -0.09            -4.18
+scan in                   setup   0.00             -0.28            0.00             -0.54
+scan in                   hold    -0.11            -0.32            -0.37            -0.77
+scan out                  setup   0.00             -8.78            0.00             -6.61
+scan out                  hold    -0.05            -8.83            -5.38            -6.16
+========================  ======  ===============  ===============  ===============  ===============
+
+Both checks ended ``PASS sdc readback``. Under the project's constraints the
+two timers agree on the worst slack of the design within 0.1 ps: setup
++18.9 ps (router) and +19.0 ps (OpenROAD) at SS, hold +8.95 and +8.94 ps at
+FF, in every mode. ``make readback-floor-negative`` failed the check on the
+cases in ``tests/cases/sdc_readback`` (a negative worst hold, an APB output
+5 ps optimistic) and the clock gate copy on a file without clock gates.
+
+Not done: the read-back compares the files with the project's constraints in
+each timer, and the sign-off's own sessions, which extract afresh, were not
+compared. The new files were not read by any top-level flow.

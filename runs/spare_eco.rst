@@ -41,7 +41,9 @@ with the inverters of the ``configtx`` group, about 20 um from the register
 ``spare-eco-trial`` runs the fix (``spare-eco``), the metal-only check
 (``spare-eco-metal``), the equivalence proof (``spare-eco-equiv``), the
 extraction of both layouts (``spare-eco-parasitics``) and the timing
-(``spare-eco-timing``). Each trial took about 75 s.
+(``spare-eco-timing``). Each trial took about 75 s. The near trial was run
+again on ``d3bc121``, which passes the router's metal-only antenna option from
+the make include, with the same figures.
 
 Checks
 ------

@@ -40,8 +40,11 @@ Open items, none of them a failed limit:
   equivalence and routing checks on a copy of the release layout and cost
   36.9 ps at SS with the nearest group, 113.7 ps with a group 20 um away
   (`runs/spare_eco.rst`). It has not been through sign-off.
-- The read-back of the stand-alone constraints compares them with the
-  project's constraints in the router's timer, not in the sign-off's.
+- The stand-alone constraints of the release commit read as intended in the
+  router but not in OpenROAD, the sign-off's timer. Commit d1125e5 writes
+  them again for the same layout and checks them in both timers
+  (`runs/sdc_readback.rst`); that commit has had no sign-off run of its own,
+  and the sign-off does not read those files.
 
 ## Targets and measured results
 
@@ -66,7 +69,7 @@ otherwise.
 | flops behind controllers | every tx and obs flop | 27,255 clock pins (14 on macros), 0 outside the controllers | `make controller-coverage` in `signoff_1_1` (cae7d90) | met |
 | clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` in `signoff_1_1` (cae7d90) | met |
 | four-state reset | no unknown control output after reset | RTL pass; final netlist 3 of 3 seeds, every output known | `make xcheck`, `make xcheck-netlist` in `signoff_1_1` (cae7d90) | met |
-| hand-off views | agree with the layout | LEF pins and nine models within 0.94 ps of flat timing; stand-alone constraints nowhere optimistic, at most 11.6 ps pessimistic | `make handoff-check`, `make handoff-readback` in `signoff_1_1` (cae7d90) | met |
+| hand-off views | agree with the layout | LEF pins and nine models within 0.94 ps of flat timing; stand-alone constraints at most 0.15 ps optimistic and 11.2 ps pessimistic in the router and in OpenROAD | `make handoff-check` in `signoff_1_1` (cae7d90); `make handoff-readback` on that layout with d1125e5 (`sdc_readback_1_1`) | met |
 | cells | about 52,000 (estimate); sign-off bar 156,000 | 117,110 synthesized (27,358 registers); 133,464 (1,470 of them spare cells) placed standard cells | `signoff_1_1` size check (cae7d90) | under the bar |
 | bands | 2 to 3, nearest 52,000 cells | 2 | `first_synthesis` (31a6813) | set |
 | carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` in `signoff_1_1` (cae7d90) | met |
