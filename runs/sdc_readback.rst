@@ -224,6 +224,13 @@ FF, in every mode. ``make readback-floor-negative`` failed the check on the
 cases in ``tests/cases/sdc_readback`` (a negative worst hold, an APB output
 5 ps optimistic) and the clock gate copy on a file without clock gates.
 
+We repeated it from a fresh clone of ``ad8c272`` with an empty build folder.
+``make gds handoff THREADS=8`` took 15 min and gave a final DEF, netlist and
+SPEF byte-identical to those of ``signoff_1_1``. ``make handoff-readback``
+passed in both timers with the figures above, ``make
+handoff-readback-negative`` failed the 1.0 files with 1,399 faults and the
+cases as expected, and ``make handoff-check`` passed.
+
 Not done: the read-back compares the files with the project's constraints in
 each timer, and the sign-off's own sessions, which extract afresh, were not
 compared. The new files were not read by any top-level flow.

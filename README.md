@@ -105,7 +105,8 @@ on the placed design in the other. The last timed green run on an idle machine, 
 with an empty HOME, took 980 s (16.3 minutes) against an aim of 20, with the
 RTL checks on seven jobs. The RTL group (bench, mutants and coverage) is the
 longer one. On cae7d90, beside the first minutes of a sign-off run, the RTL
-group took 910 s and CI passed 7 of 7 steps.
+group took 910 s and CI passed 7 of 7 steps; on 5340c8a it passed 7 of 7 in
+985 s.
 It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, Verilator, OpenROAD, and the four tools named in
