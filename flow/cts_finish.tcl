@@ -129,6 +129,33 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# TREE TRUNKS
+# The first levels below each fast controller drive nets of up to 130 um across the L. The builder
+# sizes them from its own estimate and once gave the tx tree's second level a BUFx8 where a BUFx16f
+# had served, which cost 9 ps at every register. The top three levels take BUFx16f.
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+foreach controller {u_tx_occ u_obs_occ} {
+  set output [[$block findInst u_clock_control.$controller.u_mux.u_cell] findITerm Y]
+  set level [list [$output getNet]]
+  for {set depth 1} {$depth <= 3} {incr depth} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![is_buffer $inst]} {
+          continue
+        }
+        if {[[$inst getMaster] getName] ne [$trunk_master getName]} {
+          puts "Tree trunk: [$inst getName] [[$inst getMaster] getName] to [$trunk_master getName]"
+          $inst swapMaster $trunk_master
+        }
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set level $next
+  }
+}
+
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree
 # is built, so the constraints are read again before timing repair.
