@@ -156,9 +156,9 @@ The own clock tree check (``make clock-tree``, ``scripts/check_clock_tree.tcl``)
 reads the final DEF and SPEF in each mode at SS and FF and measures each
 controller's tree alone, registers and macro clock pins together. Insertion
 is the latest arrival with the 5% late derate, skew the spread without it.
-On the layout of release 1.1 (``make signoff`` on commit ``cae7d90``, run
-``signoff_1_1``), with the clock gates of the next section and the lighter
-feeds, at SS:
+On the layout signed off by ``make signoff`` on commit ``7e7fe36`` (run
+``signoff_1_2``), with the clock gates of the next section, the lighter
+feeds and the sized trunks, at SS:
 
 .. list-table::
    :header-rows: 1
@@ -170,53 +170,53 @@ feeds, at SS:
      - depth (cells)
    * - func, capture
      - tx_clk
-     - 318.7
-     - 48.3 to 49.1
+     - 308.0
+     - 50.1 to 50.9
      - 7 to 9
    * - func, capture
      - obs_clk
-     - 238.5
-     - 30.4 to 31.3
+     - 238.9
+     - 30.4 to 31.2
      - 6 to 7
    * - func
      - pclk
-     - 174.4
+     - 175.2
      - 13.3
      - 2
    * - shift
      - scan_clk through the tx controller
-     - 337.0
-     - 47.2
+     - 328.4
+     - 48.9
      - 7 to 9
    * - shift
      - scan_clk through the obs controller
-     - 245.3
-     - 29.8
+     - 245.8
+     - 29.7
      - 6 to 7
    * - shift, capture
      - scan_clk through the pclk test mux
-     - 147.7
+     - 148.2
      - 12.3
      - 2
 
-Every figure meets 350 ps and 80 ps. The tx tree in shift keeps 13.0 ps in
-hand, against 0.2 ps in release 1.0, and misses the aim of 335 ps by 2.0 ps.
-The feeds gained 16.4 ps on the 1.0 placement (``runs/scan_feed_load.rst``),
-but the tx tree itself came out about 7 ps later in every mode on the
-placement with the spare cells (318.7 ps in func, against 311.8 and 312.2 ps
-on the two builds without them). The spares are fixed before the tree is
-built, so global placement, the leaf clusters and the tree's depth (now 7 to
-9 cells) all moved. We walked the tx tree level by level in func at SS on
-both final layouts. The controller's output comes 3 ps later (56.2 against
-53.2 ps), and the builder gave the second level a BUFx8 where 1.0 had a
-BUFx16f, on the same 40 um net into two BUFx16f of the third level. That
-stage alone takes 9 ps more, and by the fourth level the tree is 12 to 18 ps
-later. A trial that gives the top three levels BUFx16f after the builder
-brought the tx tree in shift to 328.4 ps (``runs/tree_trunk.rst``). It
-changes the layout and has not been through sign-off, so it is not in
-release 1.1.
+Every figure meets 350 ps and 80 ps, and the aims of 335 ps and 60 ps. The
+tx tree in shift keeps 21.6 ps in hand against the 350 ps limit, against
+13.0 ps in release 1.1 and 0.2 ps in release 1.0. The feeds gained 16.4 ps on
+the 1.0 placement (``runs/scan_feed_load.rst``). The spare cells of 1.1 then
+cost about 7 ps in every mode (318.7 ps in func in 1.1, against 311.8 and
+312.2 ps on the two builds without them). The spares are fixed before the
+tree is built, so global placement, the leaf clusters and the tree's depth
+(now 7 to 9 cells) all moved. We walked the tx tree level by level in func at
+SS on both final layouts. The controller's output came 3 ps later (56.2
+against 53.2 ps), and the builder gave the second level a BUFx8 where 1.0 had
+a BUFx16f, on the same 40 um net into two BUFx16f of the third level. That
+stage alone took 9 ps more. From commit ``7e7fe36`` on, ``flow/cts_finish.tcl`` gives
+the top three levels below the tx and obs controllers BUFx16f after the
+builder, ahead of timing repair (``runs/tree_trunk.rst``). On this layout it
+swapped the first and second levels of the tx tree, and the tx tree came
+10.7 ps earlier in func and 8.6 ps in shift.
 
-At FF every tree is under 220 ps of insertion and 34 ps of skew.
+At FF every tree is under 220 ps of insertion and 35 ps of skew.
 
 .. list-table:: The same trees at FF
    :header-rows: 1
@@ -225,23 +225,25 @@ At FF every tree is under 220 ps of insertion and 34 ps of skew.
      - insertion (ps)
      - skew (ps)
    * - tx_clk, func and capture
-     - 203.5
-     - 32.8 to 33.5
+     - 199.6
+     - 33.9 to 34.6
    * - scan_clk through the tx controller, shift
-     - 219.0
-     - 32.2
+     - 216.5
+     - 33.3
    * - obs_clk, func and capture
-     - 155.2
-     - 19.3 to 20.0
+     - 155.4
+     - 19.2 to 19.9
    * - scan_clk through the obs controller, shift
-     - 159.6
-     - 18.8
+     - 159.9
+     - 18.7
    * - pclk, and scan_clk through the pclk test mux
-     - 91.1 to 115.3
+     - 91.3 to 116.0
      - 6.8 to 7.8
 
 Release 1.0 (``signoff_closure``, commit ``ea2c2ad``) had tx 311.8 ps in
 func and capture and 349.8 ps in shift at SS, and 227.1 ps in shift at FF.
+Release 1.1 (``signoff_1_1``, commit ``cae7d90``) had 318.7 and 337.0 ps at
+SS, and 219.0 ps in shift at FF.
 
 Earlier layouts gave these tx figures:
 

@@ -5,9 +5,11 @@ Albacore-DUC is one flat block, ``albacore_duc``, placed once per transmit
 chain beside the transmit SerDes. These notes are for the top-level team:
 what the block expects at its edges, what it assumes about the top, and what
 the top receives. The figures of the views come from ``make handoff`` within
-``make signoff`` on commit ``cae7d90`` (run ``signoff_1_1`` in ``runs/``),
-which signed release 1.1 off. The stand-alone constraints are those that
-commit ``d1125e5`` writes for the same layout (``runs/sdc_readback.rst``).
+``make signoff`` on commit ``7e7fe36`` (run ``signoff_1_2`` in ``runs/``),
+which signed the block off. Release 1.1 (``v1.1``) is the last release. Its
+views come before the corrected stand-alone constraints of ``d1125e5``
+(``runs/sdc_readback.rst``) and the clock tree change of ``7e7fe36``
+(``runs/tree_trunk.rst``).
 
 Hand-off views
 --------------
@@ -18,13 +20,13 @@ checkout, after building the layout to GDS. None of them is committed.
 =============================================  =============  ===================================================
 file                                           size           contents
 =============================================  =============  ===================================================
-``albacore_duc.gds``                           174 MB         merged layout, top cell ``albacore_duc``
+``albacore_duc.gds``                           171 MB         merged layout, top cell ``albacore_duc``
 ``albacore_duc.lef``                           53 kB          abstract of the L
 ``albacore_duc.v``                             19 MB          final netlist with the scan chains
-``albacore_duc_ss.spef``, ``_tt``, ``_ff``     145 MB each    parasitics of the final layout
-``albacore_duc_<mode>_<corner>.lib``           610 to 641 kB  timing model of one mode at one corner, nine files
+``albacore_duc_ss.spef``, ``_tt``, ``_ff``     142 MB each    parasitics of the final layout
+``albacore_duc_<mode>_<corner>.lib``           579 to 627 kB  timing model of one mode at one corner, nine files
                                                               (modes func, shift, capture; corners ss, tt, ff)
-``albacore_duc_<mode>.sdc``                    4 to 8 kB      stand-alone constraints of one mode, three files
+``albacore_duc_<mode>.sdc``                    8 to 10 kB     stand-alone constraints of one mode, three files
 ``albacore_duc_pins.txt``                      20 kB          pin order
 =============================================  =============  ===================================================
 
@@ -86,9 +88,9 @@ cuts a tie connection in metal and wires the cell in, as
 The table gives each group's place as the mean of its cells' origins, the
 logic it serves and its cells by type. For a grid group the logic named is
 the block that owns most named cells within 10 um of the group. The table is
-printed by ``python3 scripts/spare_map.py`` from the final DEF of release 1.1
-(``runs/signoff_1_1.rst``) and must be printed again whenever the layout
-changes.
+printed by ``python3 scripts/spare_map.py`` from the final DEF of run ``signoff_1_2``
+(``runs/signoff_1_2.rst``), where it is the same as in release 1.1, and must be
+printed again whenever the layout changes.
 
 =============  ============  ===============================================  =====  ===  ===  =====  ====  =====  =====  ====  ===  ====  ===  ====
 group          x, y (um)     near                                             cells  inv  buf  nand2  nor2  aoi22  oai22  ao22  dff  dffr  tie  high
@@ -182,13 +184,13 @@ At an input slew of 0, rising edge, in ps:
 ==========  =========  =============  =============  =============
 mode        clock pin  SS             TT             FF
 ==========  =========  =============  =============  =============
-func        tx_clk     232.2 - 277.4  180.0 - 215.2  152.3 - 182.9
-func        obs_clk    184.9 - 211.1  144.9 - 164.5  123.9 - 140.4
-func        pclk       147.3 - 160.1  117.5 - 127.4  102.0 - 110.0
-shift       scan_clk   99.1 - 297.1   78.7 - 232.8   67.9 - 199.3
-capture     tx_clk     231.2 - 277.4  179.2 - 215.2  151.5 - 182.9
-capture     obs_clk    184.1 - 211.1  144.2 - 164.5  123.2 - 140.4
-capture     scan_clk   99.1 - 110.6   78.7 - 87.4    67.9 - 74.7
+func        tx_clk     226.3 - 272.6  175.1 - 212.2  148.2 - 180.6
+func        obs_clk    181.5 - 208.1  142.3 - 162.8  121.0 - 139.4
+func        pclk       132.9 - 143.6  107.1 - 115.3  93.5 - 100.4
+shift       scan_clk   116.1 - 297.1  88.6 - 232.8   74.0 - 199.1
+capture     tx_clk     225.2 - 272.6  174.2 - 212.2  147.4 - 180.6
+capture     obs_clk    180.7 - 208.1  141.6 - 162.8  120.9 - 139.4
+capture     scan_clk   116.1 - 125.6  88.6 - 95.7    74.0 - 79.8
 ==========  =========  =============  =============  =============
 
 The port budgets count from a register near the mean arrival. Measured in
@@ -198,34 +200,35 @@ is:
 ==========  =========  =====  =====
 mode        clock      SS     FF
 ==========  =========  =====  =====
-func        tx_clk     257.3  168.5
-func        obs_clk    197.8  131.2
-func        pclk       156.7  107.6
-shift       scan_clk   269.6  179.9
-capture     tx_clk     256.8  168.1
-capture     obs_clk    197.4  130.9
-capture     scan_clk   107.8  72.9
+func        tx_clk     253.4  166.1
+func        obs_clk    197.7  131.4
+func        pclk       140.2  98.1
+shift       scan_clk   271.7  180.3
+shift       scan_pclk  122.7  77.9
+capture     tx_clk     252.9  165.7
+capture     obs_clk    197.3  131.1
+capture     scan_clk   122.7  77.9
 ==========  =========  =====  =====
 
 In shift ``scan_clk`` passes all three controllers, so its range spans the
-pclk tree's registers (from 99.1 ps) to the tx tree's (297.1 ps). The chains
+pclk tree's registers (from 116.1 ps) to the tx tree's (297.1 ps). The chains
 cross trees only through the two lockup latches, so the tester needs no
 balance there. The clock tree check of ``clocking.rst`` counts the BUFx2
 that the constraints put on every pin, and it derates, so it reads more than
-the models (tx_clk in func at SS: 248.4 to 296.9 ps without derate, against
-232.2 to 277.4 ps here).
+the models (tx_clk in func at SS: 243.2 to 293.3 ps without derate, against
+226.3 to 272.6 ps here).
 
 The neighbours that must be balanced against these figures are these:
 
 * The SerDes samples ``dac_data`` on ``tx_clk``. Its capture flops should see
-  ``tx_clk`` about 257 ps (SS) after the pin, so that the 350 ps output
+  ``tx_clk`` about 253 ps (SS) after the pin, so that the 350 ps output
   budget holds as planned. The carrier source on the west edge launches
   ``car_tdata`` and ``car_tvalid`` on the same clock, with 450 ps of budget
   from the same reference.
 * The observation receiver launches ``obs_data_i`` and ``obs_data_q`` on
   ``obs_clk``, balanced to about 198 ps (SS).
 * The APB master on ``pclk`` has 4.0 ns each way and needs no balance
-  beyond the mean of 157 ps (SS).
+  beyond the mean of 140 ps (SS).
 * The tester drives ``scan_clk``. Its 5.0 ns budgets leave the balance
   free.
 
@@ -258,8 +261,9 @@ Read back on the signed-off layout in the router and in OpenROAD (``make
 handoff-readback``, record ``runs/sdc_readback.rst``), every port's worst
 setup and hold slack at SS and FF under the stand-alone file is within 1 ps
 of the project's or below it, in both timers. The read-back is an own check
-of ``make signoff``. The files are pessimistic by at most 1.2 ps at the
-inputs, 11.2 ps at the DAC outputs, 4.3 ps at the APB outputs and 8.8 ps at
+of ``make signoff``. In ``signoff_1_2`` they read at most 0.27 ps
+optimistic, and pessimistic by at most 1.2 ps at the
+inputs, 10.3 ps at the DAC outputs, 0.4 ps at the APB outputs and 10.2 ps at
 the scan outputs.
 
 With the kit's SEQ Liberty, OpenSTA passes no rising edge through an ICG
@@ -303,8 +307,8 @@ must add the bounds from the stand-alone constraints.
 The views were checked against the layout (``make handoff-check``,
 ``own_checks.rst``). Every port arc of every model agrees with the flat
 timing of the final layout in its mode and corner within 2 ps, at an input
-slew of 0 and a load of 4 fF. In ``signoff_1_1`` the largest difference
-was 0.94 ps.
+slew of 0 and a load of 4 fF. In ``signoff_1_2`` the largest difference
+was 0.70 ps.
 
 Scan
 ----
@@ -391,10 +395,10 @@ bumps differently must repeat the drop analysis.
 
 The block's own static drop limit is 3% per rail. In a hierarchy the drops
 of the levels add, so the top must hold its own drop within what is left of
-the chip's total after the block's. In ``signoff_1_1`` (commit
-``cae7d90``) the block used 1.67% on VDD (10.6 mV), 56% of its limit, and
-1.59% on VSS (10.0 mV), 53% of it. The top can count on the remaining 1.33 and
-1.41 points only where its bumps sit as assumed above.
+the chip's total after the block's. In ``signoff_1_2`` (commit
+``7e7fe36``) the block used 1.58% on VDD (9.9 mV), 53% of its limit, and
+1.76% on VSS (11.1 mV), 59% of it. The top can count on the remaining 1.42 and
+1.24 points only where its bumps sit as assumed above.
 
 Estimates
 ---------
@@ -407,7 +411,7 @@ estimate:
   setup and hold closure there,
 * the clock arrival at the macros' clock pins,
 * the macros' power, and so the drop at the macros and the block's power of
-  62.9 mW at the workload (14.8 mW of it in the macros).
+  62.7 mW at the workload (14.8 mW of it in the macros, from ``macro_power_ir``).
 
 The models and the view check use the same macro views, so the check cannot
 show an error in them.
@@ -415,9 +419,10 @@ show an error in them.
 What is not signed off
 ----------------------
 
-The block is signed off (``signoff_1_1``, ``SIGNOFF PASS`` in all three
-modes at SS, TT and FF, and the release run ``signoff_release_1_1``). The
-shift insertion of its tx tree meets 350 ps by 13.0 ps. The sign-off does not
+The block is signed off (``signoff_1_2``, ``SIGNOFF PASS`` in all three
+modes at SS, TT and FF). The release run on a tagged commit of this layout has
+not been run; release 1.1 had one (``signoff_release_1_1``). The shift
+insertion of the tx tree meets 350 ps by 21.6 ps. The sign-off does not
 cover the following:
 
 * The views: the sign-off command does not judge them. Only the project's own

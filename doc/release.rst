@@ -81,14 +81,14 @@ What stays open
 
 Nothing is on ``signoff/pending``.
 
-* The tx tree in shift misses the project's aim of 335 ps by 2.0 ps. A trial
-  reached 328.4 ps (``runs/tree_trunk.rst``) and waits for a sign-off run.
+* The tx tree in shift misses the project's aim of 335 ps by 2.0 ps. The
+  change that meets it was signed off after the release (below).
 * Two mutants are caught by the unit tests only, which the sign-off does not
   run.
 * Macro timing, power and drop rest on typical-only views and are estimates.
-* The corrected stand-alone constraints (below) have had no sign-off run of
-  their own commit. The sign-off does not read them, and its inputs there are
-  those of ``v1.1``.
+* The corrected stand-alone constraints (below) were first built and checked
+  within a ``make signoff`` on commit ``7e7fe36``, after the release. The
+  sign-off command does not read them.
 
 Views
 ~~~~~
@@ -103,8 +103,8 @@ the router's sessions.
 After the release
 ~~~~~~~~~~~~~~~~~
 
-Two pieces of work on the layout of 1.1 followed the release. Neither
-changes the layout or anything that the sign-off reads.
+Three pieces of work followed the release. The first two change neither the
+layout nor anything that the sign-off reads. The third changes the layout.
 
 * Stand-alone constraints. Read back in OpenROAD, the sign-off's timer, the
   files of ``v1.1`` left 131 ports of shift unconstrained and were up to
@@ -119,6 +119,14 @@ changes the layout or anything that the sign-off reads.
   register's read path on a copy of the final layout. It passed its
   metal-only, equivalence and routing checks and cost 36.9 ps at SS with the
   nearest group and 113.7 ps with one 20 um away (``runs/spare_eco.rst``).
+* Tree trunks. From commit ``7e7fe36`` the top three levels below the tx and
+  obs controllers take BUFx16f after the tree is built
+  (``runs/tree_trunk.rst``). ``make signoff`` on that commit, from a fresh
+  clone with an empty build folder, ended ``SIGNOFF PASS`` with every own
+  check passing (``runs/signoff_1_2.rst``). The tx tree in shift is 328.4 ps
+  at SS, under the aim of 335 ps, and worst setup is +21.9 ps, against
+  +28.0 ps in 1.1. The release run on a tagged commit has not been run, so
+  this layout is not a release.
 
 Rebuilding
 ~~~~~~~~~~

@@ -246,10 +246,19 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 34 router markers, the notch pins, as in the release
      - 24,807
+   * - ``signoff_1_2``
+     - 7e7fe36
+     - ``make signoff``, whole run, ``--record``: ``SIGNOFF PASS``
+     - 0 (worst +21.9)
+     - 0
+     - +9.0 (FF)
+     - 
+     - 0 router; DRC 0 beyond the stock class
+     - 24,807
 
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by
-``make routed-picture`` from the final DEF of the ``signoff_1_1`` row, and
+``make routed-picture`` from the final DEF of the ``signoff_1_2`` row, and
 ``clock_trunk.png`` by ``make trunk-picture`` from that of the ``clock_trunk``
 row. From
 ``first_route`` on, WNS and TNS are the flow's final report at SS with

@@ -234,3 +234,34 @@ cases as expected, and ``make handoff-check`` passed.
 Not done: the read-back compares the files with the project's constraints in
 each timer, and the sign-off's own sessions, which extract afresh, were not
 compared. The new files were not read by any top-level flow.
+
+On the layout of 1.2
+--------------------
+
+``make signoff`` on commit ``7e7fe36`` (run ``signoff_1_2``) wrote the files
+for the layout with the sized trunks and ran the read-back in both timers as
+an own check. Both ended ``PASS sdc readback``. Stand-alone less project
+slack in ps, over the three modes at SS and FF:
+
+========================  ======  ===============  ===============  ===============  ===============
+ports                     check   router, highest  router, lowest   OpenROAD, high.  OpenROAD, low.
+========================  ======  ===============  ===============  ===============  ===============
+carrier in                setup   -0.27            -0.94            -0.06            -1.17
+carrier in                hold    -0.22            -0.78            -0.03            -0.90
+DAC out                   setup   -0.09            -10.30           -0.15            -8.50
+DAC out                   hold    -0.04            -10.03           -0.53            -8.21
+observation in            setup   -0.31            -0.97            -0.07            -0.45
+observation in            hold    -0.09            -0.76            -0.03            -0.31
+APB in                    setup   -0.05            -0.17            0.00             -0.03
+APB in                    hold    -0.07            -0.19            -0.08            -0.10
+APB out                   setup   -0.07            -0.13            +0.01            -0.10
+APB out                   hold    -0.14            -0.35            -0.10            -0.18
+scan in                   setup   0.00             -0.61            0.00             -0.13
+scan in                   hold    -0.37            -0.47            -0.03            -0.31
+scan out                  setup   0.00             -5.39            +0.27            -3.37
+scan out                  hold    -3.32            -10.19           -3.36            -5.57
+========================  ======  ===============  ===============  ===============  ===============
+
+The most optimistic figure is +0.27 ps, at ``scan_out`` in setup at SS in
+OpenROAD, within the 1 ps bar. The APB outputs, 4.3 ps pessimistic on 1.1,
+are now within 0.4 ps. We have not traced that change to its cause.

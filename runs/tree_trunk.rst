@@ -55,4 +55,13 @@ aim of 335 ps and 60 ps.
 
 Not run on the trial: the sign-off command. The change would move the layout
 that release 1.1 signed off, so ``d9fa5ce`` was reverted at once and the
-change waits for a whole sign-off run.
+change waited for a whole sign-off run.
+
+Sign-off
+--------
+
+The same change, on top of the hand-off corrections made after release 1.1,
+is commit ``7e7fe36``. ``make signoff`` on it from a fresh clone with an empty
+build folder (run ``signoff_1_2``, ``runs/signoff_1_2.rst``) swapped the same
+two cells and gave the same clock tree figures as the trial, to 0.1 ps, and
+the same +14.5 ps in the flow's final report.

@@ -12,79 +12,79 @@ the upper-right quarter to the SerDes.
 
 ![Routed cell density, macros in blue](runs/routed.png)
 
-The picture is the routed design of release 1.1, commit cae7d90 (run
-`signoff_1_1`; cell density per square micron, with the tree, repair, filler
-and spare cells), drawn by `make routed-picture`.
+The picture is the routed design of commit 7e7fe36 (run `signoff_1_2`; cell
+density per square micron, with the tree, repair, filler and spare cells),
+drawn by `make routed-picture`.
 
-**Status: signed off, release 1.1.** `make signoff` on commit cae7d90, from a
-fresh clone with an empty build folder, ended `SIGNOFF PASS` in func, shift and
-capture at SS, TT and FF, with every own check passing (run `signoff_1_1`,
-`runs/signoff_1_1.rst`); it wrote `runs/signoff.csv`. The block is an L in a
-263.52 um box (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
-`signoff/pending` is empty. Release 1.1 is commit 28dd492, tagged `v1.1`,
-with the design of cae7d90, whose RTL is that of release 1.0 (085bda5,
-`v1.0`). The release notes are in `doc/release.rst`. The release run, `signoff run
---release` on the release commit, ended `SIGNOFF PASS` with 29 checks passed
-and every recorded figure equal (`runs/signoff_release_1_1.rst`).
+**Status: signed off on commit 7e7fe36; last release 1.1.** `make signoff` on
+commit 7e7fe36, from a fresh clone with an empty build folder, ended `SIGNOFF
+PASS` in func, shift and capture at SS, TT and FF, with every own check
+passing (run `signoff_1_2`, `runs/signoff_1_2.rst`); it wrote
+`runs/signoff.csv`. Against release 1.1 the layout differs only by larger
+buffers at the top of the fast clock trees, which bring the tx tree in shift
+under the project's aim of 335 ps. The block is an L in a 263.52 um box
+(69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
+`signoff/pending` is empty.
+
+Release 1.1 is commit 28dd492, tagged `v1.1`, with the design of cae7d90,
+whose RTL is that of release 1.0 (085bda5, `v1.0`); its release run, `signoff
+run --release` on the release commit, ended `SIGNOFF PASS` with 29 checks
+passed and every recorded figure equal (`runs/signoff_release_1_1.rst`). The
+release notes are in `doc/release.rst`. A release of 7e7fe36 needs that
+release run on a tagged commit, about 2 h 35 min, which has not been run.
 
 Open items, none of them a failed limit:
 
-- The tx tree in shift is 337.0 ps at SS, within the 350 ps limit by 13.0 ps
-  but 2.0 ps over the project's aim of 335 ps. The tree builder gave the tree's
-  second level a smaller buffer on this layout. A trial that sizes the top
-  three levels up reached 328.4 ps (`runs/tree_trunk.rst`) and has not been
-  through sign-off.
+- The signed-off layout of 7e7fe36 is not yet a release (above).
 - Two mutants are killed only by unit tests, which sign-off does not run.
 - Figures that rest on the typical-only macro views are estimates.
 - A metal-only trial fix with two spare inverters passed its metal-only,
-  equivalence and routing checks on a copy of the release layout and cost
+  equivalence and routing checks on a copy of the release 1.1 layout and cost
   36.9 ps at SS with the nearest group, 113.7 ps with a group 20 um away
   (`runs/spare_eco.rst`). It has not been through sign-off.
-- The stand-alone constraints of the release commit read as intended in the
-  router but not in OpenROAD, the sign-off's timer. Commit d1125e5 writes
-  them again for the same layout and checks them in both timers
-  (`runs/sdc_readback.rst`); that commit has had no sign-off run of its own,
-  and the sign-off does not read those files.
+- The stand-alone constraints are read back in the router and in OpenROAD
+  as an own check of `make signoff` (`runs/sdc_readback.rst`); the sign-off
+  command does not read them.
 
 ## Targets and measured results
 
-Figures are from the whole sign-off run `signoff_1_1` on commit cae7d90 and
+Figures are from the whole sign-off run `signoff_1_2` on commit 7e7fe36 and
 the own checks of the same `make signoff`, unless the run column says
 otherwise.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted; worst +28.0 ps (func and capture, SS) | `signoff_1_1` (cae7d90) | met |
-| hold | met at SS and FF, all modes, 8 ps uncertainty | met in every mode and corner; worst +9.2 ps at FF, +26.9 ps at SS; 6,150 hold buffers (6,598 in 1.0) | `signoff_1_1` (cae7d90) | met |
-| insertion delay | at most 350 ps from each pin, every mode, SS, derated (aim 335) | tx 318.7 ps in func and capture, 337.0 ps in shift; obs 238.5 (245.3 in shift); pclk 174.4 | `make clock-tree` in `signoff_1_1` (cae7d90) | met; aim missed by 2.0 ps in shift |
-| skew | at most 80 ps per domain (aim 60) | at most 49.1 ps in every tree, mode and corner | `make clock-tree` in `signoff_1_1` (cae7d90) | met |
-| static IR drop | at most 3% per rail, workload activity | VDD 1.67% (10.6 mV), VSS 1.59% (10.0 mV) | `signoff_1_1` (cae7d90) | met |
-| utilization | 53% starting, over the L | 54.5% placed | `make floorplan-check` in `signoff_1_1` (cae7d90) | met |
-| die area | at most 69,443 um2 (frozen goal) | 263.52 um box, 69,442.8 um2 bounding box, 52,082 um2 L | goals check in `signoff_1_1` (cae7d90) | met |
-| SLVT share | at most 32% of cells | 11.10% of 133,464 standard cells | `make vt-share` in `signoff_1_1` (cae7d90) | met |
-| routing | M1 to M7 signals, M8/M9 power; no router marker | no marker, open or short; 760,235 um of wire | `signoff_1_1` (cae7d90) | met |
-| DRC, LVS | as a stock ASAP7 block | LVS passed (0 opens of 143,318 nets, 0 shorts); DRC 0 violations beyond the stock class, 258 rules | `signoff_1_1` (cae7d90) | met |
-| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check` in `signoff_1_1` (cae7d90) | met |
-| spare cells | for metal-only fixes (about 1% of cells) | 1,470 in 33 groups, 1.11% of the standard cells, none in a chain, tree or repair | `make floorplan-check` in `signoff_1_1` (cae7d90) | built |
-| flops behind controllers | every tx and obs flop | 27,255 clock pins (14 on macros), 0 outside the controllers | `make controller-coverage` in `signoff_1_1` (cae7d90) | met |
-| clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` in `signoff_1_1` (cae7d90) | met |
-| four-state reset | no unknown control output after reset | RTL pass; final netlist 3 of 3 seeds, every output known | `make xcheck`, `make xcheck-netlist` in `signoff_1_1` (cae7d90) | met |
-| hand-off views | agree with the layout | LEF pins and nine models within 0.94 ps of flat timing; stand-alone constraints at most 0.15 ps optimistic and 11.2 ps pessimistic in the router and in OpenROAD | `make handoff-check` in `signoff_1_1` (cae7d90); `make handoff-readback` on that layout with d1125e5 (`sdc_readback_1_1`) | met |
-| cells | about 52,000 (estimate); sign-off bar 156,000 | 117,110 synthesized (27,358 registers); 133,464 (1,470 of them spare cells) placed standard cells | `signoff_1_1` size check (cae7d90) | under the bar |
+| clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted; worst +21.9 ps (func and capture, SS) | `signoff_1_2` (7e7fe36) | met |
+| hold | met at SS and FF, all modes, 8 ps uncertainty | met in every mode and corner; worst +9.0 ps at FF, +28.3 ps at SS; 6,179 hold buffers (6,598 in 1.0) | `signoff_1_2` (7e7fe36) | met |
+| insertion delay | at most 350 ps from each pin, every mode, SS, derated (aim 335) | tx 308.0 ps in func and capture, 328.4 ps in shift; obs 238.9 (245.8 in shift); pclk 175.2 | `make clock-tree` in `signoff_1_2` (7e7fe36) | met, aim met |
+| skew | at most 80 ps per domain (aim 60) | at most 50.9 ps in every tree, mode and corner | `make clock-tree` in `signoff_1_2` (7e7fe36) | met |
+| static IR drop | at most 3% per rail, workload activity | VDD 1.58% (9.9 mV), VSS 1.76% (11.1 mV) | `signoff_1_2` (7e7fe36) | met |
+| utilization | 53% starting, over the L | 54.5% placed | `make floorplan-check` in `signoff_1_2` (7e7fe36) | met |
+| die area | at most 69,443 um2 (frozen goal) | 263.52 um box, 69,442.8 um2 bounding box, 52,082 um2 L | goals check in `signoff_1_2` (7e7fe36) | met |
+| SLVT share | at most 32% of cells | 9.44% of 133,572 standard cells | `make vt-share` in `signoff_1_2` (7e7fe36) | met |
+| routing | M1 to M7 signals, M8/M9 power; no router marker | no marker, open or short; 763,375 um of wire | `signoff_1_2` (7e7fe36) | met |
+| DRC, LVS | as a stock ASAP7 block | LVS passed (0 opens of 143,426 nets, 0 shorts); DRC 0 violations beyond the stock class, 258 rules | `signoff_1_2` (7e7fe36) | met |
+| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check` in `signoff_1_2` (7e7fe36) | met |
+| spare cells | for metal-only fixes (about 1% of cells) | 1,470 in 33 groups, 1.11% of the standard cells, none in a chain, tree or repair | `make floorplan-check` in `signoff_1_2` (7e7fe36) | built |
+| flops behind controllers | every tx and obs flop | 27,255 clock pins (14 on macros), 0 outside the controllers | `make controller-coverage` in `signoff_1_2` (7e7fe36) | met |
+| clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` in `signoff_1_2` (7e7fe36) | met |
+| four-state reset | no unknown control output after reset | RTL pass; final netlist 3 of 3 seeds, every output known | `make xcheck`, `make xcheck-netlist` in `signoff_1_2` (7e7fe36) | met |
+| hand-off views | agree with the layout | LEF pins and nine models within 0.70 ps of flat timing; stand-alone constraints at most 0.27 ps optimistic and 10.3 ps pessimistic in the router and in OpenROAD | `make handoff-check`, `make handoff-readback` in `signoff_1_2` (7e7fe36) | met |
+| cells | about 52,000 (estimate); sign-off bar 156,000 | 117,101 synthesized (27,358 registers); 133,572 (1,470 of them spare cells) placed standard cells | `signoff_1_2` (7e7fe36) size check | under the bar |
 | bands | 2 to 3, nearest 52,000 cells | 2 | `first_synthesis` (31a6813) | set |
-| carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` in `signoff_1_1` (cae7d90) | met |
-| DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` in `signoff_1_1` (cae7d90) | met |
-| RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` in `signoff_1_1` (cae7d90) | met |
-| testbench | every run passes | 15 of 15 items on RTL; gate level 18 of 18 on the synthesized and final netlists | `signoff_1_1` (cae7d90) | met |
-| coverage | 90% of lines and branches | 99.70% lines, 99.47% branches, one exclusion | `signoff_1_1` (cae7d90) | met |
-| mutants | 85% of all, 70% in control logic | 27 of 30, 16 of 20 in control; survivors argued in `doc/verification.rst` | `signoff_1_1` (cae7d90) | met |
-| power | workload activity (no limit) | 62.9 mW, of which 14.8 mW in the macros | `signoff_1_1` (cae7d90) | recorded |
-| netlist against RTL | final netlist equal to the RTL | rtl passed (1,401 of 27,346 registers' next states on random cycles, 0 differences); equiv passed | `signoff_1_1` (cae7d90) | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF, 28 passed; `--release` 29 passed | `signoff_1_1` (cae7d90), `signoff_release_1_1` (28dd492) | signed off and released |
+| carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` in `signoff_1_2` (7e7fe36) | met |
+| DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` in `signoff_1_2` (7e7fe36) | met |
+| RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` in `signoff_1_2` (7e7fe36) | met |
+| testbench | every run passes | 15 of 15 items on RTL; gate level 18 of 18 on the synthesized and final netlists | `signoff_1_2` (7e7fe36) | met |
+| coverage | 90% of lines and branches | 99.70% lines, 99.47% branches, one exclusion | `signoff_1_2` (7e7fe36) | met |
+| mutants | 85% of all, 70% in control logic | 27 of 30, 16 of 20 in control; survivors argued in `doc/verification.rst` | `signoff_1_2` (7e7fe36) | met |
+| power | workload activity (no limit) | 62.7 mW, of which 14.8 mW in the macros (estimate, `macro_power_ir`) | `signoff_1_2` (7e7fe36) | recorded |
+| netlist against RTL | final netlist equal to the RTL | rtl passed (1,403 of 27,346 registers' next states on random cycles, 0 differences); equiv passed | `signoff_1_2` (7e7fe36) | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF, 28 passed; release 1.1 (`v1.1`, design of cae7d90): 28 passed and `--release` 29 passed | `signoff_1_2` (7e7fe36); `signoff_1_1` (cae7d90), `signoff_release_1_1` (28dd492) | signed off; release run of 7e7fe36 not run |
 
 The locked limits plan 104,000 cells, twice the specification's estimate of
 52,000; the size check is held to 1.5 times the locked figure. The design
-measures 117,110 cells with two bands, so two bands, the smallest count in the
+measures 117,101 cells with two bands, so two bands, the smallest count in the
 allowed range, is the value nearest the estimate.
 
 Run records are in [runs/](runs/README.rst). Open items are listed in
@@ -106,7 +106,7 @@ with an empty HOME, took 980 s (16.3 minutes) against an aim of 20, with the
 RTL checks on seven jobs. The RTL group (bench, mutants and coverage) is the
 longer one. On cae7d90, beside the first minutes of a sign-off run, the RTL
 group took 910 s and CI passed 7 of 7 steps; on 5340c8a it passed 7 of 7 in
-985 s.
+985 s, and on 7e7fe36, beside a sign-off run, in 22.7 minutes.
 It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, Verilator, OpenROAD, and the four tools named in
