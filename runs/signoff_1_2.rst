@@ -69,3 +69,8 @@ Not run
 
 ``signoff run --release`` on a tagged commit, which makes a release. It took
 2 h 35 min for 1.1, and this run took 4 h 4 min on this machine.
+
+The clock arrival tables of ``doc/integration.rst`` were measured again from
+the views of this run. Their earlier pclk figures (a mean of 156.7 ps at SS)
+differ from the new ones (140.2 ps), although the pclk tree did not change.
+The views of 1.1 were not at hand to find out why.
