@@ -106,7 +106,9 @@ with an empty HOME, took 980 s (16.3 minutes) against an aim of 20, with the
 RTL checks on seven jobs. The RTL group (bench, mutants and coverage) is the
 longer one. On cae7d90, beside the first minutes of a sign-off run, the RTL
 group took 910 s and CI passed 7 of 7 steps; on 5340c8a it passed 7 of 7 in
-985 s, and on 7e7fe36, beside a sign-off run, in 22.7 minutes.
+985 s, and on 7e7fe36, beside a sign-off run, in 22.7 minutes. On bf46cdc,
+alone on a newer machine, it passed 7 of 7 in 21.8 minutes, over the aim of 20;
+the RTL group took 1,275 s of it.
 It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, Verilator, OpenROAD, and the four tools named in
