@@ -6,10 +6,10 @@ chain beside the transmit SerDes. These notes are for the top-level team:
 what the block expects at its edges, what it assumes about the top, and what
 the top receives. The figures of the views come from ``make handoff`` within
 ``make signoff`` on commit ``7e7fe36`` (run ``signoff_1_2`` in ``runs/``),
-which signed the block off. Release 1.1 (``v1.1``) is the last release. Its
-views come before the corrected stand-alone constraints of ``d1125e5``
-(``runs/sdc_readback.rst``) and the clock tree change of ``7e7fe36``
-(``runs/tree_trunk.rst``).
+which signed the block off. Release 1.1 (commit ``28dd492``) is the last
+release. Its views come before the corrected stand-alone constraints of
+``d1125e5`` (``runs/sdc_readback.rst``) and the clock tree change of
+``7e7fe36`` (``runs/tree_trunk.rst``).
 
 Hand-off views
 --------------
@@ -175,10 +175,13 @@ clock         period      pin                                  source at the top
 Each timing
 model carries the insertion of its clock pins as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, tables over the pin's input slew. They hold
-the earliest and latest clock arrival at the block's registers, as the
-timer's clock latency report gives it, without derate. The top derates them
-as its own cells. The clock pins have no ``clock_latency`` attribute, so a
-top clock tree builder that balances against a block must read these arcs.
+the earliest and latest clock arrival over every register and macro clock
+pin that the clock reaches in the mode, as the timer's clock latency report
+gives it, without derate. For ``pclk`` these are the 97 flip-flops behind
+the pclk test mux, and the macros lie inside the ``tx_clk`` range. The top
+derates them as its own cells. The clock pins have no ``clock_latency``
+attribute, so a top clock tree builder that balances against a block must
+read these arcs.
 At an input slew of 0, rising edge, in ps:
 
 ==========  =========  =============  =============  =============
@@ -193,9 +196,14 @@ capture     obs_clk    180.7 - 208.1  141.6 - 162.8  120.9 - 139.4
 capture     scan_clk   116.1 - 125.6  88.6 - 95.7    74.0 - 79.8
 ==========  =========  =============  =============  =============
 
-The port budgets count from a register near the mean arrival. Measured in
-the views' sessions, without the driving cell and without derate, the mean
-is:
+The port budgets count from a register near the mean arrival. The mean is
+taken over the clock's rising-edge flip-flops, without macros and clock
+gates, each at the midpoint of its early and late arrival, in the views'
+sessions (``flow/handoff_views.tcl``) without the driving cell. The
+constraints' derates stay in and nearly cancel in the midpoint. ``pclk`` in
+func, ``scan_pclk`` in shift and ``scan_clk`` in capture are measured at the
+same 97 flip-flops behind the pclk test mux, and ``scan_clk`` in shift at the
+flip-flops of the tx and obs trees. The means are:
 
 ==========  =========  =====  =====
 mode        clock      SS     FF
@@ -209,6 +217,17 @@ capture     tx_clk     252.9  165.7
 capture     obs_clk    197.3  131.1
 capture     scan_clk   122.7  77.9
 ==========  =========  =====  =====
+
+Until ``signoff_1_2`` both tables held the figures of release 1.0 (``pclk``
+147.3 to 160.1 ps, mean 156.7 ps at SS), measured on the layout of
+``ad081a2`` in commit ``a762c82``. They equal the means in the 1.0
+stand-alone constraints (``tests/fixtures/handoff_1.0``). Commit ``5340c8a``
+named the 1.1 run as their source, but they were not measured again, so the
+change to 140.2 ps is the change from the 1.0 layout. The clock tree check
+of ``clocking.rst``, which counts the pin's BUFx2 and derates, read the pclk
+tree at 183.3 ps on 1.0, 174.4 ps on 1.1 and 175.2 ps on ``7e7fe36``, so the
+tree changed between 1.0 and 1.1 and not after. Which change of 1.1 moved it
+was not traced, and the means of the 1.1 views were never recorded.
 
 In shift ``scan_clk`` passes all three controllers, so its range spans the
 pclk tree's registers (from 116.1 ps) to the tx tree's (297.1 ps). The chains

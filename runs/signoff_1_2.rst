@@ -72,5 +72,6 @@ Not run
 
 The clock arrival tables of ``doc/integration.rst`` were measured again from
 the views of this run. Their earlier pclk figures (a mean of 156.7 ps at SS)
-differ from the new ones (140.2 ps), although the pclk tree did not change.
-The views of 1.1 were not at hand to find out why.
+differ from the new ones (140.2 ps). The earlier figures were those of the
+1.0 layout, measured in commit ``a762c82`` and never measured again for 1.1,
+and the pclk tree changed between 1.0 and 1.1 (``doc/integration.rst``).
