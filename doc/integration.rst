@@ -439,8 +439,8 @@ What is not signed off
 ----------------------
 
 The block is signed off (``signoff_1_2``, ``SIGNOFF PASS`` in all three
-modes at SS, TT and FF). The release run on a tagged commit of this layout has
-not been run; release 1.1 had one (``signoff_release_1_1``). The shift
+modes at SS, TT and FF). The release run has not been made on a commit of this
+layout; release 1.1 had one (``signoff_release_1_1``). The shift
 insertion of the tx tree meets 350 ps by 21.6 ps. The sign-off does not
 cover the following:
 

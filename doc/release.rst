@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Albacore-DUC is commit ``28dd492``, tagged ``v1.1``, which adds the
+Release 1.1 of Albacore-DUC is commit ``28dd492``, which adds the
 records of run ``signoff_1_1`` to commit ``cae7d90``. It holds the layout that
 ``make signoff`` signed off on ``cae7d90``, from a fresh clone with an empty
 build folder. The RTL is that of release 1.0. The commits after ``cae7d90``
@@ -55,7 +55,7 @@ run                                           commit and build           verdict
 The run covers func, shift and capture at SS, TT and FF with extracted
 parasitics (``runs/signoff_1_1.rst``). It passed 28 checks, and the own
 checks passed in the same make run, the read-back of the stand-alone
-constraints among them. The release run on the tagged commit passed every
+constraints among them. The release run on ``28dd492`` passed every
 check again and found each of the 17 recorded figures equal to its value in
 ``runs/signoff.csv`` (``runs/signoff_release_1_1.rst``).
 
@@ -107,7 +107,7 @@ Three pieces of work followed the release. The first two change neither the
 layout nor anything that the sign-off reads. The third changes the layout.
 
 * Stand-alone constraints. Read back in OpenROAD, the sign-off's timer, the
-  files of ``v1.1`` left 131 ports of shift unconstrained and were up to
+  files of 1.1 left 131 ports of shift unconstrained and were up to
   5.6 ps optimistic, because OpenSTA passes no rising edge through a clock
   gate held on by a case analysis with the kit's SEQ Liberty, and keeps one
   reference pin a port and clock. From commit ``d1125e5`` the files name one
@@ -125,13 +125,13 @@ layout nor anything that the sign-off reads. The third changes the layout.
   clone with an empty build folder, ended ``SIGNOFF PASS`` with every own
   check passing (``runs/signoff_1_2.rst``). The tx tree in shift is 328.4 ps
   at SS, under the aim of 335 ps, and worst setup is +21.9 ps, against
-  +28.0 ps in 1.1. The release run on a tagged commit has not been run, so
+  +28.0 ps in 1.1. The release run has not been made on it, so
   this layout is not a release.
 
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout of ``v1.1`` with ``build/`` empty, ``make signoff``
+From a clean checkout of ``28dd492`` with ``build/`` empty, ``make signoff``
 builds synthesis to GDS at 8 threads, the views, the own checks and the whole
 sign-off run. It took about 12 minutes to GDS and the views, and
 about 2 h 15 min for the sign-off run at ``-j 3``. Three builds of these flow
@@ -141,7 +141,7 @@ inputs on one machine gave byte-identical netlists, DEFs and SPEF
 Release 1.0
 -----------
 
-Release 1.0 of Albacore-DUC is commit ``085bda5``, tagged ``v1.0``. It holds
+Release 1.0 of Albacore-DUC is commit ``085bda5``. It holds
 the design that ``make signoff`` signed off on commit ``ea2c2ad``. The two
 commits have the same RTL, constraints, flow, checks and sign-off
 configuration. ``085bda5`` adds the run record, ``runs/signoff.csv``, the
@@ -203,7 +203,7 @@ or are estimates:
 Views
 ~~~~~
 
-``make handoff`` builds the views from a checkout of ``v1.0`` into
+``make handoff`` builds the views from a checkout of ``085bda5`` into
 ``build/handoff/``, after the layout. ``make signoff`` builds them too and
 checks them. None is committed.
 
@@ -229,7 +229,7 @@ the views.
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout of ``v1.0``, with the tools of ``tools/README.rst``
+From a clean checkout of ``085bda5``, with the tools of ``tools/README.rst``
 installed and ``build/`` empty or a link to an empty folder::
 
     make signoff
@@ -240,4 +240,4 @@ minutes to GDS and the views, and 2 h 28 min for the sign-off run at
 ``-j 3``.
 
 Release 1.0 builds from its own commit as above. Release 1.1 changes the
-layout, so later commits no longer build the layout of ``v1.0``.
+layout, so later commits no longer build the layout of 1.0.

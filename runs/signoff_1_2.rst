@@ -67,8 +67,8 @@ table).
 Not run
 -------
 
-``signoff run --release`` on a tagged commit, which makes a release. It took
-2 h 35 min for 1.1, and this run took 4 h 4 min on this machine.
+``signoff run --release`` on a commit of this layout, which makes a release.
+It took 2 h 35 min for 1.1, and this run took 4 h 4 min on this machine.
 
 The clock arrival tables of ``doc/integration.rst`` were measured again from
 the views of this run. Their earlier pclk figures (a mean of 156.7 ps at SS)

@@ -2,7 +2,7 @@ Release run of 1.1
 ==================
 
 ``signoff run signoff/albacore_duc.toml --release --out build/signoff/release
--j 3`` on commit ``28dd492`` (tag ``v1.1``), in the clone and build folder of
+-j 3`` on commit ``28dd492``, in the clone and build folder of
 ``signoff_1_1``. The commit adds notes and records to ``cae7d90``, whose
 design, constraints, flow, checks and sign-off configuration it keeps. Before
 the run, ``make gds handoff THREADS=8`` on ``28dd492`` rebuilt nothing up to

@@ -26,12 +26,12 @@ under the project's aim of 335 ps. The block is an L in a 263.52 um box
 (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
 `signoff/pending` is empty.
 
-Release 1.1 is commit 28dd492, tagged `v1.1`, with the design of cae7d90,
-whose RTL is that of release 1.0 (085bda5, `v1.0`); its release run, `signoff
+Release 1.1 is commit 28dd492, with the design of cae7d90, whose RTL is
+that of release 1.0 (commit 085bda5); its release run, `signoff
 run --release` on the release commit, ended `SIGNOFF PASS` with 29 checks
 passed and every recorded figure equal (`runs/signoff_release_1_1.rst`). The
 release notes are in `doc/release.rst`. A release of 7e7fe36 needs that
-release run on a tagged commit, about 2 h 35 min, which has not been run.
+release run, about 2 h 35 min, which has not been run.
 
 Open items, none of them a failed limit:
 
@@ -80,7 +80,7 @@ otherwise.
 | mutants | 85% of all, 70% in control logic | 27 of 30, 16 of 20 in control; survivors argued in `doc/verification.rst` | `signoff_1_2` (7e7fe36) | met |
 | power | workload activity (no limit) | 62.7 mW, of which 14.8 mW in the macros (estimate, `macro_power_ir`) | `signoff_1_2` (7e7fe36) | recorded |
 | netlist against RTL | final netlist equal to the RTL | rtl passed (1,403 of 27,346 registers' next states on random cycles, 0 differences); equiv passed | `signoff_1_2` (7e7fe36) | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF, 28 passed; release 1.1 (`v1.1`, design of cae7d90): 28 passed and `--release` 29 passed | `signoff_1_2` (7e7fe36); `signoff_1_1` (cae7d90), `signoff_release_1_1` (28dd492) | signed off; release run of 7e7fe36 not run |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF, 28 passed; release 1.1 (28dd492, design of cae7d90): 28 passed and `--release` 29 passed | `signoff_1_2` (7e7fe36); `signoff_1_1` (cae7d90), `signoff_release_1_1` (28dd492) | signed off; release run of 7e7fe36 not run |
 
 The locked limits plan 104,000 cells, twice the specification's estimate of
 52,000; the size check is held to 1.5 times the locked figure. The design
