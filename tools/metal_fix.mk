@@ -54,3 +54,33 @@ $(METAL_FIX_RESULTS)/6_final.def: $(METAL_FIX_RESULTS)/6_1_fill.odb
 $(METAL_FIX_RESULTS)/6_final.gds: $(METAL_FIX_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=$(METAL_FIX_VARIANT) do-gds
 	test -f $@
+
+# TIMING OF THE CHANGED PATHS
+# Both layouts are extracted as the hand-off views are. The paths through the output of the
+# inverter that drives read_data[8] are timed in each mode at SS and FF, one session each, and
+# scripts/spare_eco_table.py sets them side by side.
+METAL_FIX_TIMING  = $(METAL_FIX_RESULTS)/timing
+METAL_FIX_THROUGH = _210138_/Y
+METAL_FIX_MODES   = func shift capture
+METAL_FIX_CORNERS = SS FF
+
+.PHONY: metal-fix-timing
+metal-fix-timing:
+	test -f $(METAL_FIX_RESULTS)/6_final.odb || { echo "no layout of the fix: run make metal-fix"; exit 1; }
+	rm -rf $(METAL_FIX_TIMING) && mkdir -p $(METAL_FIX_TIMING)
+	cp $(FLOW_RESULTS)/6_final.odb $(METAL_FIX_TIMING)/base.odb
+	cp $(METAL_FIX_RESULTS)/6_final.odb $(METAL_FIX_TIMING)/metal1.odb
+	printf '%s\n' base metal1 | xargs -P 2 -I LAYOUT sh -c ' \
+	  VIEW_ODB=$(METAL_FIX_TIMING)/LAYOUT.odb VIEW_SPEF=$(METAL_FIX_TIMING)/LAYOUT.spef \
+	    $(HANDOFF_RUN) -threads 2 flow/handoff_parasitics.tcl > $(METAL_FIX_TIMING)/LAYOUT.extract.log 2>&1 \
+	  || { tail -5 $(METAL_FIX_TIMING)/LAYOUT.extract.log; exit 1; }'
+	printf '%s\n' $(foreach layout,base metal1,$(foreach mode,$(METAL_FIX_MODES),$(foreach corner,$(METAL_FIX_CORNERS),$(layout).$(mode).$(corner)))) \
+	| xargs -P 4 -I RUN sh -c ' \
+	  layout=$${1%%.*}; rest=$${1#*.}; mode=$${rest%.*}; corner=$${rest#*.}; \
+	  TIMING_CORNER=$$corner TIMING_ODB=$(METAL_FIX_TIMING)/$$layout.odb TIMING_SPEF=$(METAL_FIX_TIMING)/$$layout.spef \
+	  TIMING_SDC=constraints/$$mode.sdc TIMING_THROUGH="$(METAL_FIX_THROUGH)" TIMING_OUT=$(METAL_FIX_TIMING)/$$1.txt \
+	    $(HANDOFF_RUN) -threads 1 scripts/spare_eco_timing.tcl > $(METAL_FIX_TIMING)/$$1.log 2>&1 \
+	  || { echo "timing $$1 failed"; tail -5 $(METAL_FIX_TIMING)/$$1.log; exit 1; }' sh RUN
+	python3 scripts/spare_eco_table.py --dir $(METAL_FIX_TIMING) --load "$(METAL_FIX_THROUGH)" --before base --after metal1 \
+		--modes $(METAL_FIX_MODES) --corners $(METAL_FIX_CORNERS) > $(METAL_FIX_TIMING)/table.txt; \
+		status=$$?; cat $(METAL_FIX_TIMING)/table.txt; exit $$status
