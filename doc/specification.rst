@@ -16,6 +16,12 @@ registers are given in ``doc/interface.rst``, the clocking and test modes in
 ``doc/clocking.rst``, the floorplan in ``doc/floorplan.rst`` and the
 constraints in ``doc/constraints.rst``.
 
+Software identifies the block by ``VERSION``: version 1 in bits 31:16,
+``METAL_REVISION`` in 15:8 and ``NUM_BANDS`` in 7:0. ``METAL_REVISION`` is 0
+on the base layers and 1 on metal fix 1, which is made over them with spare
+cells (``doc/eco.rst``). With two bands the base reads 0x0001_0002 and the fix
+0x0001_0102.
+
 Rates and sizes
 ---------------
 

@@ -110,6 +110,15 @@ def latency():
     return carrier, anti
 
 
+# IDENTIFICATION
+# METAL_REVISION is 0 on the base layers and counts the metal fixes made over them.
+VERSION_MAJOR = 1
+
+
+def version(num_bands, metal_revision=0):
+    return VERSION_MAJOR << 16 | metal_revision << 8 | num_bands
+
+
 def carrier_restart(n_s):
     return BEAT_CYCLES * n_s + halfband_centre()
 

@@ -302,6 +302,13 @@ def test_latency():
     assert abs(carrier_mean - 230) < 0.05 and abs(anti_mean - 230) < 0.05
 
 
+@check
+def test_version():
+    words = [model.version(2), model.version(2, metal_revision=1)]
+    print('  VERSION on the base layers 0x%08x, on metal fix 1 0x%08x' % tuple(words))
+    assert words == [0x00010002, 0x00010102]
+
+
 def product_reference(carriers, p):
     q = p - model.CARRIER_ALIGN
     c0, c1 = complex(*carriers[0][q]), complex(*carriers[1][q])

@@ -38,6 +38,8 @@ def main():
     parser.add_argument("--load", required=True, help="load pin of the fixed net")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--before", default="6_final", help="name of the start layout's files")
+    parser.add_argument("--after", default="spare_eco", help="name of the changed layout's files")
     args = parser.parse_args()
 
     print(f"{'mode':6} {'corner':6} {'check':5} {'endpoint':48} {'slack before':>12} {'after':>9} "
@@ -46,8 +48,8 @@ def main():
     for mode in args.modes:
         for corner in args.corners:
             try:
-                before = read_paths(os.path.join(args.dir, f"6_final.{mode}.{corner}.txt"))
-                after = read_paths(os.path.join(args.dir, f"spare_eco.{mode}.{corner}.txt"))
+                before = read_paths(os.path.join(args.dir, f"{args.before}.{mode}.{corner}.txt"))
+                after = read_paths(os.path.join(args.dir, f"{args.after}.{mode}.{corner}.txt"))
             except ValueError as error:
                 print(f"FAIL {error}")
                 faults += 1
