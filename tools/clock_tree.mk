@@ -6,12 +6,15 @@ CLOCK_TREE_SPEF ?= $(if $(filter %6_final.def,$(CLOCK_TREE_DEF)),$(FLOW_RESULTS)
 CLOCK_TREE_DIR  ?= $(BUILD)/checks/clock_tree
 CLOCK_TREE_RUN   = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -threads 2 -no_init -exit scripts/check_clock_tree.tcl
 
+# Each session holds about 1.3 GB on the final layout. CLOCK_TREE_JOBS runs fewer of them at once
+# where other runs share the machine.
+CLOCK_TREE_JOBS ?= 6
+
 define clock_tree_sessions
-	@mkdir -p $(2)
-	@for mode in func shift capture; do for corner in slow fast; do \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(1) CHECK_SPEF=$(3) \
-	    $(CLOCK_TREE_RUN) > $(2)/$$mode.$$corner.log 2>&1 & \
-	done; done; wait
+	@mkdir -p $(2) && rm -f $(foreach mode,func shift capture,$(2)/$(mode).*.log)
+	@for mode in func shift capture; do for corner in slow fast; do echo $$mode $$corner; done; done | \
+	  xargs -n 2 -P $(CLOCK_TREE_JOBS) sh -c 'CHECK_MODE=$$0 CHECK_CORNER=$$1 CHECK_DEF=$(1) CHECK_SPEF=$(3) \
+	    $(CLOCK_TREE_RUN) > $(2)/$$0.$$1.log 2>&1' || true
 	@status=0; for mode in func shift capture; do for corner in slow fast; do \
 	  grep -E '^(tx_clk|obs_clk|pclk|scan_clk)[ /]|^(PASS|FAIL|aim )' $(2)/$$mode.$$corner.log; \
 	  grep -q "^PASS clock tree $$mode $$corner$$" $(2)/$$mode.$$corner.log || status=1; \
