@@ -465,6 +465,13 @@ a controller's tie cell, the first lockup latch is bypassed by joining its input
 and the clock pin of the first spare flop is moved onto that latch's clock net. Its configuration has ``MAX_ROUTING_LAYER`` at M9. The balance item has been seen to fail
 on the layout before the crossing chain, at a spread of 28.6% (``placement``).
 
+The same script reads a final DEF with ``CHECK_STAGE=final``. Fill and decap cells are then left
+out of the counts, and the utilization is printed on a ``NOTE`` line without being judged, since
+the clock tree and repair add cells after placement (0.561 on the final layout of metal fix 1).
+The spares that a metal fix has taken are named in ``CHECK_SPARES_USED`` and are checked as
+connected, while all others stay tied. ``doc/own_checks.rst`` (Metal fix) gives the rules that run
+it on the fix.
+
 .. list-table::
    :header-rows: 1
 
@@ -485,7 +492,7 @@ on the layout before the crossing chain, at a spread of 28.6% (``placement``).
    * - pin sides
      - every port on its edge and span as in the pin table
    * - routing layers
-     - ``MAX_ROUTING_LAYER`` is M7, and no signal pin or wire lies above M7
+     - ``MAX_ROUTING_LAYER`` is M7, and no signal pin, wire or via lies above M7
    * - scan chains
      - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, none ending on a synchronizer's first
        stage
@@ -507,3 +514,6 @@ on the layout before the crossing chain, at a spread of 28.6% (``placement``).
    * - spare cells apart
      - every spare cell is fixed and of its kit size, its inputs are on a tie cell of its own
        group, with no other cell on the net, its output is open, and no spare is in a chain
+   * - spare cells in use
+     - only with ``CHECK_SPARES_USED``: every spare named is in the layout, each of its inputs is
+       on a driven net that no spare tie drives, and its output drives a load

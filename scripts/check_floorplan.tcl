@@ -1,6 +1,12 @@
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(CHECK_DEF)
 set config_file $::env(CHECK_CONFIG)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+set spares_in_use [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
+if {$stage ni {placed final}} {
+  puts "FAIL stage: CHECK_STAGE is $stage, not placed or final"
+  exit 1
+}
 
 set target_utilization 0.53
 set utilization_tolerance 0.03
@@ -12,6 +18,10 @@ set top_signal_layer M7
 
 set ::passed 0
 set ::failed 0
+
+proc note {name detail} {
+  puts "NOTE $name: $detail"
+}
 
 proc check {name ok detail} {
   if {$ok} {
@@ -45,11 +55,19 @@ proc area_um2 {box} {
   return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $um / $um}]
 }
 
+# Fill and decap cells come with the route, so a final layout is counted without them.
+proc is_fill {inst} {
+  return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[is_fill $inst]} {
+    continue
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $um / $um}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -94,9 +112,16 @@ set m [expr {$core_margin / $um}]
 set s [expr {$side / $um}]
 set core_l_area [expr {0.75 * $s * $s - 4.0 * $s * $m + 4.0 * $m * $m}]
 set utilization [expr {($cell_area + $macro_area) / $core_l_area}]
-check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.3f of the core L (%.0f um2), target %.2f +- %.2f" $utilization $core_l_area \
-    $target_utilization $utilization_tolerance]
+set utilization_text [format "%.3f of the core L (%.0f um2), target %.2f +- %.2f" $utilization \
+  $core_l_area $target_utilization $utilization_tolerance]
+# The target holds at placement. A final layout also holds the clock tree and the repair
+# buffers, so its figure is printed and not judged.
+if {$stage eq "placed"} {
+  check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    $utilization_text
+} else {
+  note utilization "$utilization_text, judged on the placed design only"
+}
 
 # MACRO KEEP-OUTS
 # Each macro has a halo, and no row comes within it.
@@ -262,23 +287,42 @@ set config_text [read [open $config_file]]
 set configured [regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config_text -> max_layer]
 check "routing layer setting" [expr {$configured && $max_layer eq $top_signal_layer}] \
   "MAX_ROUTING_LAYER [expr {$configured ? $max_layer : {not set}}] in $config_file"
+# A wire has no list of shapes in the database, so it is read with a decoder, path by path
+# and via by via.
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set wired_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set level [[$shape getTechLayer] getRoutingLevel]
-      if {$level > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} {
-        lappend above "[$net getName] wired on [[$shape getTechLayer] getName]"
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr wired_nets
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$opcode <= $odb::dbWireDecoder_VWIRE || $opcode == $odb::dbWireDecoder_RECT} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend above "[$net getName] wired on [$layer getName]"
+      break
     }
   }
 }
+if {$stage eq "final" && $wired_nets == 0} {
+  lappend above "no signal net is wired in a final layout"
+}
 check "signals up to $top_signal_layer" [expr {[llength $above] == 0}] \
-  "[llength $above] pins or nets above it [lrange $above 0 5]"
+  "[llength $above] pins or nets above it[expr {$wired_nets > 0 ? " in $wired_nets wired nets" : ""}] [lrange $above 0 5]"
 
 # SCAN CHAINS
 # Each chain runs from scan_in[i] through SI pins to the gate and buffer that drive scan_out[i]. A
@@ -322,7 +366,10 @@ proc distance_um {a b} {
 }
 
 # The next chain element reads the net at its SI pin, or at the D pin of a lockup latch, also
-# behind buffers and inverters that repair put in.
+# behind buffers and inverters that repair put in. The repair after the clock tree leaves runs of
+# six of them on some chains of the final layout, so the search goes 16 cells deep.
+set ::chain_depth 16
+
 # A scan output is held low outside scan mode by an AND gate whose other input is scan_mode,
 # straight from its pin or through buffers and pairs of inverters.
 proc scan_mode_gate {inst} {
@@ -354,7 +401,7 @@ proc scan_mode_gate {inst} {
 
 proc next_in_chain {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < $::chain_depth} {incr depth} {
     set next_nets {}
     foreach candidate $nets {
       foreach iterm [$candidate getITerms] {
@@ -381,7 +428,7 @@ proc next_in_chain {net} {
 
 proc drives_port {net port_net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < $::chain_depth} {incr depth} {
     set next_nets {}
     foreach candidate $nets {
       if {$candidate eq $port_net} {
@@ -504,7 +551,9 @@ if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] > 0} {
 # The spare groups hold about 1% of the standard cells. A group stands beside the APB registers,
 # each configuration block, the sequencer and each band control, and the grid groups cover both
 # arms of the L. Every spare is fixed, keeps its kit size, has its inputs on a tie of its own
-# group and its output open, so none is in a scan chain, on a clock or buffered.
+# group and its output open, so none is in a scan chain, on a clock or buffered. A spare that a
+# metal fix has taken is named in CHECK_SPARES_USED and must be connected instead: every input on
+# a driven signal net that no spare tie drives, and its output driving a load.
 set spare_share [list 0.0075 0.0125]
 set spare_reach 15.0
 set spare_kit {inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R
@@ -525,13 +574,47 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
+  if {[is_fill $inst]} {
+    continue
+  }
   incr standard_cells
   if {[string match spare_* [$inst getName]]} {
     lappend spares $inst
   }
 }
 
+proc spare_tie_driver {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [regexp {^spare_[a-z0-9]+_(tie|high)_\d+$} [[$driver getInst] getName]]}]
+}
+
+proc used_spare_faults {inst} {
+  set name [$inst getName]
+  set faults {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL"} {
+      lappend faults "$name/$pin is open"
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      if {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
+        lappend faults "$name/$pin drives nothing on [$net getName]"
+      }
+    } elseif {[spare_tie_driver $net] || [string match spare_*_tie_*_low [$net getName]]} {
+      lappend faults "$name/$pin is on the tie [$net getName]"
+    } elseif {[$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] == 0} {
+      lappend faults "$name/$pin is on the undriven [$net getName]"
+    }
+  }
+  return $faults
+}
+
 set spare_faults {}
+set used_faults {}
+set used_found {}
 set spare_groups [dict create]
 foreach inst $spares {
   set name [$inst getName]
@@ -549,6 +632,11 @@ foreach inst $spares {
   set box [$inst getBBox]
   dict lappend spare_groups $group [list $kind [expr {([$box xMin] + [$box xMax]) / 2}] \
     [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$name in $spares_in_use} {
+    lappend used_found $name
+    lappend used_faults {*}[used_spare_faults $inst]
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -641,7 +729,16 @@ check "spare groups" [expr {[dict size $spare_groups] > 0 && $upper_arm > 0 && $
     [dict size $spare_groups] $upper_arm $east_arm $nearest $spare_reach [llength $group_faults] \
     [lrange $group_faults 0 5]]
 check "spare cells apart" [expr {[llength $spares] > 0 && [llength $spare_faults] == 0}] \
-  "[llength $spares] fixed at kit size, inputs on their group's ties, outputs open, none in a chain, [llength $spare_faults] faults [lrange $spare_faults 0 5]"
+  "[expr {[llength $spares] - [llength $used_found]}] fixed at kit size, inputs on their group's ties, outputs open, none in a chain, [llength $spare_faults] faults [lrange $spare_faults 0 5]"
+if {[llength $spares_in_use] > 0} {
+  foreach name $spares_in_use {
+    if {$name ni $used_found} {
+      lappend used_faults "$name is no spare of the layout"
+    }
+  }
+  check "spare cells in use" [expr {[llength $used_faults] == 0}] \
+    "[llength $used_found] of [llength $spares_in_use] listed found, inputs on driven signal nets off the ties, outputs driving loads, [llength $used_faults] faults [lrange $used_faults 0 5]"
+}
 
 # CLOCK GATE TEST ENABLE
 # Every clock gate outside u_clock_control takes scan_en at SE, also behind the buffers and
