@@ -22,9 +22,9 @@ check of ``flow.mk``, and the clock controllers by their testbench under
 ``tests/occ``. Flat timing across a hierarchy does not apply, because the
 block is one level.
 
-======================================  ============================================  ==================================
+======================================  ============================================  ========================================
 make rule                               check                                         bad input
-======================================  ============================================  ==================================
+======================================  ============================================  ========================================
 ``xcheck``                              four-state simulation of the RTL after reset  ``xcheck-negative``
 ``xcheck-netlist``                      the same on the final netlist                 ``xcheck-netlist-negative``
 ``controller-coverage NETLIST=...``     clock walk on a netlist or DEF                ``controller-coverage-negative``
@@ -33,7 +33,10 @@ make rule                               check                                   
 ``clock-tree``                          insertion and skew per tree, mode and corner  ``clock-tree-negative``
 ``handoff-check``                       hand-off LEF and models against the layout    ``handoff-check-negative``
 ``handoff-readback``                    port slacks, stand-alone against own SDC      ``handoff-readback-negative``
-======================================  ============================================  ==================================
+``metal-fix-floorplan-check``           floorplan and spare items on the fix's DEF    ``metal-fix-floorplan-check-negative``
+``metal-fix-scan-shift``                ``scan-shift`` on the fix's netlist           ``metal-fix-scan-shift-negative``
+``metal-fix-clock-tree``                ``clock-tree`` on the fix's DEF and SPEF      ``metal-fix-clock-tree-negative``
+======================================  ============================================  ========================================
 
 ``NETLIST`` defaults to the flow's synthesized netlist and ``DEF`` to its
 placed layout, ``1_2_yosys.v`` and ``3_place_gp.def`` under
@@ -541,3 +544,101 @@ stand-alone files of release 1.0 (``tests/fixtures/handoff_1.0``) against the
 project's read-backs and must see the check fail on ``car_tdata[0]`` in setup
 in func at SS and on ``apb_slverr`` in hold in shift at FF. Results are in
 ``runs/sdc_readback.rst``.
+
+Metal fix
+---------
+
+Metal fix 1 (``make metal-fix``) connects the spare AO22 ``spare_configtx_ao22_5`` in a copy of
+the base's final database, the flow variant ``metal1``. ``make metal-fix-checks`` runs three own
+checks on the fix's final files in ``build/flow/results/asap7/albacore_duc/metal1/``. A failing
+check does not stop the others, and the rule ends with the list of those that failed. It first
+brings the fix up to date with ``make metal-fix``. The single rules build none of their inputs, so a
+missing file fails the check.
+
+==================================  ==============================================================
+make rule                           how the fix is checked
+==================================  ==============================================================
+``metal-fix-floorplan-check``       ``scripts/check_floorplan.tcl`` on ``6_final.def`` with its
+                                    wires, ``CHECK_STAGE=final``, and the spares in use taken from
+                                    the ``spare`` lines of ``metal_fix.txt`` in the fix's reports
+``metal-fix-scan-shift``            ``scan-shift`` on ``6_final.v``, with the base's chain report
+                                    ``scan_chains.txt``, since the fix changes no scan net
+``metal-fix-clock-tree``            ``clock-tree`` on ``6_final.def`` and ``6_final.spef``, logs
+                                    in ``build/checks/clock_tree/metal1/``
+==================================  ==============================================================
+
+The floorplan check had read only the placed DEF, and it stopped on a final one. Its routing layer
+item asked the database for a wire's shapes, a method that a wire does not have, so it ended with
+an error on the first routed net. It now reads each wire with the database's wire decoder, which
+takes about a minute for the 142,573 wired nets of the fix. On the final layout the chain trace
+then broke off on ten of the 16 chains, because the repair after the clock tree puts longer runs
+of buffers and inverters on them (six between ``scan_in[0]`` and its first flop), where the trace
+looked four cells deep. It now looks 16 deep, as the search for ``scan_mode`` already did. With
+``CHECK_STAGE=final`` the fill and decap cells are left out, and the utilization is printed on a
+``NOTE`` line and not judged, since the target holds at placement and a final layout also holds
+the clock tree and the repair buffers. The fix moves no cell, which sign-off's frozen layers check.
+The base's ``floorplan-check`` and ``floorplan-check-negative`` printed the same lines as before
+the change.
+
+A spare named in ``CHECK_SPARES_USED`` must have every input on a driven net that no spare tie
+drives, and its output must drive a load. Every other spare is held to its group's ties as before.
+A spare flop used with its set or clear left on the group's tie-high would fail this item.
+
+The figures below are from the fix's layout of a build whose content stamps match commit
+``0fd781d``, with the rules and scripts of the commit that adds them, each run on four cores
+(``CLOCK_TREE_JOBS=2`` for the clock tree).
+
+==================================  =========================================================  ======
+make rule                           result                                                     time
+==================================  =========================================================  ======
+``metal-fix-floorplan-check``       33 passed, 0 failed, utilization 0.561 as a note            92 s
+``metal-fix-scan-shift``            16 of 16 chains traced and shifted, 1,704 and 1,705         21 s
+                                    cycles
+``metal-fix-clock-tree``            every mode and corner passed, worst insertion 328.4 ps      78 s
+                                    and skew 50.9 ps at SS
+==================================  =========================================================  ======
+
+The scan and clock tree figures are those of the base layout, as expected for a fix that touches
+neither the chains nor the trees. The checks passed::
+
+    PASS signals up to M7: 0 pins or nets above it in 142573 wired nets
+    PASS spare cells apart: 1469 fixed at kit size, inputs on their group's ties, outputs open, none in a chain, 0 faults
+    PASS spare cells in use: 1 of 1 listed found, inputs on driven signal nets off the ties, outputs driving loads, 0 faults
+    33 passed, 0 failed
+    scan_shift: 16 passed, 0 failed
+    PASS clock tree capture slow
+
+Bad inputs
+~~~~~~~~~~
+
+``metal-fix-floorplan-check-negative`` writes a copy of the fix's DEF with
+``tests/metal_fix/retie_spares.py``, which puts the inputs of the spares in use back on a tie of
+their group, takes their outputs off their nets and lifts the first wire of the first output net
+to M8. The rule also checks the good DEF with no spare listed. It passes only if the first run
+fails on the tie, the open output and the wire, and the second on the connected spare. It did::
+
+    FAIL signals up to M7: 1 pins or nets above it in 142573 wired nets {metal_fix_version wired on M8}
+    FAIL spare cells in use: 1 of 1 listed found, ..., 5 faults {spare_configtx_ao22_5/A1 is on the tie spare_configtx_tie_0_low} ... {spare_configtx_ao22_5/Y is open}
+    31 passed, 2 failed
+    FAIL spare cells apart: 1470 fixed at kit size, ..., 9 faults {spare_configtx_ao22_5/A1 shares _119578_ with _210137_} ...
+    31 passed, 1 failed
+
+``metal-fix-scan-shift-negative`` and ``metal-fix-clock-tree-negative`` run the base's bad inputs
+on the fix's files. The scan run dropped one flop of chain 5 and left one scan input of chain 11
+open, and both the trace and the bench failed on exactly those chains
+(``scan_shift: 14 passed, 2 failed``). The clock tree run moved the clock pin of
+``u_carrier_input.beat_valid`` onto the tx controller's output and failed with
+``FAIL skew tx_clk func slow: 246.9 ps over 80``. The same bad DEF through ``clock-tree`` with
+``CLOCK_TREE_JOBS=2`` failed in all six sessions, and a missing DEF failed as well.
+
+``make metal-fix-checks`` ran the three checks and printed ``metal fix checks failed: none``. Run
+with a chain report that does not exist (``METAL_FIX_SCAN_CHAINS``), it still ran the other two to
+their end and printed ``metal fix checks failed: metal-fix-scan-shift``.
+
+The checks do not cover the following.
+
+* Only one spare is in use. A fix with spares in series, one driving another, is allowed by the
+  rule but has not been run.
+* The utilization of the final layout is not judged.
+* The equivalence of the fix to its RTL, its timing and the frozen layers are left to the fix's
+  sign-off configuration (``signoff/albacore_duc_metal1.toml``).
