@@ -44,3 +44,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 5
+
+# FIX TESTED ON THE BASE
+# The fix's testbench expects METAL_REVISION = 1, so it must fail on the base layers' netlist.
+[[fault]]
+name = "base_netlist_under_fix_bench"
+build = "cp build/flow/results/asap7/albacore_duc/base/6_final.def build/flow/results/asap7/albacore_duc/metal1/6_final.def"
+fails = "gatesim"
