@@ -12,3 +12,25 @@ $(ECO_DESIGN): $(STAMPS)/eco_sources.sum
 	cp -r rtl tb $(ECO_SOURCES)/
 	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 scripts/eco_design.py $(DESIGN_JSON) $(ECO_SOURCES) > $@
+
+# BASE REBUILT
+# The base's final layout and netlists must come out of make as they did in an earlier build
+# (BASE_REFERENCE, its results folder). The GDS differs in its dates only.
+BASE_REFERENCE ?=
+BASE_RESULTS    = $(BUILD)/flow/results/asap7/albacore_duc/base
+
+.PHONY: base-compare base-compare-negative
+base-compare:
+	test -n "$(BASE_REFERENCE)" || { echo "name the earlier results folder in BASE_REFERENCE"; exit 1; }
+	for file in 1_2_yosys.v 6_final.def 6_final.v; do \
+	  cmp $(BASE_REFERENCE)/$$file $(BASE_RESULTS)/$$file && echo "PASS $$file equal" || exit 1; done
+	python3 scripts/gds_compare.py $(BASE_REFERENCE)/6_final.gds $(BASE_RESULTS)/6_final.gds
+
+# The fix's layout stands in for a base that came out different: both compares must fail.
+base-compare-negative:
+	! cmp -s $(BASE_RESULTS)/6_final.def $(BUILD)/flow/results/asap7/albacore_duc/metal1/6_final.def
+	if python3 scripts/gds_compare.py $(BASE_RESULTS)/6_final.gds \
+		$(BUILD)/flow/results/asap7/albacore_duc/metal1/6_final.gds; then \
+		echo "the GDS compare passed the fix's layout"; exit 1; fi
+	if python3 scripts/gds_compare.py $(BASE_RESULTS)/6_final.gds tests/cases/no_such_layout.gds; then \
+		echo "the GDS compare passed a missing file"; exit 1; fi
