@@ -111,12 +111,12 @@ then routed ``net3412`` and ``_076731_`` again up to M7 and moved a neighbour
 (``_094900_``) on M2 and M3. The branches alone change nothing above M5.
 
 The tie net loses the spare's four inputs and is routed anew. Its old wire
-reached a spare 12 um away over M4 to M6, so those layers lose shapes, and the
+reached a spare 11 um away over M4 to M6, so those layers lose shapes, and the
 mask set is M1 to M6 with V1 to V5. We tried two ways to keep the tie net below
 M4. Leaving its wire in place made the router route it anew all the same. The
 AO22 ``spare_configtx_ao22_1``, whose tie net lies on M1 to M3 only, stands
-farther from the inverter, and the fix then needed 20 um more wire and reached
-M6 on the changed nets.
+farther from the inverter. With it the fix needed 77 um of wire in place of
+9.4 um, and its new nets reached M6 all the same (``runs/metal_fix_1.rst``).
 
 The fix's mask set is therefore:
 

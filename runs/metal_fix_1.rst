@@ -1,0 +1,94 @@
+Metal fix 1
+===========
+
+Metal fix 1 sets ``METAL_REVISION`` in ``VERSION`` to 1 with one spare AO22
+over the base layers of commit ``7e7fe36`` (``doc/eco.rst``). The base was
+rebuilt from a fresh clone of ``3ffeb8a`` with ``make gds handoff THREADS=8``
+(17 minutes to GDS), and the fix was made on it with
+``make eco-sources eco-synth metal-fix THREADS=4``. The patched synthesis took
+about a minute and the fix's layout step 15 s, of which the detailed route
+took 5 s.
+
+Base rebuilt
+------------
+
+``make base-compare`` against the build of run ``signoff_1_2``::
+
+    PASS 1_2_yosys.v equal
+    PASS 6_final.def equal
+    PASS 6_final.v equal
+    PASS gds compare: 18977068 records, 269 differ in their dates only, 0 faults
+
+``make base-compare-negative`` compares the base with the fix, which must fail,
+and fails on a missing GDS::
+
+    FAIL 18977068 records against 18977301
+    FAIL gds compare: 18977068 records, 269 differ in their dates only, 15306524 faults
+    FAIL gds compare: [Errno 2] No such file or directory: 'tests/cases/no_such_layout.gds'
+
+Routing of the fix
+------------------
+
+The first run destroyed the wires of all five changed nets before the detailed
+route. The router then routed the select net ``net3412`` and the register-zero
+net ``_076731_`` again up to M7, and moved the wire of a neighbour
+(``_094900_``) on M2 and M3, so six nets and seven metal layers changed. The
+script now keeps the wires of the nets that only gain a pin, and the router
+adds a branch to the spare. Trials on copies of the database decided the
+rest:
+
+===============================================  ============  =========  ==========
+trial                                            nets changed  top layer  wire added
+===============================================  ============  =========  ==========
+all five wires destroyed, nearest AO22           6             M7         9.9 um
+branches kept, nearest AO22 (``ao22_5``), used   5             M6         9.4 um
+all destroyed, AO22 with a low tie (``ao22_1``)  5             M7         77.1 um
+===============================================  ============  =========  ==========
+
+A fourth trial also kept the tie net's wire in place. It made no difference,
+since the router routes a net anew once its pins change. The M6 change is the
+tie net's old hop to a spare 11 um away, which is removed. The detailed route of the kept version ended its
+second pass with no violation and left the 34 markers at the notch that the
+base has as well::
+
+    Metal fix: spare spare_configtx_ao22_5 of group configtx, 4.1 um from the inverter
+    Metal fix: select net3412, register zero _076731_
+    Metal fix: 34 markers at the notch, 0 others
+
+The sign-off command's frozen check on the fix (``--only lock,frozen,goals``,
+own folder) passed with the mask set held::
+
+    PASS  frozen       15 of 15 items passed, 307 s
+    pass nets_rerouted: 5 (at most 5)
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=5
+
+Timing of the changed paths
+---------------------------
+
+``make metal-fix-timing`` extracts both layouts as the hand-off views are and
+times the paths through the output of ``_210138_`` in the router's timer, with
+derates. The endpoint is D of ``u_config_tx.read_data[8]``. The slacks are the
+same in func and capture, and shift differs only in its longer period.
+
+=======  ======  =====  ===============  ==========  ==========
+mode     corner  check  base (ps)        fix (ps)    change (ps)
+=======  ======  =====  ===============  ==========  ==========
+func     SS      setup  127.88           73.13       -54.75
+func     SS      hold   162.23           192.03      +29.80
+func     FF      setup  540.43           511.89      -28.54
+func     FF      hold   65.47            78.55       +13.08
+shift    SS      setup  8,857.88         8,803.13    -54.75
+shift    SS      hold   162.23           192.03      +29.80
+shift    FF      setup  9,270.43         9,241.89    -28.54
+shift    FF      hold   65.47            78.55       +13.08
+capture  SS      setup  127.88           73.13       -54.75
+capture  SS      hold   162.23           192.03      +29.80
+capture  FF      setup  540.43           511.89      -28.54
+capture  FF      hold   65.47            78.55       +13.08
+=======  ======  =====  ===============  ==========  ==========
+
+The spare adds 54.4 ps to the arrival at the inverter's output at SS and
+28.3 ps at FF. The worst slack of the design does not move in any mode or
+corner (func SS setup +14.53 ps, FF hold +9.29 ps in this timer). Hold on the
+new path rises because the path through the AO22 is longer than the one it
+replaces.
