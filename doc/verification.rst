@@ -125,6 +125,16 @@ Runs
        bands, refused weight writes, pair reads across a swap, access length,
        the ``obs_clk`` edge that an ``OBS_SAMPLE`` read takes.
      - interface
+   * - ``+test=version``
+     - Random start, then a ``VERSION`` read set up on the first ``pclk``
+       edge after ``tx_rst_n``, ``obs_rst_n`` and ``presetn`` alone and after
+       all three together, repeated while refused. Then pairs of accesses
+       with no idle cycle between them: ``VERSION`` with ``CONTROL``,
+       ``LATENCY``, writes to ``VERSION``, the misaligned and unmapped
+       addresses of register number 0, a band above ``NUM_BANDS``, the
+       first and last band's ``BAND_CONTROL`` with ``band_enable`` (bit 8) set
+       and clear, and ``OBS_STATUS``.
+     - interface, metal fix 1 review
    * - ``+test=syncs``
      - Four locks on grids that move by 1, 30 and 31 cycles, so that the
        sync beat takes all four ``tx_clk`` phases and the later restarts land
@@ -366,8 +376,9 @@ Build and run
 every line of ``tb/runs.txt`` with ``+period_ns=1``, printing each run's time
 and figures. ``make bench-sim`` runs the same lines in the four-state
 simulator, which builds the design anew for each run. Logs go to
-``build/bench/``. All nine runs pass in the four-state simulator as they do
-in Verilator.
+``build/bench/``. The nine runs before ``test=version`` pass in the
+four-state simulator as they do in Verilator. ``test=version`` has been run
+in Verilator only.
 
 Results
 -------

@@ -104,6 +104,7 @@ module albacore_duc_tb;
       "loop":      run_loop_review();
       "delay":     run_delay();
       "registers": run_registers();
+      "version":   run_version();
       "capture":   run_capture();
       default:     fail($sformatf("unknown test '%s'", test));
     endcase

@@ -37,10 +37,17 @@
     expect_write(what, address, restore, 1'b0);
   endtask
 
+  // VERSION
+  localparam logic [7:0] METAL_REVISION = 8'h00;  // 0 on the base layers
+
+  function automatic logic [31:0] version_value();
+    return {16'h0001, METAL_REVISION, 8'(bands)};
+  endfunction
+
   task automatic reset_values();
     logic [31:0] value;
 
-    expect_read("VERSION", REG_VERSION, {16'h0001, 8'h00, 8'(bands)});
+    expect_read("VERSION", REG_VERSION, version_value());
     expect_read("CONTROL", REG_CONTROL, 32'h0);
     expect_read("STATUS", REG_STATUS, 32'h0);
     expect_read("MISSING_COUNT", REG_MISSING_COUNT, 32'h0);
@@ -116,7 +123,7 @@
     expect_write("VERSION", REG_VERSION, 32'h0, 1'b1);
     expect_write("SYNC_COUNT", REG_SYNC_COUNT, 32'h5, 1'b1);
     expect_write("LATENCY", REG_LATENCY, 32'h0, 1'b1);
-    expect_read("VERSION kept", REG_VERSION, {16'h0001, 8'h00, 8'(bands)});
+    expect_read("VERSION kept", REG_VERSION, version_value());
     expect_read("SYNC_COUNT kept", REG_SYNC_COUNT, 32'h0);
     expect_read("LATENCY kept", REG_LATENCY, 32'd230);
     expect_write("OBS_STATUS", REG_OBS_STATUS, 32'h1, 1'b1);
@@ -280,4 +287,192 @@
     unmapped_addresses();
     access_timing();
     obs_sample_timing();
+  endtask
+
+  // VERSION AROUND RESETS AND NEIGHBOURS
+  // The read of VERSION sets up on the first pclk rising edge after the reset pin rises. A read
+  // that the APB side refuses while the tx side starts is repeated until it completes.
+  task automatic version_after_reset(string what, int refused_least, int refused_most);
+    logic [31:0] value;
+    bit          error;
+    int          refused = 0;
+    int          waited;
+
+    if (pclk)
+      @(negedge pclk);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = REG_VERSION;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    waited = 0;
+    while (!apb_ready && waited <= APB_TIMEOUT) begin
+      @(negedge pclk);
+      waited++;
+    end
+    value = apb_rdata;
+    error = apb_slverr;
+    check(waited <= APB_TIMEOUT, $sformatf("%s: first VERSION read got no apb_ready", what));
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+
+    while (error && refused < 20) begin
+      check(value == '0, $sformatf("%s: refused VERSION read returned 0x%08h", what, value));
+      refused++;
+      apb_access(1'b0, REG_VERSION, '0, value, error);
+    end
+    check(!error && value == version_value(),
+          $sformatf("%s: VERSION reads 0x%08h, error %0d, after %0d refused reads, 0x%08h expected", what, value,
+                    error, refused, version_value()));
+    check(refused >= refused_least && refused <= refused_most,
+          $sformatf("%s: %0d refused VERSION reads, %0d to %0d expected", what, refused, refused_least,
+                    refused_most));
+  endtask
+
+  // Two accesses with no idle cycle between them: the second setup phase follows the edge that
+  // ends the first.
+  task automatic apb_pair(input bit first_write, input logic [11:0] first_address, input logic [31:0] first_data,
+                          input bit second_write, input logic [11:0] second_address,
+                          input logic [31:0] second_data, output logic [31:0] first_read, output bit first_error,
+                          output logic [31:0] second_read, output bit second_error);
+    int waited;
+
+    @(negedge pclk);
+    for (int step = 0; step < 2; step++) begin
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = step == 0 ? first_write : second_write;
+      apb_addr = step == 0 ? first_address : second_address;
+      apb_wdata = step == 0 ? first_data : second_data;
+      @(posedge pclk);
+      @(negedge pclk);
+      apb_enable = 1'b1;
+      waited = 0;
+      while (!apb_ready && waited <= APB_TIMEOUT) begin
+        @(negedge pclk);
+        waited++;
+      end
+      if (waited > APB_TIMEOUT)
+        fail($sformatf("APB access to 0x%03h got no apb_ready in %0d pclk cycles", apb_addr, APB_TIMEOUT));
+      if (step == 0) begin
+        first_read = apb_rdata;
+        first_error = apb_slverr || waited > APB_TIMEOUT;
+      end else begin
+        second_read = apb_rdata;
+        second_error = apb_slverr || waited > APB_TIMEOUT;
+      end
+      @(posedge pclk);
+      @(negedge pclk);
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+  endtask
+
+  // One pair and the outcome that each of its accesses must have.
+  task automatic expect_pair(string what, bit first_write, logic [11:0] first_address, logic [31:0] first_value,
+                             bit first_refused, bit second_write, logic [11:0] second_address,
+                             logic [31:0] second_value, bit second_refused);
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    bit          first_error;
+    bit          second_error;
+
+    apb_pair(first_write, first_address, first_value, second_write, second_address, second_value, first_read,
+             first_error, second_read, second_error);
+    check(first_error == first_refused && first_read == (first_write || first_refused ? 32'h0 : first_value),
+          $sformatf("%s: first access to 0x%03h gave 0x%08h, error %0d", what, first_address, first_read,
+                    first_error));
+    check(second_error == second_refused
+          && second_read == (second_write || second_refused ? 32'h0 : second_value),
+          $sformatf("%s: second access to 0x%03h gave 0x%08h, error %0d", what, second_address, second_read,
+                    second_error));
+  endtask
+
+  // VERSION shares its decode with CONTROL (0x004), the other global registers, the unmapped
+  // and misaligned addresses of register number 0, and register 0 of each band, whose bit 8 is
+  // band_enable.
+  task automatic version_neighbours();
+    logic [31:0] version = version_value();
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    bit          first_error;
+    bit          second_error;
+
+    expect_pair("CONTROL write, VERSION read", 1'b1, REG_CONTROL, 32'h1, 1'b0, 1'b0, REG_VERSION, version, 1'b0);
+    expect_pair("VERSION read, CONTROL read", 1'b0, REG_VERSION, version, 1'b0, 1'b0, REG_CONTROL, 32'h1, 1'b0);
+    expect_pair("VERSION read, CONTROL write", 1'b0, REG_VERSION, version, 1'b0, 1'b1, REG_CONTROL, 32'h0, 1'b0);
+    expect_pair("CONTROL read, VERSION read", 1'b0, REG_CONTROL, 32'h0, 1'b0, 1'b0, REG_VERSION, version, 1'b0);
+    expect_pair("LATENCY read, VERSION read", 1'b0, REG_LATENCY, 32'd230, 1'b0, 1'b0, REG_VERSION, version, 1'b0);
+    expect_pair("VERSION read, LATENCY read", 1'b0, REG_VERSION, version, 1'b0, 1'b0, REG_LATENCY, 32'd230, 1'b0);
+
+    // writes to VERSION end with apb_slverr and change nothing
+    expect_pair("VERSION write of ones, VERSION read", 1'b1, REG_VERSION, 32'hffff_ffff, 1'b1, 1'b0, REG_VERSION,
+                version, 1'b0);
+    expect_pair("VERSION read, VERSION write of zero", 1'b0, REG_VERSION, version, 1'b0, 1'b1, REG_VERSION, 32'h0,
+                1'b1);
+    expect_pair("VERSION write of its own value, CONTROL read", 1'b1, REG_VERSION, version, 1'b1, 1'b0,
+                REG_CONTROL, 32'h0, 1'b0);
+    expect_read("VERSION after the writes", REG_VERSION, version);
+
+    // register number 0 with an error: misaligned, unmapped, a band above NUM_BANDS
+    expect_pair("misaligned VERSION write, VERSION read", 1'b1, REG_VERSION + 12'h1, 32'hffff_ffff, 1'b1, 1'b0,
+                REG_VERSION, version, 1'b0);
+    expect_pair("VERSION read, misaligned VERSION read", 1'b0, REG_VERSION, version, 1'b0, 1'b0,
+                REG_VERSION + 12'h2, 32'h0, 1'b1);
+    expect_pair("VERSION read, unmapped 0x020 read", 1'b0, REG_VERSION, version, 1'b0, 1'b0, 12'h020, 32'h0, 1'b1);
+    expect_pair("unmapped 0x0e0 read, VERSION read", 1'b0, 12'h0e0, 32'h0, 1'b1, 1'b0, REG_VERSION, version, 1'b0);
+    expect_pair("VERSION read, band above NUM_BANDS read", 1'b0, REG_VERSION, version, 1'b0, 1'b0,
+                band_register(bands, BAND_CONTROL), 32'h0, 1'b1);
+
+    // band register 0 with band_enable (bit 8) set and clear
+    for (int b = 0; b < bands; b += bands - 1) begin
+      expect_pair("BAND_CONTROL write of band_enable, VERSION read", 1'b1, band_register(b, BAND_CONTROL),
+                  32'h0000_0100, 1'b0, 1'b0, REG_VERSION, version, 1'b0);
+      expect_pair("VERSION read, BAND_CONTROL read with band_enable", 1'b0, REG_VERSION, version, 1'b0, 1'b0,
+                  band_register(b, BAND_CONTROL), 32'h0000_0100, 1'b0);
+      expect_pair("VERSION read, BAND_CONTROL write of zero", 1'b0, REG_VERSION, version, 1'b0, 1'b1,
+                  band_register(b, BAND_CONTROL), 32'h0, 1'b0);
+      expect_pair("VERSION read, BAND_CONTROL read without band_enable", 1'b0, REG_VERSION, version, 1'b0, 1'b0,
+                  band_register(b, BAND_CONTROL), 32'h0, 1'b0);
+      expect_pair("BAND_CONTROL read, VERSION read", 1'b0, band_register(b, BAND_CONTROL), 32'h0, 1'b0, 1'b0,
+                  REG_VERSION, version, 1'b0);
+    end
+
+    // OBS_STATUS has the same low address bits in the obs domain, and only its bit 0 may be set
+    apb_pair(1'b0, REG_VERSION, '0, 1'b0, REG_OBS_STATUS, '0, first_read, first_error, second_read, second_error);
+    check(!first_error && first_read == version && !second_error && second_read[31:1] == '0,
+          $sformatf("VERSION read, OBS_STATUS read: 0x%08h, error %0d, then 0x%08h, error %0d", first_read,
+                    first_error, second_read, second_error));
+    apb_pair(1'b0, REG_OBS_STATUS, '0, 1'b0, REG_VERSION, '0, first_read, first_error, second_read, second_error);
+    check(!first_error && first_read[31:1] == '0 && !second_error && second_read == version,
+          $sformatf("OBS_STATUS read, VERSION read: 0x%08h, error %0d, then 0x%08h, error %0d", first_read,
+                    first_error, second_read, second_error));
+  endtask
+
+  task automatic run_version();
+    watchdog_cycles = 60_000;
+    random_start();
+    read_band_count();
+
+    pulse_reset(RESET_TX);
+    version_after_reset("tx_rst_n", 1, 19);
+    pulse_reset(RESET_OBS);
+    version_after_reset("obs_rst_n", 0, 0);
+    pulse_reset(RESET_APB);
+    version_after_reset("presetn", 0, 0);
+    fork
+      pulse_reset(RESET_TX);
+      pulse_reset(RESET_OBS);
+      pulse_reset(RESET_APB);
+    join
+    version_after_reset("all three resets", 0, 19);
+
+    wait_tx(FAR_START_CYCLES + 16);
+    wait_obs(FAR_START_CYCLES + 8);
+    version_neighbours();
   endtask
