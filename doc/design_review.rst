@@ -339,3 +339,132 @@ worked cases through them.
        The 320 ps figure stays only in the 1.0 release notes, as that
        release's aim.
      - reading
+
+Metal fix 1
+-----------
+
+Metal fix 1 (``doc/eco.rst``) was reviewed by a pass that had no part in it,
+given the requirements, the fix's notes, the register map, the patch, the
+layout and read-path scripts and the fix's sign-off configuration. We worked
+the cases through the RTL of base and fix in the bench, through the final
+netlists and DEFs of the variants ``base`` and ``metal1`` that
+``make metal-fix`` builds, and with the router's timer on their extracted
+layouts (``make metal-fix-timing``, and ``scripts/spare_eco_timing.tcl`` with
+``TIMING_THROUGH`` on each input pin of the spare at FF in each mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MF1
+     - The patch sets ``METAL_REVISION`` to 1 whatever ``NUM_BANDS`` is, and
+       the fix exists only on the two-band layout, which no note said. The
+       patched RTL with three bands reads 0x0001_0103 (register unit test,
+       seed 4, three bands), a word that no layout gives, and the register
+       table gave 0x0001_0002 and 0x0001_0102 with no band count.
+     - minor
+     - ``doc/eco.rst`` and the ``VERSION`` row of ``doc/interface.rst`` say
+       that the fix is made on the two-band layout only, and what a
+       three-band build of the patch would read.
+     - reading; register unit test on the patched RTL with three bands
+   * - MF2
+     - The register unit test is run on the base RTL only, and it fails on
+       the fix's: with the patched ``config_tx.sv`` it reports ``VERSION at
+       000 read 00010102, expected 00010002`` (seed 1, 11,981 passed and 1
+       failed, against 11,982 and 0 on the base). The patch changes only
+       ``rtl/`` and ``tb/``, which are all that ``make eco-sources`` copies.
+     - minor
+     - None in the unit test, since the copy would have to take ``tests/``
+       as well. ``doc/eco.rst`` says that the unit test covers the base RTL
+       only. The bench run ``test=version`` checks ``VERSION`` on the RTL of
+       both.
+     - bench run ``test=version`` on base and fix
+   * - MF3
+     - ``doc/eco.rst`` gave the AO22 as the only spare that does the fix
+       alone. An AOI22 with ``A1 = B1 = _119578_``, ``A2 = net3412`` and
+       ``B2 = _076731_`` gives ``!(_119578_ & (net3412 | _076731_)) = D8 |
+       (select & register zero)`` on D of ``read_data[8]`` by itself, and so
+       does an OAI22 with ``net3412`` and ``_076731_`` on one pair and
+       ``_119578_`` on the other. The ``configtx`` group has six AOI22 and
+       four OAI22 free. Either would leave the output of ``_210138_`` open.
+     - minor
+     - The notes keep the AO22 for keeping ``_210138_`` in the path, and name
+       the one-gate alternatives.
+     - reading
+   * - MF4
+     - ``flow/metal_fix.tcl`` takes every router marker against an
+       obstruction for a notch marker and checks neither the count of 34 nor
+       the place, while the notes said that it stops on any other marker. The
+       fix's own report with one marker more, a short between ``_119578_``
+       and an obstruction on M2, passed the script's marker loop with
+       ``Metal fix: 35 markers at the notch, 0 others``.
+     - minor
+     - None in the layout script, which this review does not change.
+       ``doc/eco.rst`` says what the script checks and that the final
+       layout is judged by the sign-off's routing and DRC checks.
+     - routing and DRC checks of ``signoff/albacore_duc_metal1.toml`` (not
+       run here)
+
+These cases were worked through and held:
+
+* A read of ``VERSION`` set up on the first ``pclk`` edge after
+  ``tx_rst_n``, ``obs_rst_n`` and ``presetn`` alone, and after all three
+  together, ends with the version word on base and fix (``test=version``,
+  seed 1). After ``tx_rst_n`` alone the first read is refused with
+  ``apb_slverr`` and zero data, and the next one completes. After the other
+  two alone, and after all three together, the first read completes. Built
+  from the base RTL with the fix's expectation, the run failed 31 checks,
+  each on a read of 0x0001_0002.
+* Back-to-back pairs of ``VERSION`` with ``CONTROL`` (0x004), ``LATENCY``,
+  the misaligned and unmapped addresses of register number 0, a band above
+  ``NUM_BANDS``, ``OBS_STATUS`` and the first and last ``BAND_CONTROL``
+  with ``band_enable`` (bit 8) set and clear all give the register's own
+  value. Writes to ``VERSION`` end with ``apb_slverr`` and zero data and
+  leave it unchanged.
+* The netlists of base and fix differ in three places only: the new net, the
+  input of ``_210138_`` and the pins of ``spare_configtx_ao22_5``. Every
+  other spare of ``configtx`` keeps each input on its group's tie nets, and
+  no input of any spare is open. ``spare_configtx_tie_8_low`` still drives
+  the clock and data pins of the four spare flops, and its extracted RC
+  network joins the tie cell's output to all eight pins.
+* The wires of the five nets change on M1 to M6 and V1 to V5 only, the tie
+  net up to M6 and the branches up to M5, as the notes state.
+* Hold at FF on the new inputs of the spare, to ``read_data[8]/D``: 114.51 ps
+  through A2 (from ``decoded``), 88.80 ps through B2 (from
+  ``decoded_register[1]``), 79.43 ps through A1 and 78.55 ps through B1, the
+  same in func, shift and capture. The base had 65.47 ps at this endpoint,
+  and the worst hold of the design stays 9.29 ps.
+* The 12 cells behind ``net3412`` and ``_076731_`` end at the nine decode
+  registers. The cone of the spare and ``_210138_``, simulated with the
+  kit's cell models in all 1,024 states of the nine register outputs and
+  ``_119578_``, gives ``D8 | (decoded & !write & !error & global & register
+  == 0)`` in every state, those that the RTL can't reach included (global
+  with a register number of 8 to 31). The same run with ``global`` left out
+  of the expected term found the one state in which it matters.
+* With ``decoded`` low after reset and the other decode registers unknown,
+  the cone gives the inverse of ``_119578_``, so the fix adds no unknown.
+  ``read_data`` holds an unknown value until the first read, on the base as
+  well.
+* ``read_data[8]`` is not clock gated: its own output is in its D cone, as
+  the hold term of the load on ``decoded``. Its scan input, scan enable and
+  output nets are the base's, and the cone holds no scan or test signal.
+* The reset column of ``VERSION`` (0x0001_mmnn) names both fields in the
+  row, and the model's ``version()`` forms the same words.
+
+ASAP7's LEF holds no antenna rule, so the router's antenna repair, its
+metal-only option and the sign-off's antenna check judge nothing on the
+fix's nets, and nothing else checks them. The tie net was routed anew up to
+M6 onto the gates of four flops.
+
+The ten bench runs passed on both RTLs, in 65.1 s on the base
+(``make bench``) and 57.1 s on the fix, one after another while other jobs
+loaded the machine (load average 10 to 27), and ``test=version`` took 0.3 s
+of that. Both totals are above the 40 s allowed. The bench was run on the
+RTL only. Its gate simulation on the fix's netlist belongs to the sign-off
+and was not run here, and ``test=version`` was not run in the four-state
+simulator.

@@ -5,7 +5,10 @@ Metal fix 1 adds a metal revision to ``VERSION``, so that software can tell a
 metal-fix layout from the base layers. Bits 15:8 become ``METAL_REVISION``,
 which reads 0 on the base layers and 1 on the fix. Bits 31:16 (version 1) and
 7:0 (``NUM_BANDS``) are unchanged, so with two bands the base reads
-0x0001_0002 and the fix 0x0001_0102 (``doc/interface.rst``).
+0x0001_0002 and the fix 0x0001_0102 (``doc/interface.rst``). The fix is made
+on the two-band layout only. The patch sets ``METAL_REVISION`` to 1 whatever
+``NUM_BANDS`` is, so a three-band build of the patched RTL would read
+0x0001_0103 with no layout behind it.
 
 The base layers are the signed-off layout of commit ``7e7fe36`` (run
 ``signoff_1_2``). The fix changes no cell. One spare gate of the ``configtx``
@@ -41,6 +44,12 @@ sign-off configuration            ``signoff/albacore_duc_metal1.toml``
 ``make metal-fix`` copies the base's final database into the variant's folder,
 edits it, and writes the result as the variant's fill stage. The final report
 and the GDS merge then run on it as on the base.
+
+The patched copy holds the bench, whose run ``test=version`` reads ``VERSION``
+after each reset and beside its neighbours in the decode. The register unit
+test (``tests/unit/registers``) is not in the copy and still expects
+``METAL_REVISION`` = 0, so it runs on the base RTL only. On the patched RTL it
+fails at ``VERSION`` alone (seed 1, and seed 4 with three bands).
 
 Logic
 -----
@@ -78,17 +87,23 @@ existing inverter::
     D8' = !metal_fix_version = D8 | (!net3412 & !_076731_)
 
 We chose the AO22 because it takes both inverted terms and the AND5 output at
-once, keeps the inverter ``_210138_`` in the path (so no cell is left with an
-open output), and is the only spare that does the fix alone. A NOR2 for the
-select and a NOR2 with an inverter behind the inverter would have used three
-spares.
+once and keeps the inverter ``_210138_`` in the path, so no cell is left with
+an open output. An AOI22 with the same four inputs, or an OAI22 with the two
+select nets on one pair and ``_119578_`` on the other, would also do the fix
+alone, but it would drive D of ``read_data[8]`` itself and leave the output of
+``_210138_`` open. A NOR2 for the select and a NOR2 with an inverter behind
+the inverter would have used three spares.
 
 ``flow/metal_fix.tcl`` takes the free AO22 nearest the inverter,
 ``spare_configtx_ao22_5`` of the ``configtx`` group, 4.1 um away. Of the two
 nets with the select, it takes the one whose driver lies nearer the spare
 (``net3412``). The script stops if the plan's nets are not where it expects
 them, if no AO22 is free and tied, if the cell count changes, or if the router
-leaves a marker other than the 34 at the notch that the base has.
+leaves a marker none of whose sources is an obstruction. It takes every
+marker against an obstruction for one of the notch markers and compares
+neither their number nor their place with the 34 of the base, so a new short
+between a changed net and an obstruction would not stop it. The routing and
+DRC checks of the sign-off judge the final layout.
 
 Routing and mask set
 --------------------

@@ -223,7 +223,8 @@ tx registers
      - 0x0001_mmnn
      - Version 1 in 31:16, ``METAL_REVISION`` (mm) in 15:8, ``NUM_BANDS`` in
        7:0. ``METAL_REVISION`` reads 0 on the base layers and 1 on metal
-       fix 1, so the base reads 0x0001_0002 and the fix 0x0001_0102.
+       fix 1, which is made on the two-band layout only, so with two bands
+       the base reads 0x0001_0002 and the fix 0x0001_0102.
    * - 0x004
      - ``CONTROL``
      - 0
