@@ -35,15 +35,17 @@ $(ECO_SYNTH)/1_2_yosys.v: $(STAMPS)/eco_synth.sum
 
 metal-fix: $(METAL_FIX_RESULTS)/6_final.gds
 
-$(eval $(call content_stamp,metal_fix,$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v flow/metal_fix.tcl scripts/eco_read_path.py))
+$(eval $(call content_stamp,metal_fix,$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v flow/metal_fix.tcl flow/markers.tcl scripts/eco_read_path.py))
 $(METAL_FIX_RESULTS)/6_1_fill.odb: $(STAMPS)/metal_fix.sum
 	rm -rf $(METAL_FIX_RESULTS) $(METAL_FIX_REPORTS) $(METAL_FIX_LOGS)
 	mkdir -p $(METAL_FIX_RESULTS) $(METAL_FIX_REPORTS) $(METAL_FIX_LOGS)
 	cp $(FLOW_RESULTS)/6_final.odb $(METAL_FIX_RESULTS)/base.odb
 	for copy in base 6_1_fill 6_final; do cp $(FLOW_RESULTS)/6_final.sdc $(METAL_FIX_RESULTS)/$$copy.sdc; done
+	report=$(FLOW_REPORTS)/5_4_route_eco_drc.rpt; test -f $$report || report=$(FLOW_REPORTS)/5_route_drc.rpt; \
+		cp $$report $(METAL_FIX_RESULTS)/base_markers.rpt
 	python3 scripts/eco_read_path.py $(FLOW_RESULTS)/6_final.v --liberty $(SS_CELL_LIBS) --out $(METAL_FIX_PLAN)
 	$(ORFS) run FLOW_VARIANT=$(METAL_FIX_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/metal_fix.tcl RUN_LOG_NAME_STEM=metal_fix \
-		METAL_FIX_PLAN=$(METAL_FIX_PLAN) METAL_FIX_ROUTE_OPTIONS="$(METAL_FIX_ROUTE_OPTIONS)"
+		METAL_FIX_PLAN=$(METAL_FIX_PLAN) METAL_FIX_BASE_MARKERS=$(METAL_FIX_RESULTS)/base_markers.rpt METAL_FIX_ROUTE_OPTIONS="$(METAL_FIX_ROUTE_OPTIONS)"
 	test -f $@
 	cat $(METAL_FIX_REPORTS)/metal_fix.txt
 
