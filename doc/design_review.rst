@@ -404,11 +404,13 @@ layouts (``make metal-fix-timing``, and ``scripts/spare_eco_timing.tcl`` with
        and an obstruction on M2, passed the script's marker loop with
        ``Metal fix: 35 markers at the notch, 0 others``.
      - minor
-     - None in the layout script, which this review does not change.
-       ``doc/eco.rst`` says what the script checks and that the final
-       layout is judged by the sign-off's routing and DRC checks.
-     - routing and DRC checks of ``signoff/albacore_duc_metal1.toml`` (not
-       run here)
+     - ``flow/metal_fix.tcl`` compares every marker after the route with
+       the markers of the base's last route, by type, nets and box, and
+       stops on any new one. The fix's database came out byte-identical
+       with the compare in place.
+     - ``make metal-fix-markers-negative`` (the short above is found, a
+       missing report stops the fix); routing and DRC checks of
+       ``signoff/albacore_duc_metal1.toml``
 
 These cases were worked through and held:
 

@@ -99,11 +99,10 @@ the inverter would have used three spares.
 nets with the select, it takes the one whose driver lies nearer the spare
 (``net3412``). The script stops if the plan's nets are not where it expects
 them, if no AO22 is free and tied, if the cell count changes, or if the router
-leaves a marker none of whose sources is an obstruction. It takes every
-marker against an obstruction for one of the notch markers and compares
-neither their number nor their place with the 34 of the base, so a new short
-between a changed net and an obstruction would not stop it. The routing and
-DRC checks of the sign-off judge the final layout.
+leaves a marker that the base's last route did not leave, compared by type,
+nets and box (``flow/markers.tcl``). The base leaves 34 markers between
+notch-edge pins and the notch, and so does the fix. The routing and DRC
+checks of the sign-off judge the final layout.
 
 Routing and mask set
 --------------------

@@ -163,29 +163,18 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/metal_fix_drc.rpt {*}$::env(METAL_FIX_ROUTE_OPTIONS) -verbose 1
 
 # MARKERS
-# Markers between a notch-edge pin and the notch stay, as after the route ECO of the flow. Any
-# other marker stops the fix.
-set notch 0
-set others {}
-set sources ""
-set drc [open $::env(REPORTS_DIR)/metal_fix_drc.rpt]
-foreach line [split [read $drc] "\n"] {
-  if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-    continue
-  }
-  if {![regexp {bbox = } $line]} {
-    continue
-  }
-  if {[string match *obstruction:* $sources]} {
-    incr notch
-  } else {
-    lappend others $sources
-  }
-}
-close $drc
-puts "Metal fix: $notch markers at the notch, [llength $others] others"
-if {[llength $others] > 0} {
-  utl::error FLW 976 "the fix left [llength $others] markers: [join $others {; }]"
+# The base keeps markers between notch-edge pins and the notch, which no wire mends and the
+# sign-off checker does not count. The fix may leave those and no other: every marker after the
+# route must be one that the base's last route left (METAL_FIX_BASE_MARKERS), by type, nets and box.
+source [file join [file dirname [info script]] markers.tcl]
+set before_markers [read_markers $::env(METAL_FIX_BASE_MARKERS)]
+set after_markers [read_markers $::env(REPORTS_DIR)/metal_fix_drc.rpt]
+set new_markers [new_markers $before_markers $after_markers]
+set notch [expr {[llength $after_markers] - [llength $new_markers]}]
+set others [llength $new_markers]
+puts "Metal fix: $notch markers of the base, $others others"
+if {$others > 0} {
+  utl::error FLW 976 "the fix left $others new markers: [join $new_markers {; }]"
 }
 
 # REPORT
@@ -201,7 +190,7 @@ puts $report "spare [$spare getName] [[$spare getMaster] getName]"
 puts $report "select_n [$select_n getName]"
 puts $report "register_zero_n [$register_zero_n getName]"
 puts $report "cells $cells_before $cells_after"
-puts $report "markers $notch at the notch, [llength $others] others"
+puts $report "markers $notch of the base, $others others"
 foreach net $changed {
   set name [$net getName]
   set before [expr {[dict exists $lengths_before $name] ? [dict get $lengths_before $name] : 0}]

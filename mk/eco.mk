@@ -34,3 +34,9 @@ base-compare-negative:
 		echo "the GDS compare passed the fix's layout"; exit 1; fi
 	if python3 scripts/gds_compare.py $(BASE_RESULTS)/6_final.gds tests/cases/no_such_layout.gds; then \
 		echo "the GDS compare passed a missing file"; exit 1; fi
+
+# MARKERS OF THE FIX
+# The marker compare of flow/metal_fix.tcl must find a short that the base does not have.
+.PHONY: metal-fix-markers-negative
+metal-fix-markers-negative:
+	tclsh tests/metal_fix/markers_test.tcl
