@@ -207,6 +207,8 @@
     longint      count;
     longint      later;
     string       when [2] = '{"before", "after"};
+    longint      first_edge;
+    longint      pair_edge;
 
     watchdog_cycles = 60_000;
     reset_all();
@@ -217,7 +219,8 @@
     write_register(REG_CARRIER0_FREQ, carrier_word(62.5));
     write_register(band_register(0, BAND_FREQ), band_word(125.0));
     write_register(REG_CONTROL, 32'h3);
-    start_beats(SOURCE_CONSTANT, tx_cycle + 24);
+    first_edge = tx_cycle + 24;
+    start_beats(SOURCE_CONSTANT, first_edge);
     wait_tx(400);
     read_register(REG_OBS_STATUS, value);
     check(value == 32'h1, $sformatf("OBS_STATUS 0x%08h after the sync", value));
@@ -249,6 +252,24 @@
     check(later > count, "alpha of 16384: no update in 1024 cycles");
     set_band_control(0, 0, 1'b0, 1'b0, 1'b0);
     write_register(band_register(0, BAND_DELTA), 32'h0080_0000);
+
+    // Band 1 probes alone with its loop delay at 0. Its candidate moves on 69 cycles after each
+    // multiple of 256 from the sync beat, the engine tries the new pair at once and fails, and the
+    // pair's error entry arrives 32 cycles after the move. In between the band has no new pair.
+    // The reads take the status 14 to 26 cycles after a move.
+    correction_i[1] = 16'h1000;
+    correction_q[1] = 16'h0000;
+    write_correction(1);
+    set_band_control(1, 1, 1'b0, 1'b1, 1'b1);
+    wait_tx(600);
+    for (int i = 0; i < 4; i++) begin
+      pair_edge = first_edge + 256 * ((tx_cycle - first_edge) / 256 + 2) + 68 + 4 * i;
+      read_register_at(band_register(1, BAND_STATUS), value, pair_edge);
+      check(value[4] && value[3:1] == 5,
+            $sformatf("band 1 BAND_STATUS 0x%02h %0d cycles after its candidate moved, hold reason 5 expected", value,
+                      14 + 4 * i));
+    end
+    set_band_control(1, 1, 1'b0, 1'b0, 1'b0);
 
     frame_anchor = tx_cycle;
     obs_frame_position(old_position);

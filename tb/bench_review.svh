@@ -44,12 +44,14 @@
   // The loop locks four times. Each new grid starts 1, 30 and 31 cycles after a multiple of 32
   // from the one before, so the sync beats take all four tx phases, and the later restarts land
   // one tx cycle after, two before and one before a band-sample boundary of the previous obs
-  // frame. Each sync gets the correction procedure and must converge.
+  // frame. Each sync gets the correction procedure and must converge. Two more syncs follow
+  // for the hold alone.
   task automatic run_syncs();
-    int     offsets [4] = '{0, 1, 30, 31};
-    longint sync_edge;
-    real    depth [2];
-    string  what;
+    int          offsets [4] = '{0, 1, 30, 31};
+    longint      sync_edge;
+    real         depth [2];
+    string       what;
+    logic [31:0] status;
 
     watchdog_cycles = 500_000;
     reset_all();
@@ -74,6 +76,23 @@
       write_correction(1);
       measure_loop_correction();
       converge(what, 48, depth);
+    end
+
+    // OLD ENTRY AFTER THE RESTART
+    // Each grid starts 26 cycles after a multiple of 32 from the one before. That brings an entry
+    // of the old obs frame about seven cycles after the restart, before the obs side can have
+    // acknowledged it, and the entry must not count. The hold for D + 8 entries then ends 37
+    // cycles after sync_edge + 32 (D + 8), and the read takes the status 21 cycles after it. A
+    // counted old entry would end the hold 32 cycles earlier.
+    for (int i = 4; i < 6; i++) begin
+      relock(26, sync_edge);
+      what = $sformatf("sync %0d at tx phase %0d", i, sync_edge % 4);
+      wait_until_tx(sync_edge + 40);
+      write_correction(0);
+      read_register_at(band_register(0, BAND_STATUS), status, sync_edge + 32 * (band_delay[0] + 8) + 6);
+      note($sformatf("%s: BAND_STATUS 0x%02h before the entries of the new frame are in", what, status));
+      check(status[4] && status[3:1] == 3,
+            $sformatf("%s: BAND_STATUS 0x%02h, the hold for D + 8 error entries ended early", what, status));
     end
   endtask
 
