@@ -130,7 +130,9 @@ Runs
        sync beat takes all four ``tx_clk`` phases and the later restarts land
        one cycle after, two before and one before a band-sample boundary of
        the previous obs frame. Each sync: holds and first update, the
-       correction procedure and convergence after 48 updates.
+       correction procedure and convergence after 48 updates. Then two locks
+       on grids that move by 26 cycles, each with one timed read of band 0's
+       ``BAND_STATUS``.
      - DR2, DR5, R2.2
    * - ``+test=loop``
      - With fixed weights and no observation input, every update error is
@@ -149,10 +151,12 @@ Runs
      - R2.1
    * - ``+test=capture``
      - Band 0 alone with a loop delay of 0, then with an ``alpha`` at or
-       below 0 and with one below ``2^15``. Then capture mode: the pulse
-       count, spacing and delay of each clock controller, the obs frame
-       after obs pulses, and ``tx_rst_n`` over one capture pulse.
-     - RLS steps 5 and 6, clocking, scan capture
+       below 0 and with one below ``2^15``. Band 1 probing alone with a loop
+       delay of 0 shows reason 5 between a failed try and the pair's entry.
+       Then capture mode: the pulse count, spacing and delay of each clock
+       controller, the obs frame after obs pulses, and ``tx_rst_n`` over one
+       capture pulse.
+     - RLS steps 5 and 6, pair retry, clocking, scan capture
 
 Open-loop scenarios
 ~~~~~~~~~~~~~~~~~~~
@@ -207,6 +211,22 @@ stretched by one ``tx_clk`` period before each read, so the reads see
 different phases of ``obs_clk``. The wait states cannot show an early read,
 because the obs side answers within one ``pclk`` cycle either way.
 
+Entry hold after a restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An error entry counts toward the ``D + 8`` of the hold only when it was
+written after the obs side acknowledged the latest restart. The last two
+syncs of ``test=syncs`` start their grids 26 cycles after a multiple of 32
+from the grid before, which brings an entry of the old obs frame six or seven
+cycles after the restart toggle, before the acknowledge can come back. With
+``D = 8`` the hold of band 0 ends 37 or 38 cycles after
+``sync_edge + 32 (D + 8)``. A read set up 6 cycles after that point takes the
+status 21 cycles after it and must show the hold with reason 3. Had the old
+entry counted, the hold would end 32 cycles sooner, 5 cycles after that
+point. These times come from a scratch copy of the bench with a monitor
+inside the design, which is not part of the bench. Two syncs are used so that
+the restarts meet the acknowledge toggle at both of its values.
+
 Resets
 ~~~~~~
 
@@ -253,6 +273,16 @@ must leave ``BAND_UPDATE_COUNT`` still for 2,048 cycles, and the second must
 update within 1,024 cycles with the reciprocal clipped. A search on
 ``BAND_DELTA`` outside the bench, recorded in commit ``fbef568``, found the
 real threshold within 5 of the computed ``alpha``.
+
+Band 1 then probes alone, also with a loop delay of 0. A pair that fails its
+tag check may only be tried again when another entry arrives, and until then
+the band has no new pair. Its candidate moves on 69 cycles after each
+multiple of 256 from the sync beat, the idle engine tries the new pair
+within six cycles and fails, and the pair's entry arrives 32 cycles after the
+move. Four reads, each in a later pair period, take ``BAND_STATUS`` 14, 18,
+22 and 26 cycles after a move, and each must show the hold with reason 5. A
+band that tries the failed pair in every free slot of the engine shows no
+hold there.
 
 The run then sets ``scan_mode`` with ``scan_en`` low, so that the tx and obs
 domains see only the pulses of their clock controllers. ``scan_clk`` stays
@@ -328,7 +358,9 @@ Review findings
      - ``test=syncs``: from each sync beat until the first update, band 0
        shows a hold of reason 2 to 5, reason 2 or 3 in every read before
        ``32 (D + 8)`` cycles, when fewer than ``D + 8`` error entries can have
-       arrived, and the hold is not released before then.
+       arrived, and the hold is not released before then. After two more
+       syncs that bring an entry of the old obs frame just after the restart,
+       band 0 must still show reason 3, see Entry hold after a restart.
    * - DR6
      - ``test=loop``: carrier 1 off for at least 85 updates with ``m = 4``,
        which would take a diagonal of P from the bound of 256.0 past the
@@ -391,6 +423,15 @@ run                        result  tx cycles  seconds  figures and notes
 ``test=delay``             pass    79,714     1.9      largest block 0.0 dB above the leakage
 ``test=capture``           pass    20,336     0.5      tx pulse 8 edges after the trigger
 =========================  ======  =========  =======  ==================================================
+
+The status checks of commit ``362f8ce`` (see Mutants caught at the ports)
+lengthen ``test=syncs`` to 288,344 tx cycles and ``test=capture`` to 23,377,
+4,551 cycles or 0.4% more over the nine runs. The sign-off's bench check on
+that commit (``signoff run signoff/albacore_duc.toml --only design,bench``)
+passed all nine runs in 38.6 s, at a load average of about 16 on the 15
+cores. The same check on commit ``fa387bb``, which lacks them, run just after
+at a load average of about 19, took 45.4 s, so both figures are set by the
+load and not by the added cycles.
 
 The figures of ``test=workload`` (1000 samples, 230 cycles, 245 cycles and
 24 dB) are also those of CI on ``bcc627a`` and of ``runs/signoff.csv``, which
@@ -486,33 +527,19 @@ then reads on every edge, and the target takes the answer that was under way
 when the real request came, so the read returns the sample of the second
 ``obs_clk`` edge after the access edge instead of the fourth.
 
-The other seven survivors are listed below. Two change the ports only in
-windows that the bench cannot place an access against, and the unit tests,
-which see the units' own signals, catch them. Two are equivalent at the
+Two more survivors of that draw, ``obs_link.sv:79`` and
+``rls_band_control.sv:157``, were caught only by the unit tests until the
+checks of Entry hold after a restart and of the capture run's failed pair
+were added. Both are now caught at the ports, see Mutants caught at the
+ports below.
+
+The other five survivors are listed below. Two are equivalent at the
 specification's clocks and are caught by the register unit test with a
-faster ``pclk``. Three are equivalent. The arguments for the last five follow
-the table.
+faster ``pclk``. Three are equivalent. The arguments follow the table.
 
 ===============================  ==============================================================================
 mutant                           where it is caught
 ===============================  ==============================================================================
-``obs_link.sv:79``               ``acknowledge_seen`` stuck at 1. The tx side takes an acknowledge one cycle
-                                 after every restart that it launches while the synchronized acknowledge toggle
-                                 reads 0, which is every other restart. The register unit test checks that each
-                                 ``obs_acknowledged`` comes after the obs side has placed the restart, and fails.
-                                 The early acknowledge only moves by about ten ``tx_clk`` cycles the point from
-                                 which a band counts entries and the point at which a realignment makes the
-                                 correction word stale. No port shows the moment of the restart, so the bench
-                                 cannot place an access against that window.
-``rls_band_control.sv:157``      Band 1 never keeps a pair that failed its tag check, so the pair is tried again
-                                 in every free slot of the engine instead of once per new entry. Every try gives
-                                 the same result, the successful one comes at most a few cycles earlier, and in
-                                 the bench's runs the missing entry arrives within one band sample. No update
-                                 differs. A copy of the capture run with band 1 alone at a loop delay of 0, run
-                                 by hand, read the same 32 hold reasons with and without the mutant. The RLS
-                                 unit test gives every band an entry with a wrong tag, so the failed pair stays
-                                 failed until the candidate moves on, and checks that no failed pair is tried
-                                 again before another entry, an acknowledge or a sync. It fails on band 1.
 ``apb_regs.sv:87``               Equivalent at the specification's clocks, see below. The register unit test's
                                  run with ``pclk`` at 2 GHz catches it.
 ``handshake_target.sv:50``       Equivalent at the specification's clocks, see below. The register unit test's
@@ -521,6 +548,60 @@ mutant                           where it is caught
 ``rls_divider.sv:48``            Equivalent, see below.
 ``rls_sequencer.sv:1063``        Equivalent, see below.
 ===============================  ==============================================================================
+
+Mutants caught at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mutant was applied by hand to a copy of the RTL in ``build/``, and the
+whole bench was run on it with the bench's own make target, for example::
+
+    make bench BENCH_RTL="build/scratch/rtl_a/albacore_pkg.sv ... models/*.sv" \
+      BENCH_BUILD=build/mutant_a
+
+The same tb files were built on the unchanged RTL with ``make bench``, where
+all nine runs passed.
+
+``obs_link.sv:79``, ``acknowledge_seen`` stuck at 1. The tx side then takes
+an acknowledge one cycle after every restart that it launches while the
+synchronized acknowledge toggle reads 0, which is every other restart, about
+ten cycles before the obs side has placed it. An error entry of the old obs
+frame that reaches the tx side in those cycles counts toward the ``D + 8`` of
+the hold. The copy sets ``acknowledge_arrived`` to
+``acknowledge_delayed != 1'b1``. Only ``test=syncs`` failed, on the fifth
+restart of the run (sync 4), where the old entry came seven cycles after the
+restart toggle::
+
+    287582  sync 4 at tx phase 1: BAND_STATUS 0x19 before the entries of the new frame are in
+    BENCH FAIL sync 4 at tx phase 1: BAND_STATUS 0x19, the hold for D + 8 error entries ended early
+
+On the RTL the same read gives ``0x17``, reason 3. Sync 5 passed with the
+mutant, since its restart met the toggle at 1. In the first four syncs no
+entry of the old frame came in those ten cycles, so their checks saw no
+change. The nearest, after sync 2, came two cycles after the restart toggle,
+in the cycle in which the early acknowledge reached the band and cleared its
+count.
+
+``rls_band_control.sv:157``, the value after ``failed_valid <= 1'b0`` stuck
+at 0 in band 1. The band never keeps a failed pair, so it tries the pair again
+in every free slot of the engine until the entry arrives, and it shows no
+hold meanwhile. The mutant acts in band 1 alone, so the copy gives
+``rls_band_control`` a band parameter from ``rls_engine`` and keeps
+``failed_valid`` at 0 in band 1. Only ``test=capture`` failed, on all four
+reads of the failed pair::
+
+    BENCH FAIL band 1 BAND_STATUS 0x01 14 cycles after its candidate moved, hold reason 5 expected
+    BENCH FAIL band 1 BAND_STATUS 0x01 18 cycles after its candidate moved, hold reason 5 expected
+    BENCH FAIL band 1 BAND_STATUS 0x01 22 cycles after its candidate moved, hold reason 5 expected
+    BENCH FAIL band 1 BAND_STATUS 0x01 26 cycles after its candidate moved, hold reason 5 expected
+
+On the RTL the four reads give ``0x1b``. No update differs with the mutant,
+since every try before the entry gives the same failure, but the status does,
+because it shows the hold reason of every cycle.
+
+The sign-off's mutants check was not run on commit ``362f8ce``, and the five
+survivors above were not rerun by hand, so the counts above are still those of
+``bb63f51``. With the same draw the two catches should raise the control count
+to 18 of 20, which is yet to be confirmed by that check.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
