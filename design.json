@@ -96,6 +96,7 @@
       "+test=open",
       "+test=workload",
       "+test=registers",
+      "+test=version",
       "+test=resets +seed=1",
       "+test=restarts +seed=2",
       "+test=syncs",
