@@ -22,13 +22,15 @@ FLOW_HOOKS    = $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl scan
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its inputs' content, which is rewritten only when that content
-# changes, so a file touched without a change starts nothing.
+# changes, so a file touched without a change starts nothing. Each make writes its sums to a file
+# of its own and renames it into place, because CI runs the checks of the placed design side by
+# side and each of them passes through these stamps.
 STAMPS = $(FLOW_BUILD)/stamps
 define content_stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 .PHONY: FORCE
 FORCE:
