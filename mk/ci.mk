@@ -5,16 +5,21 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/albacore_duc.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PLACED_DEF = $(BUILD)/flow/results/asap7/albacore_duc/base/3_place.def
-CI_FUNCTION_JOBS ?= 7
+CI_FUNCTION_JOBS ?= 11
+CI_EARLY_JOBS ?= 9
 
-# Two groups run side by side: the model, the controller test and the RTL checks on one side, the
-# flow through placement and what reads its result on the other. Within a group the steps run in
-# turn, since the placed steps all pass through the flow's content stamps. The flow keeps its pinned
-# THREADS, so its result repeats; the RTL checks take CI_FUNCTION_JOBS of the other cores.
-CI_FUNCTION_STEPS = ci-model ci-occ ci-function
-CI_LAYOUT_STEPS   = ci-place
-CI_PLACED_STEPS   = ci-floorplan ci-equiv ci-early
-CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_PLACED_STEPS)
+# The flow through placement, the RTL checks, the model and the controller test start at once.
+# The floorplan check, the equivalence proof and the early sign-off run read only the placed
+# design, so they start together once placement has passed, and fail unrun if it has not.
+# The flow keeps its pinned THREADS, so its result repeats.
+#
+# The sign-off command holds four cores for each of its three bench builds and starts a build
+# only while one of its cores is free. With seven jobs the mutant bench waited six minutes for
+# the other two builds, so the RTL checks take eleven, which lets all three build at once and
+# leaves a core for each timing audit of the early run. The early run takes one job for each
+# of its nine modes and corners, which it times side by side.
+CI_PLACED_STEPS = ci-floorplan ci-equiv ci-early
+CI_STEPS = ci-model ci-occ ci-function ci-place $(CI_PLACED_STEPS)
 
 .PHONY: ci $(CI_STEPS)
 
@@ -24,10 +29,18 @@ ci_step = start=$$(date +%s); \
   else echo fail > $(CI_DIR)/$(1).status; fi; \
   echo "== $(1) $$(cat $(CI_DIR)/$(1).status) in $$(( $$(date +%s) - start )) s"
 
+# $(call ci_unrun,STEP,REASON) fails a step that could not start
+ci_unrun = echo "not run: $(2)" > $(CI_DIR)/$(1).log; echo fail > $(CI_DIR)/$(1).status; \
+  echo "== $(1) fail, not run"
+
 ci:
 	@rm -f $(CI_DIR)/*.status; mkdir -p $(CI_DIR)
-	@{ $(foreach step,$(CI_FUNCTION_STEPS),$(call ci_step,$(step));) } & \
-	{ $(foreach step,$(CI_LAYOUT_STEPS) $(CI_PLACED_STEPS),$(call ci_step,$(step));) } & \
+	@{ $(call ci_step,ci-function); } & \
+	{ $(call ci_step,ci-model); $(call ci_step,ci-occ); } & \
+	{ $(call ci_step,ci-place); \
+	  if grep -qx pass $(CI_DIR)/ci-place.status; then \
+	    $(foreach step,$(CI_PLACED_STEPS),{ $(call ci_step,$(step)); } &) wait; \
+	  else $(foreach step,$(CI_PLACED_STEPS),$(call ci_unrun,$(step),ci-place failed);) fi; } & \
 	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -51,4 +64,4 @@ ci-floorplan: floorplan-check
 ci-equiv: equiv
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) -D final=3_place --out $(CI_DIR)/early -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) -D final=3_place --out $(CI_DIR)/early -j $(CI_EARLY_JOBS)
