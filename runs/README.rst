@@ -255,6 +255,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 0 router; DRC 0 beyond the stock class
      - 24,807
+   * - ``ci_time``
+     - d1de0a5 (before: bf46cdc)
+     - CI, 7 of 7 steps: 27.6 to 40.6 min beside other work (21.8 before, alone)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by

@@ -97,18 +97,18 @@ The test command is
 
     make ci
 
-It runs two groups side by side: the reference model's checks, the clock
+It starts the flow through placement, the reference model's checks, the clock
 controller testbench and the sign-off command's lock, design, bench, mutants
-and coverage checks in one; the flow through placement, the floorplan and scan
+and coverage checks at once. Once placement has passed, the floorplan and scan
 check, the equivalence proof of the placed netlist and the early sign-off run
-on the placed design in the other. The last timed green run on an idle machine, on 42125d0 in a fresh clone
-with an empty HOME, took 980 s (16.3 minutes) against an aim of 20, with the
-RTL checks on seven jobs. The RTL group (bench, mutants and coverage) is the
-longer one. On cae7d90, beside the first minutes of a sign-off run, the RTL
-group took 910 s and CI passed 7 of 7 steps; on 5340c8a it passed 7 of 7 in
-985 s, and on 7e7fe36, beside a sign-off run, in 22.7 minutes. On bf46cdc,
-alone on a newer machine, it passed 7 of 7 in 21.8 minutes, over the aim of 20;
-the RTL group took 1,275 s of it.
+on the placed design run side by side. The longest path is placement followed
+by the early run, whose timing audits take one thread each. On bf46cdc, alone
+on this machine and with the placed steps in turn, CI passed 7 of 7 in 21.8
+minutes, over the aim of 20. On d1de0a5, in a fresh clone with an empty HOME
+beside a sign-off run and other work that kept seven to ten processes busy, it
+passed 7 of 7 in 31.5, 40.6 and 27.6 minutes. From the step times of
+bf46cdc the new order gives about 17.7 minutes on an idle machine, which has
+not been measured (`runs/ci_time.rst`).
 It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, Verilator, OpenROAD, and the four tools named in
