@@ -108,7 +108,10 @@ minutes, over the aim of 20. On d1de0a5, in a fresh clone with an empty HOME
 beside a sign-off run and other work that kept seven to ten processes busy, it
 passed 7 of 7 in 31.5, 40.6 and 27.6 minutes. From the step times of
 bf46cdc the new order gives about 17.7 minutes on an idle machine, which has
-not been measured (`runs/ci_time.rst`).
+not been measured (`runs/ci_time.rst`). On 30a20c8, in a fresh clone beside
+the whole sign-off run of metal fix 1, it passed 7 of 7 in 22.4 minutes, with
+the early run (1,110 s) after placement (226 s) as the longest path.
+
 It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, Verilator, OpenROAD, and the four tools named in
