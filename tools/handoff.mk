@@ -2,7 +2,10 @@
 # GDS, LEF abstract of the L, final netlist, SPEF per corner, the three stand-alone mode
 # constraints, the pin order, and a Liberty model for each mode at SS, TT and FF. The router
 # writes each model in a session of its own, one corner loaded, one thread each, four at a time.
-HANDOFF_DIR     = $(BUILD)/handoff
+# HANDOFF_RESULTS names the flow results that the views are taken from, so a variant of the
+# layout gets its own views in a HANDOFF_DIR of its own.
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_MODES   = func shift capture
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_PAIRS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
@@ -11,26 +14,26 @@ HANDOFF_BUILD  ?= $(shell git describe --always --dirty 2>/dev/null)
 HANDOFF_RUN     = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -no_init -exit
 
 .PHONY: handoff handoff-sdc handoff-check handoff-readback
-handoff: $(FLOW_RESULTS)/6_final.gds
+handoff: $(HANDOFF_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/views
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/albacore_duc.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/albacore_duc.v
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/albacore_duc.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/albacore_duc.v
 
-	VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_DIR)/views/albacore_duc.spef \
+	VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_DIR)/views/albacore_duc.spef \
 		$(HANDOFF_RUN) -threads $(HANDOFF_JOBS) flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/views/parasitics.log; exit 1; }
 	for corner in ss tt ff; do cp $(HANDOFF_DIR)/views/albacore_duc.spef $(HANDOFF_DIR)/albacore_duc_$$corner.spef; done
 
-	VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/views/abstract.lef \
+	VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/views/abstract.lef \
 		$(HANDOFF_RUN) -threads 1 flow/handoff_abstract.tcl > $(HANDOFF_DIR)/views/abstract.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/views/abstract.log; exit 1; }
-	python3 scripts/lef_outline.py $(HANDOFF_DIR)/views/abstract.lef $(FLOW_RESULTS)/6_final.def $(HANDOFF_DIR)/albacore_duc.lef
-	python3 scripts/pin_order.py $(FLOW_RESULTS)/6_final.def $(HANDOFF_DIR)/albacore_duc_pins.txt
+	python3 scripts/lef_outline.py $(HANDOFF_DIR)/views/abstract.lef $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_DIR)/albacore_duc.lef
+	python3 scripts/pin_order.py $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_DIR)/albacore_duc_pins.txt
 
 	for mode in $(HANDOFF_MODES); do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$$mode.sdc; done
 	printf '%s\n' $(HANDOFF_PAIRS) | xargs -P $(HANDOFF_JOBS) -I PAIR sh -c ' \
 	  mode=$${1%.*}; corner=$${1#*.}; lower=$$(echo $$corner | tr A-Z a-z); \
-	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb \
 	  VIEW_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef VIEW_SDC=$(HANDOFF_DIR)/views/$$mode.sdc VIEW_DIR=$(HANDOFF_DIR) \
 	    $(HANDOFF_RUN) -threads 1 flow/handoff_views.tcl > $(HANDOFF_DIR)/views/$$mode.$$lower.log 2>&1 \
 	  || { echo "view $$mode $$corner failed"; tail -5 $(HANDOFF_DIR)/views/$$mode.$$lower.log; exit 1; }' sh PAIR
@@ -53,12 +56,12 @@ handoff-check:
 	printf '%s\n' $(HANDOFF_PAIRS) | xargs -P $(HANDOFF_JOBS) -I PAIR sh -c ' \
 	  mode=$${1%.*}; corner=$${1#*.}; lower=$$(echo $$corner | tr A-Z a-z); \
 	  test -f $(HANDOFF_DIR)/albacore_duc_$$lower.spef || { echo "no SPEF for $$corner"; exit 1; }; \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(HANDOFF_RESULTS)/6_final.odb \
 	  CHECK_SPEF=$(HANDOFF_DIR)/albacore_duc_$$lower.spef CHECK_SDC=constraints/$$mode.sdc \
 	  CHECK_OUT=$(HANDOFF_CHECK_DIR)/$${mode}_$$lower.txt \
 	    $(HANDOFF_RUN) -threads 1 scripts/port_timing.tcl > $(HANDOFF_CHECK_DIR)/$$mode.$$lower.log 2>&1 \
 	  || { echo "port timing $$mode $$corner failed"; tail -5 $(HANDOFF_CHECK_DIR)/$$mode.$$lower.log; exit 1; }' sh PAIR
-	python3 scripts/check_views.py --def $(FLOW_RESULTS)/6_final.def --lef $(HANDOFF_DIR)/albacore_duc.lef \
+	python3 scripts/check_views.py --def $(HANDOFF_RESULTS)/6_final.def --lef $(HANDOFF_DIR)/albacore_duc.lef \
 		--views $(HANDOFF_DIR) --flat $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/check_views.txt 2>&1; status=$$?; \
 		cat $(HANDOFF_CHECK_DIR)/check_views.txt; exit $$status
 
@@ -75,8 +78,8 @@ clock_gate_libs = mkdir -p $(1) && \
 	  python3 scripts/clock_gate_liberty.py --input $$lib --output $(1)/$$(basename $$lib) || exit 1; done; \
 	test $$(ls $(1) | wc -l) -eq $$(( 3 * $(words $(2)) ))
 
-REFERENCE_ROUTER   = REFERENCE_ODB=$(FLOW_RESULTS)/6_final.odb $(HANDOFF_RUN)
-REFERENCE_OPENROAD = REFERENCE_DEF=$(FLOW_RESULTS)/6_final.def REFERENCE_SEQ_DIR=$(HANDOFF_DIR)/views/liberty \
+REFERENCE_ROUTER   = REFERENCE_ODB=$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RUN)
+REFERENCE_OPENROAD = REFERENCE_DEF=$(HANDOFF_RESULTS)/6_final.def REFERENCE_SEQ_DIR=$(HANDOFF_DIR)/views/liberty \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -no_splash -exit
 
 handoff-sdc:
@@ -108,8 +111,8 @@ handoff-sdc:
 READBACK_DIR      = $(HANDOFF_DIR)/readback
 READBACK_CORNERS  = SS FF
 READBACK_JOBS     = 6
-READBACK_ROUTER   = READBACK_ODB=$(FLOW_RESULTS)/6_final.odb $(HANDOFF_RUN)
-READBACK_OPENROAD = READBACK_DEF=$(FLOW_RESULTS)/6_final.def READBACK_SEQ_DIR=$(READBACK_DIR)/liberty PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -no_splash -exit
+READBACK_ROUTER   = READBACK_ODB=$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RUN)
+READBACK_OPENROAD = READBACK_DEF=$(HANDOFF_RESULTS)/6_final.def READBACK_SEQ_DIR=$(READBACK_DIR)/liberty PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -no_splash -exit
 
 readback_sessions = mkdir -p $(3) && \
 	printf '%s\n' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(mode).$(corner))) \
