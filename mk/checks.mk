@@ -99,7 +99,7 @@ handoff-check-negative:
 	  print("bad model: car_tvalid setup", text[table:end], "ps raised by 20 ps"); \
 	  open(sys.argv[2], "w").write(text[:table] + "%.2f" % (float(text[table:end]) + 20.0) + text[end:])' \
 		$(HANDOFF_DIR)/albacore_duc_func_ss.lib $(HANDOFF_CHECK_DIR)/negative/albacore_duc_func_ss.lib
-	if python3 scripts/check_views.py --def $(FLOW_RESULTS)/6_final.def --lef $(HANDOFF_CHECK_DIR)/negative/moved_pin.lef \
+	if python3 scripts/check_views.py --def $(HANDOFF_RESULTS)/6_final.def --lef $(HANDOFF_CHECK_DIR)/negative/moved_pin.lef \
 		--views $(HANDOFF_CHECK_DIR)/negative --flat $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/negative/check_views.txt 2>&1; then \
 		echo "the view check passed a bad input"; exit 1; fi
 	grep -E '^FAIL lef: pin dac_data\[5\] is ' $(HANDOFF_CHECK_DIR)/negative/check_views.txt
