@@ -6,6 +6,7 @@ METAL_FIX_VIEWS   = HANDOFF_RESULTS=$(METAL_FIX_RESULTS) HANDOFF_DIR=$(METAL_FIX
 LEF_COMPARE_DIR   = $(METAL_FIX_HANDOFF)/lef_compare
 
 .PHONY: metal-fix-handoff metal-fix-handoff-check metal-fix-handoff-readback metal-fix-lef-compare metal-fix-lef-compare-negative
+.PHONY: metal-fix-handoff-check-negative metal-fix-handoff-readback-negative
 
 metal-fix-handoff:
 	$(MAKE) --no-print-directory handoff $(METAL_FIX_VIEWS)
@@ -15,6 +16,13 @@ metal-fix-handoff-check:
 
 metal-fix-handoff-readback:
 	$(MAKE) --no-print-directory handoff-readback $(METAL_FIX_VIEWS)
+
+# The base's bad inputs, made from the fix's views and run against the fix's layout.
+metal-fix-handoff-check-negative:
+	$(MAKE) --no-print-directory handoff-check-negative $(METAL_FIX_VIEWS)
+
+metal-fix-handoff-readback-negative:
+	$(MAKE) --no-print-directory handoff-readback-negative $(METAL_FIX_VIEWS)
 
 # ABSTRACT AND PIN ORDER
 # The fix reuses the base's abstract at the top, so its LEF and pin order must equal the base's.
