@@ -53,6 +53,43 @@ grouped by clock and interface, with the reason above every exception. The
 port budgets there count from register clock pins of the final netlist (see
 Timing at the boundary).
 
+Views of metal fix 1
+~~~~~~~~~~~~~~~~~~~~
+
+Metal fix 1 rewires one spare cell in M1 to M6 over the base layers of the
+signed-off layout (``signoff/albacore_duc_metal1.toml``). ``make
+metal-fix-handoff`` writes its views with the rules of the base, from the
+fix's final layout in ``build/flow/results/asap7/albacore_duc/metal1/``, to
+``build/eco/metal1/handoff/``. The file names, the cell name and the way each
+view is made are those of the base. The top takes the fix's GDS, netlist,
+SPEF, models and stand-alone constraints in place of the base's.
+
+The fix must not change what the top routes to, so its LEF and pin order
+must equal the base's (``make metal-fix-lef-compare``, ``own_checks.rst``).
+The top can keep the base's abstract.
+
+We ran ``make metal-fix-handoff``, ``metal-fix-lef-compare``,
+``metal-fix-handoff-check`` on commit ``2e16d4b``, and
+``metal-fix-handoff-readback`` with its bad inputs on ``c5e1b88``, which
+adds only the bad-input rules. The base's views there were written on
+``3ffeb8a``.
+
+* The LEF and the pin order of the fix were byte for byte the base's, and
+  so was the unclipped abstract that the router wrote.
+* Every arc of the nine models agreed with the flat timing of the fix's
+  layout within 0.70 ps (func, shift and capture at SS), as the base's did
+  in ``signoff_1_2``.
+* The three stand-alone constraint files differed from the base's only in
+  the commit named in their second line, so the fix's reference pins and
+  budgets are the base's.
+* Read back on the fix's layout at SS and FF, the stand-alone files were
+  at most 0.27 ps optimistic (OpenROAD) and 10.30 ps pessimistic (the
+  router's timer) at a port, the base's figures of ``signoff_1_2``, and the
+  worst slack under the project's constraints was not below zero.
+* Writing the views took 21 min 50 s, with four sessions at a time. The
+  read-back took 53 min with four sessions at a time, where six ran out of
+  memory beside other runs.
+
 Placement and outline
 ---------------------
 

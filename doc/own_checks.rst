@@ -14,6 +14,7 @@ we check each of them with a short script of our own:
 * The hand-off views must agree with the layout they were written from.
 * The stand-alone constraints must never be optimistic at a port against the
   project's own.
+* A metal fix must keep the base's LEF and pin order.
 
 Each script fails when it cannot run, and each has a make rule that feeds it
 a bad input and passes only when the check fails on it. The floorplan and
@@ -33,6 +34,10 @@ make rule                               check                                   
 ``clock-tree``                          insertion and skew per tree, mode and corner  ``clock-tree-negative``
 ``handoff-check``                       hand-off LEF and models against the layout    ``handoff-check-negative``
 ``handoff-readback``                    port slacks, stand-alone against own SDC      ``handoff-readback-negative``
+``metal-fix-handoff-check``             the same two on the views of metal fix 1      ``metal-fix-handoff-check-negative``
+``metal-fix-handoff-readback``          and its layout                                ``metal-fix-handoff-readback-negative``
+``metal-fix-lef-compare``               LEF and pin order of the fix against the      ``metal-fix-lef-compare-negative``
+                                        base's
 ======================================  ============================================  ==================================
 
 ``NETLIST`` defaults to the flow's synthesized netlist and ``DEF`` to its
@@ -541,3 +546,67 @@ stand-alone files of release 1.0 (``tests/fixtures/handoff_1.0``) against the
 project's read-backs and must see the check fail on ``car_tdata[0]`` in setup
 in func at SS and on ``apb_slverr`` in hold in shift at FF. Results are in
 ``runs/sdc_readback.rst``.
+
+Metal fix views
+---------------
+
+``make metal-fix-handoff-check`` and ``make metal-fix-handoff-readback`` run
+the two checks above on the views of ``make metal-fix-handoff`` and the fix's
+final layout, with ``HANDOFF_RESULTS`` and ``HANDOFF_DIR`` set to the fix's
+folders. Their bad inputs are the base's, made from the fix's views.
+
+``scripts/compare_lef.py`` compares the fix's LEF and pin order with the
+base's (``make metal-fix-lef-compare``). It reads both LEF files statement by
+statement and passes when:
+
+* the lines before the macro, the macro's name and its statements (``SIZE``
+  among them) are the same,
+* the pins come in the same order, with the same direction and use and the
+  same ports, each with its shapes on the same layers in the same order and
+  within 1e-6 um,
+* the obstructions are the same shapes on the same layers in the same order,
+* every row of the pin order file (pin, edge, place along the edge, layer,
+  centre and direction) is the same.
+
+It prints a summary of each file and ``PASS lef compare``, or one ``FAIL``
+line per difference (the first 20 of each file) and ``FAIL lef compare: N
+differences``. A file that is missing or cannot be parsed is a difference.
+``metal-fix-lef-compare-negative`` makes three bad inputs from the base's
+views and must see the compare fail on each. It did on commit ``2e16d4b``::
+
+    FAIL lef: pin 173 in order is dac_data[5] in the fix, dac_data[4] in the base
+    FAIL lef: pin 174 in order is dac_data[4] in the fix, dac_data[5] in the base
+    FAIL lef compare: 2 differences
+    FAIL lef: pin dac_data[5] is M4 RECT 131.52 139.72 131.76 139.84 in the fix, M4 RECT 131.52 138.72 131.76 138.84 in the base
+    FAIL lef compare: 1 differences
+    FAIL pin order: row notch_vertical 5 is dac_data[5] output notch_vertical 5 M4 at 131.640 137.772 in the fix, dac_data[4] output notch_vertical 5 M4 at 131.640 137.772 in the base
+    FAIL pin order: row notch_vertical 6 is dac_data[4] output notch_vertical 6 M4 at 131.640 138.780 in the fix, dac_data[5] output notch_vertical 6 M4 at 131.640 138.780 in the base
+    FAIL lef compare: 2 differences
+
+The first input has the pin blocks of ``dac_data[4]`` and ``dac_data[5]`` in
+each other's place in the file, the second ``dac_data[5]`` 1 um up the notch
+edge, and the third the two pins' names exchanged in the pin order.
+
+On the real pair the compare passed, and both files were byte for byte the
+base's (``doc/integration.rst``, Views of metal fix 1).
+
+================================  ==================================================
+figure                            metal fix 1 on ``2e16d4b``
+================================  ==================================================
+LEF                               252 pins with 361 shapes, 244 obstruction shapes
+pin order                         250 signal pins, each row the same as the base's
+view check, signal pins           250 against the fix's DEF, 111 supply shapes on M9
+view check, figures per model     449 (func), 483 (shift), 486 (capture)
+view check, largest difference    0.70 ps (func, shift and capture, SS)
+read-back, stand-alone less       +0.00 to -10.30 ps (router's timer), +0.27 to
+project slack                     -8.50 ps (OpenROAD), ``PASS sdc readback`` in both
+bad inputs of the view check      both faults found (``FAIL views: 2 faults``)
+and the read-back                 1.0 files: ``FAIL sdc readback: 1400 faults``
+================================  ==================================================
+
+The compare does not cover the following.
+
+* The GDS of the fix is not compared with the base's outside the fix. The
+  sign-off's frozen-layer check holds the base layers and M7 to M9.
+* It reads the views only. That the fix's abstract and pins come from the
+  fix's layout is held by ``metal-fix-handoff-check``.

@@ -117,13 +117,18 @@ step. `.ci/run` installs the rest and calls `make ci`.
 
 `make signoff` rebuilds the design from the checkout to GDS, builds and
 checks the hand-off views, runs the own checks on the final layout and then
-the whole sign-off run with `--record`. Other useful
+the whole sign-off run with `--record`. It then does the same for metal fix 1:
+the fix's layout and synthesis, its views and checks, and its own sign-off run,
+after the base's. Other useful
 targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make handoff` (GDS, LEF, Liberty per
 mode at SS, TT and FF, netlist, SPEF per corner, stand-alone SDC per mode, pin
 order; see `doc/integration.rst`), `make handoff-check` (the views against the
 layout), `make handoff-readback` (the check of the stand-alone constraints against
-the project's), `make equiv`, `make bench`,
+the project's), `make metal-fix-handoff`, `make metal-fix-handoff-check`,
+`make metal-fix-handoff-readback` (the same for metal fix 1, in
+`build/eco/metal1/handoff/`), `make metal-fix-lef-compare` (the fix's LEF and
+pin order against the base's), `make equiv`, `make bench`,
 `make model-test`, `make vectors`, `make occ-test`, `make xcheck`,
 `make floorplan-check`, `make clock-tree`, `make scan-shift`, `make vt-share`,
 `make controller-coverage`, `make picture`, `make routed-picture`.
