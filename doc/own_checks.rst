@@ -553,7 +553,6 @@ project's read-backs and must see the check fail on ``car_tdata[0]`` in setup
 in func at SS and on ``apb_slverr`` in hold in shift at FF. Results are in
 ``runs/sdc_readback.rst``.
 
-<<<<<<< HEAD
 Metal fix
 ---------
 
@@ -651,7 +650,7 @@ The checks do not cover the following.
 * The utilization of the final layout is not judged.
 * The equivalence of the fix to its RTL, its timing and the frozen layers are left to the fix's
   sign-off configuration (``signoff/albacore_duc_metal1.toml``).
-=======
+
 Metal fix views
 ---------------
 
@@ -715,4 +714,3 @@ The compare does not cover the following.
   sign-off's frozen-layer check holds the base layers and M7 to M9.
 * It reads the views only. That the fix's abstract and pins come from the
   fix's layout is held by ``metal-fix-handoff-check``.
->>>>>>> eed261059669d4a02ba4710d4ea2d16929178d85
