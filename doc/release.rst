@@ -103,8 +103,9 @@ the router's sessions.
 After the release
 ~~~~~~~~~~~~~~~~~
 
-Three pieces of work followed the release. The first two change neither the
-layout nor anything that the sign-off reads. The third changes the layout.
+Four pieces of work followed the release. The first two change neither the
+layout nor anything that the sign-off reads. The third changes the layout, and
+the fourth is a metal fix over it.
 
 * Stand-alone constraints. Read back in OpenROAD, the sign-off's timer, the
   files of 1.1 left 131 ports of shift unconstrained and were up to
@@ -127,6 +128,14 @@ layout nor anything that the sign-off reads. The third changes the layout.
   at SS, under the aim of 335 ps, and worst setup is +21.9 ps, against
   +28.0 ps in 1.1. The release run has not been made on it, so
   this layout is not a release.
+* Metal fix 1. ``VERSION`` gains ``METAL_REVISION`` in bits 15:8, 0 on the
+  base layers of ``7e7fe36`` and 1 on the fix (``doc/eco.rst``). One spare
+  AO22 is connected with M1 to M6 and V1 to V5, and every cell and every
+  other layer stays as on the base. The base, rebuilt from a fresh clone,
+  came out byte-identical to the ``signoff_1_2`` build. The fix has its own
+  sign-off configuration, ``signoff/albacore_duc_metal1.toml``, and its own
+  views. Its record is ``runs/metal_fix_1.rst``. Neither the base nor the fix
+  has had a release run.
 
 Rebuilding
 ~~~~~~~~~~

@@ -92,3 +92,59 @@ The spare adds 54.4 ps to the arrival at the inverter's output at SS and
 corner (func SS setup +14.53 ps, FF hold +9.29 ps in this timer). Hold on the
 new path rises because the path through the AO22 is longer than the one it
 replaces.
+
+Views and own checks of the fix
+-------------------------------
+
+The fix's own checks and views ran on copies of this build, whose stamps
+showed that make rebuilt nothing of the base or the fix:
+
+=======================================  ==========================================================
+make rule                                result
+=======================================  ==========================================================
+``metal-fix-floorplan-check``            33 passed, 0 failed; ``spare_configtx_ao22_5`` in use,
+                                         every other spare tied
+``metal-fix-floorplan-check-negative``   the spare put back on its tie: ``FAIL spare cells in
+                                         use``, 5 faults
+``metal-fix-scan-shift``                 16 of 16 chains matched, 27,274 scan flops, 16 shifted
+``metal-fix-clock-tree``                 every tree passes; worst insertion 328.4 ps, worst skew
+                                         50.9 ps at SS, as on the base
+``metal-fix-handoff-check``              ``PASS views``; nine models within 0.70 ps of the layout
+``metal-fix-handoff-readback``           ``PASS sdc readback``; +0.00 to -10.30 ps in the router,
+                                         +0.27 to -8.50 ps in OpenROAD
+``metal-fix-lef-compare``                ``PASS lef compare``: 252 pins, 361 shapes, 250 pin-order
+                                         rows, byte-identical to the base's LEF
+``metal-fix-markers-negative``           a planted short on ``_119578_`` is found
+=======================================  ==========================================================
+
+Each negative rule above, and those of the scan shift, clock tree, views and
+LEF compare, failed on its bad input as intended (``doc/own_checks.rst``).
+
+Sign-off of the fix
+-------------------
+
+``signoff run signoff/albacore_duc_metal1.toml --record -j 3`` on this build,
+from commit ``618b3f6``, started at 03:38. A first start at 02:41 was ended
+by the kernel's out-of-memory killer after 47 minutes, beside other runs, and
+left no verdict. The checks that had ended by 06:28 all passed:
+
+===========  ========  ===========================================================
+check        items     figure
+===========  ========  ===========================================================
+frozen       15 of 15  base layers, placement, ports, pins, pin order, outline,
+                       clock trees and the layers V6 to Pad unchanged
+goals        (pending  cells added, removed and moved 0; nets rerouted 5 (first
+             end)      run, ``--only lock,frozen,goals``)
+equiv        6 of 6    the fix's netlist equals the synthesis of the patched RTL
+rtl          7 of 7    the fix's netlist against the patched RTL
+lvs          7 of 7    every pin and port on its net
+routing      6 of 6    no marker, open or short
+slack        66 of 66  setup +21.9 ps (func and capture, SS); hold +9.0 ps (FF),
+                       +16.7 ps (TT), +28.3 ps (SS), as on the base
+electrical   19 of 19
+ir           2 of 2    VDD 1.58% (9.9 mV), VSS 1.76% (11.1 mV), as on the base
+power        5 of 5
+bench        15 of 15  on the patched RTL, nine runs (``test=version`` not yet in
+                       the design file of this commit)
+coverage     4 of 4
+===========  ========  ===========================================================

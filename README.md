@@ -33,18 +33,32 @@ passed and every recorded figure equal (`runs/signoff_release_1_1.rst`). The
 release notes are in `doc/release.rst`. A release of 7e7fe36 needs that
 release run, about 2 h 35 min, which has not been run.
 
+Metal fix 1 sets `METAL_REVISION` in `VERSION` to 1 over the base layers of
+7e7fe36 with one spare AO22, on M1 to M6 and V1 to V5 (`doc/eco.rst`,
+`runs/metal_fix_1.rst`). The base rebuilt from a fresh clone of 3ffeb8a came
+out byte-identical to the `signoff_1_2` build (netlists and DEF; the GDS
+differs in its dates only). `make signoff` now runs the base and then the fix,
+each with its own configuration, views and own checks; it has not yet been run
+as a whole. The fix's own checks and views pass. Its whole sign-off run (commit
+618b3f6) had passed every check that had ended, frozen, equivalence, LVS,
+routing and slack among them, when this was written; DRC, gate-level
+simulation, mutants and faults were still running.
+
 Open items, none of them a failed limit:
 
-- The signed-off layout of 7e7fe36 is not yet a release (above).
-- Two mutants are killed only by unit tests, which sign-off does not run.
+- Neither the signed-off layout of 7e7fe36 nor metal fix 1 is a release: a
+  whole `make signoff` of both and their release runs are still to be made.
+- The bench was extended after the runs above: `test=version` (VERSION after
+  each reset and beside its decode neighbours) and the checks that kill the
+  mutants `obs_link.sv:79` and `rls_band_control.sv:157` at the ports
+  (`doc/verification.rst`). Their sign-off runs are in `runs/metal_fix_1.rst`.
 - Figures that rest on the typical-only macro views are estimates.
-- A metal-only trial fix with two spare inverters passed its metal-only,
-  equivalence and routing checks on a copy of the release 1.1 layout and cost
-  36.9 ps at SS with the nearest group, 113.7 ps with a group 20 um away
-  (`runs/spare_eco.rst`). It has not been through sign-off.
 - The stand-alone constraints are read back in the router and in OpenROAD
   as an own check of `make signoff` (`runs/sdc_readback.rst`); the sign-off
   command does not read them.
+- CI passed in 22.4 minutes beside a sign-off run, over the aim of 20; the
+  new order is estimated at 17.7 minutes on an idle machine, not measured
+  (`runs/ci_time.rst`).
 
 ## Targets and measured results
 
@@ -66,6 +80,7 @@ otherwise.
 | DRC, LVS | as a stock ASAP7 block | LVS passed (0 opens of 143,426 nets, 0 shorts); DRC 0 violations beyond the stock class, 258 rules | `signoff_1_2` (7e7fe36) | met |
 | scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check` in `signoff_1_2` (7e7fe36) | met |
 | spare cells | for metal-only fixes (about 1% of cells) | 1,470 in 33 groups, 1.11% of the standard cells, none in a chain, tree or repair | `make floorplan-check` in `signoff_1_2` (7e7fe36) | built |
+| metal fix 1 | metal only over the base layers, own sign-off configuration and targets | 0 cells added, removed or moved; 5 nets rerouted (target at most 5); M1 to M6 and V1 to V5 changed, all else frozen; read_data[8] setup slack 127.9 to 73.1 ps at SS | `albacore_duc-metal1` (618b3f6), `make metal-fix-timing` | frozen and targets met; whole run in progress |
 | flops behind controllers | every tx and obs flop | 27,255 clock pins (14 on macros), 0 outside the controllers | `make controller-coverage` in `signoff_1_2` (7e7fe36) | met |
 | clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` in `signoff_1_2` (7e7fe36) | met |
 | four-state reset | no unknown control output after reset | RTL pass; final netlist 3 of 3 seeds, every output known | `make xcheck`, `make xcheck-netlist` in `signoff_1_2` (7e7fe36) | met |
