@@ -255,6 +255,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 
      - 0 router; DRC 0 beyond the stock class
      - 24,807
+   * - ``metal_fix_1``
+     - 618b3f6 (base 7e7fe36)
+     - metal fix on the routed base; fix's whole sign-off run in progress
+     - 0 (worst +21.9)
+     - 0
+     - +9.0 (FF)
+     - 
+     - 0 router; DRC running
+     - 24,807
    * - ``ci_time``
      - d1de0a5 (before: bf46cdc)
      - CI, 7 of 7 steps: 27.6 to 40.6 min beside other work (21.8 before, alone)
