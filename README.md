@@ -56,8 +56,8 @@ Open items, none of them a failed limit:
 - The stand-alone constraints are read back in the router and in OpenROAD
   as an own check of `make signoff` (`runs/sdc_readback.rst`); the sign-off
   command does not read them.
-- CI passed in 22.4 minutes beside a sign-off run, over the aim of 20; the
-  new order is estimated at 17.7 minutes on an idle machine, not measured
+- CI passed in 22.4 and 27.0 minutes beside sign-off runs, over the aim of
+  20; the new order is estimated at 17.7 minutes on an idle machine, not measured
   (`runs/ci_time.rst`).
 
 ## Targets and measured results
@@ -125,7 +125,8 @@ passed 7 of 7 in 31.5, 40.6 and 27.6 minutes. From the step times of
 bf46cdc the new order gives about 17.7 minutes on an idle machine, which has
 not been measured (`runs/ci_time.rst`). On 30a20c8, in a fresh clone beside
 the whole sign-off run of metal fix 1, it passed 7 of 7 in 22.4 minutes, with
-the early run (1,110 s) after placement (226 s) as the longest path.
+the early run (1,110 s) after placement (226 s) as the longest path. On
+e608f36, beside four partial sign-off runs, it passed 7 of 7 in 27.0 minutes.
 
 It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
