@@ -257,12 +257,12 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 24,807
    * - ``metal_fix_1``
      - 618b3f6 (base 7e7fe36)
-     - metal fix on the routed base; fix's whole sign-off run in progress
+     - metal fix on the routed base; whole sign-off run stopped, partial runs pass
      - 0 (worst +21.9)
      - 0
      - +9.0 (FF)
      - 
-     - 0 router; DRC running
+     - 0 router; DRC 0 beyond the stock class
      - 24,807
    * - ``ci_time``
      - d1de0a5 (before: bf46cdc)

@@ -123,28 +123,36 @@ LEF compare, failed on its bad input as intended (``doc/own_checks.rst``).
 Sign-off of the fix
 -------------------
 
-``signoff run signoff/albacore_duc_metal1.toml --record -j 3`` on this build,
-from commit ``618b3f6``, started at 03:38. A first start at 02:41 was ended
-by the kernel's out-of-memory killer after 47 minutes, beside other runs, and
-left no verdict. The checks that had ended by 06:28 all passed:
+The whole run ``signoff run signoff/albacore_duc_metal1.toml --record -j 3``
+on this build, from commit ``618b3f6``, did not end. A first start at 02:41
+was ended by the kernel's out-of-memory killer after 47 minutes, beside other
+runs, and left no verdict. The second, started at 03:38, had passed 22 checks
+after three hours, with 27 of its 146 DRC windows and the gate-level runs
+still to go at about ten minutes a window. We stopped it at 06:40 and judged
+the checks that it had not reached in partial runs with folders of their own,
+on the same build. The verdict of each partial run is ``SIGNOFF PARTIAL``, so
+the fix is not signed off. Every check that was run passed:
 
-===========  ========  ===========================================================
-check        items     figure
-===========  ========  ===========================================================
-frozen       15 of 15  base layers, placement, ports, pins, pin order, outline,
-                       clock trees and the layers V6 to Pad unchanged
-goals        (pending  cells added, removed and moved 0; nets rerouted 5 (first
-             end)      run, ``--only lock,frozen,goals``)
-equiv        6 of 6    the fix's netlist equals the synthesis of the patched RTL
-rtl          7 of 7    the fix's netlist against the patched RTL
-lvs          7 of 7    every pin and port on its net
-routing      6 of 6    no marker, open or short
-slack        66 of 66  setup +21.9 ps (func and capture, SS); hold +9.0 ps (FF),
-                       +16.7 ps (TT), +28.3 ps (SS), as on the base
-electrical   19 of 19
-ir           2 of 2    VDD 1.58% (9.9 mV), VSS 1.76% (11.1 mV), as on the base
-power        5 of 5
-bench        15 of 15  on the patched RTL, nine runs (``test=version`` not yet in
-                       the design file of this commit)
-coverage     4 of 4
-===========  ========  ===========================================================
+===========  ========  ============================  ==========================================================
+check        items     run                           figure
+===========  ========  ============================  ==========================================================
+frozen       15 of 15  whole run, and ``-rest``      base layers, placement, ports, pins, pin order, outline,
+                                                     clock trees and the layers V6 to Pad unchanged
+equiv        6 of 6    whole run                     the fix's netlist equals the synthesis of the patched RTL
+rtl          7 of 7    whole run                     the fix's netlist against the patched RTL
+lvs          7 of 7    whole run                     every pin and port on its net
+routing      6 of 6    whole run                     no marker, open or short
+slack        66 of 66  whole run                     setup +21.9 ps (func and capture, SS); hold +9.0 ps (FF),
+                                                     +16.7 ps (TT), +28.3 ps (SS), as on the base
+ir           2 of 2    whole run                     VDD 1.58% (9.9 mV), VSS 1.76% (11.1 mV), as on the base
+drc          3 of 3    ``-drc``, ``-j 6``, 42 min    0 beyond the stock class; 123,719 stock markers in 17
+                                                     rules, as on the base
+bench        16 of 16  ``-function`` (``813eaf9``)   ten runs on the patched RTL, ``test=version`` among them
+coverage     4 of 4    ``-function`` (``813eaf9``)
+===========  ========  ============================  ==========================================================
+
+The whole run also passed lock, size, structure, placement, grid, design,
+crossings, power, parasitics, electrical, corners and macros, and found
+antenna N/A (the kit has no antenna rules). The DRC deck runs on 146 of the
+die's 729 windows, drawn at random, and we did not check that one of them
+covers the fix's 15 by 5 um.

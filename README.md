@@ -39,10 +39,11 @@ Metal fix 1 sets `METAL_REVISION` in `VERSION` to 1 over the base layers of
 out byte-identical to the `signoff_1_2` build (netlists and DEF; the GDS
 differs in its dates only). `make signoff` now runs the base and then the fix,
 each with its own configuration, views and own checks; it has not yet been run
-as a whole. The fix's own checks and views pass. Its whole sign-off run (commit
-618b3f6) had passed every check that had ended, frozen, equivalence, LVS,
-routing and slack among them, when this was written; DRC, gate-level
-simulation, mutants and faults were still running.
+as a whole. The fix's own checks and views pass. Its whole sign-off run did
+not end on this machine; every check that it and the partial runs after it
+reached passed, frozen, equivalence, LVS, routing, slack and DRC among them,
+but the verdicts are `SIGNOFF PARTIAL`, so the fix is not signed off
+(`runs/metal_fix_1.rst`).
 
 Open items, none of them a failed limit:
 
@@ -80,7 +81,7 @@ otherwise.
 | DRC, LVS | as a stock ASAP7 block | LVS passed (0 opens of 143,426 nets, 0 shorts); DRC 0 violations beyond the stock class, 258 rules | `signoff_1_2` (7e7fe36) | met |
 | scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check` in `signoff_1_2` (7e7fe36) | met |
 | spare cells | for metal-only fixes (about 1% of cells) | 1,470 in 33 groups, 1.11% of the standard cells, none in a chain, tree or repair | `make floorplan-check` in `signoff_1_2` (7e7fe36) | built |
-| metal fix 1 | metal only over the base layers, own sign-off configuration and targets | 0 cells added, removed or moved; 5 nets rerouted (target at most 5); M1 to M6 and V1 to V5 changed, all else frozen; read_data[8] setup slack 127.9 to 73.1 ps at SS | `albacore_duc-metal1` (618b3f6), `make metal-fix-timing` | frozen and targets met; whole run in progress |
+| metal fix 1 | metal only over the base layers, own sign-off configuration and targets | 0 cells added, removed or moved; 5 nets rerouted (target at most 5); M1 to M6 and V1 to V5 changed, all else frozen; read_data[8] setup slack 127.9 to 73.1 ps at SS | `albacore_duc-metal1` (618b3f6), `make metal-fix-timing` | frozen, targets, slack and DRC met in partial runs; not signed off |
 | flops behind controllers | every tx and obs flop | 27,255 clock pins (14 on macros), 0 outside the controllers | `make controller-coverage` in `signoff_1_2` (7e7fe36) | met |
 | clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` in `signoff_1_2` (7e7fe36) | met |
 | four-state reset | no unknown control output after reset | RTL pass; final netlist 3 of 3 seeds, every output known | `make xcheck`, `make xcheck-netlist` in `signoff_1_2` (7e7fe36) | met |
