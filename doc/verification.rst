@@ -609,10 +609,14 @@ On the RTL the four reads give ``0x1b``. No update differs with the mutant,
 since every try before the entry gives the same failure, but the status does,
 because it shows the hold reason of every cycle.
 
-The sign-off's mutants check was not run on commit ``362f8ce``, and the five
-survivors above were not rerun by hand, so the counts above are still those of
-``bb63f51``. With the same draw the two catches should raise the control count
-to 18 of 20, which is yet to be confirmed by that check.
+The sign-off's mutants check, run on commit ``813eaf9`` with the bench of
+ten runs (``signoff run signoff/albacore_duc.toml --only
+design,bench,coverage,mutants,gatesim``), passed 2 of 2 items with five
+survivors: three of all (``basis_products.sv:230``, ``apb_regs.sv:87``,
+``rls_divider.sv:48``) and two in control logic (``rls_sequencer.sv:1063``,
+``handshake_target.sv:50``). The two catches above raise the control count
+from 16 to 18 of 20; all mutants stay at 27 of 30. The same check on the
+fix's configuration gave the same five survivors.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~

@@ -49,10 +49,12 @@ Open items, none of them a failed limit:
 
 - Neither the signed-off layout of 7e7fe36 nor metal fix 1 is a release: a
   whole `make signoff` of both and their release runs are still to be made.
-- The bench was extended after the runs above: `test=version` (VERSION after
+- The bench was extended after `signoff_1_2`: `test=version` (VERSION after
   each reset and beside its decode neighbours) and the checks that kill the
   mutants `obs_link.sv:79` and `rls_band_control.sv:157` at the ports
-  (`doc/verification.rst`). Their sign-off runs are in `runs/metal_fix_1.rst`.
+  (`doc/verification.rst`). Partial sign-off runs of the function group on
+  813eaf9 passed on base and fix (`runs/metal_fix_1.rst`); no whole run has
+  it yet.
 - Figures that rest on the typical-only macro views are estimates.
 - The stand-alone constraints are read back in the router and in OpenROAD
   as an own check of `make signoff` (`runs/sdc_readback.rst`); the sign-off
@@ -93,7 +95,7 @@ otherwise.
 | RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` in `signoff_1_2` (7e7fe36) | met |
 | testbench | every run passes | 15 of 15 items on RTL; gate level 18 of 18 on the synthesized and final netlists | `signoff_1_2` (7e7fe36) | met |
 | coverage | 90% of lines and branches | 99.70% lines, 99.47% branches, one exclusion | `signoff_1_2` (7e7fe36) | met |
-| mutants | 85% of all, 70% in control logic | 27 of 30, 16 of 20 in control; survivors argued in `doc/verification.rst` | `signoff_1_2` (7e7fe36) | met |
+| mutants | 85% of all, 70% in control logic | 27 of 30, 18 of 20 in control with the bench of ten runs (16 of 20 before); survivors argued in `doc/verification.rst` | partial run of mutants on 813eaf9 (`signoff_1_2` before) | met |
 | power | workload activity (no limit) | 62.7 mW, of which 14.8 mW in the macros (estimate, `macro_power_ir`) | `signoff_1_2` (7e7fe36) | recorded |
 | netlist against RTL | final netlist equal to the RTL | rtl passed (1,403 of 27,346 registers' next states on random cycles, 0 differences); equiv passed | `signoff_1_2` (7e7fe36) | met |
 | sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF, 28 passed; release 1.1 (28dd492, design of cae7d90): 28 passed and `--release` 29 passed | `signoff_1_2` (7e7fe36); `signoff_1_1` (cae7d90), `signoff_release_1_1` (28dd492) | signed off; release run of 7e7fe36 not run |
