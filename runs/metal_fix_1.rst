@@ -151,10 +151,11 @@ bench        16 of 16  ``-function`` (``813eaf9``)   ten runs on the patched RTL
 coverage     4 of 4    ``-function`` (``813eaf9``)
 gatesim      20 of 20  ``-function`` (``813eaf9``)   the ten runs on the patched synthesis and on the fix's
                                                      final netlist; ``test=version`` reads 0x0001_0102
+mutants      2 of 2    ``-function`` (``813eaf9``)   27 of 30, 18 of 20 in control logic
 ===========  ========  ============================  ==========================================================
 
 The same partial run on the base's configuration and build (its own folder)
-passed bench 16 of 16, coverage 4 of 4 and gatesim 20 of 20, so the new
+passed bench 16 of 16, coverage 4 of 4, gatesim 20 of 20 and mutants 2 of 2, so the new
 runs read 0x0001_0002 on the base's final netlist. The whole run also passed lock, size, structure, placement, grid, design,
 crossings, power, parasitics, electrical, corners and macros, and found
 antenna N/A (the kit has no antenna rules). The DRC deck runs on 146 of the
