@@ -152,12 +152,22 @@ coverage     4 of 4    ``-function`` (``813eaf9``)
 gatesim      20 of 20  ``-function`` (``813eaf9``)   the ten runs on the patched synthesis and on the fix's
                                                      final netlist; ``test=version`` reads 0x0001_0102
 mutants      2 of 2    ``-function`` (``813eaf9``)   27 of 30, 18 of 20 in control logic
+clocks       30 of 30  ``-rest``
+sdc          32 of 32  ``-rest``
+constrained  26 of 26  ``-rest``
+exceptions   3 of 3    ``-rest``
+goals        8 of 8    ``-rest``                     cells added, removed and moved 0, nets rerouted 5, and the
+                                                     four locked goals (1,000 samples, 230 cycles, 245 cycles,
+                                                     69,443 um2)
 ===========  ========  ============================  ==========================================================
 
 The same partial run on the base's configuration and build (its own folder)
 passed bench 16 of 16, coverage 4 of 4, gatesim 20 of 20 and mutants 2 of 2, so the new
 runs read 0x0001_0002 on the base's final netlist. The whole run also passed lock, size, structure, placement, grid, design,
 crossings, power, parasitics, electrical, corners and macros, and found
-antenna N/A (the kit has no antenna rules). The DRC deck runs on 146 of the
+antenna N/A (the kit has no antenna rules); ``levels`` is N/A (no hardened
+block). The fault of the fix's configuration (the base's layout under the
+fix's bench) and the record check have not been judged: the fault's run had
+not ended when this was written, and the record needs a whole run. The DRC deck runs on 146 of the
 die's 729 windows, drawn at random, and we did not check that one of them
 covers the fix's 15 by 5 um.
