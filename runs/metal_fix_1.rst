@@ -166,8 +166,15 @@ passed bench 16 of 16, coverage 4 of 4, gatesim 20 of 20 and mutants 2 of 2, so 
 runs read 0x0001_0002 on the base's final netlist. The whole run also passed lock, size, structure, placement, grid, design,
 crossings, power, parasitics, electrical, corners and macros, and found
 antenna N/A (the kit has no antenna rules); ``levels`` is N/A (no hardened
-block). The fault of the fix's configuration (the base's layout under the
-fix's bench) and the record check have not been judged: the fault's run had
-not ended when this was written, and the record needs a whole run. The DRC deck runs on 146 of the
-die's 729 windows, drawn at random, and we did not check that one of them
+block). The record check needs a whole run and has not been judged. The
+fault of the fix's configuration puts the base's layout under the fix's
+bench. Its item had no verdict yet when this was written, but its
+gate-level runs on the base's final netlist had already failed as intended,
+``test=version`` with 31 failures and ``test=registers`` with 3 (seed 1)::
+
+    BENCH FAIL VERSION: 0x000 reads 0x00010002, error 0, expected 0x00010102
+    BENCH FAIL VERSION kept: 0x000 reads 0x00010002, error 0, expected 0x00010102
+    BENCH FAIL VERSION read, BAND_CONTROL read with band_enable: first access to 0x000 gave 0x00010002, error 0
+
+The DRC deck runs on 146 of the die's 729 windows, drawn at random, and we did not check that one of them
 covers the fix's 15 by 5 um.
