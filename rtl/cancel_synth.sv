@@ -308,9 +308,13 @@ module cancel_synth
     end
   end
 
+  // Indices start again at 0 after a sync, so the first vector of a frame drops
+  // every entry of the frames before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_filled <= '0;
+    end else if (anti_valid && applied_first) begin
+      ring_filled <= ring_write;
     end else begin
       ring_filled <= ring_filled | ring_write;
     end

@@ -31,6 +31,7 @@ module carrier_input
   logic        lock_beat;
   logic        slot_beat;
   logic        beat;
+  logic        sync_requested;
   logic        sync_beat;
 
   logic [63:0] checked_data;
@@ -63,7 +64,9 @@ module carrier_input
   assign lock_beat = tx_config.enable && !locked && port_valid && (slot == 2'd3);
   assign slot_beat = tx_config.enable && locked && (slot == 2'd3);
   assign beat = lock_beat || slot_beat;
-  assign sync_beat = beat && sync_pending && (sync_hold == '0);
+  // A request that lands in the cycle of a beat takes that beat.
+  assign sync_requested = sync_pending || tx_config.sync_request;
+  assign sync_beat = beat && sync_requested && (sync_hold == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,10 +89,11 @@ module carrier_input
       sync_hold <= '0;
       synced <= 1'b0;
     end else begin
-      if (tx_config.sync_request) begin
+      // A second request that lands while a pending one takes its beat waits for the next.
+      if (sync_beat) begin
+        sync_pending <= sync_pending && tx_config.sync_request;
+      end else if (tx_config.sync_request) begin
         sync_pending <= 1'b1;
-      end else if (sync_beat) begin
-        sync_pending <= 1'b0;
       end
 
       if (sync_beat) begin

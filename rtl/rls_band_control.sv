@@ -12,6 +12,7 @@ module rls_band_control
 
   input  logic         pair_used,          // from the sequencer, for the job's pair
   input  logic         pair_failed,
+  input  logic [15:0]  job_j,
   input  logic [15:0]  job_k,
   input  logic         init_done,
   input  logic         update_done,
@@ -137,12 +138,20 @@ module rls_band_control
   assign settled = !awaiting_acknowledge && (9'(entries) >= 9'(band_config.loop_delay) + 9'd8);
 
   // USED AND FAILED PAIRS
-  // A pair whose error entry did not carry its index is tried again once another entry arrives.
+  // Only a j above the last used one is new, whatever the loop delay was then. Indices
+  // compare modulo 2^16, so the used j is dropped once the candidate is 2^14 past it.
+  // A pair whose error entry or ring entry did not carry its index is tried again once
+  // another entry arrives.
   logic        used_valid;
-  logic [15:0] used_k;
+  logic [15:0] used_j;
+  logic [15:0] used_distance;
+  logic        used_passed;
   logic        failed_valid;
   logic [15:0] failed_k;
   logic        pair_new;
+
+  assign used_distance = candidate_j - used_j;
+  assign used_passed = (used_distance != '0) && !used_distance[15];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,6 +162,8 @@ module rls_band_control
         used_valid <= 1'b0;
       else if (pair_used)
         used_valid <= 1'b1;
+      else if (used_distance[15:14] == 2'b01)
+        used_valid <= 1'b0;
       if (frame_start || obs_acknowledged || new_entry)
         failed_valid <= 1'b0;
       else if (pair_failed)
@@ -178,14 +189,14 @@ module rls_band_control
   );
 
   always_ff @(posedge used_clock) begin
-    used_k <= job_k;
+    used_j <= job_j;
   end
 
   always_ff @(posedge failed_clock) begin
     failed_k <= job_k;
   end
 
-  assign pair_new = !(used_valid && candidate_k == used_k) && !(failed_valid && candidate_k == failed_k);
+  assign pair_new = (!used_valid || used_passed) && !(failed_valid && candidate_k == failed_k);
 
   // P AND WEIGHT BANK STATE
   logic        rls_enable_before;

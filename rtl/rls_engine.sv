@@ -58,6 +58,7 @@ module rls_engine
   logic [NUM_BANDS-1:0]         update_done;
   logic [NUM_BANDS-1:0]         probe_corr_add;
   logic [NUM_BANDS-1:0]         probe_power_add;
+  logic [15:0]                  job_j;
   logic [15:0]                  job_k;
   logic [31:0]                  update_power;
   logic [31:0]                  update_diagonal;
@@ -76,6 +77,7 @@ module rls_engine
       .error_count_gray (error_count_gray[b]),
       .pair_used        (pair_used[b]),
       .pair_failed      (pair_failed[b]),
+      .job_j            (job_j),
       .job_k            (job_k),
       .init_done        (init_done[b]),
       .update_done      (update_done[b]),
@@ -190,6 +192,7 @@ module rls_engine
     .update_done        (update_done),
     .probe_corr_add     (probe_corr_add),
     .probe_power_add    (probe_power_add),
+    .job_j              (job_j),
     .job_k              (job_k),
     .update_power       (update_power),
     .update_diagonal    (update_diagonal),

@@ -22,6 +22,7 @@ module rls_sequencer
   output logic [NUM_BANDS-1:0]              update_done,
   output logic [NUM_BANDS-1:0]              probe_corr_add,
   output logic [NUM_BANDS-1:0]              probe_power_add,
+  output logic [15:0]                       job_j,
   output logic [15:0]                       job_k,
   output logic [31:0]                       update_power,
   output logic [31:0]                       update_diagonal,
@@ -246,6 +247,7 @@ module rls_sequencer
   );
 
   always_ff @(posedge job_clock) begin
+    job_j <= candidate_j[chosen_band];
     job_k <= candidate_k[chosen_band];
     job_c_re <= band_config[chosen_band].loop_corr_i;
     job_c_im <= band_config[chosen_band].loop_corr_q;

@@ -260,6 +260,8 @@ def simulate_tx(case):
         ring_write = c - RING_WRITE + 1
         if ring_write in vectors and ring_write in weighted:
             j, vector, _ = vectors[ring_write]
+            if j == 0:
+                ring = [None] * 16
             if j % 8 == 0:
                 ring[j >> 3 & 15] = (j >> 7, applied_value(weighted[ring_write], vector)[1])
 

@@ -327,7 +327,7 @@ module carrier_path_tb
   int     saturated = 0;
   bit     previous_valid = 0;
   logic [63:0] previous_data = '0;
-  bit     previous_sync = 0;
+  bit     reset_request = 0;
   bit     checking = 0;
   bit     random_anti = 0;
   int     impulse_edge = -1;
@@ -422,14 +422,23 @@ module carrier_path_tb
       anti_q[e + 3] += longint'(signed'(anti_signal[b][31:16]));
     end
 
+    // A request in the cycle of a beat takes it. One that lands beside a pending request that
+    // takes the beat stays pending. The request of the last cycle in reset is sampled on the
+    // edge that ends the reset, so it waits as a pending one.
     if (sampled_out_of_reset) begin
-      if (previous_sync)
-        sync_pending = 1;
+      bit second_request;
+      sync_pending = sync_pending || reset_request;
+      reset_request = 0;
+      second_request = sync_pending && sync;
+      sync_pending = sync_pending || sync;
       model_port(e, previous_valid, previous_data, enable);
+      if (second_request && last_sync_edge == e)
+        sync_pending = 1;
+    end else begin
+      reset_request = sync;
     end
     previous_valid = valid;
     previous_data = data;
-    previous_sync = sync;
   endtask
 
   // TRAFFIC
