@@ -7,7 +7,8 @@ UNIT_CARRIER_BUILD = $(BUILD)/unit_carrier
 UNIT_CARRIER_TESTS = tests/unit/carrier_path
 UNIT_CARRIER_SEED ?= 1
 UNIT_CARRIER_THREADS ?= 4
-UNIT_CARRIER_SIM = poppy sim --threads 1 --build-threads $(UNIT_CARRIER_THREADS)
+UNIT_CARRIER_CELLS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_CARRIER_SIM = poppy sim --threads 1 --build-threads $(UNIT_CARRIER_THREADS) -nospecify $(UNIT_CARRIER_CELLS)
 
 UNIT_CARRIER_RTL = rtl/albacore_pkg.sv rtl/nco.sv rtl/complex_multiplier.sv rtl/carrier_input.sv \
   rtl/carrier_delay.sv rtl/halfband_first.sv rtl/halfband_second.sv rtl/composite_sum.sv \
