@@ -10,6 +10,13 @@ on the two-band layout only. The patch sets ``METAL_REVISION`` to 1 whatever
 ``NUM_BANDS`` is, so a three-band build of the patched RTL would read
 0x0001_0103 with no layout behind it.
 
+Metal fix 1 belongs to the layout of commit ``7e7fe36`` only. The RTL has
+changed since, and the design has a new layout, so the fix is neither built nor
+signed off by ``make signoff`` or CI. Its files stay in the tree, and the make
+rules that run them (``eco/metal1/*.mk`` and ``tools/eco/metal_fix.mk``) are not
+read by the ``Makefile``. Everything below runs as described at commit
+``5bcbaa5``.
+
 The base layers are the signed-off layout of commit ``7e7fe36`` (run
 ``signoff_1_2``). The fix changes no cell. One spare gate of the ``configtx``
 group is connected with metal and vias on M1 to M6, and every other layer is
@@ -18,8 +25,8 @@ left as on the base.
 How the fix is built
 --------------------
 
-The base's RTL, testbench and scripts are not touched, so ``make`` still builds
-the base database as before. We rebuilt it from a fresh clone of ``3ffeb8a``
+The base's RTL, testbench and scripts were not touched, so ``make`` built the
+base database as before. We rebuilt it from a fresh clone of ``3ffeb8a``
 and compared it with the ``signoff_1_2`` build of ``7e7fe36``: the final DEF,
 the final netlist and the synthesized netlist are byte-identical. The GDS files
 differ, as the merge writes the time of the run into them.

@@ -556,6 +556,10 @@ in func at SS and on ``apb_slverr`` in hold in shift at FF. Results are in
 Metal fix
 ---------
 
+The metal-fix rules below belong to the layout of commit ``7e7fe36``. They are
+kept in ``eco/metal1/`` and ``tools/eco/``, which the ``Makefile`` does not
+read, and they run as described at commit ``5bcbaa5`` (``doc/eco.rst``).
+
 Metal fix 1 (``make metal-fix``) connects the spare AO22 ``spare_configtx_ao22_5`` in a copy of
 the base's final database, the flow variant ``metal1``. ``make metal-fix-checks`` runs three own
 checks on the fix's final files in ``build/flow/results/asap7/albacore_duc/metal1/``. A failing

@@ -186,9 +186,10 @@ proc free_port_net {net} {
 }
 
 # STITCH
-# A lockup latch on the clock of the flop before a crossing holds its output for the low
-# phase, which covers the skew between the two trees in shift. It stands beside the flop after
-# the crossing, so the long wire, if any, is the one into the latch.
+# A lockup latch on the clock of the flop before a crossing is transparent while that clock is
+# low and holds its output through the high phase, which covers the skew between the two trees
+# in shift. It stands beside the flop after the crossing, so the long wire, if any, is the one
+# into the latch.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set out_gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
