@@ -226,8 +226,9 @@ commit ``42b0431``).
   specification), so that it equals ``yr`` when the weights have not
   changed. A 40-bit saturating sum gives the same result while every partial
   sum stays within 2^39.
-* ``conj`` saturates at the width of its operand: 16 bits for samples, 24 for
-  ``ea`` and 32 for ``pi`` and the lower half of P.
+* ``conj`` saturates ``-(-32768)`` on 16-bit samples and ``-(-2^31)`` where
+  ``conj(P_ij)`` is written to ``P_ji``. The conjugates of ``ea`` in step 8
+  and of ``pi_j`` in step 9 are exact (``exact_conj``).
 * The 40-bit accumulator adds terms in ascending index. In step 4 each
   component of the exact product is floor-shifted by 8 before it is added. In
   step 5 the two real products are summed before the shift.

@@ -59,6 +59,10 @@ def conj(a, width=16):
     return (a[0], sat(-a[1], width))
 
 
+def exact_conj(a):
+    return (a[0], -a[1])
+
+
 def real_times(r, a):
     return (r * a[0], r * a[1])
 
@@ -386,7 +390,7 @@ def rls_update(w, P, u, e, yr, c, m, p_bound):
     gain = [(rs(p[0] * r, 30, 32), rs(p[1] * r, 30, 32)) for p in pi]
 
     # weights
-    step = [crs(cmul(g, conj(ea, 24)), 19, 25) for g in gain]
+    step = [crs(cmul(g, exact_conj(ea)), 19, 25) for g in gain]
     w = [(sat(a[0] + d[0], 24), sat(a[1] + d[1], 24)) for a, d in zip(w, step)]
 
     # correlation matrix
@@ -394,7 +398,7 @@ def rls_update(w, P, u, e, yr, c, m, p_bound):
     updated = [[None] * TERMS for _ in range(TERMS)]
     for i in range(TERMS):
         for j in range(i, TERMS):
-            d = crs(cmul(gain[i], conj(pi[j], 32)), 16, 33)
+            d = crs(cmul(gain[i], exact_conj(pi[j])), 16, 33)
             q = [P[i][j][k] - d[k] for k in (0, 1)]
             if forget:
                 q = [v + (v >> m) for v in q]
