@@ -57,8 +57,12 @@ Two operators are used throughout:
 
 A complex product ``a * b`` is formed exactly (``re = ar*br - ai*bi``,
 ``im = ar*bi + ai*br``) and only then rounded. ``conj`` negates the
-imaginary part exactly, with ``-(-32768)`` saturating to 32767. A real
-times a complex number rounds each component alone.
+imaginary part. On a 16-bit sample ``-(-32768)`` saturates to 32767, and
+``conj(P_ij)`` written to ``P_ji`` saturates ``-(-2^31)`` to ``2^31 - 1``.
+The conjugates of ``w`` in the synthesizer and in step 2, of ``yr`` in the
+probe, of ``ea`` in step 8 and of ``pi_j`` in step 9 are exact, so an
+imaginary part of ``-2^23`` or ``-2^31`` becomes ``2^23`` or ``2^31``. A
+real times a complex number rounds each component alone.
 
 Numerically controlled oscillators
 ----------------------------------
@@ -77,9 +81,10 @@ the worst spur at about -60 dBc, which is below the DAC's own floor for a
 
 The carrier NCOs step once per 1 GS/s sample by the carrier word ``w0`` or
 ``w1``. Each band has an integer word ``k``. Its tx NCO steps by ``3k`` per
-tx cycle and its obs NCO by ``4k`` per obs cycle, so both have the
-band frequency ``3k * 1 GHz / 2^32``. The basis NCO of a band steps once per
-carrier beat by the shift word
+tx cycle and its obs NCO by ``4k`` per obs cycle, so both have the band
+frequency ``3k * 1 GHz / 2^32``. ``k`` must keep the band within the
+observation bandwidth, ``|3k| * 1 GHz / 2^32 < 375 MHz`` (``|k| < 2^29``).
+The basis NCO of a band steps once per carrier beat by the shift word
 
 ``S = 4 * (m0 * w0 + m1 * w1 - 3k) mod 2^32``
 
@@ -107,7 +112,9 @@ phase, so the output stays one beat per four cycles.
 
 While ``CONTROL.enable`` is low the input is ignored and the lock is lost.
 Carrier beats are also ignored while ``tx_rst_n`` or its synchronized copy
-holds the tx domain in reset.
+holds the tx domain in reset. A loss of lock clears no history. After a
+relock the half-band filters and terms 4 to 7 continue from the last beat
+taken before it.
 
 Sync
 ----
@@ -117,10 +124,13 @@ Frequency words (``CARRIER0_FREQ``, ``CARRIER1_FREQ``, each band's
 registers, and a sync copies them to the working set.
 
 A write of ``CONTROL.sync`` sets a pending sync. It takes effect on the
-first locked beat after it, which is beat ``n_s``. A pending sync that is
-set before the input locks takes effect on the locking beat itself. A new
-lock needs a new sync, because ``STATUS.synced`` is cleared when the lock is
-lost.
+first locked beat after it, which is beat ``n_s``. A request that arrives in
+the cycle in which a beat is taken takes that beat, for example a write of
+``enable`` and ``sync`` together that lands in the cycle of the locking
+beat. A pending sync that is set before the input locks takes effect on the
+locking beat itself. A request that arrives while a sync is being taken
+stays pending and gives a second sync. A new lock needs a new sync, because
+``STATUS.synced`` is cleared when the lock is lost.
 
 On the sync beat:
 
@@ -273,11 +283,15 @@ disabled ``a[p]`` is zero and the interpolator still runs.
 
 The RLS or the host writes the idle bank and then requests a swap. The swap
 takes effect on the next basis vector, so the eight weights of one sample
-always come from one bank. A swap requested while no frame runs (before the
-first sync) takes effect at once.
+always come from one bank. A swap requested before the first sync after
+``tx_rst_n`` takes effect at once.
 
 For the RLS, ``yr[j]`` of every index with ``j mod 8 = 0`` is kept in a ring
-of 16 entries per band, together with its index.
+of 16 entries per band, together with its index. The ring is cleared when
+the new frame's first vector is written to it, so an entry of an earlier
+frame never matches. ``yr[j]`` is written after ``U[j]`` enters the basis
+history, so a pair that finds its ring entry also finds ``U[j]`` of the same
+frame.
 
 Observation front end
 ---------------------
@@ -323,10 +337,17 @@ Pair selection
 
 An update of band ``b`` uses one pair: the basis vector ``u = U[j]`` and the
 error ``e = e[k]`` with ``k = j + D``, where ``D`` is ``BAND_LOOP_DELAY``
-(0 to 96 band samples). Only indices with ``j mod 8 = 0`` are used, and the
-newest such ``j`` whose error has arrived and that has not been used before
-is taken. The error entry must hold index ``k`` in its tag and must have
-been written after the obs side acknowledged the latest restart.
+(0 to 96 band samples). Only indices with ``j mod 8 = 0`` are used. Of those
+whose error has arrived, the newest such ``j`` above every ``j`` used since
+the last sync is taken. The band keeps the ``j`` of its last used pair, not
+its error index, so a change of ``D`` never brings a used ``j`` back.
+Indices are compared modulo 2^16, and the used ``j`` is forgotten once the
+candidate is 2^14 band samples beyond it. The error entry must hold index
+``k`` in its tag and must have been written after the obs side acknowledged
+the latest restart, and the ring entry must hold ``yr[j]`` of this frame. A
+pair that fails these checks is tried again once another error entry has
+arrived. With ``D = 0`` the first update of a frame waits until
+``yr[j]`` of that frame is written.
 
 The band is held, with no update, while any of these is true:
 
@@ -337,6 +358,8 @@ The band is held, with no update, while any of these is true:
   acknowledged the latest restart. The 8 covers the settling of both
   decimators.
 * ``j`` is below 8 in the current frame (basis settling).
+* No new pair is ready. The newest ``j`` is not above the last used one, or
+  its error or ring entry does not hold the pair's values yet.
 
 ``BAND_STATUS`` shows the hold and its reason.
 
@@ -372,11 +395,11 @@ the ring, and ``lambda`` from the table below:
    The diagonal's imaginary part is written as zero. ``P_ji`` is written as
    ``conj(P_ij)``.
 
-``conj`` saturates at the width of its operand (24 bits for ``ea``, 32 for
-``pi`` and P). The division is skipped only when the largest diagonal is
-strictly above the bound. ``m`` is ``BAND_LAMBDA`` (4 to 12). The forgetting factor is defined by
-``1/lambda = 1 + 2^-m`` exactly, so step 9 divides by lambda with one shift
-and add, and ``lambda = round(2^16 / (1 + 2^-m))`` in Q16.16 for step 5.
+The division is skipped only when the largest diagonal is strictly above the
+bound. ``m`` is ``BAND_LAMBDA`` (4 to 12). The forgetting factor is defined
+by ``1/lambda = 1 + 2^-m`` exactly, so step 9 divides by lambda with one
+shift and add, and ``lambda = round(2^16 / (1 + 2^-m))`` in Q16.16 for
+step 5.
 
 =====  ==========  =======================
 m      lambda      ``1/lambda``
@@ -408,12 +431,16 @@ should be ``1/G`` in anti-signal units. It is measured with the loop probe:
 while ``BAND_CONTROL.probe_enable`` is high the engine, instead of updating,
 accumulates over the next 64 pairs ``CORR = sum of e * conj(yr)`` and
 ``POWER = sum of |yr|^2`` (``BAND_PROBE_CORR_I``, ``_Q`` and
-``BAND_PROBE_POWER``, each ``>>> 16``, then saturated to 32 bits).
+``BAND_PROBE_POWER``, each ``>>> 16``, then saturated to 32 bits). The
+pairs are taken by the pair rule when the band's turn comes, so pairs are
+skipped while other bands hold the engine.
 
 The procedure after every sync or realignment:
 
 1. Stop the band's updates and write a test weight ``+w_t`` to term 0 and zero
-   to the others, then commit. Run the probe and read ``CORR1`` and ``POWER1``.
+   to the others, then commit. ``w_t`` gives an anti-signal comparable with
+   the leakage and keeps every probe register below saturation (``|yr|``
+   below 2^20). Run the probe and read ``CORR1`` and ``POWER1``.
 2. Write ``-w_t`` to term 0, commit, and probe again for ``CORR2`` and
    ``POWER2``.
 3. The leakage's own correlation cancels in the sum, so
