@@ -177,7 +177,8 @@ owning domain has answered. An access to a tx or obs register takes six
 fifth edge after the setup edge. That is four wait states. Accesses are
 served one at a time.
 
-Reserved bits read as zero and ignore writes. The access types are these.
+Reserved bits read as zero and ignore writes, apart from the refused values
+below. The access types are these.
 
 ======  ====================================================================
 type    meaning
@@ -199,6 +200,9 @@ An access ends with ``apb_slverr`` and changes nothing when
   while the band's ``rls_enable`` is 1),
 * or the domain that owns the register is in reset, or was reset during the
   access (see Resets).
+
+The whole written word is compared, so a ``BAND_LOOP_DELAY`` or
+``BAND_LAMBDA`` write with a legal field and a reserved bit set is refused.
 
 Registers
 ---------
@@ -393,7 +397,8 @@ to 0xFC of a band are unmapped.
      - 1
      - ``hold_reason``: 0 none, 1 ``rls_enable`` low or no frame, 2
        correction word stale, 3 fewer than ``D + 8`` error entries since the
-       acknowledge, 4 basis index below 8, 5 no new pair.
+       acknowledge, 4 basis index below 8, 5 no new pair. It shows the holds
+       of an update, also while the band probes.
    * -
      -
      - 4
@@ -503,7 +508,9 @@ taken from the registers on the sync beat, so a register write between syncs
 changes nothing that the datapath sees. A band's words count as changed when
 this sync's band word, product or either carrier word differs from the
 previous sync's. Before the first sync every working copy is zero. All other
-fields act on the datapath and on the RLS as soon as they are written.
+fields act on the datapath and on the RLS as soon as they are written. An
+update in progress may take the old or the new value of ``BAND_LOOP_DELAY``,
+``BAND_LAMBDA`` and the loop-correction word.
 
 A sync marks every band's correction word stale, and so does the
 acknowledge of a realignment (see Clock-domain crossings). The loop probe
@@ -575,17 +582,18 @@ before the level or toggle changes until the far side has taken them.
 The obs side takes the restart index and words on the edge after its
 synchronized toggle changes, and raises ``obs_restart`` for one cycle exactly
 four ``obs_clk`` edges after the edge on which the synchronizer output
-changed. The observation sample in that cycle is sample 0 of the new frame.
-From the tx edge that samples the boundary to the rise of ``obs_restart`` it
-is 8.7 to 10.0 ns, and one ``obs_clk`` cycle more when the synchronizer
-resolves late. The obs side then changes its acknowledge toggle, and the tx
-side gives ``obs_acknowledged`` for the latest restart, with ``realigned`` as
-well when that restart answered a realignment request. A realignment request
-that arrives while a restart is outstanding cancels it, because the obs side
-was reset meanwhile, and the restart that answers the request replaces it.
-For three ``obs_clk`` cycles after its reset the obs side follows the
-restart toggle without acting on it, since a change it saw in reset cannot be
-placed in time.
+changed. The observation port register loads on that edge too, so sample 0 of
+the new frame is the sample captured on the edge that raises ``obs_restart``.
+That edge comes 11.7 to 13.0 ns after the ``tx_clk`` edge that samples the
+first beat of the boundary's band sample at the port, and one ``obs_clk``
+cycle later when the synchronizer resolves late. The obs side then changes its
+acknowledge toggle, and the tx side gives ``obs_acknowledged`` for the latest
+restart, with ``realigned`` as well when that restart answered a realignment
+request. A realignment request that arrives while a restart is outstanding
+cancels it, because the obs side was reset meanwhile, and the restart that
+answers the request replaces it. For three ``obs_clk`` cycles after its reset
+the obs side follows the restart toggle without acting on it, since a change
+it saw in reset cannot be placed in time.
 
 Where requests meet
 -------------------
@@ -609,7 +617,7 @@ Where requests meet
      - The I read and the Q kept with it come from the bank that is active
        in the cycle in which the read reaches the bank. A Q read after a swap
        still returns the Q of that weight. A swap takes effect at the next
-       basis vector, or at once while no frame runs.
+       basis vector, or at once before the first sync after ``tx_rst_n``.
    * - weight banks of a band
      - APB weight write before the first basis vector of a new frame, sync
        that changed the band's words
@@ -633,6 +641,11 @@ Where requests meet
      - write, sync or realignment, in the same cycle
      - The word is written and marked stale, since it was measured before
        the restart.
+   * - ``CONTROL.sync``
+     - write, beat, in the same cycle
+     - The beat is the sync beat. This holds for the locking beat too, when
+       one write sets ``enable`` and ``sync``. A write that arrives while a
+       sync is being taken stays pending and gives a second sync.
    * - ``CONTROL.sync``
      - write, sync still travelling through the pipeline
      - The second sync waits until the last NCO of the first has restarted,
@@ -676,11 +689,12 @@ are 32 ns, so the APB side always sees the far reset.
      - Clears the tx domain: lock, sync, frame, filters, NCOs, every tx
        register, both weight banks and the bank select, RLS state. Carrier
        beats are ignored. The block restarts with a sync.
-     - An access to a tx register ends with ``apb_slverr`` three ``pclk``
-       cycles after its setup edge and reaches nothing. An access in flight
-       when the reset asserts ends with ``apb_slverr``, unless the tx side
-       had already answered it. Either way the reset clears what it wrote.
-       obs registers are served as usual.
+     - An access to a tx register reaches nothing. Its ``apb_ready`` and
+       ``apb_slverr`` are sampled on the second ``pclk`` edge after its
+       setup edge. An access in flight when the reset asserts ends with
+       ``apb_slverr``, unless the tx side had already answered it. Either
+       way the reset clears what it wrote. obs registers are served as
+       usual.
      - The APB side sees the release two to three ``pclk`` cycles after the
        tx domain leaves reset. An access decided before then ends with
        ``apb_slverr``. A later one waits until the tx side takes requests,
