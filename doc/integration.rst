@@ -388,8 +388,10 @@ chains    clock trees          flops      lockup latch
 Every scan flop has only an inverted output, so a chain of odd length
 (1,705) delivers its input inverted and one of 1,704 does not. In shift
 every flop runs on ``scan_clk`` through the two clock controllers and the
-pclk test mux. Each lockup latch holds the last flop of the first tree for
-the low half of the shift period, which covers the skew between trees.
+pclk test mux. Each lockup latch runs on the clock of the last flop of the
+first tree. It is transparent while that clock is low and holds the flop's
+output through the high half of the shift period, which covers the skew
+between trees.
 
 At-speed capture runs one domain at a time through its clock controller.
 
