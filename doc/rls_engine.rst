@@ -27,14 +27,13 @@ Pair selection
 
 Each band computes its candidate from the running band-sample index ``s``.
 The basis index ``j`` is the newest multiple of 8 with ``j + D <= s - 2``,
-and the error index is ``k = j + D``. The two samples of distance mean that
-the basis history, the ring and the error buffer have all been written for a
-whole band sample before the engine reads them. The engine reads the error
-entry at ``k mod 128``, the ring entry of ``j`` and the basis history at
-``j mod 256``. The pair is used only if the entry's tag equals ``k`` and the
-ring reports a hit. A pair that fails this check is tried again after the
-next error entry arrives. A pair that passes is marked used, whether or not
-the update then completes.
+and the error index is ``k = j + D``. The error entry and the ring entry of
+a new candidate may not have been written yet when it is first tried. The
+engine reads the error entry at ``k mod 128``, the ring entry of ``j`` and
+the basis history at ``j mod 256``. The pair is used only if the entry's tag
+equals ``k`` and the ring reports a hit. A pair that fails this check is
+tried again after the next error entry arrives. A pair that passes is marked
+used, whether or not the update then completes.
 
 The Gray count of each error buffer passes a ``sync_cell`` and is converted
 to binary. A step of one counts as one new entry, and only after the latest
@@ -328,9 +327,11 @@ Open points
   waiting for its swap, but it cannot see a swap that a host commit left
   pending. The ``P`` write after ``rls_enable`` rises takes longer than any
   such wait.
-* The engine takes ``sample_index`` as held between beats, and takes the
-  basis history and the ring as holding ``U[j]`` and ``yr[j]`` one band
-  sample after the last beat of sample ``j``.
+* The engine takes ``sample_index`` as held between beats. It assumes no
+  time at which ``U[j]`` and ``yr[j]`` are written. A pair goes ahead only
+  once the ring holds ``yr[j]`` of the current frame, and ``yr[j]`` is
+  written after ``U[j]``, so the basis history then holds ``U[j]`` of the
+  same frame.
 * The engine takes ``history_data`` as held by the basis generator from its
   arrival until the next request. It registers ``error_read_data``,
   ``ring_data`` and ``ring_hit`` two cycles after the read leaves, and takes
