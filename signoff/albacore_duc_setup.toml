@@ -116,7 +116,7 @@ reason = "sync, realignment and acknowledge requests between tx and obs are togg
 [[crossing]]
 scheme = "qualified"
 from = ["u_obs_link.held_index", "u_obs_link.held_band_freq"]
-reason = "the restart index and band words are held beside the restart toggle and taken four obs cycles after it is synchronized"
+reason = "the restart index and band words are held beside the restart toggle and taken on the first obs_clk edge after the synchronized toggle changes"
 
 [[crossing]]
 scheme = "synchroniser"
