@@ -328,8 +328,8 @@ tx flops, and each chain is one stretch of that order. Within a domain the flops
 along row bands of 10.8 um, west to east and back. Where a stretch passes from one clock tree to
 another, a DLLx1 lockup latch named ``scan_lockup_<chain>_<n>`` stands between the two flops. In
 shift every flop is clocked by scan_clk through the controllers, and the latch, clocked from the
-flop before the crossing, holds that flop's output for the low half of the shift period. That
-covers the skew between the two trees. The latch stands beside the flop after the crossing.
+flop before the crossing, is transparent while that clock is low and holds the flop's output
+through the high half of the shift period. That covers the skew between the two trees. The latch stands beside the flop after the crossing.
 
 The obs tree holds more than one chain's share and less than two, so chains kept inside one tree
 cannot be balanced. The stretch that holds the pclk flops runs on into the obs flops, and the one

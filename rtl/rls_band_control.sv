@@ -78,7 +78,7 @@ module rls_band_control
 
   // CANDIDATE PAIR
   // The newest basis index j = 0 mod 8 with j + D at least two samples behind the running
-  // index. Both histories have then been written for a whole band sample.
+  // index. Its ring entry may not hold yr[j] yet, and the pair then fails the ring check.
   logic [15:0] newest_basis;
 
   assign newest_basis = sample_index - 16'd2 - 16'(band_config.loop_delay);
