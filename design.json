@@ -102,7 +102,8 @@
       "+test=syncs",
       "+test=loop",
       "+test=delay",
-      "+test=capture"
+      "+test=capture",
+      "+test=lock_sync"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,8 @@ import albacore_model as model
 
 LEAD_CYCLES = 6                                 # idle cycles before beat 0
 NO_SYNC = 0xFFFFFFFF
-SCENARIOS = ('carriers_only', 'products_0_2', 'products_1_3', 'second_sync')
+SCENARIOS = ('carriers_only', 'products_0_2', 'products_1_3', 'second_sync', 'lock_sync')
+SHORT_SCENARIOS = {'lock_sync': 4}             # a quarter of the beats
 
 
 def frequency_word(megahertz):
@@ -81,6 +82,32 @@ def scenario(name, beats, rng):
     return config, cycles
 
 
+# The lock_sync run enables the input and requests the sync in one write while beats
+# already run, so the file starts with the locking beat and has no holes.
+def lock_sync_scenario(beats, rng):
+    base = (29.3, -63.8)
+    m0, m1 = model.PRODUCTS[0]
+    weights = [model.ZERO] * model.TERMS
+    weights[4] = (1 << 20, 0)
+    bands = [{'enable': 1, 'product': 0, 'freq': band_word(m0 * base[0] + m1 * base[1] + 3.3),
+              'term_shift': term_shift_word([4, 7, 7, 10, 1, 7, 7, 10]), 'weights': weights},
+             {'enable': 0, 'product': 0, 'freq': 0, 'term_shift': 0, 'weights': [model.ZERO] * model.TERMS}]
+    words = {'carrier_freq': tuple(frequency_word(f) for f in base),
+             'bands': [(b['product'], b['freq']) for b in bands]}
+    config = {'bands': bands, 'syncs': [(0, words)]}
+
+    x0 = carrier_samples(rng, beats, 0.25, 3.0)
+    x1 = carrier_samples(rng, beats, 0.25, 5.0)
+    cycles = []
+    for c in range(LEAD_CYCLES + model.BEAT_CYCLES * beats):
+        n, slot = divmod(c - LEAD_CYCLES, model.BEAT_CYCLES)
+        if c < LEAD_CYCLES or slot:
+            cycles.append((0, int(rng.integers(0, 2 ** 64, dtype=np.uint64))))
+        else:
+            cycles.append((1, pack_beat(x0[n], x1[n])))
+    return config, cycles
+
+
 def pack_beat(x0, x1):
     return sum((v & 0xFFFF) << (16 * k) for k, v in enumerate(x0 + x1))
 
@@ -117,7 +144,11 @@ def render(words, header):
 
 def build(name, beats):
     rng = np.random.default_rng(SCENARIOS.index(name) + 1)
-    config, cycles = scenario(name, beats, rng)
+    beats //= SHORT_SCENARIOS.get(name, 1)
+    if name == 'lock_sync':
+        config, cycles = lock_sync_scenario(beats, rng)
+    else:
+        config, cycles = scenario(name, beats, rng)
     result = model.simulate(config, cycles, model.BEAT_CYCLES * beats)
     files = {'config': config_words(config), 'beats': beat_words(cycles), 'expected': expected_words(result['out'])}
     return files, result

@@ -79,6 +79,7 @@ module albacore_duc_tb;
   `include "bench_review.svh"
   `include "bench_registers.svh"
   `include "bench_capture.svh"
+  `include "bench_lock_sync.svh"
 
   // RUN
   initial begin : run
@@ -106,6 +107,7 @@ module albacore_duc_tb;
       "registers": run_registers();
       "version":   run_version();
       "capture":   run_capture();
+      "lock_sync": run_lock_sync();
       default:     fail($sformatf("unknown test '%s'", test));
     endcase
 

@@ -11,7 +11,7 @@
   int          case_extra;
   longint      case_first;                   // port edge of beat 0
 
-  task automatic load_case(string name, output bit loaded);
+  task automatic load_case(string name, output bit loaded, input int beats = CASE_BEATS);
     string path = {"tests/cases/", name};
 
     for (int i = 0; i < CONFIG_WORDS; i++)
@@ -27,8 +27,8 @@
     file_cycles = 0;
     while (3 * file_cycles + 2 < FILE_WORDS && file_words[3 * file_cycles + 2] != UNREAD)
       file_cycles++;
-    loaded = case_config[CONFIG_WORDS - 1] != UNREAD && case_expected[EXPECTED_SAMPLES - 1] != UNREAD
-             && file_cycles >= 4 * CASE_BEATS;
+    loaded = case_config[CONFIG_WORDS - 1] != UNREAD && case_expected[4 * beats - 1] != UNREAD
+             && file_cycles >= 4 * beats;
     check(loaded, $sformatf("%s: vector files missing or short (%0d beat cycles)", path, file_cycles));
     if (!loaded)
       return;

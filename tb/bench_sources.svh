@@ -18,6 +18,7 @@
   logic [63:0] constant_beat = '0;
   longint      impulse_edge = 0;
   longint      extra_edge = -1;              // port edge of one valid beat off the grid
+  longint      lead_end = 0;                 // file mode: grid beats with random data before this port edge
   logic [63:0] impulse_beat = '0;
   bit          carrier_on [2] = '{1'b1, 1'b1};
   real         carrier_rms = 0.25;           // of each carrier, full scale 1.0
@@ -111,7 +112,9 @@
     case (source)
       SOURCE_FILE: begin
         index = port_edge - file_start;
-        if (index >= 0 && index < file_cycles) begin
+        if (port_edge < lead_end) begin
+          car_tvalid <= beat_slot(port_edge);
+        end else if (index >= 0 && index < file_cycles) begin
           car_tvalid <= file_words[3 * index][0];
           car_tdata <= {file_words[3 * index + 2], file_words[3 * index + 1]};
         end else if (index >= file_cycles && beat_slot(port_edge)) begin
