@@ -54,8 +54,9 @@ Test vectors
 Each scenario has three files in ``tests/cases/``, named
 ``SCENARIO.config.hex``, ``SCENARIO.beats.hex`` and ``SCENARIO.expected.hex``.
 Each holds one 32-bit word per line in hex for ``$readmemh``, after one
-comment line that names the generator and its arguments. All four scenarios
-run 2,048 beats with ``NUM_BANDS = 2``, so each expected file holds 8,192 DAC
+comment line that names the generator and its arguments. The first four
+scenarios run 2,048 beats with ``NUM_BANDS = 2``, so each expected file holds
+8,192 DAC samples. ``lock_sync`` runs a quarter of that, 512 beats and 2,048
 samples.
 
 =================  ====================================================================
@@ -68,13 +69,18 @@ scenario           content
 ``products_1_3``   products 1 and 3 with other carrier and band words, weights and shifts
 ``second_sync``    products 0 and 3, and a second sync at beat 1029 (offset 5 in the
                    frame) that changes the band word of band 1 only
+``lock_sync``      carriers at +29.3 and -63.8 MHz, band 0 alone enabled on product 0 at
+                   125.7 MHz with a weight of 1.0 on term 4 only, band 1 all zero
 =================  ====================================================================
 
-Every scenario has three missing beats with random data on the bus, one extra
-beat between two beat slots, and three beats with full-scale values
-(-32768) to reach the saturation corners of the products. The carriers are
-band-limited noise at -14 dBFS each, and the anti-signals lie between -14 and
--25 dBFS.
+Each of the first four scenarios has three missing beats with random data on
+the bus, one extra beat between two beat slots, and three beats with
+full-scale values (-32768) to reach the saturation corners of the products.
+Their carriers are band-limited noise at -14 dBFS each, and the anti-signals
+lie between -14 and -25 dBFS. ``lock_sync`` has a beat in every beat slot and
+none between, carriers at -12 dBFS and an anti-signal at -23 dBFS. Its only
+weight is on term 4, which is term 0 of the beat before, so the output
+depends on whether that term is zero on the sync beat.
 
 Configuration words
 ~~~~~~~~~~~~~~~~~~~
@@ -123,7 +129,8 @@ are exactly as written, and the data of a cycle with ``car_tvalid`` low is
 random. After the last cycle of the file the testbench holds ``car_tvalid``
 low, which affects no compared sample.
 
-The expected file holds ``out[p]`` as ``{Q, I}`` for ``p = 0`` to 8191. With
+The expected file holds ``out[p]`` as ``{Q, I}`` for ``p = 0`` to 8191, or to
+2047 for ``lock_sync``. With
 ``E_0`` the ``tx_clk`` edge that samples beat 0 at the port, ``dac_data`` on
 edge ``E_0 + 16 + p`` must equal word p. The anti-signal can reach the DAC
 before the carriers, because the first band sample enters the interpolator at

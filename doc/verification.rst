@@ -167,6 +167,13 @@ Runs
        controller, the obs frame after obs pulses, and ``tx_rst_n`` over one
        capture pulse.
      - RLS steps 5 and 6, pair retry, clocking, scan capture
+   * - ``+test=lock_sync``
+     - Lock timing, then ``lock_sync`` four times after ``tx_rst_n``, with
+       beats running before one write of ``CONTROL`` with enable and sync,
+       and the locking beat in each of the four ``tx_clk`` phases against
+       the write: every DAC sample from ``E_0 + 16`` to ``E_0 + 2063``
+       equals ``out[p]``, ``STATUS``, ``MISSING_COUNT`` and ``SYNC_COUNT``.
+     - Sync, a pending sync on the locking beat
 
 Open-loop scenarios
 ~~~~~~~~~~~~~~~~~~~
@@ -177,6 +184,37 @@ beats file, so that the pending sync takes effect on the locking beat, which
 is beat 0. After the last cycle of the file it keeps sending zero beats on
 the grid, which changes no compared sample and keeps ``MISSING_COUNT`` at the
 file's count.
+
+Sync written with the enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``test=lock_sync`` the beats already run when one write of ``CONTROL``
+sets enable and sync, so the lock cannot come before the request and the
+sync must take the locking beat. The bench first measures which beat locks.
+With constant beats on carrier 0 and both bands off, it makes the same write
+after ``tx_rst_n`` with its setup edge at a fixed distance from each of the
+four grid positions. The first nonzero DAC sample is ``out[201]`` on edge
+``E_0 + 217``, and its carrier NCO phase is zero whichever beat takes the
+sync, so it shows the locking beat alone. The four offsets from setup edge to
+locking beat must be four consecutive numbers. The phase of a position is its
+offset less the smallest, so phase 0 is the earliest beat that the write can
+lock on.
+
+Each position then gets ``tx_rst_n``, the configuration words and weights of
+``lock_sync`` and sixteen beats of random data on the grid before the file's
+beat 0, which the bench puts on the locking beat that the measurement gave.
+The comparison of 2,048 samples covers the band frame, the basis, band and
+carrier NCO restarts and the first anti-signal samples, which all count from
+the sync beat. Term 4 of the sync beat, which is zero after ``tx_rst_n``,
+carries the only weight. Terms 5 to 7 carry none and are not seen. The run
+checks that each of the four phases was run.
+
+On the RTL of commit ``5bcbaa5`` the run fails in phase 0 alone, with 1,877
+of 2,048 samples different, while ``STATUS``, ``MISSING_COUNT`` and
+``SYNC_COUNT`` read as expected. The reference model with the sync on beat 1
+differs from the file in the same number of samples and gives the six values
+that the bench printed, so there the sync takes the beat after the locking
+beat.
 
 Closed-loop checks
 ~~~~~~~~~~~~~~~~~~
