@@ -12,49 +12,40 @@ the upper-right quarter to the SerDes.
 
 ![Routed cell density, macros in blue](runs/routed.png)
 
-The picture is the routed design of commit 7e7fe36 (run `signoff_1_2`; cell
+The picture is the routed design of commit 1750e21 (run `signoff_sync_pairs`; cell
 density per square micron, with the tree, repair, filler and spare cells),
 drawn by `make routed-picture`.
 
-**Status: signed off on commit 7e7fe36; last release 1.1.** `make signoff` on
-commit 7e7fe36, from a fresh clone with an empty build folder, ended `SIGNOFF
-PASS` in func, shift and capture at SS, TT and FF, with every own check
-passing (run `signoff_1_2`, `runs/signoff_1_2.rst`); it wrote
-`runs/signoff.csv`. Against release 1.1 the layout differs only by larger
-buffers at the top of the fast clock trees, which bring the tx tree in shift
-under the project's aim of 335 ps. The block is an L in a 263.52 um box
+**Status: signed off on commit 1750e21; last release 1.1.** `make signoff`
+on commit 1750e21, from a fresh clone with an empty build folder, ended
+`SIGNOFF PASS` in func, shift and capture at SS, TT and FF, with every own
+check passing (run `signoff_sync_pairs`, `runs/signoff_sync_pairs.rst`); it
+wrote `runs/signoff.csv`. Against the earlier signed-off layout of 7e7fe36
+the RTL has three mends (commit 7d1115a), and the layout was made anew by the
+same flow. A sync request takes the beat of its own cycle, so one write of
+`CONTROL = enable | sync` syncs on the locking beat. The first vector of a
+frame clears the applied-value ring, so an update never takes a ring entry of
+an earlier frame. The used pair is kept by its basis index, so a change of
+`BAND_LOOP_DELAY` never takes a used pair again (`doc/specification.rst`).
+The bench run `test=lock_sync` fails on the RTL before the mends and passes
+after them (`doc/verification.rst`). The block is an L in a 263.52 um box
 (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
 `signoff/pending` is empty.
 
-Release 1.1 is commit 28dd492, with the design of cae7d90, whose RTL is
-that of release 1.0 (commit 085bda5); its release run, `signoff
-run --release` on the release commit, ended `SIGNOFF PASS` with 29 checks
-passed and every recorded figure equal (`runs/signoff_release_1_1.rst`). The
-release notes are in `doc/release.rst`. A release of 7e7fe36 needs that
-release run, about 2 h 35 min, which has not been run.
+Release 1.1 (commit 28dd492) is the last release. Neither 1750e21 nor the
+earlier signed-off layout of 7e7fe36 is a release; a release needs `signoff
+run --release` on the release commit, which has not been run.
 
-Metal fix 1 sets `METAL_REVISION` in `VERSION` to 1 over the base layers of
-7e7fe36 with one spare AO22, on M1 to M6 and V1 to V5 (`doc/eco.rst`,
-`runs/metal_fix_1.rst`). The base rebuilt from a fresh clone of 3ffeb8a came
-out byte-identical to the `signoff_1_2` build (netlists and DEF; the GDS
-differs in its dates only). `make signoff` now runs the base and then the fix,
-each with its own configuration, views and own checks; it has not yet been run
-as a whole. The fix's own checks and views pass. Its whole sign-off run did
-not end on this machine; every check that it and the partial runs after it
-reached passed, frozen, equivalence, LVS, routing, slack and DRC among them,
-but the verdicts are `SIGNOFF PARTIAL`, so the fix is not signed off
-(`runs/metal_fix_1.rst`).
+Metal fix 1 belongs to the layout of 7e7fe36 and no longer applies. Its patch,
+scripts and configuration stay in the tree (`doc/eco.rst`), outside the build
+and CI, and its make rules (`eco/metal1/`, `tools/eco/`) run as described at
+commit 5bcbaa5 (`runs/metal_fix_1.rst`).
 
 Open items, none of them a failed limit:
 
-- Neither the signed-off layout of 7e7fe36 nor metal fix 1 is a release: a
-  whole `make signoff` of both and their release runs are still to be made.
-- The bench was extended after `signoff_1_2`: `test=version` (VERSION after
-  each reset and beside its decode neighbours) and the checks that kill the
-  mutants `obs_link.sv:79` and `rls_band_control.sv:157` at the ports
-  (`doc/verification.rst`). Partial sign-off runs of the function group on
-  813eaf9 passed on base and fix (`runs/metal_fix_1.rst`); no whole run has
-  it yet.
+- The mutants check of `signoff_sync_pairs` left a new survivor,
+  `cancel_synth.sv:317` (the ring's clear at a frame's first vector), which
+  no run of that bench can kill (`runs/signoff_sync_pairs.rst`).
 - Figures that rest on the typical-only macro views are estimates.
 - The stand-alone constraints are read back in the router and in OpenROAD
   as an own check of `make signoff` (`runs/sdc_readback.rst`); the sign-off
@@ -65,44 +56,43 @@ Open items, none of them a failed limit:
 
 ## Targets and measured results
 
-Figures are from the whole sign-off run `signoff_1_2` on commit 7e7fe36 and
-the own checks of the same `make signoff`, unless the run column says
-otherwise.
+Figures are from the whole sign-off run `signoff_sync_pairs` on commit
+1750e21 and the own checks of the same `make signoff`, unless the run column
+says otherwise.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted; worst +21.9 ps (func and capture, SS) | `signoff_1_2` (7e7fe36) | met |
-| hold | met at SS and FF, all modes, 8 ps uncertainty | met in every mode and corner; worst +9.0 ps at FF, +28.3 ps at SS; 6,179 hold buffers (6,598 in 1.0) | `signoff_1_2` (7e7fe36) | met |
-| insertion delay | at most 350 ps from each pin, every mode, SS, derated (aim 335) | tx 308.0 ps in func and capture, 328.4 ps in shift; obs 238.9 (245.8 in shift); pclk 175.2 | `make clock-tree` in `signoff_1_2` (7e7fe36) | met, aim met |
-| skew | at most 80 ps per domain (aim 60) | at most 50.9 ps in every tree, mode and corner | `make clock-tree` in `signoff_1_2` (7e7fe36) | met |
-| static IR drop | at most 3% per rail, workload activity | VDD 1.58% (9.9 mV), VSS 1.76% (11.1 mV) | `signoff_1_2` (7e7fe36) | met |
-| utilization | 53% starting, over the L | 54.5% placed | `make floorplan-check` in `signoff_1_2` (7e7fe36) | met |
-| die area | at most 69,443 um2 (frozen goal) | 263.52 um box, 69,442.8 um2 bounding box, 52,082 um2 L | goals check in `signoff_1_2` (7e7fe36) | met |
-| SLVT share | at most 32% of cells | 9.44% of 133,572 standard cells | `make vt-share` in `signoff_1_2` (7e7fe36) | met |
-| routing | M1 to M7 signals, M8/M9 power; no router marker | no marker, open or short; 763,375 um of wire | `signoff_1_2` (7e7fe36) | met |
-| DRC, LVS | as a stock ASAP7 block | LVS passed (0 opens of 143,426 nets, 0 shorts); DRC 0 violations beyond the stock class, 258 rules | `signoff_1_2` (7e7fe36) | met |
-| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,704 to 1,705 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check` in `signoff_1_2` (7e7fe36) | met |
-| spare cells | for metal-only fixes (about 1% of cells) | 1,470 in 33 groups, 1.11% of the standard cells, none in a chain, tree or repair | `make floorplan-check` in `signoff_1_2` (7e7fe36) | built |
-| metal fix 1 | metal only over the base layers, own sign-off configuration and targets | 0 cells added, removed or moved; 5 nets rerouted (target at most 5); M1 to M6 and V1 to V5 changed, all else frozen; read_data[8] setup slack 127.9 to 73.1 ps at SS | `albacore_duc-metal1` (618b3f6), `make metal-fix-timing` | frozen, targets, slack and DRC met in partial runs; not signed off |
-| flops behind controllers | every tx and obs flop | 27,255 clock pins (14 on macros), 0 outside the controllers | `make controller-coverage` in `signoff_1_2` (7e7fe36) | met |
-| clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` in `signoff_1_2` (7e7fe36) | met |
-| four-state reset | no unknown control output after reset | RTL pass; final netlist 3 of 3 seeds, every output known | `make xcheck`, `make xcheck-netlist` in `signoff_1_2` (7e7fe36) | met |
-| hand-off views | agree with the layout | LEF pins and nine models within 0.70 ps of flat timing; stand-alone constraints at most 0.27 ps optimistic and 10.3 ps pessimistic in the router and in OpenROAD | `make handoff-check`, `make handoff-readback` in `signoff_1_2` (7e7fe36) | met |
-| cells | about 52,000 (estimate); sign-off bar 156,000 | 117,101 synthesized (27,358 registers); 133,572 (1,470 of them spare cells) placed standard cells | `signoff_1_2` (7e7fe36) size check | under the bar |
+| clock | 1.0 GHz at SS with 5% OCV, all modes | setup met in every mode and corner, extracted; worst +20.5 ps (func and capture, SS) | `signoff_sync_pairs` (1750e21) | met |
+| hold | met at SS and FF, all modes, 8 ps uncertainty | met in every mode and corner; worst +5.3 ps at FF, +27.1 ps at SS; 7,150 hold buffers | `signoff_sync_pairs` (1750e21) | met |
+| insertion delay | at most 350 ps from each pin, every mode, SS, derated (aim 335) | tx 301.8 ps in func and capture, 320.1 ps in shift; obs 234.5 (241.5 in shift); pclk 235.2 (210.3 in shift) | `make clock-tree` in `signoff_sync_pairs` (1750e21) | met, aim met |
+| skew | at most 80 ps per domain (aim 60) | at most 50.4 ps in every tree, mode and corner | `make clock-tree` in `signoff_sync_pairs` (1750e21) | met |
+| static IR drop | at most 3% per rail, workload activity | VDD 1.76% (11.1 mV), VSS 1.66% (10.4 mV) | `signoff_sync_pairs` (1750e21) | met |
+| utilization | 53% starting, over the L | 54.3% placed | `make floorplan-check` in `signoff_sync_pairs` (1750e21) | met |
+| die area | at most 69,443 um2 (frozen goal) | 263.52 um box, 69,442.8 um2 bounding box, 52,082 um2 L | goals check in `signoff_sync_pairs` (1750e21) | met |
+| SLVT share | at most 32% of cells | 12.90% of 134,428 standard cells | `make vt-share` in `signoff_sync_pairs` (1750e21) | met |
+| routing | M1 to M7 signals, M8/M9 power; no router marker | no marker, open or short; 768,597 um of wire | `signoff_sync_pairs` (1750e21) | met |
+| DRC, LVS | as a stock ASAP7 block | LVS passed (0 opens of 144,474 nets, 0 shorts); DRC 0 violations beyond the stock class, 258 rules | `signoff_sync_pairs` (1750e21) | met |
+| scan chains | 16, balanced within 10%, shift through every chain | 16 chains of 1,705 to 1,706 flops; all 16 shift on the final netlist | `make scan-shift`, `make floorplan-check` in `signoff_sync_pairs` (1750e21) | met |
+| spare cells | for metal-only fixes (about 1% of cells) | 1,470 in 33 groups, 1.11% of the standard cells, none in a chain, tree or repair | `make floorplan-check` in `signoff_sync_pairs` (1750e21) | built |
+| flops behind controllers | every tx and obs flop | 27,271 clock pins (14 on macros), 0 outside the controllers | `make controller-coverage` in `signoff_sync_pairs` (1750e21) | met |
+| clock controllers | exact pulse count, no runts, 16 trigger phases | 73 of 73 checks | `make occ-test` in `signoff_sync_pairs` (1750e21) | met |
+| four-state reset | no unknown control output after reset | RTL pass; final netlist 3 of 3 seeds, every output known | `make xcheck`, `make xcheck-netlist` in `signoff_sync_pairs` (1750e21) | met |
+| hand-off views | agree with the layout | LEF pins and nine models within 0.97 ps of flat timing; stand-alone constraints never optimistic and at most 21.1 ps pessimistic in the router and in OpenROAD | `make handoff-check`, `make handoff-readback` in `signoff_sync_pairs` (1750e21) | met |
+| cells | about 52,000 (estimate); sign-off bar 156,000 | 116,585 synthesized (27,374 registers); 134,428 (1,470 of them spare cells) placed standard cells | `signoff_sync_pairs` (1750e21) size check | under the bar |
 | bands | 2 to 3, nearest 52,000 cells | 2 | `first_synthesis` (31a6813) | set |
-| carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` in `signoff_1_2` (7e7fe36) | met |
-| DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` in `signoff_1_2` (7e7fe36) | met |
-| RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` in `signoff_1_2` (7e7fe36) | met |
-| testbench | every run passes | 15 of 15 items on RTL; gate level 18 of 18 on the synthesized and final netlists | `signoff_1_2` (7e7fe36) | met |
-| coverage | 90% of lines and branches | 99.70% lines, 99.47% branches, one exclusion | `signoff_1_2` (7e7fe36) | met |
-| mutants | 85% of all, 70% in control logic | 27 of 30, 18 of 20 in control with the bench of ten runs (16 of 20 before); survivors argued in `doc/verification.rst` | partial run of mutants on 813eaf9 (`signoff_1_2` before) | met |
-| power | workload activity (no limit) | 62.7 mW, of which 14.8 mW in the macros (estimate, `macro_power_ir`) | `signoff_1_2` (7e7fe36) | recorded |
-| netlist against RTL | final netlist equal to the RTL | rtl passed (1,403 of 27,346 registers' next states on random cycles, 0 differences); equiv passed | `signoff_1_2` (7e7fe36) | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF, 28 passed; release 1.1 (28dd492, design of cae7d90): 28 passed and `--release` 29 passed | `signoff_1_2` (7e7fe36); `signoff_1_1` (cae7d90), `signoff_release_1_1` (28dd492) | signed off; release run of 7e7fe36 not run |
+| carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` in `signoff_sync_pairs` (1750e21) | met |
+| DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` in `signoff_sync_pairs` (1750e21) | met |
+| RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` in `signoff_sync_pairs` (1750e21) | met |
+| testbench | every run passes | 17 of 17 items on RTL (11 runs); gate level 22 of 22 on the synthesized and final netlists | `signoff_sync_pairs` (1750e21) | met |
+| coverage | 90% of lines and branches | 99.60% lines, 99.34% branches, one exclusion | `signoff_sync_pairs` (1750e21) | met |
+| mutants | 85% of all, 70% in control logic | 26 of 30, 18 of 20 in control; the new survivor `cancel_synth.sv:317` has no killing run in this bench | `signoff_sync_pairs` (1750e21) | met |
+| power | workload activity (no limit) | 64.6 mW (estimate, typical-only macro views) | `signoff_sync_pairs` (1750e21) | recorded |
+| netlist against RTL | final netlist equal to the RTL | rtl passed (25,965 of 27,361 registers' next states proved, the rest on 64 random runs with 0 differences); equiv passed | `signoff_sync_pairs` (1750e21) | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, all three modes at SS, TT and FF, 28 passed; release 1.1 (28dd492, design of cae7d90): 28 passed and `--release` 29 passed | `signoff_sync_pairs` (1750e21); `signoff_1_1` (cae7d90), `signoff_release_1_1` (28dd492) | signed off; release run of 1750e21 not run |
 
 The locked limits plan 104,000 cells, twice the specification's estimate of
 52,000; the size check is held to 1.5 times the locked figure. The design
-measures 117,101 cells with two bands, so two bands, the smallest count in the
+measures 116,585 cells with two bands, so two bands, the smallest count in the
 allowed range, is the value nearest the estimate.
 
 Run records are in [runs/](runs/README.rst). Open items are listed in
@@ -139,18 +129,13 @@ step. `.ci/run` installs the rest and calls `make ci`.
 
 `make signoff` rebuilds the design from the checkout to GDS, builds and
 checks the hand-off views, runs the own checks on the final layout and then
-the whole sign-off run with `--record`. It then does the same for metal fix 1:
-the fix's layout and synthesis, its views and checks, and its own sign-off run,
-after the base's. Other useful
+the whole sign-off run with `--record`. Other useful
 targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make handoff` (GDS, LEF, Liberty per
 mode at SS, TT and FF, netlist, SPEF per corner, stand-alone SDC per mode, pin
 order; see `doc/integration.rst`), `make handoff-check` (the views against the
 layout), `make handoff-readback` (the check of the stand-alone constraints against
-the project's), `make metal-fix-handoff`, `make metal-fix-handoff-check`,
-`make metal-fix-handoff-readback` (the same for metal fix 1, in
-`build/eco/metal1/handoff/`), `make metal-fix-lef-compare` (the fix's LEF and
-pin order against the base's), `make equiv`, `make bench`,
+the project's), `make equiv`, `make bench`,
 `make model-test`, `make vectors`, `make occ-test`, `make xcheck`,
 `make floorplan-check`, `make clock-tree`, `make scan-shift`, `make vt-share`,
 `make controller-coverage`, `make picture`, `make routed-picture`.
