@@ -127,3 +127,23 @@ What did not get faster:
   in run 2, so under heavy load it did more work and used barely more than
   one core. Beside the early run's nine timing sessions it came close to
   being the longest path.
+
+Measured on a quiet machine
+---------------------------
+
+``.ci/run`` on ``2d66f02`` in a fresh clone with an empty HOME and an empty
+build folder, beside one testbench build of four threads and nothing else,
+passed 7 of 7 steps in 713 s (11.9 minutes). The longest path was the RTL
+checks (690 s); placement took 101 s and the early run 604 s after it.
+
+==================  ======
+step                time
+==================  ======
+``ci-model``        12 s
+``ci-occ``          1 s
+``ci-place``        101 s
+``ci-floorplan``    12 s
+``ci-equiv``        115 s
+``ci-function``     690 s
+``ci-early``        604 s
+==================  ======

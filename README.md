@@ -50,9 +50,6 @@ Open items, none of them a failed limit:
 - The stand-alone constraints are read back in the router and in OpenROAD
   as an own check of `make signoff` (`runs/sdc_readback.rst`); the sign-off
   command does not read them.
-- CI passed in 22.4 and 27.0 minutes beside sign-off runs, over the aim of
-  20; the new order is estimated at 17.7 minutes on an idle machine, not measured
-  (`runs/ci_time.rst`).
 
 ## Targets and measured results
 
@@ -109,17 +106,10 @@ It starts the flow through placement, the reference model's checks, the clock
 controller testbench and the sign-off command's lock, design, bench, mutants
 and coverage checks at once. Once placement has passed, the floorplan and scan
 check, the equivalence proof of the placed netlist and the early sign-off run
-on the placed design run side by side. The longest path is placement followed
-by the early run, whose timing audits take one thread each. On bf46cdc, alone
-on this machine and with the placed steps in turn, CI passed 7 of 7 in 21.8
-minutes, over the aim of 20. On d1de0a5, in a fresh clone with an empty HOME
-beside a sign-off run and other work that kept seven to ten processes busy, it
-passed 7 of 7 in 31.5, 40.6 and 27.6 minutes. From the step times of
-bf46cdc the new order gives about 17.7 minutes on an idle machine, which has
-not been measured (`runs/ci_time.rst`). On 30a20c8, in a fresh clone beside
-the whole sign-off run of metal fix 1, it passed 7 of 7 in 22.4 minutes, with
-the early run (1,110 s) after placement (226 s) as the longest path. On
-e608f36, beside four partial sign-off runs, it passed 7 of 7 in 27.0 minutes.
+on the placed design run side by side. On 2d66f02, in a fresh clone with an
+empty HOME on an otherwise quiet machine, CI passed 7 of 7 in 11.9 minutes,
+against the aim of 20, with the RTL checks (690 s) as the longest path.
+Beside sign-off runs it has taken 22 to 41 minutes (`runs/ci_time.rst`).
 
 It needs the installed sign-off
 command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in
