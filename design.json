@@ -103,7 +103,9 @@
       "+test=loop",
       "+test=delay",
       "+test=capture",
-      "+test=lock_sync"
+      "+test=lock_sync",
+      "+test=resync",
+      "+test=pairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,6 +80,7 @@ module albacore_duc_tb;
   `include "bench_registers.svh"
   `include "bench_capture.svh"
   `include "bench_lock_sync.svh"
+  `include "bench_pairs.svh"
 
   // RUN
   initial begin : run
@@ -108,6 +109,8 @@ module albacore_duc_tb;
       "version":   run_version();
       "capture":   run_capture();
       "lock_sync": run_lock_sync();
+      "resync":    run_pair_test(PAIR_TEST_RESYNC);
+      "pairs":     run_pair_test(PAIR_TEST_PAIRS);
       default:     fail($sformatf("unknown test '%s'", test));
     endcase
 
