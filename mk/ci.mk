@@ -51,6 +51,7 @@ ci:
 
 ci-model: model-test
 	$(MODEL_ENV) python3 model/make_vectors.py --beats 2048 --out tests/cases --check
+	$(MODEL_ENV) python3 model/make_pair_vectors.py --out tests/cases --check
 
 ci-occ: occ-test
 
