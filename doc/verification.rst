@@ -174,6 +174,19 @@ Runs
        the write: every DAC sample from ``E_0 + 16`` to ``E_0 + 2063``
        equals ``out[p]``, ``STATUS``, ``MISSING_COUNT`` and ``SYNC_COUNT``.
      - Sync, a pending sync on the locking beat
+   * - ``+test=resync``
+     - Band 0 with a loop delay of 0: one update after a sync (frame A),
+       then a second sync with the same words fewer than 128 band samples
+       later and one update of frame B. Weights and ``BAND_ERROR_POWER``
+       read back must match the update with frame B's ``U[j]`` and
+       ``yr[j]``.
+     - RLS update step 3, the applied-value ring across a sync
+   * - ``+test=pairs``
+     - Updates while ``BAND_LOOP_DELAY`` is raised by 24 and by 8, lowered
+       by 1 and by 3, and raised to 96 between two runs of one frame. The
+       pair of each update is found from the weights and error powers read
+       back, and the pairs since the sync must rise strictly.
+     - Pair selection
 
 Open-loop scenarios
 ~~~~~~~~~~~~~~~~~~~
@@ -215,6 +228,35 @@ of 2,048 samples different, while ``STATUS``, ``MISSING_COUNT`` and
 differs from the file in the same number of samples and gives the six values
 that the bench printed, so there the sync takes the beat after the locking
 beat.
+
+Pair checks
+~~~~~~~~~~~
+
+``test=resync`` and ``test=pairs`` drive band 0 with constant beats and a
+constant observation input, so the error of every pair is one known value.
+The bench cannot see which pair an update took, so it carries a bit-exact
+copy of the model's update and searches for the sequence of pairs whose
+results match the weights and ``BAND_ERROR_POWER`` read back. The basis
+vectors of each frame come from ``tests/cases/pairs.basis.hex``, which
+``model/make_pair_vectors.py`` writes with the reference model and CI
+checks. The search takes pairs up to 40 band samples older than the newest
+possible one. A power read between two equal update counts belongs to the
+last update; where no sequence fits that, a second search lets it belong to
+the next one.
+
+These checks have limits. The search pins ``j`` but not the error index, so
+an update that used the right ``j`` with a wrong error entry would pass. The
+basis is close to rank one. The ``BAND_STATUS`` reason 5 read after a raise
+of the delay does not tell a good design from a bad one. A lowering of the
+delay by 1 to 7 during updates retakes no pair even with the pair kept by its
+error index, since the next pair is due before the engine is free, so that
+case is covered only by the raise by 8.
+
+On the RTL of commit ``5bcbaa5`` both runs fail. ``test=resync``: frame B's
+weights are those of pair 8 with frame A's ``yr[j]`` and basis vector.
+``test=pairs``: after a raise from 10 to 34 the pairs are 40, 48, 56, 40, 48,
+56; after a raise by 8 pair 48 is taken twice; the second run with a delay
+of 96 takes 48, 56 and 64 after pairs up to 64.
 
 Closed-loop checks
 ~~~~~~~~~~~~~~~~~~
