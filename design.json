@@ -104,7 +104,6 @@
       "+test=delay",
       "+test=capture",
       "+test=lock_sync",
-      "+test=resync",
       "+test=pairs"
     ]
   },

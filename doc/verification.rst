@@ -174,19 +174,17 @@ Runs
        the write: every DAC sample from ``E_0 + 16`` to ``E_0 + 2063``
        equals ``out[p]``, ``STATUS``, ``MISSING_COUNT`` and ``SYNC_COUNT``.
      - Sync, a pending sync on the locking beat
-   * - ``+test=resync``
-     - Band 0 with a loop delay of 0: one update after a sync (frame A),
-       then a second sync with the same words fewer than 128 band samples
-       later and one update of frame B. Weights and ``BAND_ERROR_POWER``
-       read back must match the update with frame B's ``U[j]`` and
-       ``yr[j]``.
-     - RLS update step 3, the applied-value ring across a sync
    * - ``+test=pairs``
-     - Updates while ``BAND_LOOP_DELAY`` is raised by 24 and by 8, lowered
-       by 1 and by 3, and raised to 96 between two runs of one frame. The
-       pair of each update is found from the weights and error powers read
-       back, and the pairs since the sync must rise strictly.
-     - Pair selection
+     - First band 0 with a loop delay of 0: one update after a sync (frame
+       A), then a second sync with the same words fewer than 128 band
+       samples later and one update of frame B, whose weights and
+       ``BAND_ERROR_POWER`` must match the update with frame B's ``U[j]``
+       and ``yr[j]``. Then updates while ``BAND_LOOP_DELAY`` is raised by 24
+       and by 8, lowered by 1 and by 3, and raised to 96 between two runs
+       of one frame. The pair of each update is found from the weights and
+       error powers read back, and the pairs since the sync must rise
+       strictly.
+     - RLS update step 3 across a sync, pair selection
 
 Open-loop scenarios
 ~~~~~~~~~~~~~~~~~~~
@@ -232,7 +230,7 @@ beat.
 Pair checks
 ~~~~~~~~~~~
 
-``test=resync`` and ``test=pairs`` drive band 0 with constant beats and a
+Both parts of ``test=pairs`` drive band 0 with constant beats and a
 constant observation input, so the error of every pair is one known value.
 The bench cannot see which pair an update took, so it carries a bit-exact
 copy of the model's update and searches for the sequence of pairs whose
@@ -252,10 +250,9 @@ delay by 1 to 7 during updates retakes no pair even with the pair kept by its
 error index, since the next pair is due before the engine is free, so that
 case is covered only by the raise by 8.
 
-On the RTL of commit ``5bcbaa5`` both runs fail. ``test=resync``: frame B's
-weights are those of pair 8 with frame A's ``yr[j]`` and basis vector.
-``test=pairs``: after a raise from 10 to 34 the pairs are 40, 48, 56, 40, 48,
-56; after a raise by 8 pair 48 is taken twice; the second run with a delay
+On the RTL of commit ``5bcbaa5`` both parts fail. After the second sync,
+frame B's weights are those of pair 8 with frame A's ``yr[j]`` and basis
+vector. After a raise from 10 to 34 the pairs are 40, 48, 56, 40, 48, 56; after a raise by 8 pair 48 is taken twice; the second run with a delay
 of 96 takes 48, 56 and 64 after pairs up to 64.
 
 Closed-loop checks
@@ -637,7 +634,8 @@ mutant                           where it is caught
                                  run with ``pclk`` at 2 GHz catches it.
 ``basis_products.sv:230``        Equivalent, see below.
 ``rls_divider.sv:48``            Equivalent, see below.
-``rls_sequencer.sv:1063``        Equivalent, see below.
+``rls_sequencer.sv:1063``        Equivalent, see below. Line 1065 from commit ``7d1115a`` on.
+``cancel_synth.sv:317``          Not caught, see above.
 ===============================  ==============================================================================
 
 Mutants caught at the ports
@@ -697,6 +695,18 @@ survivors: three of all (``basis_products.sv:230``, ``apb_regs.sv:87``,
 ``handshake_target.sv:50``). The two catches above raise the control count
 from 16 to 18 of 20; all mutants stay at 27 of 30. The same check on the
 fix's configuration gave the same five survivors.
+
+The mends of commit ``7d1115a`` changed the RTL and so the draw. The whole
+run ``signoff_sync_pairs`` (commit ``1750e21``) caught 26 of 30 and 18 of 20.
+Five survivors are those above (``rls_sequencer.sv:1063`` is now line 1065).
+The sixth, ``cancel_synth.sv:317``, inverts bit 9 of ``ring_write`` in the
+clear of the ring at a frame's first vector, so entry 9 (``j`` = 72) stays
+marked full into the new frame. It is not caught. Only an update that reads
+pair 72 of a frame before that frame has written ``yr[72]``, while the ring
+still holds the ``j`` = 72 entry of a frame that began fewer than 128 band
+samples before, can see it. ``test=pairs`` reads pair 8 in that way, not
+pair 72, and the mutants check of CI on ``231a35f`` left the mutant alive
+with it. A run with such a pair 72 is still to be written.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~

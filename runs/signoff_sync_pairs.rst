@@ -37,19 +37,20 @@ run                    RTL before the mends           RTL of ``7d1115a``
 =====================  =============================  ==========================
 ``test=lock_sync``     fails in phase 0: 1,877 of     passes, 0.9 s
                        2,048 DAC samples differ
-``test=resync``        fails: frame B's weights are   passes, 0.3 s
-                       those of pair 8 with frame
+``test=pairs``,        fails: frame B's weights are   passes, 0.3 s
+frame A and frame B    those of pair 8 with frame
                        A's ``yr[j]`` and ``U[j]``
-``test=pairs``         fails: pairs 40, 48, 56 taken  passes, 1.0 s
-                       again after a raise of the
+``test=pairs``,        fails: pairs 40, 48, 56 taken  passes, 1.0 s
+changes of the delay   again after a raise of the
                        delay, 48 twice after a raise
                        by 8, 48 to 64 again in a
                        second run with a delay of 96
 =====================  =============================  ==========================
 
 ``test=lock_sync`` was in the bench of the sign-off run below.
-``test=resync`` and ``test=pairs`` came after it (``66ce0e7``); the times
-are single runs of the bench on the RTL of ``7d1115a``.
+``test=pairs`` came after it (``66ce0e7``, first as two runs, then joined as one
+because the sign-off's design check allows at most 12 runs); the times are single runs
+of each part on the RTL of ``7d1115a``.
 
 Layout and sign-off
 -------------------

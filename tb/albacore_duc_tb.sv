@@ -109,8 +109,7 @@ module albacore_duc_tb;
       "version":   run_version();
       "capture":   run_capture();
       "lock_sync": run_lock_sync();
-      "resync":    run_pair_test(PAIR_TEST_RESYNC);
-      "pairs":     run_pair_test(PAIR_TEST_PAIRS);
+      "pairs":     run_pair_test();
       default:     fail($sformatf("unknown test '%s'", test));
     endcase
 

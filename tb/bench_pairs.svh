@@ -906,23 +906,18 @@
 
   // RUN
   // The runs go in a process of their own, which keeps the simulator's build of the bench's
-  // main process from growing with them.
-  localparam int PAIR_TEST_RESYNC = 1;
-  localparam int PAIR_TEST_PAIRS = 2;
-
-  int pair_test = 0;
+  // main process from growing with them. The stale ring value comes first, then the pairs.
+  bit pair_test_start = 1'b0;
   bit pair_test_done = 1'b0;
 
   initial begin : pair_runs
-    wait (pair_test != 0);
-    if (pair_test == PAIR_TEST_RESYNC)
-      run_resync();
-    else
-      run_pairs();
+    wait (pair_test_start);
+    run_resync();
+    run_pairs();
     pair_test_done = 1'b1;
   end
 
-  task automatic run_pair_test(int which);
-    pair_test = which;
+  task automatic run_pair_test();
+    pair_test_start = 1'b1;
     wait (pair_test_done);
   endtask

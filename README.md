@@ -27,8 +27,10 @@ same flow. A sync request takes the beat of its own cycle, so one write of
 frame clears the applied-value ring, so an update never takes a ring entry of
 an earlier frame. The used pair is kept by its basis index, so a change of
 `BAND_LOOP_DELAY` never takes a used pair again (`doc/specification.rst`).
-The bench run `test=lock_sync` fails on the RTL before the mends and passes
-after them (`doc/verification.rst`). The block is an L in a 263.52 um box
+The bench runs `test=lock_sync` and `test=pairs` fail on the RTL before the
+mends and pass after them (`doc/verification.rst`). `test=pairs` was added
+after the sign-off run; the later commits change the testbench, the CI
+model check and documents only, not the RTL or the layout. The block is an L in a 263.52 um box
 (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
 `signoff/pending` is empty.
 
@@ -44,8 +46,10 @@ commit 5bcbaa5 (`runs/metal_fix_1.rst`).
 Open items, none of them a failed limit:
 
 - The mutants check of `signoff_sync_pairs` left a new survivor,
-  `cancel_synth.sv:317` (the ring's clear at a frame's first vector), which
-  no run of that bench can kill (`runs/signoff_sync_pairs.rst`).
+  `cancel_synth.sv:317` (the ring's clear at a frame's first vector). No run
+  of the bench kills it, `test=pairs` included; a run that reads pair 72 of
+  a new frame before the frame has written it is still to be written
+  (`doc/verification.rst`).
 - Figures that rest on the typical-only macro views are estimates.
 - The stand-alone constraints are read back in the router and in OpenROAD
   as an own check of `make signoff` (`runs/sdc_readback.rst`); the sign-off
