@@ -147,3 +147,7 @@ step                time
 ``ci-function``     690 s
 ``ci-early``        604 s
 ==================  ======
+
+On ``eb5eb91``, in a fresh clone with an empty HOME beside a partial
+sign-off run of the function checks at six jobs, CI passed 7 of 7 in 795 s
+(13.3 minutes), with the RTL checks (752 s) as the longest path.

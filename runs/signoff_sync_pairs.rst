@@ -119,6 +119,19 @@ commit has no run with two syncs fewer than 128 band samples apart and a
 loop delay of 0. Of 20 in control, ``rls_sequencer.sv:1065`` and
 ``handshake_target.sv:50`` survived, as before.
 
+The bench after the run
+-----------------------
+
+The commits after ``1750e21`` change the testbench (``test=pairs``), the
+bench list of ``design.json``, the CI model check and documents, not the RTL
+or the layout. On ``eb5eb91``, with the build of this run,
+``signoff run signoff/albacore_duc.toml --only
+design,bench,coverage,mutants,gatesim -j 6`` passed design 14 of 14, bench
+18 of 18 items (12 runs), coverage 4 of 4 and gate-level simulation 24 of 24
+(12 runs on the synthesized and the final netlist). CI on the same commit
+passed the mutants check with 26 of 30 and 18 of 20 and the same six
+survivors, so ``test=pairs`` does not catch ``cancel_synth.sv:317``.
+
 Own checks
 ----------
 

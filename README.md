@@ -30,7 +30,9 @@ an earlier frame. The used pair is kept by its basis index, so a change of
 The bench runs `test=lock_sync` and `test=pairs` fail on the RTL before the
 mends and pass after them (`doc/verification.rst`). `test=pairs` was added
 after the sign-off run; the later commits change the testbench, the CI
-model check and documents only, not the RTL or the layout. The block is an L in a 263.52 um box
+model check and documents only, not the RTL or the layout. On eb5eb91 a
+partial sign-off run of design, bench, coverage and gate-level simulation
+passed with it on the same build, and CI passed 7 of 7. The block is an L in a 263.52 um box
 (69,443 um2 as a bounding box, derived in `doc/floorplan.rst`).
 `signoff/pending` is empty.
 
@@ -84,7 +86,7 @@ says otherwise.
 | carrier latency | at most 512 cycles | 230 cycles on both paths | bench `test=workload` in `signoff_sync_pairs` (1750e21) | met |
 | DAC throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `test=workload` in `signoff_sync_pairs` (1750e21) | met |
 | RLS update | at most 256 cycles per band | 245 cycles | bench `test=workload` in `signoff_sync_pairs` (1750e21) | met |
-| testbench | every run passes | 17 of 17 items on RTL (11 runs); gate level 22 of 22 on the synthesized and final netlists | `signoff_sync_pairs` (1750e21) | met |
+| testbench | every run passes | 17 of 17 items on RTL (11 runs); gate level 22 of 22 on the synthesized and final netlists; with `test=pairs` 18 of 18 (12 runs) and 24 of 24 | `signoff_sync_pairs` (1750e21); partial run on eb5eb91 | met |
 | coverage | 90% of lines and branches | 99.60% lines, 99.34% branches, one exclusion | `signoff_sync_pairs` (1750e21) | met |
 | mutants | 85% of all, 70% in control logic | 26 of 30, 18 of 20 in control; the new survivor `cancel_synth.sv:317` has no killing run in this bench | `signoff_sync_pairs` (1750e21) | met |
 | power | workload activity (no limit) | 64.6 mW (estimate, typical-only macro views) | `signoff_sync_pairs` (1750e21) | recorded |
@@ -112,7 +114,8 @@ and coverage checks at once. Once placement has passed, the floorplan and scan
 check, the equivalence proof of the placed netlist and the early sign-off run
 on the placed design run side by side. On 2d66f02, in a fresh clone with an
 empty HOME on an otherwise quiet machine, CI passed 7 of 7 in 11.9 minutes,
-against the aim of 20, with the RTL checks (690 s) as the longest path.
+against the aim of 20, with the RTL checks (690 s) as the longest path. On
+eb5eb91, beside a partial sign-off run, it passed 7 of 7 in 13.3 minutes.
 Beside sign-off runs it has taken 22 to 41 minutes (`runs/ci_time.rst`).
 
 It needs the installed sign-off
