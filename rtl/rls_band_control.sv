@@ -80,12 +80,18 @@ module rls_band_control
   // The newest basis index j = 0 mod 8 with j + D at least two samples behind the running
   // index. Its ring entry may not hold yr[j] yet, and the pair then fails the ring check.
   logic [15:0] newest_basis;
+  logic [15:0] next_candidate_j;
+  logic [15:0] next_candidate_k;
+  logic        candidate_changing;
 
   assign newest_basis = sample_index - 16'd2 - 16'(band_config.loop_delay);
+  assign next_candidate_j = {newest_basis[15:3], 3'b000};
+  assign next_candidate_k = next_candidate_j + 16'(band_config.loop_delay);
+  assign candidate_changing = (next_candidate_j != candidate_j) || (next_candidate_k != candidate_k);
 
   always_ff @(posedge clk) begin
-    candidate_j <= {newest_basis[15:3], 3'b000};
-    candidate_k <= {newest_basis[15:3], 3'b000} + 16'(band_config.loop_delay);
+    candidate_j <= next_candidate_j;
+    candidate_k <= next_candidate_k;
   end
 
   // ERROR ENTRIES SINCE THE ACKNOWLEDGE
@@ -321,6 +327,9 @@ module rls_band_control
   end
 
   // READINESS
+  // The sequencer takes the pair from the candidate register in the cycle that it sees a
+  // ready flag. Both flags therefore stay low while the register loads another pair, so
+  // that a flag always belongs to the pair beside it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_ready <= 1'b0;
@@ -328,9 +337,10 @@ module rls_band_control
       init_ready <= 1'b0;
     end else begin
       update_ready <= (hold_reason == 3'd0) && rls_enable_before && !band_config.probe_enable && !init_pending
-                      && !swap_pending && !frame_start;
+                      && !swap_pending && !frame_start && !candidate_changing;
       probe_ready <= band_config.probe_enable && probe_enable_before && (probe_count < 7'(PROBE_PAIRS))
-                     && frame_started && settled && basis_settled && pair_new && !frame_start;
+                     && frame_started && settled && basis_settled && pair_new && !frame_start
+                     && !candidate_changing;
       init_ready <= init_pending && band_config.rls_enable;
     end
   end
