@@ -61,10 +61,14 @@ reason  the band is held while
 0       not held
 ======  ==========================================================
 
-Two short waits are not shown as holds. A band whose ``P`` has to be written
-anew gets that job first, and a band waits for ``weight_swapped`` after its
-commit before its next update, so that it never writes a bank that is about
-to become active.
+Three short waits are not shown as holds. A band whose ``P`` has to be
+written anew gets that job first, and a band waits for ``weight_swapped``
+after its commit before its next update, so that it never writes a bank that
+is about to become active. A band is also not ready in a cycle in which its
+candidate register loads another pair, as after a write of ``D``. Its ready
+flags are registered from the candidate, and the engine takes the pair from
+that register when it starts the job, so the job always takes the pair for
+which the band was found ready.
 
 While ``probe_enable`` is high the band takes pairs for the probe instead of
 updates, under holds 1 (frame only), 3, 4 and 5. ``rls_enable`` and the
