@@ -4,7 +4,7 @@ import sys
 
 import albacore_model as model
 
-BASIS_VECTORS = 320
+BASIS_VECTORS = 864
 SETTLING = 4                                    # obs decimator outputs before the error settles
 MASK16 = 0xFFFF
 

@@ -71,7 +71,7 @@
   real    obs_rise0;
   real    apb_rise0;
   real    apb_shift = 0.0;
-  int     apb_shift_pending = 0;
+  real    apb_shift_pending = 0.0;
   longint tx_edges = 0;
   longint obs_edges = 0;
   longint apb_edges = 0;
@@ -133,16 +133,16 @@
     end
   end
 
-  // A shift stretches one low phase of pclk by whole tx_clk periods.
+  // A shift stretches one low phase of pclk by a number of tx_clk periods.
   initial begin : apb_clock
     wait (clocks_started);
     forever begin
       #(apb_rise0 + apb_shift + real'(apb_edges) * apb_period / 2.0 - $realtime);
       pclk = ~pclk;
       apb_edges++;
-      if (!pclk && apb_shift_pending != 0) begin
-        apb_shift += real'(apb_shift_pending) * tx_period;
-        apb_shift_pending = 0;
+      if (!pclk && apb_shift_pending != 0.0) begin
+        apb_shift += apb_shift_pending * tx_period;
+        apb_shift_pending = 0.0;
       end
     end
   end
@@ -172,8 +172,13 @@
   endtask
 
   task automatic shift_pclk(int periods);
+    apb_shift_pending = real'(periods);
+    wait (apb_shift_pending == 0.0);
+  endtask
+
+  task automatic shift_pclk_part(real periods);
     apb_shift_pending = periods;
-    wait (apb_shift_pending == 0);
+    wait (apb_shift_pending == 0.0);
   endtask
 
   // APB HOST

@@ -1,7 +1,7 @@
   // PAIR CASE
   // Two constant beats, the words that go with them, a constant observation input and the
   // model's basis vectors of a frame for each beat, written by model/make_pair_vectors.py.
-  localparam int PAIR_VECTORS = 320;
+  localparam int PAIR_VECTORS = 864;
   localparam int PAIR_HEADER = 13;
   localparam int PAIR_WORDS = PAIR_HEADER + 2 * PAIR_VECTORS * TERMS;
   localparam logic [31:0] PAIR_DELTA = 32'h0080_0000;
@@ -183,6 +183,7 @@
     int     pairs [$];
     longint powers [$];
     int     sets [$];                        // weight sets this path has made
+    int     term_before [2];                 // term 0 before the latest update
   endclass
 
   class pair_step;
@@ -212,6 +213,10 @@
     longint unseen [$];                      // tx cycle before which it had not
     int     observed_update [$];
     longint observed_power [$];
+    int     weight_first [$];                // updates seen before and after each read of term 0
+    int     weight_update [$];
+    int     weight_i [$];
+    int     weight_q [$];
     int     start_w [TERMS][2];
     int     end_w [TERMS][2];
 
@@ -244,6 +249,10 @@
       unseen.delete();
       observed_update.delete();
       observed_power.delete();
+      weight_first.delete();
+      weight_update.delete();
+      weight_i.delete();
+      weight_q.delete();
       kept(frame_sets[frame_sets.size() - 1], start_w);
     endfunction
 
@@ -253,6 +262,13 @@
           return;
       observed_update.push_back(update);
       observed_power.push_back(power);
+    endfunction
+
+    function void observe_weight(int first, int update, int w_i, int w_q);
+      weight_first.push_back(first);
+      weight_update.push_back(update);
+      weight_i.push_back(w_i);
+      weight_q.push_back(w_q);
     endfunction
 
     function void delay_written(longint from, int value);
@@ -274,8 +290,21 @@
       return delay_value[first] < smallest ? delay_value[first] : smallest;
     endfunction
 
+    function int largest_delay(longint from, longint to);
+      int largest = 0;
+      int first = 0;
+
+      foreach (delay_from[k]) begin
+        if (delay_from[k] <= from)
+          first = k;
+        else if (delay_from[k] <= to && delay_value[k] > largest)
+          largest = delay_value[k];
+      end
+      return delay_value[first] > largest ? delay_value[first] : largest;
+    endfunction
+
     // The newest pair index whose error can have arrived when update n was seen. The search
-    // looks back five pairs from it.
+    // looks back five pairs from it, and further by as much as the loop delay rose meanwhile.
     function int newest_candidate(int update);
       longint index = (seen[update - 1] - sync_edge) / 32 + 1
                       - smallest_delay(unseen[update - 1] - 300, seen[update - 1]);
@@ -286,7 +315,10 @@
     endfunction
 
     function int oldest_candidate(int update);
-      return newest_candidate(update) > 48 ? newest_candidate(update) - 40 : 8;
+      int oldest = newest_candidate(update) - 40 - largest_delay(unseen[update - 1] - 300, seen[update - 1])
+                   + smallest_delay(unseen[update - 1] - 300, seen[update - 1]);
+
+      return oldest > 8 ? oldest / 8 * 8 : 8;
     endfunction
 
     // The weights of update n become active while it runs, up to 256 cycles before its count
@@ -322,6 +354,17 @@
       return 1'b1;
     endfunction
 
+    // A read of term 0 across the count of update n may hold the weights of update n - 1.
+    function bit weight_met(pair_path path, int update);
+      foreach (weight_update[k]) begin
+        if (weight_update[k] != update || (path.w[0][0] == weight_i[k] && path.w[0][1] == weight_q[k]))
+          continue;
+        if (weight_first[k] == update || path.term_before[0] != weight_i[k] || path.term_before[1] != weight_q[k])
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     function longint pairs_key(pair_path path);
       longint key = 64'h243f_6a88_85a3_08d3;
 
@@ -351,6 +394,7 @@
       rls_arithmetic::applied_value(applied, basis[frame][j], yr);
       rls_arithmetic::weight_step(from.w, basis[frame][j], yr, gain, correction, error, to.w, power);
       to.p = p_next;
+      to.term_before = from.w[0];
       to.pairs = from.pairs;
       to.pairs.push_back(j);
       to.powers = from.powers;
@@ -408,7 +452,7 @@
               if (!applied_while(sets[s], j))
                 continue;
               path = extend(paths[k], frame, j, sets[s], step.gain, step.p);
-              if (!powers_met(path, n, strict))
+              if (!powers_met(path, n, strict) || !weight_met(path, n))
                 continue;
               if (last && !rls_arithmetic::same_weights(path.w, end_w))
                 continue;
@@ -467,11 +511,14 @@
   bit          access_write;
   logic [11:0] access_address;
   logic [31:0] access_data;
+  longint      access_setup = 0;             // tx cycle of a timed write's setup edge
 
   initial begin : pair_accesses
     forever begin
       wait (access_asked);
-      if (access_write)
+      if (access_setup != 0)
+        write_register_at(access_address, access_data, access_setup);
+      else if (access_write)
         write_register(access_address, access_data);
       else
         read_register(access_address, access_data);
@@ -501,6 +548,14 @@
 
   task automatic band_write(logic [7:0] offset, logic [31:0] value);
     pair_write(band_register(0, offset), value);
+  endtask
+
+  task automatic band_write_at(logic [7:0] offset, logic [31:0] value, longint setup);
+    logic [31:0] data = value;
+
+    access_setup = setup;
+    pair_access(1'b1, band_register(0, offset), data);
+    access_setup = 0;
   endtask
 
   task automatic band_read(logic [7:0] offset, output logic [31:0] value);
@@ -581,6 +636,22 @@
     if (count == segment_last)
       record.observe(int'(count - segment_base), longint'(power));
     segment_last = count;
+  endtask
+
+  // Term 0 is kept with the count read after it when the count advanced by one at most.
+  task automatic poll_weight();
+    longint      first;
+    longint      second;
+    logic [31:0] value [2];
+
+    count_updates(first);
+    band_read(BAND_WEIGHT, value[0]);
+    band_read(BAND_WEIGHT + 8'd4, value[1]);
+    count_updates(second);
+    if (second - first <= 1)
+      record.observe_weight(int'(first - segment_base), int'(second - segment_base), int'(signed'(value[0])),
+                            int'(signed'(value[1])));
+    segment_last = second;
   endtask
 
   // polls until the segment has made a number of updates or until a tx cycle
@@ -774,7 +845,6 @@
     pair_path chosen;
     int       sets_a [$];
 
-    watchdog_cycles = 100_000;
     load_pair_case(loaded);
     if (!loaded)
       return;
@@ -840,11 +910,11 @@
   // Each frame starts from the same weights, after a relock. The pairs of every update are
   // found from the weights and error powers read back, and no pair index may be taken at or
   // below one used since the sync.
-  task automatic delay_frame(int delay, output longint sync_edge);
+  task automatic delay_frame(int frame, int delay, output longint sync_edge);
     write_delay(delay);
     load_start_weights();
     wait_tx(100);
-    pair_sync(0, 1'b1, sync_edge);
+    pair_sync(frame, 1'b1, sync_edge);
     record.new_frame(START_WEIGHTS);
     wait_until_tx(sync_edge + 40);
     band_correction();
@@ -856,7 +926,6 @@
     logic [31:0] status;
     pair_path    chosen;
 
-    watchdog_cycles = 200_000;
     load_pair_case(loaded);
     if (!loaded)
       return;
@@ -882,7 +951,7 @@
 
     // D lowered by 1 and later raised by 8, each while the engine works on a pair, then
     // lowered by 3 while the band waits for a pair above the last one used
-    delay_frame(20, sync_edge);
+    delay_frame(0, 20, sync_edge);
     begin_segment(sync_edge);
     rls_at(1'b1, pair_arrival(sync_edge, 16, 20) + 80);
     delay_at(19, pair_arrival(sync_edge, 32, 20) + 80);
@@ -892,7 +961,7 @@
     check_segment("D lowered from 20 to 19, raised to 27 and lowered to 24", 0, chosen);
 
     // two updates with D = 3, then D = 96 for a second run in the same frame
-    delay_frame(3, sync_edge);
+    delay_frame(0, 3, sync_edge);
     begin_segment(sync_edge);
     rls_at(1'b1, pair_arrival(sync_edge, 56, 3) + 80);
     follow_updates(2, pair_arrival(sync_edge, 80, 3));
@@ -904,9 +973,116 @@
     check_segment("second run with D = 96", 0, chosen);
   endtask
 
+  // RAISES ACROSS THE START OF AN UPDATE
+  // Band 0 updates once per pair period with a small loop delay. Each raise by 40 reaches the
+  // band near the start of the update of pair j, and the delay is lowered again just after
+  // pair j + 24 would have started, which the band then takes at once. That update ends before
+  // pair j + 32 is due, so the next raise is timed on pair j + 32.
+  //
+  // The weights stay the same for several pair periods before each lowering, so its update
+  // has the same error power whichever pair it takes. Term 0 is therefore read back during each
+  // hold, which leaves the search only the pairs that give it.
+  localparam int RAISE = 40;
+  localparam int RAISE_FIRST = 64;           // pair of the first raised update
+  localparam int RAISE_LANDINGS = 24;        // raises in a frame
+  localparam int RAISE_EARLIEST = -13;       // first landing from the start of the update
+  localparam int WRITE_LANDING = 16;         // setup edge to the tx cycle that takes the write
+  localparam int LOWER_AFTER = 771;          // start of the update to the lowering
+
+  // The engine starts an update one cycle after the pair's error arrives. The landings of a
+  // frame run from 13 cycles before to 10 cycles after that start, one tx cycle apart, and the
+  // second frame repeats them at another pclk phase. The pair period is 6 modulo the pclk
+  // period, so pclk edges alone would reach every other cycle, and each setup edge is placed
+  // by stretching pclk. The arrival can move by a cycle or two with the obs restart and the
+  // error count's crossing, and the write by one with its own crossing, so the window keeps
+  // ten cycles of margin on each side of the start and of the cycle before it.
+  function automatic longint update_start(longint sync_edge, int j, int delay);
+    return pair_arrival(sync_edge, j, delay) + 1;
+  endfunction
+
+  task automatic delay_on(int delay, longint setup);
+    follow_updates(1000, setup - 250);
+    record.delay_written(setup, delay);
+    band_write_at(BAND_LOOP_DELAY, 32'(delay), setup);
+  endtask
+
+  // Moves pclk by part of a tx period to a phase that stays clear of both other clocks.
+  task automatic move_pclk_phase();
+    real obs_phase = fraction((obs_rise0 - tx_rise0) / tx_period);
+    real apb_phase = fraction((apb_rise0 + apb_shift - tx_rise0) / tx_period);
+    real moves [5] = '{0.5, 0.4, 0.6, 0.3, 0.7};
+
+    foreach (moves[k]) begin
+      if (phases_apart(obs_phase, fraction(apb_phase + moves[k]))) begin
+        shift_pclk_part(moves[k]);
+        note($sformatf("pclk moved from %.2f to %.2f of a tx_clk period after tx_clk", apb_phase,
+                       fraction(apb_phase + moves[k])));
+        return;
+      end
+    end
+    fail($sformatf("no pclk phase clear of tx_clk and obs_clk besides %.2f", apb_phase));
+  endtask
+
+  task automatic raise_frame(int frame, int delay);
+    longint   sync_edge;
+    longint   start;
+    longint   raised;
+    longint   advance;
+    int       j;
+    int       land;
+    int       held = 0;
+    int       under_way = 0;
+    bit       ordered = 1'b1;
+    string    outcomes = "";
+    string    what = $sformatf("D = %0d raised by %0d", delay, RAISE);
+    pair_path chosen;
+
+    delay_frame(frame, delay, sync_edge);
+    begin_segment(sync_edge);
+    rls_at(1'b1, pair_arrival(sync_edge, 16, delay) + 80);
+    for (int n = 0; n < RAISE_LANDINGS; n++) begin
+      j = RAISE_FIRST + 32 * n;
+      land = RAISE_EARLIEST + n;
+      start = update_start(sync_edge, j, delay);
+      delay_on(delay + RAISE, start + land - WRITE_LANDING);
+      poll_updates();
+      raised = segment_last;
+
+      // term 0 once an update under way has swapped its weights, then the lowering
+      wait_until_tx(start + 260);
+      poll_weight();
+      delay_on(delay, start + LOWER_AFTER - WRITE_LANDING);
+      poll_updates();
+      advance = segment_last - raised;
+      check(advance <= 1,
+            $sformatf("%s, landing %0d cycles from the start of pair j = %0d: %0d updates before the lowering",
+                      what, land, j, advance));
+      outcomes = {outcomes, $sformatf("%0d", advance)};
+      if (advance == 0) begin
+        held++;
+        ordered &= under_way == 0;
+      end else begin
+        under_way++;
+      end
+    end
+    note($sformatf("%s at %0d to %0d cycles from the start of an update: updates %s", what, RAISE_EARLIEST,
+                   RAISE_EARLIEST + RAISE_LANDINGS - 1, outcomes));
+    check(held > 0 && under_way > 0 && ordered,
+          $sformatf("%s: the landings do not straddle the start of an update, updates %s", what, outcomes));
+    follow_updates(int'(segment_last - segment_base) + 1, tx_cycle + 600);
+    check_segment(what, frame, chosen);
+  endtask
+
+  task automatic run_raises();
+    raise_frame(0, 2);
+    move_pclk_phase();
+    raise_frame(1, 7);
+  endtask
+
   // RUN
   // The runs go in a process of their own, which keeps the simulator's build of the bench's
-  // main process from growing with them. The stale ring value comes first, then the pairs.
+  // main process from growing with them. The stale ring value comes first, then the pairs and
+  // the raises across the start of an update.
   bit pair_test_start = 1'b0;
   bit pair_test_done = 1'b0;
 
@@ -914,10 +1090,12 @@
     wait (pair_test_start);
     run_resync();
     run_pairs();
+    run_raises();
     pair_test_done = 1'b1;
   end
 
   task automatic run_pair_test();
+    watchdog_cycles = 200_000;
     pair_test_start = 1'b1;
     wait (pair_test_done);
   endtask
