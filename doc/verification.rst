@@ -183,7 +183,10 @@ Runs
        and by 8, lowered by 1 and by 3, and raised to 96 between two runs
        of one frame. The pair of each update is found from the weights and
        error powers read back, and the pairs since the sync must rise
-       strictly.
+       strictly. Last, 48 raises of the loop delay by 40 from 2 and from 7,
+       each reaching the band on its own tx cycle near the start of an
+       update, and ``BAND_UPDATE_COUNT`` may advance at most once before
+       each lowering three pair periods later.
      - RLS update step 3 across a sync, pair selection
 
 Open-loop scenarios
@@ -230,7 +233,7 @@ beat.
 Pair checks
 ~~~~~~~~~~~
 
-Both parts of ``test=pairs`` drive band 0 with constant beats and a
+All three parts of ``test=pairs`` drive band 0 with constant beats and a
 constant observation input, so the error of every pair is one known value.
 The bench cannot see which pair an update took, so it carries a bit-exact
 copy of the model's update and searches for the sequence of pairs whose
@@ -238,9 +241,39 @@ results match the weights and ``BAND_ERROR_POWER`` read back. The basis
 vectors of each frame come from ``tests/cases/pairs.basis.hex``, which
 ``model/make_pair_vectors.py`` writes with the reference model and CI
 checks. The search takes pairs up to 40 band samples older than the newest
-possible one. A power read between two equal update counts belongs to the
-last update; where no sequence fits that, a second search lets it belong to
-the next one.
+possible one, and further back by as much as the loop delay rose while the
+update can have run. A power read between two equal update counts belongs to
+the last update; where no sequence fits that, a second search lets it belong
+to the next one.
+
+The third part raises the loop delay across the start of an update. Band 0
+updates once per pair period, with ``D = 2`` in one frame and ``D = 7`` in
+the next. An update starts one cycle after its error arrives, and a write
+reaches the band 16 cycles after its setup edge, so the bench sets up each
+raise by 40 on a chosen tx cycle by stretching ``pclk``. The 24 raises of a
+frame reach the band from 13 cycles before to 10 cycles after the start of
+the update of pair ``j``, one tx cycle apart, and the second frame repeats
+them with ``pclk`` moved by part of a tx period. Since the pair period is 6
+modulo the ``pclk`` period, ``pclk`` edges alone would reach every other
+cycle. The window keeps ten cycles of margin around the start, against the
+cycle or two by which the arrival of an error can move with the obs restart.
+
+The delay is lowered again 771 cycles after the start, just after pair
+``j + 24`` is due, which the band then takes at once. That update ends before
+pair ``j + 32``, on which the next raise is timed. We check that
+
+* ``BAND_UPDATE_COUNT`` advances at most once between a raise and its
+  lowering, which allows for an update that had already started,
+* the raises that reach the band before the start see no update and the later
+  ones see one, so the window holds the start,
+* the weights and error powers read back after each frame fit one sequence of
+  pairs that rises strictly.
+
+Over each hold the weights stay the same, so the update at the lowering has
+the same error power whichever pair it takes. The bench therefore reads term 0
+of the weights once in each hold, and the search keeps only the pairs that
+give it. A read across the count of an update may hold the weights before or
+after that update.
 
 These checks have limits. The search pins ``j`` but not the error index, so
 an update that used the right ``j`` with a wrong error entry would pass. The
@@ -248,10 +281,14 @@ basis is close to rank one. The ``BAND_STATUS`` reason 5 read after a raise
 of the delay does not tell a good design from a bad one. A lowering of the
 delay by 1 to 7 during updates retakes no pair even with the pair kept by its
 error index, since the next pair is due before the engine is free, so that
-case is covered only by the raise by 8.
+case is covered only by the raise by 8. The raises across the start of an
+update are placed from the timing of the frame, not from what the ports
+show, so they rely on the start cycle given above. They cover updates of one
+band with one size of raise, not probe pairs or an engine shared with
+another band.
 
-On the RTL of commit ``5bcbaa5`` both parts fail. After the second sync,
-frame B's weights are those of pair 8 with frame A's ``yr[j]`` and basis
+On the RTL of commit ``5bcbaa5`` the first two parts fail. After the second
+sync, frame B's weights are those of pair 8 with frame A's ``yr[j]`` and basis
 vector. After a raise from 10 to 34 the pairs are 40, 48, 56, 40, 48, 56; after a raise by 8 pair 48 is taken twice; the second run with a delay
 of 96 takes 48, 56 and 64 after pairs up to 64.
 
