@@ -223,12 +223,7 @@ the sync beat. Term 4 of the sync beat, which is zero after ``tx_rst_n``,
 carries the only weight. Terms 5 to 7 carry none and are not seen. The run
 checks that each of the four phases was run.
 
-On the RTL of commit ``5bcbaa5`` the run fails in phase 0 alone, with 1,877
-of 2,048 samples different, while ``STATUS``, ``MISSING_COUNT`` and
-``SYNC_COUNT`` read as expected. The reference model with the sync on beat 1
-differs from the file in the same number of samples and gives the six values
-that the bench printed, so there the sync takes the beat after the locking
-beat.
+The run fails on the RTL before the sync mend (``runs/signoff_sync_pairs.rst``).
 
 Pair checks
 ~~~~~~~~~~~
@@ -285,12 +280,12 @@ case is covered only by the raise by 8. The raises across the start of an
 update are placed from the timing of the frame, not from what the ports
 show, so they rely on the start cycle given above. They cover updates of one
 band with one size of raise, not probe pairs or an engine shared with
-another band.
+another band. Each raise meets an update that starts as its error arrives,
+not one whose pair has waited for the engine to finish another job.
 
-On the RTL of commit ``5bcbaa5`` the first two parts fail. After the second
-sync, frame B's weights are those of pair 8 with frame A's ``yr[j]`` and basis
-vector. After a raise from 10 to 34 the pairs are 40, 48, 56, 40, 48, 56; after a raise by 8 pair 48 is taken twice; the second run with a delay
-of 96 takes 48, 56 and 64 after pairs up to 64.
+The first two parts fail on the RTL before the pair mends
+(``runs/signoff_sync_pairs.rst``), and the third on the RTL before the
+ready-flag mend (``runs/signoff_ready_pair.rst``).
 
 Closed-loop checks
 ~~~~~~~~~~~~~~~~~~
