@@ -156,8 +156,8 @@ The own clock tree check (``make clock-tree``, ``scripts/check_clock_tree.tcl``)
 reads the final DEF and SPEF in each mode at SS and FF and measures each
 controller's tree alone, registers and macro clock pins together. Insertion
 is the latest arrival with the 5% late derate, skew the spread without it.
-On the layout signed off by ``make signoff`` on commit ``7e7fe36`` (run
-``signoff_1_2``), with the clock gates of the next section, the lighter
+On the layout signed off by ``make signoff`` on commit ``330dff2`` (run
+``signoff_ready_pair``), with the clock gates of the next section, the lighter
 feeds and the sized trunks, at SS:
 
 .. list-table::
@@ -170,53 +170,59 @@ feeds and the sized trunks, at SS:
      - depth (cells)
    * - func, capture
      - tx_clk
-     - 308.0
-     - 50.1 to 50.9
-     - 7 to 9
+     - 319.6
+     - 51.2 to 52.0
+     - 8 to 10
    * - func, capture
      - obs_clk
-     - 238.9
-     - 30.4 to 31.2
+     - 239.8
+     - 32.4 to 33.3
      - 6 to 7
    * - func
      - pclk
-     - 175.2
-     - 13.3
-     - 2
+     - 197.1
+     - 20.2
+     - 3
    * - shift
      - scan_clk through the tx controller
-     - 328.4
-     - 48.9
-     - 7 to 9
+     - 339.9
+     - 50.7
+     - 8 to 10
    * - shift
      - scan_clk through the obs controller
-     - 245.8
-     - 29.7
+     - 246.1
+     - 31.7
      - 6 to 7
    * - shift, capture
      - scan_clk through the pclk test mux
-     - 148.2
-     - 12.3
-     - 2
+     - 184.4
+     - 19.2
+     - 3
 
-Every figure meets 350 ps and 80 ps, and the aims of 335 ps and 60 ps. The
-tx tree in shift keeps 21.6 ps in hand against the 350 ps limit, against
-13.0 ps in release 1.1 and 0.2 ps in release 1.0. The feeds gained 16.4 ps on
+Every figure meets 350 ps and 80 ps, and the skew aim of 60 ps. The tx tree
+in shift misses the insertion aim of 335 ps by 4.9 ps and keeps 10.1 ps in
+hand against the 350 ps limit. On this layout the builder gave the tx tree
+one level more than on the layout of ``1750e21`` (8 to 10 cells against 7
+to 9), and its insertion rose by about 18 ps in every mode.
+
+On the layout of ``7e7fe36`` (run ``signoff_1_2``) the tx tree in shift
+came to 328.4 ps and kept 21.6 ps in hand, against 13.0 ps in release 1.1 and
+0.2 ps in release 1.0. The feeds gained 16.4 ps on
 the 1.0 placement (``runs/scan_feed_load.rst``). The spare cells of 1.1 then
 cost about 7 ps in every mode (318.7 ps in func in 1.1, against 311.8 and
 312.2 ps on the two builds without them). The spares are fixed before the
 tree is built, so global placement, the leaf clusters and the tree's depth
-(now 7 to 9 cells) all moved. We walked the tx tree level by level in func at
+(then 7 to 9 cells) all moved. We walked the tx tree level by level in func at
 SS on both final layouts. The controller's output came 3 ps later (56.2
 against 53.2 ps), and the builder gave the second level a BUFx8 where 1.0 had
 a BUFx16f, on the same 40 um net into two BUFx16f of the third level. That
 stage alone took 9 ps more. From commit ``7e7fe36`` on, ``flow/cts_finish.tcl`` gives
 the top three levels below the tx and obs controllers BUFx16f after the
-builder, ahead of timing repair (``runs/tree_trunk.rst``). On this layout it
-swapped the first and second levels of the tx tree, and the tx tree came
+builder, ahead of timing repair (``runs/tree_trunk.rst``). On the layout of
+``7e7fe36`` it swapped the first and second levels of the tx tree, and the tx tree came
 10.7 ps earlier in func and 8.6 ps in shift.
 
-At FF every tree is under 220 ps of insertion and 35 ps of skew.
+At FF every tree is under 225 ps of insertion and 35 ps of skew.
 
 .. list-table:: The same trees at FF
    :header-rows: 1
@@ -225,20 +231,20 @@ At FF every tree is under 220 ps of insertion and 35 ps of skew.
      - insertion (ps)
      - skew (ps)
    * - tx_clk, func and capture
-     - 199.6
-     - 33.9 to 34.6
+     - 205.3
+     - 32.7 to 33.4
    * - scan_clk through the tx controller, shift
-     - 216.5
-     - 33.3
+     - 222.2
+     - 32.3
    * - obs_clk, func and capture
-     - 155.4
-     - 19.2 to 19.9
+     - 154.0
+     - 18.2 to 18.9
    * - scan_clk through the obs controller, shift
-     - 159.9
-     - 18.7
+     - 158.1
+     - 17.6
    * - pclk, and scan_clk through the pclk test mux
-     - 91.3 to 116.0
-     - 6.8 to 7.8
+     - 118.9 to 133.2
+     - 12.3 to 13.2
 
 Release 1.0 (``signoff_closure``, commit ``ea2c2ad``) had tx 311.8 ps in
 func and capture and 349.8 ps in shift at SS, and 227.1 ps in shift at FF.
@@ -249,7 +255,7 @@ Earlier layouts gave these tx figures:
 
 * On the frozen layout (``signoff_frozen``, commit ``4482ddb``) the tx tree
   was 343.9 to 345.2 ps in func and capture and 365.8 ps in shift. By the
-  check's count it was 8 to 9 cells deep, as now (``clock_trunk``, on the
+  check's count it was 8 to 9 cells deep (``clock_trunk``, on the
   same design built at ``5e9445f``). The tree builder's own report on
   ``4482ddb`` gave path depths of 10 to 13 buffers for it, which is the
   builder's count and not the check's.

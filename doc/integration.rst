@@ -5,11 +5,11 @@ Albacore-DUC is one flat block, ``albacore_duc``, placed once per transmit
 chain beside the transmit SerDes. These notes are for the top-level team:
 what the block expects at its edges, what it assumes about the top, and what
 the top receives. The figures of the views come from ``make handoff`` within
-``make signoff`` on commit ``7e7fe36`` (run ``signoff_1_2`` in ``runs/``),
-which signed the block off. Release 1.1 (commit ``28dd492``) is the last
-release. Its views come before the corrected stand-alone constraints of
-``d1125e5`` (``runs/sdc_readback.rst``) and the clock tree change of
-``7e7fe36`` (``runs/tree_trunk.rst``).
+``make signoff`` on commit ``330dff2`` (run ``signoff_ready_pair`` in
+``runs/``), which signed the block off. Release 1.1 (commit ``28dd492``) is
+the last release. Its views come before the corrected stand-alone
+constraints of ``d1125e5`` (``runs/sdc_readback.rst``), the clock tree change
+of ``7e7fe36`` (``runs/tree_trunk.rst``) and the RTL mends since.
 
 Hand-off views
 --------------
@@ -125,19 +125,19 @@ cuts a tie connection in metal and wires the cell in, as
 The table gives each group's place as the mean of its cells' origins, the
 logic it serves and its cells by type. For a grid group the logic named is
 the block that owns most named cells within 10 um of the group. The table is
-printed by ``python3 scripts/spare_map.py`` from the final DEF of run ``signoff_1_2``
-(``runs/signoff_1_2.rst``), where it is the same as in release 1.1, and must be
-printed again whenever the layout changes.
+printed by ``python3 scripts/spare_map.py`` from the final DEF of run
+``signoff_ready_pair`` (``runs/signoff_ready_pair.rst``), and must be printed
+again whenever the layout changes.
 
 =============  ============  ===============================================  =====  ===  ===  =====  ====  =====  =====  ====  ===  ====  ===  ====
 group          x, y (um)     near                                             cells  inv  buf  nand2  nor2  aoi22  oai22  ao22  dff  dffr  tie  high
 =============  ============  ===============================================  =====  ===  ===  =====  ====  =====  =====  ====  ===  ====  ===  ====
-``apb``        153.7, 119.4  APB interface (``u_apb_regs``)                   74     12   8    12     12    6      4      6     2    2     9    1
-``band0``      188.9, 75.1   band 0 control (``gen_band[0].u_band_control``)  74     12   8    12     12    6      4      6     2    2     9    1
-``band1``      196.0, 74.9   band 1 control (``gen_band[1].u_band_control``)  74     12   8    12     12    6      4      6     2    2     9    1
-``configobs``  183.4, 106.4  obs configuration (``u_config_obs``)             74     12   8    12     12    6      4      6     2    2     9    1
-``configtx``   171.8, 97.4   tx configuration (``u_config_tx``)               74     12   8    12     12    6      4      6     2    2     9    1
-``sequencer``  165.2, 37.7   RLS sequencer (``u_rls_engine.u_sequencer``)     74     12   8    12     12    6      4      6     2    2     9    1
+``apb``        152.2, 116.4  APB interface (``u_apb_regs``)                   74     12   8    12     12    6      4      6     2    2     9    1
+``band0``      197.0, 78.2   band 0 control (``gen_band[0].u_band_control``)  74     12   8    12     12    6      4      6     2    2     9    1
+``band1``      197.3, 80.1   band 1 control (``gen_band[1].u_band_control``)  74     12   8    12     12    6      4      6     2    2     9    1
+``configobs``  182.9, 99.3   obs configuration (``u_config_obs``)             74     12   8    12     12    6      4      6     2    2     9    1
+``configtx``   159.1, 94.7   tx configuration (``u_config_tx``)               74     12   8    12     12    6      4      6     2    2     9    1
+``sequencer``  167.8, 37.5   RLS sequencer (``u_rls_engine.u_sequencer``)     74     12   8    12     12    6      4      6     2    2     9    1
 ``g00``        21.7, 21.8    grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
 ``g01``        21.7, 65.7    grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
 ``g02``        21.7, 109.7   grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
@@ -146,7 +146,7 @@ group          x, y (um)     near                                             ce
 ``g05``        21.7, 241.4   grid, mostly ``u_carrier_upconverter``           38     6    4    6      6     3      2      3     1    1     5    1
 ``g10``        65.6, 21.8    grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
 ``g11``        65.6, 65.7    grid, mostly ``gen_band[0].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
-``g12``        65.6, 109.7   grid, mostly ``gen_band[1].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
+``g12``        65.6, 109.7   grid, mostly ``gen_band[0].u_cancel_synth``      38     6    4    6      6     3      2      3     1    1     5    1
 ``g13``        65.6, 153.6   grid, mostly ``gen_band[1].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
 ``g14``        65.6, 197.4   grid, mostly ``gen_band[1].u_basis_generator``   38     6    4    6      6     3      2      3     1    1     5    1
 ``g15``        65.6, 241.4   grid, mostly ``u_carrier_upconverter``           38     6    4    6      6     3      2      3     1    1     5    1
@@ -161,7 +161,7 @@ group          x, y (um)     near                                             ce
 ``g32``        153.4, 109.7  grid, mostly ``u_config_tx``                     38     6    4    6      6     3      2      3     1    1     5    1
 ``g40``        197.3, 21.8   grid, mostly ``u_rls_engine.u_mac``              38     6    4    6      6     3      2      3     1    1     5    1
 ``g41``        197.3, 65.7   grid, mostly ``u_rls_engine.gen_band[1]``        38     6    4    6      6     3      2      3     1    1     5    1
-``g42``        197.3, 109.7  grid, mostly ``u_config_tx``                     38     6    4    6      6     3      2      3     1    1     5    1
+``g42``        197.3, 109.7  grid, mostly ``gen_band[0].u_cancel_synth``      38     6    4    6      6     3      2      3     1    1     5    1
 ``g50``        241.2, 21.8   grid, mostly ``gen_band[0].u_obs_frontend``      38     6    4    6      6     3      2      3     1    1     5    1
 ``g51``        241.2, 65.7   grid, mostly ``gen_band[1].u_obs_frontend``      38     6    4    6      6     3      2      3     1    1     5    1
 ``g52``        241.2, 109.7  grid, mostly ``gen_band[1].u_obs_frontend``      38     6    4    6      6     3      2      3     1    1     5    1
@@ -224,13 +224,13 @@ At an input slew of 0, rising edge, in ps:
 ==========  =========  =============  =============  =============
 mode        clock pin  SS             TT             FF
 ==========  =========  =============  =============  =============
-func        tx_clk     226.3 - 272.6  175.1 - 212.2  148.2 - 180.6
-func        obs_clk    181.5 - 208.1  142.3 - 162.8  121.0 - 139.4
-func        pclk       132.9 - 143.6  107.1 - 115.3  93.5 - 100.4
-shift       scan_clk   116.1 - 297.1  88.6 - 232.8   74.0 - 199.1
-capture     tx_clk     225.2 - 272.6  174.2 - 212.2  147.4 - 180.6
-capture     obs_clk    180.7 - 208.1  141.6 - 162.8  120.9 - 139.4
-capture     scan_clk   116.1 - 125.6  88.6 - 95.7    74.0 - 79.8
+func        tx_clk     235.7 - 283.8  182.9 - 218.8  155.1 - 186.4
+func        obs_clk    180.4 - 210.7  141.6 - 162.5  121.3 - 136.8
+func        pclk       149.6 - 167.1  120.6 - 134.8  105.6 - 117.8
+shift       scan_clk   143.5 - 307.8  111.5 - 239.0  94.7 - 204.4
+capture     tx_clk     234.8 - 283.8  182.2 - 218.8  154.3 - 186.4
+capture     obs_clk    179.6 - 210.7  140.9 - 162.5  120.6 - 136.8
+capture     scan_clk   143.5 - 159.9  111.5 - 124.8  94.7 - 105.9
 ==========  =========  =============  =============  =============
 
 The port budgets count from a register near the mean arrival. The mean is
@@ -245,46 +245,39 @@ flip-flops of the tx and obs trees. The means are:
 ==========  =========  =====  =====
 mode        clock      SS     FF
 ==========  =========  =====  =====
-func        tx_clk     253.4  166.1
-func        obs_clk    197.7  131.4
-func        pclk       140.2  98.1
-shift       scan_clk   271.7  180.3
-shift       scan_pclk  122.7  77.9
-capture     tx_clk     252.9  165.7
-capture     obs_clk    197.3  131.1
-capture     scan_clk   122.7  77.9
+func        tx_clk     261.7  172.6
+func        obs_clk    197.1  129.8
+func        pclk       159.9  110.7
+shift       scan_clk   278.7  185.7
+shift       scan_pclk  153.2  99.2
+capture     tx_clk     261.3  172.3
+capture     obs_clk    196.7  129.5
+capture     scan_clk   153.2  99.2
 ==========  =========  =====  =====
 
-Until ``signoff_1_2`` both tables held the figures of release 1.0 (``pclk``
-147.3 to 160.1 ps, mean 156.7 ps at SS), measured on the layout of
-``ad081a2`` in commit ``a762c82``. They equal the means in the 1.0
-stand-alone constraints (``tests/fixtures/handoff_1.0``). Commit ``5340c8a``
-named the 1.1 run as their source, but they were not measured again, so the
-change to 140.2 ps is the change from the 1.0 layout. The clock tree check
-of ``clocking.rst``, which counts the pin's BUFx2 and derates, read the pclk
-tree at 183.3 ps on 1.0, 174.4 ps on 1.1 and 175.2 ps on ``7e7fe36``, so the
-tree changed between 1.0 and 1.1 and not after. Which change of 1.1 moved it
-was not traced, and the means of the 1.1 views were never recorded.
+Both tables are those of the views of ``signoff_ready_pair``. The 1.0
+stand-alone constraints (``tests/fixtures/handoff_1.0``) hold the means of
+the 1.0 layout (``pclk`` 156.7 ps at SS).
 
 In shift ``scan_clk`` passes all three controllers, so its range spans the
-pclk tree's registers (from 116.1 ps) to the tx tree's (297.1 ps). The chains
+pclk tree's registers (from 143.5 ps) to the tx tree's (307.8 ps). The chains
 cross trees only through the two lockup latches, so the tester needs no
 balance there. The clock tree check of ``clocking.rst`` counts the BUFx2
 that the constraints put on every pin, and it derates, so it reads more than
-the models (tx_clk in func at SS: 243.2 to 293.3 ps without derate, against
-226.3 to 272.6 ps here).
+the models (tx_clk in func at SS: 253.2 to 304.4 ps without derate, against
+235.7 to 283.8 ps here).
 
 The neighbours that must be balanced against these figures are these:
 
 * The SerDes samples ``dac_data`` on ``tx_clk``. Its capture flops should see
-  ``tx_clk`` about 253 ps (SS) after the pin, so that the 350 ps output
+  ``tx_clk`` about 262 ps (SS) after the pin, so that the 350 ps output
   budget holds as planned. The carrier source on the west edge launches
   ``car_tdata`` and ``car_tvalid`` on the same clock, with 450 ps of budget
   from the same reference.
 * The observation receiver launches ``obs_data_i`` and ``obs_data_q`` on
-  ``obs_clk``, balanced to about 198 ps (SS).
+  ``obs_clk``, balanced to about 197 ps (SS).
 * The APB master on ``pclk`` has 4.0 ns each way and needs no balance
-  beyond the mean of 140 ps (SS).
+  beyond the mean of 160 ps (SS).
 * The tester drives ``scan_clk``. Its 5.0 ns budgets leave the balance
   free.
 
@@ -317,9 +310,9 @@ Read back on the signed-off layout in the router and in OpenROAD (``make
 handoff-readback``, record ``runs/sdc_readback.rst``), every port's worst
 setup and hold slack at SS and FF under the stand-alone file is within 1 ps
 of the project's or below it, in both timers. The read-back is an own check
-of ``make signoff``. In ``signoff_1_2`` they read at most 0.27 ps
-optimistic, and pessimistic by at most 1.2 ps at the
-inputs, 10.3 ps at the DAC outputs, 0.4 ps at the APB outputs and 10.2 ps at
+of ``make signoff``. In ``signoff_ready_pair`` they read at most 0.53 ps
+optimistic, and pessimistic by at most 1.6 ps at the
+inputs, 14.7 ps at the DAC outputs, 5.3 ps at the APB outputs and 21.3 ps at
 the scan outputs.
 
 With the kit's SEQ Liberty, OpenSTA passes no rising edge through an ICG
@@ -363,8 +356,8 @@ must add the bounds from the stand-alone constraints.
 The views were checked against the layout (``make handoff-check``,
 ``own_checks.rst``). Every port arc of every model agrees with the flat
 timing of the final layout in its mode and corner within 2 ps, at an input
-slew of 0 and a load of 4 fF. In ``signoff_1_2`` the largest difference
-was 0.70 ps.
+slew of 0 and a load of 4 fF. In ``signoff_ready_pair`` the largest
+difference was 0.83 ps.
 
 Scan
 ----
@@ -374,19 +367,19 @@ It changes only while ``scan_en`` is low, and shift starts no earlier than
 4 ns after it rises. ``scan_en`` changes only while ``scan_clk`` is low.
 
 ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it. The 16 chains hold
-27,274 scan flops (24,762 tx, 2,432 obs, 80 pclk):
+27,290 scan flops (24,778 tx, 2,432 obs, 80 pclk):
 
 ========  ===================  =========  ===========================================
 chains    clock trees          flops      lockup latch
 ========  ===================  =========  ===========================================
-0 to 5    tx                   1,704
-6 to 13   tx                   1,705
-14        obs, then tx         1,705      ``scan_lockup_14_0``, obs to tx
-15        pclk, then obs       1,705      ``scan_lockup_15_0``, pclk to obs
+0 to 5    tx                   1,705
+6 to 13   tx                   1,706
+14        obs, then tx         1,706      ``scan_lockup_14_0``, obs to tx
+15        pclk, then obs       1,706      ``scan_lockup_15_0``, pclk to obs
 ========  ===================  =========  ===========================================
 
 Every scan flop has only an inverted output, so a chain of odd length
-(1,705) delivers its input inverted and one of 1,704 does not. In shift
+(1,705) delivers its input inverted and one of 1,706 does not. In shift
 every flop runs on ``scan_clk`` through the two clock controllers and the
 pclk test mux. Each lockup latch runs on the clock of the last flop of the
 first tree. It is transparent while that clock is low and holds the flop's
@@ -453,10 +446,10 @@ bumps differently must repeat the drop analysis.
 
 The block's own static drop limit is 3% per rail. In a hierarchy the drops
 of the levels add, so the top must hold its own drop within what is left of
-the chip's total after the block's. In ``signoff_1_2`` (commit
-``7e7fe36``) the block used 1.58% on VDD (9.9 mV), 53% of its limit, and
-1.76% on VSS (11.1 mV), 59% of it. The top can count on the remaining 1.42 and
-1.24 points only where its bumps sit as assumed above.
+the chip's total after the block's. In ``signoff_ready_pair`` (commit
+``330dff2``) the block used 1.52% on VDD (9.6 mV), 51% of its limit, and
+1.37% on VSS (8.6 mV), 46% of it. The top can count on the remaining 1.48 and
+1.63 points only where its bumps sit as assumed above.
 
 Estimates
 ---------
@@ -469,7 +462,7 @@ estimate:
   setup and hold closure there,
 * the clock arrival at the macros' clock pins,
 * the macros' power, and so the drop at the macros and the block's power of
-  62.7 mW at the workload (14.8 mW of it in the macros, from ``macro_power_ir``).
+  63.1 mW at the workload (14.8 mW of it in the macros, ``signoff_ready_pair``).
 
 The models and the view check use the same macro views, so the check cannot
 show an error in them.
@@ -477,10 +470,10 @@ show an error in them.
 What is not signed off
 ----------------------
 
-The block is signed off (``signoff_1_2``, ``SIGNOFF PASS`` in all three
-modes at SS, TT and FF). The release run has not been made on a commit of this
-layout; release 1.1 had one (``signoff_release_1_1``). The shift
-insertion of the tx tree meets 350 ps by 21.6 ps. The sign-off does not
+The block is signed off (``signoff_ready_pair``, ``SIGNOFF PASS`` in all
+three modes at SS, TT and FF). The release run has not been made on a commit
+of this layout; release 1.1 had one (``signoff_release_1_1``). The shift
+insertion of the tx tree meets 350 ps by 10.1 ps. The sign-off does not
 cover the following:
 
 * The views: the sign-off command does not judge them. Only the project's own
