@@ -103,9 +103,9 @@ the router's sessions.
 After the release
 ~~~~~~~~~~~~~~~~~
 
-Four pieces of work followed the release. The first two change neither the
-layout nor anything that the sign-off reads. The third changes the layout, and
-the fourth is a metal fix over it.
+Five pieces of work followed the release. The first two change neither the
+layout nor anything that the sign-off reads. The third changes the layout,
+the fourth is a metal fix over it, and the fifth changes the RTL.
 
 * Stand-alone constraints. Read back in OpenROAD, the sign-off's timer, the
   files of 1.1 left 131 ports of shift unconstrained and were up to
@@ -136,6 +136,14 @@ the fourth is a metal fix over it.
   sign-off configuration, ``signoff/albacore_duc_metal1.toml``, and its own
   views. Its record is ``runs/metal_fix_1.rst``. Neither the base nor the fix
   has had a release run.
+* RTL mends. A sync request takes the beat of its own cycle, a frame's first
+  vector clears the applied-value ring, and the RLS engine takes a pair only
+  with a basis index above every one used since the sync, with the band's
+  ready flag always computed for the pair that the job takes (commits
+  ``7d1115a`` and ``6cba684``). The layout was made anew by the same flow,
+  and ``make signoff`` on commit ``330dff2`` ended ``SIGNOFF PASS`` with
+  every own check passing (``runs/signoff_ready_pair.rst``). Metal fix 1
+  does not apply to this layout. The release run has not been made on it.
 
 Rebuilding
 ~~~~~~~~~~
