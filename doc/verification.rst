@@ -729,7 +729,9 @@ from 16 to 18 of 20; all mutants stay at 27 of 30. The same check on the
 fix's configuration gave the same five survivors.
 
 The mends of commit ``7d1115a`` changed the RTL and so the draw. The whole
-run ``signoff_sync_pairs`` (commit ``1750e21``) caught 26 of 30 and 18 of 20.
+run ``signoff_sync_pairs`` (commit ``1750e21``) caught 26 of 30 and 18 of 20,
+and so did ``signoff_ready_pair`` (commit ``330dff2``), whose draw holds the
+same mutants.
 Five survivors are those above (``rls_sequencer.sv:1063`` is now line 1065).
 The sixth, ``cancel_synth.sv:317``, inverts bit 9 of ``ring_write`` in the
 clear of the ring at a frame's first vector, so entry 9 (``j`` = 72) stays

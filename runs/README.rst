@@ -273,6 +273,15 @@ Area is cells and macros after synthesis. Each record names its commit.
      - 43 tracks at global route
      - 0 router; DRC 0 beyond the stock class
      - 24,766
+   * - ``signoff_ready_pair``
+     - 330dff2 (first on 6cba684)
+     - ``make signoff``, whole run, ``--record``: ``SIGNOFF PASS``
+     - 0 (worst +18.0)
+     - 0
+     - +7.5 (FF)
+     - 61 tracks at global route
+     - 0 router; DRC 0 beyond the stock class
+     - 24,808
    * - ``ci_time``
      - d1de0a5 (before: bf46cdc)
      - CI, 7 of 7 steps: 27.6 to 40.6 min beside other work (21.8 before, alone)
@@ -285,7 +294,7 @@ Area is cells and macros after synthesis. Each record names its commit.
 
 The layout picture ``placed.png`` is drawn by ``make picture`` from the placed
 DEF of the ``placement_balanced`` row, and ``routed.png`` by
-``make routed-picture`` from the final DEF of the ``signoff_sync_pairs`` row, and
+``make routed-picture`` from the final DEF of the ``signoff_ready_pair`` row, and
 ``clock_trunk.png`` by ``make trunk-picture`` from that of the ``clock_trunk``
 row. From
 ``first_route`` on, WNS and TNS are the flow's final report at SS with

@@ -151,3 +151,10 @@ step                time
 On ``eb5eb91``, in a fresh clone with an empty HOME beside a partial
 sign-off run of the function checks at six jobs, CI passed 7 of 7 in 795 s
 (13.3 minutes), with the RTL checks (752 s) as the longest path.
+
+On ``330dff2`` and on ``a559efa``, in fresh clones with an empty HOME, each
+beside a whole ``make signoff`` at eight threads and six sign-off jobs, CI
+passed 7 of 7 in 16.4 and 17.9 minutes, with the RTL checks (884 s and
+905 s) as the longest path. The third part of ``test=pairs`` adds about
+3.6 s to one bench run; the sign-off's bench check measured 36.6 s of RTL
+simulation for all 12 runs, against 28.0 s before it.
