@@ -158,3 +158,7 @@ passed 7 of 7 in 16.4 and 17.9 minutes, with the RTL checks (884 s and
 905 s) as the longest path. The third part of ``test=pairs`` adds about
 3.6 s to one bench run; the sign-off's bench check measured 36.6 s of RTL
 simulation for all 12 runs, against 28.0 s before it.
+
+On ``d81e185``, which adds records only to ``a559efa``, in a fresh clone
+with an empty HOME on an otherwise quiet machine, CI passed 7 of 7 in 730 s
+(12.2 minutes), with the RTL checks (678 s) as the longest path.

@@ -106,7 +106,8 @@ on the placed design run side by side. On 2d66f02, in a fresh clone with an
 empty HOME on an otherwise quiet machine, CI passed 7 of 7 in 11.9 minutes,
 against the aim of 20, with the RTL checks (690 s) as the longest path. On
 330dff2 and a559efa, each beside a whole `make signoff`, it passed 7 of 7
-in 16.4 and 17.9 minutes. Beside heavier sign-off runs it has taken 22 to 41
+in 16.4 and 17.9 minutes, and on d81e185 on a quiet machine in 12.2
+minutes. Beside heavier sign-off runs it has taken 22 to 41
 minutes (`runs/ci_time.rst`).
 
 It needs the installed sign-off
